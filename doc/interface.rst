@@ -57,15 +57,15 @@ Port                    Dir    Width  Clock     Edge       Budget (base)
 ``ring_out_valid``      out    1      ring_clk  west       50%
 ``ring_out_data``       out    48     ring_clk  west       50%
 ``scan_en``             in     1      --        west       --
-``scan_in``             in     60     --        west       --
-``scan_out``            out    60     --        west       --
+``scan_in``             in     69     --        west       --
+``scan_out``            out    69     --        west       --
 ======================  =====  =====  ========  =========  =================
 
 The budget is the share of the clock period taken outside the block, as
 input delay for inputs and output delay for outputs. ``scan_en`` is low in
 functional operation. Scan chains 0 to 47 run through the slices (chains
-``12*s`` to ``12*s+11`` through slice ``s``), chains 48 to 58 hold the top's
-``clk`` flip-flops and chain 59 its ``ring_clk`` flip-flops.
+``12*s`` to ``12*s+11`` through slice ``s``), chains 48 to 67 hold the top's
+``clk`` flip-flops and chain 68 its ``ring_clk`` flip-flops.
 
 3. Field maps
 =============
@@ -173,9 +173,9 @@ before the response to its own request.
 ------------------------------
 
 A response with ``fault`` set puts its request's QP in error. That request
-leaves as an error completion with status 1. Every other request of the QP
-that has not yet left, and every request of the QP accepted later, leaves
-as an error completion with status 2, until the error state is cleared. A
+leaves as an error completion with status 1. Every later request of the QP
+(by sequence number) leaves as an error completion with status 2, until the
+error state is cleared. Earlier requests of the QP are not affected. A
 response with ``fault`` clear to a request of a QP in error still completes
 that request as status 2. Its address is not used.
 
@@ -269,7 +269,8 @@ Address  Name             Type  Content
 0x02     ``FLOW_CLEAR``   WO    bits [9:0]: QP whose error state is cleared
 0x03     ``RSP_DROPPED``  RO    responses dropped (section 4.4)
 0x04     ``CLEAR_IGNORED`` RO   clears ignored (section 4.3)
-0x05     ``FAULTS``       RO    responses accepted with ``fault`` set
+0x05     ``FAULTS``       RO    responses with ``fault`` set that reached
+                                a waiting entry
 =======  ===============  ====  =========================================
 
 A write to ``FLOW_CLEAR`` is taken (status 1) when the core is ready and no
@@ -300,7 +301,8 @@ low and clears not taken while the core is in reset or initializing.
 
 ``ring_rst_n`` is asynchronous to ``ring_clk`` and active low. It must stay
 low for at least 8 ``ring_clk`` cycles with ``ring_clk`` running.
-``ring_out_valid`` is low during the reset and for 2 cycles after it. A ring
+``ring_out_valid`` is low during the reset and for 4 cycles after it, and
+frames sent in those 4 cycles are lost. A ring
 reset alone returns the node to idle, drops a clear that is not yet taken
 and leaves the core running. A clear that was taken before the reset may
 still be applied.

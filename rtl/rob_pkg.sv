@@ -20,9 +20,15 @@ package rob_pkg;
   localparam int ERR_CREDITS       = 2;
   localparam int TAG_LATENCY       = 4;
 
+  // Translation request queue
+  // A request holds its slot for 11 cycles at full rate, from acceptance to
+  // the pop into the output buffer with the slices' tag latency, and two
+  // slots are spare.
+  localparam int XLT_QUEUE_DEPTH   = 13;
+
   // Scan
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_CLK_CHAINS    = 11;
+  localparam int TOP_CLK_CHAINS    = 20;
   localparam int TOP_RING_CHAINS   = 1;
   localparam int TOP_SCAN_CHAINS   = SLICES * SLICE_SCAN_CHAINS + TOP_CLK_CHAINS + TOP_RING_CHAINS;
 

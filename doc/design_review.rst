@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+=============================
+Rodingite-ROB design review
+=============================
+
+The architecture plan was reviewed against concrete cases before design
+work began. Each case was worked through the plan step by step, covering
+ordinary operation, limits, errors and mode changes, and the area, timing
+and routing budgets. Only faults that could be shown with a failing case
+were kept, and the plan was changed as the table states. The error path was
+reviewed again after it changed, which gave rows R2-1 and R2-2, and the
+storage map once more after the first synthesis, which gave row R3-1. The last
+column names the test or run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A faulted response set only the faulted bit, but a head needed the
+       translated bit to be picked. The faulted head was never picked, its
+       slice ran out of entries, and in-order acceptance stopped the block.
+     - serious
+     - An entry is eligible when it is a head and responded, faulted or
+       not.
+     - testbench run faults, message model
+   * - DR-2
+     - An append read the tail of a one-entry flow in the cycle that the
+       tail was picked. The walk found no link and marked the flow empty,
+       the link went into a freed entry, and the new request never left.
+     - serious
+     - The append stage compares the old tail with the picks of the same
+       and the previous cycle. On a match the new entry is a head at once
+       and the walk does not empty the flow.
+     - protocol pipeline model, testbench run races
+   * - DR-3
+     - A QP's first request was translated and its second faulted. With
+       separate queues the error completion left while the DMA read request
+       still waited on ``dma_ready``.
+     - serious
+     - One release queue per slice in pick order carries both kinds, and
+       the arbiter holds a release while an earlier one of its QP waits on
+       the other output.
+     - testbench run faults, scoreboard of every run
+   * - DR-4
+     - The pick learned a release's kind only from the row it read, so a
+       full error queue stalled every flow of the slice.
+     - serious
+     - A per-entry to-error bit is set by a fault, by an append to a flow
+       in error and along the walk, so the pick knows the kind. The stall
+       that remained is fixed by R2-2.
+     - testbench run backpressure
+   * - DR-5
+     - With ``xlt_req_ready`` low and entry credits left, tags kept
+       returning into a full request queue. A tag was dropped, and its
+       request and entry were lost.
+     - serious
+     - Dispatch also holds a credit for the translation request queue that
+       counts the tags in flight.
+     - testbench run backpressure
+   * - DR-6
+     - After a core reset alone, an entry that had waited on a miss was
+       reused, and the stale response landed in it with another QP's
+       address.
+     - serious
+     - The translation unit shares the core reset and sends no response
+       for an earlier request. A response to an entry that is not waiting
+       is dropped and counted. An epoch in the tag was not taken, because
+       it needs a register that survives the reset and a reset of both
+       domains still defeats it. The integration notes state the residual.
+     - testbench run resets
+   * - DR-7
+     - A ring write of a clear arrived during a core reset. The node took
+       the frame and the command was lost without a sign.
+     - serious
+     - The node sets a status in every addressed frame and returns a
+       command it cannot deliver as not taken, for the master to repeat.
+     - testbench run resets
+   * - DR-8
+     - A head held by a miss while more than half the age range was
+       accepted compared as the youngest, and its slice was passed over
+       until the count wrapped.
+     - minor
+     - Age distances are clamped to a quarter of the 16-bit range.
+     - testbench run age
+   * - DR-9
+     - The reset synchronizers used the kit's asynchronous-reset flip-flop,
+       which has no scan version, so they could not be scanned.
+     - minor
+     - Reset synchronizers are plain flip-flops, and only the first stage
+       of each synchronizer stays off the chains.
+     - scan insertion report of each level
+   * - DR-10
+     - The busiest spine cut carried about 960 signals with separate error
+       buses. A 45 um spine then filled 78% of the M4 and M6 tracks after
+       the kit's routing adjustment.
+     - serious
+     - The error buses were merged into the release buses, which leaves
+       about 810 signals, and the spine is planned at 50 um. The
+       specification keeps the count bus by bus.
+     - first top placement
+   * - DR-11
+     - With ``dma_ready`` captured in a flip-flop, the arbiter granted on
+       the previous cycle's ready and overwrote a descriptor when the sink
+       dropped ready. The error output had the same fault.
+     - serious
+     - Both outputs end in a two-entry buffer. The raw ready only pops it,
+       and the arbiter grants on its registered room.
+     - testbench run random, testbench run workload
+   * - DR-12
+     - Every register-file input needs 63 ps of hold at the fast corner,
+       and hundreds of such paths per slice would fill the macro channels
+       with hold buffers.
+     - minor
+     - The macros' clock pins are planned about 50 ps early, and the
+       channels keep room for the hold buffers that remain.
+     - clock tree run of the slice
+   * - DR-13
+     - The latency table showed ``dma_valid`` in the cycle of the grant,
+       but it rises one cycle later.
+     - minor
+     - The table was corrected to 8 cycles against the limit of 10.
+     - testbench run head_latency
+   * - R2-1
+     - An append met the pick of its flow's faulted tail. The new entry
+       became a head without the flow's error and left as a DMA read
+       request after its QP's error completion.
+     - serious
+     - On a match with a faulted or to-error pick the new entry takes
+       to-error, and the flow's error bit is written no later than its
+       empty mark.
+     - protocol pipeline model, testbench run races
+   * - R2-2
+     - With ``err_ready`` held low, an error completion at the head of a
+       slice's shared release queue stopped the DMA read requests of every
+       healthy QP of that slice.
+     - serious
+     - An error completion is picked only with an error credit, which
+       reserves its slot in the top's error path.
+     - testbench run backpressure
+   * - R3-1
+     - The second flow-state macro was planned as a head table, but the
+       per-entry head bits already mark each head and the expected sequence
+       number had no reader. The macro did no work, while 2,048 flip-flops
+       held each entry's flow number for the walk.
+     - minor
+     - The macro holds each entry's flow number, written at allocation and
+       read with the descriptor at the pick. An entry is written again no
+       earlier than three cycles after its pick, so the walk always reads
+       the flow of the entry it picked.
+     - testbench runs races and random

@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. index.rst : list of the Rodingite-ROB documents
+.. ===========================================================================
+
+=======================
+Rodingite-ROB documents
+=======================
+
+The block is described by the documents listed below, in the order in which
+a reader new to it would take them.
+
+===================================  ========================================
+Document                             Content
+===================================  ========================================
+Rodingite-ROB specification          design, storage, clocks and resets,
+                                     pipelines, floorplan, timing plan, scan
+                                     and the ECO revision
+Rodingite-ROB interface datasheet    ports, fields, registers, resets and
+                                     ordering rules of the block and slice
+Rodingite-ROB integration notes      what chip integration supplies and
+                                     receives
+Rodingite-ROB design review          findings of the plan's review, their
+                                     fixes and the tests that cover them
+===================================  ========================================

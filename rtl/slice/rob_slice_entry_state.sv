@@ -1,0 +1,79 @@
+// ==========================================================================
+// rob_slice_entry_state.sv : per-entry state bit vectors
+// ==========================================================================
+
+module rob_slice_entry_state
+  import rob_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Allocation
+  input  logic                  alloc_valid,
+  input  logic [ENTRY_BITS-1:0] alloc_entry,
+
+  // Append
+  input  logic                  append_valid,
+  input  logic [ENTRY_BITS-1:0] append_entry,
+  input  logic                  append_head,
+  input  logic                  append_error,
+  input  logic                  link_valid,
+  input  logic [ENTRY_BITS-1:0] link_entry,
+
+  // Response
+  input  logic                  response_valid,
+  input  logic [ENTRY_BITS-1:0] response_entry,
+  input  logic                  response_fault,
+
+  // Retire of the entry picked in the last cycle, and chain walk
+  input  logic [ENTRIES-1:0]    retire_select,
+  input  logic                  walk_valid,
+  input  logic [ENTRY_BITS-1:0] walk_entry,
+  input  logic                  walk_error,
+
+  output logic [ENTRIES-1:0]    allocated,
+  output logic [ENTRIES-1:0]    responded,
+  output logic [ENTRIES-1:0]    faulted,
+  output logic [ENTRIES-1:0]    to_error,
+  output logic [ENTRIES-1:0]    linked,
+  output logic [ENTRIES-1:0]    ready
+);
+
+  logic [ENTRIES-1:0] head;
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] append_select;
+  logic [ENTRIES-1:0] link_select;
+  logic [ENTRIES-1:0] response_select;
+  logic [ENTRIES-1:0] walk_select;
+
+  // Decoders
+  assign alloc_select    = {ENTRIES{alloc_valid}} & (ENTRIES'(1) << alloc_entry);
+  assign append_select   = {ENTRIES{append_valid}} & (ENTRIES'(1) << append_entry);
+  assign link_select     = {ENTRIES{link_valid}} & (ENTRIES'(1) << link_entry);
+  assign response_select = {ENTRIES{response_valid}} & (ENTRIES'(1) << response_entry);
+  assign walk_select     = {ENTRIES{walk_valid}} & (ENTRIES'(1) << walk_entry);
+
+  // Occupancy and head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      head      <= '0;
+    end else begin
+      allocated <= (allocated | alloc_select) & ~retire_select;
+      head      <= (head & ~retire_select) | (append_select & {ENTRIES{append_head}}) | walk_select;
+    end
+  end
+
+  // Cleared at allocation, so these need no reset
+  always_ff @(posedge clk) begin
+    responded <= (responded & ~alloc_select) | response_select;
+    faulted   <= (faulted & ~alloc_select) | (response_select & {ENTRIES{response_fault}});
+    linked    <= (linked & ~alloc_select) | link_select;
+    to_error  <= (to_error & ~alloc_select) | (append_select & {ENTRIES{append_error}}) | (walk_select & {ENTRIES{walk_error}});
+  end
+
+  // A picked entry keeps its head bit for one cycle and is masked here by the
+  // registered one-hot pick, which keeps any decoder off the path to the next pick
+  assign ready = head & responded & ~retire_select;
+
+endmodule
