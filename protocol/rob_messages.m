@@ -1,0 +1,495 @@
+-- ==========================================================================
+-- rob_messages.m : message model of the ordered release buffer
+-- ==========================================================================
+
+-- --------------------------------------------------------------------------
+-- Sizes and variants
+-- --------------------------------------------------------------------------
+
+const
+  FLOWS         : 2;
+  ENTRIES       : 3;
+  SEQ_MOD       : 4;
+  REL_CREDITS   : 2;
+  ERR_CREDITS   : 1;
+  DMA_SLOTS     : 2;
+  PEND_SLOTS    : 2;
+
+  -- Error completions reserve a slot of the error queue when picked.
+  ERROR_CREDIT  : true;
+
+  -- A clear waits until no error completion of the slice is in the top.
+  CLEAR_WAITS   : true;
+
+type
+  flow_t  : scalarset(FLOWS);
+  entry_t : scalarset(ENTRIES);
+  seq_t   : 0..SEQ_MOD-1;
+
+  request_t : record
+    flow : flow_t;
+    seq  : seq_t;
+  end;
+
+  release_t : record
+    flow    : flow_t;
+    seq     : seq_t;
+    addr    : request_t;
+    errored : boolean;
+    faulted : boolean;
+  end;
+
+  entry_state_t : record
+    allocated : boolean;
+    responded : boolean;
+    faulted   : boolean;
+    to_error  : boolean;
+    head      : boolean;
+    linked    : boolean;
+    next      : entry_t;
+    owner     : request_t;
+    addr      : request_t;
+  end;
+
+  flow_state_t : record
+    busy  : boolean;
+    in_error : boolean;
+    tail  : entry_t;
+  end;
+
+  translation_t : record
+    valid : boolean;
+    entry : entry_t;
+    va    : request_t;
+  end;
+
+var
+  -- top
+  seq_next      : array[flow_t] of seq_t;
+  entry_credits : 0..ENTRIES;
+  alloc_count   : 0..1;
+  alloc_message : request_t;
+  pend_count    : 0..PEND_SLOTS;
+  pend          : array[0..PEND_SLOTS-1] of request_t;
+  tag_count     : 0..1;
+  tag_message   : entry_t;
+  translations  : array[entry_t] of translation_t;
+  rel_count     : 0..REL_CREDITS;
+  rel_queue     : array[0..REL_CREDITS-1] of release_t;
+  dma_count     : 0..DMA_SLOTS;
+  dma_queue     : array[0..DMA_SLOTS-1] of release_t;
+  err_count     : 0..ERR_CREDITS;
+  err_queue     : array[0..ERR_CREDITS-1] of release_t;
+
+  -- slice
+  entries       : array[entry_t] of entry_state_t;
+  flows         : array[flow_t] of flow_state_t;
+  rel_credits   : 0..REL_CREDITS;
+  err_credits   : 0..ERR_CREDITS;
+
+  -- checker
+  outstanding   : array[flow_t] of 0..SEQ_MOD-1;
+  pick_seq      : array[flow_t] of seq_t;
+  port_seq      : array[flow_t] of seq_t;
+  ghost_error   : array[flow_t] of boolean;
+  tainted       : array[flow_t] of boolean;
+  err_stalled   : boolean;
+
+-- --------------------------------------------------------------------------
+-- Helpers
+-- --------------------------------------------------------------------------
+
+function next_seq(s : seq_t) : seq_t;
+begin
+  if s = SEQ_MOD-1 then return 0; else return s+1; endif;
+end;
+
+
+function dma_holds_flow(f : flow_t) : boolean;
+begin
+  for i : 0..DMA_SLOTS-1 do
+    if i < dma_count & dma_queue[i].flow = f then return true; endif;
+  endfor;
+  return false;
+end;
+
+function free_entries() : 0..ENTRIES;
+var n : 0..ENTRIES;
+begin
+  n := 0;
+  for e : entry_t do
+    if !entries[e].allocated then n := n+1; endif;
+  endfor;
+  return n;
+end;
+
+function queued_errors() : 0..REL_CREDITS;
+var n : 0..REL_CREDITS;
+begin
+  n := 0;
+  for i : 0..REL_CREDITS-1 do
+    if i < rel_count & rel_queue[i].errored then n := n+1; endif;
+  endfor;
+  return n;
+end;
+
+function held_by(f : flow_t) : 0..ENTRIES+REL_CREDITS+DMA_SLOTS+ERR_CREDITS;
+var n : 0..ENTRIES+REL_CREDITS+DMA_SLOTS+ERR_CREDITS;
+begin
+  n := 0;
+  for e : entry_t do
+    if entries[e].allocated & entries[e].owner.flow = f then n := n+1; endif;
+  endfor;
+  for i : 0..REL_CREDITS-1 do
+    if i < rel_count & rel_queue[i].flow = f then n := n+1; endif;
+  endfor;
+  for i : 0..DMA_SLOTS-1 do
+    if i < dma_count & dma_queue[i].flow = f then n := n+1; endif;
+  endfor;
+  for i : 0..ERR_CREDITS-1 do
+    if i < err_count & err_queue[i].flow = f then n := n+1; endif;
+  endfor;
+  return n;
+end;
+
+procedure clear_entry(e : entry_t);
+begin
+  entries[e].allocated := false;
+  entries[e].responded := false;
+  entries[e].faulted   := false;
+  entries[e].to_error  := false;
+  entries[e].head      := false;
+  entries[e].linked    := false;
+  undefine entries[e].next;
+  undefine entries[e].owner;
+  undefine entries[e].addr;
+end;
+
+function errors_in_top() : boolean;
+begin
+  return queued_errors() > 0 | err_count > 0;
+end;
+
+procedure port_transfer(r : release_t);
+begin
+  assert r.seq = port_seq[r.flow] "order at the outputs";
+  assert r.errored | r.addr.flow = r.flow & r.addr.seq = r.seq "DMA read carries its own address";
+  port_seq[r.flow] := next_seq(port_seq[r.flow]);
+  outstanding[r.flow] := outstanding[r.flow] - 1;
+end;
+
+-- --------------------------------------------------------------------------
+-- Start
+-- --------------------------------------------------------------------------
+
+-- The error output either works or stalls for good, fixed from reset, so
+-- that no path can leave the stalled mode.
+ruleset stalled : boolean do
+startstate
+begin
+  for f : flow_t do
+    seq_next[f] := 0;
+    flows[f].busy := false;
+    flows[f].in_error := false;
+    undefine flows[f].tail;
+    outstanding[f] := 0;
+    pick_seq[f] := 0;
+    port_seq[f] := 0;
+    ghost_error[f] := false;
+    tainted[f] := false;
+  endfor;
+  for e : entry_t do
+    clear_entry(e);
+    translations[e].valid := false;
+    undefine translations[e].entry;
+    undefine translations[e].va;
+  endfor;
+  entry_credits := ENTRIES;
+  alloc_count := 0;
+  undefine alloc_message;
+  pend_count := 0;
+  undefine pend;
+  tag_count := 0;
+  undefine tag_message;
+  rel_count := 0;
+  undefine rel_queue;
+  dma_count := 0;
+  undefine dma_queue;
+  err_count := 0;
+  undefine err_queue;
+  rel_credits := REL_CREDITS;
+  err_credits := ERR_CREDITS;
+  err_stalled := stalled;
+end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Top: acceptance and dispatch
+-- --------------------------------------------------------------------------
+
+ruleset f : flow_t do
+  rule "accept work request"
+    outstanding[f] < SEQ_MOD-1 & entry_credits > 0 & alloc_count = 0 & pend_count < PEND_SLOTS
+  ==>
+  begin
+    alloc_message.flow := f;
+    alloc_message.seq := seq_next[f];
+    alloc_count := 1;
+    pend[pend_count] := alloc_message;
+    pend_count := pend_count + 1;
+    seq_next[f] := next_seq(seq_next[f]);
+    entry_credits := entry_credits - 1;
+    outstanding[f] := outstanding[f] + 1;
+  end;
+endruleset;
+
+rule "tag returns"
+  tag_count = 1
+==>
+var e : entry_t;
+begin
+  e := tag_message;
+  if pend_count = 0 then error "tag without a pending request"; endif;
+  if translations[e].valid then error "tag of an entry already in translation"; endif;
+  translations[e].valid := true;
+  translations[e].entry := e;
+  translations[e].va := pend[0];
+  for i : 0..PEND_SLOTS-2 do pend[i] := pend[i+1]; endfor;
+  undefine pend[PEND_SLOTS-1];
+  pend_count := pend_count - 1;
+  tag_count := 0;
+  undefine tag_message;
+end;
+
+-- --------------------------------------------------------------------------
+-- Slice: allocation and append
+-- --------------------------------------------------------------------------
+
+rule "allocation without a free entry"
+  alloc_count = 1 & free_entries() = 0
+==>
+begin
+  error "allocation without a free entry";
+end;
+
+ruleset e : entry_t do
+  rule "allocate and append"
+    alloc_count = 1 & !entries[e].allocated & tag_count = 0
+  ==>
+  var f : flow_t;
+  begin
+    f := alloc_message.flow;
+    entries[e].allocated := true;
+    entries[e].owner := alloc_message;
+    entries[e].to_error := flows[f].in_error;
+    if flows[f].busy then
+      if entries[flows[f].tail].linked then error "append to a linked tail"; endif;
+      entries[flows[f].tail].linked := true;
+      entries[flows[f].tail].next := e;
+    else
+      entries[e].head := true;
+      flows[f].busy := true;
+    endif;
+    flows[f].tail := e;
+    tag_message := e;
+    tag_count := 1;
+    alloc_count := 0;
+    undefine alloc_message;
+  end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Translation unit and responses
+-- --------------------------------------------------------------------------
+
+ruleset t : entry_t; fault : boolean do
+  rule "translation response"
+    translations[t].valid
+  ==>
+  var e : entry_t;
+  begin
+    e := translations[t].entry;
+    if !entries[e].allocated | entries[e].responded then
+      error "own response finds its entry not waiting";
+    endif;
+    assert entries[e].owner = translations[t].va "response lands in its own entry";
+    entries[e].responded := true;
+    entries[e].faulted := fault;
+    if fault then
+      tainted[entries[e].owner.flow] := true;
+    else
+      entries[e].addr := translations[t].va;
+    endif;
+    translations[t].valid := false;
+    undefine translations[t].entry;
+    undefine translations[t].va;
+  end;
+endruleset;
+
+-- A stray response is dropped and changes nothing.
+ruleset e : entry_t do
+  rule "stray response"
+    !entries[e].allocated | entries[e].responded
+  ==>
+  begin
+  end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Slice: pick and chain walk
+-- --------------------------------------------------------------------------
+
+ruleset e : entry_t do
+  rule "pick"
+    entries[e].allocated & entries[e].head & entries[e].responded & rel_credits > 0 &
+    !(ERROR_CREDIT & (entries[e].faulted | entries[e].to_error) & err_credits = 0)
+  ==>
+  var f : flow_t; r : release_t; n : entry_t; is_error : boolean;
+  begin
+    f := entries[e].owner.flow;
+    is_error := entries[e].faulted | entries[e].to_error;
+
+    -- checks
+    assert entries[e].owner.seq = pick_seq[f] "pick order";
+    assert is_error = (entries[e].faulted | ghost_error[f]) "fault rule";
+    for t : entry_t do
+      assert !(translations[t].valid & translations[t].entry = e) "entry freed before its own response";
+    endfor;
+    pick_seq[f] := next_seq(pick_seq[f]);
+    if entries[e].faulted then ghost_error[f] := true; endif;
+
+    -- release
+    r.flow := f;
+    r.seq := entries[e].owner.seq;
+    r.errored := is_error;
+    r.faulted := entries[e].faulted;
+    if is_error then undefine r.addr; else r.addr := entries[e].addr; endif;
+    rel_queue[rel_count] := r;
+    rel_count := rel_count + 1;
+    rel_credits := rel_credits - 1;
+    if ERROR_CREDIT & is_error then err_credits := err_credits - 1; endif;
+
+    -- walk
+    if entries[e].linked then
+      n := entries[e].next;
+      entries[n].head := true;
+      entries[n].to_error := entries[n].to_error | is_error;
+    else
+      flows[f].busy := false;
+      undefine flows[f].tail;
+    endif;
+    flows[f].in_error := flows[f].in_error | is_error;
+
+    clear_entry(e);
+    entry_credits := entry_credits + 1;
+  end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Top: release arbiter and outputs
+-- --------------------------------------------------------------------------
+
+rule "arbiter grant"
+  rel_count > 0 &
+  (rel_queue[0].errored -> err_count < ERR_CREDITS) &
+  (!rel_queue[0].errored -> dma_count < DMA_SLOTS)
+==>
+begin
+  if rel_queue[0].errored then
+    err_queue[err_count] := rel_queue[0];
+    err_count := err_count + 1;
+  else
+    dma_queue[dma_count] := rel_queue[0];
+    dma_count := dma_count + 1;
+  endif;
+  for i : 0..REL_CREDITS-2 do rel_queue[i] := rel_queue[i+1]; endfor;
+  undefine rel_queue[REL_CREDITS-1];
+  rel_count := rel_count - 1;
+  rel_credits := rel_credits + 1;
+end;
+
+rule "error completion blocks the release queue"
+  ERROR_CREDIT & rel_count > 0 & rel_queue[0].errored & err_count = ERR_CREDITS
+==>
+begin
+  error "error queue full although the completion holds a credit";
+end;
+
+rule "dma transfer"
+  dma_count > 0
+==>
+begin
+  port_transfer(dma_queue[0]);
+  for i : 0..DMA_SLOTS-2 do dma_queue[i] := dma_queue[i+1]; endfor;
+  undefine dma_queue[DMA_SLOTS-1];
+  dma_count := dma_count - 1;
+end;
+
+-- An error completion waits while a DMA read of its own flow is still queued.
+rule "error transfer"
+  err_count > 0 & !err_stalled & !dma_holds_flow(err_queue[0].flow)
+==>
+begin
+  port_transfer(err_queue[0]);
+  for i : 0..ERR_CREDITS-1 do
+    if i < ERR_CREDITS-1 then err_queue[i] := err_queue[i+1]; endif;
+  endfor;
+  undefine err_queue[ERR_CREDITS-1];
+  err_count := err_count - 1;
+  if ERROR_CREDIT then err_credits := err_credits + 1; endif;
+end;
+
+-- --------------------------------------------------------------------------
+-- Ring: flow error clear
+-- --------------------------------------------------------------------------
+
+ruleset f : flow_t do
+  rule "flow clear"
+    true
+  ==>
+  begin
+    if !flows[f].busy & !(CLEAR_WAITS & errors_in_top()) then
+      flows[f].in_error := false;
+      ghost_error[f] := false;
+      tainted[f] := false;
+    endif;
+  end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Properties
+-- --------------------------------------------------------------------------
+
+invariant "one head per flow"
+  forall f : flow_t do
+    forall a : entry_t do forall b : entry_t do
+      (a != b & entries[a].allocated & entries[b].allocated & entries[a].head & entries[b].head)
+        -> entries[a].owner.flow != entries[b].owner.flow
+    endforall endforall
+  endforall;
+
+invariant "busy flow holds an entry"
+  forall f : flow_t do
+    flows[f].busy = exists e : entry_t do entries[e].allocated & entries[e].owner.flow = f endexists
+  endforall;
+
+invariant "entry credits conserved"
+  entry_credits + alloc_count + (ENTRIES - free_entries()) = ENTRIES;
+
+invariant "release credits conserved"
+  rel_credits + rel_count = REL_CREDITS;
+
+invariant "error credits conserved"
+  ERROR_CREDIT -> err_credits + err_count + queued_errors() = ERR_CREDITS;
+
+invariant "every request held once"
+  forall f : flow_t do
+    outstanding[f] =
+      (alloc_count = 1 & alloc_message.flow = f ? 1 : 0) + held_by(f)
+  endforall;
+
+liveness "every request leaves"
+  err_stalled | forall f : flow_t do outstanding[f] = 0 endforall;
+
+liveness "stalled error output leaves healthy flows running"
+  !err_stalled | forall f : flow_t do tainted[f] | outstanding[f] = 0 endforall;

@@ -1,0 +1,428 @@
+-- ==========================================================================
+-- rob_pipeline.m : cycle model of the slice pipelines
+-- ==========================================================================
+
+-- --------------------------------------------------------------------------
+-- Sizes and variants
+-- --------------------------------------------------------------------------
+
+const
+  FLOWS          : 2;
+  ENTRIES        : 3;
+  SEQ_MOD        : 4;
+  REL_CREDITS    : 2;
+  ERR_CREDITS    : 1;
+
+  -- An append that meets the pick of its old tail takes the to-error bit
+  -- of the picked entry.
+  MATCH_TO_ERROR : true;
+
+  -- Cycles from the walk (empty mark) to the write of the flow error bit.
+  ERROR_DELAY    : 0;
+
+  -- A clear waits until every error credit is home.
+  CLEAR_WAITS    : true;
+
+type
+  flow_t  : scalarset(FLOWS);
+  entry_t : scalarset(ENTRIES);
+  seq_t   : 0..SEQ_MOD-1;
+
+  request_t : record
+    flow : flow_t;
+    seq  : seq_t;
+  end;
+
+  entry_state_t : record
+    allocated : boolean;
+    responded : boolean;
+    faulted   : boolean;
+    to_error  : boolean;
+    head      : boolean;
+    linked    : boolean;
+    next      : entry_t;
+    owner     : request_t;
+    addr      : request_t;
+  end;
+
+  flow_state_t : record
+    busy     : boolean;
+    in_error : boolean;
+    tail     : entry_t;
+  end;
+
+  append_stage_t : record
+    valid    : boolean;
+    flow     : flow_t;
+    entry    : entry_t;
+    old_tail : entry_t;
+  end;
+
+  walk_stage_t : record
+    valid   : boolean;
+    flow    : flow_t;
+    entry   : entry_t;
+    linked  : boolean;
+    next    : entry_t;
+    errored : boolean;
+    matched : boolean;
+  end;
+
+  error_stage_t : record
+    valid : boolean;
+    flow  : flow_t;
+  end;
+
+  translation_t : record
+    valid : boolean;
+    va    : request_t;
+  end;
+
+var
+  -- slice
+  entries       : array[entry_t] of entry_state_t;
+  flows         : array[flow_t] of flow_state_t;
+  append        : append_stage_t;
+  walk          : walk_stage_t;
+  error_write   : error_stage_t;
+  entry_freed   : boolean;
+  rel_credits   : 0..REL_CREDITS;
+  err_credits   : 0..ERR_CREDITS;
+
+  -- top and translation unit
+  entry_credits : 0..ENTRIES;
+  seq_next      : array[flow_t] of seq_t;
+  translations  : array[entry_t] of translation_t;
+
+  -- checker
+  pick_seq      : array[flow_t] of seq_t;
+  ghost_error   : array[flow_t] of boolean;
+  tainted       : array[flow_t] of boolean;
+  err_stalled   : boolean;
+
+-- --------------------------------------------------------------------------
+-- Helpers
+-- --------------------------------------------------------------------------
+
+function next_seq(s : seq_t) : seq_t;
+begin
+  if s = SEQ_MOD-1 then return 0; else return s+1; endif;
+end;
+
+function eligible(e : entry_t) : boolean;
+begin
+  return entries[e].allocated & entries[e].head & entries[e].responded & rel_credits > 0 &
+         !((entries[e].faulted | entries[e].to_error) & err_credits = 0);
+end;
+
+function any_eligible() : boolean;
+begin
+  return exists e : entry_t do eligible(e) endexists;
+end;
+
+function waiting(e : entry_t) : boolean;
+begin
+  return entries[e].allocated & !entries[e].responded;
+end;
+
+function used_entries() : 0..ENTRIES;
+var n : 0..ENTRIES;
+begin
+  n := 0;
+  for e : entry_t do
+    if entries[e].allocated then n := n+1; endif;
+  endfor;
+  return n;
+end;
+
+procedure clear_entry(e : entry_t);
+begin
+  entries[e].allocated := false;
+  entries[e].responded := false;
+  entries[e].faulted   := false;
+  entries[e].to_error  := false;
+  entries[e].head      := false;
+  entries[e].linked    := false;
+  undefine entries[e].next;
+  undefine entries[e].owner;
+  undefine entries[e].addr;
+end;
+
+-- --------------------------------------------------------------------------
+-- Clock edge
+-- --------------------------------------------------------------------------
+
+procedure clock(do_alloc : boolean; alloc_flow : flow_t; alloc_entry : entry_t;
+                do_clear : boolean; clear_flow : flow_t;
+                do_pick : boolean; pick_entry : entry_t);
+var
+  now           : array[flow_t] of flow_state_t;
+  was           : array[entry_t] of entry_state_t;
+  f             : flow_t;
+  pick_error    : boolean;
+  match_same    : boolean;
+  match_prev    : boolean;
+  clear_applied : boolean;
+  next_walk     : walk_stage_t;
+  next_append   : append_stage_t;
+  next_error    : error_stage_t;
+begin
+  now := flows;
+  was := entries;
+  undefine next_walk;
+  next_walk.valid := false;
+  undefine next_append;
+  next_append.valid := false;
+  undefine next_error;
+  next_error.valid := false;
+
+  -- race compare of the append stage
+  match_same := false;
+  match_prev := false;
+  if append.valid & now[append.flow].busy then
+    match_same := do_pick & pick_entry = append.old_tail;
+    match_prev := walk.valid & walk.entry = append.old_tail;
+  endif;
+
+  -- pick
+  if do_pick then
+    f := was[pick_entry].owner.flow;
+    pick_error := was[pick_entry].faulted | was[pick_entry].to_error;
+    assert was[pick_entry].owner.seq = pick_seq[f] "release order";
+    assert pick_error = (was[pick_entry].faulted | ghost_error[f]) "fault rule";
+    assert pick_error | was[pick_entry].addr = was[pick_entry].owner "release carries its own address";
+    assert !translations[pick_entry].valid "entry freed before its own response";
+    pick_seq[f] := next_seq(pick_seq[f]);
+    if was[pick_entry].faulted then ghost_error[f] := true; endif;
+
+    rel_credits := rel_credits - 1;
+    if pick_error then err_credits := err_credits - 1; endif;
+
+    next_walk.valid := true;
+    next_walk.flow := f;
+    next_walk.entry := pick_entry;
+    next_walk.linked := was[pick_entry].linked;
+    if was[pick_entry].linked then next_walk.next := was[pick_entry].next; endif;
+    next_walk.errored := pick_error;
+    next_walk.matched := match_same;
+    clear_entry(pick_entry);
+  endif;
+
+  -- chain walk
+  if walk.valid then
+    if walk.linked then
+      if !was[walk.next].allocated then error "walk reaches a free entry"; endif;
+      entries[walk.next].head := true;
+      entries[walk.next].to_error := entries[walk.next].to_error | walk.errored;
+    elsif !(walk.matched | match_prev) then
+      flows[walk.flow].busy := false;
+      undefine flows[walk.flow].tail;
+    endif;
+    if walk.errored then
+      if ERROR_DELAY = 0 then
+        flows[walk.flow].in_error := true;
+      else
+        next_error.valid := true;
+        next_error.flow := walk.flow;
+      endif;
+    endif;
+  endif;
+
+  -- flow clear
+  clear_applied := false;
+  if do_clear then
+    if !now[clear_flow].busy & !(CLEAR_WAITS & err_credits < ERR_CREDITS) then
+      clear_applied := true;
+      flows[clear_flow].in_error := false;
+      ghost_error[clear_flow] := false;
+      tainted[clear_flow] :=
+        exists e : entry_t do
+          was[e].allocated & was[e].faulted & was[e].owner.flow = clear_flow
+        endexists;
+    endif;
+  endif;
+
+  -- delayed error write
+  if error_write.valid then
+    flows[error_write.flow].in_error := true;
+  endif;
+
+  -- append stage: link, or head at once
+  if append.valid then
+    f := append.flow;
+    entries[append.entry].to_error :=
+      (now[f].in_error & !(clear_applied & clear_flow = f)) |
+      (MATCH_TO_ERROR & match_same & pick_error) |
+      (MATCH_TO_ERROR & match_prev & walk.errored);
+    if walk.valid & walk.linked & walk.next = append.entry then
+      error "walk and append write one entry";
+    endif;
+    if now[f].busy & !(match_same | match_prev) then
+      if was[append.old_tail].linked then error "append to a linked tail"; endif;
+      if !was[append.old_tail].allocated then error "append to a free tail"; endif;
+      entries[append.old_tail].linked := true;
+      entries[append.old_tail].next := append.entry;
+    else
+      if walk.valid & walk.flow = f & !walk.linked & !(walk.matched | match_prev) then
+        error "walk empties a flow that gains a head";
+      endif;
+      entries[append.entry].head := true;
+      flows[f].busy := true;
+    endif;
+    flows[f].tail := append.entry;
+  endif;
+
+  -- allocation, tail read with bypass
+  if do_alloc then
+    if was[alloc_entry].allocated then error "allocation of a used entry"; endif;
+    entries[alloc_entry].allocated := true;
+    entries[alloc_entry].owner.flow := alloc_flow;
+    entries[alloc_entry].owner.seq := seq_next[alloc_flow];
+    translations[alloc_entry].valid := true;
+    translations[alloc_entry].va := entries[alloc_entry].owner;
+    seq_next[alloc_flow] := next_seq(seq_next[alloc_flow]);
+    entry_credits := entry_credits - 1;
+
+    next_append.valid := true;
+    next_append.flow := alloc_flow;
+    next_append.entry := alloc_entry;
+    if append.valid & append.flow = alloc_flow then
+      next_append.old_tail := append.entry;
+    elsif !isundefined(now[alloc_flow].tail) then
+      next_append.old_tail := now[alloc_flow].tail;
+    endif;
+  endif;
+
+  -- entry credit
+  if entry_freed then entry_credits := entry_credits + 1; endif;
+  entry_freed := do_pick;
+
+  append := next_append;
+  walk := next_walk;
+  error_write := next_error;
+end;
+
+-- --------------------------------------------------------------------------
+-- Start
+-- --------------------------------------------------------------------------
+
+-- The error output either works or stalls for good, fixed from reset, so
+-- that no path can leave the stalled mode.
+ruleset stalled : boolean do
+startstate
+begin
+  for e : entry_t do
+    clear_entry(e);
+    translations[e].valid := false;
+    undefine translations[e].va;
+  endfor;
+  for f : flow_t do
+    flows[f].busy := false;
+    flows[f].in_error := false;
+    undefine flows[f].tail;
+    seq_next[f] := 0;
+    pick_seq[f] := 0;
+    ghost_error[f] := false;
+    tainted[f] := false;
+  endfor;
+  undefine append;
+  append.valid := false;
+  undefine walk;
+  walk.valid := false;
+  undefine error_write;
+  error_write.valid := false;
+  entry_freed := false;
+  rel_credits := REL_CREDITS;
+  err_credits := ERR_CREDITS;
+  entry_credits := ENTRIES;
+  err_stalled := stalled;
+end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- One cycle, all inputs at once
+-- --------------------------------------------------------------------------
+
+ruleset do_alloc : boolean; alloc_flow : flow_t; alloc_entry : entry_t;
+        do_clear : boolean; clear_flow : flow_t;
+        do_pick : boolean; pick_entry : entry_t do
+  rule "cycle"
+    (do_alloc -> entry_credits > 0 & !entries[alloc_entry].allocated) &
+    (do_clear -> flows[clear_flow].in_error | error_write.valid) &
+    (do_pick -> eligible(pick_entry)) &
+    (!do_pick -> !any_eligible())
+  ==>
+  begin
+    clock(do_alloc, alloc_flow, alloc_entry, do_clear, clear_flow, do_pick, pick_entry);
+  end;
+endruleset;
+
+-- --------------------------------------------------------------------------
+-- Inputs that commute with the cycle
+-- --------------------------------------------------------------------------
+
+-- A response touches only its own waiting entry, which no pipeline writes in
+-- the same fields, so it is taken between two edges.
+ruleset e : entry_t; fault : boolean do
+  rule "translation response"
+    translations[e].valid
+  ==>
+  begin
+    if !waiting(e) then error "own response finds its entry not waiting"; endif;
+    assert entries[e].owner = translations[e].va "response lands in its own entry";
+    entries[e].responded := true;
+    entries[e].faulted := fault;
+    if fault then
+      tainted[entries[e].owner.flow] := true;
+    else
+      entries[e].addr := translations[e].va;
+    endif;
+    translations[e].valid := false;
+    undefine translations[e].va;
+  end;
+endruleset;
+
+rule "release credit returns"
+  rel_credits < REL_CREDITS
+==>
+begin
+  rel_credits := rel_credits + 1;
+end;
+
+rule "error credit returns"
+  err_credits < ERR_CREDITS & !err_stalled
+==>
+begin
+  err_credits := err_credits + 1;
+end;
+
+-- --------------------------------------------------------------------------
+-- Properties
+-- --------------------------------------------------------------------------
+
+invariant "one head per flow"
+  forall a : entry_t do forall b : entry_t do
+    (a != b & entries[a].allocated & entries[b].allocated & entries[a].head & entries[b].head)
+      -> entries[a].owner.flow != entries[b].owner.flow
+  endforall endforall;
+
+invariant "busy flow holds a chain"
+  forall f : flow_t do
+    flows[f].busy =
+      ((exists e : entry_t do
+          entries[e].allocated & entries[e].owner.flow = f & !(append.valid & append.entry = e)
+        endexists) |
+       (walk.valid & walk.flow = f))
+  endforall;
+
+invariant "entry credits conserved"
+  entry_credits + (entry_freed ? 1 : 0) + used_entries() = ENTRIES;
+
+liveness "every request leaves"
+  err_stalled | forall e : entry_t do !entries[e].allocated endforall;
+
+liveness "stalled error output leaves healthy flows running"
+  !err_stalled |
+  forall f : flow_t do
+    tainted[f] | forall e : entry_t do !(entries[e].allocated & entries[e].owner.flow = f) endforall
+  endforall;
