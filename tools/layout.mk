@@ -1,0 +1,105 @@
+# ==========================================================================
+# layout.mk : floorplan, grid, placement and views with laypnr
+# ==========================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+LAYOUT_TOOL    ?= laypnr
+PICTURE_TOOL   ?= openroad
+BUILD_DIR      ?= build
+
+SLICE_DIR      ?= $(BUILD_DIR)/rob_slice
+SLICE_NETLIST  ?= $(BUILD_DIR)/rob_slice/synth/rob_slice.v
+SLICE_SDC      ?= constraints/rob_slice.sdc
+
+TOP_DIR        ?= $(BUILD_DIR)/rob_top
+TOP_NETLIST    ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
+TOP_SDC        ?= constraints/rob_top.sdc
+
+FLOW_COMMON    := $(filter-out %/picture.tcl,$(wildcard flow/common/*.tcl))
+SLICE_LEF      := $(SLICE_DIR)/views/rob_slice.lef
+SLICE_LIBS     := $(foreach corner,ss ff tt,$(SLICE_DIR)/views/rob_slice_$(corner).lib)
+
+# --------------------------------------------------------------------------
+# One session: $(1) design, $(2) its build folder, $(3) script, $(4) log
+# name, $(5) previous database, $(6) netlist, $(7) SDC, $(8) environment
+# --------------------------------------------------------------------------
+
+define run_session
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "layout: $(1) $(4)"
+	@env FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) BUILD=$(abspath $(2)) \
+	  PREVIOUS_DB=$(abspath $(5)) NETLIST=$(abspath $(6)) SDC=$(abspath $(7)) $(8) \
+	  /usr/bin/time -f "%e s, %M kB" -o $(2)/logs/$(4).time \
+	  $(LAYOUT_TOOL) -exit $(3) > $(2)/logs/$(4).log 2>&1 \
+	  || { tail -40 $(2)/logs/$(4).log; rm -f $@; exit 1; }
+	@echo "layout: $(1) $(4) took `cat $(2)/logs/$(4).time`"
+endef
+
+# A stage sources its script and saves the database and its DEF
+define run_stage
+	@mkdir -p $(dir $@)
+	@printf 'source %s\nwrite_db %s\nwrite_def %s\n' \
+	  $(abspath $(2)) $(abspath $@) $(abspath $(@:.odb=.def)) > $(@:.odb=.run.tcl)
+	$(call run_session,$(1),$(dir $@),$(@:.odb=.run.tcl),$(notdir $(basename $@)),$(3),$(4),$(5),$(6))
+endef
+
+define draw_picture
+	@env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(abspath $(1)) PICTURE=$(abspath $@) $(2) \
+	  $(PICTURE_TOOL) -exit $(abspath flow/common/picture.tcl) > $(dir $@)../logs/picture.log 2>&1 \
+	  || { tail -20 $(dir $@)../logs/picture.log; exit 1; }
+endef
+
+.PHONY: slice-layout slice-views top-layout top-whatif
+
+# --------------------------------------------------------------------------
+# rob_slice
+# --------------------------------------------------------------------------
+
+slice-layout: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/reports/placed.png
+slice-views: $(SLICE_LEF) $(SLICE_LIBS)
+
+$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,rob_slice,flow/slice/floorplan.tcl,,$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/1_floorplan.odb flow/slice/pdn.tcl
+	$(call run_stage,rob_slice,flow/slice/pdn.tcl,$<,,$(SLICE_SDC))
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb flow/slice/place.tcl
+	$(call run_stage,rob_slice,flow/slice/place.tcl,$<,,$(SLICE_SDC))
+
+$(SLICE_DIR)/reports/placed.png: $(SLICE_DIR)/3_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(SLICE_DIR)/3_place.def)
+
+# The abstract, and one timing view per corner, each in a session of its
+# own so that no view mixes corners
+$(SLICE_LEF): $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/abstract.tcl),abstract,$<,,$(SLICE_SDC))
+
+$(SLICE_DIR)/views/rob_slice_%.lib: $(SLICE_DIR)/3_place.odb flow/slice/timing_view.tcl
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/timing_view.tcl),view_$*,$<,,$(SLICE_SDC),CORNER=$* VIEW=$(abspath $@))
+
+# --------------------------------------------------------------------------
+# rob_top
+# --------------------------------------------------------------------------
+
+TOP_ENV = BLOCK_LEFS=$(abspath $(SLICE_LEF)) BLOCK_LIBS=$(abspath $(SLICE_DIR)/views/rob_slice_ss.lib)
+
+top-layout: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/placed.png
+top-whatif: $(TOP_DIR)/4_whatif.odb
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIBS) flow/top/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,rob_top,flow/top/floorplan.tcl,,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pdn.tcl
+	$(call run_stage,rob_top,flow/top/pdn.tcl,$<,,$(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl
+	$(call run_stage,rob_top,flow/top/place.tcl,$<,,$(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/reports/placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
+	$(call draw_picture,$(TOP_DIR)/3_place.def,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000)
+
+$(TOP_DIR)/4_whatif.odb: $(TOP_DIR)/3_place.odb flow/top/whatif.tcl
+	$(call run_stage,rob_top,flow/top/whatif.tcl,$<,,$(TOP_SDC),$(TOP_ENV))

@@ -1,0 +1,88 @@
+# ==========================================================================
+# synth.mk : synthesis with gatesyn and equivalence with eqcheck
+# ==========================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+SYNTH_THREADS  ?= 4
+EQCHECK_WALL_S ?= 1800
+
+ASAP7_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS  := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS     := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+SLICE_RTL      := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL        := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+.PHONY: synth-slice synth-top eqcheck-slice equiv-slice
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth-slice: build/rob_slice/synth/rob_slice.v
+synth-top: build/rob_top/synth/rob_top.v
+
+build/rob_slice/synth/rob_slice.v: tools/synth.tcl $(SLICE_RTL) constraints/rob_slice.sdc constraints/rob_slice.func.sdc
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_slice constraints/rob_slice.func.sdc $(@D) $(SYNTH_THREADS) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
+	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> build/synth_counts.txt
+
+# The slice is a hardened block here, so it stays a black box
+build/rob_top/synth/rob_top.v: tools/synth.tcl $(TOP_RTL) constraints/rob_top.sdc constraints/rob_top.func.sdc
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_top constraints/rob_top.func.sdc $(@D) $(SYNTH_THREADS) rob_slice \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
+	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> build/synth_counts.txt
+
+# --------------------------------------------------------------------------
+# Equivalence of a slice netlist with the RTL
+# --------------------------------------------------------------------------
+
+# eqcheck refuses a path through a link and inputs in its working folder, so
+# it runs in the real folder with its inputs one level below.
+SLICE_EQ_NETLIST ?= build/rob_slice/synth/rob_slice.v
+SLICE_EQ_DIR     := $(or $(realpath build),$(abspath build))/rob_slice/eqcheck
+
+comma := ,
+space := $(subst ,, )
+quoted_libs = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(ASAP7_SS_LIBS) $(MACRO_LIBS),'$(lib)')))
+
+# scan_en is held low, and scan_out, which the RTL ties low, is taken off both
+# designs because scan insertion rewires it.
+define slice_eq_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'rob_slice'
+verilog_design2_top: 'rob_slice'
+liberty_files: [$(quoted_libs)]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(SYNTH_THREADS)
+budget_wall_s: $(EQCHECK_WALL_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export slice_eq_job
+
+# The project's make files call the rule by its neutral name
+equiv-slice: eqcheck-slice
+
+eqcheck-slice: build/rob_slice/synth/rob_slice.v
+	@rm -rf $(SLICE_EQ_DIR) && mkdir -p $(SLICE_EQ_DIR)/in
+	gatesyn ref --top rob_slice $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(SLICE_EQ_DIR)/in/ref.findings -o $(SLICE_EQ_DIR)/in/ref.v $(SLICE_RTL) > $(SLICE_EQ_DIR)/ref.log 2>&1
+	cp -r build/rob_slice/synth/stages $(SLICE_EQ_DIR)/in/stages
+	perl -0777 -pe 's/(module\s+rob_slice\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+	  $(SLICE_EQ_NETLIST) > $(SLICE_EQ_DIR)/in/net.v
+	printf '%s\n' "$$slice_eq_job" > $(SLICE_EQ_DIR)/job.yaml
+	cd $(SLICE_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep "Verdict" $(SLICE_EQ_DIR)/run.log
