@@ -1,0 +1,66 @@
+# ==========================================================================
+# Makefile : Rodingite-ROB build, simulation and sign-off
+# ==========================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all synth model sim signoff-early signoff ci
+.DELETE_ON_ERROR:
+
+all: synth
+
+include tools/synth.mk
+include tools/sim.mk
+-include tools/layout.mk
+
+# --------------------------------------------------------------------------
+# Synthesis, protocol models and simulation
+# --------------------------------------------------------------------------
+
+synth: synth-slice synth-top
+
+model:
+	protocol/run_models.sh
+
+sim: sim-rtl sim-verilator
+
+# --------------------------------------------------------------------------
+# Placed slice netlist for the equivalence check
+# --------------------------------------------------------------------------
+
+LEF_DIR              := $(FLOW_HOME)/platforms/asap7/lef
+PLACE_LEFS           := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                        $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+SLICE_PLACED_NETLIST := build/rob_slice/3_place.v
+
+$(SLICE_PLACED_NETLIST): build/rob_slice/3_place.odb
+	printf 'read_lef %s\n' $(PLACE_LEFS) > $(@D)/write_netlist.tcl
+	printf 'read_def %s\nwrite_verilog %s\n' $(<:.odb=.def) $@ >> $(@D)/write_netlist.tcl
+	openroad -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Constraints of both levels before routing
+signoff-early: synth
+	signoff run signoff/rob_slice.toml --early build/rob_slice/synth/rob_slice.v
+	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
+
+# Whole sign-off, slice first, since the top reads its report
+signoff:
+	signoff run signoff/rob_slice.toml
+	signoff run signoff/rob_top.toml
+
+# What continuous integration runs on every landing
+ci: synth
+	signoff run signoff/rob_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice
+	signoff run signoff/rob_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top
+	$(MAKE) slice-layout $(SLICE_PLACED_NETLIST)
+	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
+	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
+	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
+	python3 scripts/check_floorplan.py
