@@ -1,0 +1,174 @@
+# ==========================================================================
+# floorplan.tcl : rob_slice outline, macros, pins and taps
+# ==========================================================================
+
+source [file dirname [info script]]/../common/read_netlist.tcl
+source [file dirname [info script]]/../common/scan_swap.tcl
+source [file dirname [info script]]/../common/pins.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# The core is sized for 56% utilization after scan insertion, counting
+# every flip-flop at its scan version's area and the seven register files
+# (6 x 280.9 + 234.1 = 1,919.5 um2), at 1.6 wide to 1 high. The netlist of
+# 14,189 cells and 2,477 flip-flops has 2,002.2 um2 of cells with scan, so
+# 3,921.7 um2 / 0.56 = 7,003 um2 gives a core of 105.840 x 66.420 um
+# (55.8%). The die is the core, so the edge rails line up with the rows of
+# the top beside the slice.
+set utilization  0.56
+set aspect_ratio 1.6
+set macro_area   1919.5
+set cell_area    [expr {[scan_inserted_area $block] + $macro_area}]
+set core_area    [expr {$cell_area / $utilization}]
+
+# Width on a 0.432 um step (8 sites, 9 M5 tracks), height on two rows
+set core_width  [expr {0.432 * round(sqrt($core_area * $aspect_ratio) / 0.432)}]
+set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
+puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] \
+  -site $site_name
+make_asap7_tracks
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+insert_tiecells $tie_lo_pin
+insert_tiecells $tie_hi_pin
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# One row on the south edge, west to east: descriptor bank 0, tail table,
+# next pointers, head or entry table, descriptor bank 1. The pins are on
+# the west edge of an unmirrored macro, so every other one is mirrored (MY)
+# and each pair faces one shared pin channel. Backs abut.
+proc find_macro {block master pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  # Bank number first, so that the halves of one bank stay together
+  set keyed {}
+  foreach inst $found {
+    set digits [regsub -all {[^0-9]} [$inst getName] ""]
+    lappend keyed [list $digits [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -dictionary -index 0 [lsort -dictionary -index 1 $keyed]] {
+    lappend sorted [lindex $item 2]
+  }
+  return $sorted
+}
+
+set descriptors [concat \
+  [find_macro $block fakeregfile_128x64 *desc*] \
+  [find_macro $block fakeregfile_128x64 *bank*]]
+set tail_table  [find_macro $block fakeregfile_128x64 *tail*]
+set head_table  [concat \
+  [find_macro $block fakeregfile_128x64 *head*] \
+  [find_macro $block fakeregfile_128x64 *entry_table*]]
+set next_table  [find_macro $block fakeregfile_64x64  *next*]
+if {[llength $descriptors] != 4 || [llength $tail_table] != 1 || [llength $next_table] != 1} {
+  error "floorplan: expected 4 descriptor, 1 tail and 1 next-pointer macro"
+}
+
+# A missing flow-state macro keeps its slot, so the outline stays the same
+if {[llength $head_table] != 1} {
+  puts "floorplan: WARNING no head or entry table macro in the netlist, its slot stays empty"
+}
+
+# Every register file must have a slot
+set placed_macros [concat $descriptors $tail_table $head_table $next_table]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $placed_macros $inst] < 0} {
+    error "floorplan: macro [$inst getName] has no slot in the row"
+  }
+}
+
+set macro_row [list \
+  [lindex $descriptors 0] MY \
+  [lindex $descriptors 1] R0 \
+  $tail_table             MY \
+  $next_table             R0 \
+  $head_table             MY \
+  [lindex $descriptors 2] R0 \
+  [lindex $descriptors 3] MY]
+
+# Shared pin channels are 8 um wide: the macro inputs' hold buffers and
+# the registers next to the pins go there.
+set channel_width 7.992
+set macro_width 8.36
+set row_width [expr {7 * $macro_width + 3 * $channel_width}]
+set x [expr {0.432 * round(($core_width - $row_width) / 2.0 / 0.432)}]
+
+set channels {}
+set index 0
+foreach {inst orient} $macro_row {
+  if {$inst != ""} {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orient -exact
+  }
+  set x [expr {$x + $macro_width}]
+  if {$index % 2 == 0 && $index < 6} {
+    set partner [lindex $macro_row [expr {2 * $index + 2}]]
+    if {$inst != "" && $partner != ""} {
+      lappend channels [list $x [expr {$x + $channel_width}]]
+    }
+    set x [expr {$x + $channel_width}]
+  }
+  incr index
+}
+
+# Keep half of each pin channel free for hold buffers. The blockage stops
+# short of the row ends, where the end caps stand.
+set macro_height 33.6
+foreach channel $channels {
+  set left  [expr {[lindex $channel 0] + 1.25}]
+  set right [expr {[lindex $channel 1] - 1.25}]
+  create_blockage -region [list $left 0 $right $macro_height] -max_density 50
+}
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+# All on the north edge, in the interface order: requests and tags to the
+# west, clock, reset and scan in the middle, releases to the east.
+set pin_order {
+  alloc_valid alloc_flow alloc_fields tag_valid tag_entry entry_freed now_age
+  rsp_valid rsp_entry rsp_fault rsp_addr
+  clk rst_n scan_en scan_in scan_out
+  rel_valid rel_error rel_faulted rel_flow rel_age rel_addr rel_fields
+  rel_credit err_credit clear_valid clear_flow rsp_dropped clear_ignored fault_seen
+}
+set pin_names [ordered_pins $block $pin_order]
+if {[llength $pin_names] != [llength [$block getBTerms]]} {
+  error "floorplan: [llength [$block getBTerms]] ports, [llength $pin_names] in the pin order"
+}
+
+# Five M5 tracks apart, centred on the edge
+set pin_pitch 0.240
+set first_track [expr {round(($core_width - $pin_pitch * ([llength $pin_names] - 1)) / 2.0 / 0.048)}]
+place_pin_row $pin_names M5 north [expr {0.012 + 0.048 * $first_track}] $pin_pitch
+
+# --------------------------------------------------------------------------
+# Scan flip-flops
+# --------------------------------------------------------------------------
+
+swap_scan_flops

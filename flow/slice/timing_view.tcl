@@ -1,0 +1,31 @@
+# ==========================================================================
+# timing_view.tcl : rob_slice timing view at one corner
+# ==========================================================================
+
+source [file dirname [info script]]/../common/platform.tcl
+
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_db $::env(PREVIOUS_DB)
+
+# The view is written without the driving cells of the constraints,
+# because the model would count the driver into every arc.
+set sdc_lines {}
+set source_file [open $::env(SDC)]
+foreach line [split [read $source_file] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} {
+    lappend sdc_lines $line
+  }
+}
+close $source_file
+set view_sdc $::env(BUILD)/views/rob_slice_${corner}.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file [join $sdc_lines "\n"]
+close $sdc_file
+
+set ::clock_tree_built 0
+read_sdc $view_sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name rob_slice_${corner} -cell_name rob_slice $::env(VIEW)
