@@ -75,7 +75,14 @@ set_output_delay {*}$clk_at -min 0             $spine_outputs
 # Scan chains
 # --------------------------------------------------------------------------
 
-set scan_budget [expr {ceil(0.40 * $clk_period)}]
+# Scan ports carry data only in shift mode, where they take 40% of the shift
+# period. At the functional period they get the whole cycle inside the
+# slice, because nothing outside samples them then.
+if {[info exists scan_enable] && $scan_enable} {
+  set scan_budget [expr {ceil(0.40 * $clk_period)}]
+} else {
+  set scan_budget 0
+}
 
 set_input_delay  {*}$clk_at -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$clk_at -min 0            [get_ports scan_in*]
@@ -86,4 +93,10 @@ set_output_delay {*}$clk_at -min 0            [get_ports scan_out*]
 if {![info exists scan_enable]} {
   set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$clk_at -min 0            [get_ports scan_en]
+  # The layout flow times both modes at the functional period. scan_en is
+  # held in functional mode and changes only between shift cycles of 10 ns,
+  # so its setup is given 8 functional cycles here. The sign-off modes hold
+  # it by case analysis and never see this exception.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7  -from [get_ports scan_en]
 }

@@ -131,8 +131,16 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set scan_budget      [expr {ceil(0.40 * $clk_period)}]
-set ring_scan_budget [expr {ceil(0.40 * $ring_clk_period)}]
+# Scan ports carry data only in shift mode, where they take 40% of the shift
+# period. At the functional period they get the whole cycle inside the
+# block, because nothing outside samples them then.
+if {[info exists scan_enable] && $scan_enable} {
+  set scan_budget      [expr {ceil(0.40 * $clk_period)}]
+  set ring_scan_budget [expr {ceil(0.40 * $ring_clk_period)}]
+} else {
+  set scan_budget      0
+  set ring_scan_budget 0
+}
 
 set_input_delay  {*}$clk_at      -max $scan_budget      [get_ports $core_scan_in]
 set_input_delay  {*}$clk_at      -min 0                 [get_ports $core_scan_in]
@@ -147,6 +155,12 @@ set_output_delay {*}$ring_clk_at -min 0                 [get_ports "scan_out\[$r
 if {![info exists scan_enable]} {
   set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$clk_at -min 0            [get_ports scan_en]
+  # The layout flow times both modes at the functional period. scan_en is
+  # held in functional mode and changes only between shift cycles of 10 ns,
+  # so its setup is given 8 functional cycles here. The sign-off modes hold
+  # it by case analysis and never see this exception.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7  -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------

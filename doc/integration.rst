@@ -81,10 +81,10 @@ ring master repeats a command that returns status 2.
 6. Scan
 =======
 
-Scan uses ``scan_en``, ``scan_in[59:0]`` and ``scan_out[59:0]``. In shift
+Scan uses ``scan_en``, ``scan_in[68:0]`` and ``scan_out[68:0]``. In shift
 mode ``scan_en`` is held at 1 and both clock ports run at 100 MHz. In
 functional mode ``scan_en`` is held at 0. Chains 0 to 47 run through the
-four slices, chains 48 to 58 hold the top's ``clk`` flip-flops and chain 59
+four slices, chains 48 to 67 hold the top's ``clk`` flip-flops and chain 68
 its ``ring_clk`` flip-flops. No chain is longer than 400 flip-flops or
 mixes the two clocks. The first stage of every synchronizer is not on a
 chain.

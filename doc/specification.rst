@@ -493,8 +493,8 @@ clear to slice 3             east   9
 event pulses of slice 3      west   3
 core reset, ``scan_en``      east   2
 scan chains of slice 3       both   24
-top chains of the east end   both   22
-total                               814
+top chains of the east end   both   40
+total                               832
 ===========================  =====  =============
 
 The allocation broadcast carries the valid, the QP and the 64 bits of
@@ -502,7 +502,7 @@ fields to the register set of each slice. The address fields are va, key
 and a valid on their way to the translation request build. The response
 broadcast carries the address, entry, slice and fault bits and a valid.
 The credits are ``entry_freed`` of slice 3 and the translation queue
-credit. The top's chains are counted twice for each of the 11 that reach
+credit. The top's chains are counted twice for each of the 20 that reach
 the east end.
 
 The spine's buses run east and west on the horizontal layers M4 and M6. The
@@ -515,10 +515,10 @@ Item                                             Value
 M4 track pitch                                   0.048 um (20.8 tracks/um)
 M6 track pitch                                   0.064 um (15.6 tracks/um)
 M4 and M6 together                               36.5 tracks per um
-spine height for 814 signals at 46% of tracks    814 / (0.46 x 36.5) = 48.5
+spine height for 832 signals at 46% of tracks    832 / (0.46 x 36.5) = 49.6
                                                  um, planned at 50 um
-use of the 1,823 tracks of a 50 um spine         45%
-use after the kit's 25% routing adjustment       60% of 1,367
+use of the 1,823 tracks of a 50 um spine         46%
+use after the kit's 25% routing adjustment       61% of 1,367
 ===============================================  ==========================
 
 The 0.144 um pitch of section 8.1 is the macros' pin pitch, every third M4
@@ -591,10 +591,10 @@ and stitched by location. The chains are allotted as below.
 ==========================  ===========  ===================================
 Level                       Chains       Capacity
 ==========================  ===========  ===================================
-each slice                  12 (clk)     4,800 flip-flops, about 4,500 used
-                                         at 256 entries
-top's own logic             11 (clk)     4,400 flip-flops
-top's own logic             1 (ring)     400 flip-flops
+each slice                  12 (clk)     4,800 flip-flops, 2,773 used at
+                                         256 entries
+top's own logic             20 (clk)     8,000 flip-flops, about 7,500 used
+top's own logic             1 (ring)     400 flip-flops, about 220 used
 ==========================  ===========  ===================================
 
 SLVT cells are used only on critical paths and stay at most 25% of the cells of each

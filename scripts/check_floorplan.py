@@ -25,7 +25,7 @@ SLICE_MACROS = {"fakeregfile_128x64": 6, "fakeregfile_64x64": 1}
 SLICE_MACRO_ORIENTS = ["FN", "N", "FN", "N", "FN", "N", "FN"]
 TOP_MACROS = {"fakeregfile_128x64": 2, "rob_slice": 4}
 SLICE_CHAINS = {"clk": list(range(12))}
-TOP_CHAINS = {"clk": list(range(48, 59)), "ring_clk": [59]}
+TOP_CHAINS = {"clk": list(range(48, 68)), "ring_clk": [68]}
 ROUTING_LAYERS = {"slice": "M2-M6", "top": "M2-M7"}
 SUPPLY_PIN_LAYERS = {"slice": "M6", "top": "M7"}
 
