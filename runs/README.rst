@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst : table of implementation runs
+.. ===========================================================================
+
+=======================
+Rodingite-ROB run table
+=======================
+
+Every run of the implementation flow that decided something is listed
+below, with the commit it was made from. The first two runs were made on
+RTL that was not yet committed, and are marked with its time instead. Timing is setup at SS (0.63 V,
+100 C) with 5% derates, 10% on the register files' typical-only view and
+35 ps of uncertainty. Before the clock tree every clock is ideal and wires
+are estimated from placement, so every figure before routing is an
+estimate. Hold is not timed before the clock tree. Overflow is that of the
+global route at placement, and DRC counts start at detailed routing.
+
+=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
+Run    Commit       Level      Stage   WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
+=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
+R01    (21:40 RTL)  rob_slice  synth   met (est)  --          --          --        --     --
+R01    (21:40 RTL)  rob_top    synth   met (est)  --          --          --        --     --
+R02    (21:53 RTL)  rob_slice  place   -34.9      -161.1      --          --        --     7,030
+R02    (21:53 RTL)  rob_top    place   -344.4     -107,722    --          0         --     53,412
+R03    26495bb      rob_slice  place   +77.5      0           --          --        --     7,290
+R03    26495bb      rob_top    place   +94.1      0           --          0         --     55,273
+R03    26495bb      rob_top    whatif  +24.5      0           --          --        --     55,273
+=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
+
+The records are:
+
+- ``r01_first_synthesis.rst``: cell counts and the choice of ``ENTRIES``
+- ``r02_first_placement.rst``: the first placement of both levels
+- ``r03_placement_after_rtl_fixes.rst``: the pick path, the arbiter and the
+  scan constraints fixed, and the ECO what-if run
