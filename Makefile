@@ -7,7 +7,7 @@ export TMPDIR    ?= /tmp
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth model sim signoff-early signoff ci
+.PHONY: all synth model sim signoff-early signoff ci doc-pictures
 .DELETE_ON_ERROR:
 
 all: synth
@@ -64,3 +64,19 @@ ci: synth
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 	python3 scripts/check_floorplan.py
+
+# --------------------------------------------------------------------------
+# Layout pictures for the documents, reduced to a small palette
+# --------------------------------------------------------------------------
+
+DOC_PICTURES := doc/images/rob_slice_placed.png doc/images/rob_top_placed.png
+
+doc-pictures: $(DOC_PICTURES)
+
+doc/images/rob_slice_placed.png: build/rob_slice/reports/placed.png
+	@mkdir -p $(@D)
+	convert $< -resize 600x -colors 64 $@
+
+doc/images/rob_top_placed.png: build/rob_top/reports/placed.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -colors 64 $@

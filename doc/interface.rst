@@ -260,18 +260,18 @@ The registers are listed below. Counters are 32 bits wide, count in the
 core domain, wrap, and are cleared by a core reset. A read of a counter
 returns a copy that is at most 64 ``ring_clk`` cycles old.
 
-=======  ===============  ====  =========================================
-Address  Name             Type  Content
-=======  ===============  ====  =========================================
-0x00     ``ID``           RO    0x524F_4201
-0x01     ``STATUS``       RO    bit 0: core ready (out of reset and
-                                initialized); bit 1: a clear is pending
-0x02     ``FLOW_CLEAR``   WO    bits [9:0]: QP whose error state is cleared
-0x03     ``RSP_DROPPED``  RO    responses dropped (section 4.4)
-0x04     ``CLEAR_IGNORED`` RO   clears ignored (section 4.3)
-0x05     ``FAULTS``       RO    responses with ``fault`` set that reached
-                                a waiting entry
-=======  ===============  ====  =========================================
+=======  =================  ====  =======================================
+Address  Name               Type  Content
+=======  =================  ====  =======================================
+0x00     ``ID``             RO    0x524F_4201
+0x01     ``STATUS``         RO    bit 0: core ready (out of reset and
+                                  initialized); bit 1: a clear is pending
+0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is cleared
+0x03     ``RSP_DROPPED``    RO    responses dropped (section 4.4)
+0x04     ``CLEAR_IGNORED``  RO    clears ignored (section 4.3)
+0x05     ``FAULTS``         RO    responses with ``fault`` set that reached
+                                  a waiting entry
+=======  =================  ====  =======================================
 
 A write to ``FLOW_CLEAR`` is taken (status 1) when the core is ready and no
 clear is pending, and is not taken (status 2) otherwise. A taken clear is
