@@ -76,12 +76,12 @@ set_output_delay {*}$clk_at -min 0             $spine_outputs
 # --------------------------------------------------------------------------
 
 # Scan ports carry data only in shift mode, where they take 40% of the shift
-# period. At the functional period they get the whole cycle inside the
+# period. At the functional period they get 90% of the cycle inside the
 # slice, because nothing outside samples them then.
 if {[info exists scan_enable] && $scan_enable} {
   set scan_budget [expr {ceil(0.40 * $clk_period)}]
 } else {
-  set scan_budget 0
+  set scan_budget [expr {ceil(0.10 * $clk_period)}]
 }
 
 set_input_delay  {*}$clk_at -max $scan_budget [get_ports scan_in*]

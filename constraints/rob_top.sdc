@@ -132,14 +132,14 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 # Scan ports carry data only in shift mode, where they take 40% of the shift
-# period. At the functional period they get the whole cycle inside the
+# period. At the functional period they get 90% of the cycle inside the
 # block, because nothing outside samples them then.
 if {[info exists scan_enable] && $scan_enable} {
   set scan_budget      [expr {ceil(0.40 * $clk_period)}]
   set ring_scan_budget [expr {ceil(0.40 * $ring_clk_period)}]
 } else {
-  set scan_budget      0
-  set ring_scan_budget 0
+  set scan_budget      [expr {ceil(0.10 * $clk_period)}]
+  set ring_scan_budget [expr {ceil(0.10 * $ring_clk_period)}]
 }
 
 set_input_delay  {*}$clk_at      -max $scan_budget      [get_ports $core_scan_in]

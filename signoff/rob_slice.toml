@@ -39,8 +39,16 @@ name       = ["rst_n", "alloc_*", "now_age", "rsp_*", "rel_*", "err_credit", "cl
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
+# Scan ports carry data only in shift mode; in func they get 90% of the cycle inside
 [[timing.port]]
 name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 

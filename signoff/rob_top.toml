@@ -36,8 +36,16 @@ name = "shift"
 sdc  = ["constraints/rob_top.shift.sdc"]
 
 # Port budgets beyond the locked ones, as shares of the mode's period
+# Scan ports carry data only in shift mode; in func they get 90% of the cycle inside
 [[timing.port]]
 name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
