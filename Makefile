@@ -57,9 +57,9 @@ signoff:
 
 # What continuous integration runs on every landing
 ci: synth
-	signoff run signoff/rob_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice
-	signoff run signoff/rob_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top
-	$(MAKE) slice-layout $(SLICE_PLACED_NETLIST)
+	signoff run signoff/rob_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_rob_slice
+	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_rob_top
+	$(MAKE) slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v

@@ -118,8 +118,10 @@ module rob_sequencer
       macro_wr_en   = {read_valid_q & read_qp_q[9], read_valid_q & ~read_qp_q[9]};
       macro_wr_addr = read_qp_q[8:2];
       macro_wr_data = {4{next_seq}};
-      macro_wr_mask = '0;
-      macro_wr_mask[16*read_qp_q[1:0] +: SEQ_BITS] = '1;
+      macro_wr_mask = {{SEQ_BITS{read_qp_q[1:0] == 2'd3}},
+                       {SEQ_BITS{read_qp_q[1:0] == 2'd2}},
+                       {SEQ_BITS{read_qp_q[1:0] == 2'd1}},
+                       {SEQ_BITS{read_qp_q[1:0] == 2'd0}}};
     end
   end
 
