@@ -166,8 +166,19 @@ an error completion, after its translation response has been accepted. The
 releases of one QP leave in sequence order, counted over both outputs
 together by the cycle of their transfer: a release of sequence ``n`` never
 transfers after a release of sequence ``n+1`` of the same QP, on either
-output. The order between different QPs is free. A release never leaves
-before the response to its own request.
+output. A release never leaves before the response to its own request.
+
+The order between different QPs is free, with two exceptions that the
+design keeps. Within one slice, when several entries are eligible at once
+(each the oldest unreleased request of its QP, with its response accepted,
+and room in the output path), the slice releases first the
+lowest-numbered eligible entry above the entry it released last, or else
+the lowest-numbered eligible entry. Entry numbers are those of the tags.
+Between slices, the release arbiter grants the heads of the four slices in
+order of acceptance, except that a head which reached the arbiter within
+the last two cycles ranks behind the others. A request whose response was
+held back by a long translation miss therefore keeps its place against
+younger requests, however many requests were accepted in between.
 
 4.3 Faults and the error state
 ------------------------------
