@@ -145,7 +145,7 @@ column names the test or run that covers each finding.
      - serious
      - An error completion is picked only with an error credit, which
        reserves its slot in the top's error path.
-     - testbench run backpressure
+     - protocol message model, testbench runs faults and backpressure
    * - R3-1
      - The second flow-state macro was planned as a head table, but the
        per-entry head bits already mark each head and the expected sequence

@@ -193,13 +193,17 @@ A response to an entry that is not waiting is dropped and pulses
 
 An entry is eligible when it is a head and responded, a release credit is
 held, and, for a faulted or to-error entry, an error credit is also held. A
-find-first with rotating priority picks at most one eligible entry a cycle.
-In the pick cycle the entry is freed (allocated and head cleared), the
-credits are spent, ``entry_freed`` is set for the next cycle, and the next
-pointer and both descriptor halves of the entry are read. In the cycle
-after the pick the release register is loaded with the descriptor, the flow
-number, the clamped age and the error and faulted bits, and ``rel_valid``
-is high in the cycle after that. A picked entry has always had its own
+find-first with rotating priority picks at most one eligible entry a cycle:
+the lowest-numbered eligible entry above the last pick, or else the
+lowest-numbered eligible entry. The rotating mask and the one-hot of the
+pick are kept in registers, so that the find-first starts from registers.
+In the pick cycle the credits are spent, and the next pointer, both
+descriptor halves and the entry table of the entry are read. The picked
+entry is masked out of the eligible vector at once and freed (allocated
+and head cleared) in the next cycle, when the release register is also
+loaded with the descriptor, the flow number, the clamped age and the error
+and faulted bits. ``rel_valid`` and ``entry_freed`` are high in the cycle
+after that. A picked entry has always had its own
 response, so a late response can never land in a reused entry.
 
 5.4 Chain walk
@@ -272,6 +276,30 @@ when an error completion of the slice leaves ``err_data``. An error
 completion is picked only with an error credit in hand, so it always finds
 a reserved slot in the top's error path (R2-2). A stalled error output
 therefore never blocks DMA read requests behind it.
+
+5.8 Protocol models
+-------------------
+
+The ordering and fault rules of the slice are checked by two Murphi models
+at the smallest size at which requests collide (one slice, two flows,
+three entries, two release credits and one error credit). One takes each
+message of the block as a rule, and the other steps the slice's pipelines
+cycle by cycle with all its tables. Both check that an entry belongs to
+one request and is freed only after its own response, that a release
+carries its own address, per-flow order over both outputs, the fault rule,
+and that every flow drains, also with the error output stalled from reset
+for the flows without a fault.
+
+Each rule of sections 5.1 to 5.7 was needed: a model without it fails.
+The models showed that the flow's error bit must be written in the cycle
+of the walk that marks the flow empty, since a later write lets an append
+in the next cycle see neither, and that both race compares of section 5.5
+are needed. They also showed that a clear applied while an error
+completion of the flow is still in the top lets the next DMA read request
+of that QP pass it, which the release arbiter prevents by its per-QP order
+check in both directions (section 6.4). Each counterexample is a case of
+the testbench run ``race`` or ``faults``. The models leave out the top's
+age order, the ring, resets and more than one slice.
 
 6. Top
 ======
@@ -350,6 +378,13 @@ of the range (16,384) both in the slice and again in the arbiter (DR-8). A
 head held by a long miss therefore compares as the oldest, and the compare
 stays exact for every head that waits. A tie goes to the lower slice. Age
 orders only the grant between slices, never the order within a QP.
+
+To keep the age compare out of the grant path, the clamped age of each
+head is registered, and the six pairwise order bits of the four heads are
+registered from those, so the grant is a few gates of registered bits. The
+order is therefore two cycles old. A head that changed in the last two
+cycles ranks behind every settled head, and such heads rank among
+themselves by slice number.
 
 A head is held while an earlier release of its own QP waits on the other
 path. A DMA read request waits while the error path or the error output

@@ -33,3 +33,5 @@ The records are:
 - ``r02_first_placement.rst``: the first placement of both levels
 - ``r03_placement_after_rtl_fixes.rst``: the pick path, the arbiter and the
   scan constraints fixed, and the ECO what-if run
+- ``r04_review_cases.rst``: the second review's cases against copies of
+  the RTL without their fixes, and the first mutant check
