@@ -15,6 +15,7 @@ all: synth
 include tools/synth.mk
 include tools/sim.mk
 -include tools/layout.mk
+include tools/checks.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
