@@ -1,5 +1,5 @@
 # ==========================================================================
-# layout.mk : floorplan, grid, placement and views with laypnr
+# layout.mk : floorplan to GDS and views with laypnr
 # ==========================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
@@ -21,7 +21,8 @@ SLICE_LIBS     := $(foreach corner,ss ff tt,$(SLICE_DIR)/views/rob_slice_$(corne
 
 # --------------------------------------------------------------------------
 # One session: $(1) design, $(2) its build folder, $(3) script, $(4) log
-# name, $(5) previous database, $(6) netlist, $(7) SDC, $(8) environment
+# name, $(5) previous database, $(6) netlist, $(7) SDC, $(8) environment,
+# $(9) command that the tool runs under
 # --------------------------------------------------------------------------
 
 define run_session
@@ -30,7 +31,7 @@ define run_session
 	@env FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) BUILD=$(abspath $(2)) \
 	  PREVIOUS_DB=$(abspath $(5)) NETLIST=$(abspath $(6)) SDC=$(abspath $(7)) $(8) \
 	  /usr/bin/time -f "%e s, %M kB" -o $(2)/logs/$(4).time \
-	  $(LAYOUT_TOOL) -exit $(3) > $(2)/logs/$(4).log 2>&1 \
+	  $(9) $(LAYOUT_TOOL) -exit $(3) > $(2)/logs/$(4).log 2>&1 \
 	  || { tail -40 $(2)/logs/$(4).log; rm -f $@; exit 1; }
 	@echo "layout: $(1) $(4) took `cat $(2)/logs/$(4).time`"
 endef
@@ -40,7 +41,7 @@ define run_stage
 	@mkdir -p $(dir $@)
 	@printf 'source %s\nwrite_db %s\nwrite_def %s\n' \
 	  $(abspath $(2)) $(abspath $@) $(abspath $(@:.odb=.def)) > $(@:.odb=.run.tcl)
-	$(call run_session,$(1),$(dir $@),$(@:.odb=.run.tcl),$(notdir $(basename $@)),$(3),$(4),$(5),$(6))
+	$(call run_session,$(1),$(dir $@),$(@:.odb=.run.tcl),$(notdir $(basename $@)),$(3),$(4),$(5),$(6),$(7))
 endef
 
 define draw_picture
@@ -49,13 +50,14 @@ define draw_picture
 	  || { tail -20 $(dir $@)../logs/picture.log; exit 1; }
 endef
 
-.PHONY: slice-layout slice-views top-layout top-whatif
+.PHONY: slice-layout slice-final slice-views top-layout top-whatif
 
 # --------------------------------------------------------------------------
 # rob_slice
 # --------------------------------------------------------------------------
 
 slice-layout: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/reports/placed.png
+slice-final: $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/routed.png
 slice-views: $(SLICE_LEF) $(SLICE_LIBS)
 
 $(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) flow/slice/floorplan.tcl $(FLOW_COMMON)
@@ -70,15 +72,61 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb flow/slice/place.tcl
 $(SLICE_DIR)/reports/placed.png: $(SLICE_DIR)/3_place.odb flow/common/picture.tcl
 	$(call draw_picture,$(SLICE_DIR)/3_place.def)
 
-# The abstract, and one timing view per corner, each in a session of its
-# own so that no view mixes corners
-$(SLICE_LEF): $(SLICE_DIR)/3_place.odb flow/slice/abstract.tcl
-	@mkdir -p $(dir $@)
-	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/abstract.tcl),abstract,$<,,$(SLICE_SDC))
+# Clock tree to GDS: the slow and the fast corner in each session, on
+# eight pinned cores
+SLICE_CORNERS  ?= ss ff
+LATE_THREADS   ?= 8
+LATE_CPUS      ?= 0-7
+LATE_RUNNER    := taskset -c $(LATE_CPUS)
+SLICE_LATE_ENV := CORNERS="$(SLICE_CORNERS)" THREADS=$(LATE_THREADS)
 
-$(SLICE_DIR)/views/rob_slice_%.lib: $(SLICE_DIR)/3_place.odb flow/slice/timing_view.tcl
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl flow/common/clock_reports.tcl
+	$(call run_stage,rob_slice,flow/slice/cts.tcl,$<,,$(SLICE_SDC),$(SLICE_LATE_ENV),$(LATE_RUNNER))
+
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/slice/route.tcl
+	$(call run_stage,rob_slice,flow/slice/route.tcl,$<,,$(SLICE_SDC),$(SLICE_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
+
+# The final database, DEF and netlist come from one session, ahead of its
+# extraction
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/5_route.odb flow/slice/finish.tcl
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/finish.tcl),6_final,$<,,$(SLICE_SDC),$(SLICE_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb
+	@test -f $@ || { echo "layout: $@ is missing"; exit 1; }
+
+# The register files have no layout in the platform, so they are drawn as
+# their outlines, and sign-off takes their pins from the LEF
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE     ?= python3
+GDS_MACROS     := fakeregfile_128x64 fakeregfile_64x64
+GDS_MERGE_ARGS := --top rob_slice --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(GDS_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+                  $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                  $(foreach macro,$(GDS_MACROS),--stand-in $(macro)=$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/merge_gds.py
+	@echo "layout: rob_slice gds"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --def $< --out $@ $(GDS_MERGE_ARGS) > $(SLICE_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+$(SLICE_DIR)/reports/routed.png: $(SLICE_DIR)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(SLICE_DIR)/final.def)
+
+# The abstract, and one timing view per corner, each in a session of its
+# own so that no view mixes corners. They come from the final database;
+# SLICE_VIEW_DB=build/rob_slice/3_place.odb gives early ones from placement.
+SLICE_VIEW_DB  ?= $(SLICE_DIR)/final.odb
+SLICE_VIEW_ENV := $(if $(filter %/final.odb,$(SLICE_VIEW_DB)),CLOCK_TREE_BUILT=1)
+
+$(SLICE_LEF): $(SLICE_VIEW_DB) flow/slice/abstract.tcl
 	@mkdir -p $(dir $@)
-	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/timing_view.tcl),view_$*,$<,,$(SLICE_SDC),CORNER=$* VIEW=$(abspath $@))
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/abstract.tcl),abstract,$<,,$(SLICE_SDC),$(SLICE_VIEW_ENV))
+
+$(SLICE_DIR)/views/rob_slice_%.lib: $(SLICE_VIEW_DB) flow/slice/timing_view.tcl
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/timing_view.tcl),view_$*,$<,,$(SLICE_SDC),CORNER=$* VIEW=$(abspath $@) $(SLICE_VIEW_ENV))
 
 # --------------------------------------------------------------------------
 # rob_top
