@@ -4,8 +4,18 @@
 
 source [file dirname [info script]]/platform.tcl
 
-foreach lib [corner_libraries $corner] {
-  read_liberty $lib
+# Several corners where the stage names them, else the one of CORNER
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach timing_corner $::env(CORNERS) {
+    foreach lib [corner_libraries $timing_corner] {
+      read_liberty -corner $timing_corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
 }
 if {[info exists ::env(BLOCK_LIBS)]} {
   foreach lib $::env(BLOCK_LIBS) {
@@ -15,6 +25,10 @@ if {[info exists ::env(BLOCK_LIBS)]} {
 
 read_db $::env(PREVIOUS_DB)
 
+# Stages after the tree time propagated clocks
 set ::clock_tree_built 0
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_sdc $::env(SDC)
 source [file dirname [info script]]/timing.tcl

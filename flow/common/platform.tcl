@@ -24,7 +24,8 @@ proc corner_libraries {corner} {
   set libs {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+      # The first release only: FF has a later SIMPLE library with arcs missing
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
     }
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
@@ -39,11 +40,17 @@ if {[info exists ::env(CORNER)]} {
 }
 
 # Run settings
-set_thread_count 4
+set thread_count 4
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set_thread_count $thread_count
 set site_name    asap7sc7p5t
 set tap_master   TAPCELL_ASAP7_75t_R
 set tie_lo_pin   TIELOx1_ASAP7_75t_R/L
 set tie_hi_pin   TIEHIx1_ASAP7_75t_R/H
+set fill_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Cells kept out of repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}

@@ -24,8 +24,18 @@ set sdc_file [open $view_sdc w]
 puts $sdc_file [join $sdc_lines "\n"]
 close $sdc_file
 
+# A routed slice is timed on extracted wires with its clock propagated,
+# and the port budgets follow that clock, so the constraints come last
 set ::clock_tree_built 0
-read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+if {$::clock_tree_built} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_sdc $view_sdc
+} else {
+  read_sdc $view_sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name rob_slice_${corner} -cell_name rob_slice $::env(VIEW)
