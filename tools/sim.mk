@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 BENCH_RTL   := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
                $(sort $(wildcard rtl/top/*.sv)) models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tb/rob_ref_pkg.sv tb/rob_tb.sv
-BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race random
+BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race fill random
 
 .PHONY: sim-rtl sim-verilator
 
