@@ -21,6 +21,7 @@
       "+test=ring_reset",
       "+test=age",
       "+test=race",
+      "+test=fill",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -235,7 +235,9 @@ QP on the other output. ``xlt_req_ready`` low stops acceptance once the
 translation request queue and the tags in flight fill it, and loses no
 request. The block holds ``ENTRIES`` requests per slice (256). When a slice
 is full, acceptance stops at the first work request for that slice, since
-work requests are accepted in order.
+work requests are accepted in order. The work request input may take up to
+two work requests beyond the first one that finds its slice full. They wait
+in order, without a tag, until an entry of that slice is released.
 
 5. Register ring
 ================

@@ -15,6 +15,7 @@ package rob_ref_pkg;
   localparam int SLICES  = 4;
   localparam int ENTRIES = 256;
   localparam int TAGS    = SLICES * ENTRIES;
+  localparam int FLOWS_PER_SLICE = QPS / SLICES;
 
   localparam bit [7:0]  ADDR_ID            = 8'h00;
   localparam bit [7:0]  ADDR_STATUS        = 8'h01;

@@ -179,6 +179,7 @@ module rob_tb;
   longint      trace_cycle [$];
   longint      trace_rise [$];
   bit          background_on      = 1'b0;
+  int unsigned age_pairs          = 0;
 
   // Ring state
   longint          ring_cycle        = 0;
@@ -1559,6 +1560,7 @@ module rob_tb;
     bit [127:0]      first_work;
     bit [31:0]       value;
     bit [9:0]        qp;
+    bit [9:0]        last_rows [$];
     int unsigned     lengths [4];
 
     fault_pct = 3;
@@ -1566,6 +1568,14 @@ module rob_tb;
     miss_min  = 50;
     miss_max  = 400;
     set_readies(80, 80, 80);
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < SLICES; lane++) begin
+        last_rows.push_back({1'(half), 7'd127, 2'(lane)});
+      end
+    end
+    foreach (last_rows[i]) begin
+      post(last_rows[i], 2);
+    end
     start_traffic(GEN_SWEEP, 32'hFFFF_FFFF);
     wait_cycles(1500);
 
@@ -1591,6 +1601,11 @@ module rob_tb;
     wr_cur     = 1'b0;
     first_work = make_work(qp);
     wr_queue.push_back(first_work);
+
+    // QPs of the last row of the sequence sweep, right after wr_ready rises
+    foreach (last_rows[i]) begin
+      post(last_rows[i]);
+    end
     post(qp, 20);
     stale = {rng64(), rng64()};
     stale[73:64] = stale_request.tag;
@@ -1608,6 +1623,11 @@ module rob_tb;
       report_error("work request held through the reset was not the first accepted");
     end
     wait_cycles(100);
+    foreach (last_rows[i]) begin
+      if (model.next_seq[last_rows[i]] == 16'd0) begin
+        report_error($sformatf("QP %0d: no request accepted after the core reset", last_rows[i]));
+      end
+    end
     check_counters();
 
     // Clear during a long core reset: not taken, the repeat takes effect (DR-7)
@@ -1853,6 +1873,103 @@ module rob_tb;
     end
   endtask
 
+  // Heads of two slices settled at the arbiter behind dma_ready low, the
+  // older one answered last; the older must be granted first
+  task automatic age_pair(int old_slice, int young_slice);
+    rob_request chain [$];
+    rob_request plugs [$];
+    rob_request older;
+    rob_request younger;
+    bit [9:0]   qp;
+    bit [9:0]   old_qp;
+    bit [9:0]   young_qp;
+    int         old_position;
+    int         young_position;
+
+    set_readies(100, 0, 100);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != old_slice && s != young_slice) begin
+        qp = {8'(100 + s), 2'(s)};
+        hold_and_post(qp, 3, chain);
+        foreach (chain[i]) begin
+          plugs.push_back(chain[i]);
+        end
+      end
+    end
+    old_qp   = {8'(120 + rng_range(0, 7)), 2'(old_slice)};
+    young_qp = {8'(130 + rng_range(0, 7)), 2'(young_slice)};
+    hold_and_post(old_qp, 1, chain);
+    older = chain[0];
+    hold_and_post(young_qp, 1, chain);
+    younger = chain[0];
+    foreach (plugs[i]) begin
+      respond_now(plugs[i]);
+      hold_qp[plugs[i].qp] = 1'b0;
+    end
+    wait_cycles(30);
+    respond_now(younger);
+    hold_qp[young_qp] = 1'b0;
+    wait_cycles(30);
+    respond_now(older);
+    hold_qp[old_qp] = 1'b0;
+    wait_cycles(40);
+
+    trace_qp.delete();
+    trace_seq.delete();
+    trace_cycle.delete();
+    trace_on = 1'b1;
+    set_readies(100, 100, 100);
+    wait_released(older);
+    wait_released(younger);
+    trace_on = 1'b0;
+    old_position   = -1;
+    young_position = -1;
+    foreach (trace_qp[i]) begin
+      if (trace_qp[i] == older.qp && trace_seq[i] == older.seq) begin
+        old_position = i;
+      end
+      if (trace_qp[i] == younger.qp && trace_seq[i] == younger.seq) begin
+        young_position = i;
+      end
+    end
+    if (old_position < 0 || young_position < 0 || young_position < old_position) begin
+      report_error($sformatf("age: %s (slice %0d) left as release %0d, after %s (slice %0d, accepted later) as release %0d, acceptance count %0d",
+                             older.name(), old_slice, old_position, younger.name(), young_slice, young_position, model.accepted));
+    end
+  endtask
+
+  function automatic int unsigned live_unheld();
+    int unsigned total;
+    total = 0;
+    for (int q = 0; q < QPS; q++) begin
+      if (!hold_qp[q]) begin
+        total += model.live[q].size();
+      end
+    end
+    return total;
+  endfunction
+
+  // List traffic in chunks, with a pair of heads compared after each
+  task automatic age_traffic(int unsigned count);
+    int unsigned chunk;
+    int          pairs [8][2];
+    pairs = '{'{3, 0}, '{2, 1}, '{3, 1}, '{1, 0}, '{0, 1}, '{3, 2}, '{2, 0}, '{0, 3}};
+    while (count != 0) begin
+      chunk = rng_range(1800, 2300);
+      if (chunk > count) begin
+        chunk = count;
+      end
+      start_traffic(GEN_LIST, chunk);
+      wait_input_idle();
+      while (live_unheld() != 0) begin
+        @(negedge clk);
+      end
+      count = count - chunk;
+      age_pair(pairs[age_pairs % 8][0], pairs[age_pairs % 8][1]);
+      age_pairs++;
+    end
+  endtask
+
   task automatic test_age();
     rob_request chain [$];
     rob_request held [2];
@@ -1872,15 +1989,13 @@ module rob_tb;
     gen_list.push_back(10'd6);
 
     // Past a quarter of the age range, then past half of it
-    start_traffic(GEN_LIST, age_count / 2);
-    wait_input_idle();
+    age_traffic(age_count / 2);
     while (model.live_total > 2) begin
       @(negedge clk);
     end
     $display("age: %0d requests accepted while QP 8 waited", model.accepted - 2);
     age_contend(held[1]);
-    start_traffic(GEN_LIST, age_count - age_count / 2);
-    wait_input_idle();
+    age_traffic(age_count - age_count / 2);
     while (model.live_total > 1) begin
       @(negedge clk);
     end
@@ -1895,8 +2010,7 @@ module rob_tb;
     if (!wrap_run) begin
       return;
     end
-    start_traffic(GEN_LIST, 2 * 65536 + 2000 - model.accepted_qp[5] - model.accepted_qp[6]);
-    wait_input_idle();
+    age_traffic(2 * 65536 + 2000 - model.accepted_qp[5] - model.accepted_qp[6]);
     drain();
     $display("sequence: %0d requests of QP 5 and %0d of QP 6 accepted", model.accepted_qp[5], model.accepted_qp[6]);
     if (model.accepted_qp[5] <= 65536 || model.accepted_qp[6] <= 65536) begin
@@ -1963,6 +2077,263 @@ module rob_tb;
         end
         race_trial(qp, offset, variant);
       end
+    end
+  endtask
+
+  // ========================================================================
+  // Run: every entry of each slice in use, pick order and error class
+  // ========================================================================
+
+  function automatic void shuffle_qps(ref bit [9:0] list [$]);
+    bit [9:0]    swap;
+    int unsigned other;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      other       = rng_range(0, i);
+      swap        = list[i];
+      list[i]     = list[other];
+      list[other] = swap;
+    end
+  endfunction
+
+  // One request for each flow of the slice, answers held. The request after
+  // them for the same slice, and the one behind it for another slice, must
+  // wait until an entry is released.
+  task automatic fill_slice(int slice, ref rob_request by_entry [ENTRIES], output rob_request extra, output rob_request behind, output bit complete);
+    bit [9:0]    flows [$];
+    bit [15:0]   first [$];
+    bit [9:0]    other;
+    bit [15:0]   extra_seq;
+    bit [15:0]   behind_seq;
+    bit          used [ENTRIES];
+    rob_request  request;
+
+    for (int f = 0; f < FLOWS_PER_SLICE; f++) begin
+      flows.push_back({8'(f), 2'(slice)});
+    end
+    shuffle_qps(flows);
+    other = {8'(rng_range(0, 255)), 2'(slice ^ 1)};
+    foreach (flows[i]) begin
+      hold_qp[flows[i]] = 1'b1;
+      first.push_back(model.next_seq[flows[i]]);
+      post(flows[i]);
+    end
+    hold_qp[other] = 1'b1;
+    extra_seq  = model.next_seq[flows[0]] + 16'd1;
+    behind_seq = model.next_seq[other];
+    post(flows[0]);
+    post(other);
+    for (int i = 0; i < 4; i++) begin
+      post(other);
+    end
+
+    complete = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      by_entry[e] = null;
+      used[e]     = 1'b0;
+    end
+    foreach (flows[i]) begin
+      wait_issued(flows[i], first[i], request);
+      if (request != null) begin
+        if (used[request.tag[7:0]]) begin
+          report_error($sformatf("slice %0d: entry %0d given twice while both requests are held", slice, request.tag[7:0]));
+        end
+        used[request.tag[7:0]]     = 1'b1;
+        by_entry[request.tag[7:0]] = request;
+      end
+    end
+
+    // Full slice: its next request gets no entry, nothing overtakes it,
+    // and acceptance stops
+    wait_cycles(100);
+    extra  = find_live(flows[0], extra_seq);
+    behind = find_live(other, behind_seq);
+    if (is_issued(extra) || is_issued(behind) || input_idle()) begin
+      report_error($sformatf("slice %0d full: next request issued %0d, request for slice %0d behind it issued %0d, all requests accepted %0d",
+                             slice, is_issued(extra), slice ^ 1, is_issued(behind), input_idle()));
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (by_entry[e] == null) begin
+        report_error($sformatf("slice %0d full: entry %0d not used", slice, e));
+        return;
+      end
+    end
+    complete = 1'b1;
+  endtask
+
+  task automatic unfill_slice(int slice);
+    bit [9:0] qp;
+    wait_input_idle();
+    for (int f = 0; f < FLOWS_PER_SLICE; f++) begin
+      qp = {8'(f), 2'(slice)};
+      hold_qp[qp] = 1'b0;
+    end
+    drain();
+  endtask
+
+  // Releases of one slice against the rotating order: the lowest eligible
+  // entry above the last released one, else the lowest. Releases picked
+  // before the stall come first, in the order of their lone answers.
+  function automatic void check_rotation(int slice, int unsigned order [$], int unsigned early [$]);
+    bit          remaining [ENTRIES];
+    int          start;
+    int unsigned last;
+    int          expected;
+    int unsigned faults;
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      remaining[e] = 1'b0;
+    end
+    foreach (order[i]) begin
+      remaining[order[i]] = 1'b1;
+    end
+    start = 0;
+    while (start < early.size() && start < order.size() && order[start] == early[start]) begin
+      remaining[order[start]] = 1'b0;
+      start++;
+    end
+    if (start == 0 && order.size() != 0) begin
+      remaining[order[0]] = 1'b0;
+      start = 1;
+    end
+    faults = 0;
+    for (int i = start; i < order.size(); i++) begin
+      last     = order[i - 1];
+      expected = -1;
+      for (int e = last + 1; e < ENTRIES && expected < 0; e++) begin
+        if (remaining[e]) begin
+          expected = e;
+        end
+      end
+      for (int e = 0; e <= last && expected < 0; e++) begin
+        if (remaining[e]) begin
+          expected = e;
+        end
+      end
+      if (order[i] != expected) begin
+        if (faults < 4) begin
+          report_error($sformatf("slice %0d: release %0d is entry %0d after entry %0d, expected entry %0d", slice, i, order[i], last, expected));
+        end
+        faults++;
+      end
+      remaining[order[i]] = 1'b0;
+    end
+    $display("pick order: slice %0d, %0d releases, %0d before the stall, %0d out of order", slice, order.size(), start, faults);
+  endfunction
+
+  task automatic rotation_trial(int slice, int unsigned top_entry);
+    rob_request  by_entry [ENTRIES];
+    rob_request  extra;
+    rob_request  behind;
+    bit          complete;
+    int unsigned early [$];
+    int unsigned rest [$];
+    int unsigned order [$];
+    int unsigned swap;
+    int unsigned other;
+    rob_request  request;
+
+    set_readies(100, 0, 100);
+    fill_slice(slice, by_entry, extra, behind, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // Answered alone, highest first, until the release credits run out
+    for (int e = top_entry; e > int'(top_entry) - 24; e--) begin
+      early.push_back(e);
+      respond_now(by_entry[e]);
+      while (!by_entry[e].responded) begin
+        @(negedge clk);
+      end
+      wait_cycles(8);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (e > top_entry || e <= int'(top_entry) - 24) begin
+        rest.push_back(e);
+      end
+    end
+    for (int i = rest.size() - 1; i > 0; i--) begin
+      other       = rng_range(0, i);
+      swap        = rest[i];
+      rest[i]     = rest[other];
+      rest[other] = swap;
+    end
+    foreach (rest[i]) begin
+      respond_now(by_entry[rest[i]]);
+      wait_cycles(rng_range(0, 1));
+    end
+    foreach (rest[i]) begin
+      while (!by_entry[rest[i]].responded) begin
+        @(negedge clk);
+      end
+    end
+    wait_cycles(100);
+
+    trace_qp.delete();
+    trace_seq.delete();
+    trace_cycle.delete();
+    trace_on = 1'b1;
+    set_readies(100, 100, 100);
+    for (int e = 0; e < ENTRIES; e++) begin
+      wait_released(by_entry[e]);
+    end
+    trace_on = 1'b0;
+    foreach (trace_qp[i]) begin
+      if (trace_qp[i][1:0] == 2'(slice)) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (by_entry[e].qp == trace_qp[i] && by_entry[e].seq == trace_seq[i]) begin
+            order.push_back(e);
+          end
+        end
+      end
+    end
+    check_rotation(slice, order, early);
+    unfill_slice(slice);
+  endtask
+
+  // Error class carried with the pick: every entry answered alone, half of
+  // them faulted, so that each pick goes through the lowest-entry search
+  // (descending) or the search above the last pick (ascending)
+  task automatic error_class_trial(int slice, bit descending);
+    rob_request  by_entry [ENTRIES];
+    rob_request  extra;
+    rob_request  behind;
+    bit          complete;
+    int          e;
+
+    set_readies(100, 100, descending ? 100 : 0);
+    fill_slice(slice, by_entry, extra, behind, complete);
+    if (!complete) begin
+      return;
+    end
+    for (int step = 0; step < ENTRIES; step++) begin
+      e = descending ? ENTRIES - 1 - step : step;
+      respond_now(by_entry[e], rng_percent(50));
+      while (!by_entry[e].responded) begin
+        @(negedge clk);
+      end
+      wait_cycles(3);
+    end
+
+    // err_ready held low: DMA read requests of healthy QPs still leave
+    if (!descending) begin
+      wait_cycles(300);
+      if (model.healthy_waiting() != 0) begin
+        report_error($sformatf("slice %0d: %0d translated requests of healthy QPs held while err_ready is low", slice, model.healthy_waiting()));
+      end
+      set_readies(100, 100, 40);
+    end
+    unfill_slice(slice);
+  endtask
+
+  task automatic test_fill();
+    lat_min = 1;
+    lat_max = 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      rotation_trial(slice, ENTRIES - 1);
+      rotation_trial(slice, 130 + 17 * slice);
+      error_class_trial(slice, 1'b1);
+      error_class_trial(slice, 1'b0);
     end
   endtask
 
@@ -2118,6 +2489,7 @@ module rob_tb;
       "ring_reset":   test_ring_reset();
       "age":          test_age();
       "race":         test_race();
+      "fill":         test_fill();
       "random":       test_random();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
