@@ -13,13 +13,12 @@ set dbu   [$block getDefUnits]
 # Outline
 # --------------------------------------------------------------------------
 
-# The core is sized for 56% utilization after scan insertion, counting
+# The die is sized for 56% utilization after scan insertion, counting
 # every flip-flop at its scan version's area and the seven register files
 # (6 x 280.9 + 234.1 = 1,919.5 um2), at 1.6 wide to 1 high. The netlist of
-# 14,189 cells and 2,477 flip-flops has 2,002.2 um2 of cells with scan, so
-# 3,921.7 um2 / 0.56 = 7,003 um2 gives a core of 105.840 x 66.420 um
-# (55.8%). The die is the core, so the edge rails line up with the rows of
-# the top beside the slice.
+# 15,151 cells and 2,773 flip-flops has 2,151.1 um2 of cells with scan, so
+# 4,070.6 um2 / 0.56 = 7,269 um2 gives a die of 108.000 x 67.500 um
+# (55.8%).
 set utilization  0.56
 set aspect_ratio 1.6
 set macro_area   1919.5
@@ -32,9 +31,13 @@ set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
 puts [format "outline: cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
+# The two rows under the north pins stay empty. The M5 straps end short of
+# the pins there, and a rail at the die edge would be fed from the straps
+# only at its two ends.
+set pin_rows 1.08
 initialize_floorplan \
   -die_area  [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width [expr {$core_height - $pin_rows}]] \
   -site $site_name
 make_asap7_tracks
 set_routing_layers -signal M2-M6 -clock M2-M6
