@@ -565,6 +565,16 @@ module rob_tb;
     dma_fire = (dma_valid === 1'b1) && dma_ready;
     err_fire = (err_valid === 1'b1) && err_ready;
 
+    // The reset acts within 4 cycles of rst_n falling, and what the block
+    // does before that comes from an unknown state, so it is not scored
+    if (core_reset_seen && !reset_wiped) begin
+      wr_fire  = 1'b0;
+      req_fire = 1'b0;
+      rsp_fire = 1'b0;
+      dma_fire = 1'b0;
+      err_fire = 1'b0;
+    end
+
     // Valid held and data stable until the transfer
     exempt = core_reset_seen || prev_in_reset;
     if (!exempt && prev_req_valid && !prev_req_fire) begin
