@@ -151,3 +151,82 @@ $(TOP_DIR)/reports/placed.png: $(TOP_DIR)/3_place.odb flow/common/picture.tcl
 
 $(TOP_DIR)/4_whatif.odb: $(TOP_DIR)/3_place.odb flow/top/whatif.tcl
 	$(call run_stage,rob_top,flow/top/whatif.tcl,$<,,$(TOP_SDC),$(TOP_ENV))
+
+# Clock tree to GDS, as for the slice. Each corner reads the slices'
+# timing view of that corner.
+.PHONY: top-final flat-timing
+
+TOP_CORNERS     ?= ss ff
+TOP_LATE_ENV    := CORNERS="$(TOP_CORNERS)" THREADS=$(LATE_THREADS) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice)
+TOP_LATE_COMMON := flow/top/open_stage.tcl flow/top/slice_reports.tcl flow/common/clock_reports.tcl
+SLICE_GDS       := $(SLICE_DIR)/views/rob_slice.gds
+
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/routed.png
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_LATE_COMMON) $(SLICE_LIBS)
+	$(call run_stage,rob_top,flow/top/cts.tcl,$<,,$(TOP_SDC),$(TOP_LATE_ENV),$(LATE_RUNNER))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl
+	$(call run_stage,rob_top,flow/top/route.tcl,$<,,$(TOP_SDC),$(TOP_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl
+	$(call run_session,rob_top,$(TOP_DIR),$(abspath flow/top/finish.tcl),6_final,$<,,$(TOP_SDC),$(TOP_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	@test -f $@ || { echo "layout: $@ is missing"; exit 1; }
+
+# The slice's layout as the top reads it
+$(SLICE_GDS): $(SLICE_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The slices' cells keep the platform's layouts, which the top reads first
+TOP_GDS_ARGS := $(subst --top rob_slice,--top rob_top,$(GDS_MERGE_ARGS)) \
+                --lef $(abspath $(SLICE_LEF)) --block rob_slice=$(abspath $(SLICE_GDS))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/common/merge_gds.py
+	@echo "layout: rob_top gds"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --def $< --out $@ $(TOP_GDS_ARGS) > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+$(TOP_DIR)/reports/routed.png: $(TOP_DIR)/final.def flow/common/picture.tcl
+	$(call draw_picture,$(TOP_DIR)/final.def,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000)
+
+# --------------------------------------------------------------------------
+# Flat timing of both levels
+# --------------------------------------------------------------------------
+
+# Each level's parasitics come from its final database. The top's netlist
+# is linked with the slice's, and each slice copy takes the slice's
+# parasitics under its own instance, at each corner in each mode.
+FLAT_DIR       := $(BUILD_DIR)/flat_timing
+FLAT_CORNERS   ?= ss ff
+FLAT_MODES     ?= func shift
+FLAT_SLICES    ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+
+flat-timing: $(FLAT_REPORTS)
+	@cat $(FLAT_DIR)/*.summary
+
+$(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/final.odb scripts/write_spef.tcl
+	@mkdir -p $(FLAT_DIR)/logs
+	@env FLOW_HOME=$(FLOW_HOME) DB=$(abspath $<) SPEF=$(abspath $@) THREADS=$(LATE_THREADS) \
+	  $(LATE_RUNNER) $(LAYOUT_TOOL) -exit scripts/write_spef.tcl > $(FLAT_DIR)/logs/$*_spef.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/logs/$*_spef.log; rm -f $@; exit 1; }
+
+FLAT_INPUTS = $(SLICE_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
+
+$(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sdc constraints/rob_top.func.sdc constraints/rob_top.shift.sdc
+	@echo "flat timing: $*"
+	@mkdir -p $(FLAT_DIR)/logs
+	@env FLOW_HOME=$(FLOW_HOME) DESIGN=rob_top THREADS=$(LATE_THREADS) \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  MODE_SDC=$(abspath constraints/rob_top.$(word 1,$(subst _, ,$*)).sdc) \
+	  NETLISTS="$(abspath $(SLICE_DIR)/final.v) $(abspath $(TOP_DIR)/final.v)" \
+	  TOP_SPEF=$(abspath $(FLAT_DIR)/rob_top.spef) \
+	  BLOCK_SPEFS="$(foreach slice,$(FLAT_SLICES),$(slice) $(abspath $(FLAT_DIR)/rob_slice.spef))" \
+	  REPORT=$(abspath $@).partial \
+	  $(LATE_RUNNER) $(LAYOUT_TOOL) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$*.log 2>&1; \
+	  status=$$?; grep '^flat_timing:' $(FLAT_DIR)/logs/$*.log > $(FLAT_DIR)/$*.summary; cat $(FLAT_DIR)/$*.summary; \
+	  if [ $$status -ne 0 ]; then tail -5 $(FLAT_DIR)/logs/$*.log; exit 1; fi
+	@mv $@.partial $@
