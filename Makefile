@@ -16,6 +16,7 @@ include tools/synth.mk
 include tools/sim.mk
 -include tools/layout.mk
 include tools/checks.mk
+-include tools/targets.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
@@ -51,10 +52,13 @@ signoff-early: synth
 	signoff run signoff/rob_slice.toml --early build/rob_slice/synth/rob_slice.v
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 
-# Whole sign-off, slice first, since the top reads its report
-signoff:
+# Whole sign-off, slice first, since the top reads its report, then the
+# project's own checks of what the sign-off command does not measure
+signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml
 	signoff run signoff/rob_top.toml
+	$(MAKE) flat-timing check-scan check-xprop check-targets
+	python3 scripts/check_floorplan.py
 
 # What continuous integration runs on every landing
 ci: synth

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--gds", action="append", default=[], help="cell layouts")
     parser.add_argument("--stand-in", action="append", default=[], metavar="NAME=LEF",
                         help="a macro without a layout, drawn as the outline of its LEF abstract")
+    parser.add_argument("--block", action="append", default=[], metavar="NAME=GDS",
+                        help="a hardened block's own GDS, whose cells give way to those read before")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,6 +68,19 @@ def main():
 
     for path in args.gds:
         layout.read(path)
+
+    # A block's copies of cells already read are skipped. Its own cell,
+    # emptied above, is marked as a ghost so that its content is merged.
+    for name, path in (item.split("=", 1) for item in args.block):
+        if not layout.has_cell(name):
+            raise SystemExit(f"merge_gds: the design places no {name}")
+        layout.cell(name).ghost_cell = True
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(path, block_options)
+        if layout.cell(name).is_empty():
+            raise SystemExit(f"merge_gds: {path} gives {name} no layout")
+        print(f"merge_gds: {name} taken from {path}")
 
     stand_ins = dict(item.split("=", 1) for item in args.stand_in)
     for name, lef in stand_ins.items():

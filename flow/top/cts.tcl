@@ -1,0 +1,318 @@
+# ==========================================================================
+# cts.tcl : rob_top clock trees and timing repair
+# ==========================================================================
+
+source [file dirname [info script]]/open_stage.tcl
+source [file dirname [info script]]/../common/clock_reports.tcl
+source [file dirname [info script]]/slice_reports.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set clock_net [[$block findBTerm clk] getNet]
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every signal port meets buffers or inverters only, each placed 1 um
+# inside its edge. Setup repair takes out buffers that no check needs,
+# such as those of the reset pins, so the port buffers are kept as placed.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend clock_ports [get_full_name $port]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set shared 0
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock] || (![string match BUF* [$master getName]] && ![string match INV* [$master getName]])} {
+      set shared 1
+    }
+  }
+  if {!$shared} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[$box xMin] <= [$die xMin]} {
+    set x [expr {[$box xMax] / double($dbu) + 1.0}]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set x [expr {[$box xMin] / double($dbu) - 1.0}]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set y [expr {[$box yMin] / double($dbu) - 1.0}]
+  } else {
+    set y [expr {[$box yMax] / double($dbu) + 1.0}]
+  }
+  if {[$bterm getIoType] == "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buf -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [$bterm getName]] \
+      -location [list $x $y] -buffer_name port_buf -net_name port_net]
+  }
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  incr port_buffers
+}
+puts "cts: $port_buffers ports given a buffer of their own"
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# The register files come off clk before the trees are built and return
+# on an early branch below. The slices stay on as sinks, and the tree
+# builder balances them by the insertion delay of their timing views.
+set register_file_pins {}
+foreach term [$clock_net getITerms] {
+  if {[string match fakeregfile_* [[[$term getInst] getMaster] getName]]} {
+    lappend register_file_pins $term
+  }
+}
+foreach term $register_file_pins {
+  $term disconnect
+}
+puts "cts: [llength $register_file_pins] register file clock pins taken off clk"
+
+# Buffers 80 um apart at most: the default spacing gave a tree of up to 14
+# levels and 570 ps along the 465 um row of slices
+clock_tree_synthesis -max_skew 20 -max_slew 60 -distance_between_buffers 80
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Early branch to the register files
+# --------------------------------------------------------------------------
+
+# The tree is 500 ps deep, and its nets near the register files are all
+# early, since they stand by the clk port. Taps further off gave branches
+# whose long wire did not scale with the corner (22 ps ahead at the slow
+# corner, 3 ps behind at the fast one). So the register files hang on the
+# nearest inner net of the ungated tree, through a chain of buffers beside
+# them, whose delay follows the corner as the tree's does. The chain is
+# cut where its arrival suits, and each register file gets one buffer at
+# its clock pins, whose size brings the pins' mean arrival at the slow
+# corner nearest to the lead below the flip-flops' mean, within the clock
+# slew limit.
+set register_file_lead 50.0
+set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+                  BUFx24_ASAP7_75t_R}
+set branch_slew_limit 60.0
+set chain_cell   BUFx4_ASAP7_75t_R
+set chain_length 20
+set pin_buffer_guess 55.0
+
+# Clock buffers and inverters between the clk port and any clock gate
+# that drive other buffers or inverters only
+proc inner_tree_drivers {block clock_net} {
+  set drivers {}
+  set nets [list $clock_net]
+  while {$nets != ""} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+          continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output == "NULL"} {
+          continue
+        }
+        set inner 1
+        foreach load [$output getITerms] {
+          set load_master [[[$load getInst] getMaster] getName]
+          if {[$load isInputSignal] && ![string match BUF* $load_master] && ![string match INV* $load_master]} {
+            set inner 0
+          }
+        }
+        if {$inner} {
+          lappend drivers $inst
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  return $drivers
+}
+
+set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] ss] 3]
+
+# Pins and middle of each register file
+set pins_by_macro {}
+foreach term $register_file_pins {
+  dict lappend pins_by_macro [[$term getInst] getName] $term
+}
+set x_sum 0.0
+set y_sum 0.0
+foreach term $register_file_pins {
+  set box [$term getBBox]
+  set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set pins_x [expr {$x_sum / [llength $register_file_pins]}]
+set pins_y [expr {$y_sum / [llength $register_file_pins]}]
+
+# Tap: the nearest inner net with a rising arrival, inverted ones aside
+set tap ""
+set tap_distance 1e9
+foreach inst [inner_tree_drivers $block $clock_net] {
+  if {[clock_arrival [$inst getName]/Y ss] == ""} {
+    continue
+  }
+  lassign [$inst getLocation] tap_x tap_y
+  set distance [expr {abs($tap_x / double($dbu) - $pins_x) + abs($tap_y / double($dbu) - $pins_y)}]
+  if {$distance < $tap_distance} {
+    set tap $inst
+    set tap_distance $distance
+  }
+}
+set tap_net [[$tap findITerm Y] getNet]
+
+# Delay chain, placed between the register files' pins
+set delay_chain {}
+set previous $tap_net
+set chain_master [[ord::get_db] findMaster $chain_cell]
+for {set stage 0} {$stage < $chain_length} {incr stage} {
+  set inst [odb::dbInst_create $block $chain_master regfile_clkdelay_$stage]
+  set net [odb::dbNet_create $block regfile_clkdelay_net_$stage]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $previous
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($pins_x * $dbu)}] [expr {round(($pins_y - 2.0) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend delay_chain $inst
+  set previous $net
+}
+detailed_placement
+
+# One buffer at each register file's pins, on the chain's last net first
+set branch_buffers {}
+set index 0
+dict for {macro terms} $pins_by_macro {
+  set loads {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach term $terms {
+    set box [$term getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend loads "$macro/[[$term getMTerm] getName]"
+    $term connect $previous
+  }
+  set location [list [expr {$x_sum / [llength $terms]}] [expr {$y_sum / [llength $terms]}]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location $location \
+    -buffer_name regfile_clkbuf_$index -net_name regfile_clknet_$index]
+  lappend branch_buffers [list [$block findInst [get_full_name $buffer]] $loads]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Cut the chain at the stage whose arrival and a pin buffer come nearest
+# to the lead
+set cut [expr {$chain_length - 1}]
+set best_miss 1e9
+for {set stage 0} {$stage < $chain_length} {incr stage} {
+  set time [clock_arrival "regfile_clkdelay_$stage/Y" ss]
+  set miss [expr {abs($time + $pin_buffer_guess - ($flop_mean - $register_file_lead))}]
+  if {$miss < $best_miss} {
+    set cut $stage
+    set best_miss $miss
+  }
+}
+set cut_net [[[lindex $delay_chain $cut] findITerm Y] getNet]
+foreach branch $branch_buffers {
+  set input [[lindex $branch 0] findITerm A]
+  $input disconnect
+  $input connect $cut_net
+}
+foreach inst [lrange $delay_chain [expr {$cut + 1}] end] {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set delay_chain [lrange $delay_chain 0 $cut]
+puts [format "cts: register files hang on %s (%.1f ps at the slow corner) through %d buffers" \
+  [$tap_net getName] [clock_arrival "[$tap getName]/Y" ss] [llength $delay_chain]]
+detailed_placement
+
+# Every size on every pin buffer, each against the flip-flops' mean
+# arrival of its own trial, then the best for each
+set trials {}
+foreach cell $branch_cells {
+  foreach branch $branch_buffers {
+    [lindex $branch 0] swapMaster [[ord::get_db] findMaster $cell]
+  }
+  estimate_parasitics -placement
+  set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] ss] 3]
+  foreach branch $branch_buffers {
+    set pins [get_pins [lindex $branch 1]]
+    set lead [expr {$flop_mean - [lindex [arrival_summary $pins ss] 3]}]
+    dict set trials [[lindex $branch 0] getName] $cell [list $lead [worst_pin_slew $pins]]
+  }
+}
+foreach branch $branch_buffers {
+  lassign $branch inst loads
+  set best BUFx24_ASAP7_75t_R
+  set best_miss 1e9
+  dict for {cell figures} [dict get $trials [$inst getName]] {
+    lassign $figures lead slew
+    set miss [expr {abs($lead - $register_file_lead)}]
+    if {$slew <= $branch_slew_limit && $miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  puts [format "cts: %s %s drives %s, %.1f ps ahead at the slow corner" \
+    [$inst getName] $best [join $loads] [lindex [dict get $trials [$inst getName] $best] 0]]
+}
+detailed_placement
+
+# Repair keeps the branch as it stands
+foreach inst [concat $delay_chain [lmap branch $branch_buffers {lindex $branch 0}]] {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+
+# The port budgets follow the tree, so the constraints are read again
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+write_slice_clock_report $::env(BUILD)/reports 4_cts_tree
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 10
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+puts "cts: hold repair added $hold_buffers cells"
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_slice_clock_report $::env(BUILD)/reports 4_cts
+set out [open $::env(BUILD)/reports/4_cts_corners.rpt a]
+puts $out "hold repair added $hold_buffers cells"
+close $out

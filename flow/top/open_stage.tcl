@@ -1,0 +1,30 @@
+# ==========================================================================
+# open_stage.tcl : reopen a rob_top stage with its slice views
+# ==========================================================================
+
+source [file dirname [info script]]/../common/platform.tcl
+
+# Each corner takes the slices' timing view of the same corner, so the
+# fast corner times hold into the slices with their fast latency
+set stage_corners $corner
+if {[info exists ::env(CORNERS)]} {
+  set stage_corners $::env(CORNERS)
+}
+define_corners {*}$stage_corners
+foreach timing_corner $stage_corners {
+  foreach lib [corner_libraries $timing_corner] {
+    read_liberty -corner $timing_corner $lib
+  }
+  foreach view $::env(BLOCK_VIEWS) {
+    read_liberty -corner $timing_corner ${view}_${timing_corner}.lib
+  }
+}
+
+read_db $::env(PREVIOUS_DB)
+
+set ::clock_tree_built 0
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+read_sdc $::env(SDC)
+source [file dirname [info script]]/../common/timing.tcl

@@ -1,0 +1,230 @@
+# ==========================================================================
+# route.tcl : rob_top routing, repair and fill
+# ==========================================================================
+
+source [file dirname [info script]]/open_stage.tcl
+source [file dirname [info script]]/../common/clock_reports.tcl
+source [file dirname [info script]]/slice_reports.tcl
+
+set reports $::env(BUILD)/reports
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set m5    [[ord::get_db_tech] findLayer M5]
+
+# --------------------------------------------------------------------------
+# Keep-outs
+# --------------------------------------------------------------------------
+
+# The register files' pins are M4 stubs on one vertical edge, next to the
+# ends of their M4 supply bars. Wires on M5 just inside that edge leave no
+# room for the pins' vias, so the strip is kept clear until routing ends.
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set strip [expr {round(0.6 * $dbu)}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set left  [expr {[$pin_box xMax] + round(0.02 * $dbu)}]
+    set right [expr {[$box xMin] + $strip}]
+  } else {
+    set left  [expr {[$box xMax] - $strip}]
+    set right [expr {[$pin_box xMin] - round(0.02 * $dbu)}]
+  }
+  lappend keep_outs [odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]]
+}
+
+# Pins on the north edge that stand over the end of an M5 strap, closer
+# than the end-of-line spacing, get the strap cut back below them
+set die_top [[$block getDieArea] yMax]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[$pin_box getTechLayer] == $m5 && [$pin_box yMax] == $die_top} {
+        lappend pin_boxes [list [$pin_box xMin] [$pin_box xMax] [$pin_box yMin]]
+      }
+    }
+  }
+}
+set clearance [expr {round(0.3 * $dbu)}]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach strap [$swire getWires] {
+      if {[$strap isVia] || [$strap getTechLayer] != $m5 || [$strap yMax] < $die_top - $clearance} {
+        continue
+      }
+      set top [$strap yMax]
+      foreach pin $pin_boxes {
+        lassign $pin pin_left pin_right pin_bottom
+        if {$pin_right > [$strap xMin] - $clearance && $pin_left < [$strap xMax] + $clearance} {
+          set top [expr {min($top, $pin_bottom - $clearance)}]
+        }
+      }
+      if {$top < [$strap yMax]} {
+        odb::dbSBox_create $swire $m5 [$strap xMin] [$strap yMin] [$strap xMax] $top [$strap getWireShapeType]
+        odb::dbSBox_destroy $strap
+        incr trimmed
+      }
+    }
+  }
+}
+puts "route: $trimmed M5 straps cut back under north pins"
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+# The slices' abstracts block M1 to M6 on their area, so the top crosses
+# them on M7 alone
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_slice_clock_report $reports 5_global_route
+
+# Repair on the global routes, then route the changed nets again. Hold
+# repair pads only the ends that miss its margin: padding every end that
+# meets it narrowly took 3,500 buffers here.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10 -hold_missed_only
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+write_slice_clock_report $reports 5_global_route_repaired
+
+# ASAP7's technology has no antenna rules, so this reports none
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_route_drc_first.rpt -verbose 1
+
+# Hold is repaired again on extracted wires, since the port budgets and
+# the slices' pins move with the extracted clock
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC)
+write_slice_clock_report $reports 5_route_extracted
+
+global_route -start_incremental
+
+# The register files' delay chain is timed on estimates in the tree
+# stage, where the flip-flops' clock came out 45 ps later than extracted.
+# Whole stages are taken off or added to bring the pins' mean within half
+# a stage of the lead at the slow corner, and the pin buffers are sized
+# again.
+set register_file_lead 50.0
+set stage_delay        35.0
+set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                  BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+                  BUFx24_ASAP7_75t_R}
+
+proc measured_lead {} {
+  lassign [clock_sinks] flops macros
+  return [expr {[lindex [arrival_summary $flops ss] 3] - [lindex [arrival_summary $macros ss] 3]}]
+}
+
+set delay_chain {}
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match regfile_clkdelay_* [$inst getName]]} {
+    lappend delay_chain $inst
+  } elseif {[string match regfile_clkbuf_* [$inst getName]]} {
+    lappend pin_buffers $inst
+  }
+}
+set delay_chain [lsort -command {apply {{a b} {expr {[scan [$a getName] regfile_clkdelay_%d] - [scan [$b getName] regfile_clkdelay_%d]}}}} $delay_chain]
+foreach inst [concat $delay_chain $pin_buffers] {
+  $inst setDoNotTouch 0
+  [[$inst findITerm Y] getNet] setDoNotTouch 0
+}
+set lead_before [measured_lead]
+set stages [expr {round(($register_file_lead - $lead_before) / $stage_delay)}]
+for {set stage 0} {$stage < $stages && [llength $delay_chain] > 1} {incr stage} {
+  set last [lindex $delay_chain end]
+  set delay_chain [lrange $delay_chain 0 end-1]
+  set net [[[lindex $delay_chain end] findITerm Y] getNet]
+  foreach buffer $pin_buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  set last_net [[$last findITerm Y] getNet]
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $last_net
+}
+for {set stage 0} {$stage < -$stages} {incr stage} {
+  set last [lindex $delay_chain end]
+  lassign [$last getLocation] x y
+  set added [insert_buffer -buffer_cell [[$last getMaster] getName] \
+    -load_pins [lmap buffer $pin_buffers {string cat [$buffer getName] /A}] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name regfile_clkdelay_extra_$stage -net_name regfile_clkdelay_extra_net_$stage]
+  lappend delay_chain [$block findInst [get_full_name $added]]
+}
+detailed_placement
+estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC)
+
+set trials {}
+foreach cell $branch_cells {
+  foreach buffer $pin_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  foreach buffer $pin_buffers {
+    set pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+    lassign [clock_sinks] flops
+    set lead [expr {[lindex [arrival_summary $flops ss] 3] - [lindex [arrival_summary $pins ss] 3]}]
+    dict set trials [$buffer getName] $cell [list $lead [worst_pin_slew $pins]]
+  }
+}
+foreach buffer $pin_buffers {
+  set best [[$buffer getMaster] getName]
+  set best_miss 1e9
+  dict for {cell figures} [dict get $trials [$buffer getName]] {
+    lassign $figures lead slew
+    set miss [expr {abs($lead - $register_file_lead)}]
+    if {$slew <= 60.0 && $miss < $best_miss} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+}
+foreach inst [concat $delay_chain $pin_buffers] {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages and new pin buffers" \
+  $lead_before [measured_lead] [llength $delay_chain]]
+
+repair_timing -hold -hold_margin 5 -hold_missed_only
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing
+# to the wires over them
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $reports/5_route_drc_filled.rpt
