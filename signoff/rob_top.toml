@@ -55,6 +55,12 @@ modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
+# Reserved bits of the translation response, which the interface ignores
+[[allow]]
+what   = "unread_input"
+names  = ["xlt_rsp_data[75]", "xlt_rsp_data[76]", "xlt_rsp_data[77]", "xlt_rsp_data[78]", "xlt_rsp_data[79]", "xlt_rsp_data[80]", "xlt_rsp_data[81]", "xlt_rsp_data[82]", "xlt_rsp_data[83]", "xlt_rsp_data[84]", "xlt_rsp_data[85]", "xlt_rsp_data[86]", "xlt_rsp_data[87]", "xlt_rsp_data[88]", "xlt_rsp_data[89]", "xlt_rsp_data[90]", "xlt_rsp_data[91]", "xlt_rsp_data[92]", "xlt_rsp_data[93]", "xlt_rsp_data[94]", "xlt_rsp_data[95]", "xlt_rsp_data[96]", "xlt_rsp_data[97]", "xlt_rsp_data[98]", "xlt_rsp_data[99]", "xlt_rsp_data[100]", "xlt_rsp_data[101]", "xlt_rsp_data[102]", "xlt_rsp_data[103]", "xlt_rsp_data[104]", "xlt_rsp_data[105]", "xlt_rsp_data[106]", "xlt_rsp_data[107]", "xlt_rsp_data[108]", "xlt_rsp_data[109]", "xlt_rsp_data[110]", "xlt_rsp_data[111]", "xlt_rsp_data[112]", "xlt_rsp_data[113]", "xlt_rsp_data[114]", "xlt_rsp_data[115]", "xlt_rsp_data[116]", "xlt_rsp_data[117]", "xlt_rsp_data[118]", "xlt_rsp_data[119]", "xlt_rsp_data[120]", "xlt_rsp_data[121]", "xlt_rsp_data[122]", "xlt_rsp_data[123]", "xlt_rsp_data[124]", "xlt_rsp_data[125]", "xlt_rsp_data[126]", "xlt_rsp_data[127]"]
+reason = "bits [127:75] of the translation response are reserved and ignored by the interface"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

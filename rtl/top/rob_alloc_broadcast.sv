@@ -19,8 +19,8 @@ module rob_alloc_broadcast
 );
 
   logic [SLICES-1:0]       valid_q;
-  logic [FLOW_BITS-1:0]    flow_q   [SLICES];
-  logic [FIELDS_WIDTH-1:0] fields_q [SLICES];
+  logic [SLICES-1:0][FLOW_BITS-1:0]    flow_q;
+  logic [SLICES-1:0][FIELDS_WIDTH-1:0] fields_q;
 
   // One register set per slice, placed beside it
   for (genvar s = 0; s < SLICES; s++) begin : g_slice

@@ -25,8 +25,8 @@ module rob_error_queue #(
   logic [PTR_BITS-1:0] write_ptr_q;
   logic [PTR_BITS-1:0] read_ptr_q;
   logic [DEPTH-1:0]    valid_q;
-  logic [WIDTH-1:0]    entry_q [DEPTH];
-  logic [9:0]          qp_q    [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [DEPTH-1:0][9:0]       qp_q;
   logic [WIDTH-1:0]    read_data;
 
   // Pointers and valid bits

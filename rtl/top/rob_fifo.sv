@@ -31,7 +31,7 @@ module rob_fifo #(
   logic                several_q;
   logic                full_q;
   logic [PTR_BITS-1:0] after_head_ptr;
-  logic [WIDTH-1:0]    entry_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
 
   // Pointers and count
   assign count_next = count_q + {{PTR_BITS{1'b0}}, push} - {{PTR_BITS{1'b0}}, pop};

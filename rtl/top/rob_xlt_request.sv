@@ -42,8 +42,8 @@ module rob_xlt_request
   logic [COUNT_BITS-1:0]    joined_q;
   logic [COUNT_BITS-1:0]    joined_next;
   logic                     joined_any_q;
-  logic [85:0]              address_entry_q [DEPTH];
-  logic [TAG_WIDTH-1:0]     tag_entry_q     [DEPTH];
+  logic [DEPTH-1:0][85:0]          address_entry_q;
+  logic [DEPTH-1:0][TAG_WIDTH-1:0] tag_entry_q;
   logic                     queue_pop;
   logic                     buffer_room;
   logic [XLT_REQ_WIDTH-1:0] queue_head;

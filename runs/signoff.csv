@@ -1,0 +1,20 @@
+name,figure,value
+rob_slice,bench_accept_per_cycle,1
+rob_slice,bench_chain_gap_cycles,2
+rob_slice,bench_cycles,7417
+rob_slice,bench_head_latency_cycles,8
+rob_slice,bench_one_slice_accept_per_cycle,1
+rob_slice,bench_one_slice_release_per_cycle,0.9998
+rob_slice,bench_release_per_cycle,1
+rob_slice,cell_area_um2,2373.48
+rob_slice,core_area_um2,7173.36
+rob_slice,die_area_um2,7290
+rob_slice,excepted_endpoints,0
+rob_slice,exceptions,1
+rob_slice,hold_slack_ns,0.015327
+rob_slice,period_ns,1.176
+rob_slice,power_mw,46.7433
+rob_slice,setup_slack_ns,0.086181
+rob_slice,synth_cells,15144
+rob_slice,timed_endpoints,12698
+rob_slice,wire_length_um,179267
