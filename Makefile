@@ -62,8 +62,8 @@ signoff: synth slice-final top-final
 
 # What continuous integration runs on every landing
 ci: synth
-	signoff run signoff/rob_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_rob_slice
-	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_rob_top
+	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_slice
+	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top
 	$(MAKE) slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
@@ -74,14 +74,14 @@ ci: synth
 # Layout pictures for the documents, reduced to a small palette
 # --------------------------------------------------------------------------
 
-DOC_PICTURES := doc/images/rob_slice_placed.png doc/images/rob_top_placed.png
+DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
-doc/images/rob_slice_placed.png: build/rob_slice/reports/placed.png
+doc/images/rob_slice_routed.png: build/rob_slice/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize 600x -colors 64 $@
 
-doc/images/rob_top_placed.png: build/rob_top/reports/placed.png
+doc/images/rob_top_routed.png: build/rob_top/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -colors 64 $@

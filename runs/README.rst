@@ -13,7 +13,11 @@ RTL that was not yet committed, and are marked with its time instead. Timing is 
 35 ps of uncertainty. Before the clock tree every clock is ideal and wires
 are estimated from placement, so every figure before routing is an
 estimate. Hold is not timed before the clock tree. Overflow is that of the
-global route at placement, and DRC counts start at detailed routing.
+global route at placement, and DRC counts start at detailed routing. From
+R05 on, the figures are those of the sign-off command on extracted
+parasitics (setup at SS, hold at FF), with overflow and DRC from the
+router's own checker, except the top's DRC count, which is the sign-off
+deck's. Flat timing is the project's own check across both levels.
 
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage   WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -25,6 +29,11 @@ R02    (21:53 RTL)  rob_top    place   -344.4     -107,722    --          0     
 R03    26495bb      rob_slice  place   +77.5      0           --          --        --     7,290
 R03    26495bb      rob_top    place   +94.1      0           --          0         --     55,273
 R03    26495bb      rob_top    whatif  +24.5      0           --          --        --     55,273
+R05    16ad4ee      rob_slice  final   +86.2      0           +15.3       0         0      7,290
+R06    16ad4ee      rob_top    final   +46.6      0           +7.0        0         8      55,273
+R07    c1c2e64      rob_slice  final   +86.2      0           +15.3       0         0      7,290
+R07    c1c2e64      rob_top    final   +140.4     0           +7.2        0         8      55,273
+R07    c1c2e64      flat       final   +72.5      0           +7.6        --        --     --
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -35,3 +44,6 @@ The records are:
   scan constraints fixed, and the ECO what-if run
 - ``r04_review_cases.rst``: the second review's cases against copies of
   the RTL without their fixes, and the first mutant check
+- ``r05_slice_signoff.rst``: the slice's back end and its whole sign-off
+- ``r06_top_signoff.rst``: the top's back end, flat timing and the whole
+  sign-off of both levels on the frozen RTL
