@@ -62,9 +62,12 @@ The top's power and IR checks stop on the locked limits, which give the
 64x64 register file a power at the top although every such macro lies
 inside a slice, whose own run counts it. Both stay open in
 ``signoff/pending``, and the top's static drop is not measured. The eight
-DRC markers are pairs of edges 33 nm apart on M4, every 2.3 um along a
-vertical line inside slice 2's area. The slice's own DRC passes on three
-different draws of windows, and their cause is not yet found.
+DRC markers are pairs of edges 33 nm apart on M4, every 2.3 um along the
+pin edge of slice 2's entry table (slice x 70.69 to 70.72), where the deck
+draws the register file's LEF pins for a macro without layout. The slice's
+own DRC passes on three different draws of 36 of its 77 windows, which may
+all have missed this spot, so the slice can hold the same fault. The cause
+is not yet found.
 
 The project's own checks on the same layouts gave the results below.
 
