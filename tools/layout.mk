@@ -230,3 +230,34 @@ $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sd
 	  status=$$?; grep '^flat_timing:' $(FLAT_DIR)/logs/$*.log > $(FLAT_DIR)/$*.summary; cat $(FLAT_DIR)/$*.summary; \
 	  if [ $$status -ne 0 ]; then tail -5 $(FLAT_DIR)/logs/$*.log; exit 1; fi
 	@mv $@.partial $@
+
+# --------------------------------------------------------------------------
+# Hand-off views of the base revision
+# --------------------------------------------------------------------------
+
+TOP_VIEW_LIBS := $(foreach corner,ss ff tt,$(TOP_DIR)/views/rob_top_$(corner).lib)
+HANDOFF_DIR   := $(BUILD_DIR)/handoff/base
+
+.PHONY: handoff
+
+# Each corner in a session of its own; the slow one also writes the abstract
+$(TOP_DIR)/views/rob_top_%.lib: $(TOP_DIR)/final.odb flow/top/views.tcl $(SLICE_LIBS)
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_top,$(TOP_DIR),$(abspath flow/top/views.tcl),view_$*,$<,,$(TOP_SDC),CORNER=$* VIEW=$(abspath $@) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice))
+
+$(TOP_DIR)/views/rob_top.lef: $(TOP_DIR)/views/rob_top_ss.lib
+
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) \
+         $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_LEF) $(SLICE_LIBS) \
+         $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef scripts/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rob_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rob_top.v
+	cp $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) $(HANDOFF_DIR)/
+	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/rob_slice.v
+	cp $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF_DIR)/
+	cp $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(HANDOFF_DIR)/
+	cp constraints/rob_top.sdc constraints/rob_top.func.sdc constraints/rob_top.shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def --out $(HANDOFF_DIR)/rob_top.pins
+	python3 scripts/pin_order.py $(SLICE_DIR)/final.def --out $(HANDOFF_DIR)/rob_slice.pins
+	@ls $(HANDOFF_DIR)
