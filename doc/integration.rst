@@ -112,23 +112,25 @@ its east side that holds the translation pins in the ECO revision.
 8. Hand-off views
 =================
 
-Both revisions are handed over with the views below.
+``make handoff`` collects the views of the base revision from a built
+layout into one folder. They are listed below.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 the block with the slices merged in
-LEF                 abstract of ``rob_top``, and of ``rob_slice``
-Liberty             timing model of ``rob_top``, one file per corner (slow
-                    and fast)
-netlist             ``rob_top`` and ``rob_slice``, after routing
-SPEF                parasitics of each level, one file per corner
-SDC                 constraints of ``rob_top``, one file per mode (``func``
-                    and ``shift``)
-pin order           the order of every pin along its edge
-ECO scripts         the ECO revision's scripts and its list of changed
-                    instances
-==================  ==========================================================
+===========================================  ========================================================================
+File                                         Content
+===========================================  ========================================================================
+``rob_top.gds``                              the block, with the slices merged in
+``rob_top.v``, ``rob_slice.v``               netlists after routing
+``rob_top.lef``, ``rob_slice.lef``           abstracts
+``rob_top_ss.lib`` and ``_ff``, ``_tt``      timing models, one corner a file, without the constraints' driving cells
+``rob_slice_ss.lib`` and ``_ff``, ``_tt``    the slice's timing models, as the top uses them
+``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of each level
+``rob_top.sdc`` and its mode files           constraints, common part and one file per mode
+``rob_top.pins``, ``rob_slice.pins``         pin order along each edge, west to east and south to north
+===========================================  ========================================================================
+
+The register files have only a typical timing view, so every timing figure
+through them, in these views too, is an estimate. The ECO revision's views,
+scripts and list of changed instances will join them once it is built.
 
 9. Power figures
 ================
