@@ -28,3 +28,48 @@ define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -halo {1.0 1
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
+
+# Register-file pin edges
+# The macros' M4 bars stop 24 nm short of their pins, so an M4 via pad on a
+# bar's end lies closer to the pins and their wires than the deck's 40 nm
+# M4 spacing. Vias down to M4 within 0.2 um of a pin edge are removed; the
+# other straps over the macro still join its bars.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set m4    [[ord::get_db_tech] findLayer M4]
+set reach [expr {round(0.2 * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set edge [$box xMin]
+  } else {
+    set edge [$box xMax]
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach via [$swire getWires] {
+        if {![$via isVia]} {
+          continue
+        }
+        if {[$via getBlockVia] != "NULL"} {
+          set bottom [[$via getBlockVia] getBottomLayer]
+        } else {
+          set bottom [[$via getTechVia] getBottomLayer]
+        }
+        if {$bottom != $m4 || [$via yMax] < [$box yMin] || [$via yMin] > [$box yMax]} {
+          continue
+        }
+        if {[$via xMax] > $edge - $reach && [$via xMin] < $edge + $reach} {
+          odb::dbSBox_destroy $via
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed M4 vias removed next to register-file pin edges"
