@@ -34,6 +34,9 @@ R06    16ad4ee      rob_top    final   +46.6      0           +7.0        0     
 R07    c1c2e64      rob_slice  final   +86.2      0           +15.3       0         0      7,290
 R07    c1c2e64      rob_top    final   +140.4     0           +7.2        0         8      55,273
 R07    c1c2e64      flat       final   +72.5      0           +7.6        --        --     --
+R08    621aadd      rob_slice  final   +81.7      0           +15.1       0         0      7,290
+R08    621aadd      rob_top    final   +62.9      0           +7.5        0         0      55,273
+R08    621aadd      flat       final   +63.5      0           +7.4        --        --     --
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -47,3 +50,5 @@ The records are:
 - ``r05_slice_signoff.rst``: the slice's back end and its whole sign-off
 - ``r06_top_signoff.rst``: the top's back end, flat timing and the whole
   sign-off of both levels on the frozen RTL
+- ``r08_grid_vias.rst``: the top's DRC markers traced to supply vias at a
+  register file's pin edge, and the sign-off of both levels after the fix

@@ -6,18 +6,18 @@ rob_slice,bench_head_latency_cycles,8
 rob_slice,bench_one_slice_accept_per_cycle,1
 rob_slice,bench_one_slice_release_per_cycle,0.9998
 rob_slice,bench_release_per_cycle,1
-rob_slice,cell_area_um2,2373.48
+rob_slice,cell_area_um2,2377.2
 rob_slice,core_area_um2,7173.36
 rob_slice,die_area_um2,7290
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,1
-rob_slice,hold_slack_ns,0.015327
+rob_slice,hold_slack_ns,0.015063
 rob_slice,period_ns,1.176
-rob_slice,power_mw,46.7433
-rob_slice,setup_slack_ns,0.086181
+rob_slice,power_mw,46.7475
+rob_slice,setup_slack_ns,0.081721
 rob_slice,synth_cells,15144
 rob_slice,timed_endpoints,12698
-rob_slice,wire_length_um,179267
+rob_slice,wire_length_um,179644
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -25,15 +25,15 @@ rob_top,bench_head_latency_cycles,8
 rob_top,bench_one_slice_accept_per_cycle,1
 rob_top,bench_one_slice_release_per_cycle,0.9998
 rob_top,bench_release_per_cycle,1
-rob_top,cell_area_um2,5014.66
+rob_top,cell_area_um2,4954.11
 rob_top,core_area_um2,55273.4
 rob_top,die_area_um2,55273.4
 rob_top,excepted_endpoints,452
 rob_top,exceptions,7
-rob_top,hold_slack_ns,0.007213
+rob_top,hold_slack_ns,0.007532
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,setup_slack_ns,0.140448
+rob_top,setup_slack_ns,0.062948
 rob_top,synth_cells,16702
 rob_top,timed_endpoints,33906
-rob_top,wire_length_um,388396
+rob_top,wire_length_um,388876
