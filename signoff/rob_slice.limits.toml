@@ -25,3 +25,7 @@ period_ns = 1.176
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7291

@@ -10,7 +10,7 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
-macro_mw = { fakeregfile_128x64 = 1.4, fakeregfile_64x64 = 0.8 }
+macro_mw = { fakeregfile_128x64 = 1.4 }
 
 [[timing.clock]]
 name = "*"
@@ -81,3 +81,7 @@ max = 10
 [[goal]]
 figure = "bench_chain_gap_cycles"
 max = 2
+
+[[goal]]
+figure = "die_area_um2"
+max = 55274
