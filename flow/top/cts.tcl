@@ -4,84 +4,29 @@
 
 source [file dirname [info script]]/open_stage.tcl
 source [file dirname [info script]]/../common/clock_reports.tcl
+source [file dirname [info script]]/../common/cts.tcl
 source [file dirname [info script]]/slice_reports.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set die   [$block getDieArea]
 set clock_net [[$block findBTerm clk] getNet]
 
 # --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
 
-# Every signal port meets buffers or inverters only, each placed 1 um
-# inside its edge. Setup repair takes out buffers that no check needs,
-# such as those of the reset pins, so the port buffers are kept as placed.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    lappend clock_ports [get_full_name $port]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set shared 0
-  foreach term [$net getITerms] {
-    set master [[$term getInst] getMaster]
-    if {[$master isBlock] || (![string match BUF* [$master getName]] && ![string match INV* [$master getName]])} {
-      set shared 1
-    }
-  }
-  if {!$shared} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {[$box xMin] <= [$die xMin]} {
-    set x [expr {[$box xMax] / double($dbu) + 1.0}]
-  } elseif {[$box xMax] >= [$die xMax]} {
-    set x [expr {[$box xMin] / double($dbu) - 1.0}]
-  } elseif {[$box yMax] >= [$die yMax]} {
-    set y [expr {[$box yMin] / double($dbu) - 1.0}]
-  } else {
-    set y [expr {[$box yMax] / double($dbu) + 1.0}]
-  }
-  if {[$bterm getIoType] == "INPUT"} {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
-      -buffer_name port_buf -net_name port_net]
-  } else {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [$bterm getName]] \
-      -location [list $x $y] -buffer_name port_buf -net_name port_net]
-  }
-  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-  incr port_buffers
-}
-puts "cts: $port_buffers ports given a buffer of their own"
+# Setup repair takes out buffers that no check needs, such as those of
+# the reset pins, so the top's port buffers are kept as placed
+buffer_shared_ports -keep
 detailed_placement
 
 # --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
 
-# The register files come off clk before the trees are built and return
-# on an early branch below. The slices stay on as sinks, and the tree
-# builder balances them by the insertion delay of their timing views.
-set register_file_pins {}
-foreach term [$clock_net getITerms] {
-  if {[string match fakeregfile_* [[[$term getInst] getMaster] getName]]} {
-    lappend register_file_pins $term
-  }
-}
-foreach term $register_file_pins {
-  $term disconnect
-}
-puts "cts: [llength $register_file_pins] register file clock pins taken off clk"
+# The slices stay on clk as sinks, and the tree builder balances them by
+# the insertion delay of their timing views
+set register_file_pins [take_register_files_off $clock_net]
 
 # Buffers 80 um apart at most: the default spacing gave a tree of up to 14
 # levels and 570 ps along the 465 um row of slices
@@ -155,11 +100,7 @@ proc inner_tree_drivers {block clock_net} {
 
 set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] ss] 3]
 
-# Pins and middle of each register file
-set pins_by_macro {}
-foreach term $register_file_pins {
-  dict lappend pins_by_macro [[$term getInst] getName] $term
-}
+# Middle of the register files' clock pins
 set x_sum 0.0
 set y_sum 0.0
 foreach term $register_file_pins {
@@ -204,25 +145,7 @@ for {set stage 0} {$stage < $chain_length} {incr stage} {
 detailed_placement
 
 # One buffer at each register file's pins, on the chain's last net first
-set branch_buffers {}
-set index 0
-dict for {macro terms} $pins_by_macro {
-  set loads {}
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach term $terms {
-    set box [$term getBBox]
-    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lappend loads "$macro/[[$term getMTerm] getName]"
-    $term connect $previous
-  }
-  set location [list [expr {$x_sum / [llength $terms]}] [expr {$y_sum / [llength $terms]}]]
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location $location \
-    -buffer_name regfile_clkbuf_$index -net_name regfile_clknet_$index]
-  lappend branch_buffers [list [$block findInst [get_full_name $buffer]] $loads]
-  incr index
-}
+set branch_buffers [buffer_register_files $register_file_pins $previous BUFx12f_ASAP7_75t_R]
 detailed_placement
 estimate_parasitics -placement
 
@@ -254,44 +177,11 @@ puts [format "cts: register files hang on %s (%.1f ps at the slow corner) throug
   [$tap_net getName] [clock_arrival "[$tap getName]/Y" ss] [llength $delay_chain]]
 detailed_placement
 
-# Every size on every pin buffer, each against the flip-flops' mean
-# arrival of its own trial, then the best for each
-set trials {}
-foreach cell $branch_cells {
-  foreach branch $branch_buffers {
-    [lindex $branch 0] swapMaster [[ord::get_db] findMaster $cell]
-  }
-  estimate_parasitics -placement
-  set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] ss] 3]
-  foreach branch $branch_buffers {
-    set pins [get_pins [lindex $branch 1]]
-    set lead [expr {$flop_mean - [lindex [arrival_summary $pins ss] 3]}]
-    dict set trials [[lindex $branch 0] getName] $cell [list $lead [worst_pin_slew $pins]]
-  }
-}
-foreach branch $branch_buffers {
-  lassign $branch inst loads
-  set best BUFx24_ASAP7_75t_R
-  set best_miss 1e9
-  dict for {cell figures} [dict get $trials [$inst getName]] {
-    lassign $figures lead slew
-    set miss [expr {abs($lead - $register_file_lead)}]
-    if {$slew <= $branch_slew_limit && $miss < $best_miss} {
-      set best $cell
-      set best_miss $miss
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster $best]
-  puts [format "cts: %s %s drives %s, %.1f ps ahead at the slow corner" \
-    [$inst getName] $best [join $loads] [lindex [dict get $trials [$inst getName] $best] 0]]
-}
+size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit
 detailed_placement
 
 # Repair keeps the branch as it stands
-foreach inst [concat $delay_chain [lmap branch $branch_buffers {lindex $branch 0}]] {
-  $inst setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
-}
+set_branch_dont_touch [concat $delay_chain [lmap branch $branch_buffers {lindex $branch 0}]] 1
 
 # The port budgets follow the tree, so the constraints are read again
 read_sdc $::env(SDC)
@@ -303,10 +193,7 @@ write_slice_clock_report $::env(BUILD)/reports 4_cts_tree
 # --------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 10
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-puts "cts: hold repair added $hold_buffers cells"
+set hold_buffers [repair_hold_counted 10]
 
 detailed_placement
 check_placement -verbose

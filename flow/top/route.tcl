@@ -5,75 +5,20 @@
 source [file dirname [info script]]/open_stage.tcl
 source [file dirname [info script]]/../common/clock_reports.tcl
 source [file dirname [info script]]/slice_reports.tcl
+source [file dirname [info script]]/../common/cts.tcl
+source [file dirname [info script]]/../common/route.tcl
 
 set reports $::env(BUILD)/reports
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set m5    [[ord::get_db_tech] findLayer M5]
 
 # --------------------------------------------------------------------------
 # Keep-outs
 # --------------------------------------------------------------------------
 
-# The register files' pins are M4 stubs on one vertical edge, next to the
-# ends of their M4 supply bars. Wires on M5 just inside that edge leave no
-# room for the pins' vias, so the strip is kept clear until routing ends.
-set keep_outs {}
-foreach inst [$block getInsts] {
-  if {![string match fakeregfile_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_box [[$inst findITerm rclk] getBBox]
-  set strip [expr {round(0.6 * $dbu)}]
-  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-    set left  [expr {[$pin_box xMax] + round(0.02 * $dbu)}]
-    set right [expr {[$box xMin] + $strip}]
-  } else {
-    set left  [expr {[$box xMax] - $strip}]
-    set right [expr {[$pin_box xMin] - round(0.02 * $dbu)}]
-  }
-  lappend keep_outs [odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]]
-}
-
-# Pins on the north edge that stand over the end of an M5 strap, closer
-# than the end-of-line spacing, get the strap cut back below them
-set die_top [[$block getDieArea] yMax]
-set pin_boxes {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach pin_box [$bpin getBoxes] {
-      if {[$pin_box getTechLayer] == $m5 && [$pin_box yMax] == $die_top} {
-        lappend pin_boxes [list [$pin_box xMin] [$pin_box xMax] [$pin_box yMin]]
-      }
-    }
-  }
-}
-set clearance [expr {round(0.3 * $dbu)}]
-set trimmed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach strap [$swire getWires] {
-      if {[$strap isVia] || [$strap getTechLayer] != $m5 || [$strap yMax] < $die_top - $clearance} {
-        continue
-      }
-      set top [$strap yMax]
-      foreach pin $pin_boxes {
-        lassign $pin pin_left pin_right pin_bottom
-        if {$pin_right > [$strap xMin] - $clearance && $pin_left < [$strap xMax] + $clearance} {
-          set top [expr {min($top, $pin_bottom - $clearance)}]
-        }
-      }
-      if {$top < [$strap yMax]} {
-        odb::dbSBox_create $swire $m5 [$strap xMin] [$strap yMin] [$strap xMax] $top [$strap getWireShapeType]
-        odb::dbSBox_destroy $strap
-        incr trimmed
-      }
-    }
-  }
-}
-puts "route: $trimmed M5 straps cut back under north pins"
+set keep_outs [register_file_keep_outs]
+cut_straps_under_north_pins
 
 # --------------------------------------------------------------------------
 # Global route
@@ -144,10 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 set delay_chain [lsort -command {apply {{a b} {expr {[scan [$a getName] regfile_clkdelay_%d] - [scan [$b getName] regfile_clkdelay_%d]}}}} $delay_chain]
-foreach inst [concat $delay_chain $pin_buffers] {
-  $inst setDoNotTouch 0
-  [[$inst findITerm Y] getNet] setDoNotTouch 0
-}
+set_branch_dont_touch [concat $delay_chain $pin_buffers] 0
 set lead_before [measured_lead]
 set stages [expr {round(($register_file_lead - $lead_before) / $stage_delay)}]
 for {set stage 0} {$stage < $stages && [llength $delay_chain] > 1} {incr stage} {
@@ -189,22 +131,11 @@ foreach cell $branch_cells {
   }
 }
 foreach buffer $pin_buffers {
-  set best [[$buffer getMaster] getName]
-  set best_miss 1e9
-  dict for {cell figures} [dict get $trials [$buffer getName]] {
-    lassign $figures lead slew
-    set miss [expr {abs($lead - $register_file_lead)}]
-    if {$slew <= 60.0 && $miss < $best_miss} {
-      set best $cell
-      set best_miss $miss
-    }
-  }
+  set figures [dict get $trials [$buffer getName]]
+  set best [best_branch_cell $figures $register_file_lead 60.0 [[$buffer getMaster] getName]]
   $buffer swapMaster [[ord::get_db] findMaster $best]
 }
-foreach inst [concat $delay_chain $pin_buffers] {
-  $inst setDoNotTouch 1
-  [[$inst findITerm Y] getNet] setDoNotTouch 1
-}
+set_branch_dont_touch [concat $delay_chain $pin_buffers] 1
 puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages and new pin buffers" \
   $lead_before [measured_lead] [llength $delay_chain]]
 
