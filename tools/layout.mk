@@ -80,10 +80,10 @@ LATE_CPUS      ?= 0-7
 LATE_RUNNER    := taskset -c $(LATE_CPUS)
 SLICE_LATE_ENV := CORNERS="$(SLICE_CORNERS)" THREADS=$(LATE_THREADS)
 
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl flow/common/clock_reports.tcl
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl flow/common/clock_reports.tcl flow/common/cts.tcl
 	$(call run_stage,rob_slice,flow/slice/cts.tcl,$<,,$(SLICE_SDC),$(SLICE_LATE_ENV),$(LATE_RUNNER))
 
-$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/slice/route.tcl
+$(SLICE_DIR)/5_route.odb: $(SLICE_DIR)/4_cts.odb flow/slice/route.tcl flow/common/route.tcl
 	$(call run_stage,rob_slice,flow/slice/route.tcl,$<,,$(SLICE_SDC),$(SLICE_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
 
 # The final database, DEF and netlist come from one session, ahead of its
@@ -158,7 +158,7 @@ $(TOP_DIR)/4_whatif.odb: $(TOP_DIR)/3_place.odb flow/top/whatif.tcl
 
 TOP_CORNERS     ?= ss ff
 TOP_LATE_ENV    := CORNERS="$(TOP_CORNERS)" THREADS=$(LATE_THREADS) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice)
-TOP_LATE_COMMON := flow/top/open_stage.tcl flow/top/slice_reports.tcl flow/common/clock_reports.tcl
+TOP_LATE_COMMON := flow/top/open_stage.tcl flow/top/slice_reports.tcl flow/common/clock_reports.tcl flow/common/cts.tcl
 SLICE_GDS       := $(SLICE_DIR)/views/rob_slice.gds
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/routed.png
@@ -166,7 +166,7 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/routed.png
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_LATE_COMMON) $(SLICE_LIBS)
 	$(call run_stage,rob_top,flow/top/cts.tcl,$<,,$(TOP_SDC),$(TOP_LATE_ENV),$(LATE_RUNNER))
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl flow/common/cts.tcl flow/common/route.tcl
 	$(call run_stage,rob_top,flow/top/route.tcl,$<,,$(TOP_SDC),$(TOP_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl
