@@ -51,11 +51,53 @@ proc move_port {block bterm net} {
   $bterm connect $net
 }
 
+# Flip-flops behind one clock gate in one run of the chain. The whole
+# group follows where the first of its gate is reached, in the same order.
+# Ungated ones keep their place. A link between two branches of the tree
+# carries their skew into the shift hold check, where a link inside one
+# branch carries almost none.
+proc group_by_gate {order} {
+  set gates {}
+  set groups [dict create]
+  foreach member $order {
+    set net [[[lindex $member 0] findITerm CLK] getNet]
+    set gate ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        set gate [[$term getInst] getName]
+      }
+    }
+    lappend gates $gate
+    dict lappend groups $gate $member
+  }
+
+  # The group of the last flip-flop goes last, so the chain still ends
+  # beside its scan output
+  set grouped {}
+  set emitted [dict create]
+  set last_gate [lindex $gates end]
+  if {$last_gate != ""} {
+    dict set emitted $last_gate 1
+  }
+  foreach member $order gate $gates {
+    if {$gate == ""} {
+      lappend grouped $member
+    } elseif {![dict exists $emitted $gate]} {
+      dict set emitted $gate 1
+      lappend grouped {*}[dict get $groups $gate]
+    }
+  }
+  if {$last_gate != ""} {
+    lappend grouped {*}[dict get $groups $last_gate]
+  }
+  return $grouped
+}
+
 # Chains of one clock go to the listed scan port indices. The flip-flops
 # are cut into strips from west to east, one a chain, and each chain runs
 # down the west half of its strip and back up the east half, so that it
 # starts and ends near the pins on the north edge.
-proc stitch_scan_chains {chain_ports max_length listing} {
+proc stitch_scan_chains {chain_ports max_length listing {by_gate 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
 
@@ -99,6 +141,9 @@ proc stitch_scan_chains {chain_ports max_length listing} {
       set order [concat \
         [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
         [lsort -integer -index 2 [lrange $strip $half end]]]
+      if {$by_gate} {
+        set order [group_by_gate $order]
+      }
 
       set index [lindex $ports $chain]
       set scan_in  [$block findBTerm "scan_in\[$index\]"]

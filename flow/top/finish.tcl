@@ -25,3 +25,10 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $::env(SDC)
 write_slice_clock_report $reports 6_final
 report_clock_min_period -scale_port_delays >> $reports/6_final_corners.rpt
+
+# --------------------------------------------------------------------------
+# Worst paths, hold buffers, and the ECO revision's port budgets
+# --------------------------------------------------------------------------
+
+source [file dirname [info script]]/path_report.tcl
+write_path_report $reports/6_final_paths.rpt [file join [file dirname $::env(SDC)] rob_top_eco.sdc]

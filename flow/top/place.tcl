@@ -16,7 +16,7 @@ global_placement -skip_io -density $density
 set chain_ports [dict create \
   clk      {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67} \
   ring_clk {68}]
-stitch_scan_chains $chain_ports 400 $::env(BUILD)/scan_chains.txt
+stitch_scan_chains $chain_ports 400 $::env(BUILD)/scan_chains.txt 1
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $density
