@@ -169,7 +169,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_LATE_COMMON)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/top/route.tcl flow/common/cts.tcl flow/common/route.tcl
 	$(call run_stage,rob_top,flow/top/route.tcl,$<,,$(TOP_SDC),$(TOP_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/path_report.tcl constraints/rob_top_eco.sdc
 	$(call run_session,rob_top,$(TOP_DIR),$(abspath flow/top/finish.tcl),6_final,$<,,$(TOP_SDC),$(TOP_LATE_ENV) CLOCK_TREE_BUILT=1,$(LATE_RUNNER))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
