@@ -7,7 +7,7 @@ export TMPDIR    ?= /tmp
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth model sim signoff-early signoff ci doc-pictures
+.PHONY: all synth model sim prove-next-mask signoff-early signoff ci doc-pictures
 .DELETE_ON_ERROR:
 
 all: synth
@@ -28,6 +28,11 @@ model:
 	protocol/run_models.sh
 
 sim: sim-rtl sim-verilator
+
+# The next table's mask bit 41 is never read back, so its mutant is proved
+# equivalent instead of caught by a test
+prove-next-mask:
+	scripts/prove_next_mask.sh 41
 
 # --------------------------------------------------------------------------
 # Placed slice netlist for the equivalence check

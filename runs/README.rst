@@ -52,3 +52,5 @@ The records are:
   sign-off of both levels on the frozen RTL
 - ``r08_grid_vias.rst``: the top's DRC markers traced to supply vias at a
   register file's pin edge, and the sign-off of both levels after the fix
+- ``r09_next_mask_mutant.rst``: the slice's surviving mutant, an unread
+  mask bit of the next table, proved equivalent
