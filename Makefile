@@ -62,7 +62,7 @@ signoff-early: synth
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml
 	signoff run signoff/rob_top.toml
-	$(MAKE) flat-timing check-scan check-xprop check-targets
+	$(MAKE) flat-timing check-scan check-xprop check-targets prove-next-mask
 	python3 scripts/check_floorplan.py
 
 # What continuous integration runs on every landing
