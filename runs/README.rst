@@ -37,6 +37,7 @@ R07    c1c2e64      flat       final   +72.5      0           +7.6        --    
 R08    621aadd      rob_slice  final   +81.7      0           +15.1       0         0      7,290
 R08    621aadd      rob_top    final   +62.9      0           +7.5        0         0      55,273
 R08    621aadd      flat       final   +63.5      0           +7.4        --        --     --
+R10    2f75a1b      rob_top    final   +137.6     0           +8.0        0         0      55,273
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -54,3 +55,6 @@ The records are:
   register file's pin edge, and the sign-off of both levels after the fix
 - ``r09_next_mask_mutant.rst``: the slice's surviving mutant, an unread
   mask bit of the next table, proved equivalent
+- ``r10_top_hold_and_paths.rst``: the shared flow steps, the supply drop
+  of both levels, the top's hold buffers by class and its worst setup
+  paths, with the scan chains kept by clock gate
