@@ -59,9 +59,10 @@ signoff-early: synth
 
 # Whole sign-off, slice first, since the top reads its report, then the
 # project's own checks of what the sign-off command does not measure
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: synth slice-final top-final
-	signoff run signoff/rob_slice.toml
-	signoff run signoff/rob_top.toml
+	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing check-scan check-xprop check-targets prove-next-mask
 	python3 scripts/check_floorplan.py
 
