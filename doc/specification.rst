@@ -70,6 +70,9 @@ gates, and keeps the count of 30 macros.
 3. Clocks and modes
 ===================
 
+3.1 Clocks
+----------
+
 The block has two clocks and two modes. Their periods are listed below.
 
 ============  ============  ==============================  ============
@@ -80,10 +83,94 @@ ring          ``ring_clk``  5.0 ns (200 MHz), asynchronous  10 ns
 ============  ============  ==============================  ============
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. The two clocks are asynchronous in both modes, and no scan chain
-mixes them. The mode is set by case analysis on ``scan_en``, held at 0 in
-``func`` and at 1 in ``shift``. Clock gates use the kit's ICG cell behind
-``rob_clock_gate``, with the test enable tied to ``scan_en``.
+modes. Cells and wires are derated by 5% (0.95 early, 1.05 late). The
+register files get 10%, because their only timing view is typical and
+serves every corner. The two clocks are asynchronous in both modes, and no
+scan chain mixes them. Paths between them are bounded at one core period
+and have no hold check, since the crossing of section 6.5 holds every word
+stable before it is used. The mode is set by case analysis on ``scan_en``,
+held at 0 in ``func`` and at 1 in ``shift``. Clock gates use the kit's ICG
+cell behind ``rob_clock_gate``, with the test enable tied to ``scan_en``,
+so every gate is open in shift. The slice has one clock gate and the top 79.
+
+3.2 Clock trees
+---------------
+
+Each level builds its own tree of ``clk``, and the top also builds the tree
+of ``ring_clk``. The tree builder is limited to 20 ps of skew and 60 ps of
+slew at both levels. At the top its buffers stand at most 80 um apart,
+since the default spacing gave up to 14 levels and 570 ps along the row of
+slices. The register files are taken off the clock before the tree is
+built and hang on an early branch of their own (section 3.3). The slices
+are sinks of the top's tree, and the tree builder balances each by the
+insertion delay of the slice's timing view. The built trees are listed
+below. Arrival, skew and slew are the sign-off command's figures on
+extracted parasitics, and the counts come from the tree builder's log.
+
+====================================  ====================  ====================
+Figure                                ``rob_slice`` (R08)   ``rob_top`` (R10)
+====================================  ====================  ====================
+``clk`` sinks                         2,773 flip-flops      7,512 flip-flops and
+                                                            4 slice clock pins
+``clk`` buffers and levels            110, 4 to 5 levels    652, 6 to 12 levels
+``clk`` mean arrival, SS and FF       228.6 and 119.5 ps    506.9 and 278.1 ps
+``clk`` skew at SS                    10.5 ps               20.0 ps
+clock slew at TT                      37.2 ps               37.7 ps
+``ring_clk`` sinks and levels         none                  223 flip-flops,
+                                                            3 levels
+``ring_clk`` mean arrival, SS and FF  none                  111.3 and 61.3 ps
+====================================  ====================  ====================
+
+The slice's timing view gives an insertion delay from its clock pin of
+about 209 to 224 ps at SS and 114 to 117 ps at FF. In the top the four
+slice clock pins arrive at 294.1 to 297.9 ps at SS and 163.4 to 169.2 ps at
+FF (R10), and the pin plus the view lands within about 10 ps of the top's
+own flip-flops (mean 497.3 ps at SS in the flow's report). These figures
+rest on the slice's timing view and are estimates. Flat timing across both
+levels checks them on the slice's own extracted netlist.
+
+3.3 Register-file clock
+-----------------------
+
+Every register-file input has 50 ps of hold in the typical-only view, 55 ps
+with the derate, and the fast corner adds 8 ps of uncertainty. The macros'
+clock pins are therefore driven ahead of the flip-flops, which meets most
+of that hold by skew and gives the read paths the same time. The branch is
+built differently at each level, as listed below.
+
+=======  ===========================================  =====================
+Level    Branch                                       Pin buffer size
+=======  ===========================================  =====================
+slice    a head buffer beside the root buffer on the  the size whose mean
+         port's net, then one buffer at the clock     pin arrival at SS
+         pins of each register file, one level        comes nearest to the
+         shorter than the flip-flops' path            50 ps lead within
+                                                      60 ps of slew
+top      a chain of buffers from the nearest inner    the same rule, sized
+         net of the ungated tree, cut where its       again on extracted
+         arrival suits the lead, then one buffer at   wires after whole
+         each register file                           chain stages are
+                                                      added or removed
+=======  ===========================================  =====================
+
+The slice's branch hangs on the port's net because the far register files
+fell up to 27 ps short of the lead when they hung on the root net. The top
+uses a chain beside the macros because a long wire from a distant tap did
+not scale with the corner (22 ps ahead at SS, 3 ps behind at FF). The
+measured leads of the register files' clock pins over the flip-flops' mean
+arrival are listed below.
+
+=========  ==========  ==========  ======================================
+Level      SS          FF          Source
+=========  ==========  ==========  ======================================
+slice      88.3 ps     45.3 ps     final stage report, R08
+top        40.9 ps     34.5 ps     final stage report, R10
+=========  ==========  ==========  ======================================
+
+At the slice no pin buffer came nearer to 50 ps at SS than about 90 ps,
+because the smaller sizes exceed the slew limit at the macros' clock pins.
+The fast corner, where the hold is checked, gets 45.3 ps, and hold repair
+pads the rest (section 9.4).
 
 4. Resets
 =========
@@ -140,7 +227,7 @@ registers and its frames during a core reset.
 
 A ring reset alone returns the node's registers to their defaults and drops
 a clear that is not yet taken. Traffic keeps running. Both resets may
-overlap in any order. In every case the four-phase handshake of section 6.4
+overlap in any order. In every case the four-phase handshake of section 6.5
 returns to idle, because each side drives its own signal low in reset and
 the ring side raises a request only while it sees the acknowledge low.
 
@@ -460,57 +547,144 @@ FIGURE line                Meaning
 8.1 Slice
 ---------
 
-The slice outline is 1.6 wide to 1 high at 56% utilization, counting cells
-and macros. Its main sizes are derived below.
+The slice outline is 1.6 wide to 1 high at 56% utilization, counting the
+register files and every flip-flop at the area of its scan version. The
+floorplan script derives it from the synthesized netlist as below. The
+figures are those of the frozen RTL, built in R08 and unchanged since.
 
-=============  ================================  ==========
-Item           Derivation                        Value
-=============  ================================  ==========
-macro area     6 x 8.36 x 33.6 + 8.36 x 28       1,920 um2
-cell area      about 20,000 cells                2,600 um2
-outline area   (2,600 + 1,920) / 0.56            8,070 um2
-height         sqrt(8,070 / 1.6)                 71.0 um
-width          1.6 x 71.0                        113.6 um
-macro row      7 x 8.36                          58.5 um
-=============  ================================  ==========
+==================  ==========================================  ============
+Item                Derivation                                  Value
+==================  ==========================================  ============
+register files      6 x 8.36 x 33.6 + 8.36 x 28.0               1,919.5 um2
+cells with scan     15,151 cells, 2,773 flip-flops as scan      2,151.1 um2
+                    flip-flops
+outline area        (2,151.1 + 1,919.5) / 0.56                  7,269 um2
+width               sqrt(7,269 x 1.6) = 107.8, on a 0.432 um    108.000 um
+                    step (8 sites, 9 M5 tracks)
+height              7,269 / 108.0 = 67.3, on two 0.27 um rows   67.500 um
+aspect ratio        108.0 / 67.5                                1.60
+utilization         4,070.6 / 7,290                             55.8%
+core height         67.5 less two empty rows under the pins     66.42 um
+macro row width     7 x 8.36 + 3 x 7.992                        82.50 um
+row margins         (108.0 - 82.50) / 2, on the 0.432 um step   12.96 um
+                                                                west, 12.54
+                                                                um east
+cell band           66.42 - 33.6, over the full width           32.82 um
+==================  ==========================================  ============
 
-The seven macros stand upright in one row on the south edge, flush with
-it. Their pins sit on M4 along one vertical edge at a pitch of 0.144 um, so
-they are placed in facing pairs that share one pin channel. The bank 0
-descriptor pair is at the west end, the flow-state pair and the
-next-pointer macro are in the middle, next to the entry vectors that the
-chain walk reads, and the bank 1 descriptor pair is at the east end. Wires
-leave the macros on M5 over their M1 to M4 blockage. All slice pins are on
-the north edge, with the request, response and tag pins toward the west and
-the release pins toward the east.
+The plan sized the outline for 20,000 cells at 114 x 71 um. The first
+synthesis gave 15,144 cells, so the outline follows the netlist. After
+placement, buffering and hold repair the slice holds 2,377.2 um2 of cells,
+60.6% of the core with the register files (sign-off, R08).
+
+The seven register files stand upright in one row on the south edge, flush
+with it. Their pins sit on M4 along one vertical edge at a pitch of
+0.144 um, on the west edge of an unmirrored macro. Mirrored and unmirrored
+macros alternate, so that pairs face one shared pin channel and backs
+abut. The row is listed below from west to east.
+
+=====  ===================  =========  ======  =========  ===============
+Slot   Macro                x (um)     Orient  Pin edge   Faces
+=====  ===================  =========  ======  =========  ===============
+1      descriptor 0, high   12.960     MY      east       channel A
+2      descriptor 0, low    29.312     R0      west       channel A
+3      tail table           37.672     MY      east       channel B
+4      next pointers        54.024     R0      west       channel B
+5      entry table          62.384     MY      east       channel C
+6      descriptor 1, high   78.736     R0      west       channel C
+7      descriptor 1, low    87.096     MY      east       open core
+=====  ===================  =========  ======  =========  ===============
+
+Each channel is 7.992 um wide (A from 21.32 to 29.31 um, B from 46.03 to
+54.02 um, C from 70.74 to 78.74 um). The middle of each channel, 1.25 um in
+from either macro, is held at 50% placement density, so that the macro
+inputs' hold buffers and the registers next to the pins find room. The
+next-pointer and entry-table macros sit in the middle of the row, next to
+the entry vectors that the chain walk reads. The last descriptor macro has
+its pins toward the open core east of the row. Wires leave the macros on
+M5 over their M1 to M4 blockage, and a strip of M5 0.6 um wide over each
+pin edge is kept clear until routing ends, so that the pins' vias find
+room. Taps stand every 25 um, with end caps.
+
+All 369 slice pins are on the north edge, on M5 at 0.240 um (five M5
+tracks), centred on the edge. They span 368 x 0.240 = 88.3 um, from
+9.852 um to 98.172 um. From west to east they run as follows: allocation,
+tag, ``entry_freed``, ``now_age``, response, then ``clk``, ``rst_n`` and
+the scan ports in the middle, then the release bus, the credits, the clear
+and the three event pulses. The two rows under the pins (1.08 um) hold no
+cells (section 8.4).
 
 8.2 Top
 -------
 
-The four slices stand in a row along the south edge with channels of at
-most 10 um, planned at 10 um. A channel of 10 um is kept east of slice 3 for
-the ECO's pins. The spine runs along the north edge at 50 um, with the two
-sequence macros upright at its west end. The outline follows from these
-sizes.
+The four slices stand in a row along the south edge, and the spine runs
+along the north edge above them. The outline is derived from the slice's
+size as below. Slices stand on a 1.728 um step, which every routing grid up
+to M7 and the site width divide, so the top's tracks run on into each
+slice.
 
-=======================  ====================================  ============
-Item                     Derivation                            Value
-=======================  ====================================  ============
-width                    4 x 113.6 + 3 x 10 + 10               494.4 um
-height                   71.0 + 50                             121.0 um
-=======================  ====================================  ============
+==================  ==========================================  ============
+Item                Derivation                                  Value
+==================  ==========================================  ============
+west margin         3 x 1.728                                   5.184 um
+slice pitch         108.0 + 5.0 of channel, up to the step      114.048 um
+                    (66 x 1.728)
+channel between     114.048 - 108.0                             6.048 um
+slices
+slice x positions   5.184 + n x 114.048                         5.184,
+                                                                119.232,
+                                                                233.280,
+                                                                347.328 um
+end of slice row    347.328 + 108.0                             455.328 um
+die width           455.328 + 10.0, on the 0.432 um step, at    465.264 um
+                    most 10 um of east channel
+east channel        465.264 - 455.328                           9.936 um
+die height          67.5 + 50.0 = 117.5, up to a 2.16 um step   118.800 um
+spine height        118.8 - 67.5                                51.3 um
+die area            465.264 x 118.8                             55,273 um2
+==================  ==========================================  ============
 
-The spine holds about 2,600 um2 of the top's own cells and macros (16,000
-cells at about 0.13 um2 and two macros of 281 um2) in 494.4 x 50 = 24,700
-um2, so its height is set by the buses that run along it, not by
-its cells.
+The 2.16 um height step keeps both the rows and the M4 pins of the macros
+flush with the north edge on grid. The plan's outline was 494.4 x 121.0 um
+with slices of 113.6 x 71.0 um and 10 um channels. The smaller slice and
+the 5 um minimum channel, rounded up to the step, make the built block
+29.1 um narrower and 2.2 um lower.
+
+The two sequence-number macros stand upright at the west end of the spine,
+flush with the north edge (y from 85.2 to 118.8 um). The first is mirrored
+at x 13.824 um and the second unmirrored at x 30.176 um, so both face one
+7.992 um pin channel. The top's own cells (4,600.2 um2 after routing,
+sign-off R10) and the two macros (561.8 um2) amount to about 22% of the
+spine's 465.264 x 51.3 = 23,868 um2, so the spine's height is set by the
+buses that run along it, not by its cells.
+
+The top's pins are placed by edge as summarized below, from the built
+layout. Positions run south to north on the west and east edges and west to
+east on the north edge.
+
+=======  =====  =====  ========  ===================  =========================
+Edge     Pins   Layer  Pitch     Span (um)            Interfaces
+=======  =====  =====  ========  ===================  =========================
+west     232    M4     0.192 um  71.964 to 116.316    work requests, clocks and
+                                                      resets, register ring
+west     139    M4     0.384 um  12.012 to 65.004     scan, beside slice 0
+north    228    M5     0.240 um  408.252 to 462.732   translation requests and
+                                                      responses
+east     196    M4     0.192 um  33.084 to 70.524     error completions, DMA
+                                                      read requests
+south    0
+=======  =====  =====  ========  ===================  =========================
+
+The translation pins end 2.5 um from the north-east corner. The east
+edge above 70.524 um holds no pin, which leaves 48.3 um free for the ECO
+revision (section 11).
 
 8.3 Spine cut
 -------------
 
-The busiest cut lies between slices 2 and 3, where the release buses of
-three slices meet the traffic to slice 3 and to the north-east. The signals
-that cross it are counted below from the port widths of the
+The busiest cut was planned between slices 2 and 3, where the release buses
+of three slices meet the traffic to slice 3 and to the north-east. The
+signals that cross it were counted as below from the port widths of the
 Rodingite-ROB interface datasheet, section 7.
 
 ===========================  =====  =============
@@ -540,9 +714,9 @@ The credits are ``entry_freed`` of slice 3 and the translation queue
 credit. The top's chains are counted twice for each of the 20 that reach
 the east end.
 
-The spine's buses run east and west on the horizontal layers M4 and M6. The
-figures below come from the kit's technology LEF and the kit's global
-routing settings.
+The plan sized the spine from this count, at 46% of the tracks of M4 and
+M6, the two horizontal layers that the straps leave open. The derivation
+is listed below, with the track pitches of the kit's technology LEF.
 
 ===============================================  ==========================
 Item                                             Value
@@ -552,88 +726,248 @@ M6 track pitch                                   0.064 um (15.6 tracks/um)
 M4 and M6 together                               36.5 tracks per um
 spine height for 832 signals at 46% of tracks    832 / (0.46 x 36.5) = 49.6
                                                  um, planned at 50 um
-use of the 1,823 tracks of a 50 um spine         46%
-use after the kit's 25% routing adjustment       61% of 1,367
 ===============================================  ==========================
 
-The 0.144 um pitch of section 8.1 is the macros' pin pitch, every third M4
-track, and is not used here. M2 and the M6 straps are left out of the
-count. The release buses carry 16 bits that the top does not use (the
-allocated age in ``rel_fields[63:48]``, replaced by ``rel_age``), which
-saves 48 signals once they are left unrouted. The first top placement and
-global route confirm the count with a congestion map before the outline is
-frozen (DR-10).
+The routed layout of R10 was measured at the middle of each channel. Every
+horizontal wire segment of a signal or clock net that crosses the cut was
+counted by layer. The result is listed below.
+
+======================  ====  =====  =====  =====  =====================
+Cut (x in um)           Nets  M2     M4     M6     M4 and M6 tracks used
+======================  ====  =====  =====  =====  =====================
+slices 0 and 1 (116.2)  551   214    210    127    337 of 1,869, 18%
+slices 1 and 2 (230.3)  772   258    325    210    535 of 1,869, 29%
+slices 2 and 3 (344.3)  789   211    361    228    589 of 1,869, 32%
+======================  ====  =====  =====  =====  =====================
+
+The spine of 51.3 um holds 1,068 M4 tracks and 801 M6 tracks. At the
+busiest cut, which is the planned one, 789 nets cross against the 832
+counted. M4 is 34% used and M6 28%, against the 46% planned. The router
+also takes M2 for 211 of the crossings. The global route at placement had
+no overflow, with 24.1% of the M4 and 22.4% of the M6 tracks of the whole
+die in use. The global route before detailed routing, with the 25% routing
+adjustment, left 42 grid edges over the adjusted capacity, all with free
+tracks, and detailed routing ended with no violation (R10). This confirms
+the spine height (design review DR-10).
 
 8.4 Layers and power
 --------------------
 
-Slices route on M2 to M6 and have their supply pins on M6. The top routes
-on M2 to M7 and joins each slice's supply from M7 straps. The static IR drop
-limit of 3% per rail is shared as 1% (6.3 mV) inside a slice and 2%
-(12.6 mV) in the top, because the drops of the two levels add. The grid is sized with 1.4 mW for
-each 128x64 macro and 0.8 mW for the 64x64 macro, which gives 9.2 mW of
-macro power per slice and 2.8 mW in the top.
+Slices route signals and clocks on M2 to M6 and have their supply pins on
+M6. The top routes on M2 to M7. The slices' abstracts block M1 to M6 over
+their area, so the top crosses them on M7 alone. Both levels take a global
+routing adjustment of 25% on every layer.
+
+The power grid of each level is listed below. The metal share is the part
+of the layer that the VDD and VSS wires of one pitch cover.
+
+=====  ===============  =====  =========  =====  ======  ======  ==========
+Layer  Use              Level  Width      Gap    Pitch   Offset  Share
+=====  ===============  =====  =========  =====  ======  ======  ==========
+M1     rails            both   0.018 um          0.54    0       row rails
+M2     rails            both   0.018 um          0.54    0       row rails
+M5     straps           both   0.120 um   0.072  5.4     0.3     4.4%
+M6     straps, slice    both   0.288 um   0.096  5.4     0.513   10.7%
+       supply pins
+M7     straps, top      top    0.544 um   0.128  10.8    1.0     10.1%
+       supply pins
+=====  ===============  =====  =========  =====  ======  ======  ==========
+
+Vias join M1 to M2, M2 to M5 and M5 to M6. At the top the M6 to M7 vias,
+also onto the slices' M6 pins, use a cut pitch of 0.078 um, because the
+default vias stand closer than the V6 spacing rule. The register files'
+supply pins are M4 bars across their width, joined by the M5 straps over
+them. Their bars end 24 nm short of their signal pins, so an M4 via pad at
+a bar's end would break the 40 nm M4 spacing. Every supply via down to M4
+within 0.2 um of a pin edge is therefore removed, 88 in the slice (R08).
+The slice's core stops two rows below its north edge, because the M5
+straps end short of the north pins there and a rail at the edge would be
+fed only from its ends (R05).
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because a slice's drop adds to the top's drop at the slice's supply pins.
+The sign-off analysis counts the drop against the nominal 0.70 V with the
+power of the testbench workload at TT. The shares and the measured drops
+are listed below.
+
+===================  ========================  =====================  =========
+Item                 Derivation                Measured               Run
+===================  ========================  =====================  =========
+block limit          3% of 0.70 V              21.0 mV
+slice share          1% of 0.70 V, 7.0 mV      VDD 0.93% (6.49 mV),   R08
+                                               VSS 0.88% (6.13 mV)
+top share            2% of 0.70 V, 14.0 mV     VDD 1.51% (10.6 mV),   R10
+                                               VSS 1.36% (9.5 mV)
+worst sum            1.51% + 0.93%             2.44%, within 3%       R08, R10
+===================  ========================  =====================  =========
+
+The sum is a bound, since the two worst points differ. The top's worst VDD
+point is the sequencer's register file at the north-west corner (18.0,
+102.1), where the M7 straps meet the west end of the spine. Its worst VSS
+point is at the supply pins of slice 2. The slice's worst point is on the
+west side of descriptor bank 0 (22.4 to 23.4, 33.75), next to the pin
+edge whose M4 vias were removed, and it leaves 0.07% of the slice's share.
+The power that drives these drops is given in the Rodingite-ROB
+integration notes, section 5. It rests on the register files' typical-only
+power, so the drops are estimates.
 
 9. Timing plan
 ==============
 
+9.1 Period budget
+-----------------
+
 The period budget at SS, 0.63 V, 100 C is derived below. The register files
-have only a typical timing view, which sign-off derates by 10% and applies
-at every corner, so every figure on a macro path is an estimate.
+have only a typical timing view, which the constraints derate by 10% and
+apply at every corner, so every figure on a macro path is an estimate.
 
 =========================================  ================================
 Item                                       Value
 =========================================  ================================
 period                                     1,176 ps
-setup uncertainty                          35 ps
-usable after 5% OCV derate                 about 1,080 ps
+less setup uncertainty                     1,176 - 35 = 1,141 ps
+path delay before the 5% late derate       1,141 / 1.05 = 1,087 ps
 macro read access, derated                 218 ps x 1.1 = 240 ps (estimate)
 macro setup, derated                       50 ps x 1.1 = 55 ps (estimate)
-macro hold at the fast corner              55 ps + 8 ps = 63 ps (estimate)
-macro clock pins ahead of flip-flops       about 50 ps (DR-12)
+macro hold at FF with uncertainty          55 + 8 = 63 ps (estimate)
+register-file clock lead, planned          50 ps (DR-12)
 =========================================  ================================
 
-The macros' early clock meets most of the macro hold by skew, and the read
-paths gain the same time. The channel beside each macro keeps room for hold
-buffers on the rest. The critical paths are the two halves of the chain
-walk, listed below with the macros' early clock.
+The plan put the first half of the chain walk (eligible vector, find-first,
+next-pointer read address) at about 750 ps with the macros' early clock,
+against about 975 ps that a macro input leaves after its setup and the
+early capture. That margin is why the walk was kept in one cycle and the
+register files were given an early branch rather than a later one.
 
-==============  ============================  ===============  ============
-Path            From                          To               Arrival
-==============  ============================  ===============  ============
-walk, first     eligible vector, find-first   next-pointer     about 750 ps
-                                              read address     (estimate)
-walk, second    next-pointer read data,       successor's      about 650 ps
-                lane select                   head bit         (estimate)
-==============  ============================  ===============  ============
+9.2 Register-file paths
+-----------------------
 
-The first path ends at a macro input, so its budget is about 1,080 ps less
-the derated setup of 55 ps and the 50 ps of early capture, about 975 ps.
+The built leads of section 3.3 set the time on every macro path. A read
+path gains the lead, and a path into a macro input loses it at setup and
+gains it at hold. The slice's worst setup paths at SS in the flow's final
+report (R08) are the find-first into the picked-select register at
++69.5 ps and the read address of descriptor bank 1 at +72.5 ps
+(estimate). At FF the slice's lead of 45.3 ps meets
+most of the 63 ps of macro hold, and hold repair pads the rest in the
+channels of section 8.1.
 
-Every port path is one flip-flop and its wire to the pin. At the base
-budgets this leaves 706 ps inside the block for the translation and DMA
-ports (40%) and 647 ps for the work request and error ports (45%). Long
-paths found at placement are fixed in the RTL before the first full pass.
+9.3 Port budgets
+----------------
+
+Every port path is one flip-flop and its port buffer, and every signal port
+meets a buffer placed 1 um inside its edge. Each budget is a share of the
+period outside the block, counted from the mean clock arrival of the
+block's own registers at each corner. The time left inside the block in
+``func`` is derived below.
+
+=========================  =====  ==========  ================  ===========
+Interface                  Share  Budget      Left inside       Clock
+=========================  =====  ==========  ================  ===========
+work requests              45%    530 ps      1,176 - 530 =     ``clk``
+                                              646 ps
+translation requests and   40%    471 ps      705 ps            ``clk``
+responses
+DMA read requests          40%    471 ps      705 ps            ``clk``
+error completions          45%    530 ps      646 ps            ``clk``
+register ring              50%    2,500 ps    2,500 ps          ``ring_clk``
+slice spine ports          50%    588 ps      588 ps            ``clk``
+=========================  =====  ==========  ================  ===========
+
+Budgets are rounded up to whole picoseconds. The slice's ports meet a
+spine register of the top just north of the slice, so each side holds one
+clock-to-output or setup and one wire across the edge, and the period is
+split evenly. The sign-off command limits the spread of the port
+registers' clock arrival to 5% of the period (58.8 ps). The top measures
+10.1 ps at SS (R10) and the slice 5.3 ps (R08).
+
+The worst port paths of the top at SS are inputs into clock-gate enables.
+A clock gate is clocked earlier than its registers by the depth of its own
+subtree (about 200 ps at SS), so an input that drives a gate's enable has
+that much less time than one that drives a flip-flop. The worst is
+``wr_valid`` into the work request skid's spare gate, at +137.6 ps (sign-off,
+R10). The worst output is ``err_valid`` at +222.7 ps.
+
+9.4 Hold repair
+---------------
+
+Hold is repaired three times at each level, with the margins listed below.
+On routed wires the top pads only the ends that miss the margin, because
+padding every end that met it narrowly took 3,500 buffers.
+
+=================================  ===========  ===========  ============
+Step                               Setup        Hold         Hold cells
+                                   margin       margin       added
+=================================  ===========  ===========  ============
+after the clock tree               10 ps        10 ps        257 slice,
+                                                             1,015 top
+on global routes                   5 ps         10 ps
+on extracted wires after           none         5 ps
+detailed routing
+=================================  ===========  ===========  ============
+
+The top's final layout holds 1,157 hold buffers (90.1 um2, R10). Of these,
+908 pad input ports. An input's hold check counts from the mean register
+arrival with the early derate while the register's clock takes the late
+one, so the derates alone make about 30 ps at FF, and the register's hold
+time and 8 ps of uncertainty come on top. Scan links took most of the rest
+until R10, when the top's chains were kept together by clock gate
+(section 10), which took the scan class from 2,236 buffers to 185.
+
+9.5 Results
+-----------
+
+The timing of the built layouts is listed below. Sign-off figures are on
+extracted parasitics with 5% OCV in both modes at SS, TT and FF.
+
+=========================  ===========  ===========  =====  ================
+Scope                      Setup, SS    Hold, FF     Run    Source
+=========================  ===========  ===========  =====  ================
+``rob_slice``              +81.7 ps     +15.1 ps     R08    sign-off
+``rob_top``                +137.6 ps    +8.0 ps      R10    sign-off
+both levels, flat          +63.5 ps     +7.4 ps      R08    flat timing
+top to slice pins          +292.1 ps    +30.4 ps     R10    final stage
+                                                            report
+                                                            (estimate)
+slice pins to top          +235.4 ps    +25.3 ps     R10    final stage
+                                                            report
+                                                            (estimate)
+=========================  ===========  ===========  =====  ================
+
+The paths between the top and the slices rest on the slice's timing view
+and are estimates. Flat timing times them on both levels' own extracted
+netlists, and was last run on the R08 layouts, not on the top of R10.
+Every figure on a register-file path rests on the typical-only view and
+is an estimate.
 
 10. Scan and cell mix
 =====================
 
 The design is fully scanned. Every flip-flop is on a chain except the first
 stage of each synchronizer, reset synchronizers included (DR-9). Chains
-hold at most 400 flip-flops, stay within one clock domain and are balanced
-and stitched by location. The chains are allotted as below.
+hold at most 400 flip-flops and stay within one clock domain. The built
+chains are listed below (R08 for the slice, R10 for the top).
 
 ==========================  ===========  ===================================
-Level                       Chains       Capacity
+Level                       Chains       Length
 ==========================  ===========  ===================================
-each slice                  12 (clk)     4,800 flip-flops, 2,773 used at
-                                         256 entries
-top's own logic             20 (clk)     8,000 flip-flops, about 7,500 used
-top's own logic             1 (ring)     400 flip-flops, about 220 used
+each slice                  12 (clk)     231 or 232, 2,773 flip-flops
+top's own logic             20 (clk)     375 or 376, 7,510 flip-flops
+top's own logic             1 (ring)     220 flip-flops
 ==========================  ===========  ===================================
 
-SLVT cells are used only on critical paths and stay at most 25% of the cells of each
-level.
+Chains are stitched by location after a first placement. The flip-flops of
+one clock are cut into strips from west to east, one a chain, and each
+chain runs down the west half of its strip and back up the east half, so
+that it starts and ends near the pins on the north edge. The top's chains
+then keep the flip-flops of each clock gate in one run, placed where the
+first of them is reached, and the group of the chain's last flip-flop goes
+last, so the chain still ends beside its port. A link between two gated
+branches carries their skew into the shift hold check, and a link inside
+one branch carries almost none (R10). The slice has one clock gate and
+keeps the order by location.
+
+SLVT cells are used only on critical paths and stay at most 25% of the
+cells of each level.
 
 11. ECO revision
 ================
@@ -653,8 +987,8 @@ The base layout prepares for it as follows:
   north-east corner, in the order that the east edge will use.
 * The translation request build, the response capture and the DMA output
   buffer are placed within a short reach of the east edge.
-* The 10 um channel east of slice 3 is kept free for the moved pins and
-  their buffers.
+* The 9.9 um channel east of slice 3 and the east edge above the DMA
+  pins (section 8.2) are kept free for the moved pins and their buffers.
 * A what-if timing run of the base layout with the ECO's pins and budgets
   is kept from the first placement on, so that its paths are known before
   freeze.
