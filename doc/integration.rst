@@ -13,35 +13,266 @@ Rodingite-ROB is delivered as the hardened block ``rob_top`` in ASAP7, with
 four placements of the hardened slice ``rob_slice`` inside it. The NIC
 carries one block per transmit engine. The ports, fields and registers are
 given in the Rodingite-ROB interface datasheet, and the architecture,
-floorplan and timing plan in the Rodingite-ROB specification.
+floorplan and timing plan in the Rodingite-ROB specification. These notes
+describe the base revision, whose translation pins are on the north edge.
+Every measured figure names the run that gave it.
 
-2. Clocks and resets
+The block's outline is listed below.
+
+=====================  ==============================================
+Item                   Base
+=====================  ==============================================
+outline                465.264 x 118.8 um (55,273 um2)
+routing layers         M1 to M7, none above
+supply pins            VDD and VSS straps on M7, 0.544 um wide at a
+                       10.8 um pitch, across the whole height
+slices                 four of 108.0 x 67.5 um along the south edge
+register files         30, of which 2 in the top's spine
+=====================  ==============================================
+
+The static IR drop analysis holds every M7 strap at the ideal supply, so
+the chip grid must reach every strap.
+
+2. Pins
+=======
+
+2.1 Edges
+---------
+
+Every signal pin sits on the west, north or east edge. The south edge
+carries none. The pins of each edge are summarized below. Positions are in
+um from the south-west corner, along the edge.
+
+=======  =====  =====  ========  ===================  =========================
+Edge     Pins   Layer  Pitch     Span (um)            Interfaces
+=======  =====  =====  ========  ===================  =========================
+west     232    M4     0.192 um  71.964 to 116.316    register ring, clocks and
+                                                      resets, work requests
+west     139    M4     0.384 um  12.012 to 65.004     scan
+north    228    M5     0.240 um  408.252 to 462.732   translation requests and
+                                                      responses
+east     196    M4     0.192 um  33.084 to 70.524     DMA read requests, error
+                                                      completions
+=======  =====  =====  ========  ===================  =========================
+
+The order of the pins along each edge is listed below, per interface, with
+the edge of each revision in its own column. On the west and east edges
+the order runs from north to south, and on the north edge from west to
+east. Every bus runs from bit 0 to its highest bit in the same direction.
+
+====  ==================================================  =====
+Step  Pins in order                                       Base
+====  ==================================================  =====
+1     ``ring_in_valid``, ``ring_in_data``,                west
+      ``ring_out_valid``, ``ring_out_data``
+2     ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``    west
+3     ``wr_valid``, ``wr_ready``, ``wr_data``             west
+4     ``scan_en``, ``scan_in``, ``scan_out``              west
+5     ``xlt_req_valid``, ``xlt_req_ready``,               north
+      ``xlt_req_data``, ``xlt_rsp_valid``,
+      ``xlt_rsp_ready``, ``xlt_rsp_data``
+6     ``dma_valid``, ``dma_ready``, ``dma_data``,         east
+      ``err_valid``, ``err_ready``, ``err_data``
+====  ==================================================  =====
+
+The first west group starts 2.5 um below the north-west corner, and the
+scan group sits beside slice 0. The last translation pin
+(``xlt_rsp_data[127]``) lies 2.5 um from the north-east corner. The east
+group starts 48.3 um below the north-east corner.
+
+2.2 Pin order file
+------------------
+
+``make handoff`` writes the pin order of the built layout into
+``rob_top.pins``, and that of the slice into ``rob_slice.pins``. Each line
+holds the edge, the index along the edge, the position in um, the layer
+and the pin name. The index restarts at 0 on each edge. West and east
+pins are listed from south to north, and north and south pins from west
+to east. The file is read from the routed DEF, so it always matches the
+abstract and the GDS of the same build.
+
+All 369 pins of the slice are on its north edge, on M5 at 0.240 um,
+facing the top's spine. The slice is placed only inside the block, so its
+pins concern the chip team only through the slice's abstract.
+
+3. Clocks
+=========
+
+The block needs the clocks listed below.
+
+==============  ===================  ==============  ========================
+Port            Functional           Scan shift      Relation
+==============  ===================  ==============  ========================
+``clk``         1.176 ns (850 MHz)   10 ns           core clock
+``ring_clk``    5.0 ns (200 MHz)     10 ns           asynchronous to ``clk``
+==============  ===================  ==============  ========================
+
+The two clocks need no phase or frequency relation. Every path between
+them ends in a synchronizer or in a register that a synchronized signal
+enables. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
+
+The clock of each port reaches the block's registers after the insertion
+delays listed below, which the sign-off command measured on the routed
+block (R10). The chip's tree must treat each clock pin as a sink with this
+delay, so that the block's registers and the chip's registers at its ports
+see the edge together.
+
+==============  ========  ========  ========  ===========================
+Clock           SS        TT        FF        Port registers
+==============  ========  ========  ========  ===========================
+``clk``         506.9 ps  361.0 ps  278.1 ps  689, spread 10.1 ps at SS
+``ring_clk``    111.3 ps  79.6 ps   61.3 ps   98, spread 0.8 ps at SS
+==============  ========  ========  ========  ===========================
+
+The timing models of the hand-off carry the same delay as the clock tree
+path of each clock pin.
+
+4. Resets
+=========
+
+The block needs the resets listed below. Both are active low and
+asynchronous, and each enters a synchronizer of two plain flip-flops in its
+own domain, so its clock must run while the reset is asserted and while it
+is released.
+
+==============  ===============================  ==============  ==========
+Port            Minimum length                   In time         Clock that
+                                                 (functional)    must run
+==============  ===============================  ==============  ==========
+``rst_n``       16 ``clk`` cycles                18.8 ns         ``clk``
+``ring_rst_n``  8 ``ring_clk`` cycles            40 ns           ``ring_clk``
+==============  ===============================  ==============  ==========
+
+The minimum lengths are derived in the Rodingite-ROB specification, section
+4.2, and stated in the Rodingite-ROB interface datasheet, section 6. The
+two resets may be applied alone or together, in any order. Within 4 ``clk``
+cycles of ``rst_n`` falling, ``wr_ready``, ``xlt_rsp_ready``,
+``xlt_req_valid``, ``dma_valid`` and ``err_valid`` are low. After ``rst_n`` rises, the block initializes its sequence numbers
+and raises ``wr_ready`` and ``xlt_rsp_ready`` within 200 ``clk`` cycles.
+Software can poll ``STATUS`` bit 0 for the same event. ``ring_out_valid``
+is low during a ring reset and for 4 ``ring_clk`` cycles after it, and
+frames sent in those cycles are lost.
+
+Each reset pin drives only the first stage of its synchronizer. Its wire
+is bounded at 1,176 ps and has no hold relation to either clock. The
+resets are not used in scan shift.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+Each port's budget is the share of its clock's period taken outside the
+block, as input delay for inputs and output delay for outputs. The budgets
+of each mode are listed below, as the constraints set them and the
+sign-off configuration checks them.
+
+======================================  ============  ================  ================
+Ports                                   Clock         Functional, base  Scan shift
+======================================  ============  ================  ================
+``wr_*``                                ``clk``       45%, 530 ps       45%, 4,500 ps
+``xlt_req_*``, ``xlt_rsp_*``            ``clk``       40%, 471 ps       40%, 4,000 ps
+``dma_*``                               ``clk``       40%, 471 ps       40%, 4,000 ps
+``err_*``                               ``clk``       45%, 530 ps       45%, 4,500 ps
+``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 5,000 ps
+``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       40%, 4,000 ps
+``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       40%, 4,000 ps
+``scan_en``                             none          held at 0         held at 1
+``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound
+======================================  ============  ================  ================
+
+Budgets are rounded up to whole picoseconds. The scan ports carry no data
+in functional mode, so their functional budget only keeps the wire to the
+chain's end short. Every input is timed with a ``BUFx4_ASAP7_75t_R`` as its
+driver and every output with a load of 4 fF. The worst setup slack at the
+ports is +137.6 ps at SS, from ``wr_valid`` into a clock gate's enable, and
+the worst output is ``err_valid`` at +222.7 ps (sign-off, R10).
+
+5.2 Hold at the ports
+---------------------
+
+Every budget counts from the mean clock arrival of the block's own
+registers at each corner (section 3), not from the clock pin. Inputs and
+outputs have a minimum delay of 0 in both modes. For the chip this means
+the following:
+
+* No input may change before the edge of its clock reaches the block's
+  registers, that is before the pin's insertion delay of section 3 has
+  passed. The block meets hold on that assumption, with a worst input
+  hold slack of +8.0 ps at FF (``err_ready``, sign-off R10).
+* No output changes before that same instant. The chip must meet the hold
+  time of every register that captures an output from its own wire delay,
+  as if that register's clock arrived together with the block's. The
+  block's worst output hold slack is +42.5 ps at FF (``ring_out_data``,
+  sign-off R10).
+
+A chip register whose clock arrives later than the block's registers must
+be padded by the chip by the difference.
+
+6. Power and IR drop
 ====================
 
-The block needs the clocks and resets listed below.
+The power of the block at TT, with the activity of the testbench's
+workload in functional mode, is listed below. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
-==============  ===============================  ============================
-Port            Supply                           Rule
-==============  ===============================  ============================
-``clk``         1.176 ns (850 MHz), 10 ns in     core clock
-                scan shift
-``ring_clk``    5.0 ns (200 MHz), 10 ns in scan  asynchronous to ``clk``
-                shift
-``rst_n``       active low, any phase            at least 16 ``clk`` cycles
-                                                 with ``clk`` running
-``ring_rst_n``  active low, any phase            at least 8 ``ring_clk``
-                                                 cycles with ``ring_clk``
-                                                 running
-==============  ===============================  ============================
+==================================  ===========  =====
+Part                                Power        Run
+==================================  ===========  =====
+one slice                           46.75 mW     R08
+four slices                         187.0 mW     R08
+top's own logic and register files  19.7 mW      R10
+block                               207 mW       R10
+==================================  ===========  =====
 
-Both resets are synchronized inside the block by plain flip-flops, so each
-clock must run while its reset is asserted and released. The two resets may
-be applied alone or together, in any order. After ``rst_n`` rises the block
-initializes its sequence numbers and raises ``wr_ready`` and
-``xlt_rsp_ready`` within 200 ``clk`` cycles. Software can poll ``STATUS``
-bit 0 for the same event.
+The static IR drop limit is 3% per rail for the whole block, counted from
+its M7 supply pins. The drops of the two levels add, so the limit is
+shared out as listed below.
 
-3. Translation unit and core reset
+=========  ===========================  =====================  =====
+Level      Share of 0.70 V              Measured               Run
+=========  ===========================  =====================  =====
+slice      1%, 7.0 mV                   VDD 0.93%, VSS 0.88%   R08
+top        2%, 14.0 mV                  VDD 1.51%, VSS 1.36%   R10
+block      3%, 21.0 mV                  at most 2.44%          R08,
+                                                               R10
+=========  ===========================  =====================  =====
+
+The block's figure is the sum of the two worst drops, which lie at
+different points. The chip's own drop up to the M7 pins is outside this
+budget. The register files' power comes from their typical-only view and
+from the specification's figures of 1.4 mW for each 128x64 and 0.8 mW for
+each 64x64 macro.
+
+7. Scan
+=======
+
+Scan uses ``scan_en``, ``scan_in[68:0]`` and ``scan_out[68:0]``. In shift
+mode ``scan_en`` is held at 1 and both clock ports run at 100 MHz. In
+functional mode ``scan_en`` is held at 0. The chains are listed below.
+
+=============  ============  ==========================  ==================
+Chains         Clock         Flip-flops                  Length
+=============  ============  ==========================  ==================
+0 to 47        ``clk``       slice ``s`` on chains       231 or 232
+                             ``12*s`` to ``12*s+11``
+48 to 67       ``clk``       top's own                   375 or 376
+68             ``ring_clk``  top's own                   220
+=============  ============  ==========================  ==================
+
+No chain is longer than 400 flip-flops or mixes the two clocks. The first
+stage of every synchronizer is not on a chain.
+
+8. Register ring
+================
+
+The block is node 0 of its register ring, and the node number is fixed in
+the design. The two blocks of a NIC must therefore sit on separate rings.
+The node adds two ``ring_clk`` cycles to every frame that passes it. The
+ring master repeats a command that returns status 2.
+
+9. Translation unit and core reset
 ==================================
 
 The translation unit must share the core reset of the block, and it must
@@ -51,8 +282,8 @@ reset is dropped and counted in ``RSP_DROPPED``, but a stale response that
 arrives for an entry reused after the reset cannot be detected and would
 complete another QP's request with a wrong address.
 
-4. Clearing a QP's error state
-==============================
+10. Clearing a QP's error state
+===============================
 
 A QP in error completes every later request as an error completion until
 software clears it. The clear must follow the sequence below:
@@ -70,47 +301,8 @@ software clears it. The clear must follow the sequence below:
 A request posted while the clear is pending may complete either way. A core
 reset clears every error state, and a clear lost to it has no effect.
 
-5. Register ring
-================
-
-The block is node 0 of its register ring, and the node number is fixed in
-the design. The two blocks of a NIC must therefore sit on separate rings.
-The node adds two ``ring_clk`` cycles to every frame that passes it. The
-ring master repeats a command that returns status 2.
-
-6. Scan
-=======
-
-Scan uses ``scan_en``, ``scan_in[68:0]`` and ``scan_out[68:0]``. In shift
-mode ``scan_en`` is held at 1 and both clock ports run at 100 MHz. In
-functional mode ``scan_en`` is held at 0. Chains 0 to 47 run through the
-four slices, chains 48 to 67 hold the top's ``clk`` flip-flops and chain 68
-its ``ring_clk`` flip-flops. No chain is longer than 400 flip-flops or
-mixes the two clocks. The first stage of every synchronizer is not on a
-chain.
-
-7. Pins
-=======
-
-The pins sit on the edges listed below. The ECO revision moves only the
-translation pins, in the same order.
-
-======================  ===================  ==============
-Interface               Base revision        ECO revision
-======================  ===================  ==============
-work requests           west                 west
-register ring           west                 west
-clocks, resets, scan    west                 west
-translation             north, at east end   east
-DMA read requests       east                 east
-error completions       east                 east
-======================  ===================  ==============
-
-The block is about 494 um wide and 121 um high, with a channel of 10 um on
-its east side that holds the translation pins in the ECO revision.
-
-8. Hand-off views
-=================
+11. Hand-off views
+==================
 
 ``make handoff`` collects the views of the base revision from a built
 layout into one folder. They are listed below.
@@ -125,27 +317,24 @@ File                                         Content
 ``rob_slice_ss.lib`` and ``_ff``, ``_tt``    the slice's timing models, as the top uses them
 ``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of each level
 ``rob_top.sdc`` and its mode files           constraints, common part and one file per mode
-``rob_top.pins``, ``rob_slice.pins``         pin order along each edge, west to east and south to north
+``rob_top.pins``, ``rob_slice.pins``         pin order along each edge (section 2.2)
 ===========================================  ========================================================================
 
-The register files have only a typical timing view, so every timing figure
-through them, in these views too, is an estimate. The ECO revision's views,
-scripts and list of changed instances will join them once it is built.
+12. Estimates
+=============
 
-9. Power figures
-================
+The register files have only a typical timing and power view, and the
+slices enter the top's own analysis through their abstract and timing
+view. The figures below rest on one of these and are estimates.
 
-Chip power and IR drop analysis should assume the macro figures below,
-which the block's own IR drop analysis also uses.
+* Every timing figure on a path to or from a register file is an
+  estimate, at both levels and in the timing models of the hand-off, which
+  carry a 10% derate on the register files at every corner.
+* The top's timing at the slices' pins is read from the slice's timing
+  view. Flat timing across both levels checks it on the slice's own
+  netlist and was last run on the R08 layouts.
+* The power of section 6, of which the register files take most, and the
+  static IR drops that it drives are estimates.
 
-=================  =====  =======  ============
-Macro              Count  Each     Total
-=================  =====  =======  ============
-128x64 in slices   24     1.4 mW   33.6 mW
-64x64 in slices    4      0.8 mW   3.2 mW
-128x64 in top      2      1.4 mW   2.8 mW
-all macros         30              39.6 mW
-=================  =====  =======  ============
-
-The block keeps its static IR drop within 3% per rail, of which 1% is
-spent inside each slice and 2% in the top.
+The insertion delays and port timing of sections 3 and 5 are measured on
+the top's own registers and do not rest on either view.

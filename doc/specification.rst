@@ -629,8 +629,7 @@ Item                Derivation                                  Value
 west margin         3 x 1.728                                   5.184 um
 slice pitch         108.0 + 5.0 of channel, up to the step      114.048 um
                     (66 x 1.728)
-channel between     114.048 - 108.0                             6.048 um
-slices
+slice channel       114.048 - 108.0                             6.048 um
 slice x positions   5.184 + n x 114.048                         5.184,
                                                                 119.232,
                                                                 233.280,
@@ -808,7 +807,7 @@ point is at the supply pins of slice 2. The slice's worst point is on the
 west side of descriptor bank 0 (22.4 to 23.4, 33.75), next to the pin
 edge whose M4 vias were removed, and it leaves 0.07% of the slice's share.
 The power that drives these drops is given in the Rodingite-ROB
-integration notes, section 5. It rests on the register files' typical-only
+integration notes, section 6. It rests on the register files' typical-only
 power, so the drops are estimates.
 
 9. Timing plan
@@ -865,8 +864,7 @@ Interface                  Share  Budget      Left inside       Clock
 =========================  =====  ==========  ================  ===========
 work requests              45%    530 ps      1,176 - 530 =     ``clk``
                                               646 ps
-translation requests and   40%    471 ps      705 ps            ``clk``
-responses
+translation                40%    471 ps      705 ps            ``clk``
 DMA read requests          40%    471 ps      705 ps            ``clk``
 error completions          45%    530 ps      646 ps            ``clk``
 register ring              50%    2,500 ps    2,500 ps          ``ring_clk``
@@ -901,8 +899,7 @@ Step                               Setup        Hold         Hold cells
 after the clock tree               10 ps        10 ps        257 slice,
                                                              1,015 top
 on global routes                   5 ps         10 ps
-on extracted wires after           none         5 ps
-detailed routing
+after detailed routing             none         5 ps
 =================================  ===========  ===========  ============
 
 The top's final layout holds 1,157 hold buffers (90.1 um2, R10). Of these,
