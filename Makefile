@@ -17,6 +17,7 @@ include tools/sim.mk
 -include tools/layout.mk
 include tools/checks.mk
 -include tools/targets.mk
+-include tools/eco.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
