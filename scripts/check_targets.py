@@ -248,6 +248,126 @@ def check_clock_slew_limit(constraints):
 
 
 # --------------------------------------------------------------------------
+# ECO revision against the base
+# --------------------------------------------------------------------------
+
+MAX_ECO_SHARE = 0.05
+ECO_LEVELS = {"slice": ("rob_slice", "rob_slice_eco"), "top": ("rob_top", "rob_top_eco")}
+TRANSLATION_BUSES = floorplan.TOP_EDGES["north"]
+FLOP_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
+SINK_MASTER = re.compile(r"^(fakeregfile_|rob_slice$)")
+
+
+def clock_net_names(path):
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    names = set()
+    for statement in (section.group(1) if section else "").split(";"):
+        name = re.search(r"-\s+(\S+)", statement)
+        if name and re.search(r"\+\s+USE\s+CLOCK", statement):
+            names.add(floorplan.unescape(name.group(1)))
+    return names
+
+
+# Cells on clock nets other than the sinks: buffers, inverters, gates and
+# the register files' delay chain
+def clock_cells(design, path):
+    names = set()
+    clocks = clock_net_names(path)
+    for net in clocks:
+        for instance, _ in design["nets"].get(net, []):
+            component = design["components"].get(instance)
+            if component and not FLOP_MASTER.match(component["master"]) and not SINK_MASTER.match(component["master"]):
+                names.add(instance)
+    return names, len(clocks)
+
+
+def placed_cells(design):
+    return {name: component for name, component in design["components"].items()
+            if not component["master"].startswith(("FILLER", "DECAP"))}
+
+
+def check_eco_level(level, base_path, eco_path):
+    base = read_layout(level, base_path)
+    eco = read_layout(level, eco_path)
+    if base is None or eco is None:
+        return
+    print("%s: ECO %s against base %s" % (level, eco_path, base_path))
+
+    expect(base["die"] == eco["die"], "%s ECO: outline %s unchanged (base %s)" % (level, eco["die"], base["die"]))
+
+    # Changed instances
+    before = placed_cells(base)
+    after = placed_cells(eco)
+    added = sorted(set(after) - set(before))
+    removed = sorted(set(before) - set(after))
+    resized = sorted(name for name in set(after) & set(before) if after[name]["master"] != before[name]["master"])
+    moved = sorted(name for name in set(after) & set(before)
+                   if (after[name]["x"], after[name]["y"], after[name]["orient"])
+                   != (before[name]["x"], before[name]["y"], before[name]["orient"]))
+    changed = len(set(added) | set(resized) | set(moved))
+    share = changed / len(before) if before else 1.0
+    expect(before and share <= MAX_ECO_SHARE,
+           "%s ECO: %d of %d instances changed, %.2f%% (%d added, %d resized, %d moved, %d removed; at most %.0f%%)"
+           % (level, changed, len(before), 100 * share, len(added), len(resized), len(moved), len(removed),
+              100 * MAX_ECO_SHARE))
+
+    # Flip-flops
+    new_flops = [name for name in added if FLOP_MASTER.match(after[name]["master"])]
+    flops = sum(1 for component in after.values() if FLOP_MASTER.match(component["master"]))
+    expect(not new_flops, "%s ECO: no flip-flop added, %d in all%s" % (
+        level, flops, "" if not new_flops else " (%d added, first %s)" % (len(new_flops), new_flops[0])))
+
+    # Clock tree cells
+    base_clock, base_nets = clock_cells(base, base_path)
+    eco_clock, eco_nets = clock_cells(eco, eco_path)
+    differ = sorted((base_clock ^ eco_clock) | {
+        name for name in base_clock & eco_clock
+        if (after[name]["master"], after[name]["x"], after[name]["y"], after[name]["orient"])
+        != (before[name]["master"], before[name]["x"], before[name]["y"], before[name]["orient"])})
+    expect(base_clock and not differ,
+           "%s ECO: %d clock cells on %d clock nets unchanged%s" % (
+               level, len(eco_clock), eco_nets,
+               "" if not differ else " (%d added, removed, resized or moved, first %s)" % (len(differ), differ[0])))
+
+    # Pins: the translation pins of the top move, every other pin stays
+    moving = {name for name in base["pins"] if level == "top" and floorplan.bus_of(name) in TRANSLATION_BUSES}
+    def place(design, name):
+        pin = design["pins"].get(name)
+        return None if pin is None else (pin["x"], pin["y"], pin["layer"])
+
+    kept = [name for name, pin in base["pins"].items() if name not in moving and not pin["supply"]]
+    shifted = sorted(name for name in kept if place(eco, name) != place(base, name))
+    expect(kept and not shifted, "%s ECO: %d other signal pins in place%s" % (
+        level, len(kept), "" if not shifted else " (%d moved, first %s)" % (len(shifted), shifted[0])))
+    if level == "top":
+        check_translation_pins(base, eco)
+
+
+# Translation pins on the east edge, south to north in the order that the
+# base revision has on the north edge from west to east
+def check_translation_pins(base, eco):
+    def row(design, edge):
+        pins = [(name, pin) for name, pin in design["pins"].items() if floorplan.bus_of(name) in TRANSLATION_BUSES]
+        on_edge = [(name, pin) for name, pin in pins if floorplan.edge_of(pin, design["die"]) == edge]
+        key = "x" if edge in ("north", "south") else "y"
+        return len(pins), [name for name, pin in sorted(on_edge, key=lambda item: item[1][key])]
+
+    base_count, base_order = row(base, "north")
+    eco_count, eco_order = row(eco, "east")
+    expect(base_count and len(base_order) == base_count,
+           "top base: %d of %d translation pins on the north edge" % (len(base_order), base_count))
+    expect(eco_count and len(eco_order) == eco_count,
+           "top ECO: %d of %d translation pins on the east edge" % (len(eco_order), eco_count))
+    first = next((index for index, (one, other) in enumerate(zip(base_order, eco_order)) if one != other), None)
+    expect(eco_order == base_order,
+           "top ECO: east edge order of the translation pins equals the base north order%s" % (
+               "" if first is None else " (first difference at %d: %s, base %s)" % (
+                   first, eco_order[first], base_order[first])))
+
+
+# --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
 
@@ -265,7 +385,16 @@ def main():
                         help="read this DEF for a level")
     parser.add_argument("--netlist", dest="netlists", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this netlist for a level")
+    parser.add_argument("--eco", action="store_true",
+                        help="compare the ECO revision with the base instead")
+    parser.add_argument("--base-def", dest="base_defs", action="append", default=[], metavar="LEVEL=PATH",
+                        help="with --eco, read this base DEF for a level")
+    parser.add_argument("--eco-def", dest="eco_defs", action="append", default=[], metavar="LEVEL=PATH",
+                        help="with --eco, read this ECO DEF for a level")
     arguments = parser.parse_args()
+
+    if arguments.eco:
+        return main_eco(arguments)
 
     levels = [level for level in arguments.levels.split(",") if level]
     unknown = [level for level in levels if level not in LEVELS]
@@ -303,6 +432,27 @@ def main():
 
     print("%d passed, %d failed" % (len(floorplan.passes), len(floorplan.failures)))
     return 1 if floorplan.failures else 0
+
+
+def main_eco(arguments):
+    levels = [level for level in arguments.levels.split(",") if level]
+    base_defs = dict(item.split("=", 1) for item in arguments.base_defs)
+    eco_defs = dict(item.split("=", 1) for item in arguments.eco_defs)
+    for level in levels:
+        if level not in ECO_LEVELS:
+            fail("unknown level %s" % level)
+            continue
+        base_name, eco_name = ECO_LEVELS[level]
+        base_path = base_defs.get(level, os.path.join(arguments.build, base_name, "final.def"))
+        eco_path = eco_defs.get(level, os.path.join(arguments.build, eco_name, "final.def"))
+        missing = [path for path in (base_path, eco_path) if not os.path.exists(path)]
+        if missing:
+            fail("%s ECO: no layout %s" % (level, missing[0]))
+            continue
+        check_eco_level(level, base_path, eco_path)
+
+    print("%d passed, %d failed" % (len(floorplan.passes), len(floorplan.failures)))
+    return 1 if floorplan.failures or not floorplan.passes else 0
 
 
 if __name__ == "__main__":
