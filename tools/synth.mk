@@ -86,3 +86,50 @@ eqcheck-slice: build/rob_slice/synth/rob_slice.v
 	printf '%s\n' "$$slice_eq_job" > $(SLICE_EQ_DIR)/job.yaml
 	cd $(SLICE_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep "Verdict" $(SLICE_EQ_DIR)/run.log
+
+# --------------------------------------------------------------------------
+# Equivalence of a top netlist with the RTL
+# --------------------------------------------------------------------------
+
+# The slices are hard macros at the top, so both designs keep rob_slice as a
+# black box and the proof compares its pins. The top has two clocks, so the
+# clock-control rule is off, and crossings are the sign-off's to judge.
+TOP_EQ_NETLIST ?= build/rob_top/synth/rob_top.v
+TOP_EQ_DIR     ?= $(or $(realpath build),$(abspath build))/rob_top/eqcheck
+
+define top_eq_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'rob_top'
+verilog_design2_top: 'rob_top'
+liberty_files: [$(quoted_libs)]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $(SYNTH_THREADS)
+budget_wall_s: $(EQCHECK_WALL_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export top_eq_job
+
+.PHONY: eqcheck-top equiv-top
+
+equiv-top: eqcheck-top
+
+eqcheck-top: build/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST)
+	@rm -rf $(TOP_EQ_DIR) && mkdir -p $(TOP_EQ_DIR)/in
+	gatesyn ref --top rob_top --blackbox rob_slice $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(TOP_EQ_DIR)/in/ref.findings -o $(TOP_EQ_DIR)/in/ref.v $(TOP_RTL) > $(TOP_EQ_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(TOP_EQ_DIR)/ref.log; exit 1; }
+	cp -r build/rob_top/synth/stages $(TOP_EQ_DIR)/in/stages
+	perl -0777 -pe 's/(module\s+rob_top\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+	  $(TOP_EQ_NETLIST) > $(TOP_EQ_DIR)/in/net.v
+	printf '%s\n' "$$top_eq_job" > $(TOP_EQ_DIR)/job.yaml
+	cd $(TOP_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep "Verdict" $(TOP_EQ_DIR)/run.log

@@ -1,0 +1,82 @@
+# ==========================================================================
+# eco.mk : ECO revision on the base layout with laypnr
+# ==========================================================================
+
+ECO_DIR        ?= $(BUILD_DIR)/rob_top_eco
+SLICE_ECO_DIR  ?= $(BUILD_DIR)/rob_slice_eco
+ECO_SDC        ?= constraints/rob_top_eco.sdc
+ECO_THREADS    ?= 4
+ECO_CPUS       ?= 0-3
+ECO_HANDOFF    := $(BUILD_DIR)/handoff/eco
+
+ECO_ENV        := CORNERS="$(TOP_CORNERS)" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 \
+                  BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice) BASE_DB=$(abspath $(TOP_DIR)/final.odb)
+ECO_SCRIPTS    := eco/rob_top_eco.tcl flow/common/pins.tcl $(TOP_LATE_COMMON) constraints/rob_top.sdc
+
+.PHONY: eco eco-slice eco-top equiv-eco handoff-eco
+
+eco: eco-slice eco-top
+
+# --------------------------------------------------------------------------
+# rob_slice: the base slice, unchanged
+# --------------------------------------------------------------------------
+
+eco-slice: $(foreach view,odb def v gds,$(SLICE_ECO_DIR)/final.$(view))
+
+$(SLICE_ECO_DIR)/final.%: $(SLICE_DIR)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# --------------------------------------------------------------------------
+# rob_top: the script runs on a copy of the routed base database
+# --------------------------------------------------------------------------
+
+eco-top: $(ECO_DIR)/final.gds $(ECO_DIR)/rob_top.pins
+
+$(ECO_DIR)/0_base.odb: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/0_base.odb $(ECO_SCRIPTS) $(ECO_SDC) $(SLICE_LIBS)
+	$(call run_session,rob_top,$(ECO_DIR),$(abspath eco/rob_top_eco.tcl),eco,$<,,$(ECO_SDC),$(ECO_ENV),taskset -c $(ECO_CPUS))
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/changed_instances.txt: $(ECO_DIR)/final.odb
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/common/merge_gds.py
+	@echo "layout: rob_top ECO gds"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --def $< --out $@ $(TOP_GDS_ARGS) > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# Pin order of both revisions in one list
+$(ECO_DIR)/rob_top.pins: $(TOP_DIR)/final.def $(ECO_DIR)/final.def scripts/pin_order.py
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(ECO_DIR)/final.def --revisions base eco --out $@
+
+# --------------------------------------------------------------------------
+# Equivalence and hand-off
+# --------------------------------------------------------------------------
+
+equiv-eco: $(ECO_DIR)/final.v
+	$(MAKE) eqcheck-top TOP_EQ_NETLIST=$(ECO_DIR)/final.v TOP_EQ_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/eqcheck
+
+handoff-eco: eco
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rob_top.gds
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rob_top.v
+	cp $(ECO_DIR)/changed_instances.txt $(ECO_DIR)/rob_top.pins $(ECO_HANDOFF)/
+	cp $(SLICE_ECO_DIR)/final.v $(ECO_HANDOFF)/rob_slice.v
+	cp $(SLICE_LEF) $(SLICE_LIBS) $(ECO_HANDOFF)/
+	cp eco/rob_top_eco.tcl constraints/rob_top_eco.sdc constraints/rob_top_eco.func.sdc constraints/rob_top_eco.shift.sdc \
+	  constraints/rob_top.sdc $(ECO_HANDOFF)/
+	python3 scripts/pin_order.py $(SLICE_DIR)/final.def $(SLICE_ECO_DIR)/final.def --revisions base eco \
+	  --out $(ECO_HANDOFF)/rob_slice.pins
+	@ls $(ECO_HANDOFF)
+
+# --------------------------------------------------------------------------
+# Targets of the ECO that sign-off does not measure
+# --------------------------------------------------------------------------
+
+.PHONY: check-eco
+
+check-eco: $(ECO_DIR)/final.def $(SLICE_ECO_DIR)/final.def
+	@$(PYTHON_EXE) scripts/check_targets.py --eco --build $(BUILD_DIR)
