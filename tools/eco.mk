@@ -10,7 +10,7 @@ ECO_CPUS       ?= 0-3
 ECO_HANDOFF    := $(BUILD_DIR)/handoff/eco
 
 ECO_ENV        := CORNERS="$(TOP_CORNERS)" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 \
-                  BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice) BASE_DB=$(abspath $(TOP_DIR)/final.odb)
+                  BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice) BASE_DB=$(TOP_DIR)/final.odb
 ECO_SCRIPTS    := eco/rob_top_eco.tcl flow/common/pins.tcl $(TOP_LATE_COMMON) constraints/rob_top.sdc
 
 .PHONY: eco eco-slice eco-top equiv-eco handoff-eco
