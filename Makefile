@@ -54,12 +54,17 @@ signoff-early: synth
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 
 # Whole sign-off, slice first, since the top reads its report, then the
-# project's own checks of what the sign-off command does not measure
+# project's own checks of what the sign-off command does not measure. The
+# ECO revision follows the base.
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml
 	signoff run signoff/rob_top.toml
 	$(MAKE) flat-timing check-scan check-xprop check-targets
 	python3 scripts/check_floorplan.py
+	$(MAKE) eco
+	signoff run signoff/rob_slice_eco.toml
+	signoff run signoff/rob_top_eco.toml
+	$(MAKE) check-eco equiv-eco
 
 # What continuous integration runs on every landing
 ci: synth
