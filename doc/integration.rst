@@ -129,8 +129,27 @@ File                                         Content
 ===========================================  ========================================================================
 
 The register files have only a typical timing view, so every timing figure
-through them, in these views too, is an estimate. The ECO revision's views,
-scripts and list of changed instances will join them once it is built.
+through them, in these views too, is an estimate.
+
+``make handoff-eco`` collects the views of the ECO revision in a folder of
+their own. The slice's ECO revision is the base slice, so its netlist,
+abstract and timing models are those of the base. The files that differ
+from the base hand-off are listed below.
+
+===========================================  ========================================================================
+File                                         Content
+===========================================  ========================================================================
+``rob_top.gds``, ``rob_top.v``               the ECO block and its netlist after routing
+``rob_top.pins``, ``rob_slice.pins``         pin order of both revisions, each line led by ``base`` or ``eco``
+``changed_instances.txt``                    instances that the ECO added, resized, moved or removed, with their cells
+``rob_top_eco.tcl``                          the ECO script, run on a copy of the routed base top
+``rob_top_eco.sdc`` and its mode files       constraints with the ECO's port budgets, beside ``rob_top.sdc``
+===========================================  ========================================================================
+
+The ECO revision has no timing models or abstract of its own, because the
+ECO hand-off does not build them. A chip that reads the top's Liberty has
+only the base models, whose translation arcs leave out the wires to the
+moved pins.
 
 9. Power figures
 ================

@@ -37,6 +37,7 @@ R07    c1c2e64      flat       final   +72.5      0           +7.6        --    
 R08    621aadd      rob_slice  final   +81.7      0           +15.1       0         0      7,290
 R08    621aadd      rob_top    final   +62.9      0           +7.5        0         0      55,273
 R08    621aadd      flat       final   +63.5      0           +7.4        --        --     --
+R09    6d3230b      rob_top    eco     +23.0      0           +7.5        0         --     55,273
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -52,3 +53,5 @@ The records are:
   sign-off of both levels on the frozen RTL
 - ``r08_grid_vias.rst``: the top's DRC markers traced to supply vias at a
   register file's pin edge, and the sign-off of both levels after the fix
+- ``r09_eco_revision.rst``: the ECO revision of the top on the routed base,
+  the ECO's port budgets in sign-off, the frozen and equivalence checks
