@@ -145,6 +145,7 @@ top: lock, design, logic, placement,   ECO                             9 pass; g
 goals
 slice: lock, design, logic,            --                              10 of 10 pass
 placement, goals
+slice: timing group                    base slice's                    8 of 8 pass, setup +81.7 ps, hold +15.1 ps
 =====================================  ==============================  ==========================================
 
 Not run
