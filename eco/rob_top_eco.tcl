@@ -197,18 +197,20 @@ save_stage eco_2_pin_nets
 # Stage 3: timing repair on data cells
 # --------------------------------------------------------------------------
 
-# Clock-tree changes of the last pass and cell moves are left out, so that
-# only data cells are sized or added
+# The last pass of setup repair can change the clock tree, so it is left
+# out. Hold repair pads only the ends that miss its margin, as in the base
+# route: without that it padded 900 ends that met hold narrowly.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -hold_missed_only
 
-# Added and resized cells are legalized while every other cell is locked
+# Added, resized and moved cells are legalized while every other cell is
+# locked
 set placed_cells [cell_snapshot $block]
 set changed {}
 dict for {name figures} $placed_cells {
-  if {![dict exists $base_cells $name] || [lindex [dict get $base_cells $name] 0] != [lindex $figures 0]} {
+  if {![dict exists $base_cells $name] || [dict get $base_cells $name] != $figures} {
     lappend changed $name
   }
 }
@@ -240,7 +242,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental
 eco_detailed_route $reports/eco_3_route_drc.rpt
 save_stage eco_3_repair

@@ -42,11 +42,14 @@ Paths into the slices are timed on the slices' timing views, and paths at
 the register files on their typical-only view, so the top's figures are
 estimates.
 
-The repair path of the script was tried once on the same base with a setup
+The repair path of the script was tried on the same base with a setup
 margin of 40 ps, to see the locking, legalization and routing of changed
-cells work. It resized six buffers on the translation paths, one of which
-legalization moved by one site, and routed clean with the worst setup at
-+46.6 ps. That layout was not kept.
+cells work. It resized six buffers, one of which legalization moved by one
+site, and routed clean with the worst setup at +46.6 ps. A try of that
+margin with hold repair padding every end under 5 ps added 900 hold
+buffers (2.91% of the instances), where the base hold is +7.4 ps, so the
+script pads only the ends that miss, as the base route does. Neither
+layout was kept.
 
 Sign-off budgets
 ================
