@@ -7,13 +7,13 @@ R09 ECO revision on the base top
 ================================
 
 The ECO script of commit ``6d3230b`` ran on a copy of the routed top of
-R08 with the ECO constraints, on four threads. It
-moved the 228 translation pins from the north edge to the top of the east
-edge in the same order, took up the wires of their nets and routed them
-again, and timed the result on extracted parasitics. No endpoint was under
-the repair margin of 5 ps, so the repair stage changed no cell, and the
-ECO revision has the base top's cells and clock tree exactly. The script
-as changed in ``bc328ef`` rebuilds the same DEF and netlist byte for byte. The router
+R08 with the ECO constraints, on four threads. It moved the 228
+translation pins from the north edge to the top of the east edge in the
+same order, took up the wires of their nets and routed them again, and
+timed the result on extracted parasitics. No endpoint was under the repair
+margin of 5 ps, so the repair stage changed no cell, and the ECO revision
+has the base top's cells and clock tree exactly. The script as changed in
+``bc328ef`` rebuilds the same DEF and netlist byte for byte. The router
 ended with no violation after each route and after fill, and the
 incremental global route stored no congestion marker.
 
