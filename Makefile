@@ -17,6 +17,7 @@ include tools/sim.mk
 -include tools/layout.mk
 include tools/checks.mk
 -include tools/targets.mk
+-include tools/eco.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
@@ -58,13 +59,18 @@ signoff-early: synth
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 
 # Whole sign-off, slice first, since the top reads its report, then the
-# project's own checks of what the sign-off command does not measure
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# project's own checks of what the sign-off command does not measure. The
+# ECO revision follows the base. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing check-scan check-xprop check-targets prove-next-mask
 	python3 scripts/check_floorplan.py
+	$(MAKE) eco
+	signoff run signoff/rob_slice_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-eco equiv-eco
 
 # What continuous integration runs on every landing
 ci: synth

@@ -58,3 +58,5 @@ The records are:
 - ``r10_top_hold_and_paths.rst``: the shared flow steps, the supply drop
   of both levels, the top's hold buffers by class and its worst setup
   paths, with the scan chains kept by clock gate
+- ``r12_eco_revision.rst``: the ECO revision of the top on the routed base,
+  the ECO's port budgets in sign-off, the frozen and equivalence checks
