@@ -66,17 +66,31 @@ global_route -start_incremental
 # The register files' delay chain is timed on estimates in the tree
 # stage, where the flip-flops' clock came out 45 ps later than extracted.
 # Whole stages are taken off or added to bring the pins' mean within half
-# a stage of the lead at the slow corner, and the pin buffers are sized
-# again.
-set register_file_lead 50.0
+# a stage of the lead, and the pin buffers are sized again. The lead is
+# the mean of the slow and the fast corner's, since the chain shrinks less
+# than the tree at the fast corner (a lead of 39.5 ps at the slow corner
+# left 31.3 ps at the fast one). The fast corner's lead comes out about
+# 12 ps below the slow one's, and a whole stage moves it by about 35 ps,
+# so the band that the final sizes aim at is centred 5 ps above the plan's
+# 50 ps, which keeps the fast corner above 40 ps.
+set register_file_lead 55.0
+set lead_tolerance     10.0
 set stage_delay        35.0
 set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                   BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
                   BUFx24_ASAP7_75t_R}
 
+proc corner_lead {flops pins} {
+  set sum 0.0
+  foreach corner {ss ff} {
+    set sum [expr {$sum + [lindex [arrival_summary $flops $corner] 3] - [lindex [arrival_summary $pins $corner] 3]}]
+  }
+  return [expr {$sum / 2.0}]
+}
+
 proc measured_lead {} {
   lassign [clock_sinks] flops macros
-  return [expr {[lindex [arrival_summary $flops ss] 3] - [lindex [arrival_summary $macros ss] 3]}]
+  return [corner_lead $flops $macros]
 }
 
 set delay_chain {}
@@ -118,26 +132,50 @@ estimate_parasitics -global_routing
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $::env(SDC)
 
-set trials {}
-foreach cell $branch_cells {
-  foreach buffer $pin_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
+# The chain's last two stages and the pin buffers are sized together, for
+# the least miss of the band at either corner within the clock slew limit
+set last_stages [lrange $delay_chain end-1 end]
+lassign [clock_sinks] flops
+set flop_mean [dict create ss [lindex [arrival_summary $flops ss] 3] ff [lindex [arrival_summary $flops ff] 3]]
+set best {}
+set best_miss 1e9
+foreach first_cell $branch_cells {
+  foreach second_cell $branch_cells {
+    foreach stage $last_stages stage_cell [list $first_cell $second_cell] {
+      $stage swapMaster [[ord::get_db] findMaster $stage_cell]
+    }
+    foreach cell $branch_cells {
+      foreach buffer $pin_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+      }
+      set miss -1e9
+      set slew 0.0
+      foreach buffer $pin_buffers {
+        set pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+        foreach corner {ss ff} {
+          set lead [expr {[dict get $flop_mean $corner] - [lindex [arrival_summary $pins $corner] 3]}]
+          set miss [expr {max($miss, abs($lead - $register_file_lead) - $lead_tolerance)}]
+        }
+        set slew [expr {max($slew, [worst_pin_slew $pins])}]
+      }
+      if {$slew <= 60.0 && $miss < $best_miss} {
+        set best [list $first_cell $second_cell $cell]
+        set best_miss $miss
+      }
+    }
   }
-  foreach buffer $pin_buffers {
-    set pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
-    lassign [clock_sinks] flops
-    set lead [expr {[lindex [arrival_summary $flops ss] 3] - [lindex [arrival_summary $pins ss] 3]}]
-    dict set trials [$buffer getName] $cell [list $lead [worst_pin_slew $pins]]
-  }
+}
+lassign $best first_cell second_cell cell
+foreach stage $last_stages stage_cell [list $first_cell $second_cell] {
+  $stage swapMaster [[ord::get_db] findMaster $stage_cell]
 }
 foreach buffer $pin_buffers {
-  set figures [dict get $trials [$buffer getName]]
-  set best [best_branch_cell $figures $register_file_lead 60.0 [[$buffer getMaster] getName]]
-  $buffer swapMaster [[ord::get_db] findMaster $best]
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
 }
+detailed_placement
 set_branch_dont_touch [concat $delay_chain $pin_buffers] 1
-puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages and new pin buffers" \
-  $lead_before [measured_lead] [llength $delay_chain]]
+puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages, the last two %s and %s, and %s pin buffers" \
+  $lead_before [measured_lead] [llength $delay_chain] $first_cell $second_cell $cell]
 
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
