@@ -199,7 +199,9 @@ $(TOP_DIR)/reports/routed.png: $(TOP_DIR)/final.def flow/common/picture.tcl
 # Each level's parasitics come from its final database. The top's netlist
 # is linked with the slice's, and each slice copy takes the slice's
 # parasitics under its own instance, at each corner in each mode.
-FLAT_DIR       := $(BUILD_DIR)/flat_timing
+FLAT_DIR       ?= $(BUILD_DIR)/flat_timing
+FLAT_TOP_DIR   ?= $(TOP_DIR)
+FLAT_SDC       ?= constraints/rob_top
 FLAT_CORNERS   ?= ss ff
 FLAT_MODES     ?= func shift
 FLAT_SLICES    ?= u_slice0 u_slice1 u_slice2 u_slice3
@@ -208,21 +210,28 @@ FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),
 flat-timing: $(FLAT_REPORTS)
 	@cat $(FLAT_DIR)/*.summary
 
-$(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/final.odb scripts/write_spef.tcl
+define write_flat_spef
 	@mkdir -p $(FLAT_DIR)/logs
 	@env FLOW_HOME=$(FLOW_HOME) DB=$(abspath $<) SPEF=$(abspath $@) THREADS=$(LATE_THREADS) \
-	  $(LATE_RUNNER) $(LAYOUT_TOOL) -exit scripts/write_spef.tcl > $(FLAT_DIR)/logs/$*_spef.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/logs/$*_spef.log; rm -f $@; exit 1; }
+	  $(LATE_RUNNER) $(LAYOUT_TOOL) -exit scripts/write_spef.tcl > $(FLAT_DIR)/logs/$(1)_spef.log 2>&1 \
+	  || { tail -20 $(FLAT_DIR)/logs/$(1)_spef.log; rm -f $@; exit 1; }
+endef
 
-FLAT_INPUTS = $(SLICE_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
+$(FLAT_DIR)/rob_slice.spef: $(SLICE_DIR)/final.odb scripts/write_spef.tcl
+	$(call write_flat_spef,rob_slice)
 
-$(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sdc constraints/rob_top.func.sdc constraints/rob_top.shift.sdc
+$(FLAT_DIR)/rob_top.spef: $(FLAT_TOP_DIR)/final.odb scripts/write_spef.tcl
+	$(call write_flat_spef,rob_top)
+
+FLAT_INPUTS = $(SLICE_DIR)/final.v $(FLAT_TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
+
+$(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sdc $(FLAT_SDC).func.sdc $(FLAT_SDC).shift.sdc
 	@echo "flat timing: $*"
 	@mkdir -p $(FLAT_DIR)/logs
 	@env FLOW_HOME=$(FLOW_HOME) DESIGN=rob_top THREADS=$(LATE_THREADS) \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  MODE_SDC=$(abspath constraints/rob_top.$(word 1,$(subst _, ,$*)).sdc) \
-	  NETLISTS="$(abspath $(SLICE_DIR)/final.v) $(abspath $(TOP_DIR)/final.v)" \
+	  MODE_SDC=$(abspath $(FLAT_SDC).$(word 1,$(subst _, ,$*)).sdc) \
+	  NETLISTS="$(abspath $(SLICE_DIR)/final.v) $(abspath $(FLAT_TOP_DIR)/final.v)" \
 	  TOP_SPEF=$(abspath $(FLAT_DIR)/rob_top.spef) \
 	  BLOCK_SPEFS="$(foreach slice,$(FLAT_SLICES),$(slice) $(abspath $(FLAT_DIR)/rob_slice.spef))" \
 	  REPORT=$(abspath $@).partial \
