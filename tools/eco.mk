@@ -59,10 +59,26 @@ $(ECO_DIR)/rob_top.pins: $(TOP_DIR)/final.def $(ECO_DIR)/final.def scripts/pin_o
 equiv-eco: $(ECO_DIR)/final.v
 	$(MAKE) eqcheck-top TOP_EQ_NETLIST=$(ECO_DIR)/final.v TOP_EQ_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/eqcheck
 
-handoff-eco: eco
+# The ECO top's own abstract and timing views, each corner in a session of
+# its own, and its parasitics as flat timing writes them
+ECO_VIEW_LIBS := $(foreach corner,ss ff tt,$(ECO_DIR)/views/rob_top_$(corner).lib)
+ECO_FLAT_DIR  := $(BUILD_DIR)/flat_timing_eco
+
+$(ECO_DIR)/views/rob_top_%.lib: $(ECO_DIR)/final.odb flow/top/views.tcl $(SLICE_LIBS)
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_top,$(ECO_DIR),$(abspath flow/top/views.tcl),view_$*,$<,,$(TOP_SDC),CORNER=$* VIEW=$(abspath $@) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice))
+
+$(ECO_DIR)/views/rob_top.lef: $(ECO_DIR)/views/rob_top_ss.lib
+
+$(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef: $(ECO_DIR)/final.odb $(SLICE_DIR)/final.odb
+	$(MAKE) $@ FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_DIR=$(ECO_DIR)
+
+handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS) $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef
 	@mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rob_top.gds
 	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rob_top.v
+	cp $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS) $(ECO_HANDOFF)/
+	cp $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef $(ECO_HANDOFF)/
 	cp $(ECO_DIR)/changed_instances.txt $(ECO_DIR)/rob_top.pins $(ECO_HANDOFF)/
 	cp $(SLICE_ECO_DIR)/final.v $(ECO_HANDOFF)/rob_slice.v
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(ECO_HANDOFF)/

@@ -247,7 +247,9 @@ $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sd
 TOP_VIEW_LIBS := $(foreach corner,ss ff tt,$(TOP_DIR)/views/rob_top_$(corner).lib)
 HANDOFF_DIR   := $(BUILD_DIR)/handoff/base
 
-.PHONY: handoff
+.PHONY: handoff handoff-base
+
+handoff: handoff-base handoff-eco
 
 # Each corner in a session of its own; the slow one also writes the abstract
 $(TOP_DIR)/views/rob_top_%.lib: $(TOP_DIR)/final.odb flow/top/views.tcl $(SLICE_LIBS)
@@ -256,7 +258,7 @@ $(TOP_DIR)/views/rob_top_%.lib: $(TOP_DIR)/final.odb flow/top/views.tcl $(SLICE_
 
 $(TOP_DIR)/views/rob_top.lef: $(TOP_DIR)/views/rob_top_ss.lib
 
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) \
+handoff-base: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) \
          $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_LEF) $(SLICE_LIBS) \
          $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
