@@ -12,8 +12,10 @@ ordinary operation, limits, errors and mode changes, and the area, timing
 and routing budgets. Only faults that could be shown with a failing case
 were kept, and the plan was changed as the table states. The error path was
 reviewed again after it changed, which gave rows R2-1 and R2-2, and the
-storage map once more after the first synthesis, which gave row R3-1. The last
-column names the test or run that covers each finding.
+storage map once more after the first synthesis, which gave row R3-1. The
+closed base layout and the ECO revision were read class by class against
+their own reports, which gave rows R4-1 to R4-4. The last column names the
+test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,41 @@ column names the test or run that covers each finding.
        earlier than three cycles after its pick, so the walk always reads
        the flow of the entry it picked.
      - testbench runs races and random
+   * - R4-1
+     - The top's scan chains were stitched by location alone, so most links
+       ran from one clock gate's branch of the tree to another. Each such
+       link carried the skew between the branches and the derates of both
+       into the shift hold check, and 2,233 of the top's 3,087 hold buffers
+       sat on these links.
+     - minor
+     - The top's chains keep the flip-flops of each clock gate in one run,
+       which left 185 hold buffers on scan links and 1,157 in all.
+     - run R10, hold buffers by class in the final stage's path report
+   * - R4-2
+     - The locked limits give the translation and DMA ports 40% in the mode
+       ``func``, and the first matching port entry binds. The ECO's 52% and
+       50% entries in its own configuration were therefore never applied,
+       and the ECO's sign-off passed against the base constraints.
+     - serious
+     - The ECO configuration times the functional constraints again in a
+       mode ``eco``, in which its own entries bind. Against the base
+       constraints that mode fails on every translation and DMA port.
+     - run R12, sign-off against the base constraints
+   * - R4-3
+     - The top's register-file clock branch was sized at the slow corner
+       only. Its lead shrinks by about 12 ps at the fast corner, and came
+       out at 31.3 ps there against the plan's 50 +- 10 ps.
+     - minor
+     - The last chain stages and the pin buffers are sized after routing
+       against the band at both corners (41.8 ps at the fast corner).
+     - target check of run R11
+   * - R4-4
+     - Each ready input drives the enable of its output buffer's clock
+       gate, which is clocked about 200 ps before the registers' mean
+       arrival. With the ECO's 52% budget and the pins on the east edge,
+       ``xlt_req_ready`` into the request buffer's gate is the top's worst
+       path.
+     - minor
+     - None needed at 850 MHz. The ECO revision meets it without a changed
+       cell, and its margin is recorded.
+     - run R12, translation input slack

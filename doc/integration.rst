@@ -330,19 +330,24 @@ from the base hand-off are listed below.
 File                                         Content
 ===========================================  ========================================================================
 ``rob_top.gds``, ``rob_top.v``               the ECO block and its netlist after routing
+``rob_top.lef``, ``rob_top_ss.lib`` and so   the ECO block's abstract and timing models
+on
+``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of the ECO top and of the slice
 ``rob_top.pins``, ``rob_slice.pins``         pin order of both revisions, each line led by ``base`` or ``eco``
 ``changed_instances.txt``                    instances that the ECO added, resized, moved or removed, with their cells
 ``rob_top_eco.tcl``                          the ECO script, run on a copy of the routed base top
 ``rob_top_eco.sdc`` and its mode files       constraints with the ECO's port budgets, beside ``rob_top.sdc``
 ===========================================  ========================================================================
 
-The ECO revision has no timing models or abstract of its own, because the
-ECO hand-off does not build them. A chip that reads the top's Liberty has
-only the base models, whose translation arcs leave out the wires to the
-moved pins.
+The ECO top also has its own abstract (``rob_top.lef``, with the
+translation pins on the east edge), its own timing models at SS, TT and FF,
+each written in a session of its own, and its own parasitics. ``make
+handoff`` builds the hand-off of both revisions, in ``build/handoff/base``
+and ``build/handoff/eco``.
 
 12. Estimates
-======
+=============
+
 The register files have only a typical timing and power view, and the
 slices enter the top's own analysis through their abstract and timing
 view. The figures below rest on one of these and are estimates.
