@@ -330,8 +330,7 @@ from the base hand-off are listed below.
 File                                         Content
 ===========================================  ========================================================================
 ``rob_top.gds``, ``rob_top.v``               the ECO block and its netlist after routing
-``rob_top.lef``, ``rob_top_ss.lib`` and so   the ECO block's abstract and timing models
-on
+``rob_top.lef``, ``rob_top_*.lib``           the ECO block's abstract and timing models, one corner a file
 ``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of the ECO top and of the slice
 ``rob_top.pins``, ``rob_slice.pins``         pin order of both revisions, each line led by ``base`` or ``eco``
 ``changed_instances.txt``                    instances that the ECO added, resized, moved or removed, with their cells

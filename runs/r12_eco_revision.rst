@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r09_eco_revision.rst : ECO revision on the routed base top
+.. r12_eco_revision.rst : ECO revision on the routed base top
 .. ===========================================================================
 
 ================================
