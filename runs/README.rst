@@ -38,6 +38,11 @@ R08    621aadd      rob_slice  final   +81.7      0           +15.1       0     
 R08    621aadd      rob_top    final   +62.9      0           +7.5        0         0      55,273
 R08    621aadd      flat       final   +63.5      0           +7.4        --        --     --
 R10    2f75a1b      rob_top    final   +137.6     0           +8.0        0         0      55,273
+R11    0458924      rob_slice  final   +81.7      0           +15.1       0         0      7,290
+R11    0458924      rob_top    final   +137.6     0           +8.0        0         0      55,273
+R11    0458924      flat       final   +69.6      0           +9.8        --        --     --
+R12    0458924      rob_top    eco     +35.8      0           +8.1        0         0      55,273
+R12    0458924      flat       eco     +39.5      0           +9.8        --        --     --
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -58,5 +63,7 @@ The records are:
 - ``r10_top_hold_and_paths.rst``: the shared flow steps, the supply drop
   of both levels, the top's hold buffers by class and its worst setup
   paths, with the scan chains kept by clock gate
+- ``r11_base_closing.rst``: the closing run of the base revision from a
+  clean clone, with both levels signed off and every own check passing
 - ``r12_eco_revision.rst``: the ECO revision of the top on the routed base,
   the ECO's port budgets in sign-off, the frozen and equivalence checks

@@ -6,6 +6,75 @@
 R12 ECO revision on the base top
 ================================
 
+The ECO revision was first built on the routed top of R08, as described
+from section 2 on. Its closing build is part of the closing run R11, which
+rebuilt the base from a clean clone of ``0458924`` and then ran ``make
+eco`` on a copy of that base, the whole sign-off of both ECO levels with
+``--record`` and the project's own checks of the ECO. Section 1 gives
+that result.
+
+1. ECO on the base of R11
+=========================
+
+The script moved the 228 translation pins from the north edge to the top
+of the east edge in the same order and routed their 177 nets again. No
+endpoint missed the repair margin, so no cell was added, resized or moved
+at either level, and the clock tree is that of the base. Both ECO levels
+are signed off:
+
+::
+
+  SIGNOFF PASS rob_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rob_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The main figures of the ECO top are listed below next to those of the
+base top of the same run, from the sign-off command unless marked.
+
+=======================================  =====================  =====================
+Figure                                   Base (R11)             ECO (R11)
+=======================================  =====================  =====================
+translation pins                         north edge             east edge, same order
+translation and DMA budgets              40% and 40%            52% and 50%
+setup at SS, worst                       +137.6 ps              +35.8 ps
+                                                                (``xlt_req_ready`` into the
+                                                                request buffer's gate)
+output setup at SS, worst                +222.7 ps              +112.4 ps (``xlt_req_data[43]``)
+hold at FF, worst                        +8.0 ps                +8.1 ps
+changed instances (frozen check)         --                     0 of 26,042, share 0
+nets routed again                        --                     177
+static drop VDD / VSS                    1.51% / 1.36%          1.51% / 1.36%
+flat timing func SS setup / FF hold      +69.6 / +9.8 ps        +39.5 / +9.8 ps
+                                         (own check)            (own check)
+=======================================  =====================  =====================
+
+The frozen check passed on the port list, the logic, the clock tree and
+the outline of the top, and on the ports, netlist, logic and clock tree of
+the slice. The ECO's port budgets bound in the mode ``eco`` at all three
+corners (``input_delay/eco`` and ``output_delay/eco`` hold). The project's
+ECO checks passed 13 of 13, the scan shift simulation on the ECO netlist
+81 of 81 chains and the four-state check 6 of 6. The equivalence check
+proved the ECO top's netlist equal to the RTL of ``c1c2e64``:
+
+::
+
+  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+
+The script's own timing of the ECO's ports at SS on extracted parasitics,
+before any repair, is listed below. The translation inputs lose 37 ps to
+the longer wire from the east edge to the request buffer's clock gate.
+
+=====================  ==================  ==================
+Ports                  Base pins           East pins
+=====================  ==================  ==================
+translation inputs     +79.1 ps            +42.0 ps
+translation outputs    +97.6 ps            +55.3 ps
+DMA input              +81.4 ps            +80.2 ps
+DMA outputs            +104.2 ps           +109.6 ps
+=====================  ==================  ==================
+
+2. First build on the base of R08
+=================================
+
 The ECO script of commit ``6d3230b`` ran on a copy of the routed top of
 R08 with the ECO constraints, on four threads. It moved the 228
 translation pins from the north edge to the top of the east edge in the
@@ -53,7 +122,7 @@ script pads only the ends that miss, as the base route does. Neither
 layout was kept.
 
 Sign-off budgets
-================
+----------------
 
 The locked top limits give the translation and DMA ports 40% in the mode
 ``func``, and the first ``[[timing.port]]`` entry that matches a port binds.
@@ -93,7 +162,7 @@ exceptions) passed, 8 of 8, in all three modes:
   pass output_delay/eco: holds at 3 corners
 
 Frozen design and equivalence
-=============================
+-----------------------------
 
 The frozen check of the top, from the base's routed DEF, passed on the
 port list, the logic, the clock tree and the outline, with no cell added,
@@ -129,7 +198,7 @@ Given the base layout as the ECO one, it failed on the edge and the order
 ("0 of 228 translation pins on the east edge").
 
 Sign-off runs
-=============
+-------------
 
 The sign-off runs of the ECO configurations, each with ``--only`` and its
 own output folder, are listed below in the order they were made.
@@ -153,8 +222,9 @@ slice: timing group                    base slice's                    8 of 8 pa
 =====================================  ==============================  ==========================================
 
 Not run
-=======
+-------
 
-DRC, LVS and the whole sign-off of either ECO level were not run, and
-neither were power, IR drop, flat timing across both levels, the scan shift
-simulation and the ECO's own timing views.
+On that first build, DRC, LVS and the whole sign-off of either ECO level
+were not run, and neither were power, IR drop, flat timing across both
+levels, the scan shift simulation and the ECO's own timing views. All of
+these ran on the base of R11 (section 1).
