@@ -13,8 +13,11 @@ Rodingite-ROB is delivered as the hardened block ``rob_top`` in ASAP7, with
 four placements of the hardened slice ``rob_slice`` inside it. The NIC
 carries one block per transmit engine. The ports, fields and registers are
 given in the Rodingite-ROB interface datasheet, and the architecture,
-floorplan and timing plan in the Rodingite-ROB specification. These notes
-describe the base revision, whose translation pins are on the north edge.
+floorplan and timing plan in the Rodingite-ROB specification. Two
+revisions are delivered. The base revision has its translation pins on the
+north edge. The ECO revision, made by a script on the base revision's
+routed layout, has them on the east edge in the same order and meets the
+tighter translation and DMA budgets. Everything else is the same in both.
 Every measured figure names the run that gave it.
 
 The block's outline is listed below.
@@ -50,7 +53,9 @@ west     232    M4     0.192 um  71.964 to 116.316    register ring, clocks and
                                                       resets, work requests
 west     139    M4     0.384 um  12.012 to 65.004     scan
 north    228    M5     0.240 um  408.252 to 462.732   translation requests and
-                                                      responses
+                                                      responses (base)
+east     228    M4     0.192 um  72.72 to 116.316     translation requests and
+                                                      responses (ECO)
 east     196    M4     0.192 um  33.084 to 70.524     DMA read requests, error
                                                       completions
 =======  =====  =====  ========  ===================  =========================
@@ -60,25 +65,29 @@ the edge of each revision in its own column. On the west and east edges
 the order runs from north to south, and on the north edge from west to
 east. Every bus runs from bit 0 to its highest bit in the same direction.
 
-====  ==================================================  =====
-Step  Pins in order                                       Base
-====  ==================================================  =====
-1     ``ring_in_valid``, ``ring_in_data``,                west
+====  ==================================================  =====  =====
+Step  Pins in order                                       Base   ECO
+====  ==================================================  =====  =====
+1     ``ring_in_valid``, ``ring_in_data``,                west   west
       ``ring_out_valid``, ``ring_out_data``
-2     ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``    west
-3     ``wr_valid``, ``wr_ready``, ``wr_data``             west
-4     ``scan_en``, ``scan_in``, ``scan_out``              west
-5     ``xlt_req_valid``, ``xlt_req_ready``,               north
+2     ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``    west   west
+3     ``wr_valid``, ``wr_ready``, ``wr_data``             west   west
+4     ``scan_en``, ``scan_in``, ``scan_out``              west   west
+5     ``xlt_req_valid``, ``xlt_req_ready``,               north  east
       ``xlt_req_data``, ``xlt_rsp_valid``,
       ``xlt_rsp_ready``, ``xlt_rsp_data``
-6     ``dma_valid``, ``dma_ready``, ``dma_data``,         east
+6     ``dma_valid``, ``dma_ready``, ``dma_data``,         east   east
       ``err_valid``, ``err_ready``, ``err_data``
-====  ==================================================  =====
+====  ==================================================  =====  =====
 
 The first west group starts 2.5 um below the north-west corner, and the
 scan group sits beside slice 0. The last translation pin
 (``xlt_rsp_data[127]``) lies 2.5 um from the north-east corner. The east
-group starts 48.3 um below the north-east corner.
+group starts 48.3 um below the north-east corner. In the ECO revision the
+translation group runs down the east edge from 2.5 um below the
+north-east corner, in the order of the north edge, with
+``xlt_rsp_data[127]`` nearest the corner and ``xlt_req_valid`` at 72.7 um,
+above the DMA group.
 
 2.2 Pin order file
 ------------------
@@ -168,26 +177,32 @@ block, as input delay for inputs and output delay for outputs. The budgets
 of each mode are listed below, as the constraints set them and the
 sign-off configuration checks them.
 
-======================================  ============  ================  ================
-Ports                                   Clock         Functional, base  Scan shift
-======================================  ============  ================  ================
-``wr_*``                                ``clk``       45%, 530 ps       45%, 4,500 ps
-``xlt_req_*``, ``xlt_rsp_*``            ``clk``       40%, 471 ps       40%, 4,000 ps
-``dma_*``                               ``clk``       40%, 471 ps       40%, 4,000 ps
-``err_*``                               ``clk``       45%, 530 ps       45%, 4,500 ps
-``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 5,000 ps
-``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       40%, 4,000 ps
-``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       40%, 4,000 ps
-``scan_en``                             none          held at 0         held at 1
-``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound
-======================================  ============  ================  ================
+======================================  ============  ================  ================  ================
+Ports                                   Clock         Functional, base  Functional, ECO   Scan shift
+======================================  ============  ================  ================  ================
+``wr_*``                                ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps
+``xlt_req_*``, ``xlt_rsp_*``            ``clk``       40%, 471 ps       52%, 612 ps       40%, 4,000 ps
+``dma_*``                               ``clk``       40%, 471 ps       50%, 588 ps       40%, 4,000 ps
+``err_*``                               ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps
+``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 2,500 ps     50%, 5,000 ps
+``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       10%, 118 ps       40%, 4,000 ps
+``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       10%, 500 ps       40%, 4,000 ps
+``scan_en``                             none          held at 0         held at 0         held at 1
+``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound    1,176 ps bound
+======================================  ============  ================  ================  ================
 
 Budgets are rounded up to whole picoseconds. The scan ports carry no data
 in functional mode, so their functional budget only keeps the wire to the
 chain's end short. Every input is timed with a ``BUFx4_ASAP7_75t_R`` as its
 driver and every output with a load of 4 fF. The worst setup slack at the
-ports is +137.6 ps at SS, from ``wr_valid`` into a clock gate's enable, and
-the worst output is ``err_valid`` at +222.7 ps (sign-off, R10).
+ports of the base is +137.6 ps at SS, from ``wr_valid`` into a clock gate's
+enable, and the worst output is ``err_valid`` at +222.7 ps (sign-off,
+R11). In the ECO revision the worst is +35.8 ps from ``xlt_req_ready``
+into the translation request buffer's clock gate, and the worst output is
+``xlt_req_data[43]`` at +112.4 ps (sign-off, R12). The ECO's sign-off
+configuration holds its budgets in a mode of its own (``eco``), which
+times the functional constraints again, because the base budgets bind the
+mode ``func``.
 
 5.2 Hold at the ports
 ---------------------
