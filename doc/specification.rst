@@ -982,10 +982,43 @@ The base layout prepares for it as follows:
 
 * The translation pins sit at the east end of the north edge, next to the
   north-east corner, in the order that the east edge will use.
-* The translation request build, the response capture and the DMA output
-  buffer are placed within a short reach of the east edge.
 * The 9.9 um channel east of slice 3 and the east edge above the DMA
   pins (section 8.2) are kept free for the moved pins and their buffers.
 * A what-if timing run of the base layout with the ECO's pins and budgets
   is kept from the first placement on, so that its paths are known before
   freeze.
+* The final stage of the base reports the slack of the translation and DMA
+  ports with the ECO's budgets, on the base pins.
+
+The translation request build, the response capture and the DMA output
+buffer were planned within a short reach of the east edge. The placer
+puts the response capture (47 um from the east edge) and the DMA buffer
+(84 um) there, but the request
+buffer sits near the middle of the spine, about 230 um from the corner,
+because its inputs come from every slice. A placement region that held
+the three near the corner overflowed the global route there and was not
+kept (run R10). The request buffer's outputs still leave 55 ps at SS with
+the pins on the east edge.
+
+As built, the ECO script moves the 228 translation pins to the east edge,
+from 2.5 um below the north-east corner down to 72.7 um, in the order of
+the north edge, and routes their 177 nets again. No endpoint misses the
+repair margin, so no cell is added, resized or moved at either level. The
+slack at SS of the ports with the ECO's budgets is listed below (flow
+timing, then the sign-off command, R12).
+
+=====================  =============  =============  ==================
+Ports                  Base pins      East pins      Sign-off, ECO
+=====================  =============  =============  ==================
+translation inputs     +79.1 ps       +42.0 ps       +35.8 ps
+translation outputs    +97.6 ps       +55.3 ps       +112.4 ps (worst
+                                                     output of the top)
+DMA input              +81.4 ps       +80.2 ps       --
+DMA outputs            +104.2 ps      +109.6 ps      --
+=====================  =============  =============  ==================
+
+The worst ECO path is ``xlt_req_ready`` into the clock gate of the request
+buffer's head register. The gate is clocked about 200 ps before the
+registers' mean arrival, by the depth of its own subtree, so a ready input
+has that much less time than one that ends at a flip-flop (review row
+R4-4).
