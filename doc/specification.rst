@@ -991,14 +991,13 @@ The base layout prepares for it as follows:
   ports with the ECO's budgets, on the base pins.
 
 The translation request build, the response capture and the DMA output
-buffer were planned within a short reach of the east edge. The placer
-puts the response capture (47 um from the east edge) and the DMA buffer
-(84 um) there, but the request
-buffer sits near the middle of the spine, about 230 um from the corner,
-because its inputs come from every slice. A placement region that held
-the three near the corner overflowed the global route there and was not
-kept (run R10). The request buffer's outputs still leave 55 ps at SS with
-the pins on the east edge.
+buffer were planned within a short reach of the east edge. The placer puts
+the response capture (47 um from the east edge) and the DMA buffer (84 um)
+there, but the request buffer sits near the middle of the spine, about 230
+um from the corner, because its inputs come from every slice. A placement
+region that held the three near the corner overflowed the global route
+there and was not kept (run R10). The request buffer's outputs still leave
+55 ps at SS with the pins on the east edge.
 
 As built, the ECO script moves the 228 translation pins to the east edge,
 from 2.5 um below the north-east corner down to 72.7 um, in the order of
