@@ -60,7 +60,7 @@ equiv-eco: $(ECO_DIR)/final.v
 	$(MAKE) eqcheck-top TOP_EQ_NETLIST=$(ECO_DIR)/final.v TOP_EQ_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/eqcheck
 
 # The ECO top's own abstract and timing views, each corner in a session of
-# its own, and its parasitics as flat timing writes them
+# its own
 ECO_VIEW_LIBS := $(foreach corner,ss ff tt,$(ECO_DIR)/views/rob_top_$(corner).lib)
 ECO_FLAT_DIR  := $(BUILD_DIR)/flat_timing_eco
 
@@ -70,10 +70,9 @@ $(ECO_DIR)/views/rob_top_%.lib: $(ECO_DIR)/final.odb flow/top/views.tcl $(SLICE_
 
 $(ECO_DIR)/views/rob_top.lef: $(ECO_DIR)/views/rob_top_ss.lib
 
-$(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef: $(ECO_DIR)/final.odb $(SLICE_DIR)/final.odb
-	$(MAKE) $@ FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_DIR=$(ECO_DIR)
-
-handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS) $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef
+# The parasitics come from the flat timing rules, run for the ECO's folder
+handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS)
+	$(MAKE) $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_DIR=$(ECO_DIR)
 	@mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rob_top.gds
 	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rob_top.v
