@@ -43,6 +43,9 @@ R11    0458924      rob_top    final   +137.6     0           +8.0        0     
 R11    0458924      flat       final   +69.6      0           +9.8        --        --     --
 R12    0458924      rob_top    eco     +35.8      0           +8.1        0         0      55,273
 R12    0458924      flat       eco     +39.5      0           +9.8        --        --     --
+R13    d32a27a      rob_slice  final   +81.7      0           +15.1       0         0      7,290
+R13    d32a27a      rob_top    final   +137.6     0           +8.0        0         0      55,273
+R13    d32a27a      rob_top    eco     +35.8      0           +8.1        0         0      55,273
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -67,3 +70,5 @@ The records are:
   clean clone, with both levels signed off and every own check passing
 - ``r12_eco_revision.rst``: the ECO revision of the top on the routed base,
   the ECO's port budgets in sign-off, the frozen and equivalence checks
+- ``r13_release.rst``: the release 1.0 run of both revisions under the
+  release bars, from a clean clone
