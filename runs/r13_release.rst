@@ -13,8 +13,8 @@ on a copy of the routed base, ran the whole sign-off of all four
 configurations under the release bars, and ran the project's own checks of
 both revisions. The figures were recorded by R11 and R12 from the same
 scripts, and the ``record`` check of every configuration found them within
-its bounds. The later commits up to the tag ``release-1.0`` change only
-documents.
+its bounds. The later commits up to ``f8cbe21``, which is release 1.0,
+change only documents.
 
 Every level of both revisions is signed off:
 
