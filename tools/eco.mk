@@ -70,9 +70,42 @@ $(ECO_DIR)/views/rob_top_%.lib: $(ECO_DIR)/final.odb flow/top/views.tcl $(SLICE_
 
 $(ECO_DIR)/views/rob_top.lef: $(ECO_DIR)/views/rob_top_ss.lib
 
+# Constraints resolved at each corner and mode, and timed against their
+# source, as for the base revision
+ECO_SDC_DIR    := $(ECO_DIR)/handoff_sdc
+ECO_SDC_STEM   := $(ECO_SDC:.sdc=)
+ECO_SDC_FILES  := $(foreach case,$(HANDOFF_SDC_CASES),$(ECO_SDC_DIR)/rob_top_eco_$(case).sdc)
+ECO_SDC_CHECKS := $(ECO_SDC_FILES:.sdc=.check)
+
+.SECONDARY: $(ECO_SDC_FILES) $(ECO_SDC_FILES:.sdc=.source.rpt) $(ECO_SDC_FILES:.sdc=.written.rpt)
+
+.PHONY: check-handoff-sdc-eco
+
+# The parasitics come from the flat timing rules run for the ECO's folder,
+# as flat-timing and handoff-eco run them, since this make has no rule for
+# them
+check-handoff-sdc-eco: $(ECO_SDC_CHECKS)
+	@cat $^
+
+$(ECO_SDC_DIR)/rob_top_eco_%.sdc: $(ECO_DIR)/final.odb $(ECO_FLAT_DIR)/rob_top.spef $(ECO_SDC) constraints/rob_top.sdc \
+                                  $(ECO_SDC_STEM).func.sdc $(ECO_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl $(SLICE_LIBS)
+	@mkdir -p $(@D)
+	$(call handoff_sdc_session,$(ECO_DIR),$(ECO_FLAT_DIR)/rob_top.spef,$(ECO_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
+
+$(ECO_SDC_DIR)/rob_top_eco_%.source.rpt: $(ECO_SDC_DIR)/rob_top_eco_%.sdc
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
+$(ECO_SDC_DIR)/rob_top_eco_%.written.rpt: $(ECO_SDC_DIR)/rob_top_eco_%.sdc
+	$(call handoff_sdc_session,$(ECO_DIR),$(ECO_FLAT_DIR)/rob_top.spef,$<,handoff_sdc_check_$*,$@)
+
+$(ECO_SDC_DIR)/rob_top_eco_%.check: $(ECO_SDC_DIR)/rob_top_eco_%.source.rpt $(ECO_SDC_DIR)/rob_top_eco_%.written.rpt \
+                                    scripts/compare_sdc_timing.py
+	$(call compare_handoff_sdc,eco,$(ECO_SDC_DIR)/rob_top_eco_$*.sdc,$<,$(word 2,$^))
+
 # The parasitics come from the flat timing rules, run for the ECO's folder
 handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS)
 	$(MAKE) $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_DIR=$(ECO_DIR)
+	$(MAKE) $(ECO_SDC_CHECKS)
 	@mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rob_top.gds
 	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rob_top.v
@@ -81,8 +114,7 @@ handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS)
 	cp $(ECO_DIR)/changed_instances.txt $(ECO_DIR)/rob_top.pins $(ECO_HANDOFF)/
 	cp $(SLICE_ECO_DIR)/final.v $(ECO_HANDOFF)/rob_slice.v
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(ECO_HANDOFF)/
-	cp eco/rob_top_eco.tcl constraints/rob_top_eco.sdc constraints/rob_top_eco.func.sdc constraints/rob_top_eco.shift.sdc \
-	  constraints/rob_top.sdc $(ECO_HANDOFF)/
+	cp eco/rob_top_eco.tcl $(ECO_SDC_FILES) $(ECO_HANDOFF)/
 	python3 scripts/pin_order.py $(SLICE_DIR)/final.def $(SLICE_ECO_DIR)/final.def --revisions base eco \
 	  --out $(ECO_HANDOFF)/rob_slice.pins
 	@ls $(ECO_HANDOFF)

@@ -241,6 +241,64 @@ $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sd
 	@mv $@.partial $@
 
 # --------------------------------------------------------------------------
+# Hand-off constraints
+# --------------------------------------------------------------------------
+
+# The timer writes the constraints of each mode resolved at one corner,
+# because the port delays take their reference register from the clock
+# arrival at that corner. Each written file is then timed against its
+# source on the top's extracted parasitics.
+HANDOFF_SDC_MODES   ?= func shift
+HANDOFF_SDC_CORNERS ?= ss ff tt
+HANDOFF_SDC_THREADS ?= 4
+HANDOFF_SDC_CPUS    ?= 8-11
+HANDOFF_SDC_CASES   := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode)_$(corner)))
+
+# One session on a revision's final database, logged in its handoff_sdc
+# folder: $(1) the revision's build folder, $(2) parasitics, $(3) SDC,
+# $(4) log name, $(5) report, $(6) more environment
+define handoff_sdc_session
+	$(call run_session,rob_top,$(1)/handoff_sdc,$(abspath flow/top/handoff_sdc.tcl),$(4),$(1)/final.odb,,$(3),CORNER=$(word 2,$(subst _, ,$*)) THREADS=$(HANDOFF_SDC_THREADS) SPEF=$(abspath $(2)) REPORT=$(abspath $(5)) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice) $(6),taskset -c $(HANDOFF_SDC_CPUS))
+endef
+
+# $(1) revision, $(2) written SDC, $(3) report under the source, $(4)
+# report under the written SDC
+define compare_handoff_sdc
+	@$(PYTHON_EXE) scripts/compare_sdc_timing.py --label "$(1) $(subst _, ,$*)" --sdc $(2) --source $(3) --written $(4) \
+	  > $@.partial; status=$$?; cat $@.partial; if [ $$status -ne 0 ]; then rm -f $@.partial; exit 1; fi
+	@mv $@.partial $@
+endef
+
+TOP_SDC_DIR    := $(TOP_DIR)/handoff_sdc
+TOP_SDC_STEM   := $(TOP_SDC:.sdc=)
+TOP_SDC_FILES  := $(foreach case,$(HANDOFF_SDC_CASES),$(TOP_SDC_DIR)/rob_top_$(case).sdc)
+TOP_SDC_CHECKS := $(TOP_SDC_FILES:.sdc=.check)
+
+.SECONDARY: $(TOP_SDC_FILES) $(TOP_SDC_FILES:.sdc=.source.rpt) $(TOP_SDC_FILES:.sdc=.written.rpt)
+
+.PHONY: check-handoff-sdc check-handoff-sdc-base
+
+check-handoff-sdc: check-handoff-sdc-base check-handoff-sdc-eco
+
+check-handoff-sdc-base: $(TOP_SDC_CHECKS)
+	@cat $^
+
+# The session that writes the file also times the source
+$(TOP_SDC_DIR)/rob_top_%.sdc: $(TOP_DIR)/final.odb $(FLAT_DIR)/rob_top.spef $(TOP_SDC) $(TOP_SDC_STEM).func.sdc \
+                              $(TOP_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl $(SLICE_LIBS)
+	@mkdir -p $(@D)
+	$(call handoff_sdc_session,$(TOP_DIR),$(FLAT_DIR)/rob_top.spef,$(TOP_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
+
+$(TOP_SDC_DIR)/rob_top_%.source.rpt: $(TOP_SDC_DIR)/rob_top_%.sdc
+	@test -f $@ || { echo "layout: $@ is missing"; exit 1; }
+
+$(TOP_SDC_DIR)/rob_top_%.written.rpt: $(TOP_SDC_DIR)/rob_top_%.sdc
+	$(call handoff_sdc_session,$(TOP_DIR),$(FLAT_DIR)/rob_top.spef,$<,handoff_sdc_check_$*,$@)
+
+$(TOP_SDC_DIR)/rob_top_%.check: $(TOP_SDC_DIR)/rob_top_%.source.rpt $(TOP_SDC_DIR)/rob_top_%.written.rpt scripts/compare_sdc_timing.py
+	$(call compare_handoff_sdc,base,$(TOP_SDC_DIR)/rob_top_$*.sdc,$<,$(word 2,$^))
+
+# --------------------------------------------------------------------------
 # Hand-off views of the base revision
 # --------------------------------------------------------------------------
 
@@ -260,7 +318,7 @@ $(TOP_DIR)/views/rob_top.lef: $(TOP_DIR)/views/rob_top_ss.lib
 
 handoff-base: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) \
          $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_LEF) $(SLICE_LIBS) \
-         $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef scripts/pin_order.py
+         $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(TOP_SDC_CHECKS) scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rob_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rob_top.v
@@ -268,7 +326,7 @@ handoff-base: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.l
 	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/rob_slice.v
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF_DIR)/
 	cp $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(HANDOFF_DIR)/
-	cp constraints/rob_top.sdc constraints/rob_top.func.sdc constraints/rob_top.shift.sdc $(HANDOFF_DIR)/
+	cp $(TOP_SDC_FILES) $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(TOP_DIR)/final.def --out $(HANDOFF_DIR)/rob_top.pins
 	python3 scripts/pin_order.py $(SLICE_DIR)/final.def --out $(HANDOFF_DIR)/rob_slice.pins
 	@ls $(HANDOFF_DIR)
