@@ -73,6 +73,7 @@ signoff: synth slice-final top-final
 	$(MAKE) flat-timing FLAT_DIR=build/flat_timing_eco FLAT_TOP_DIR=build/rob_top_eco FLAT_SDC=constraints/rob_top_eco
 	$(MAKE) check-scan check-xprop CHECK_DIR=build/checks_eco SCAN_TOP_NETLIST=build/rob_top_eco/final.v
 	$(MAKE) check-eco equiv-eco
+	$(MAKE) check-handoff-sdc
 
 # What continuous integration runs on every landing
 ci: synth
