@@ -26,6 +26,13 @@ SLICE_MACRO_ORIENTS = ["FN", "N", "FN", "N", "FN", "N", "FN"]
 TOP_MACROS = {"fakeregfile_128x64": 2, "rob_slice": 4}
 SLICE_CHAINS = {"clk": list(range(12))}
 TOP_CHAINS = {"clk": list(range(48, 68)), "ring_clk": [68]}
+TOP_OUTLINE_UM = (465.264, 103.680)
+TOP_AREA_MAX_UM2 = 50000.0
+TOP_SEQUENCE_X_UM = [20.736, 37.088]
+TOP_ECO_SPAN_UM = 2.508 + 45.776
+TOP_WEST_INTERFACE = ["clk", "rst_n", "ring_clk", "ring_rst_n", "wr_valid", "wr_ready", "wr_data",
+                      "ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data"]
+TOP_SCAN = ["scan_en", "scan_in", "scan_out"]
 ROUTING_LAYERS = {"slice": "M2-M6", "top": "M2-M7"}
 SUPPLY_PIN_LAYERS = {"slice": "M6", "top": "M7"}
 
@@ -306,6 +313,36 @@ def check_top_pins(design):
            "top: translation pins at the east end of the north edge")
 
 
+def check_top_outline(design, masters):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    expect(abs(width - TOP_OUTLINE_UM[0]) < 1e-3 and abs(height - TOP_OUTLINE_UM[1]) < 1e-3,
+           "top: outline %.3f x %.3f um (derived %.3f x %.3f)" % ((width, height) + TOP_OUTLINE_UM))
+    expect(width * height <= TOP_AREA_MAX_UM2,
+           "top: die area %.1f um2 (at most %.0f)" % (width * height, TOP_AREA_MAX_UM2))
+    sequence = sorted(component["x"] for _, component in macros_of(design, masters)
+                      if component["master"].startswith("fakeregfile"))
+    expect(len(sequence) == len(TOP_SEQUENCE_X_UM)
+           and all(abs(x - target) < 1e-3 for x, target in zip(sequence, TOP_SEQUENCE_X_UM)),
+           "top: sequence macros at x %s um (derived %s)" % (
+               ["%.3f" % x for x in sequence], ["%.3f" % x for x in TOP_SEQUENCE_X_UM]))
+    slice_height = masters["rob_slice"]["size"][1]
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["supply"] and pin["x"] is not None}
+    interface = [pin["y"] for name, pin in pins.items() if bus_of(name) in TOP_WEST_INTERFACE]
+    scan = [pin["y"] for name, pin in pins.items() if bus_of(name) in TOP_SCAN]
+    expect(interface and min(interface) >= slice_height,
+           "top: west interface pins beside the spine (lowest at %.3f um, spine from %.3f um)" % (
+               min(interface) if interface else float("nan"), slice_height))
+    expect(scan and max(scan) < slice_height,
+           "top: scan pins beside slice 0 (highest at %.3f um)" % (max(scan) if scan else float("nan")))
+    east = [pin["y"] for name, pin in pins.items() if bus_of(name) in TOP_EDGES["east"]]
+    free_from = die[3] - TOP_ECO_SPAN_UM
+    expect(east and max(east) <= free_from + 0.025,
+           "top: east pins at or below %.3f um, the rest kept for the ECO revision (highest at %.3f um)" % (
+               free_from, max(east) if east else float("nan")))
+
+
 def check_top_channels(design, masters):
     die = design["die"]
     slices = sorted([item for item in macros_of(design, masters) if item[1]["master"] == "rob_slice"],
@@ -514,6 +551,7 @@ def main():
             fail("top: no placed DEF under %s" % arguments.build)
         else:
             design = read_def(placed)
+            check_top_outline(design, masters)
             check_top_channels(design, masters)
             check_halos("top", design, masters, macros_of(design, masters))
             check_top_pins(design)

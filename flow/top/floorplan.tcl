@@ -30,7 +30,7 @@ set slice_step      1.728
 set west_margin     5.184
 set slice_channel   5.0
 set east_channel    10.0
-set spine_height    50.0
+set spine_height    36.18
 
 set slice_x {}
 set x $west_margin
@@ -43,7 +43,7 @@ set slice_row_end [expr {[lindex $slice_x end] + $slice_width}]
 # Height on 2.16 um, so rows and the M4 pins of macros flush with the
 # north edge both stay on grid
 set die_width  [expr {0.432 * ceil(($slice_row_end + $east_channel) / 0.432)}]
-set die_height [expr {2.16 * ceil(($slice_height + $spine_height) / 2.16)}]
+set die_height [expr {2.16 * ceil(($slice_height + $spine_height) / 2.16 - 1e-6)}]
 if {$die_width - $slice_row_end > 10.0} {
   set die_width [expr {0.432 * floor(($slice_row_end + $east_channel) / 0.432)}]
 }
@@ -84,7 +84,7 @@ set macro_width   8.36
 set macro_height  33.6
 set channel_width 7.992
 set macro_y [expr {$die_height - $macro_height}]
-set macro_x 13.824
+set macro_x 20.736
 place_macro -macro_name [[lindex $sequence_macros 0] getName] \
   -location [list $macro_x $macro_y] -orientation MY -exact
 place_macro -macro_name [[lindex $sequence_macros 1] getName] \
@@ -102,14 +102,15 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # --------------------------------------------------------------------------
 
 # West edge, spine part, from the north down: ring, clocks and resets,
-# work requests. Scan below it, beside slice 0.
-set pin_pitch 0.192
+# work requests. Scan below it, beside slice 0. Three M4 tracks a pin keep
+# the interface pins beside the spine.
+set west_pitch 0.144
 set west_pins [ordered_pins $block {
   ring_in_valid ring_in_data ring_out_valid ring_out_data
   ring_clk ring_rst_n clk rst_n
   wr_valid wr_ready wr_data
 }]
-place_pin_row $west_pins M4 west [expr {$die_height - 2.508}] -$pin_pitch
+place_pin_row $west_pins M4 west [expr {$die_height - 2.508}] -$west_pitch
 set scan_pins [ordered_pins $block {scan_en scan_in scan_out}]
 place_pin_row $scan_pins M4 west [expr {$slice_height - 2.508}] -0.384
 
@@ -127,6 +128,7 @@ place_pin_row $translation_pins M5 north \
   [expr {$last_x - $north_pitch * ([llength $translation_pins] - 1)}] $north_pitch
 
 # East edge below the translation area: DMA read requests, then errors
+set pin_pitch 0.192
 set eco_span [expr {$pin_pitch * [llength $translation_pins] + 2.0}]
 set east_pins [ordered_pins $block {dma_valid dma_ready dma_data err_valid err_ready err_data}]
 place_pin_row $east_pins M4 east [expr {$die_height - 2.508 - $eco_span}] -$pin_pitch

@@ -16,7 +16,12 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M6 straps are counted from the north edge, so that the top pair stays
+# 4.887 um below it, clear of the vias of the north pins' wires on M5
+set die_height [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDefUnits])}]
+set m6_offset [expr {round(1000 * fmod($die_height - 4.887, 5.4)) / 1000.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
