@@ -14,8 +14,10 @@ were kept, and the plan was changed as the table states. The error path was
 reviewed again after it changed, which gave rows R2-1 and R2-2, and the
 storage map once more after the first synthesis, which gave row R3-1. The
 closed base layout and the ECO revision were read class by class against
-their own reports, which gave rows R4-1 to R4-4. The last column names the
-test or run that covers each finding.
+their own reports, which gave rows R4-1 to R4-4. The derivation of the
+lowered spine was worked through with concrete cases before its first
+layout, which gave rows R5-1 to R5-5. The last column names the test or
+run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,55 @@ test or run that covers each finding.
      - None needed at 850 MHz. The ECO revision meets it without a changed
        cell, and its margin is recorded.
      - run R12, translation input slack
+   * - R5-1
+     - The spine's height was derived from cuts at the middle of the slice
+       channels. A scan of release 1.0 at 1 um steps finds the busiest cut
+       over the east end of slice 2 (x 334.5 um), with 726 crossings on M4
+       and M6 against 576 at the channel. At a spine of 36.18 um that is
+       55.1% of the M4 and M6 tracks, above the 46% share, and on those two
+       layers alone the share would need 44.82 um and a die of 52,258 um2.
+     - serious
+     - Cuts are scanned over the whole width. Because the router takes
+       about a quarter of the crossings on M2, the share is applied to M2,
+       M4 and M6 together (45.9% at 36.18 um), and the height was judged
+       at global route and after detailed routing before it was kept. The
+       built layout's busiest cut takes 46.4%, with no overflow and a clean
+       detailed route.
+     - run R14, spine cuts and global route of the built outline
+   * - R5-2
+     - The derivation counted five rows under the sequence macros, and a
+       strip of 24.7 x 1.58 um for the cells that move from under them. The
+       keep-outs of the macros and of slice 0 leave no complete row there,
+       so over the rows that exist the west end's cells fill 65.4%, not
+       57.7%.
+     - minor
+     - The derivation counts only the rows west of the first macro and in
+       the macros' pin channel (55.8%). The built west end holds 54.5%.
+     - run R14, spine density by 20 um of x
+   * - R5-3
+     - The track count over the macros left out the M6 straps. With them
+       the 364 crossings of release 1.0 take about 61% of the free tracks
+       there and 81% of the global router's adjusted capacity. A trial
+       global route put its tightest area, at 120%, over the second macro.
+     - minor
+     - The straps are subtracted, and the global route over the macros was
+       read before routing (tightest area 119% at placement, 106% before
+       detailed routing, no edge short of tracks).
+     - run R14, global route at placement and before detailed routing
+   * - R5-4
+     - The pin spans in the derivation were computed before the pins are
+       snapped to their tracks (west interface pins 67.908 to 101.172 um
+       against 67.932 to 101.196 um built, DMA and error pins 17.956 to
+       55.404 um against 17.964 to 55.404 um).
+     - minor
+     - The specification quotes the built positions.
+     - run R14, pin order lists of both revisions
+   * - R5-5
+     - The table of cell density along the spine left out 13.8 to 200 um
+       (about 563 um2), so its rows summed to 4,003.9 of 4,566.6 um2, and
+       the strip height in its text differed from the table. The result
+       section was referred to but missing.
+     - minor
+     - The table covers the whole width and the result section gives the
+       built layout's figures.
+     - specification, spine height
