@@ -48,6 +48,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(SLICE_GDS) $(SLICE_LEF) flow/common
 	@$(PYTHON_EXE) flow/common/merge_gds.py --def $< --out $@ $(TOP_GDS_ARGS) > $(ECO_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
+$(ECO_DIR)/reports/routed.png: $(ECO_DIR)/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	$(call draw_picture,$(ECO_DIR)/final.def,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000)
+
 # Pin order of both revisions in one list
 $(ECO_DIR)/rob_top.pins: $(TOP_DIR)/final.def $(ECO_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $(TOP_DIR)/final.def $(ECO_DIR)/final.def --revisions base eco --out $@
