@@ -89,7 +89,7 @@ ci: synth
 # Layout pictures for the documents, reduced to a small palette
 # --------------------------------------------------------------------------
 
-DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png
+DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -98,5 +98,9 @@ doc/images/rob_slice_routed.png: build/rob_slice/reports/routed.png
 	convert $< -resize 600x -colors 64 $@
 
 doc/images/rob_top_routed.png: build/rob_top/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -colors 64 $@
+
+doc/images/rob_top_eco_routed.png: build/rob_top_eco/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -colors 64 $@
