@@ -25,7 +25,7 @@ The block's outline is listed below.
 =====================  ==============================================
 Item                   Base
 =====================  ==============================================
-outline                465.264 x 118.8 um (55,273 um2)
+outline                465.264 x 103.68 um (48,239 um2)
 routing layers         M1 to M7, none above
 supply pins            VDD and VSS straps on M7, 0.544 um wide at a
                        10.8 um pitch, across the whole height
@@ -49,14 +49,14 @@ um from the south-west corner, along the edge.
 =======  =====  =====  ========  ===================  =========================
 Edge     Pins   Layer  Pitch     Span (um)            Interfaces
 =======  =====  =====  ========  ===================  =========================
-west     232    M4     0.192 um  71.964 to 116.316    register ring, clocks and
+west     232    M4     0.144 um  67.932 to 101.196    register ring, clocks and
                                                       resets, work requests
 west     139    M4     0.384 um  12.012 to 65.004     scan
 north    228    M5     0.240 um  408.252 to 462.732   translation requests and
                                                       responses (base)
-east     228    M4     0.192 um  72.72 to 116.316     translation requests and
+east     228    M4     0.192 um  57.612 to 101.196    translation requests and
                                                       responses (ECO)
-east     196    M4     0.192 um  33.084 to 70.524     DMA read requests, error
+east     196    M4     0.192 um  17.964 to 55.404     DMA read requests, error
                                                       completions
 =======  =====  =====  ========  ===================  =========================
 
@@ -86,8 +86,9 @@ scan group sits beside slice 0. The last translation pin
 group starts 48.3 um below the north-east corner. In the ECO revision the
 translation group runs down the east edge from 2.5 um below the
 north-east corner, in the order of the north edge, with
-``xlt_rsp_data[127]`` nearest the corner and ``xlt_req_valid`` at 72.7 um,
-above the DMA group.
+``xlt_rsp_data[127]`` nearest the corner and ``xlt_req_valid`` at 57.6 um,
+above the DMA group. Its lowest 52 pins, up to ``xlt_req_data[49]``, stand
+beside slice 3, below the spine, which starts at 67.5 um.
 
 2.2 Pin order file
 ------------------

@@ -619,9 +619,9 @@ cells (section 8.4).
 
 The four slices stand in a row along the south edge, and the spine runs
 along the north edge above them. The outline is derived from the slice's
-size as below. Slices stand on a 1.728 um step, which every routing grid up
-to M7 and the site width divide, so the top's tracks run on into each
-slice.
+size and from the spine's height, which section 8.3 derives. Slices stand
+on a 1.728 um step, which every routing grid up to M7 and the site width
+divide, so the top's tracks run on into each slice.
 
 ==================  ==========================================  ============
 Item                Derivation                                  Value
@@ -637,117 +637,241 @@ slice x positions   5.184 + n x 114.048                         5.184,
 end of slice row    347.328 + 108.0                             455.328 um
 die width           455.328 + 10.0, on the 0.432 um step, at    465.264 um
                     most 10 um of east channel
-east channel        465.264 - 455.328                           9.936 um
-die height          67.5 + 50.0 = 117.5, up to a 2.16 um step   118.800 um
-spine height        118.8 - 67.5                                51.3 um
-die area            465.264 x 118.8                             55,273 um2
+east channel        465.264 - 455.328 (section 8.3.4)           9.936 um
+spine height        section 8.3                                 36.18 um
+die height          67.5 + 36.18, a multiple of 2.16 um         103.680 um
+die area            465.264 x 103.68                            48,239 um2
 ==================  ==========================================  ============
 
 The 2.16 um height step keeps both the rows and the M4 pins of the macros
-flush with the north edge on grid. The plan's outline was 494.4 x 121.0 um
-with slices of 113.6 x 71.0 um and 10 um channels. The smaller slice and
-the 5 um minimum channel, rounded up to the step, make the built block
-29.1 um narrower and 2.2 um lower.
+flush with the north edge on grid. The 0.432 um width step is 8 sites and
+9 M5 tracks. Release 1.0 had a spine of 51.3 um and a die of 465.264 x
+118.8 um (55,273 um2), sized from a count of the signals that cross the
+spine before any layout existed.
 
 The two sequence-number macros stand upright at the west end of the spine,
-flush with the north edge (y from 85.2 to 118.8 um). The first is mirrored
-at x 13.824 um and the second unmirrored at x 30.176 um, so both face one
-7.992 um pin channel. The top's own cells (4,600.2 um2 after routing,
-sign-off R10) and the two macros (561.8 um2) amount to about 22% of the
-spine's 465.264 x 51.3 = 23,868 um2, so the spine's height is set by the
-buses that run along it, not by its cells.
+flush with the north edge (y from 70.08 to 103.68 um). The first is
+mirrored at x 20.736 um and the second unmirrored at x 37.088 um, so both
+face one 7.992 um pin channel. Each has a 1.0 um keep-out for cells, taps
+and the supply grid.
 
 The top's pins are placed by edge as summarized below, from the built
-layout. Positions run south to north on the west and east edges and west to
-east on the north edge.
+layout (R14). Positions run south to north on the west and east edges and
+west to east on the north edge.
 
 =======  =====  =====  ========  ===================  =========================
 Edge     Pins   Layer  Pitch     Span (um)            Interfaces
 =======  =====  =====  ========  ===================  =========================
-west     232    M4     0.192 um  71.964 to 116.316    work requests, clocks and
+west     232    M4     0.144 um  67.932 to 101.196    work requests, clocks and
                                                       resets, register ring
 west     139    M4     0.384 um  12.012 to 65.004     scan, beside slice 0
 north    228    M5     0.240 um  408.252 to 462.732   translation requests and
                                                       responses
-east     196    M4     0.192 um  33.084 to 70.524     error completions, DMA
+east     196    M4     0.192 um  17.964 to 55.404     error completions, DMA
                                                       read requests
 south    0
 =======  =====  =====  ========  ===================  =========================
 
-The translation pins end 2.5 um from the north-east corner. The east
-edge above 70.524 um holds no pin, which leaves 48.3 um free for the ECO
-revision (section 11).
+The interface pins of the west edge end about 2.5 um below the north-west
+corner, and the translation pins 2.5 um from the north-east corner. The
+east edge keeps its top 48.3 um free for the ECO revision's 228
+translation pins (57.612 to 101.196 um, section 11).
 
-8.3 Spine cut
--------------
+8.3 Spine height
+----------------
 
-The busiest cut was planned between slices 2 and 3, where the release buses
-of three slices meet the traffic to slice 3 and to the north-east. The
-signals that cross it were counted as below from the port widths of the
-Rodingite-ROB interface datasheet, section 7.
+The spine's height is set by the wires that run along it, by the sequence
+macros that stand in it and by the pins at its ends. Its cells fill less
+than a third of it. Each item below was first worked out from the routed
+layout of release 1.0 (R11, rebuilt byte-identical in R13), and the lowest
+height on the 2.16 um die step that meets every item was taken. The
+results of the built layout follow in section 8.3.6.
 
-===========================  =====  =============
-Bus                          Dir    Signals
-===========================  =====  =============
-release, slices 0 to 2       east   3 x 155 = 465
-credits, slices 0 to 2       west   3 x 2 = 6
-allocation broadcast         east   75
-address fields               east   87
-response broadcast           west   76
-tags, slices 0 to 2          east   3 x 9 = 27
-entry and queue credits      west   2
-``now_age``                  east   16
-clear to slice 3             east   9
-event pulses of slice 3      west   3
-core reset, ``scan_en``      east   2
-scan chains of slice 3       both   24
-top chains of the east end   both   40
-total                               832
-===========================  =====  =============
+8.3.1 Crossings along the spine
+...............................
 
-The allocation broadcast carries the valid, the QP and the 64 bits of
-fields to the register set of each slice. The address fields are va, key
-and a valid on their way to the translation request build. The response
-broadcast carries the address, entry, slice and fault bits and a valid.
-The credits are ``entry_freed`` of slice 3 and the translation queue
-credit. The top's chains are counted twice for each of the 20 that reach
-the east end.
+The wires that cross the spine were counted with the spine-cut script.
+At a cut, each horizontal segment of a signal or clock net that crosses
+it above the slices is counted, once per net and layer. The plan counted
+at the middle of each slice channel. A scan of the whole width at 1 um
+steps shows that the busiest cuts lie over the east end of slice 2 and in
+the channel after it, where slice 2's release bus meets the spine
+registers of the release buffer. The cuts of R10, which the plan was
+checked against, and the channel cuts and busiest cut of release 1.0 are
+listed below.
 
-The plan sized the spine from this count, at 46% of the tracks of M4 and
-M6, the two horizontal layers that the straps leave open. The derivation
-is listed below, with the track pitches of the kit's technology LEF.
+==============================  ====  =====  =====  =====
+Cut (x in um), layout           Nets  M2     M4     M6
+==============================  ====  =====  =====  =====
+slices 0 and 1 (116.2), R10     551   214    210    127
+slices 1 and 2 (230.3), R10     772   258    325    210
+slices 2 and 3 (344.3), R10     789   211    361    228
+slices 0 and 1 (116.2), R11     551   214    210    127
+slices 1 and 2 (230.3), R11     765   253    316    208
+slices 2 and 3 (344.3), R11     759   195    355    221
+busiest, over slice 2 (334.5),  943   248    445    281
+R11
+==============================  ====  =====  =====  =====
 
-===============================================  ==========================
-Item                                             Value
-===============================================  ==========================
-M4 track pitch                                   0.048 um (20.8 tracks/um)
-M6 track pitch                                   0.064 um (15.6 tracks/um)
-M4 and M6 together                               36.5 tracks per um
-spine height for 832 signals at 46% of tracks    832 / (0.46 x 36.5) = 49.6
-                                                 um, planned at 50 um
-===============================================  ==========================
+The router uses M2, M4 and M6 for these crossings, and in both layouts
+it put about a quarter of them on M2. The plan's share of 46% is
+therefore applied to the three horizontal layers together. Counted on M4
+and M6 alone, as the plan did, the busiest cut of release 1.0 would need a
+spine of 44.82 um, a die of 52,258 um2. The tracks per height are 20.8 per
+um on M4 (0.048 um pitch), 15.6 per um on M6 (0.064 um pitch) and 22.2 per
+um on M2 (seven 0.036 um tracks in each 0.27 um row, one of them under the
+rail). The use that the busiest cut's crossings give at each height on
+the 2.16 um step is listed below (726 on M4 and M6, 974 on the three
+layers).
 
-The routed layout of R10 was measured at the middle of each channel. Every
-horizontal wire segment of a signal or clock net that crosses the cut was
-counted by layer. The result is listed below.
+===========  =======  ================  ================  ==========
+Spine (um)   Die      M4 and M6         M2, M4 and M6     Die area
+             (um)     tracks, use       tracks, use       (um2)
+===========  =======  ================  ================  ==========
+51.30        118.80   1,869, 38.8%      3,009, 32.4%      55,273
+40.50        108.00   1,475, 49.2%      2,375, 41.0%      50,249
+38.34        105.84   1,397, 52.0%      2,249, 43.3%      49,244
+36.18        103.68   1,318, 55.1%      2,122, 45.9%      48,239
+34.02        101.52   1,239, 58.6%      1,995, 48.8%      47,234
+===========  =======  ================  ================  ==========
 
-======================  ====  =====  =====  =====  =====================
-Cut (x in um)           Nets  M2     M4     M6     M4 and M6 tracks used
-======================  ====  =====  =====  =====  =====================
-slices 0 and 1 (116.2)  551   214    210    127    337 of 1,869, 18%
-slices 1 and 2 (230.3)  772   258    325    210    535 of 1,869, 29%
-slices 2 and 3 (344.3)  789   211    361    228    589 of 1,869, 32%
-======================  ====  =====  =====  =====  =====================
+At 36.18 um the busiest cut takes 45.9% of the three layers. The M6
+straps take about 14% of the M6 tracks, which the table does not
+subtract. Because the margin is small, the height was judged at global
+route and after detailed routing (section 8.3.6), not by this count
+alone.
 
-The spine of 51.3 um holds 1,068 M4 tracks and 801 M6 tracks. At the
-busiest cut, which is the planned one, 789 nets cross against the 832
-counted. M4 is 34% used and M6 28%, against the 46% planned. The router
-also takes M2 for 211 of the crossings. The global route at placement had
-no overflow, with 24.1% of the M4 and 22.4% of the M6 tracks of the whole
-die in use. The global route before detailed routing, with the 25% routing
-adjustment, left 42 grid edges over the adjusted capacity, all with free
-tracks, and detailed routing ended with no violation (R10). This confirms
-the spine height (design review DR-10).
+8.3.2 Sequence macros
+.....................
+
+The two sequence macros are 33.6 um tall and block M1 to M4 over their
+whole area. They cannot stand lower than the spine, since the slices'
+abstracts block M1 to M6, and laid on their side their M4 pins would run
+across the tracks. The spine must therefore be at least 33.6 um plus the
+1.0 um keep-out above slice 0, or 34.6 um, which the 2.16 um step takes to
+36.18 um. The macros then stand 2.58 um above slice 0. The keep-outs of
+the macros and of the slice leave no complete row in that strip, so it
+holds only wires.
+
+Over the macros only M6 runs east and west. At 36.18 um, 565 M6 tracks
+pass over them, of which the straps take about 80, and the 2.58 um strip
+below them adds 53 M4 and 57 M2 tracks. In release 1.0, 343 nets crossed
+the first macro and 364 the second. The 364 crossings take about 61% of
+the 595 free tracks there, and 81% of the global router's capacity with
+its 25% adjustment. The macros are therefore the tightest place of the
+outline, and global route was read there first (section 8.3.6). The
+slice pins under the macros (103 of slice 0's allocation and tag pins)
+reach the spine on M5, which the macros leave open.
+
+8.3.3 Cells of the spine
+........................
+
+The top's own cells in the spine had 4,566.6 um2 in release 1.0, and the
+two macros 561.8 um2. At 36.18 um the spine is 465.264 x 36.18 = 16,833
+um2, so they fill 30.5% of it. Their spread along the spine in release
+1.0 is listed below, with the density that the same cells would give at
+the new height.
+
+==================  ===========  ===============  ================
+x (um)              Cells (um2)  Density at 51.3  Density at 36.18
+==================  ===========  ===============  ================
+0 to 100            659.9        12.9%            18.2%
+100 to 200          358.4        7.0%             9.9%
+200 to 300          1,500.7      29.3%            41.5%
+300 to 360          1,420.8      46.2%            65.5%
+360 to 400          214.8        10.5%            14.8%
+400 to 465.3        412.0        12.3%            17.4%
+all                 4,566.6      19.1%            27.1%
+==================  ===========  ===============  ================
+
+The densest stretch, where the release buses of slices 2 and 3 meet the
+spine registers of the release buffer, would exceed the placement density
+of 60% by a little, and the placer spreads it into the 40 um on either
+side (280 to 380 um holds 52.5% at the new height). The east end, where
+the release arbiter, the DMA output buffer and the translation buffers
+meet, stays below 20%.
+
+At the west end the strip under the macros held 150.3 um2 of cells in
+release 1.0, and the area west of them 305.3 um2. The strip has no rows
+at the new height, so these cells must find room west of the macros or
+in their pin channel. The macros move 6.912 um east (four 1.728 um steps)
+to make that room. West of the first macro's keep-out and in the pin
+channel the rows then hold 894 um2, which the 499.1 um2 of the west end's
+cells fill to 55.8%.
+
+8.3.4 Pins
+..........
+
+The west edge holds 232 interface pins and 139 scan pins. At the pitch of
+release 1.0 (0.192 um) the interface pins span 44.4 um, more than the spine
+beside them, and would run down beside slice 0, where only the 5.184 um
+west margin leads up to the spine. At 0.144 um (three M4 tracks) they span
+33.3 um and stay beside the spine. The scan pins keep their 0.384 um pitch
+beside slice 0. The order of every edge is unchanged.
+
+The east edge holds, from the north-east corner down, the ECO revision's
+228 translation pins at 0.192 um (43.6 um), a 2.0 um gap and the 196 DMA
+and error pins at 0.192 um (37.4 um). The ECO script places them as in
+release 1.0, so at 103.68 um the DMA and error pins and 52 translation
+pins of the ECO revision (``xlt_req_valid``, ``xlt_req_ready`` and
+``xlt_req_data[49:0]``) stand beside slice 3. Their wires lead up the east
+channel, which must carry 248 signals. The channel of 9.936 um has about
+600 vertical tracks on M3, M5 and M7 after the straps, 41% used. At 46% it
+needs 8.9 um, which the 0.432 um step would reach only at 9.072 um, for
+90 um2 or 0.2% of the die. The channel is kept at 9.936 um, because it
+also holds the buffers and hold buffers of the east ports.
+
+8.3.5 Timing and power
+......................
+
+The lower spine brings every spine register up to 15.1 um closer to the
+slices' north pins, so the paths between slices and spine get shorter.
+The release keys and the buses along the spine keep their lengths. In the
+base revision the north-edge translation pins come 15.1 um closer to the
+slices. In the ECO revision the lowest translation pins, among them
+``xlt_req_ready``, stand beside slice 3 and reach the spine through the
+east channel (design review R4-4). The east ports' pins move down by
+15.1 um, which lengthens their wires and adds to their hold margin.
+
+The top's supply grid keeps its plan (section 8.4), with the M6 straps
+counted from the north edge, so that they stand as in release 1.0
+relative to it. The M7 straps get 15.1 um shorter. The worst static drop
+of release 1.0, 1.51% of VDD at the west sequence macro, was expected to
+stay below the top's 2% share.
+
+8.3.6 Built layout
+..................
+
+The outline was built and routed in R14 and signed off in R15. The busiest
+cut of the built layout lies at 356.5 um, where the release buses of
+slices 2 and 3 meet, and the cuts named above are listed below with it.
+
+==========================  ====  =====  =====  =====  ====================
+Cut (x in um)               Nets  M2     M4     M6     M2, M4 and M6 use
+==========================  ====  =====  =====  =====  ====================
+first macro (25.0)          325   35     29     261    15.3%
+macro channel (29.0)        342   35     37     270    16.1%
+second macro (42.0)         394   40     36     318    18.6%
+slices 0 and 1 (116.2)      540   219    191    130    25.4%
+slices 1 and 2 (230.3)      731   226    324    191    34.9%
+slices 2 and 3 (344.3)      831   171    381    288    39.6%
+busiest (356.5)             948   270    381    334    46.4%
+==========================  ====  =====  =====  =====  ====================
+
+Over the macros the router put almost every crossing on M6 (318 of 565
+tracks at the second macro). The global route at placement had no
+overflow. Its tightest area, at 119% of what detailed routing can fill,
+lies over the second macro, and 3.6% of the die was above 100% (2.3% in
+release 1.0). The global route before detailed routing left no edge short
+of tracks, and detailed routing ended with no violation. The first routed
+attempt left five M5 spacing violations at north-edge translation pins,
+where the top M6 strap pair stood at the north edge. The M6 straps are
+now counted from the north edge, which cleared them (R14).
+
+The top's own cells in the spine fill 27.2% of it (4,573.7 um2). The
+densest 20 um of it (340 to 360 um) holds 58.9%, and the west end (0 to
+20 um) 54.5%. The sign-off figures of the layout are given in section 9.5
+and in the README.
 
 8.4 Layers and power
 --------------------
