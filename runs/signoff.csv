@@ -45,19 +45,19 @@ rob_top,bench_head_latency_cycles,8
 rob_top,bench_one_slice_accept_per_cycle,1
 rob_top,bench_one_slice_release_per_cycle,0.9998
 rob_top,bench_release_per_cycle,1
-rob_top,cell_area_um2,4600.27
-rob_top,core_area_um2,55273.4
-rob_top,die_area_um2,55273.4
+rob_top,cell_area_um2,4617.76
+rob_top,core_area_um2,48238.6
+rob_top,die_area_um2,48238.6
 rob_top,excepted_endpoints,452
 rob_top,exceptions,7
-rob_top,hold_slack_ns,0.007965
+rob_top,hold_slack_ns,0.007762
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,206.655
-rob_top,setup_slack_ns,0.137595
+rob_top,power_mw,206.709
+rob_top,setup_slack_ns,0.15346
 rob_top,synth_cells,16702
 rob_top,timed_endpoints,33906
-rob_top,wire_length_um,379869
+rob_top,wire_length_um,388891
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
@@ -65,17 +65,17 @@ rob_top_eco,bench_head_latency_cycles,8
 rob_top_eco,bench_one_slice_accept_per_cycle,1
 rob_top_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_eco,bench_release_per_cycle,1
-rob_top_eco,cell_area_um2,4600.27
-rob_top_eco,core_area_um2,55273.4
-rob_top_eco,die_area_um2,55273.4
-rob_top_eco,eco_changed_share,0
+rob_top_eco,cell_area_um2,4617.84
+rob_top_eco,core_area_um2,48238.6
+rob_top_eco,die_area_um2,48238.6
+rob_top_eco,eco_changed_share,3.87883e-05
 rob_top_eco,excepted_endpoints,678
 rob_top_eco,exceptions,7
-rob_top_eco,hold_slack_ns,0.008067
+rob_top_eco,hold_slack_ns,0.007777
 rob_top_eco,max_delays_ns,1.176
 rob_top_eco,period_ns,1.176
-rob_top_eco,power_mw,206.715
-rob_top_eco,setup_slack_ns,0.035786
+rob_top_eco,power_mw,206.792
+rob_top_eco,setup_slack_ns,0.021163
 rob_top_eco,synth_cells,16702
 rob_top_eco,timed_endpoints,50859
-rob_top_eco,wire_length_um,390823
+rob_top_eco,wire_length_um,400087
