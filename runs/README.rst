@@ -46,6 +46,14 @@ R12    0458924      flat       eco     +39.5      0           +9.8        --    
 R13    d32a27a      rob_slice  final   +81.7      0           +15.1       0         0      7,290
 R13    d32a27a      rob_top    final   +137.6     0           +8.0        0         0      55,273
 R13    d32a27a      rob_top    eco     +35.8      0           +8.1        0         0      55,273
+R14    d42dfde      rob_top    place   -231.9     -278.7      --          0         --     48,239
+R14    d42dfde      rob_top    final   +153.5     0           +7.8        0         0      48,239
+R15    d42dfde      rob_slice  final   +81.7      0           +15.1       0         0      7,290
+R15    d42dfde      rob_top    final   +153.5     0           +7.8        0         0      48,239
+R15    d42dfde      flat       final   +69.6      0           +7.7        --        --     --
+R15    d42dfde      rob_top    eco     +21.2      0           +7.8        0         0      48,239
+R16    8d3993a      rob_top    final   +153.5     0           +7.8        0         0      48,239
+R16    8d3993a      rob_top    eco     +21.2      0           +7.8        0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -72,3 +80,7 @@ The records are:
   the ECO's port budgets in sign-off, the frozen and equivalence checks
 - ``r13_release.rst``: the release 1.0 run of both revisions under the
   release bars, from a clean clone
+- ``r14_spine_outline.rst``: the lowered spine's outline attempts and the
+  M6 strap fix
+- ``r15_r16_release_1_1.rst``: the closing run of the lowered outline and
+  release 1.1
