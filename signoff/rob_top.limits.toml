@@ -84,4 +84,4 @@ max = 2
 
 [[goal]]
 figure = "die_area_um2"
-max = 55274
+max = 48239
