@@ -3,6 +3,9 @@
 # ==========================================================================
 
 FLOW_HOME      ?= /opt/orfs/flow
+BUILD_DIR      ?= build
+SLICE_SYNTH_SDC ?= constraints/rob_slice.func.sdc
+TOP_SYNTH_SDC   ?= constraints/rob_top.func.sdc
 SYNTH_THREADS  ?= 4
 EQCHECK_WALL_S ?= 1800
 
@@ -20,23 +23,23 @@ TOP_RTL        := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 # Synthesis
 # --------------------------------------------------------------------------
 
-synth-slice: build/rob_slice/synth/rob_slice.v
-synth-top: build/rob_top/synth/rob_top.v
+synth-slice: $(BUILD_DIR)/rob_slice/synth/rob_slice.v
+synth-top: $(BUILD_DIR)/rob_top/synth/rob_top.v
 
-build/rob_slice/synth/rob_slice.v: tools/synth.tcl $(SLICE_RTL) constraints/rob_slice.sdc constraints/rob_slice.func.sdc
+$(BUILD_DIR)/rob_slice/synth/rob_slice.v: tools/synth.tcl $(SLICE_RTL) constraints/rob_slice.sdc $(SLICE_SYNTH_SDC)
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_slice constraints/rob_slice.func.sdc $(@D) $(SYNTH_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_slice $(SLICE_SYNTH_SDC) $(@D) $(SYNTH_THREADS) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
-	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> build/synth_counts.txt
+	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> $(BUILD_DIR)/synth_counts.txt
 
 # The slice is a hardened block here, so it stays a black box
-build/rob_top/synth/rob_top.v: tools/synth.tcl $(TOP_RTL) constraints/rob_top.sdc constraints/rob_top.func.sdc
+$(BUILD_DIR)/rob_top/synth/rob_top.v: tools/synth.tcl $(TOP_RTL) constraints/rob_top.sdc $(TOP_SYNTH_SDC)
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_top constraints/rob_top.func.sdc $(@D) $(SYNTH_THREADS) rob_slice \
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_top $(TOP_SYNTH_SDC) $(@D) $(SYNTH_THREADS) rob_slice \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
-	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> build/synth_counts.txt
+	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> $(BUILD_DIR)/synth_counts.txt
 
 # --------------------------------------------------------------------------
 # Equivalence of a slice netlist with the RTL
@@ -44,8 +47,8 @@ build/rob_top/synth/rob_top.v: tools/synth.tcl $(TOP_RTL) constraints/rob_top.sd
 
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # it runs in the real folder with its inputs one level below.
-SLICE_EQ_NETLIST ?= build/rob_slice/synth/rob_slice.v
-SLICE_EQ_DIR     := $(or $(realpath build),$(abspath build))/rob_slice/eqcheck
+SLICE_EQ_NETLIST ?= $(BUILD_DIR)/rob_slice/synth/rob_slice.v
+SLICE_EQ_DIR     := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/rob_slice/eqcheck
 
 comma := ,
 space := $(subst ,, )
@@ -76,11 +79,11 @@ export slice_eq_job
 # The project's make files call the rule by its neutral name
 equiv-slice: eqcheck-slice
 
-eqcheck-slice: build/rob_slice/synth/rob_slice.v
+eqcheck-slice: $(BUILD_DIR)/rob_slice/synth/rob_slice.v
 	@rm -rf $(SLICE_EQ_DIR) && mkdir -p $(SLICE_EQ_DIR)/in
 	gatesyn ref --top rob_slice $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(SLICE_EQ_DIR)/in/ref.findings -o $(SLICE_EQ_DIR)/in/ref.v $(SLICE_RTL) > $(SLICE_EQ_DIR)/ref.log 2>&1
-	cp -r build/rob_slice/synth/stages $(SLICE_EQ_DIR)/in/stages
+	cp -r $(BUILD_DIR)/rob_slice/synth/stages $(SLICE_EQ_DIR)/in/stages
 	perl -0777 -pe 's/(module\s+rob_slice\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(SLICE_EQ_NETLIST) > $(SLICE_EQ_DIR)/in/net.v
 	printf '%s\n' "$$slice_eq_job" > $(SLICE_EQ_DIR)/job.yaml
@@ -94,8 +97,8 @@ eqcheck-slice: build/rob_slice/synth/rob_slice.v
 # The slices are hard macros at the top, so both designs keep rob_slice as a
 # black box and the proof compares its pins. The top has two clocks, so the
 # clock-control rule is off, and crossings are the sign-off's to judge.
-TOP_EQ_NETLIST ?= build/rob_top/synth/rob_top.v
-TOP_EQ_DIR     ?= $(or $(realpath build),$(abspath build))/rob_top/eqcheck
+TOP_EQ_NETLIST ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
+TOP_EQ_DIR     ?= $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/rob_top/eqcheck
 
 define top_eq_job
 input_paths:
@@ -122,12 +125,12 @@ export top_eq_job
 
 equiv-top: eqcheck-top
 
-eqcheck-top: build/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST)
+eqcheck-top: $(BUILD_DIR)/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST)
 	@rm -rf $(TOP_EQ_DIR) && mkdir -p $(TOP_EQ_DIR)/in
 	gatesyn ref --top rob_top --blackbox rob_slice $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(TOP_EQ_DIR)/in/ref.findings -o $(TOP_EQ_DIR)/in/ref.v $(TOP_RTL) > $(TOP_EQ_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(TOP_EQ_DIR)/ref.log; exit 1; }
-	cp -r build/rob_top/synth/stages $(TOP_EQ_DIR)/in/stages
+	cp -r $(BUILD_DIR)/rob_top/synth/stages $(TOP_EQ_DIR)/in/stages
 	perl -0777 -pe 's/(module\s+rob_top\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(TOP_EQ_NETLIST) > $(TOP_EQ_DIR)/in/net.v
 	printf '%s\n' "$$top_eq_job" > $(TOP_EQ_DIR)/job.yaml

@@ -25,7 +25,7 @@ endef
 
 check-targets:
 	@mkdir -p $(TARGETS_DIR)/logs
-	$(call targets_clocks,rob_slice,$(SLICE_DIR),constraints/rob_slice.func.sdc)
-	$(call targets_clocks,rob_top,$(TOP_DIR),constraints/rob_top.func.sdc,\
+	$(call targets_clocks,rob_slice,$(SLICE_DIR),$(SLICE_SDC:.sdc=.func.sdc))
+	$(call targets_clocks,rob_top,$(TOP_DIR),$(TOP_SDC:.sdc=.func.sdc),\
 	  BLOCK_LEFS=$(abspath $(SLICE_LEF)) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice))
 	@$(PYTHON_EXE) scripts/check_targets.py --build $(BUILD_DIR) --clock-reports $(TARGETS_DIR) $(TARGETS_FLAGS)
