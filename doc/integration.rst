@@ -195,15 +195,15 @@ Ports                                   Clock         Functional, base  Function
 Budgets are rounded up to whole picoseconds. The scan ports carry no data
 in functional mode, so their functional budget only keeps the wire to the
 chain's end short. Every input is timed with a ``BUFx4_ASAP7_75t_R`` as its
-driver and every output with a load of 4 fF. The worst setup slack at the
-ports of the base is +137.6 ps at SS, from ``wr_valid`` into a clock gate's
-enable, and the worst output is ``err_valid`` at +222.7 ps (sign-off,
-R11). In the ECO revision the worst is +35.8 ps from ``xlt_req_ready``
-into the translation request buffer's clock gate, and the worst output is
-``xlt_req_data[43]`` at +112.4 ps (sign-off, R12). The ECO's sign-off
-configuration holds its budgets in a mode of its own (``eco``), which
-times the functional constraints again, because the base budgets bind the
-mode ``func``.
+driver and every output with a load of 4 fF. In release 1.1 the worst
+setup slack at the ports of the base is +153.5 ps at SS, from
+``wr_valid`` into a clock gate's enable, and the worst output is
+``err_data[1]`` at +199.9 ps (sign-off, R15). In the ECO revision the
+worst is +21.2 ps from ``xlt_req_ready`` into the translation request
+buffer's clock gate, and the worst output is ``xlt_req_valid`` at
++51.1 ps (sign-off, R15). The ECO's sign-off configuration holds its
+budgets in a mode of its own (``eco``), which times the functional
+constraints again, because the base budgets bind the mode ``func``.
 
 5.2 Hold at the ports
 ---------------------
@@ -216,12 +216,13 @@ the following:
 * No input may change before the edge of its clock reaches the block's
   registers, that is before the pin's insertion delay of section 3 has
   passed. The block meets hold on that assumption, with a worst input
-  hold slack of +8.0 ps at FF (``err_ready``, sign-off R10).
+  hold slack of +9.3 ps at FF (``ring_in_data[22]``, sign-off R15, in
+  both revisions).
 * No output changes before that same instant. The chip must meet the hold
   time of every register that captures an output from its own wire delay,
   as if that register's clock arrived together with the block's. The
-  block's worst output hold slack is +42.5 ps at FF (``ring_out_data``,
-  sign-off R10).
+  block's worst output hold slack is +42.4 ps at FF
+  (``ring_out_data[23]``, sign-off R15, in both revisions).
 
 A chip register whose clock arrives later than the block's registers must
 be padded by the chip by the difference.
@@ -233,33 +234,35 @@ The power of the block at TT, with the activity of the testbench's
 workload in functional mode, is listed below. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-==================================  ===========  =====
-Part                                Power        Run
-==================================  ===========  =====
-one slice                           46.75 mW     R08
-four slices                         187.0 mW     R08
-top's own logic and register files  19.7 mW      R10
-block                               207 mW       R10
-==================================  ===========  =====
+==================================  =====================
+Part                                Release 1.1 (R15)
+==================================  =====================
+one slice                           46.75 mW
+four slices                         187.0 mW
+top's own logic and register files  19.7 mW
+block                               206.7 mW
+block, ECO revision                 206.8 mW
+==================================  =====================
 
 The static IR drop limit is 3% per rail for the whole block, counted from
 its M7 supply pins. The drops of the two levels add, so the limit is
 shared out as listed below.
 
-=========  ===========================  =====================  =====
-Level      Share of 0.70 V              Measured               Run
-=========  ===========================  =====================  =====
-slice      1%, 7.0 mV                   VDD 0.93%, VSS 0.88%   R08
-top        2%, 14.0 mV                  VDD 1.51%, VSS 1.36%   R10
-block      3%, 21.0 mV                  at most 2.44%          R08,
-                                                               R10
-=========  ===========================  =====================  =====
+=============  ===========================  ==========================
+Level          Share of 0.70 V              Release 1.1 (R15)
+=============  ===========================  ==========================
+slice          1%, 7.0 mV                   VDD 0.93%, VSS 0.88%
+top            2%, 14.0 mV                  VDD 1.34%, VSS 1.36%
+top, ECO       2%, 14.0 mV                  VDD 1.53%, VSS 1.36%
+block          3%, 21.0 mV                  at most 2.27% (VDD)
+block, ECO     3%, 21.0 mV                  at most 2.46% (VDD)
+=============  ===========================  ==========================
 
-The block's figure is the sum of the two worst drops, which lie at
-different points. The chip's own drop up to the M7 pins is outside this
-budget. The register files' power comes from their typical-only view and
-from the specification's figures of 1.4 mW for each 128x64 and 0.8 mW for
-each 64x64 macro.
+The block's figure is the sum of the two levels' worst drops on one rail,
+which lie at different points. The chip's own drop up to the M7 pins is
+outside this budget. The register files' power comes from their
+typical-only view and from the specification's figures of 1.4 mW for each
+128x64 and 0.8 mW for each 64x64 macro.
 
 7. Scan
 =======
@@ -332,7 +335,7 @@ File                                         Content
 ``rob_top_ss.lib`` and ``_ff``, ``_tt``      timing models, one corner a file, without the constraints' driving cells
 ``rob_slice_ss.lib`` and ``_ff``, ``_tt``    the slice's timing models, as the top uses them
 ``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of each level
-``rob_top.sdc`` and its mode files           constraints, common part and one file per mode
+``rob_top_MODE_CORNER.sdc``                  constraints written from the layout, one file per mode (``func``, ``shift``) and corner (``ss``, ``ff``, ``tt``)
 ``rob_top.pins``, ``rob_slice.pins``         pin order along each edge (section 2.2)
 ===========================================  ========================================================================
 
@@ -351,7 +354,7 @@ File                                         Content
 ``rob_top.pins``, ``rob_slice.pins``         pin order of both revisions, each line led by ``base`` or ``eco``
 ``changed_instances.txt``                    instances that the ECO added, resized, moved or removed, with their cells
 ``rob_top_eco.tcl``                          the ECO script, run on a copy of the routed base top
-``rob_top_eco.sdc`` and its mode files       constraints with the ECO's port budgets, beside ``rob_top.sdc``
+``rob_top_eco_MODE_CORNER.sdc``              the ECO's constraints with its port budgets, written from its layout like those of the base
 ===========================================  ========================================================================
 
 The ECO top also has its own abstract (``rob_top.lef``, with the
@@ -359,6 +362,30 @@ translation pins on the east edge), its own timing models at SS, TT and FF,
 each written in a session of its own, and its own parasitics. ``make
 handoff`` builds the hand-off of both revisions, in ``build/handoff/base``
 and ``build/handoff/eco``.
+
+The port budgets count from the register whose clock arrival is nearest
+the mean arrival of the block's own registers (section 5.2). The
+constraint sources find that register by a query on the layout, so the
+hand-off carries plain constraints that the timer writes from each
+revision's final layout, one file per mode and corner, with the register
+named. Each written file reproduces the block-level timing of its source
+exactly: the slack of every port and endpoint is the same (run R16).
+
+In flat timing, where the slices' netlists and parasitics are timed
+together with the top's, the written files differ from the sources by up
+to 10.0 ps in worst slack, and by 18.6 ps at one endpoint
+(``xlt_req_data[17]`` of the ECO revision at SS), in run R17. A flat
+session of the sources looks for the reference register among the
+registers of both levels, and took a slice register for three of the four
+pairs of revision and corner. Each written file keeps the top's register
+that it resolved at the top's own clock arrival. The two registers differ
+in clock arrival and in the clock path that they share with each port's
+register. For flat timing the sources must therefore be used:
+``constraints/rob_top.func.sdc`` and ``constraints/rob_top.shift.sdc``,
+and for the ECO revision ``constraints/rob_top_eco.func.sdc`` and
+``constraints/rob_top_eco.shift.sdc``. They read the port-budget helper of
+the sign-off command. The written files serve block-level timing, with the
+block's timing models or with its netlist and parasitics.
 
 12. Estimates
 =============
@@ -372,7 +399,7 @@ view. The figures below rest on one of these and are estimates.
   carry a 10% derate on the register files at every corner.
 * The top's timing at the slices' pins is read from the slice's timing
   view. Flat timing across both levels checks it on the slice's own
-  netlist and was last run on the R08 layouts.
+  netlist, and ran on the layouts of release 1.1 in R15 and R16.
 * The power of section 6, of which the register files take most, and the
   static IR drops that it drives are estimates.
 

@@ -103,31 +103,35 @@ since the default spacing gave up to 14 levels and 570 ps along the row of
 slices. The register files are taken off the clock before the tree is
 built and hang on an early branch of their own (section 3.3). The slices
 are sinks of the top's tree, and the tree builder balances each by the
-insertion delay of the slice's timing view. The built trees are listed
-below. Arrival, skew and slew are the sign-off command's figures on
-extracted parasitics, and the counts come from the tree builder's log.
+insertion delay of the slice's timing view. The trees of release 1.1 are
+listed below. Arrival, skew and slew are the sign-off command's figures on
+extracted parasitics, where skew is the spread of the flip-flops' clock
+arrival, and the counts come from the tree builder's log.
 
-====================================  ====================  ====================
-Figure                                ``rob_slice`` (R08)   ``rob_top`` (R10)
-====================================  ====================  ====================
-``clk`` sinks                         2,773 flip-flops      7,512 flip-flops and
-                                                            4 slice clock pins
-``clk`` buffers and levels            110, 4 to 5 levels    652, 6 to 12 levels
-``clk`` mean arrival, SS and FF       228.6 and 119.5 ps    506.9 and 278.1 ps
-``clk`` skew at SS                    10.5 ps               20.0 ps
-clock slew at TT                      37.2 ps               37.7 ps
-``ring_clk`` sinks and levels         none                  223 flip-flops,
-                                                            3 levels
-``ring_clk`` mean arrival, SS and FF  none                  111.3 and 61.3 ps
-====================================  ====================  ====================
+====================================  ========================  ========================
+Figure                                ``rob_slice``, release    ``rob_top``, release
+                                      1.1 (R15)                 1.1 (R15)
+====================================  ========================  ========================
+``clk`` sinks                         2,773 flip-flops          7,512 flip-flops and
+                                                                4 slice clock pins
+``clk`` buffers and levels            110, 4 to 5 levels        598, 6 to 12 levels
+``clk`` mean arrival, SS and FF       228.6 and 119.5 ps        514.3 and 282.2 ps
+``clk`` skew, SS and FF               10.5 and 7.7 ps           17.0 and 26.8 ps
+clock slew at TT                      37.2 ps                   38.6 ps
+``ring_clk`` sinks and levels         none                      223 flip-flops,
+                                                                2 levels
+``ring_clk`` mean arrival, SS and FF  none                      90.9 and 51.2 ps
+====================================  ========================  ========================
 
-The slice's timing view gives an insertion delay from its clock pin of
-about 209 to 224 ps at SS and 114 to 117 ps at FF. In the top the four
-slice clock pins arrive at 294.1 to 297.9 ps at SS and 163.4 to 169.2 ps at
-FF (R10), and the pin plus the view lands within about 10 ps of the top's
-own flip-flops (mean 497.3 ps at SS in the flow's report). These figures
-rest on the slice's timing view and are estimates. Flat timing across both
-levels checks them on the slice's own extracted netlist.
+The slice of release 1.1 is the slice of release 1.0, so its figures did
+not change. The slice's timing view gives an insertion delay from its
+clock pin of about 209 to 224 ps at SS and 114 to 117 ps at FF. In the top
+the four slice clock pins arrive at 296.0 to 303.2 ps at SS and 156.7 to
+174.5 ps at FF (R15), and the pin plus the view lands within about 10 ps
+of the top's own flip-flops (mean 508.0 ps at SS in the flow's report).
+These figures rest on the slice's timing view and are estimates. Flat
+timing across both levels checks them on the slice's own extracted
+netlist.
 
 3.3 Register-file clock
 -----------------------
@@ -158,14 +162,16 @@ fell up to 27 ps short of the lead when they hung on the root net. The top
 uses a chain beside the macros because a long wire from a distant tap did
 not scale with the corner (22 ps ahead at SS, 3 ps behind at FF). The
 measured leads of the register files' clock pins over the flip-flops' mean
-arrival are listed below.
+arrival in release 1.1 are listed below.
 
-=========  ==========  ==========  ======================================
-Level      SS          FF          Source
-=========  ==========  ==========  ======================================
-slice      88.3 ps     45.3 ps     final stage report, R08
-top        40.9 ps     34.5 ps     final stage report, R10
-=========  ==========  ==========  ======================================
+=========  ======  ===================  ======================
+Level      Corner  Release 1.1 (R15)    Source
+=========  ======  ===================  ======================
+slice      SS      88.3 ps              final stage report
+slice      FF      45.3 ps              final stage report
+top        SS      60.4 ps              final stage report
+top        FF      46.6 ps              final stage report
+=========  ======  ===================  ======================
 
 At the slice no pin buffer came nearer to 50 ps at SS than about 90 ps,
 because the smaller sizes exceed the slew limit at the macros' clock pins.
@@ -902,7 +908,7 @@ default vias stand closer than the V6 spacing rule. The register files'
 supply pins are M4 bars across their width, joined by the M5 straps over
 them. Their bars end 24 nm short of their signal pins, so an M4 via pad at
 a bar's end would break the 40 nm M4 spacing. Every supply via down to M4
-within 0.2 um of a pin edge is therefore removed, 88 in the slice (R08).
+within 0.2 um of a pin edge is therefore removed, 88 in the slice (R15).
 The slice's core stops two rows below its north edge, because the M5
 straps end short of the north pins there and a rail at the edge would be
 fed only from its ends (R05).
@@ -910,26 +916,32 @@ fed only from its ends (R05).
 The static IR drop limit of 3% per rail is shared between the levels,
 because a slice's drop adds to the top's drop at the slice's supply pins.
 The sign-off analysis counts the drop against the nominal 0.70 V with the
-power of the testbench workload at TT. The shares and the measured drops
-are listed below.
+power of the testbench workload at TT. The shares and the drops of
+release 1.1 are listed below.
 
-===================  ========================  =====================  =========
-Item                 Derivation                Measured               Run
-===================  ========================  =====================  =========
+===================  ========================  ==========================
+Item                 Derivation                Release 1.1 (R15)
+===================  ========================  ==========================
 block limit          3% of 0.70 V              21.0 mV
-slice share          1% of 0.70 V, 7.0 mV      VDD 0.93% (6.49 mV),   R08
+slice share          1% of 0.70 V, 7.0 mV      VDD 0.93% (6.49 mV),
                                                VSS 0.88% (6.13 mV)
-top share            2% of 0.70 V, 14.0 mV     VDD 1.51% (10.6 mV),   R10
-                                               VSS 1.36% (9.5 mV)
-worst sum            1.51% + 0.93%             2.44%, within 3%       R08, R10
-===================  ========================  =====================  =========
+top share            2% of 0.70 V, 14.0 mV     VDD 1.34% (9.40 mV),
+                                               VSS 1.36% (9.51 mV)
+top share, ECO       2% of 0.70 V, 14.0 mV     VDD 1.53% (10.73 mV),
+                                               VSS 1.36% (9.51 mV)
+worst sum            top and slice, per rail   VDD 2.27%, VSS 2.23%,
+                                               within 3%
+worst sum, ECO       top and slice, per rail   VDD 2.46%, VSS 2.23%,
+                                               within 3%
+===================  ========================  ==========================
 
-The sum is a bound, since the two worst points differ. The top's worst VDD
-point is the sequencer's register file at the north-west corner (18.0,
-102.1), where the M7 straps meet the west end of the spine. Its worst VSS
-point is at the supply pins of slice 2. The slice's worst point is on the
-west side of descriptor bank 0 (22.4 to 23.4, 33.75), next to the pin
-edge whose M4 vias were removed, and it leaves 0.07% of the slice's share.
+The sum is a bound, since the two worst points differ. The top's worst
+points, on both rails, are at the supply pins of slice 2 (287.3, 33.2 and
+32.6 um). In the ECO revision the top's worst VDD point is a buffer at the
+north edge (423.1, 103.4), and its VSS point does not move. The slice's
+worst point is on the west side of descriptor bank 0 (22.9, 33.75), next
+to the pin edge whose M4 vias were removed, and it leaves 0.07% of the
+slice's share.
 The power that drives these drops is given in the Rodingite-ROB
 integration notes, section 6. It rests on the register files' typical-only
 power, so the drops are estimates.
@@ -999,15 +1011,16 @@ Budgets are rounded up to whole picoseconds. The slice's ports meet a
 spine register of the top just north of the slice, so each side holds one
 clock-to-output or setup and one wire across the edge, and the period is
 split evenly. The sign-off command limits the spread of the port
-registers' clock arrival to 5% of the period (58.8 ps). The top measures
-10.1 ps at SS (R10) and the slice 5.3 ps (R08).
+registers' clock arrival to 5% of the period (58.8 ps). In release 1.1
+the top measures 6.0 ps at SS and 13.6 ps at FF, and the slice 5.3 ps at
+SS and 4.3 ps at FF (R15).
 
 The worst port paths of the top at SS are inputs into clock-gate enables.
 A clock gate is clocked earlier than its registers by the depth of its own
 subtree (about 200 ps at SS), so an input that drives a gate's enable has
-that much less time than one that drives a flip-flop. The worst is
-``wr_valid`` into the work request skid's spare gate, at +137.6 ps (sign-off,
-R10). The worst output is ``err_valid`` at +222.7 ps.
+that much less time than one that drives a flip-flop. In release 1.1 the
+worst is ``wr_valid`` into the work request skid's main gate, at +153.5 ps
+(sign-off, R15). The worst output is ``err_data[1]`` at +199.9 ps (R15).
 
 9.4 Hold repair
 ---------------
@@ -1016,65 +1029,71 @@ Hold is repaired three times at each level, with the margins listed below.
 On routed wires the top pads only the ends that miss the margin, because
 padding every end that met it narrowly took 3,500 buffers.
 
-=================================  ===========  ===========  ============
-Step                               Setup        Hold         Hold cells
-                                   margin       margin       added
-=================================  ===========  ===========  ============
+=================================  ===========  ===========  ====================
+Step                               Setup        Hold         Hold cells added,
+                                   margin       margin       release 1.1 (R15)
+=================================  ===========  ===========  ====================
 after the clock tree               10 ps        10 ps        257 slice,
-                                                             1,015 top
+                                                             945 top
 on global routes                   5 ps         10 ps
 after detailed routing             none         5 ps
-=================================  ===========  ===========  ============
+=================================  ===========  ===========  ====================
 
-The top's final layout holds 1,157 hold buffers (90.1 um2, R10). Of these,
-908 pad input ports. An input's hold check counts from the mean register
-arrival with the early derate while the register's clock takes the late
-one, so the derates alone make about 30 ps at FF, and the register's hold
-time and 8 ps of uncertainty come on top. Scan links took most of the rest
+The top's final layout in release 1.1 holds 1,077 hold buffers (83.5 um2,
+R15). Of these, 738 pad input ports (713 of ``clk`` and 25 of
+``ring_clk``). An input's hold check counts from the mean register arrival
+with the early derate while the register's clock takes the late one, so
+the derates alone make about 30 ps at FF, and the register's hold time and
+8 ps of uncertainty come on top. Of the rest, 164 pad paths between
+flip-flops and 160 pad scan links (R15). Scan links took 2,236 buffers
 until R10, when the top's chains were kept together by clock gate
-(section 10), which took the scan class from 2,236 buffers to 185.
+(section 10), which took them to 185.
 
 9.5 Results
 -----------
 
-The timing of the built layouts is listed below. Sign-off figures are on
-extracted parasitics with 5% OCV in both modes at SS, TT and FF.
+The timing of release 1.1 is listed below. Sign-off figures are on
+extracted parasitics with 5% OCV in both modes at SS, TT and FF. Flat
+timing is the project's own check of both levels' extracted netlists in
+both modes at SS and FF. The release run R16 gave the same figures.
 
-=========================  ===========  ===========  =====  ================
-Scope                      Setup, SS    Hold, FF     Run    Source
-=========================  ===========  ===========  =====  ================
-``rob_slice``              +81.7 ps     +15.1 ps     R08    sign-off
-``rob_top``                +137.6 ps    +8.0 ps      R10    sign-off
-both levels, flat          +63.5 ps     +7.4 ps      R08    flat timing
-top to slice pins          +292.1 ps    +30.4 ps     R10    final stage
-                                                            report
-                                                            (estimate)
-slice pins to top          +235.4 ps    +25.3 ps     R10    final stage
-                                                            report
-                                                            (estimate)
-=========================  ===========  ===========  =====  ================
+=========================  ===========  ======================  ====================
+Scope                      Check        Release 1.1 (R15)       Source
+=========================  ===========  ======================  ====================
+``rob_slice``              setup, SS    +81.7 ps                sign-off
+``rob_slice``              hold, FF     +15.1 ps                sign-off
+``rob_top``                setup, SS    +153.5 ps               sign-off
+``rob_top``                hold, FF     +7.8 ps                 sign-off
+both levels, flat          setup, SS    +69.6 ps                flat timing
+both levels, flat          hold, FF     +7.7 ps                 flat timing
+top to slice pins          setup, SS    +289.5 ps (estimate)    final stage report
+top to slice pins          hold, FF     +46.7 ps (estimate)     final stage report
+slice pins to top          setup, SS    +264.5 ps (estimate)    final stage report
+slice pins to top          hold, FF     +22.8 ps (estimate)     final stage report
+=========================  ===========  ======================  ====================
 
 The paths between the top and the slices rest on the slice's timing view
 and are estimates. Flat timing times them on both levels' own extracted
-netlists, and was last run on the R08 layouts, not on the top of R10.
-Every figure on a register-file path rests on the typical-only view and
-is an estimate.
+netlists. Its worst setup path is the slice's find-first into the
+picked-select register, in every slice, and its worst hold path a scan
+link of the top at FF. Every figure on a register-file path rests on the
+typical-only view and is an estimate.
 
 10. Scan and cell mix
 =====================
 
 The design is fully scanned. Every flip-flop is on a chain except the first
 stage of each synchronizer, reset synchronizers included (DR-9). Chains
-hold at most 400 flip-flops and stay within one clock domain. The built
-chains are listed below (R08 for the slice, R10 for the top).
+hold at most 400 flip-flops and stay within one clock domain. The chains
+of release 1.1 are listed below.
 
-==========================  ===========  ===================================
-Level                       Chains       Length
-==========================  ===========  ===================================
-each slice                  12 (clk)     231 or 232, 2,773 flip-flops
-top's own logic             20 (clk)     375 or 376, 7,510 flip-flops
-top's own logic             1 (ring)     220 flip-flops
-==========================  ===========  ===================================
+==========================  ============  ==============================================
+Level                       Clock         Release 1.1 (R15)
+==========================  ============  ==============================================
+each slice                  ``clk``       12 chains of 231 or 232, 2,773 flip-flops
+top's own logic             ``clk``       20 chains of 375 or 376, 7,510 flip-flops
+top's own logic             ``ring_clk``  1 chain of 220 flip-flops
+==========================  ============  ==============================================
 
 Chains are stitched by location after a first placement. The flip-flops of
 one clock are cut into strips from west to east, one a chain, and each
@@ -1088,7 +1107,9 @@ one branch carries almost none (R10). The slice has one clock gate and
 keeps the order by location.
 
 SLVT cells are used only on critical paths and stay at most 25% of the
-cells of each level.
+cells of each level. Release 1.1 has 49 of the slice's 17,432 standard
+cells (0.3%) and 702 of the top's 25,781 (2.7%) in SLVT, with fill, tap
+and decap cells left out (R15).
 
 11. ECO revision
 ================
@@ -1115,33 +1136,44 @@ The base layout prepares for it as follows:
   ports with the ECO's budgets, on the base pins.
 
 The translation request build, the response capture and the DMA output
-buffer were planned within a short reach of the east edge. The placer puts
-the response capture (47 um from the east edge) and the DMA buffer (84 um)
-there, but the request buffer sits near the middle of the spine, about 230
-um from the corner, because its inputs come from every slice. A placement
-region that held the three near the corner overflowed the global route
-there and was not kept (run R10). The request buffer's outputs still leave
-55 ps at SS with the pins on the east edge.
+buffer were planned within a short reach of the east edge. In the layout
+of release 1.0 the placer put the response capture (47 um from the east
+edge) and the DMA buffer (84 um) there, but the request buffer near the
+middle of the spine, about 230 um from the corner, because its inputs come
+from every slice. A placement region that held the three near the corner
+overflowed the global route there and was not kept (run R10).
 
-As built, the ECO script moves the 228 translation pins to the east edge,
-from 2.5 um below the north-east corner down to 72.7 um, in the order of
-the north edge, and routes their 177 nets again. No endpoint misses the
-repair margin, so no cell is added, resized or moved at either level. The
-slack at SS of the ports with the ECO's budgets is listed below (flow
-timing, then the sign-off command, R12).
+In release 1.1 the ECO script moves the 228 translation pins to the east
+edge, from 2.5 um below the north-east corner down to 57.6 um, in the
+order of the north edge, and routes their nets again (184 nets in all by
+the sign-off command's count). With the pins on the east edge one
+endpoint, ``xlt_req_data[57]`` at -3.9 ps, misses the repair margin of
+5 ps, and the repair resizes one buffer (``rebuffer5866``, from
+``BUFx2_ASAP7_75t_R`` to ``BUFx6f_ASAP7_75t_SL``). No cell is added or
+moved, and the slice is not changed. The slack at SS of the ports with
+the ECO's budgets is listed below, from the ECO script's own timing on the
+base layout, with the pins moved and after the repair, and then from the
+sign-off command.
 
-=====================  =============  =============  ==================
-Ports                  Base pins      East pins      Sign-off, ECO
-=====================  =============  =============  ==================
-translation inputs     +79.1 ps       +42.0 ps       +35.8 ps
-translation outputs    +97.6 ps       +55.3 ps       +112.4 ps (worst
-                                                     output of the top)
-DMA input              +81.4 ps       +80.2 ps       --
-DMA outputs            +104.2 ps      +109.6 ps      --
-=====================  =============  =============  ==================
+=====================  ==============  ==============  ==============  ====================
+Ports                  Base pins       East pins       Routed ECO      Sign-off, ECO
+                       (R15)           (R15)           (R15)           (R15)
+=====================  ==============  ==============  ==============  ====================
+translation inputs     +73.7 ps        +22.0 ps        +22.0 ps        +21.2 ps
+translation outputs    +53.0 ps        -3.9 ps         +5.6 ps         +51.1 ps
+DMA input              +100.3 ps       +97.9 ps        +97.9 ps        +103.7 ps
+DMA outputs            +99.0 ps        +98.9 ps        +98.9 ps        +150.7 ps
+=====================  ==============  ==============  ==============  ====================
 
 The worst ECO path is ``xlt_req_ready`` into the clock gate of the request
 buffer's head register. The gate is clocked about 200 ps before the
 registers' mean arrival, by the depth of its own subtree, so a ready input
 has that much less time than one that ends at a flip-flop (review row
-R4-4).
+R4-4). The pin stands beside slice 3, and the path leaves +21.2 ps in
+sign-off (R15), against +35.8 ps in release 1.0 (R12). Flat timing of both
+levels puts the ECO's worst path at ``xlt_req_data[17]``, at +11.0 ps at
+SS, with +7.7 ps of hold at FF (R15). The sign-off command times the
+translation outputs 40 to 45 ps looser than the ECO script and flat timing
+do. Each takes the port budgets from the register nearest the mean clock
+arrival, but the sign-off command picks it over all three corners at once
+and the others at one corner, so each times against another register.
