@@ -296,14 +296,14 @@ $(TOP_SDC_DIR)/rob_top_%.written.rpt: $(TOP_SDC_DIR)/rob_top_%.sdc
 	$(call handoff_sdc_session,$(TOP_DIR),$(FLAT_DIR)/rob_top.spef,$<,handoff_sdc_check_$*,$@)
 
 $(TOP_SDC_DIR)/rob_top_%.check: $(TOP_SDC_DIR)/rob_top_%.source.rpt $(TOP_SDC_DIR)/rob_top_%.written.rpt scripts/compare_sdc_timing.py
-	$(call compare_handoff_sdc,base,$(TOP_SDC_DIR)/rob_top_$*.sdc,$<,$(word 2,$^))
+	$(call compare_handoff_sdc,$(or $(GRADE),base),$(TOP_SDC_DIR)/rob_top_$*.sdc,$<,$(word 2,$^))
 
 # --------------------------------------------------------------------------
 # Hand-off views of the base revision
 # --------------------------------------------------------------------------
 
 TOP_VIEW_LIBS := $(foreach corner,ss ff tt,$(TOP_DIR)/views/rob_top_$(corner).lib)
-HANDOFF_DIR   := $(BUILD_DIR)/handoff/base
+HANDOFF_DIR   ?= $(BUILD_DIR)/handoff/base
 
 .PHONY: handoff handoff-base
 
