@@ -7,7 +7,24 @@ export TMPDIR    ?= /tmp
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all synth model sim prove-next-mask signoff-early signoff ci doc-pictures
+# Speed grade: 'make GRADE=g1000 TARGET' builds the 1 GHz grade from its own
+# constraints under build/g1000, with the same folders, rules and scripts
+# as the base, which is built without GRADE.
+GRADE           ?=
+GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
+BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))
+SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
+TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc
+SLICE_SYNTH_SDC ?= $(SLICE_SDC:.sdc=.func.sdc)
+TOP_SYNTH_SDC   ?= $(TOP_SDC:.sdc=.func.sdc)
+FLAT_SDC        ?= $(TOP_SDC:.sdc=)
+CHECK_DIR       ?= $(BUILD_DIR)/checks
+CHECK_SLICE_DIR ?= $(BUILD_DIR)/rob_slice
+CHECK_TOP_DIR   ?= $(BUILD_DIR)/rob_top
+HANDOFF_DIR     ?= build/handoff/$(or $(GRADE),base)
+export GRADE
+
+.PHONY: all synth model sim prove-next-mask signoff-early signoff signoff-grade ci ci-grade doc-pictures
 .DELETE_ON_ERROR:
 
 all: synth
@@ -42,9 +59,9 @@ prove-next-mask:
 LEF_DIR              := $(FLOW_HOME)/platforms/asap7/lef
 PLACE_LEFS           := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                         $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
-SLICE_PLACED_NETLIST := build/rob_slice/3_place.v
+SLICE_PLACED_NETLIST := $(BUILD_DIR)/rob_slice/3_place.v
 
-$(SLICE_PLACED_NETLIST): build/rob_slice/3_place.odb
+$(SLICE_PLACED_NETLIST): $(BUILD_DIR)/rob_slice/3_place.odb
 	printf 'read_lef %s\n' $(PLACE_LEFS) > $(@D)/write_netlist.tcl
 	printf 'read_def %s\nwrite_verilog %s\n' $(<:.odb=.def) $@ >> $(@D)/write_netlist.tcl
 	openroad -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
@@ -74,6 +91,17 @@ signoff: synth slice-final top-final
 	$(MAKE) check-scan check-xprop CHECK_DIR=build/checks_eco SCAN_TOP_NETLIST=build/rob_top_eco/final.v
 	$(MAKE) check-eco equiv-eco
 	$(MAKE) check-handoff-sdc
+	$(MAKE) GRADE=g1000 signoff-grade
+
+# A speed grade's two levels and its own checks, run with GRADE set. The
+# grade has no ECO revision.
+signoff-grade: synth slice-final top-final
+	@test -n "$(GRADE)" || { echo "signoff-grade: GRADE is not set"; exit 1; }
+	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top$(GRADE_SUFFIX).toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing check-scan check-xprop check-targets
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+	$(MAKE) check-handoff-sdc-base
 
 # What continuous integration runs on every landing
 ci: synth
@@ -84,12 +112,21 @@ ci: synth
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 	python3 scripts/check_floorplan.py
+	$(MAKE) GRADE=g1000 ci-grade
+
+# The grade's sources and constraints, on its synthesized netlists
+ci-grade: synth
+	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice$(GRADE_SUFFIX)
+	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top$(GRADE_SUFFIX)
+	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_slice/synth/rob_slice.v
+	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_top/synth/rob_top.v
 
 # --------------------------------------------------------------------------
 # Layout pictures for the documents, reduced to a small palette
 # --------------------------------------------------------------------------
 
-DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png
+DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png \
+                doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -104,3 +141,22 @@ doc/images/rob_top_routed.png: build/rob_top/reports/routed.png
 doc/images/rob_top_eco_routed.png: build/rob_top_eco/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize 900x -colors 64 $@
+
+doc/images/rob_slice_g1000_routed.png: build/g1000/rob_slice/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize 600x -colors 64 $@
+
+doc/images/rob_top_g1000_routed.png: build/g1000/rob_top/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize 900x -colors 64 $@
+
+# --------------------------------------------------------------------------
+# Hand-off of the speed grade
+# --------------------------------------------------------------------------
+
+.PHONY: handoff-grade
+
+handoff: handoff-grade
+
+handoff-grade:
+	$(MAKE) GRADE=g1000 handoff-base

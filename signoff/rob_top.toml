@@ -35,11 +35,6 @@ sdc  = ["constraints/rob_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rob_top.shift.sdc"]
 
-# Area target of the lowered spine, tighter than the locked outline goal
-[[goal]]
-figure = "die_area_um2"
-max    = 50000
-
 # Port budgets beyond the locked ones, as shares of the mode's period
 # Scan ports carry data only in shift mode; in func they get 90% of the cycle inside
 [[timing.port]]

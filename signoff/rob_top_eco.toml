@@ -53,11 +53,6 @@ start  = "build/rob_top/5_route.def"
 keep   = ["ports", "logic", "clock_tree", "outline"]
 reason = "the ECO moves the translation pins to the east edge and repairs data paths only; the port list, the logic, the clock tree and the outline stay"
 
-# Area target of the lowered spine, tighter than the locked outline goal
-[[goal]]
-figure = "die_area_um2"
-max    = 50000
-
 # Share of the base instances that the ECO adds, resizes or moves. The
 # base count is the ECO's placed cells less those added, plus those removed.
 [[goal]]

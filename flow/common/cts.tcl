@@ -130,9 +130,9 @@ proc best_branch_cell {trials lead slew_limit fallback} {
 }
 
 # Every size on every pin buffer, each against the flip-flops' mean
-# arrival at the slow corner of its own trial, then the best for each. The
+# arrival at the given corner of its own trial, then the best for each. The
 # largest size stands in where none keeps the slew limit.
-proc size_branch_buffers {branch_buffers cells lead slew_limit} {
+proc size_branch_buffers {branch_buffers cells lead slew_limit {corner ss}} {
   set trials {}
   foreach cell $cells {
     set master [[ord::get_db] findMaster $cell]
@@ -140,11 +140,11 @@ proc size_branch_buffers {branch_buffers cells lead slew_limit} {
       [lindex $branch 0] swapMaster $master
     }
     estimate_parasitics -placement
-    set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] ss] 3]
+    set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] $corner] 3]
     foreach branch $branch_buffers {
       lassign $branch inst loads
       set pins [get_pins $loads]
-      set pin_lead [expr {$flop_mean - [lindex [arrival_summary $pins ss] 3]}]
+      set pin_lead [expr {$flop_mean - [lindex [arrival_summary $pins $corner] 3]}]
       dict set trials [$inst getName] $cell [list $pin_lead [worst_pin_slew $pins]]
     }
   }
@@ -154,8 +154,8 @@ proc size_branch_buffers {branch_buffers cells lead slew_limit} {
     set figures [dict get $trials [$inst getName]]
     set best [best_branch_cell $figures $lead $slew_limit [lindex $cells end]]
     $inst swapMaster [[ord::get_db] findMaster $best]
-    puts [format "cts: %s %s drives %s, %.1f ps ahead at the slow corner" \
-      [$inst getName] $best [join $loads] [lindex [dict get $figures $best] 0]]
+    puts [format "cts: %s %s drives %s, %.1f ps ahead at %s" \
+      [$inst getName] $best [join $loads] [lindex [dict get $figures $best] 0] $corner]
   }
 }
 

@@ -60,3 +60,21 @@ proc make_asap7_tracks {} {
   global platform_dir
   source $platform_dir/openRoad/make_tracks.tcl
 }
+
+# Constraints for a timing view: the lines of an SDC without its driving
+# cells, since the model would count the driver into every arc. A file
+# that sources another beside it, as a speed grade's does, gets that file's
+# lines in its place, so that the view's copy stands alone.
+proc view_sdc_lines {path} {
+  set lines {}
+  set source_file [open $path]
+  foreach line [split [read $source_file] "\n"] {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      lappend lines {*}[view_sdc_lines [file join [file dirname $path] $name]]
+    } elseif {![string match "*set_driving_cell*" $line]} {
+      lappend lines $line
+    }
+  }
+  close $source_file
+  return $lines
+}

@@ -42,8 +42,25 @@ set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_A
                   BUFx24_ASAP7_75t_R}
 set branch_slew_limit 60.0
 
+set branch_head_cell BUFx16f_ASAP7_75t_R
+
+# The base sizes the branch at the slow corner, which leaves about 45 ps
+# at the fast one. The 1 GHz grade's tree is lighter (61 buffers against
+# 110), and the same branch led it by only 25 ps at the fast corner. The
+# grade builds the branch of SLVT buffers and sizes it at the fast corner,
+# where the register files' hold needs the lead. Delaying the tree's root
+# instead made the slices' clock 45 ps later at SS, and the top's tree,
+# which balances the slices' insertion delay, 110 ps deeper. The largest
+# size is left out, since its current at 1 GHz gave the slice's worst drop.
+set register_file_lead_corner ss
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+  set register_file_lead_corner ff
+  set branch_cells [lmap cell [lrange $branch_cells 0 end-1] {string map {_75t_R _75t_SL} $cell}]
+  set branch_head_cell BUFx16f_ASAP7_75t_SL
+}
+
 set root_net [[[[lindex [$clock_net getITerms] 0] getInst] findITerm Y] getNet]
-set branch_buffers [buffer_register_files $register_file_pins $root_net BUFx16f_ASAP7_75t_R]
+set branch_buffers [buffer_register_files $register_file_pins $root_net $branch_head_cell]
 
 # Head of the branch, in the middle of the macro row
 set head_loads {}
@@ -57,7 +74,7 @@ foreach branch $branch_buffers {
   set y_sum [expr {$y_sum + [lindex $location 1] / double($dbu)}]
 }
 set location [list [expr {$x_sum / [llength $branch_buffers]}] [expr {$y_sum / [llength $branch_buffers]}]]
-set head [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -load_pins $head_loads -location $location \
+set head [insert_buffer -buffer_cell $branch_head_cell -load_pins $head_loads -location $location \
   -buffer_name regfile_clkbuf_head -net_name regfile_clknet_head]
 set head [$block findInst [get_full_name $head]]
 [$head findITerm A] disconnect
@@ -66,7 +83,7 @@ set head [$block findInst [get_full_name $head]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit
+size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $register_file_lead_corner
 
 # Repair keeps the branch as it stands
 set_branch_dont_touch [concat $head [lmap branch $branch_buffers {lindex $branch 0}]] 1

@@ -111,11 +111,16 @@ foreach term $register_file_pins {
 set pins_x [expr {$x_sum / [llength $register_file_pins]}]
 set pins_y [expr {$y_sum / [llength $register_file_pins]}]
 
-# Tap: the nearest inner net with a rising arrival, inverted ones aside
+# Tap: the nearest inner net with a rising arrival, inverted ones aside.
+# It must stand in the first half of the tree, so that most of the
+# branch's delay is the chain's and follows the corner as the tree's does.
+# A tree built for the 1 GHz grade passed a net 433 ps deep beside the
+# register files, whose single stage left 32 ps of lead at the fast corner.
 set tap ""
 set tap_distance 1e9
 foreach inst [inner_tree_drivers $block $clock_net] {
-  if {[clock_arrival [$inst getName]/Y ss] == ""} {
+  set tap_arrival [clock_arrival [$inst getName]/Y ss]
+  if {$tap_arrival == "" || $tap_arrival > $flop_mean / 2.0} {
     continue
   }
   lassign [$inst getLocation] tap_x tap_y

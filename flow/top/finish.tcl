@@ -31,4 +31,9 @@ report_clock_min_period -scale_port_delays >> $reports/6_final_corners.rpt
 # --------------------------------------------------------------------------
 
 source [file dirname [info script]]/path_report.tcl
-write_path_report $reports/6_final_paths.rpt [file join [file dirname $::env(SDC)] rob_top_eco.sdc]
+# A speed grade has no ECO revision
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  write_path_report $reports/6_final_paths.rpt ""
+} else {
+  write_path_report $reports/6_final_paths.rpt [file join [file dirname $::env(SDC)] rob_top_eco.sdc]
+}

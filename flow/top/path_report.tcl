@@ -138,7 +138,13 @@ proc write_path_report {path eco_sdc} {
   puts $out "\nHold buffers by the class of their worst path at ff"
   write_hold_classes $out $block ff
 
-  # Translation and DMA ports with the ECO revision's budgets
+  # Translation and DMA ports with the ECO revision's budgets. A speed
+  # grade that has no ECO revision passes no file.
+  if {$eco_sdc eq ""} {
+    puts $out "\nNo ECO revision at this grade: its port budgets are not timed"
+    close $out
+    return
+  }
   read_sdc $eco_sdc
   puts $out "\nTranslation and DMA ports at ss with the ECO revision's budgets"
   foreach {label direction ports} {

@@ -139,9 +139,16 @@ lassign [clock_sinks] flops
 set flop_mean [dict create ss [lindex [arrival_summary $flops ss] 3] ff [lindex [arrival_summary $flops ff] 3]]
 set best {}
 set best_miss 1e9
-foreach first_cell $branch_cells {
+
+# A chain cut to one stage sizes only that one
+set first_cells $branch_cells
+if {[llength $last_stages] < 2} {
+  set first_cells none
+}
+set first_stage [expr {2 - [llength $last_stages]}]
+foreach first_cell $first_cells {
   foreach second_cell $branch_cells {
-    foreach stage $last_stages stage_cell [list $first_cell $second_cell] {
+    foreach stage $last_stages stage_cell [lrange [list $first_cell $second_cell] $first_stage end] {
       $stage swapMaster [[ord::get_db] findMaster $stage_cell]
     }
     foreach cell $branch_cells {
@@ -166,7 +173,7 @@ foreach first_cell $branch_cells {
   }
 }
 lassign $best first_cell second_cell cell
-foreach stage $last_stages stage_cell [list $first_cell $second_cell] {
+foreach stage $last_stages stage_cell [lrange [list $first_cell $second_cell] $first_stage end] {
   $stage swapMaster [[ord::get_db] findMaster $stage_cell]
 }
 foreach buffer $pin_buffers {

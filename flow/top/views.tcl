@@ -14,14 +14,7 @@ read_db $::env(PREVIOUS_DB)
 
 # The view is written without the driving cells of the constraints,
 # because the model would count the driver into every arc.
-set sdc_lines {}
-set source_file [open $::env(SDC)]
-foreach line [split [read $source_file] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} {
-    lappend sdc_lines $line
-  }
-}
-close $source_file
+set sdc_lines [view_sdc_lines $::env(SDC)]
 set view_dir [file dirname $::env(VIEW)]
 file mkdir $view_dir
 set view_sdc $view_dir/rob_top_${corner}.sdc

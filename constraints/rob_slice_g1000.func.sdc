@@ -1,0 +1,9 @@
+# ==========================================================================
+# rob_slice_g1000.func.sdc : slice constraints of the 1 GHz grade in
+# functional mode
+# ==========================================================================
+
+set clk_period  1000
+set scan_enable 0
+
+source [file join [file dirname [info script]] rob_slice.sdc]

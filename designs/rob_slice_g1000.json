@@ -1,0 +1,35 @@
+{
+  "top": "rob_slice",
+  "files": ["rtl/rob_pkg.sv", "rtl/lib/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rob_tb",
+    "files": ["rtl/top/*.sv", "tb/rob_ref_pkg.sv", "tb/rob_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=faults",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=age",
+      "+test=race",
+      "+test=fill",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rob_ref_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "tools/layout.mk", "sdc": ["constraints/rob_slice_g1000.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
