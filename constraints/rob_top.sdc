@@ -167,7 +167,12 @@ if {![info exists scan_enable]} {
 # Asynchronous resets
 # --------------------------------------------------------------------------
 
-set reset_bound 1176
+# The bounds below are one functional core period in both modes, which a
+# speed grade sets through core_period
+if {![info exists core_period]} {
+  set core_period 1176
+}
+set reset_bound $core_period
 
 # The zero delays only make the pins known to the timer's setup check
 set_input_delay {*}$clk_at      0 [get_ports rst_n]
@@ -183,7 +188,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Ring and core crossing
 # --------------------------------------------------------------------------
 
-set crossing_bound 1176
+set crossing_bound $core_period
 
 # Paths from ring_clk end in the request synchronizer or in registers that
 # the synchronized request enables. The held command is stable for two core

@@ -9,4 +9,7 @@
 set clk_period      1000
 set ring_clk_period 5000
 
+# The crossing and reset bounds follow the grade's core period
+set core_period 1000
+
 source [file join [file dirname [info script]] rob_top.sdc]

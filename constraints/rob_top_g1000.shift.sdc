@@ -7,4 +7,7 @@ set clk_period      10000
 set ring_clk_period 10000
 set scan_enable     1
 
+# The crossing and reset bounds follow the grade's core period
+set core_period 1000
+
 source [file join [file dirname [info script]] rob_top.sdc]

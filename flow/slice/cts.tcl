@@ -48,10 +48,12 @@ set branch_head_cell BUFx16f_ASAP7_75t_R
 # at the fast one. The 1 GHz grade's tree is lighter (61 buffers against
 # 110), and the same branch led it by only 25 ps at the fast corner. The
 # grade builds the branch of SLVT buffers and sizes it at the fast corner,
-# where the register files' hold needs the lead. Delaying the tree's root
-# instead made the slices' clock 45 ps later at SS, and the top's tree,
-# which balances the slices' insertion delay, 110 ps deeper. The largest
-# size is left out, since its current at 1 GHz gave the slice's worst drop.
+# where the register files' hold needs the lead. A buffer ahead of the
+# tree's root instead made every slice register's clock 40 to 60 ps later
+# at SS, which the top's tree must match. The top's trees then came out 60
+# to 180 ps deeper, and one missed its own lead at the fast corner. The
+# largest size is left out, since its current at 1 GHz gave the slice's
+# worst drop.
 set register_file_lead_corner ss
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
   set register_file_lead_corner ff
