@@ -1177,3 +1177,351 @@ translation outputs 40 to 45 ps looser than the ECO script and flat timing
 do. Each takes the port budgets from the register nearest the mean clock
 arrival, but the sign-off command picks it over all three corners at once
 and the others at one corner, so each times against another register.
+
+12. Speed grade g1000
+=====================
+
+The grade g1000 is the same block with the core clock at 1.0 ns (1 GHz) at
+SS, 0.63 V, 100 C. It keeps the RTL, the die of 465.264 x 103.68 um, the
+slice outline, every pin and its order, 35 ps of setup and 8 ps of hold
+uncertainty, the 5% derates and the 10% derate of the register files'
+typical-only view. Its levels are ``rob_slice_g1000`` and
+``rob_top_g1000``. The port budgets stay shares of the period, and the
+ring and scan shift keep their clocks. The limits that differ from the
+base are listed below.
+
+===============================  ================  ================
+Limit                            ``rob_slice``     ``rob_top``
+===============================  ================  ================
+core period                      1,000 ps          1,000 ps
+static drop per rail             1.2%              1.8%
+register file, 128x64            1.65 mW           1.65 mW
+register file, 64x64             0.95 mW           none placed
+SLVT cells                       at most 25%       at most 25%
+===============================  ================  ================
+
+Sections 12.1 to 12.7 are the plan of the grade, written from the reports
+of release 1.1 (R15). Figures named R15 are release 1.1's own. Figures
+marked "estimated from R15" were computed from them, mostly by timing
+R15's routed databases and extracted parasitics again at 1,000 ps without
+any change. One trial layout of the grade, the release flow at 1.0 ns
+(trial A of R18), had been built when the plan was written. Its figures
+were left out of the plan, and section 12.8 sets the built grade against
+it.
+
+12.1 Period budget
+------------------
+
+The budget at SS is derived below in the way of section 9.1.
+
+=========================================  ================================
+Item                                       Value
+=========================================  ================================
+period                                     1,000 ps
+less setup uncertainty                     1,000 - 35 = 965 ps
+path delay before the 5% late derate       965 / 1.05 = 919 ps
+loss against release 1.1, internal path    1,176 - 1,000 = 176 ps
+loss, port path                            176 ps less the fall of its
+                                           budget, 96.0 ps at 45% (530 to
+                                           450 ps)
+margin kept at every level                 20 ps
+=========================================  ================================
+
+The margin of 20 ps covers the step from a trial on a fixed layout to
+sign-off on the grade's own wires. The slice's find-first gets 12.1 ps on
+top of it, because flat timing of release 1.1 put that path 12.1 ps lower
+than the slice's own sign-off (+69.6 against +81.7 ps, R15). The gain that
+a path needs is therefore its loss, less its slack at 1,176 ps, plus the
+margin.
+
+12.2 Paths that set the grade
+-----------------------------
+
+The worst path of each class is listed below with its slack in release 1.1
+and again at 1,000 ps on the same layout. Every path that ends at or
+starts from a register file rests on the typical-only view and is an
+estimate.
+
+=================================  ==========  ==========  ==========  ========================
+Path (start to end)                At 1,176    At 1,000    Gain        Source
+                                   ps          ps          needed
+=================================  ==========  ==========  ==========  ========================
+slice find-first                   +81.7 ps    -94.3 ps    126.4 ps    R15 (sign-off),
+(``u_entry_state.responded`` to                                        estimated from R15
+``u_pick.picked_select``)
+chain walk, pick to next-pointer   +95.1 ps    -80.9 ps    100.9 ps    estimated from R15
+read address (from                                                     (estimate)
+``u_credits.error_available``)
+chain walk, pick to next-pointer   +177.2 ps   +1.2 ps     18.8 ps     estimated from R15
+read enable                                                            (estimate)
+chain walk, next-pointer data to   +336.3 ps   +160.3 ps   none        estimated from R15
+successor's head bit                                                   (estimate)
+pick to descriptor read address    +88.7 ps    -87.3 ps    107.3 ps    estimated from R15
+(bank 1, low half)                                                     (estimate)
+descriptor read to release         +127.7 ps   -48.3 ps    68.3 ps     estimated from R15
+register (``u_release.rel_age``)                                       (estimate)
+append to the new entry's          +99.3 ps    -76.7 ps    96.7 ps     estimated from R15
+to-error bit (from
+``append_flow_q``)
+allocation find-first              +95.5 ps    -80.5 ps    100.5 ps    estimated from R15
+(``u_free.free_entry``)
+tail-table read to head bit        +241.1 ps   +65.1 ps    none        estimated from R15
+                                                                       (estimate)
+entry-table read to busy bit       +356.3 ps   +180.3 ps   none        estimated from R15
+                                                                       (estimate)
+top, ``wr_valid`` into the work    +153.5 ps   +57.5 ps    none        R15 (sign-off),
+request skid's main gate enable                                        estimated from R15
+top, translation request read      +172.5 ps   -3.5 ps     23.5 ps     estimated from R15
+pointer to buffer head data
+flat, find-first in every slice    +69.6 ps    -106.4 ps   126.4 ps    R15 (flat timing),
+                                                                       estimated from R15
+flat, slice 3's ``rsp_dropped``    +431.3 ps   +255.3 ps   none        estimated from R15
+to the top's event counter
+flat, top to slice 3's             +362.6 ps   +186.6 ps   none        estimated from R15
+``clear_valid`` register
+=================================  ==========  ==========  ==========  ========================
+
+At 1,000 ps the slice fails at 887 of its 6,349 timed endpoints (WNS
+-94.3 ps, TNS -33.6 ns), and 1,161 end below +20 ps. The failing
+endpoints are the picked-select register (256), the to-error (231) and
+head (187) bits, most of them from the append's flow register, the
+faulted (56) and responded (38) bits, the inputs of the register files
+(43, of which 39 are read addresses) and the pick's rotating masks (42). The top fails at 3 endpoints, all in the translation request
+buffer, and 15 end below +20 ps (estimated from R15).
+
+The port path into the gate enable loses only 96.0 ps, because its input
+delay is 45% of the period (450 ps instead of 530 ps). The slice's spine
+ports are 50% of the period on each side, so the paths between the top
+and the slice pins lose 88 ps at each level. Their release 1.1 figures
+(+289.5 ps into the slices, +264.5 ps out of them, R15, estimates) then
+become about +201.5 and +176.5 ps.
+
+The arrival of the paths that need a gain is split below at 1,176 ps.
+Times are in ps with the derates. Clock is the arrival at the launching
+pin, start is the flip-flop's clock to output or the register file's read
+access, and the capture terms are the capture clock's arrival within its
+cycle, the uncertainty, the reconvergence credit and the setup time.
+
+===========================  ========  ======  ==============  =====  ============================
+Path                         Clock     Start   Logic (cells)   Wires  Capture, uncertainty,
+                                                                      credit, setup
+===========================  ========  ======  ==============  =====  ============================
+find-first, slice            245.9     102.7   879.8 (24)      18.8   204.2, 35.0, 12.3, 28.6
+find-first, flat             521.0     104.7   890.9 (24)      18.4   448.9, 35.0, 44.1, 29.0
+pick to next-pointer         248.1     72.1    766.1 (20)      40.3   130.5, 35.0, 0, 50.0
+address
+pick to descriptor address   248.1     72.1    766.1 (20)      50.2   134.2, 35.0, 0, 50.0
+descriptor read              154.3     239.8   763.1 (20)      39.3   206.0, 35.0, 0, 22.8
+top, translation request     544.1     114.4   777.5 (14)      24.5   473.3, 35.0, 51.4, 32.7
+read pointer
+top, port into gate enable   1,083.3   44.8    128.1 (4)       4.8    338.9, 35.0, 0, 65.4
+===========================  ========  ======  ==============  =====  ============================
+
+The port path's clock column holds the mean register arrival (553.3 ps)
+plus the input delay of 530 ps. The gate is clocked 214 ps before that
+mean, by the depth of its own subtree. The flat figures come from a timing
+run of R15's netlists that gave +70.0 ps where R15's own check gave
++69.6 ps.
+
+The logic of these paths is split by threshold below (ps, and cells).
+
+===========================  ==============  ==============  ==============
+Path                         RVT             LVT             SLVT
+===========================  ==============  ==============  ==============
+find-first, slice            499.7 (14)      299.1 (8)       81.0 (2)
+pick to next-pointer         412.4 (10)      239.6 (7)       114.1 (3)
+address
+descriptor read              126.3 (3)       580.1 (16)      56.7 (1)
+top, translation request     777.5 (14)      0               0
+read pointer
+===========================  ==============  ==============  ==============
+
+An SLVT cell at SS is 0.59 to 0.69 of the RVT cell's delay and an LVT cell
+0.74 to 0.81, in the kit's tables for NAND2, INV, AND3, OR2, AO221 and BUF
+at one load and slew. SLVT is therefore 0.79 to 0.85 of LVT.
+
+The means planned for each path are listed below with the reason.
+
+===========================  ============================================================
+Path                         Means and reason
+===========================  ============================================================
+find-first                   Vt first. The 14 RVT cells carry 499.7 ps, and SLVT would
+                             take 155 to 205 ps off them, more than the 126.4 ps needed.
+                             Skew next. The responded register is launched 41.7 ps after
+                             the picked-select register is captured, of which 12.3 ps
+                             is credited back, so up to about 20 ps can come from the
+                             two leaf buffers. Wires are 18.8 ps, so placement gains
+                             little. The last stage (``AND2x6``, ``BUFx12f``, 18.8 fF)
+                             is sized again with the rest.
+pick to register-file        Sizing and placement first. The last buffer drives the read
+addresses                    address of every register file (47.7 fF, 134.5 ps of slew,
+                             90.8 ps with its wire), and one driver per macro channel
+                             halves that load. Vt on the 10 RVT cells gives the rest.
+                             Skew is a trade, since the macros' early clock costs these
+                             paths what it gives the read paths.
+register-file reads          Vt. The descriptor read is mostly LVT already, and SLVT on
+                             its 16 LVT cells takes about 100 ps off. The read paths
+                             start 52 to 56 ps before their capture clock, because of
+                             the macros' lead, which the plan keeps.
+top, translation request     Vt on about a quarter of the 14 RVT cells (23.5 ps needed).
+read pointer
+port into gate enable        None. The path keeps +57.5 ps because its budget scales with
+                             the period.
+===========================  ============================================================
+
+The register files' clock lead sets the split between their input and
+output paths. At 1,000 ps the input paths need 107.3 ps and the read paths
+68.3 ps, so a lead about 20 ps shorter at SS would need about 88 ps on
+both. The lead at FF must stay near 45.3 ps (section 3.3), since it meets
+the macros' hold. The grade's first clock tree measures both leads before
+any path is repaired.
+
+12.3 Cell mix
+-------------
+
+The SLVT share is bounded from the fan-in cones of the endpoints that end
+below +20 ps at 1,000 ps, and measured in a trial that swapped the worst
+path's slowest cells on the unchanged layout until every endpoint kept
++20 ps. Only logic cells count. Fill, tap and decap cells are left out, as
+in section 10.
+
+====================================  ===================  ===================  ====================
+Figure                                ``rob_slice``        ``rob_top``          Source
+====================================  ===================  ===================  ====================
+SLVT in release 1.1                   49 of 17,432         702 of 25,781        R15
+                                      (0.3%)               (2.7%)
+endpoints below +20 ps at 1,000 ps    1,161                15                   estimated from R15
+logic cells in their cones            9,330                1,601                estimated from R15
+bound, every cone cell in SLVT        9,336 (53.6%)        2,006 (7.8%)         estimated from R15
+cells whose own slack is below +20    5,659                228                  estimated from R15
+ps
+bound, every such cell in SLVT        5,666 (32.5%)        846 (3.3%)           estimated from R15
+trial, cells swapped to SLVT          713                  9                    estimated from R15
+trial, SLVT share and WNS             762 (4.4%),          711 (2.8%),          estimated from R15
+                                      +20.1 ps             +20.0 ps
+trial with LVT first, SLVT and LVT    143 (0.8%) and       not run
+                                      1,357 (7.8%),
+                                      +20.2 ps
+planned share                         at most 10%          at most 5%           estimated from R15
+====================================  ===================  ===================  ====================
+
+Both bounds of the slice exceed 25%, so the slice cannot close by turning
+every slow cell to SLVT. The trial closed it with 713 swaps, because most
+failing endpoints share the find-first and pick trunks. The trial changed
+neither placement nor sizing, and the register-file paths in it rest on the
+typical-only view. The plan allows twice the trial's share in the slice,
+since a new synthesis and placement will not reproduce release 1.1's
+paths exactly.
+
+12.4 Hold repair
+----------------
+
+Hold is checked at FF and does not depend on the period, so only faster
+cells, new buffers and a new register-file lead change it. The hold
+buffers of release 1.1 are listed below by the pin that they finally drive.
+
+==========================  ===================  ===================
+Class                       ``rob_slice`` (R15)  ``rob_top`` (R15)
+==========================  ===================  ===================
+input ports                 0                    738 (713 ``clk``,
+                                                 25 ``ring_clk``)
+flip-flop data inputs       376                  164
+scan links                  199                  160
+other                       2                    15
+total                       577 (49.1 um2)       1,077 (83.5 um2)
+==========================  ===================  ===================
+
+The slice's buffers stand in the cell band above the macros (405), beside
+the macro row outside the channels (155) and in channel B (17). Channels A
+and C hold none. Counted by the first load of each buffer's net, none of
+them pads a register-file input.
+The top's buffers all stand in the spine. 5 of them lie within 10 um of
+the busiest cut (356.5 um), and none of their nets crosses it.
+
+On the trial's 713 SLVT cells the slice's hold at FF did not move. The
+worst stays +15.06 ps, no endpoint got worse, and 198 endpoints got
+better (estimated from R15).
+
+The grade may add up to 150 hold buffers in the slice (about 12.8 um2,
+0.5% of its cell area) and 270 in the top (about 20.9 um2, 0.5%). A hold
+buffer splits a net beside its sink, so it adds no crossing of a cut. The
+spine's busiest cut takes 46.4% of the M2, M4 and M6 tracks (985
+crossings, R15) and keeps that figure as long as no repair moves a
+buffer across it. The densest 20 um of the spine (340 to 360 um) holds
+58.9% of cells (R15), so buffers added there are checked against the
+placement density of 60%. In the slice, the routed wires fill on average
+about 20% of the M2 tracks, 28% of M3, 34% of M4, 27% of M5 and 37% of M6
+outside the macros' blockage and the straps (estimated from R15). The
+channels keep their 50% placement density in the middle, which leaves
+room for the buffers of the register files' inputs should the new lead
+call for them.
+
+12.5 Static IR drop
+-------------------
+
+The drop scales with the current. Switching and internal power rise by
+1,000 / 850 = 1.176, leakage stays, and each register file counts 1.65 mW
+(128x64) or 0.95 mW (64x64) instead of 1.4 mW or 0.8 mW, beside its own
+Liberty power. Both levels then rise by 1.174. The drops are listed below
+against the grade's shares of 0.70 V.
+
+=========  ===============  ========================  ===========================  ==========
+Level      Share            Release 1.1 (R15)         At 1 GHz (estimated from     Left
+                                                      R15, estimate)
+=========  ===============  ========================  ===========================  ==========
+slice      1.2% (8.4 mV)    VDD 0.93% (6.49 mV),      VDD 1.09% (7.62 mV),         0.11%
+                            VSS 0.88% (6.13 mV)       VSS 1.03% (7.20 mV)
+top        1.8% (12.6 mV)   VDD 1.34% (9.40 mV),      VDD 1.58% (11.03 mV),        0.21%
+                            VSS 1.36% (9.51 mV)       VSS 1.59% (11.16 mV)
+sum        3% (21.0 mV)     VDD 2.27%, VSS 2.23%      VDD 2.66%, VSS 2.62%         0.34%
+=========  ===============  ========================  ===========================  ==========
+
+Neither level needs a change of its grid. The slice keeps the least, 0.11%
+of 1.2%. Its worst point is on the west side of descriptor bank 0, about
+(22.9, 33.75) um, next to the pin edge whose M4 vias were removed (section
+8.4), and it rests on the register files' typical-only power. Should the
+grade's first layout pass 1.2% there, the M5 straps over descriptor bank 0
+are placed at half their pitch, which doubles the vias onto its supply
+bars away from the pin edge. The SLVT cells of the trial add about 0.01 mW
+of leakage, which the figures include. Added hold buffers and sizing are
+not counted.
+
+12.6 Power
+----------
+
+Power at TT is scaled in the same way from release 1.1's workload. The
+top's own part is the block less its four slices, each of which counts
+with its own run's figure.
+
+=======================================  ==============  ====================
+Part                                     Release 1.1     At 1 GHz (estimated
+                                         (R15)           from R15, estimate)
+=======================================  ==============  ====================
+slice, cells                             4.56 mW         5.37 mW
+slice, register files (Liberty)          32.99 mW        38.65 mW
+slice, register files (counted)          9.20 mW         10.85 mW
+``rob_slice``                            46.75 mW        54.87 mW
+top's own cells                          7.50 mW         8.81 mW
+sequence register files (Liberty)        9.42 mW         11.04 mW
+sequence register files (counted)        2.80 mW         3.30 mW
+top's own part                           19.72 mW        23.16 mW
+``rob_top`` (block, four slices)         206.7 mW        242.6 mW
+=======================================  ==============  ====================
+
+The register files carry 90% of the slice's power and 88% of the block's
+at both frequencies, and that part rests on their typical-only view. The figures hold the workload of
+release 1.1 scaled by frequency, and the grade's own workload at 1.0 ns
+replaces them at sign-off.
+
+12.7 Open points
+----------------
+
+The following was not run for this plan:
+
+* No layout of the grade beyond trial A. Every gain above is on release
+  1.1's placement, and the trial swapped threshold only.
+* Hold at FF after the trial was timed for the slice alone, not for the
+  top or flat.
+* The LVT-first trial was run for the slice alone.
+* The register files' lead at SS and FF with a new branch, which sets the
+  split between their input and read paths.

@@ -52,6 +52,7 @@ R15    d42dfde      rob_slice  final   +81.7      0           +15.1       0     
 R15    d42dfde      rob_top    final   +153.5     0           +7.8        0         0      48,239
 R15    d42dfde      flat       final   +69.6      0           +7.7        --        --     --
 R15    d42dfde      rob_top    eco     +21.2      0           +7.8        0         0      48,239
+R15    d42dfde      flat       eco     +11.0      0           +7.7        --        --     --
 R16    8d3993a      rob_top    final   +153.5     0           +7.8        0         0      48,239
 R16    8d3993a      rob_top    eco     +21.2      0           +7.8        0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
@@ -84,3 +85,5 @@ The records are:
   M6 strap fix
 - ``r15_r16_release_1_1.rst``: the closing run of the lowered outline and
   release 1.1
+- ``r17_handoff_flat.rst``: the written hand-off constraints against their
+  sources in flat timing, on the layouts of release 1.1
