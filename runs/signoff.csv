@@ -38,6 +38,25 @@ rob_slice_eco,setup_slack_ns,0.081721
 rob_slice_eco,synth_cells,15144
 rob_slice_eco,timed_endpoints,12698
 rob_slice_eco,wire_length_um,179644
+rob_slice_g1000,bench_accept_per_cycle,1
+rob_slice_g1000,bench_chain_gap_cycles,2
+rob_slice_g1000,bench_cycles,7424
+rob_slice_g1000,bench_head_latency_cycles,8
+rob_slice_g1000,bench_one_slice_accept_per_cycle,1
+rob_slice_g1000,bench_one_slice_release_per_cycle,0.9998
+rob_slice_g1000,bench_release_per_cycle,1
+rob_slice_g1000,cell_area_um2,2382.78
+rob_slice_g1000,core_area_um2,7173.36
+rob_slice_g1000,die_area_um2,7290
+rob_slice_g1000,excepted_endpoints,0
+rob_slice_g1000,exceptions,1
+rob_slice_g1000,hold_slack_ns,0.010117
+rob_slice_g1000,period_ns,1
+rob_slice_g1000,power_mw,54.7693
+rob_slice_g1000,setup_slack_ns,0.062819
+rob_slice_g1000,synth_cells,15023
+rob_slice_g1000,timed_endpoints,12698
+rob_slice_g1000,wire_length_um,184187
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -79,3 +98,23 @@ rob_top_eco,setup_slack_ns,0.021163
 rob_top_eco,synth_cells,16702
 rob_top_eco,timed_endpoints,50859
 rob_top_eco,wire_length_um,400087
+rob_top_g1000,bench_accept_per_cycle,1
+rob_top_g1000,bench_chain_gap_cycles,2
+rob_top_g1000,bench_cycles,7424
+rob_top_g1000,bench_head_latency_cycles,8
+rob_top_g1000,bench_one_slice_accept_per_cycle,1
+rob_top_g1000,bench_one_slice_release_per_cycle,0.9998
+rob_top_g1000,bench_release_per_cycle,1
+rob_top_g1000,cell_area_um2,4615.23
+rob_top_g1000,core_area_um2,48238.6
+rob_top_g1000,die_area_um2,48238.6
+rob_top_g1000,excepted_endpoints,452
+rob_top_g1000,exceptions,7
+rob_top_g1000,hold_slack_ns,0.009636
+rob_top_g1000,max_delays_ns,1
+rob_top_g1000,period_ns,1
+rob_top_g1000,power_mw,242.25
+rob_top_g1000,setup_slack_ns,0.090191
+rob_top_g1000,synth_cells,16614
+rob_top_g1000,timed_endpoints,33906
+rob_top_g1000,wire_length_um,396040
