@@ -16,8 +16,11 @@ storage map once more after the first synthesis, which gave row R3-1. The
 closed base layout and the ECO revision were read class by class against
 their own reports, which gave rows R4-1 to R4-4. The derivation of the
 lowered spine was worked through with concrete cases before its first
-layout, which gave rows R5-1 to R5-5. The last column names the test or
-run that covers each finding.
+layout, which gave rows R5-1 to R5-5. The plan of the 1 GHz grade
+(specification, section 12) was worked through with concrete cases on
+release 1.1's databases, timed again at 1,000 ps, which gave rows R6-1 to
+R6-8. One trial layout of the grade had been built before that review.
+The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +254,84 @@ run that covers each finding.
      - The table covers the whole width and the result section gives the
        built layout's figures.
      - specification, spine height
+   * - R6-1
+     - The plan added a flat-timing step to the find-first alone. At
+       1,000 ps on release 1.1's layouts flat timing takes 19.9 ps more
+       off the to-error bit (-96.6 against -76.7 ps), 20.9 ps off the head
+       bit, 12.2 ps off the allocation find-first and 6 to 11 ps off the
+       read addresses, so the threshold trial's +20.1 ps would leave the
+       to-error and head paths near zero flat.
+     - serious
+     - Each class's gain includes its measured flat step (up to 21 ps),
+       and the grade is judged flat in both modes at SS and FF. The built
+       grade leaves +49.4 ps flat, at slice 2's allocation find-first.
+     - runs R19 and R20, flat timing
+   * - R6-2
+     - The path table left out the age clamp into ``u_release.rel_age``
+       from the picked entry register (-72.5 ps at 1,000 ps, 17
+       endpoints) and the head bit from the same register (-62.1 ps, 45
+       endpoints), and named the append's flow register as the start of
+       the to-error path, whose worst starts at the picked entry register.
+     - moderate
+     - Both classes are in the table with their gains (92.5 and 103.0 ps),
+       and the start is corrected. The built slice's worst path is the
+       find-first at +62.8 ps.
+     - runs R19 and R20, slice sign-off
+   * - R6-3
+     - The plan let the paths between the top and the slice pins lose
+       88 ps at each level. The top times them through the slice's timing
+       view, whose arcs run to the slice's registers, so at the top they
+       lose the whole 176 ps (``u_slice3/clear_flow[5]`` from +330.1 to
+       +154.1 ps), and the release 1.1 figures become +113.5 and +88.5 ps.
+     - moderate
+     - The section gives 176 ps at the top and 88 ps only in the slice's
+       own check. The built top has +186.4 ps into the slices and
+       +173.1 ps out of them in its final stage report (estimates).
+     - runs R19 and R20, top sign-off and flat timing
+   * - R6-4
+     - The constraints derate the register files' cell delays by 10% but
+       not their 50 ps setup and hold checks, while the plan counted 55 ps.
+       At 55 ps the read-address gains grow to 105.9 and 112.3 ps, and
+       release 1.1's hold at the register-file inputs falls from +29.9 and
+       +30.4 ps to +24.9 and +25.4 ps.
+     - moderate
+     - The constraints stay as in the base, which sign-off accepts, and the
+       section states what is derated. The grade keeps more than 5 ps at
+       every register-file input: hold +35.0 ps at FF and setup +58.3 ps at
+       SS in the slice, +31.1 and +116.3 ps in the top (estimates).
+     - run R19, register-file inputs timed on the final databases
+   * - R6-5
+     - The plan asked for a shorter lead at SS while keeping 45.3 ps at FF.
+       The lead at FF is about half the lead at SS (45.3 of 88.3 ps in
+       release 1.1), so 20 ps less at SS leaves about 35 ps at FF.
+     - moderate
+     - The section holds the lead at FF to 50 ps within 10 ps and gives it
+       at both corners. The built slice leads by 42.2 ps at FF and 92.5 ps
+       at SS, the top by 43.0 and 62.7 ps.
+     - runs R19 and R20, target check (39 of 39)
+   * - R6-6
+     - The section referred to a section 12.8 that did not exist, mixed
+       the first trial layout with the threshold trial in its open points,
+       and listed the 25% SLVT limit as one that differs from the base.
+     - minor
+     - Section 12.8 gives the built grade, the two trials are named apart,
+       and the limit row is removed.
+     - specification, section 12
+   * - R6-7
+     - The port path's arrival of 553.3 ps was called the mean register
+       arrival. The mean arrival at SS is 514.3 ps, and 553.3 ps is the
+       derated arrival of the register that the constraints take as
+       reference.
+     - minor
+     - The text names the reference register and gives the mean.
+     - specification, section 12.2
+   * - R6-8
+     - The Rodingite-ROB architecture plan, section 12, gives the top's
+       SLVT share in release 1.1 as 3.8%, which is release 1.0's (release
+       1.1 has 702 of 25,781 cells, 2.7%), and about 700 ps of logic
+       between register files at 1 GHz, where 1,000 - 35 - 240 - 55 ps
+       leaves 670 ps (638 ps before the 5% derate).
+     - minor
+     - The specification quotes 2.7% and the derivation above. The
+       architecture plan is left as it stands.
+     - specification, sections 10 and 12

@@ -110,12 +110,17 @@ pins concern the chip team only through the slice's abstract.
 
 The block needs the clocks listed below.
 
-==============  ===================  ==============  ========================
-Port            Functional           Scan shift      Relation
-==============  ===================  ==============  ========================
-``clk``         1.176 ns (850 MHz)   10 ns           core clock
-``ring_clk``    5.0 ns (200 MHz)     10 ns           asynchronous to ``clk``
-==============  ===================  ==============  ========================
+==============  ===================  ==================  ==============  ========================
+Port            Functional           g1000 (R19),        Scan shift      Relation
+                                     functional
+==============  ===================  ==================  ==============  ========================
+``clk``         1.176 ns (850 MHz)   1.0 ns (1 GHz)      10 ns           core clock
+``ring_clk``    5.0 ns (200 MHz)                         10 ns           asynchronous to ``clk``
+==============  ===================  ==================  ==============  ========================
+
+The grade g1000 of the block (``rob_top_g1000``) runs ``clk`` at 1.0 ns
+and keeps every other clock figure and rule of this section. A blank cell
+in the grade's columns of this section equals release 1.1's figure.
 
 The two clocks need no phase or frequency relation. Every path between
 them ends in a synchronizer or in a register that a synchronized signal
@@ -123,16 +128,25 @@ enables. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
 
 The clock of each port reaches the block's registers after the insertion
 delays listed below, which the sign-off command measured on the routed
-block (R10). The chip's tree must treat each clock pin as a sink with this
-delay, so that the block's registers and the chip's registers at its ports
-see the edge together.
+block of release 1.1 (R15) and of the grade g1000 (R19). The chip's tree
+must treat each clock pin as a sink with this delay, so that the block's
+registers and the chip's registers at its ports see the edge together.
 
-==============  ========  ========  ========  ===========================
-Clock           SS        TT        FF        Port registers
-==============  ========  ========  ========  ===========================
-``clk``         506.9 ps  361.0 ps  278.1 ps  689, spread 10.1 ps at SS
-``ring_clk``    111.3 ps  79.6 ps   61.3 ps   98, spread 0.8 ps at SS
-==============  ========  ========  ========  ===========================
+================  ==================  ==================
+Clock and corner  Release 1.1 (R15)   g1000 (R19)
+================  ==================  ==================
+``clk``, SS       514.3 ps            503.0 ps
+``clk``, TT       366.4 ps            356.0 ps
+``clk``, FF       282.2 ps            273.4 ps
+``ring_clk``, SS  90.9 ps             91.2 ps
+``ring_clk``, TT  65.4 ps             65.6 ps
+``ring_clk``, FF  51.2 ps
+================  ==================  ==================
+
+The delays count from the clock pin to the mean arrival at the block's
+own registers. The port registers of ``clk`` (689) stand within 6.0 ps of
+that mean at SS in release 1.1 and within 11.5 ps in the grade. Those of ``ring_clk`` (99 in release 1.1, 100
+in the grade) stand within 1.1 ps and 0.8 ps.
 
 The timing models of the hand-off carry the same delay as the clock tree
 path of each clock pin.
@@ -164,7 +178,8 @@ is low during a ring reset and for 4 ``ring_clk`` cycles after it, and
 frames sent in those cycles are lost.
 
 Each reset pin drives only the first stage of its synchronizer. Its wire
-is bounded at 1,176 ps and has no hold relation to either clock. The
+is bounded by one core period, 1,176 ps (1,000 ps in the grade g1000), and
+has no hold relation to either clock. The
 resets are not used in scan shift.
 
 5. Port timing
@@ -178,19 +193,25 @@ block, as input delay for inputs and output delay for outputs. The budgets
 of each mode are listed below, as the constraints set them and the
 sign-off configuration checks them.
 
-======================================  ============  ================  ================  ================
-Ports                                   Clock         Functional, base  Functional, ECO   Scan shift
-======================================  ============  ================  ================  ================
-``wr_*``                                ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps
-``xlt_req_*``, ``xlt_rsp_*``            ``clk``       40%, 471 ps       52%, 612 ps       40%, 4,000 ps
-``dma_*``                               ``clk``       40%, 471 ps       50%, 588 ps       40%, 4,000 ps
-``err_*``                               ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps
-``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 2,500 ps     50%, 5,000 ps
-``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       10%, 118 ps       40%, 4,000 ps
-``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       10%, 500 ps       40%, 4,000 ps
-``scan_en``                             none          held at 0         held at 0         held at 1
-``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound    1,176 ps bound
-======================================  ============  ================  ================  ================
+======================================  ============  ================  ================  ================  ================
+Ports                                   Clock         Functional, base  Functional, ECO   Scan shift        g1000 (R19),
+                                                                                                            functional
+======================================  ============  ================  ================  ================  ================
+``wr_*``                                ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps     45%, 450 ps
+``xlt_req_*``, ``xlt_rsp_*``            ``clk``       40%, 471 ps       52%, 612 ps       40%, 4,000 ps     40%, 400 ps
+``dma_*``                               ``clk``       40%, 471 ps       50%, 588 ps       40%, 4,000 ps     40%, 400 ps
+``err_*``                               ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps     45%, 450 ps
+``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 2,500 ps     50%, 5,000 ps     50%, 2,500 ps
+``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       10%, 118 ps       40%, 4,000 ps     10%, 100 ps
+``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       10%, 500 ps       40%, 4,000 ps     10%, 500 ps
+``scan_en``                             none          held at 0         held at 0         held at 1         held at 0
+``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound    1,176 ps bound    1,000 ps bound
+======================================  ============  ================  ================  ================  ================
+
+The grade g1000 keeps every share of the period and the ports' scan
+shift budgets, so its functional budgets in picoseconds follow from its
+1,000 ps period. Its reset bound is one core period, 1,000 ps, in both
+modes. The ECO revision is not built at this grade.
 
 Budgets are rounded up to whole picoseconds. The scan ports carry no data
 in functional mode, so their functional budget only keeps the wire to the
@@ -204,6 +225,10 @@ buffer's clock gate, and the worst output is ``xlt_req_valid`` at
 +51.1 ps (sign-off, R15). The ECO's sign-off configuration holds its
 budgets in a mode of its own (``eco``), which times the functional
 constraints again, because the base budgets bind the mode ``func``.
+In the grade g1000 the worst setup slack at the ports is +108.7 ps at SS,
+from ``err_ready`` into the enable of the error output buffer's head
+gate, and the worst output is ``err_data[3]`` at +157.8 ps (sign-off,
+R19).
 
 5.2 Hold at the ports
 ---------------------
@@ -224,6 +249,10 @@ the following:
   block's worst output hold slack is +42.4 ps at FF
   (``ring_out_data[23]``, sign-off R15, in both revisions).
 
+In the grade g1000 the worst input hold slack is +9.6 ps at FF
+(``xlt_rsp_data[36]``) and the worst output hold slack +42.1 ps at FF
+(``ring_out_data[36]``, sign-off R19).
+
 A chip register whose clock arrives later than the block's registers must
 be padded by the chip by the difference.
 
@@ -234,35 +263,42 @@ The power of the block at TT, with the activity of the testbench's
 workload in functional mode, is listed below. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-==================================  =====================
-Part                                Release 1.1 (R15)
-==================================  =====================
-one slice                           46.75 mW
-four slices                         187.0 mW
-top's own logic and register files  19.7 mW
-block                               206.7 mW
-block, ECO revision                 206.8 mW
-==================================  =====================
+==================================  =====================  =====================
+Part                                Release 1.1 (R15)      g1000 (R19)
+==================================  =====================  =====================
+one slice                           46.75 mW               54.77 mW
+four slices                         187.0 mW               219.1 mW
+top's own logic and register files  19.7 mW                23.2 mW
+block                               206.7 mW               242.2 mW
+block, ECO revision                 206.8 mW               not built
+==================================  =====================  =====================
 
 The static IR drop limit is 3% per rail for the whole block, counted from
 its M7 supply pins. The drops of the two levels add, so the limit is
 shared out as listed below.
 
-=============  ===========================  ==========================
-Level          Share of 0.70 V              Release 1.1 (R15)
-=============  ===========================  ==========================
-slice          1%, 7.0 mV                   VDD 0.93%, VSS 0.88%
-top            2%, 14.0 mV                  VDD 1.34%, VSS 1.36%
-top, ECO       2%, 14.0 mV                  VDD 1.53%, VSS 1.36%
-block          3%, 21.0 mV                  at most 2.27% (VDD)
-block, ECO     3%, 21.0 mV                  at most 2.46% (VDD)
-=============  ===========================  ==========================
+=============  ===========================  ==========================  ============================
+Level          Share of 0.70 V              Release 1.1 (R15)           g1000 (R19)
+=============  ===========================  ==========================  ============================
+slice          1%, 7.0 mV                   VDD 0.93%, VSS 0.88%        share 1.2%, 8.4 mV,
+                                                                        VDD 1.15%, VSS 1.10%
+top            2%, 14.0 mV                  VDD 1.34%, VSS 1.36%        share 1.8%, 12.6 mV,
+                                                                        VDD 1.57%, VSS 1.59%
+top, ECO       2%, 14.0 mV                  VDD 1.53%, VSS 1.36%        not built
+block          3%, 21.0 mV                  at most 2.27% (VDD)         at most 2.72% (VDD)
+block, ECO     3%, 21.0 mV                  at most 2.46% (VDD)         not built
+=============  ===========================  ==========================  ============================
 
 The block's figure is the sum of the two levels' worst drops on one rail,
 which lie at different points. The chip's own drop up to the M7 pins is
 outside this budget. The register files' power comes from their
 typical-only view and from the specification's figures of 1.4 mW for each
 128x64 and 0.8 mW for each 64x64 macro.
+
+The grade g1000 runs the same workload at 1.0 ns. Its block keeps the
+limit of 3%, shared as 1.2% inside a slice and 1.8% in the top, and its
+register files count 1.65 mW for each 128x64 and 0.95 mW for each 64x64
+macro. Its power and drops are estimates for the same reason.
 
 7. Scan
 =======
@@ -399,9 +435,12 @@ view. The figures below rest on one of these and are estimates.
   carry a 10% derate on the register files at every corner.
 * The top's timing at the slices' pins is read from the slice's timing
   view. Flat timing across both levels checks it on the slice's own
-  netlist, and ran on the layouts of release 1.1 in R15 and R16.
+  netlist, and ran on the layouts of release 1.1 in R15 and R16 and on
+  those of the grade g1000 in R19.
 * The power of section 6, of which the register files take most, and the
   static IR drops that it drives are estimates.
 
 The insertion delays and port timing of sections 3 and 5 are measured on
-the top's own registers and do not rest on either view.
+the top's own registers and do not rest on either view. The figures of
+the grade g1000 (R19) rest on these views in the same way, and its power
+counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).

@@ -108,20 +108,23 @@ listed below. Arrival, skew and slew are the sign-off command's figures on
 extracted parasitics, where skew is the spread of the flip-flops' clock
 arrival, and the counts come from the tree builder's log.
 
-====================================  ========================  ========================
-Figure                                ``rob_slice``, release    ``rob_top``, release
-                                      1.1 (R15)                 1.1 (R15)
-====================================  ========================  ========================
+====================================  ========================  ========================  ======================  ======================
+Figure                                ``rob_slice``, release    ``rob_top``, release      ``rob_slice``, g1000    ``rob_top``, g1000
+                                      1.1 (R15)                 1.1 (R15)                 (R19)                   (R19)
+====================================  ========================  ========================  ======================  ======================
 ``clk`` sinks                         2,773 flip-flops          7,512 flip-flops and
                                                                 4 slice clock pins
-``clk`` buffers and levels            110, 4 to 5 levels        598, 6 to 12 levels
-``clk`` mean arrival, SS and FF       228.6 and 119.5 ps        514.3 and 282.2 ps
-``clk`` skew, SS and FF               10.5 and 7.7 ps           17.0 and 26.8 ps
-clock slew at TT                      37.2 ps                   38.6 ps
+``clk`` buffers and levels            110, 4 to 5 levels        598, 6 to 12 levels       61, 3 to 5 levels       630, 7 to 12 levels
+``clk`` mean arrival, SS and FF       228.6 and 119.5 ps        514.3 and 282.2 ps        205.3 and 107.8 ps      503.0 and 273.4 ps
+``clk`` skew, SS and FF               10.5 and 7.7 ps           17.0 and 26.8 ps          9.9 and 11.3 ps         21.6 and 17.1 ps
+clock slew at TT                      37.2 ps                   38.6 ps                   42.6 ps                 40.4 ps
 ``ring_clk`` sinks and levels         none                      223 flip-flops,
                                                                 2 levels
-``ring_clk`` mean arrival, SS and FF  none                      90.9 and 51.2 ps
-====================================  ========================  ========================
+``ring_clk`` mean arrival, SS and FF  none                      90.9 and 51.2 ps                                  91.2 and 51.2 ps
+====================================  ========================  ========================  ======================  ======================
+
+The grade g1000 (R19) is measured in the same way, and a blank cell in
+its columns equals release 1.1's figure.
 
 The slice of release 1.1 is the slice of release 1.0, so its figures did
 not change. The slice's timing view gives an insertion delay from its
@@ -129,6 +132,10 @@ clock pin of about 209 to 224 ps at SS and 114 to 117 ps at FF. In the top
 the four slice clock pins arrive at 296.0 to 303.2 ps at SS and 156.7 to
 174.5 ps at FF (R15), and the pin plus the view lands within about 10 ps
 of the top's own flip-flops (mean 508.0 ps at SS in the flow's report).
+In the grade g1000 (R19) the slice's timing view gives about 165 to
+175 ps at SS and 96 to 98 ps at FF, and the slice clock pins arrive at
+317.0 to 325.5 ps at SS and 173.8 to 179.3 ps at FF, against a mean of
+489.0 ps for the top's own flip-flops at SS in the flow's report.
 These figures rest on the slice's timing view and are estimates. Flat
 timing across both levels checks them on the slice's own extracted
 netlist.
@@ -164,19 +171,26 @@ not scale with the corner (22 ps ahead at SS, 3 ps behind at FF). The
 measured leads of the register files' clock pins over the flip-flops' mean
 arrival in release 1.1 are listed below.
 
-=========  ======  ===================  ======================
-Level      Corner  Release 1.1 (R15)    Source
-=========  ======  ===================  ======================
-slice      SS      88.3 ps              final stage report
-slice      FF      45.3 ps              final stage report
-top        SS      60.4 ps              final stage report
-top        FF      46.6 ps              final stage report
-=========  ======  ===================  ======================
+=========  ======  ===================  ============  ======================
+Level      Corner  Release 1.1 (R15)    g1000 (R19)   Source
+=========  ======  ===================  ============  ======================
+slice      SS      88.3 ps              92.5 ps       final stage report
+slice      FF      45.3 ps              42.2 ps       final stage report
+top        SS      60.4 ps              62.7 ps       final stage report
+top        FF      46.6 ps              43.0 ps       final stage report
+=========  ======  ===================  ============  ======================
 
 At the slice no pin buffer came nearer to 50 ps at SS than about 90 ps,
 because the smaller sizes exceed the slew limit at the macros' clock pins.
 The fast corner, where the hold is checked, gets 45.3 ps, and hold repair
 pads the rest (section 9.4).
+
+The grade g1000 builds the slice's pin buffers from SLVT cells and picks
+their size by the mean pin arrival at FF, where the lead meets the hold,
+so the lead at SS follows from that choice. Each of the seven buffers was
+43.5 to 48.1 ps ahead at FF after the clock tree (R19). The grade's top
+taps its chain in the first half of the tree, 10 buffers from the register
+files, where release 1.1 used 11.
 
 4. Resets
 =========
@@ -911,7 +925,8 @@ a bar's end would break the 40 nm M4 spacing. Every supply via down to M4
 within 0.2 um of a pin edge is therefore removed, 88 in the slice (R15).
 The slice's core stops two rows below its north edge, because the M5
 straps end short of the north pins there and a rail at the edge would be
-fed only from its ends (R05).
+fed only from its ends (R05). The grade g1000 (R19) builds the same grid at
+both levels and removes the same 88 vias in the slice.
 
 The static IR drop limit of 3% per rail is shared between the levels,
 because a slice's drop adds to the top's drop at the slice's supply pins.
@@ -919,21 +934,23 @@ The sign-off analysis counts the drop against the nominal 0.70 V with the
 power of the testbench workload at TT. The shares and the drops of
 release 1.1 are listed below.
 
-===================  ========================  ==========================
-Item                 Derivation                Release 1.1 (R15)
-===================  ========================  ==========================
-block limit          3% of 0.70 V              21.0 mV
-slice share          1% of 0.70 V, 7.0 mV      VDD 0.93% (6.49 mV),
-                                               VSS 0.88% (6.13 mV)
-top share            2% of 0.70 V, 14.0 mV     VDD 1.34% (9.40 mV),
+===================  ========================  ==========================  ============================
+Item                 Derivation                Release 1.1 (R15)           g1000 (R19)
+===================  ========================  ==========================  ============================
+block limit          3% of 0.70 V              21.0 mV                     21.0 mV
+slice share          1% of 0.70 V, 7.0 mV      VDD 0.93% (6.49 mV),        share 1.2% (8.4 mV),
+                                               VSS 0.88% (6.13 mV)         VDD 1.15% (8.06 mV),
+                                                                           VSS 1.10% (7.72 mV)
+top share            2% of 0.70 V, 14.0 mV     VDD 1.34% (9.40 mV),        share 1.8% (12.6 mV),
+                                               VSS 1.36% (9.51 mV)         VDD 1.57% (11.02 mV),
+                                                                           VSS 1.59% (11.14 mV)
+top share, ECO       2% of 0.70 V, 14.0 mV     VDD 1.53% (10.73 mV),       not built
                                                VSS 1.36% (9.51 mV)
-top share, ECO       2% of 0.70 V, 14.0 mV     VDD 1.53% (10.73 mV),
-                                               VSS 1.36% (9.51 mV)
-worst sum            top and slice, per rail   VDD 2.27%, VSS 2.23%,
+worst sum            top and slice, per rail   VDD 2.27%, VSS 2.23%,       VDD 2.72%, VSS 2.69%,
+                                               within 3%                   within 3%
+worst sum, ECO       top and slice, per rail   VDD 2.46%, VSS 2.23%,       not built
                                                within 3%
-worst sum, ECO       top and slice, per rail   VDD 2.46%, VSS 2.23%,
-                                               within 3%
-===================  ========================  ==========================
+===================  ========================  ==========================  ============================
 
 The sum is a bound, since the two worst points differ. The top's worst
 points, on both rails, are at the supply pins of slice 2 (287.3, 33.2 and
@@ -941,7 +958,9 @@ points, on both rails, are at the supply pins of slice 2 (287.3, 33.2 and
 north edge (423.1, 103.4), and its VSS point does not move. The slice's
 worst point is on the west side of descriptor bank 0 (22.9, 33.75), next
 to the pin edge whose M4 vias were removed, and it leaves 0.07% of the
-slice's share.
+slice's share. In the grade g1000 (R19) the worst points lie at the same
+places, and the slice's leaves 0.05% of its 1.2% share. The grade counts
+1.65 mW for each 128x64 and 0.95 mW for the 64x64 register file.
 The power that drives these drops is given in the Rodingite-ROB
 integration notes, section 6. It rests on the register files' typical-only
 power, so the drops are estimates.
@@ -995,17 +1014,18 @@ period outside the block, counted from the mean clock arrival of the
 block's own registers at each corner. The time left inside the block in
 ``func`` is derived below.
 
-=========================  =====  ==========  ================  ===========
-Interface                  Share  Budget      Left inside       Clock
-=========================  =====  ==========  ================  ===========
-work requests              45%    530 ps      1,176 - 530 =     ``clk``
+=========================  =====  ==========  ================  ==================  ===========
+Interface                  Share  Budget      Left inside       g1000 (R19),        Clock
+                                                                budget and left
+=========================  =====  ==========  ================  ==================  ===========
+work requests              45%    530 ps      1,176 - 530 =     450 ps, 550 ps      ``clk``
                                               646 ps
-translation                40%    471 ps      705 ps            ``clk``
-DMA read requests          40%    471 ps      705 ps            ``clk``
-error completions          45%    530 ps      646 ps            ``clk``
-register ring              50%    2,500 ps    2,500 ps          ``ring_clk``
-slice spine ports          50%    588 ps      588 ps            ``clk``
-=========================  =====  ==========  ================  ===========
+translation                40%    471 ps      705 ps            400 ps, 600 ps      ``clk``
+DMA read requests          40%    471 ps      705 ps            400 ps, 600 ps      ``clk``
+error completions          45%    530 ps      646 ps            450 ps, 550 ps      ``clk``
+register ring              50%    2,500 ps    2,500 ps          2,500 ps, 2,500 ps  ``ring_clk``
+slice spine ports          50%    588 ps      588 ps            500 ps, 500 ps      ``clk``
+=========================  =====  ==========  ================  ==================  ===========
 
 Budgets are rounded up to whole picoseconds. The slice's ports meet a
 spine register of the top just north of the slice, so each side holds one
@@ -1013,7 +1033,9 @@ clock-to-output or setup and one wire across the edge, and the period is
 split evenly. The sign-off command limits the spread of the port
 registers' clock arrival to 5% of the period (58.8 ps). In release 1.1
 the top measures 6.0 ps at SS and 13.6 ps at FF, and the slice 5.3 ps at
-SS and 4.3 ps at FF (R15).
+SS and 4.3 ps at FF (R15). In the grade g1000 the limit is 50.0 ps, and
+the top measures 11.5 ps at SS and 8.3 ps at FF, and the slice 4.9 ps at
+SS and 7.6 ps at FF (R19).
 
 The worst port paths of the top at SS are inputs into clock-gate enables.
 A clock gate is clocked earlier than its registers by the depth of its own
@@ -1021,6 +1043,9 @@ subtree (about 200 ps at SS), so an input that drives a gate's enable has
 that much less time than one that drives a flip-flop. In release 1.1 the
 worst is ``wr_valid`` into the work request skid's main gate, at +153.5 ps
 (sign-off, R15). The worst output is ``err_data[1]`` at +199.9 ps (R15).
+In the grade g1000 the worst is ``err_ready`` into the enable of the error
+output buffer's head gate, at +108.7 ps, and the worst output is
+``err_data[3]`` at +157.8 ps (sign-off, R19).
 
 9.4 Hold repair
 ---------------
@@ -1029,15 +1054,15 @@ Hold is repaired three times at each level, with the margins listed below.
 On routed wires the top pads only the ends that miss the margin, because
 padding every end that met it narrowly took 3,500 buffers.
 
-=================================  ===========  ===========  ====================
-Step                               Setup        Hold         Hold cells added,
+=================================  ===========  ===========  ====================  ====================
+Step                               Setup        Hold         Hold cells added,     g1000 (R19)
                                    margin       margin       release 1.1 (R15)
-=================================  ===========  ===========  ====================
-after the clock tree               10 ps        10 ps        257 slice,
-                                                             945 top
+=================================  ===========  ===========  ====================  ====================
+after the clock tree               10 ps        10 ps        257 slice,            220 slice,
+                                                             945 top               1,162 top
 on global routes                   5 ps         10 ps
 after detailed routing             none         5 ps
-=================================  ===========  ===========  ====================
+=================================  ===========  ===========  ====================  ====================
 
 The top's final layout in release 1.1 holds 1,077 hold buffers (83.5 um2,
 R15). Of these, 738 pad input ports (713 of ``clk`` and 25 of
@@ -1049,6 +1074,10 @@ flip-flops and 160 pad scan links (R15). Scan links took 2,236 buffers
 until R10, when the top's chains were kept together by clock gate
 (section 10), which took them to 185.
 
+The grade g1000 repairs hold with the same margins. Its final layouts hold
+471 hold buffers in the slice (39.0 um2) and 1,319 in the top (112.7 um2,
+R19), against 577 and 1,077 in release 1.1 (R15).
+
 9.5 Results
 -----------
 
@@ -1057,20 +1086,20 @@ extracted parasitics with 5% OCV in both modes at SS, TT and FF. Flat
 timing is the project's own check of both levels' extracted netlists in
 both modes at SS and FF. The release run R16 gave the same figures.
 
-=========================  ===========  ======================  ====================
-Scope                      Check        Release 1.1 (R15)       Source
-=========================  ===========  ======================  ====================
-``rob_slice``              setup, SS    +81.7 ps                sign-off
-``rob_slice``              hold, FF     +15.1 ps                sign-off
-``rob_top``                setup, SS    +153.5 ps               sign-off
-``rob_top``                hold, FF     +7.8 ps                 sign-off
-both levels, flat          setup, SS    +69.6 ps                flat timing
-both levels, flat          hold, FF     +7.7 ps                 flat timing
-top to slice pins          setup, SS    +289.5 ps (estimate)    final stage report
-top to slice pins          hold, FF     +46.7 ps (estimate)     final stage report
-slice pins to top          setup, SS    +264.5 ps (estimate)    final stage report
-slice pins to top          hold, FF     +22.8 ps (estimate)     final stage report
-=========================  ===========  ======================  ====================
+=========================  ===========  ======================  ======================  ====================
+Scope                      Check        Release 1.1 (R15)       g1000 (R19)             Source
+=========================  ===========  ======================  ======================  ====================
+``rob_slice``              setup, SS    +81.7 ps                +62.8 ps                sign-off
+``rob_slice``              hold, FF     +15.1 ps                +10.1 ps                sign-off
+``rob_top``                setup, SS    +153.5 ps               +90.2 ps                sign-off
+``rob_top``                hold, FF     +7.8 ps                 +9.6 ps                 sign-off
+both levels, flat          setup, SS    +69.6 ps                +49.4 ps                flat timing
+both levels, flat          hold, FF     +7.7 ps                 +8.9 ps                 flat timing
+top to slice pins          setup, SS    +289.5 ps (estimate)    +186.4 ps (estimate)    final stage report
+top to slice pins          hold, FF     +46.7 ps (estimate)     +23.2 ps (estimate)     final stage report
+slice pins to top          setup, SS    +264.5 ps (estimate)    +173.1 ps (estimate)    final stage report
+slice pins to top          hold, FF     +22.8 ps (estimate)     +24.0 ps (estimate)     final stage report
+=========================  ===========  ======================  ======================  ====================
 
 The paths between the top and the slices rest on the slice's timing view
 and are estimates. Flat timing times them on both levels' own extracted
@@ -1078,6 +1107,14 @@ netlists. Its worst setup path is the slice's find-first into the
 picked-select register, in every slice, and its worst hold path a scan
 link of the top at FF. Every figure on a register-file path rests on the
 typical-only view and is an estimate.
+
+The grade g1000 is timed in the same way at 1,000 ps (R19). Its slice's
+worst setup path is the same find-first into the picked-select register.
+The top's is the release arbiter's age compare from slice 0's queue head
+into the DMA output buffer, and its worst hold path is the input
+``xlt_rsp_data[36]``. Flat timing finds the allocation find-first of the
+free vector in every slice worst at SS and a register-to-register path of
+the sequencer worst at FF.
 
 10. Scan and cell mix
 =====================
@@ -1109,7 +1146,9 @@ keeps the order by location.
 SLVT cells are used only on critical paths and stay at most 25% of the
 cells of each level. Release 1.1 has 49 of the slice's 17,432 standard
 cells (0.3%) and 702 of the top's 25,781 (2.7%) in SLVT, with fill, tap
-and decap cells left out (R15).
+and decap cells left out (R15). The grade g1000 has 271 of the slice's
+17,657 (1.5%) and 2,155 of the top's 26,402 (8.2%) in SLVT, counted in the
+same way (R19). Its chains equal those of release 1.1.
 
 11. ECO revision
 ================
@@ -1184,8 +1223,8 @@ and the others at one corner, so each times against another register.
 The grade g1000 is the same block with the core clock at 1.0 ns (1 GHz) at
 SS, 0.63 V, 100 C. It keeps the RTL, the die of 465.264 x 103.68 um, the
 slice outline, every pin and its order, 35 ps of setup and 8 ps of hold
-uncertainty, the 5% derates and the 10% derate of the register files'
-typical-only view. Its levels are ``rob_slice_g1000`` and
+uncertainty, the 5% derates and the 10% derate of the delays of the
+register files, whose view is typical only. Its levels are ``rob_slice_g1000`` and
 ``rob_top_g1000``. The port budgets stay shares of the period, and the
 ring and scan shift keep their clocks. The limits that differ from the
 base are listed below.
@@ -1197,7 +1236,6 @@ core period                      1,000 ps          1,000 ps
 static drop per rail             1.2%              1.8%
 register file, 128x64            1.65 mW           1.65 mW
 register file, 64x64             0.95 mW           none placed
-SLVT cells                       at most 25%       at most 25%
 ===============================  ================  ================
 
 Sections 12.1 to 12.7 are the plan of the grade, written from the reports
@@ -1228,73 +1266,89 @@ margin kept at every level                 20 ps
 =========================================  ================================
 
 The margin of 20 ps covers the step from a trial on a fixed layout to
-sign-off on the grade's own wires. The slice's find-first gets 12.1 ps on
-top of it, because flat timing of release 1.1 put that path 12.1 ps lower
-than the slice's own sign-off (+69.6 against +81.7 ps, R15). The gain that
-a path needs is therefore its loss, less its slack at 1,176 ps, plus the
-margin.
+sign-off on the grade's own wires. Flat timing of both levels puts the
+slice's paths lower than the slice's own sign-off. At 1,000 ps on release
+1.1's layouts the step is 6 to 21 ps by class (estimated from R15). The
+gain that a path needs is therefore its loss, less its slack at 1,176 ps,
+plus the margin, plus its class's flat step, which the table of section
+12.2 lists (review row R6-1). A path from one register file to another
+keeps 1,000 - 35 - 240 - 55 = 670 ps for its logic and wires, with the
+read access of 218 ps and the setup check of 50 ps both taken 10% larger,
+or 638 ps before the 5% late derate (review row R6-8).
 
 12.2 Paths that set the grade
 -----------------------------
 
 The worst path of each class is listed below with its slack in release 1.1
-and again at 1,000 ps on the same layout. Every path that ends at or
-starts from a register file rests on the typical-only view and is an
-estimate.
+and again at 1,000 ps on the same layout, the further step that flat timing
+of both levels takes off it, and the gain that it needs. The slacks at
+1,176 ps marked R15 are release 1.1's sign-off or flat figures. Every other
+figure is estimated from R15, and every path that ends at or starts from a
+register file rests on the typical-only view and is an estimate. A dash in
+the flat column marks a class whose flat step was not measured.
 
-=================================  ==========  ==========  ==========  ========================
-Path (start to end)                At 1,176    At 1,000    Gain        Source
-                                   ps          ps          needed
-=================================  ==========  ==========  ==========  ========================
-slice find-first                   +81.7 ps    -94.3 ps    126.4 ps    R15 (sign-off),
-(``u_entry_state.responded`` to                                        estimated from R15
+==================================  =========  =========  ======  =========
+Path (start to end)                 At 1,176   At 1,000   Flat    Gain
+                                    ps         ps         step    needed
+==================================  =========  =========  ======  =========
+slice find-first                    +81.7      -94.3      11.7    126.0
+(``u_entry_state.responded`` to     (R15)
 ``u_pick.picked_select``)
-chain walk, pick to next-pointer   +95.1 ps    -80.9 ps    100.9 ps    estimated from R15
-read address (from                                                     (estimate)
-``u_credits.error_available``)
-chain walk, pick to next-pointer   +177.2 ps   +1.2 ps     18.8 ps     estimated from R15
-read enable                                                            (estimate)
-chain walk, next-pointer data to   +336.3 ps   +160.3 ps   none        estimated from R15
-successor's head bit                                                   (estimate)
-pick to descriptor read address    +88.7 ps    -87.3 ps    107.3 ps    estimated from R15
-(bank 1, low half)                                                     (estimate)
-descriptor read to release         +127.7 ps   -48.3 ps    68.3 ps     estimated from R15
-register (``u_release.rel_age``)                                       (estimate)
-append to the new entry's          +99.3 ps    -76.7 ps    96.7 ps     estimated from R15
-to-error bit (from
-``append_flow_q``)
-allocation find-first              +95.5 ps    -80.5 ps    100.5 ps    estimated from R15
+pick to to-error bit                +99.3      -76.7      19.9    116.6
+(``picked_entry_q`` to
+``u_entry_state.to_error``)
+pick to head bit                    +113.9     -62.1      20.9    103.0
+(``picked_entry_q`` to
+``u_entry_state.head``)
+allocation find-first               +95.5      -80.5      12.2    112.7
 (``u_free.free_entry``)
-tail-table read to head bit        +241.1 ps   +65.1 ps    none        estimated from R15
-                                                                       (estimate)
-entry-table read to busy bit       +356.3 ps   +180.3 ps   none        estimated from R15
-                                                                       (estimate)
-top, ``wr_valid`` into the work    +153.5 ps   +57.5 ps    none        R15 (sign-off),
-request skid's main gate enable                                        estimated from R15
-top, translation request read      +172.5 ps   -3.5 ps     23.5 ps     estimated from R15
+pick to next-pointer read           +95.1      -80.9      6 to    107 to
+address                                                   11      112
+pick to descriptor read address     +88.7      -87.3      6 to    113 to
+(bank 1, low half)                                        11      118
+age clamp (``picked_entry_q`` to    +103.5     -72.5      --      92.5
+``u_release.rel_age``)
+descriptor read to                  +127.7     -48.3      --      68.3
+``u_release.rel_age``
+pick to next-pointer read enable    +177.2     +1.2       --      18.8
+next-pointer data to the            +336.3     +160.3     --      none
+successor's head bit
+tail-table read to head bit         +241.1     +65.1      --      none
+entry-table read to busy bit        +356.3     +180.3     --      none
+top, ``wr_valid`` into the work     +153.5     +57.5      --      none
+request skid's main gate enable     (R15)
+top, translation request read       +172.5     -3.5       --      23.5
 pointer to buffer head data
-flat, find-first in every slice    +69.6 ps    -106.4 ps   126.4 ps    R15 (flat timing),
-                                                                       estimated from R15
-flat, slice 3's ``rsp_dropped``    +431.3 ps   +255.3 ps   none        estimated from R15
+flat, find-first in every slice     +69.6      -106.4     --      126.4
+                                    (R15)
+flat, slice 3's ``rsp_dropped``     +431.3     +255.3     --      none
 to the top's event counter
-flat, top to slice 3's             +362.6 ps   +186.6 ps   none        estimated from R15
+flat, top to slice 3's              +362.6     +186.6     --      none
 ``clear_valid`` register
-=================================  ==========  ==========  ==========  ========================
+==================================  =========  =========  ======  =========
 
 At 1,000 ps the slice fails at 887 of its 6,349 timed endpoints (WNS
 -94.3 ps, TNS -33.6 ns), and 1,161 end below +20 ps. The failing
-endpoints are the picked-select register (256), the to-error (231) and
-head (187) bits, most of them from the append's flow register, the
+endpoints are mainly the picked-select register (256), the to-error (231)
+and head (187) bits, whose worst paths start at the picked entry register
+and the rest at the append's flow register (to-error -65.2 ps), the
 faulted (56) and responded (38) bits, the inputs of the register files
-(43, of which 39 are read addresses) and the pick's rotating masks (42). The top fails at 3 endpoints, all in the translation request
-buffer, and 15 end below +20 ps (estimated from R15).
+(43, of which 39 are read addresses), the pick's rotating masks (42) and
+the release register's age field (17). The top fails at 3 endpoints, all
+in the translation request buffer, and 15 end below +20 ps (estimated
+from R15). The age clamp and the head bit were added to the table and the
+to-error path's start corrected after the review (rows R6-1, R6-2).
 
 The port path into the gate enable loses only 96.0 ps, because its input
 delay is 45% of the period (450 ps instead of 530 ps). The slice's spine
-ports are 50% of the period on each side, so the paths between the top
-and the slice pins lose 88 ps at each level. Their release 1.1 figures
-(+289.5 ps into the slices, +264.5 ps out of them, R15, estimates) then
-become about +201.5 and +176.5 ps.
+ports are 50% of the period on each side, so in the slice's own check the
+paths to and from its pins lose 88 ps. The top times the same paths
+through the slice's timing view, whose arcs end at the slice's registers,
+so there they lose the whole 176 ps (review row R6-3). Their release 1.1
+figures at the top (+289.5 ps into the slices, +264.5 ps out of them, R15,
+estimates) then become about +113.5 and +88.5 ps. The slice's view also
+states a minimum period of 1,112.7 ps, which the grade's own view
+replaces.
 
 The arrival of the paths that need a gain is split below at 1,176 ps.
 Times are in ps with the derates. Clock is the arrival at the launching
@@ -1317,8 +1371,10 @@ read pointer
 top, port into gate enable   1,083.3   44.8    128.1 (4)       4.8    338.9, 35.0, 0, 65.4
 ===========================  ========  ======  ==============  =====  ============================
 
-The port path's clock column holds the mean register arrival (553.3 ps)
-plus the input delay of 530 ps. The gate is clocked 214 ps before that
+The port path's clock column holds the arrival of the register that the
+constraints take as reference (553.3 ps, with the derate) plus the input
+delay of 530 ps. The mean arrival of the top's registers at SS is 514.3 ps
+(R15). The gate is clocked 214 ps before that
 mean, by the depth of its own subtree. The flat figures come from a timing
 run of R15's netlists that gave +70.0 ps where R15's own check gave
 +69.6 ps.
@@ -1370,11 +1426,23 @@ port into gate enable        None. The path keeps +57.5 ps because its budget sc
 ===========================  ============================================================
 
 The register files' clock lead sets the split between their input and
-output paths. At 1,000 ps the input paths need 107.3 ps and the read paths
-68.3 ps, so a lead about 20 ps shorter at SS would need about 88 ps on
-both. The lead at FF must stay near 45.3 ps (section 3.3), since it meets
-the macros' hold. The grade's first clock tree measures both leads before
-any path is repaired.
+read paths. At 1,000 ps the input paths need 107 to 118 ps and the read
+path 68.3 ps, while the age clamp into the same release register needs
+92.5 ps whatever the lead. The lead also shrinks with the corner faster
+than the tree does. In release 1.1 the slice's lead is 88.3 ps at SS and
+45.3 ps at FF (section 3.3), so a change of the branch moves the lead at
+FF by about half as much as at SS. The lead is held to 50 ps, within
+10 ps, at FF, where it meets the register files' hold, and the grade's
+first clock tree measures it at both corners before any path is repaired
+(review row R6-5).
+
+The constraints derate the register files' cell delays, and so their read
+access, by 10%, as sign-off requires of a cell with only a typical view.
+Their setup and hold checks are timed at the view's 50 ps without a
+derate. A 10% larger check would take 5 ps more at every register-file
+input, in setup at SS and in hold at FF, so the grade keeps at least that
+much slack there beyond its margin. Section 12.8 gives the built figures
+(review row R6-4).
 
 12.3 Cell mix
 -------------
@@ -1518,10 +1586,86 @@ replaces them at sign-off.
 
 The following was not run for this plan:
 
-* No layout of the grade beyond trial A. Every gain above is on release
-  1.1's placement, and the trial swapped threshold only.
-* Hold at FF after the trial was timed for the slice alone, not for the
-  top or flat.
-* The LVT-first trial was run for the slice alone.
+* No layout of the grade was used for the plan. Every gain above is on
+  release 1.1's placement, and the threshold trial of section 12.3 changed
+  thresholds only.
+* Hold at FF after the threshold trial was timed for the slice alone, not
+  for the top or flat.
+* The threshold trial with LVT first was run for the slice alone.
+* The flat step was measured for six classes of section 12.2 only.
 * The register files' lead at SS and FF with a new branch, which sets the
   split between their input and read paths.
+
+12.8 Built grade
+----------------
+
+Both levels are synthesized for 1.0 ns, from the grade's functional
+constraints, and laid out with the release flow and the grade's layout
+constraints. The synthesis maps the slower cones to LVT and SLVT cells
+itself (slice 7.1% LVT and 8.1% SLVT, top's own logic 3.9% and 1.5%), and
+the layout's repair then sizes and buffers as in the base. The reset and
+crossing bounds of the top are one core period, 1,000 ps. Three changes
+came from the first layouts (run R18):
+
+* The slice's tree came out lighter than the base's, and its register-file
+  branch led it by only 25 ps at FF. The grade builds that branch of SLVT
+  buffers and sizes it at FF, without the largest size, whose current set
+  the slice's worst drop. A delay ahead of the slice's tree was tried
+  first and dropped, because it made the top's tree 60 to 180 ps deeper.
+* The top's register-file branch must tap a net in the first half of the
+  tree. One of the grade's trees passed a net 433 ps deep beside the
+  sequence register files, and a branch hung there kept only 32 ps of
+  lead at FF. The base's tap is unchanged by the rule.
+* The top's routing stage sizes a delay chain that was cut to one stage.
+
+The plan and the built grade are compared below. The built figures come
+from the sign-off command in run R19 unless marked. The register-file
+input figures were timed by the flow's timer on R19's final databases and
+extracted parasitics with the grade's functional constraints.
+
+=================================  ==========================  ==============================
+Figure                             Plan (sections 12.1 to      Built (R19)
+                                   12.6)
+=================================  ==========================  ==============================
+slice setup at SS                  gain of up to 126 ps, with  +62.8 ps, find-first
+                                   20 ps of margin             (``responded[72]`` to
+                                                               ``picked_select[228]``)
+slice hold at FF                   not changed by the period   +10.1 ps, ``rsp_addr[50]``
+                                                               input (R15 +15.1 ps)
+top setup at SS                    gain of 23.5 ps             +90.2 ps, release buffer 0's
+                                                               head key to the DMA buffer
+top hold at FF                     not changed by the period   +9.6 ps, ``xlt_rsp_data[36]``
+                                                               input (R15 +7.8 ps)
+flat setup at SS (own check)       at least +20 ps             +49.4 ps, slice 2's
+                                                               allocation find-first
+flat hold at FF (own check)        not changed by the period   +8.9 ps, a sequencer
+                                                               register pair
+register-file inputs, slice        5 ps beyond the margin      hold +35.0 ps at FF, setup
+                                                               +58.3 ps at SS (estimate)
+register-file inputs, top          5 ps beyond the margin      hold +31.1 ps at FF, setup
+                                                               +116.3 ps at SS (estimate)
+register-file lead, FF and SS      50 ps within 10 ps at FF    slice 42.2 and 92.5 ps, top
+                                                               43.0 and 62.7 ps (flow
+                                                               report)
+SLVT share (own check)             at most 10% slice, 5% top   slice 271 of 17,657 (1.5%),
+                                                               top 2,155 of 26,402 (8.2%)
+hold buffers (final layout)        up to 150 and 270 more      slice 471 (R15 577), top
+                                                               1,319 (R15 1,077)
+busiest spine cut, M2, M4, M6      46.4%, unchanged            50.8%, 1,077 crossings at
+                                                               316.5 um (script)
+drop, slice VDD and VSS            1.09% and 1.03%             1.15% and 1.10% (estimate)
+drop, top VDD and VSS              1.58% and 1.59%             1.57% and 1.59% (estimate)
+power at TT, slice                 54.87 mW                    54.77 mW (estimate)
+power at TT, block                 242.6 mW                    242.2 mW (estimate)
+=================================  ==========================  ==============================
+
+The slice's netlist from the synthesis for 1.0 ns held 1,219 SLVT cells,
+of which 271 remain after the layout's repair, far fewer than the
+threshold trial on release 1.1's netlist needed. The top, by contrast, uses more than the plan allowed,
+within the limit of 25%, because the setup repair took SLVT buffers for
+1,004 of its rebuffering cells along the spine. The busiest cut moved to
+316.5 um, over slice 2, and rose to 50.8% of the tracks, above the 46% share
+that section 8.3 plans for, and the layout still routed with no violation
+at either level. The slice's drop leaves 0.35 mV of its share, at the same
+pin buffer of descriptor bank 0 as the plan names. The sum of the two
+levels' drops is 2.72% on VDD and 2.69% on VSS, within 3%.
