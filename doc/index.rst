@@ -13,8 +13,8 @@ a reader new to it would take them.
 Document                             Content
 ===================================  ========================================
 Rodingite-ROB specification          design, storage, clocks and resets,
-                                     pipelines, floorplan, timing plan, scan
-                                     and the ECO revision
+                                     pipelines, floorplan, timing plan, scan,
+                                     the ECO revision and the 1 GHz grade
 Rodingite-ROB interface datasheet    ports, fields, registers, resets and
                                      ordering rules of the block and slice
 Rodingite-ROB integration notes      what chip integration supplies and

@@ -8,7 +8,10 @@ Rodingite-ROB run table
 
 Every run of the implementation flow that decided something is listed
 below, with the commit it was made from. The first two runs were made on
-RTL that was not yet committed, and are marked with its time instead. Timing is setup at SS (0.63 V,
+RTL that was not yet committed, and are marked with its time instead. Rows R18 to R20 are the levels of the
+1 GHz grade ``g1000``. R18's trial A ran on the release flow with the
+grade's constraints before its flow changes were committed (in
+``be35d6b``), and is marked by its name. Timing is setup at SS (0.63 V,
 100 C) with 5% derates, 10% on the register files' typical-only view and
 35 ps of uncertainty. Before the clock tree every clock is ideal and wires
 are estimated from placement, so every figure before routing is an
@@ -55,6 +58,14 @@ R15    d42dfde      rob_top    eco     +21.2      0           +7.8        0     
 R15    d42dfde      flat       eco     +11.0      0           +7.7        --        --     --
 R16    8d3993a      rob_top    final   +153.5     0           +7.8        0         0      48,239
 R16    8d3993a      rob_top    eco     +21.2      0           +7.8        0         0      48,239
+R18    (trial A)    rob_slice  final   +52.6      0           +10.8       0         0      7,290
+R18    (trial A)    rob_top    final   +90.2      0           +8.1        0         0      48,239
+R18    (trial A)    flat       final   +43.1      0           +5.1        --        --     --
+R19    a9e7c4e      rob_slice  final   +62.8      0           +10.1       0         0      7,290
+R19    a9e7c4e      rob_top    final   +90.2      0           +9.6        0         0      48,239
+R19    a9e7c4e      flat       final   +49.4      0           +8.9        --        --     --
+R20    9429a01      rob_slice  final   +62.8      0           +10.1       0         0      7,290
+R20    9429a01      rob_top    final   +90.2      0           +9.6        0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -87,3 +98,7 @@ The records are:
   release 1.1
 - ``r17_handoff_flat.rst``: the written hand-off constraints against their
   sources in flat timing, on the layouts of release 1.1
+- ``r18_grade_trials.rst``: the first layouts of the 1 GHz grade, the
+  register-file clock branches and the top's tap
+- ``r19_r20_release_1_2.rst``: the grade's recorded sign-off and release
+  1.2, with release 1.1 against the grade and the worst paths
