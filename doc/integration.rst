@@ -419,7 +419,7 @@ in clock arrival and in the clock path that they share with each port's
 register. For flat timing the sources must therefore be used:
 ``constraints/rob_top.func.sdc`` and ``constraints/rob_top.shift.sdc``,
 and for the ECO revision ``constraints/rob_top_eco.func.sdc`` and
-``constraints/rob_top_eco.shift.sdc``. They read the port-budget helper of
+``constraints/rob_top_eco.shift.sdc``. They read the port-budget procedure of
 the sign-off command. The written files serve block-level timing, with the
 block's timing models or with its netlist and parasitics.
 
