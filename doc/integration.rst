@@ -372,6 +372,7 @@ File                                         Content
 ``rob_slice_ss.lib`` and ``_ff``, ``_tt``    the slice's timing models, as the top uses them
 ``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of each level
 ``rob_top_MODE_CORNER.sdc``                  constraints written from the layout, one file per mode (``func``, ``shift``) and corner (``ss``, ``ff``, ``tt``)
+``rob_top_flat_MODE_CORNER.sdc``             the same constraints written from flat timing of both levels, for flat timing only
 ``rob_top.pins``, ``rob_slice.pins``         pin order along each edge (section 2.2)
 ===========================================  ========================================================================
 
@@ -391,6 +392,7 @@ File                                         Content
 ``changed_instances.txt``                    instances that the ECO added, resized, moved or removed, with their cells
 ``rob_top_eco.tcl``                          the ECO script, run on a copy of the routed base top
 ``rob_top_eco_MODE_CORNER.sdc``              the ECO's constraints with its port budgets, written from its layout like those of the base
+``rob_top_eco_flat_MODE_CORNER.sdc``         the ECO's constraints written from flat timing of both levels, like those of the base
 ===========================================  ========================================================================
 
 The ECO top also has its own abstract (``rob_top.lef``, with the
@@ -416,12 +418,21 @@ registers of both levels, and took a slice register for three of the four
 pairs of revision and corner. Each written file keeps the top's register
 that it resolved at the top's own clock arrival. The two registers differ
 in clock arrival and in the clock path that they share with each port's
-register. For flat timing the sources must therefore be used:
-``constraints/rob_top.func.sdc`` and ``constraints/rob_top.shift.sdc``,
-and for the ECO revision ``constraints/rob_top_eco.func.sdc`` and
-``constraints/rob_top_eco.shift.sdc``. They read the port-budget procedure of
-the sign-off command. The written files serve block-level timing, with the
-block's timing models or with its netlist and parasitics.
+register. The written files therefore serve block-level timing only, with
+the block's timing models or with its netlist and parasitics.
+
+For flat timing the hand-off carries a second set of files,
+``rob_top_flat_MODE_CORNER.sdc`` (ECO: ``rob_top_eco_flat_MODE_CORNER.sdc``).
+Each is written by a session that links both netlists, reads each level's
+parasitics (the slice's under each of ``u_slice0`` to ``u_slice3``) at one
+corner alone, and reads the mode's constraint sources. It names the
+register that the sources resolve in flat timing, so it needs no procedure
+of the sign-off command. At some corners that register lies inside
+``u_slice1``. A flat file therefore holds only for the delivered slice
+netlist under the delivered instance names, and is not meant for
+block-level timing. ``make check-handoff-sdc`` times each flat file against
+its source in flat timing and requires the slack of every port and
+endpoint to agree within 0.1 ps.
 
 12. Estimates
 =============

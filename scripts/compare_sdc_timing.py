@@ -111,9 +111,11 @@ def headline(lines, path):
     return figures
 
 
-# Every line must match word for word, and numbers within the tolerance
+# Every line must match word for word, and numbers within the tolerance.
+# The largest difference between numbers is returned too.
 def differences(source, written, tolerance):
     found = []
+    largest = 0.0
     if len(source) != len(written):
         found.append(f"{len(source)} lines against {len(written)}")
     for source_words, written_words in zip(source, written):
@@ -125,11 +127,13 @@ def differences(source, written, tolerance):
                 continue
             source_value = number(source_word)
             written_value = number(written_word)
-            same = (source_value is not None and written_value is not None
-                    and abs(source_value - written_value) <= tolerance)
+            same = source_value is not None and written_value is not None
+            if same:
+                largest = max(largest, abs(source_value - written_value))
+                same = abs(source_value - written_value) <= tolerance
         if not same:
             found.append(f"source '{' '.join(source_words)}', written '{' '.join(written_words)}'")
-    return found
+    return found, largest
 
 
 def main():
@@ -150,7 +154,8 @@ def main():
     except (OSError, ValueError) as error:
         print(f"compare_sdc_timing: FAIL {arguments.label} {error}")
         return 1
-    faults += differences(source, written, arguments.tolerance)
+    found, largest = differences(source, written, arguments.tolerance)
+    faults += found
 
     row = "compare_sdc_timing: {:<16} {:<7} setup {:>9} hold {:>8} TNS {:>7} {:>7} unconstrained {:>4}"
     for name, figures in (("source", source_figures), ("written", written_figures)):
@@ -161,9 +166,9 @@ def main():
     if faults:
         for fault in faults[:10]:
             print(f"compare_sdc_timing: {fault}")
-        print(f"compare_sdc_timing: FAIL {arguments.label} {len(faults)} faults")
+        print(f"compare_sdc_timing: FAIL {arguments.label} {len(faults)} faults, largest difference {largest:.3f} ps")
         return 1
-    print(f"compare_sdc_timing: {arguments.label} agrees on {len(source)} lines")
+    print(f"compare_sdc_timing: {arguments.label} agrees on {len(source)} lines, largest difference {largest:.3f} ps")
     return 0
 
 
