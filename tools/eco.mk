@@ -92,7 +92,8 @@ check-handoff-sdc-eco: $(ECO_SDC_CHECKS)
 	@cat $^
 
 $(ECO_SDC_DIR)/rob_top_eco_%.sdc: $(ECO_DIR)/final.odb $(ECO_FLAT_DIR)/rob_top.spef $(ECO_SDC) constraints/rob_top.sdc \
-                                  $(ECO_SDC_STEM).func.sdc $(ECO_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl $(SLICE_LIBS)
+                                  $(ECO_SDC_STEM).func.sdc $(ECO_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl \
+                                  flow/top/sdc_report.tcl $(SLICE_LIBS)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_session,$(ECO_DIR),$(ECO_FLAT_DIR)/rob_top.spef,$(ECO_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
 
@@ -106,10 +107,36 @@ $(ECO_SDC_DIR)/rob_top_eco_%.check: $(ECO_SDC_DIR)/rob_top_eco_%.source.rpt $(EC
                                     scripts/compare_sdc_timing.py
 	$(call compare_handoff_sdc,eco,$(ECO_SDC_DIR)/rob_top_eco_$*.sdc,$<,$(word 2,$^))
 
+# The same constraints resolved in flat timing, as for the base revision
+ECO_FLAT_SDC_DIR    := $(ECO_DIR)/handoff_sdc_flat
+ECO_FLAT_SDC_FILES  := $(foreach case,$(HANDOFF_SDC_CASES),$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_$(case).sdc)
+ECO_FLAT_SDC_CHECKS := $(ECO_FLAT_SDC_FILES:.sdc=.check)
+
+.NOTINTERMEDIATE: $(ECO_FLAT_SDC_FILES)
+.SECONDARY: $(ECO_FLAT_SDC_FILES:.sdc=.source.rpt) $(ECO_FLAT_SDC_FILES:.sdc=.written.rpt)
+
+check-handoff-sdc-eco: $(ECO_FLAT_SDC_CHECKS)
+
+$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.sdc: $(SLICE_DIR)/final.v $(ECO_DIR)/final.v $(ECO_FLAT_DIR)/rob_slice.spef \
+                                            $(ECO_FLAT_DIR)/rob_top.spef $(ECO_SDC) constraints/rob_top.sdc \
+                                            $(ECO_SDC_STEM).func.sdc $(ECO_SDC_STEM).shift.sdc $(HANDOFF_SDC_FLAT_COMMON)
+	@mkdir -p $(@D)
+	$(call handoff_sdc_flat_session,$(ECO_DIR),$(ECO_FLAT_DIR),$(ECO_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
+
+$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.source.rpt: $(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.sdc
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
+$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.written.rpt: $(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.sdc
+	$(call handoff_sdc_flat_session,$(ECO_DIR),$(ECO_FLAT_DIR),$<,handoff_sdc_check_$*,$@)
+
+$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.check: $(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.source.rpt \
+                                              $(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_%.written.rpt scripts/compare_sdc_timing.py
+	$(call compare_handoff_sdc,eco flat,$(ECO_FLAT_SDC_DIR)/rob_top_eco_flat_$*.sdc,$<,$(word 2,$^))
+
 # The parasitics come from the flat timing rules, run for the ECO's folder
 handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS)
 	$(MAKE) $(ECO_FLAT_DIR)/rob_top.spef $(ECO_FLAT_DIR)/rob_slice.spef FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP_DIR=$(ECO_DIR)
-	$(MAKE) $(ECO_SDC_CHECKS)
+	$(MAKE) $(ECO_SDC_CHECKS) $(ECO_FLAT_SDC_CHECKS)
 	@mkdir -p $(ECO_HANDOFF)
 	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rob_top.gds
 	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rob_top.v
@@ -118,7 +145,7 @@ handoff-eco: eco $(ECO_DIR)/views/rob_top.lef $(ECO_VIEW_LIBS)
 	cp $(ECO_DIR)/changed_instances.txt $(ECO_DIR)/rob_top.pins $(ECO_HANDOFF)/
 	cp $(SLICE_ECO_DIR)/final.v $(ECO_HANDOFF)/rob_slice.v
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(ECO_HANDOFF)/
-	cp eco/rob_top_eco.tcl $(ECO_SDC_FILES) $(ECO_HANDOFF)/
+	cp eco/rob_top_eco.tcl $(ECO_SDC_FILES) $(ECO_FLAT_SDC_FILES) $(ECO_HANDOFF)/
 	python3 scripts/pin_order.py $(SLICE_DIR)/final.def $(SLICE_ECO_DIR)/final.def --revisions base eco \
 	  --out $(ECO_HANDOFF)/rob_slice.pins
 	@ls $(ECO_HANDOFF)

@@ -225,7 +225,7 @@ $(FLAT_DIR)/rob_top.spef: $(FLAT_TOP_DIR)/final.odb scripts/write_spef.tcl
 
 FLAT_INPUTS = $(SLICE_DIR)/final.v $(FLAT_TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
 
-$(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/rob_top.sdc $(FLAT_SDC).func.sdc $(FLAT_SDC).shift.sdc
+$(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_design.tcl constraints/rob_top.sdc $(FLAT_SDC).func.sdc $(FLAT_SDC).shift.sdc
 	@echo "flat timing: $*"
 	@mkdir -p $(FLAT_DIR)/logs
 	@env FLOW_HOME=$(FLOW_HOME) DESIGN=rob_top THREADS=$(LATE_THREADS) \
@@ -285,7 +285,7 @@ check-handoff-sdc-base: $(TOP_SDC_CHECKS)
 
 # The session that writes the file also times the source
 $(TOP_SDC_DIR)/rob_top_%.sdc: $(TOP_DIR)/final.odb $(FLAT_DIR)/rob_top.spef $(TOP_SDC) $(TOP_SDC_STEM).func.sdc \
-                              $(TOP_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl $(SLICE_LIBS)
+                              $(TOP_SDC_STEM).shift.sdc flow/top/handoff_sdc.tcl flow/top/sdc_report.tcl $(SLICE_LIBS)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_session,$(TOP_DIR),$(FLAT_DIR)/rob_top.spef,$(TOP_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
 
@@ -297,6 +297,50 @@ $(TOP_SDC_DIR)/rob_top_%.written.rpt: $(TOP_SDC_DIR)/rob_top_%.sdc
 
 $(TOP_SDC_DIR)/rob_top_%.check: $(TOP_SDC_DIR)/rob_top_%.source.rpt $(TOP_SDC_DIR)/rob_top_%.written.rpt scripts/compare_sdc_timing.py
 	$(call compare_handoff_sdc,$(or $(GRADE),base),$(TOP_SDC_DIR)/rob_top_$*.sdc,$<,$(word 2,$^))
+
+# --------------------------------------------------------------------------
+# Hand-off constraints resolved in flat timing
+# --------------------------------------------------------------------------
+
+# The same constraints written from a session that links the slices'
+# netlists and parasitics with the top's, where the port delays take their
+# reference register from both levels. Each is timed against its source
+# in flat timing, one corner a session, TT included.
+HANDOFF_SDC_FLAT_COMMON := scripts/flat_design.tcl flow/top/handoff_sdc_flat.tcl flow/top/sdc_report.tcl
+
+# One flat session, logged in the revision's handoff_sdc_flat folder: $(1)
+# the revision's build folder, $(2) its flat timing folder, $(3) SDC, $(4)
+# log name, $(5) report, $(6) more environment
+define handoff_sdc_flat_session
+	$(call run_session,rob_top,$(1)/handoff_sdc_flat,$(abspath flow/top/handoff_sdc_flat.tcl),$(4),,,$(3),CORNER=$(word 2,$(subst _, ,$*)) THREADS=$(HANDOFF_SDC_THREADS) NETLISTS="$(abspath $(SLICE_DIR)/final.v) $(abspath $(1)/final.v)" TOP_SPEF=$(abspath $(2)/rob_top.spef) BLOCK_SPEFS="$(foreach slice,$(FLAT_SLICES),$(slice) $(abspath $(2)/rob_slice.spef))" REPORT=$(abspath $(5)) $(6),taskset -c $(HANDOFF_SDC_CPUS))
+endef
+
+TOP_FLAT_SDC_DIR    := $(TOP_DIR)/handoff_sdc_flat
+TOP_FLAT_SDC_FILES  := $(foreach case,$(HANDOFF_SDC_CASES),$(TOP_FLAT_SDC_DIR)/rob_top_flat_$(case).sdc)
+TOP_FLAT_SDC_CHECKS := $(TOP_FLAT_SDC_FILES:.sdc=.check)
+
+# A written file that is missing must be written again with both of its
+# reports, which make skips for an intermediate file
+.NOTINTERMEDIATE: $(TOP_FLAT_SDC_FILES)
+.SECONDARY: $(TOP_FLAT_SDC_FILES:.sdc=.source.rpt) $(TOP_FLAT_SDC_FILES:.sdc=.written.rpt)
+
+check-handoff-sdc-base: $(TOP_FLAT_SDC_CHECKS)
+
+$(TOP_FLAT_SDC_DIR)/rob_top_flat_%.sdc: $(SLICE_DIR)/final.v $(TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef \
+                                        $(TOP_SDC) constraints/rob_top.sdc $(TOP_SDC_STEM).func.sdc $(TOP_SDC_STEM).shift.sdc \
+                                        $(HANDOFF_SDC_FLAT_COMMON)
+	@mkdir -p $(@D)
+	$(call handoff_sdc_flat_session,$(TOP_DIR),$(FLAT_DIR),$(TOP_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,handoff_sdc_$*,$(@:.sdc=.source.rpt),WRITTEN_SDC=$(abspath $@))
+
+$(TOP_FLAT_SDC_DIR)/rob_top_flat_%.source.rpt: $(TOP_FLAT_SDC_DIR)/rob_top_flat_%.sdc
+	@test -f $@ || { echo "layout: $@ is missing"; exit 1; }
+
+$(TOP_FLAT_SDC_DIR)/rob_top_flat_%.written.rpt: $(TOP_FLAT_SDC_DIR)/rob_top_flat_%.sdc
+	$(call handoff_sdc_flat_session,$(TOP_DIR),$(FLAT_DIR),$<,handoff_sdc_check_$*,$@)
+
+$(TOP_FLAT_SDC_DIR)/rob_top_flat_%.check: $(TOP_FLAT_SDC_DIR)/rob_top_flat_%.source.rpt $(TOP_FLAT_SDC_DIR)/rob_top_flat_%.written.rpt \
+                                          scripts/compare_sdc_timing.py
+	$(call compare_handoff_sdc,$(or $(GRADE),base) flat,$(TOP_FLAT_SDC_DIR)/rob_top_flat_$*.sdc,$<,$(word 2,$^))
 
 # --------------------------------------------------------------------------
 # Hand-off views of the base revision
@@ -318,7 +362,7 @@ $(TOP_DIR)/views/rob_top.lef: $(TOP_DIR)/views/rob_top_ss.lib
 
 handoff-base: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.lef $(TOP_VIEW_LIBS) \
          $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_LEF) $(SLICE_LIBS) \
-         $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(TOP_SDC_CHECKS) scripts/pin_order.py
+         $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(TOP_SDC_CHECKS) $(TOP_FLAT_SDC_CHECKS) scripts/pin_order.py
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/rob_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/rob_top.v
@@ -326,7 +370,7 @@ handoff-base: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/views/rob_top.l
 	cp $(SLICE_DIR)/final.v $(HANDOFF_DIR)/rob_slice.v
 	cp $(SLICE_LEF) $(SLICE_LIBS) $(HANDOFF_DIR)/
 	cp $(FLAT_DIR)/rob_top.spef $(FLAT_DIR)/rob_slice.spef $(HANDOFF_DIR)/
-	cp $(TOP_SDC_FILES) $(HANDOFF_DIR)/
+	cp $(TOP_SDC_FILES) $(TOP_FLAT_SDC_FILES) $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(TOP_DIR)/final.def --out $(HANDOFF_DIR)/rob_top.pins
 	python3 scripts/pin_order.py $(SLICE_DIR)/final.def --out $(HANDOFF_DIR)/rob_slice.pins
 	@ls $(HANDOFF_DIR)
