@@ -67,6 +67,22 @@ $(SLICE_PLACED_NETLIST): $(BUILD_DIR)/rob_slice/3_place.odb
 	openroad -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 # --------------------------------------------------------------------------
+# Spare cells of each level
+# --------------------------------------------------------------------------
+
+SPARE_LEFS      := $(foreach lef,$(PLACE_LEFS),--lef $(lef))
+SPARE_SLICE_DEF ?= $(BUILD_DIR)/rob_slice/final.def
+SPARE_TOP_DEF   ?= $(BUILD_DIR)/rob_top/final.def
+
+.PHONY: check-spares
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_report.py --def $(SPARE_SLICE_DEF) $(SPARE_LEFS) --out $(CHECK_DIR)/spares_rob_slice.txt
+	python3 scripts/spare_report.py --def $(SPARE_TOP_DEF) $(SPARE_LEFS) --lef $(BUILD_DIR)/rob_slice/views/rob_slice.lef \
+	  --out $(CHECK_DIR)/spares_rob_top.txt
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
@@ -82,13 +98,14 @@ signoff-early: synth
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top.toml $(SIGNOFF_ARGS)
-	$(MAKE) flat-timing check-scan check-xprop check-targets prove-next-mask
+	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares prove-next-mask
 	python3 scripts/check_floorplan.py
 	$(MAKE) eco
 	signoff run signoff/rob_slice_eco.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing FLAT_DIR=build/flat_timing_eco FLAT_TOP_DIR=build/rob_top_eco FLAT_SDC=constraints/rob_top_eco
 	$(MAKE) check-scan check-xprop CHECK_DIR=build/checks_eco SCAN_TOP_NETLIST=build/rob_top_eco/final.v
+	$(MAKE) check-spares CHECK_DIR=build/checks_eco SPARE_SLICE_DEF=build/rob_slice_eco/final.def SPARE_TOP_DEF=build/rob_top_eco/final.def
 	$(MAKE) check-eco equiv-eco
 	$(MAKE) check-handoff-sdc
 	$(MAKE) GRADE=g1000 signoff-grade
@@ -99,7 +116,7 @@ signoff-grade: synth slice-final top-final
 	@test -n "$(GRADE)" || { echo "signoff-grade: GRADE is not set"; exit 1; }
 	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top$(GRADE_SUFFIX).toml $(SIGNOFF_ARGS)
-	$(MAKE) flat-timing check-scan check-xprop check-targets
+	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 	$(MAKE) check-handoff-sdc-base
 
@@ -125,6 +142,10 @@ ci-grade: synth
 # Layout pictures for the documents, reduced to a small palette
 # --------------------------------------------------------------------------
 
+# Spare islands are outlined in magenta, six pixels wide of each island
+MARK_ISLANDS = -fill none -stroke magenta -strokewidth 4 \
+               -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2 - 6, $$3 - 6, $$4 + 6, $$5 + 6}' $(<:.png=.islands))"
+
 DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png \
                 doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png
 
@@ -132,23 +153,23 @@ doc-pictures: $(DOC_PICTURES)
 
 doc/images/rob_slice_routed.png: build/rob_slice/reports/routed.png
 	@mkdir -p $(@D)
-	convert $< -resize 600x -colors 64 $@
+	convert $< $(MARK_ISLANDS) -resize 600x -colors 64 $@
 
 doc/images/rob_top_routed.png: build/rob_top/reports/routed.png
 	@mkdir -p $(@D)
-	convert $< -resize 900x -colors 64 $@
+	convert $< $(MARK_ISLANDS) -resize 900x -colors 64 $@
 
 doc/images/rob_top_eco_routed.png: build/rob_top_eco/reports/routed.png
 	@mkdir -p $(@D)
-	convert $< -resize 900x -colors 64 $@
+	convert $< $(MARK_ISLANDS) -resize 900x -colors 64 $@
 
 doc/images/rob_slice_g1000_routed.png: build/g1000/rob_slice/reports/routed.png
 	@mkdir -p $(@D)
-	convert $< -resize 600x -colors 64 $@
+	convert $< $(MARK_ISLANDS) -resize 600x -colors 64 $@
 
 doc/images/rob_top_g1000_routed.png: build/g1000/rob_top/reports/routed.png
 	@mkdir -p $(@D)
-	convert $< -resize 900x -colors 64 $@
+	convert $< $(MARK_ISLANDS) -resize 900x -colors 64 $@
 
 # --------------------------------------------------------------------------
 # Hand-off of the speed grade

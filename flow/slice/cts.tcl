@@ -44,21 +44,21 @@ set branch_slew_limit 60.0
 
 set branch_head_cell BUFx16f_ASAP7_75t_R
 
-# The base sizes the branch at the slow corner, which leaves about 45 ps
-# at the fast one. The 1 GHz grade's tree is lighter (61 buffers against
-# 110), and the same branch led it by only 25 ps at the fast corner. The
-# grade builds the branch of SLVT buffers and sizes it at the fast corner,
-# where the register files' hold needs the lead. A buffer ahead of the
+# The branch is built of SLVT buffers and sized at the fast corner, where
+# the register files' hold needs the lead. RVT buffers sized at the slow
+# corner led the fast corner by 45 ps in release 1.2, and by 30 to 33 ps
+# once the spare flip-flops joined the tree, which then came out 16 ps
+# earlier at the fast corner. A buffer ahead of the
 # tree's root instead made every slice register's clock 40 to 60 ps later
 # at SS, which the top's tree must match. The top's trees then came out 60
 # to 180 ps deeper, and one missed its own lead at the fast corner. The
 # largest size is left out, since its current at 1 GHz gave the slice's
 # worst drop.
-set register_file_lead_corner ss
+set register_file_lead_corner ff
+set branch_cells [lmap cell $branch_cells {string map {_75t_R _75t_SL} $cell}]
+set branch_head_cell BUFx16f_ASAP7_75t_SL
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
-  set register_file_lead_corner ff
-  set branch_cells [lmap cell [lrange $branch_cells 0 end-1] {string map {_75t_R _75t_SL} $cell}]
-  set branch_head_cell BUFx16f_ASAP7_75t_SL
+  set branch_cells [lrange $branch_cells 0 end-1]
 }
 
 set root_net [[[[lindex [$clock_net getITerms] 0] getInst] findITerm Y] getNet]

@@ -132,12 +132,16 @@ foreach {inst orient} $macro_row {
 }
 
 # Keep half of each pin channel free for hold buffers. The blockage stops
-# short of the row ends, where the end caps stand.
+# short of the row ends, where the end caps stand, and leaves a band of
+# eight rows at mid height for a spare island.
 set macro_height 33.6
+set island_band  [list [expr {0.27 * floor($macro_height / 2.0 / 0.27) - 1.08}] \
+                       [expr {0.27 * floor($macro_height / 2.0 / 0.27) + 1.08}]]
 foreach channel $channels {
   set left  [expr {[lindex $channel 0] + 1.25}]
   set right [expr {[lindex $channel 1] - 1.25}]
-  create_blockage -region [list $left 0 $right $macro_height] -max_density 50
+  create_blockage -region [list $left 0 $right [lindex $island_band 0]] -max_density 50
+  create_blockage -region [list $left [lindex $island_band 1] $right $macro_height] -max_density 50
 }
 
 # --------------------------------------------------------------------------
