@@ -30,6 +30,10 @@ write_corner_reports $reports 5_global_route
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
+# Slew and load limits as well: with the spare flip-flops on the chains,
+# a few scan links from flip-flops that also drive logic came out up to
+# 110 ps over the slew limit, repaired by nothing after placement
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
