@@ -34,6 +34,13 @@ set sources [list rtl/rob_pkg.sv {*}[lsort [glob rtl/lib/*.sv]] {*}[lsort [glob 
 if {$top eq "rob_top"} {
   lappend sources {*}[lsort [glob rtl/top/*.sv]]
 }
+# A probe change's copies of RTL files stand in for the files of the same name
+if {[info exists ::env(RTL_OVERLAY)] && $::env(RTL_OVERLAY) ne ""} {
+  set sources [lmap source $sources {
+    set copy [file join $::env(RTL_OVERLAY) [file tail $source]]
+    expr {[file exists $copy] ? $copy : $source}
+  }]
+}
 if {$black_box ne ""} {
   read_rtl -top $top -blackbox $black_box $sources
 } else {
