@@ -35,6 +35,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/targets.mk
 -include tools/eco.mk
+-include tools/metal.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation

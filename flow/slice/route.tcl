@@ -32,7 +32,9 @@ write_corner_reports $reports 5_global_route
 global_route -start_incremental
 # Slew and load limits as well: with the spare flip-flops on the chains,
 # a few scan links from flip-flops that also drive logic came out up to
-# 110 ps over the slew limit, repaired by nothing after placement
+# 110 ps over the slew limit, repaired by nothing after placement. At the
+# top the same call added about 6,000 buffers for no limit and took 70 ps
+# of setup, and the top meets its limits without it.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10

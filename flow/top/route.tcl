@@ -38,7 +38,6 @@ write_slice_clock_report $reports 5_global_route
 # repair pads only the ends that miss its margin: padding every end that
 # meets it narrowly took 3,500 buffers here.
 global_route -start_incremental
-repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
