@@ -1669,3 +1669,191 @@ that section 8.3 plans for, and the layout still routed with no violation
 at either level. The slice's drop leaves 0.35 mV of its share, at the same
 pin buffer of descriptor bank 0 as the plan names. The sum of the two
 levels' drops is 2.72% on VDD and 2.69% on VSS, within 3%.
+
+13. Spare cells and metal-only changes
+======================================
+
+From release 1.3 every level of every build (base, ECO revision and the
+1 GHz grade) carries spare cells, so that a functional change after
+tapeout can be made in the metal and via masks alone. A change rewires
+spare gates and spare flip-flops with new wires and vias. Every cell,
+tap and filler stays where it was placed, and so do the clock tree, the
+pins and the outline.
+
+13.1 Islands
+------------
+
+Spares sit in islands of one fixed mix. Each island is three rows high
+(0.81 um) and 2.7 um wide, and holds the cells below, all RVT at their
+smallest allowed size. Names are ``spare_iNN_KIND_K``, with ``NN`` the
+island and ``K`` the copy, and the island's two tie cells are
+``spare_iNN_tielo_0`` and ``_1``. The tie cells are not counted as spares.
+
+=====================  =====================  ======  =================================================
+Kind                   Cell                   Count   Use
+=====================  =====================  ======  =================================================
+``ff``                 ``SDFHx1``             2       register, as every register of the design
+``inv``                ``INVx1``              3       polarity, and the register outputs (QN only)
+``nand2``              ``NAND2x1``            2       AND and OR terms with inverters
+``nor2``               ``NOR2x1``             2       AND and OR terms with inverters
+``aoi21``              ``AOI21x1``            1       AND-OR terms in one stage
+``oai21``              ``OAI21x1``            1       OR-AND terms in one stage
+``xor2``               ``XOR2x1``             1       parity, compare and toggle terms
+``bufa``               ``BUFx2``              1       a long wire or a hold delay
+``bufb``               ``BUFx4``              1       a long wire with several loads
+=====================  =====================  ======  =================================================
+
+The mix follows the cells that synthesis uses most. In the slice's
+netlist inverters are 23% of cells, flip-flops 18%, AND-OR cells (AO21
+to AO332) 17% and OR-AND cells (OA21 to OA332) 11%, with AND2 and AND3 at
+13% and NOR2 and NAND2 at 4%. In the top's own logic flip-flops are 46%,
+inverters 22% and the OR-AND and AND-OR cells 18%. A change is therefore
+mostly AND and OR terms in front of a register, which the inverting
+two-input gates and the AND-OR-invert and OR-AND-invert cells build in
+one or two stages. The exclusive-OR serves counters and parity, which
+take four NAND2 otherwise. Every input is tied low through the island's
+tie cells (the first serves the flip-flops' D and the second row, the
+second the third row), and every output floats.
+
+13.2 Amount and spread
+----------------------
+
+The slice holds 20 islands (280 spares) and the top 30 islands (420
+spares), 1.5% to 1.6% of each level's standard cells. Islands are placed
+after the first global placement, on a grid of targets, each moved to
+the nearest free place that is clear of fixed cells, macros with a 1 um
+halo and placement blockages:
+
+* Slice: five columns by three rows over the logic above the register
+  files, and one island at mid height in each space beside and between
+  the register files (the west and east strips and the three pin
+  channels). Each pin channel's partial blockage leaves a band of eight
+  rows at mid height for its island.
+* Top: twenty islands along the middle of the spine, and two in each
+  space beside and between the slices (the west margin, the three
+  channels and the east channel), at a quarter and three quarters of the
+  slices' height. No island stands within 6 um of the spine's busiest
+  cuts, at 356.5 um in the base and 316.5 um in the grade, so that the
+  cut's tracks stay for the wires of a change.
+
+The largest distance from the centre of any standard cell to the centre
+of the nearest island is 25 um at most. The built layouts give 13.9 um
+in the slice and 22.0 um in the top (section 13.6). The spare report
+(``scripts/spare_report.py``, run by ``make signoff`` on every level)
+counts the spares by kind, their share of the level's standard cells and
+cell area, each island's mix and flip-flops, the free spares and that
+largest distance, and fails on an island short of a kind, fewer than two
+flip-flops, a distance over 25 um or a share outside 1% to 3%.
+
+13.3 Spare flip-flops
+---------------------
+
+A spare flip-flop is a scan flip-flop on the core clock ``clk``, joined
+to the clock port's net before clock tree synthesis, so the tree builds
+it in as one more sink. Its scan enable is ``scan_en``, and the chains are
+stitched by location after the islands are placed, so each spare is on a
+chain as every register is. Its D is tied low. The design's registers
+are reset synchronously through their D logic from the level's reset
+synchronizer, so a spare holds 0, the reset value, from the first clock
+edge, and a change that uses it carries the reset term in the logic that
+it maps onto the island's gates. Using a spare flip-flop therefore adds
+no clock cell and keeps full scan. The longest chains are 235 flip-flops
+in the slice and 379 in the top (at most 400). The grade's top has the
+same 379.
+
+A spare flip-flop hangs on ``clk`` alone. A change needing a register
+behind a clock gate, or on ``ring_clk``, must build the enable as logic
+in front of a spare (a hold multiplexer of AOI21 and inverters) or
+cannot be made.
+
+13.4 Insertion and cost
+-----------------------
+
+The islands are created in the placement stage of every build, after the
+first global placement and before scan stitching, timing-driven
+placement and clock tree synthesis. They are placed FIRM, so placement
+and legalization place the design around them, and the spare gates and
+tie nets are dont_touch, so repair leaves them alone. The spare flip-flops
+are left free for the tree builder.
+
+Inserting them changed the layouts in two further ways:
+
+* The slice's tree came out about 16 ps earlier at FF with the spare
+  sinks, and the register-file branch sized at SS then led the flip-flops
+  by only 30 to 33 ps at FF, against 50 ps within 10 ps. The base now
+  builds the branch of SLVT buffers sized at FF, as the grade does. It
+  leads by 45.3 ps at FF.
+* With the spare flip-flops on the chains, a few scan links from
+  flip-flops that also drive logic came out up to 110 ps over the 320 ps
+  slew limit at SS, which no repair after placement mended. Slew and load
+  repair now runs on the slice's global routes. At the top the same
+  call added about 6,000 buffers for no limit, and the top meets its
+  limits without it.
+
+The cost of the spares in area, timing, hold, drop, power and routing is
+given per level in section 13.6.
+
+13.5 Metal-only stage
+---------------------
+
+The metal-only stage (``make metal-change PROBE=LEVEL``) takes a level's
+routed database and a changed copy of one or more of its RTL files, and
+writes a new database, netlist, DEF and GDS in which only wires and vias
+differ:
+
+1. The changed RTL is synthesized as the level's own, with the same
+   script and constraints.
+2. ``scripts/eco_cones.py`` compares the routed level's netlist with the
+   new one, register by register. Nets are matched by value: each net
+   gets the vector of its values under 4,096 random values of the
+   registers, ports and macro outputs, shared by both netlists, so that
+   the layout's resizing, buffering and restructuring do not hide a net.
+   A register whose D differs is changed, and one that the level lacks is
+   new. A register whose clock source changes, a new register that is not
+   on ``clk``, and a register of the level that the new netlist lacks
+   stop the stage with a plain message.
+3. The next state of each changed or new register is first sought as a
+   function of two or three nets that the level already carries near it
+   (its old D cone, the D and output nets of its module's registers and
+   the new registers), in the forms F(a, b) and F(a, G(b, c)). Otherwise
+   its cone is copied from the new netlist back to the nearest nets whose
+   values the level already has, or their complements.
+4. That logic is synthesized onto the islands' gates alone (every other
+   cell barred), and the result is written as a plan of spare gates and
+   connections.
+5. The layout stage gives each new register the free spare flip-flop
+   nearest to the change, and places the gates from the registers back:
+   a gate that feeds a register takes the nearest free spare of its cell
+   to that register, and any other the nearest to the mean of the spares
+   that it feeds and of its inputs' drivers, leaving out nets with more
+   than 16 loads (such as the reset). It stops with a plain message when
+   no free spare of a cell is left.
+6. Each used spare's inputs leave their tie net, the changed registers'
+   D pins move to the new logic, and every net whose pins changed is
+   destroyed and routed again by incremental global and detailed routing.
+   No cell moves or is added, so the fill stands as it was.
+
+Sign-off of a change uses the level's limits with a frozen check against
+the released routed DEF that keeps ``base_layers``, ``clock_tree``,
+``pins`` and ``outline``, and equivalence against the changed RTL's
+synthesized netlist. The aim was to leave the top two routing layers of
+each level (M5 and M6 in the slice, M6 and M7 in the top) and the grid's
+straps untouched. The straps are untouched, but the router reroutes each
+touched net whole on any layer of the level, including wires of the
+touched nets that already ran on the top two layers, and a layer
+adjustment of 1.0 on those layers during the incremental global route
+did not keep new wires off them (run R23). The frozen check therefore
+lists every routing and via layer of the level. Holding the upper layers
+needs the held nets made special in a session of their own, which the
+stage does not do.
+
+The scheme cannot make a change that needs more flip-flops or more gates
+of one kind than the islands near it hold (the stage takes farther
+islands, at a cost in timing, until none is left), a new clock gate or
+clock, a new macro or port, or a change of a register's clock. The stage
+checks no timing of its own beyond a report: setup and hold before and
+after come from the flow's timer on extracted wires, and the sign-off
+command judges the result.
+
+13.6 Built layouts
+------------------
