@@ -8,12 +8,14 @@ netlist, register by register, and writes what a metal-only change must
 build: the registers whose next state changed, the new registers, and the
 logic between them and the nets that the routed level already carries.
 
-Nets are matched by structure. Each net gets a signature from its driver's
-function and its inputs' signatures, down to registers, ports, macro pins
-and constants, with buffers taken as wires, inverter pairs removed and the
-inputs of symmetric pins sorted. A net of the changed netlist whose
-signature some routed net has is taken from there. The rest is written as
-a module for the spare cells' synthesis.
+Nets are matched by value. Each net gets the vector of its values under
+random values of the registers, ports and macro outputs, the same in both
+netlists, so that the layout's resizing, buffering and restructuring do
+not hide a net. A net of the changed netlist whose value some routed net
+has is taken from there. The rest is written as a module for the spare
+cells' synthesis. Random values can miss a change that shows only under
+many conditions at once; the equivalence proof of the result is what
+settles it.
 
 With --mapped, reads that synthesis's netlist back and writes the change
 as a Tcl plan for the layout stage.

@@ -165,6 +165,9 @@ foreach gate $eco_gates {
   }
 }
 set change_centre [mean_point $change_points]
+if {$change_centre == ""} {
+  fail "the change names no register or narrow net of the level to place it by"
+}
 
 set register_spares [dict create]
 foreach name $eco_added_registers {
