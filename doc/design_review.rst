@@ -20,7 +20,11 @@ layout, which gave rows R5-1 to R5-5. The plan of the 1 GHz grade
 (specification, section 12) was worked through with concrete cases on
 release 1.1's databases, timed again at 1,000 ps, which gave rows R6-1 to
 R6-8. One trial layout of the grade had been built before that review.
-The last column names the test or run that covers each finding.
+The plan of the spare cells and the metal-only stage (specification,
+section 13) was worked through with concrete cases on the spared layouts
+and on the two probe changes, which gave rows R7-1 to R7-12. The spared
+layouts and the probes had been built before that review. The last
+column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +339,118 @@ The last column names the test or run that covers each finding.
      - The specification quotes 2.7% and the derivation above. The
        architecture plan is left as it stands.
      - specification, sections 10 and 12
+   * - R7-1
+     - At 1 GHz the islands' RVT gates at their smallest size are too slow
+       for a change near many slice registers. The slice probe's two
+       spare gates in front of ``rel_faulted`` took 80 ps of that path's
+       setup slack at SS. In the grade's slice 429 of 2,773 register D
+       pins have less than 80 ps, so such a change there would fail
+       timing, and the Vt of a spare cannot change by metal.
+     - serious
+     - Not fixed in release 1.3. Islands need SLVT copies of the inverting
+       gates, which changes every layout. The stage has been run on the
+       base probes only, and the grade's open items list it.
+     - probe run R23 (slice, 49.8 ps after the change)
+   * - R7-2
+     - A new register fed from a port misses hold at FF (placement
+       estimate, ``rsp_valid`` through a spare inverter into a spare
+       flip-flop, -5.9 ps). The base hold repair padded the existing
+       register, and the stage never uses the islands' buffers as delays,
+       since the mapping onto spare gates never chooses a buffer.
+     - major
+     - Not fixed. The stage should time hold at FF on each changed
+       endpoint after routing and insert the nearest free ``bufa``. Listed
+       as open.
+     - none yet; probe run R23 has no port-fed register
+   * - R7-3
+     - Matching by random values misses a change that appears only under
+       many conditions at once (a 16-input AND term: found in about 6% of
+       4,096 vectors). The stage then builds an incomplete change. The
+       script's header also still said that nets are matched by structure.
+     - major
+     - The header now says what is done. An incomplete change fails the
+       equivalence check of the changed level against the changed RTL's
+       netlist, which every change must pass. A proof of each cut and
+       each equal register before the layout step is not built.
+     - equivalence in probe run R23
+   * - R7-4
+     - Among the level's nets of equal value the script takes the first by
+       name, not the nearest. The top probe took a reset copy 59.6 um from
+       its gate where copies stood 19.2 um away, which stretched that net
+       and moved the change's centre west of the cut.
+     - minor
+     - Not fixed. The choice should be made by distance in the layout
+       stage. Listed as open.
+     - probe run R23 (top, setup unchanged at 131.8 ps)
+   * - R7-5
+     - Keeping islands 6 um clear of the busiest cuts forces a change at a
+       cut to cross it. The top probe's register and its driver sit beside
+       356.5 um, the nearest islands are 17 to 22 um away on either side,
+       and four new wires cross the cut. The base also keeps clear of the
+       grade's cut, which moved one island and sets the top's largest
+       distance (21.9 um).
+     - minor
+     - Not changed in release 1.3, since it moves every top layout. An
+       island's own wiring is local, so the windows can be dropped in a
+       later release.
+     - probe run R23, cut crossings of the top probe
+   * - R7-6
+     - Each island holds one AOI21 and one OAI21, and the mapping prefers
+       them (3 of 5 and 2 of 4 gates in the probes). A third AOI21 for one
+       register lies a median 17.0 um away in the slice and 30.4 um in the
+       top, and a cone needing 21 AOI21 stops the slice's stage while 140
+       NAND2, NOR2 and INV stay free.
+     - minor
+     - Not fixed. A second mapping with the short kinds barred before the
+       stage stops, or two of each per island in a later release.
+     - none yet
+   * - R7-7
+     - A used spare keeps its ``spare_`` name and the script ignores
+       ``spare_`` registers, so a second change on a changed level finds
+       the first change again and builds it twice.
+     - minor
+     - Not fixed. A map of used spares to register names, read by the
+       script, is needed before a second change. Listed as open.
+     - none yet
+   * - R7-8
+     - The stage's rules take the base constraints and key the top's
+       options on the name ``rob_top``, so a change of the grade would be
+       timed at 1,176 ps and one of the ECO revision would get the slice's
+       layers. Only the base levels have probe configurations.
+     - minor
+     - The stage is released for the base levels only, as the README
+       says. The grade and the ECO revision need their own rules and
+       probes.
+     - none yet
+   * - R7-9
+     - Section 13.2 gave the spares as 1.5% to 1.6% of each level's
+       standard cells. The top's share is 1.31% (420 of 32,061) in the
+       base and 1.45% in the grade.
+     - minor
+     - The section quotes the spare report's figures per level.
+     - spare report, run R22
+   * - R7-10
+     - The stage's report lists the nets whose pins it changed (13 in the
+       slice probe, 11 in the top's), but the router also rewrote three
+       other nets in each probe (16 and 14 in all).
+     - minor
+     - The run record gives both counts from a comparison of the DEFs,
+       and section 13.5 says that neighbours may be rerouted.
+     - probe run R23
+   * - R7-11
+     - The frozen check's layers include every layer of the grid's
+       straps, so it does not hold the straps, and the list named V0, the
+       cells' contact layer.
+     - minor
+     - V0 is dropped from the probes' lists. The straps of both probes
+       were compared with the released DEFs (``SPECIALNETS`` equal), by
+       hand in run R23. A script for it is not written.
+     - probe run R23
+   * - R7-12
+     - A change whose gates see only ports and wide nets left the stage
+       without a centre, and it stopped on a Tcl error instead of a
+       message.
+     - minor
+     - The stage stops with a plain message when the change names no
+       register or narrow net to place it by.
+     - none yet

@@ -1719,7 +1719,9 @@ second the third row), and every output floats.
 ----------------------
 
 The slice holds 20 islands (280 spares) and the top 30 islands (420
-spares), 1.5% to 1.6% of each level's standard cells. Islands are placed
+spares), 1.58% of the slice's standard cells and 1.31% of the top's in
+the base (1.57% and 1.45% in the grade, whose top has fewer repair
+buffers). Islands are placed
 after the first global placement, on a grid of targets, each moved to
 the nearest free place that is clear of fixed cells, macros with a 1 um
 halo and placement blockages:
@@ -1831,7 +1833,9 @@ differ:
 6. Each used spare's inputs leave their tie net, the changed registers'
    D pins move to the new logic, and every net whose pins changed is
    destroyed and routed again by incremental global and detailed routing.
-   No cell moves or is added, so the fill stands as it was.
+   The detailed router may also reroute a few neighbouring nets to clear
+   its violations. No cell moves or is added, so the fill stands as it
+   was.
 
 Sign-off of a change uses the level's limits with a frozen check against
 the released routed DEF that keeps ``base_layers``, ``clock_tree``,
