@@ -184,7 +184,14 @@ set_branch_dont_touch [concat $delay_chain $pin_buffers] 1
 puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages, the last two %s and %s, and %s pin buffers" \
   $lead_before [measured_lead] [llength $delay_chain] $first_cell $second_cell $cell]
 
-repair_timing -hold -hold_margin 5 -hold_missed_only
+# The 1 GHz grade keeps 15 ps: its flat timing read the port hold paths
+# of the write skid buffer 8.4 ps worse than the top alone, since flat
+# timing takes the port delays' reference register from both levels
+set final_hold_margin 5
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+  set final_hold_margin 15
+}
+repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
