@@ -6,18 +6,18 @@ rob_slice,bench_head_latency_cycles,8
 rob_slice,bench_one_slice_accept_per_cycle,1
 rob_slice,bench_one_slice_release_per_cycle,0.9998
 rob_slice,bench_release_per_cycle,1
-rob_slice,cell_area_um2,2377.2
+rob_slice,cell_area_um2,2402.2
 rob_slice,core_area_um2,7173.36
 rob_slice,die_area_um2,7290
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,1
-rob_slice,hold_slack_ns,0.015063
+rob_slice,hold_slack_ns,0.011708
 rob_slice,period_ns,1.176
-rob_slice,power_mw,46.7475
-rob_slice,setup_slack_ns,0.081721
+rob_slice,power_mw,46.7601
+rob_slice,setup_slack_ns,0.099763
 rob_slice,synth_cells,15144
-rob_slice,timed_endpoints,12698
-rob_slice,wire_length_um,179644
+rob_slice,timed_endpoints,12778
+rob_slice,wire_length_um,186780
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -25,19 +25,19 @@ rob_slice_eco,bench_head_latency_cycles,8
 rob_slice_eco,bench_one_slice_accept_per_cycle,1
 rob_slice_eco,bench_one_slice_release_per_cycle,0.9998
 rob_slice_eco,bench_release_per_cycle,1
-rob_slice_eco,cell_area_um2,2377.2
+rob_slice_eco,cell_area_um2,2402.2
 rob_slice_eco,core_area_um2,7173.36
 rob_slice_eco,die_area_um2,7290
 rob_slice_eco,eco_changed_share,0
 rob_slice_eco,excepted_endpoints,0
 rob_slice_eco,exceptions,1
-rob_slice_eco,hold_slack_ns,0.015063
+rob_slice_eco,hold_slack_ns,0.011708
 rob_slice_eco,period_ns,1.176
-rob_slice_eco,power_mw,46.7475
-rob_slice_eco,setup_slack_ns,0.081721
+rob_slice_eco,power_mw,46.7601
+rob_slice_eco,setup_slack_ns,0.099763
 rob_slice_eco,synth_cells,15144
-rob_slice_eco,timed_endpoints,12698
-rob_slice_eco,wire_length_um,179644
+rob_slice_eco,timed_endpoints,12778
+rob_slice_eco,wire_length_um,186780
 rob_slice_g1000,bench_accept_per_cycle,1
 rob_slice_g1000,bench_chain_gap_cycles,2
 rob_slice_g1000,bench_cycles,7424
@@ -45,18 +45,18 @@ rob_slice_g1000,bench_head_latency_cycles,8
 rob_slice_g1000,bench_one_slice_accept_per_cycle,1
 rob_slice_g1000,bench_one_slice_release_per_cycle,0.9998
 rob_slice_g1000,bench_release_per_cycle,1
-rob_slice_g1000,cell_area_um2,2382.78
+rob_slice_g1000,cell_area_um2,2429.26
 rob_slice_g1000,core_area_um2,7173.36
 rob_slice_g1000,die_area_um2,7290
 rob_slice_g1000,excepted_endpoints,0
 rob_slice_g1000,exceptions,1
-rob_slice_g1000,hold_slack_ns,0.010117
+rob_slice_g1000,hold_slack_ns,0.011958
 rob_slice_g1000,period_ns,1
-rob_slice_g1000,power_mw,54.7693
-rob_slice_g1000,setup_slack_ns,0.062819
+rob_slice_g1000,power_mw,54.8953
+rob_slice_g1000,setup_slack_ns,0.041556
 rob_slice_g1000,synth_cells,15023
-rob_slice_g1000,timed_endpoints,12698
-rob_slice_g1000,wire_length_um,184187
+rob_slice_g1000,timed_endpoints,12778
+rob_slice_g1000,wire_length_um,184319
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -64,19 +64,19 @@ rob_top,bench_head_latency_cycles,8
 rob_top,bench_one_slice_accept_per_cycle,1
 rob_top,bench_one_slice_release_per_cycle,0.9998
 rob_top,bench_release_per_cycle,1
-rob_top,cell_area_um2,4617.76
+rob_top,cell_area_um2,4733.31
 rob_top,core_area_um2,48238.6
 rob_top,die_area_um2,48238.6
 rob_top,excepted_endpoints,452
 rob_top,exceptions,7
-rob_top,hold_slack_ns,0.007762
+rob_top,hold_slack_ns,0.009026
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,206.709
-rob_top,setup_slack_ns,0.15346
+rob_top,power_mw,207.139
+rob_top,setup_slack_ns,0.139268
 rob_top,synth_cells,16702
-rob_top,timed_endpoints,33906
-rob_top,wire_length_um,388891
+rob_top,timed_endpoints,34026
+rob_top,wire_length_um,395143
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
@@ -84,20 +84,20 @@ rob_top_eco,bench_head_latency_cycles,8
 rob_top_eco,bench_one_slice_accept_per_cycle,1
 rob_top_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_eco,bench_release_per_cycle,1
-rob_top_eco,cell_area_um2,4617.84
+rob_top_eco,cell_area_um2,4733.5
 rob_top_eco,core_area_um2,48238.6
 rob_top_eco,die_area_um2,48238.6
-rob_top_eco,eco_changed_share,3.87883e-05
+rob_top_eco,eco_changed_share,3.75672e-05
 rob_top_eco,excepted_endpoints,678
 rob_top_eco,exceptions,7
-rob_top_eco,hold_slack_ns,0.007777
+rob_top_eco,hold_slack_ns,0.009026
 rob_top_eco,max_delays_ns,1.176
 rob_top_eco,period_ns,1.176
-rob_top_eco,power_mw,206.792
-rob_top_eco,setup_slack_ns,0.021163
+rob_top_eco,power_mw,207.229
+rob_top_eco,setup_slack_ns,0.018581
 rob_top_eco,synth_cells,16702
-rob_top_eco,timed_endpoints,50859
-rob_top_eco,wire_length_um,400087
+rob_top_eco,timed_endpoints,51039
+rob_top_eco,wire_length_um,406324
 rob_top_g1000,bench_accept_per_cycle,1
 rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
@@ -105,16 +105,16 @@ rob_top_g1000,bench_head_latency_cycles,8
 rob_top_g1000,bench_one_slice_accept_per_cycle,1
 rob_top_g1000,bench_one_slice_release_per_cycle,0.9998
 rob_top_g1000,bench_release_per_cycle,1
-rob_top_g1000,cell_area_um2,4615.23
+rob_top_g1000,cell_area_um2,4813.02
 rob_top_g1000,core_area_um2,48238.6
 rob_top_g1000,die_area_um2,48238.6
 rob_top_g1000,excepted_endpoints,452
 rob_top_g1000,exceptions,7
-rob_top_g1000,hold_slack_ns,0.009636
+rob_top_g1000,hold_slack_ns,0.013509
 rob_top_g1000,max_delays_ns,1
 rob_top_g1000,period_ns,1
-rob_top_g1000,power_mw,242.25
-rob_top_g1000,setup_slack_ns,0.090191
+rob_top_g1000,power_mw,243.319
+rob_top_g1000,setup_slack_ns,0.075532
 rob_top_g1000,synth_cells,16614
-rob_top_g1000,timed_endpoints,33906
-rob_top_g1000,wire_length_um,396040
+rob_top_g1000,timed_endpoints,34026
+rob_top_g1000,wire_length_um,401979
