@@ -431,8 +431,8 @@ column names the test or run that covers each finding.
      - spare report, run R22
    * - R7-10
      - The stage's report lists the nets whose pins it changed (13 in the
-       slice probe, 11 in the top's), but the router also rewrote three
-       other nets in each probe (16 and 14 in all).
+       slice probe, 11 in the top's), but the router also rewrote
+       neighbouring nets (17 and 12 changed in all in run R23).
      - minor
      - The run record gives both counts from a comparison of the DEFs,
        and section 13.5 says that neighbours may be rerouted.

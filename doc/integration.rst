@@ -310,14 +310,23 @@ functional mode ``scan_en`` is held at 0. The chains are listed below.
 =============  ============  ==========================  ==================
 Chains         Clock         Flip-flops                  Length
 =============  ============  ==========================  ==================
-0 to 47        ``clk``       slice ``s`` on chains       231 or 232
+0 to 47        ``clk``       slice ``s`` on chains       234 or 235
                              ``12*s`` to ``12*s+11``
-48 to 67       ``clk``       top's own                   375 or 376
+48 to 67       ``clk``       top's own                   378 or 379
 68             ``ring_clk``  top's own                   220
 =============  ============  ==========================  ==================
 
 No chain is longer than 400 flip-flops or mixes the two clocks. The first
-stage of every synchronizer is not on a chain.
+stage of every synchronizer is not on a chain. From release 1.3 the
+chains on ``clk`` also hold the spare flip-flops (40 in each slice and 60
+in the top), whose D is tied low, so they shift like every other stage.
+
+Spare cells (``spare_iNN_*``, specification section 13) are placed and
+tied in every level, with their inputs on the islands' tie cells and
+their outputs open. They are dont_touch in the layout database. A flow
+that reads the hand-off netlists must keep them: removing unloaded or
+constant logic there would drop the cells that a later metal-only change
+uses.
 
 8. Register ring
 ================

@@ -1861,3 +1861,47 @@ command judges the result.
 
 13.6 Built layouts
 ------------------
+
+The levels of release 1.3 are compared with those of release 1.2 below,
+from the sign-off command in run R22 (release 1.2: R15 and R19) unless
+marked. Standard cells leave out fill, taps and decap. Power and drop rest
+on the register files' typical-only view and are estimates.
+
+=================================  ==================  ==================  ==================  ==================
+Figure                             Slice, 1.2 / 1.3    Top, 1.2 / 1.3      Grade slice,        Grade top,
+                                                                           1.2 / 1.3           1.2 / 1.3
+=================================  ==================  ==================  ==================  ==================
+standard cells                     17,432 / 17,758     25,781 / 26,619     17,657 / 17,925     26,402 / 28,145
+spares (share of cells)            0 / 280 (1.58%)     0 / 420 (1.58%)     0 / 280 (1.56%)     0 / 420 (1.49%)
+largest distance to an island      -- / 13.9 um        -- / 21.8 um        -- / 13.9 um        -- / 21.9 um
+cell area                          2,377 / 2,402 um2   4,618 / 4,733 um2   2,383 / 2,429 um2   4,615 / 4,813 um2
+utilization                        60.6% / 61.0%       71.5% / 71.7%       60.7% / 61.3%       71.5% / 71.9%
+setup at SS                        +81.7 / +99.8 ps    +153.5 / +139.3 ps  +62.8 / +41.6 ps    +90.2 / +75.5 ps
+hold at FF                         +15.1 / +11.7 ps    +7.8 / +9.0 ps      +10.1 / +12.0 ps    +9.6 / +13.5 ps
+hold buffers (final DEF)           577 / 411           1,077 / 986         471 / 415           1,319 / 2,512
+SLVT share (own check)             0.3% / 0.7%         2.7% / 2.9%         1.5% / 1.2%         8.2% / 11.0%
+longest chain                      232 / 235           376 / 379           232 / 235           376 / 379
+drop, VDD / VSS                    0.93 / 0.88% to     1.34 / 1.36% to     1.15 / 1.10% to     1.57 / 1.59% to
+                                   0.87 / 0.88%        1.34 / 1.36%        0.98 / 1.00%        1.58 / 1.59%
+power at TT                        46.75 / 46.76 mW    206.7 / 207.1 mW    54.77 / 54.90 mW    242.3 / 243.3 mW
+=================================  ==================  ==================  ==================  ==================
+
+Flat timing (own check) gives setup +90.1 ps and hold +9.5 ps in the base
+(release 1.2: +69.6 and +7.7 ps), +2.1 ps and +9.5 ps in the ECO revision
+(+11.0 and +7.7 ps) and +29.7 ps and +7.0 ps in the grade (+49.4 and
++8.9 ps). The spine's busiest cut lies at 297.5 um in the base (44.7% of
+the M2, M4 and M6 tracks, against 46.4% at 356.5 um) and at 349.5 um in the
+grade (50.7%, against 50.8% at 316.5 um).
+
+The spares themselves take 36 um2 in the slice and 54 um2 in the top, and
+raise the utilization by about 0.3 points. The rest of the changes comes
+from the layouts placed and repaired around them. The grade's slice
+keeps 21 ps less setup margin than in release 1.2, on a pick path
+(``u_pick.picked_select[112]`` to ``picked_select[146]``), whose cause was
+not traced further. The grade's top keeps 15 ps of hold margin in its
+last repair, because its flat timing had read the write skid buffer's
+port hold paths at -3.3 ps (run R22). Its final layout holds 2,512 hold
+buffers (343 of them SLVT), against 1,319 in release 1.2, and its SLVT
+share is 11.0%, within 25% and above the 5% that the grade's plan
+allowed. Every level routes with no violation, and DRC and LVS are clean
+at every level (R22).

@@ -8,7 +8,7 @@ Rodingite-ROB run table
 
 Every run of the implementation flow that decided something is listed
 below, with the commit it was made from. The first two runs were made on
-RTL that was not yet committed, and are marked with its time instead. Rows R18 to R20 are the levels of the
+RTL that was not yet committed, and are marked with its time instead. Rows R18 to R20 and the grade's rows of R22 and R24 are the levels of the
 1 GHz grade ``g1000``. R18's trial A ran on the release flow with the
 grade's constraints before its flow changes were committed (in
 ``be35d6b``), and is marked by its name. Timing is setup at SS (0.63 V,
@@ -66,6 +66,18 @@ R19    a9e7c4e      rob_top    final   +90.2      0           +9.6        0     
 R19    a9e7c4e      flat       final   +49.4      0           +8.9        --        --     --
 R20    9429a01      rob_slice  final   +62.8      0           +10.1       0         0      7,290
 R20    9429a01      rob_top    final   +90.2      0           +9.6        0         0      48,239
+R21    9362821      rob_slice  final   +99.8      0           +11.7       0         0      7,290
+R21    9362821      rob_top    final   +83.5      0           +8.9        0         0      48,239
+R21    9362821      rob_top    eco     +27.3      0           +8.9        0         0      48,239
+R22    29e3fa0      rob_slice  place   +7.3       0           --          --        --     7,290
+R22    29e3fa0      rob_top    place   +60.0      0           --          0         --     48,239
+R22    29e3fa0      rob_slice  final   +99.8      0           +11.7       0         0      7,290
+R22    29e3fa0      rob_top    final   +139.3     0           +9.0        0         0      48,239
+R22    29e3fa0      flat       final   +90.1      0           +9.5        --        --     --
+R22    29e3fa0      rob_top    eco     +18.6      0           +9.0        0         0      48,239
+R22    29e3fa0      flat       eco     +2.1       0           +9.5        --        --     --
+R23    1384980      rob_slice  probe   +72.8      0           +11.7       0         0      7,290
+R23    1384980      rob_top    probe   +139.3     0           +9.0        0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -102,3 +114,8 @@ The records are:
   register-file clock branches and the top's tap
 - ``r19_r20_release_1_2.rst``: the grade's recorded sign-off and release
   1.2, with release 1.1 against the grade and the worst paths
+- ``r21_r24_release_1_3.rst``: spare cells in every level, the repairs
+  that they needed, the recorded run and release 1.3, with release 1.2
+  against 1.3
+- ``r23_metal_probes.rst``: the metal-only stage on the two probe changes
+  and their sign-off
