@@ -8,7 +8,7 @@ Rodingite-ROB run table
 
 Every run of the implementation flow that decided something is listed
 below, with the commit it was made from. The first two runs were made on
-RTL that was not yet committed, and are marked with its time instead. Rows R18 to R20 and the grade's rows of R22 and R24 are the levels of the
+RTL that was not yet committed, and are marked with its time instead. Rows R18 to R20 and the rows of stage g1000 are the levels of the
 1 GHz grade ``g1000``. R18's trial A ran on the release flow with the
 grade's constraints before its flow changes were committed (in
 ``be35d6b``), and is marked by its name. Timing is setup at SS (0.63 V,
@@ -76,8 +76,17 @@ R22    29e3fa0      rob_top    final   +139.3     0           +9.0        0     
 R22    29e3fa0      flat       final   +90.1      0           +9.5        --        --     --
 R22    29e3fa0      rob_top    eco     +18.6      0           +9.0        0         0      48,239
 R22    29e3fa0      flat       eco     +2.1       0           +9.5        --        --     --
+R22    e782ad2      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
+R22    e782ad2      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
+R22    e782ad2      flat       g1000   +29.7      0           +7.0        --        --     --
 R23    1384980      rob_slice  probe   +72.8      0           +11.7       0         0      7,290
 R23    1384980      rob_top    probe   +139.3     0           +9.0        0         0      48,239
+R24    f65af89      rob_slice  final   +99.8      0           +11.7       0         0      7,290
+R24    f65af89      rob_top    final   +139.3     0           +9.0        0         0      48,239
+R24    f65af89      rob_top    eco     +18.6      0           +9.0        0         0      48,239
+R24    f65af89      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
+R24    f65af89      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
+R24    f65af89      flat       g1000   +29.7      0           +7.0        --        --     --
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

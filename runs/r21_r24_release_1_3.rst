@@ -203,9 +203,31 @@ with the islands outlined in magenta.
 ====================
 
 R24 is one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
-``f65af89``, followed by ``make handoff``. It is release 1.3.
+``f65af89`` (73 minutes), followed by ``make handoff`` (34 s). It is
+release 1.3. Every level of both revisions and of the grade is signed
+off under the release bars:
 
-R24 was running when this record was written.
+::
+
+  SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rob_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS rob_slice_g1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rob_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed: scan 81 of 81 chains and four-state 6 of 6 on
+each of the base, the ECO revision and the grade, targets 39 of 39 and
+floorplan 41 of 41 on the base and the grade, ECO checks 13 of 13, the
+ECO equivalence, the mutant proof, flat timing on all three, the spare
+report on all six levels, and 72 comparisons of written hand-off
+constraints with their sources (block-level and flat, each with a
+largest difference of 0.000 ps). The final DEFs of every level are byte
+for byte those of R22, so R24's figures are the recorded ones. ``make
+handoff`` built ``build/handoff/base``, ``eco`` and ``g1000``, each with
+the six flat-resolved constraint files of its top. ``.ci/run`` from a
+clean clone of ``a98c32f`` with an empty HOME passed in 11 minutes 11 s,
+beside R24.
 
 6. Not checked
 ==============
@@ -217,4 +239,5 @@ R24 was running when this record was written.
   margin.
 - The grade's record was written in the clone of ``29e3fa0`` after it was
   brought to ``e782ad2``, with the grade's levels laid out again there,
-  not in a fresh clone. R24 repeats every level from a clean clone.
+  not in a fresh clone. R24 repeated every level from a clean clone and
+  gave the same DEFs.
