@@ -365,6 +365,18 @@ software clears it. The clear must follow the sequence below:
 A request posted while the clear is pending may complete either way. A core
 reset clears every error state, and a clear lost to it has no effect.
 
+In revision A1 step 2 ends at the error completion of the QP with bit 28,
+``last``, set (interface datasheet, section 4.3). Software that stopped
+posting at the first error completion then writes the clear at once. A
+request posted within a few cycles of the fault may still follow that
+completion with its own, also with ``last`` set. The clear then either
+finds the QP busy, and ``CLEAR_IGNORED`` rises, or meets the late request's
+append, and the QP returns to error with that request's completion. In
+both cases a completion of the QP arrives after the clear, or the counter
+rose, and software repeats the sequence from step 2. Software that reads
+``ID`` as 0x524F_4201 has revision A0, in which bit 28 is zero, and keeps
+to the sequence above without it.
+
 11. Hand-off views
 ==================
 

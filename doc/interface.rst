@@ -144,7 +144,10 @@ Bits         Field     Use
 [27:26]      status    1: this request's translation failed;
                        2: flushed, because an earlier request of the QP
                        failed or the QP is in error
-[31:28]      --        zero
+[28]         last      revision A0: zero. Revision A1: 1 when no later
+                       request of the QP was appended to this request's
+                       chain at its release in the slice (section 4.3)
+[31:29]      --        zero
 [63:32]      length    from the work request
 ===========  ========  =====================================================
 
@@ -197,6 +200,16 @@ slice. A clear of a QP that still holds requests is ignored and counted in
 every error completion of the QP and before it posts new work requests to
 it. A work request of that QP accepted while the clear is pending may leave
 either way.
+
+In revision A1 the error completion's bit 28, ``last``, is 1 when no later
+request of the QP had been appended to the request's chain when the
+request was released in its slice. With the release picked in core cycle
+p, a later request of the QP whose transfer at the work request port came
+in cycle p-6 or earlier, and which did not wait in the input for a
+credit, always gives its predecessor ``last`` = 0. One transferred in
+cycles p-5 to p, or later, may follow a completion with ``last`` = 1, with
+an error completion of its own. A wait for a credit widens that window by
+its length. In revision A0 bit 28 is zero.
 
 4.4 Responses that are not expected
 -----------------------------------
@@ -276,7 +289,8 @@ returns a copy that is at most 64 ``ring_clk`` cycles old.
 =======  =================  ====  =======================================
 Address  Name               Type  Content
 =======  =================  ====  =======================================
-0x00     ``ID``             RO    0x524F_4201
+0x00     ``ID``             RO    revision A0: 0x524F_4201;
+                                  revision A1: 0x524F_4202
 0x01     ``STATUS``         RO    bit 0: core ready (out of reset and
                                   initialized); bit 1: a clear is pending
 0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is cleared
@@ -366,7 +380,9 @@ Port                    Dir    Width  Use
 ``rel_faulted``         out    1      status 1 rather than 2
 ``rel_flow``            out    8      flow of the release
 ``rel_age``             out    16     clamped acceptance stamp
-``rel_addr``            out    64     translated address
+``rel_addr``            out    64     translated address; in an error
+                                      release of revision A1, bit 0 is
+                                      ``last`` and [63:1] are unused
 ``rel_fields``          out    64     the entry's fields, as allocated
 ``rel_credit``          in     1      one slot freed in the top's buffer
 ``err_credit``          in     1      one slot freed in the top's error queue

@@ -1905,3 +1905,166 @@ buffers (343 of them SLVT), against 1,319 in release 1.2, and its SLVT
 share is 11.0%, within 25% and above the 5% that the grade's plan
 allowed. Every level routes with no violation, and DRC and LVS are clean
 at every level (R22).
+
+14. Revision A1
+===============
+
+Release 1.3 is revision A0, the block as taped out. Revision A1 is its
+first functional change, made in the metal and via masks alone on A0's
+routed ``rob_slice`` and ``rob_top``, and released as 1.4. Its levels are
+``rob_slice_a1`` and ``rob_top_a1``, built by the metal-only stage of
+section 13.5 and signed off under the base's limits. The ECO revision and
+the 1 GHz grade keep A0's function.
+
+14.1 Function
+-------------
+
+A QP in error completes every later request as an error completion, and
+software may clear its error state only once it holds every one of them
+(interface datasheet, section 4.3). In A0 nothing at the ports tells
+software when that is, so an early clear is ignored and counted, and
+software must try again. A1 marks the completion after which, as far as
+the slice can tell, no request of the QP is left:
+
+=========  =====================  ============================================
+Revision   ``ID``                 Error completion bit 28
+=========  =====================  ============================================
+A0         0x524F_4201            zero
+A1         0x524F_4202            ``last``: 1 when no later request of the QP
+                                  was appended to the request's chain at its
+                                  release in the slice
+=========  =====================  ============================================
+
+Bits [31:29] of the error completion stay zero, and DMA read requests do
+not change.
+
+``last`` is the walk's empty case of section 5.4. At the walk that follows
+the request's pick, the slice either finds the request linked to a
+successor, which then becomes the flow's head, or marks the flow empty.
+A later request of the QP that reaches the append stage in the pick cycle
+or earlier has set the linked bit by the walk, so its predecessor leaves
+with ``last`` = 0.
+A later request that reaches the append stage in the cycle after the pick
+meets the walk as the race of review row DR-2: it becomes a head at once,
+and the walk of its predecessor does not see it, so that predecessor
+leaves with ``last`` = 1 and the later request leaves after it with its
+own completion. A request that arrives later still appends to an empty
+flow.
+
+The window follows from the allocation pipeline. With the pick in cycle
+p, a request reaches the append stage in its slice's cycle 2 (section
+5.1), two cycles after its allocation reaches the slice pins, and that is
+three cycles after dispatch accepts it (section 6.2), which is one cycle
+after its transfer at ``wr_valid`` and ``wr_ready`` when no credit is
+short. The table below gives the outcome by the cycle of the later
+request's transfer at the work request port.
+
+======================================  ==========================================
+Transfer of the later request           Completion of its predecessor
+======================================  ==========================================
+cycle p-6 or earlier, no wait           ``last`` = 0
+cycles p-5 to p (six cycles)            ``last`` = 1, and the later request
+                                        follows with its own completion
+after the pick                          ``last`` = 1, and the later request
+                                        follows with its own completion
+======================================  ==========================================
+
+A request that waits in the work request skid buffer for an entry or
+translation credit reaches its slice later by the length of the wait, so
+the window grows by that wait. At the slice pins the rule is exact: with
+``rel_valid`` and ``rel_error`` high in cycle r (r = p+2), ``last`` is 1
+exactly when every allocation of the flow presented at ``alloc_valid`` in
+cycle r-4 or earlier has been released by cycle r. The testbench checks
+``last`` by this rule in both directions.
+
+Software that posts nothing more to the QP writes ``FLOW_CLEAR`` after the
+completion with ``last`` set. Should a request posted shortly before the
+fault still be on its way, it follows with its own completion, also with
+``last`` set, and the clear is ignored and counted (or, when the clear
+meets its append, applied while the new request is flushed and the QP
+returns to error, section 5.6). The integration notes give the sequence.
+
+14.2 Where the change lands
+---------------------------
+
+The change reuses nets that the routed levels already carry. It adds no
+pin, no clock cell and no macro, and changes no register's clock.
+
+=========  =========================  ==================================================
+Level      Place                      Change
+=========  =========================  ==================================================
+slice      release register           ``rel_addr[0]`` loads the walk's empty case
+                                      (``walk_empty``) in place of address bit 0 when
+                                      the release is an error release
+top        release arbiter            error record bit 28 is the winning head's
+                                      ``rel_addr[0]``
+top        error queue                one bit per entry (8), on ``clk``, loaded with its
+                                      entry and read by the read pointer
+top        error output buffer        one bit in each of its two entries, on ``clk``
+top        ring node                  ``ID`` reply data bits 0 and 1
+=========  =========================  ==================================================
+
+An error completion carries no address, since a faulted request has none
+and a flushed one is not sent to memory, so ``rel_addr`` is free in an
+error release and the slice pins stay as they are. A DMA release carries
+its address bit unchanged, because the multiplexer selects the empty case
+only with ``rel_error``. The release register is the one that already
+loads in the walk cycle, from the clock gate enabled by the pick, so the
+slice takes no new flip-flop. In the top the error record's bit 28 is the
+same net as the DMA record's bit 0, since both take the winning head's
+address bit.
+
+The error queue's entries and the error output buffer's data registers
+sit behind clock gates, one per entry. A spare flip-flop is a sink of the
+ungated ``clk``, so each new bit holds its value by a multiplexer from its
+own output, selected by the entry's load enable, the net that drives the
+entry's clock gate. The queue's read multiplexer for the new bit is built
+from spare gates and selected by the existing read pointer. The new bits
+have no reset. An entry's bit is read only after its entry was written,
+and the bit of an empty queue or buffer never reaches ``err_data`` while
+``err_valid`` is high.
+
+``ID`` is constant logic of the ring node's reply multiplexer, so A1
+changes the two gates that give bits 0 and 1 of a read of address 0x00.
+
+14.3 Spares, timing and layers
+------------------------------
+
+The change takes 10 spare flip-flops in the top, from the islands nearest
+the release arbiter at the east end of the spine, and none in the slice.
+The logic is a two-input multiplexer in the slice, and in the top ten
+hold multiplexers, an eight-to-one read multiplexer, the buffer's
+two-to-one input multiplexer and the ``ID`` bits. Section 14.5 lists the
+spares used by type and island as built.
+
+Every new path starts and ends at a register of ``clk`` in one level. The
+slice's new path runs from ``picked_entry_q`` through the linked-bit
+lookup and the new multiplexer into ``rel_addr[0]``, beside the existing
+path from the descriptor read. The top's new paths run from the release
+buffers' heads through the arbiter's record multiplexer to the queue bits,
+and from those to the buffer bits. A spare flip-flop's own hold loop and
+a path from a spare flip-flop to its neighbour in the same island are the
+shortest paths, so the stage times hold at FF on every changed path and
+puts island buffers in as delay where one is short (review row R7-2).
+
+The stage routes new wires on the layers below the top two (M1 to M4 in
+the slice, M1 to M5 in the top). A net that gains or loses a pin keeps
+its wires on the top two layers, and a source net is tapped, among the
+nets that carry its value, at the copy nearest to its load that has no
+wire on those layers (R7-6). The frozen check of each A1 level holds the
+top two routing layers and their vias against A0's final layout, in
+addition to the base layers, the clock tree, the pins and the outline.
+Section 14.5 gives the layers that the change touched as built.
+
+14.4 Verification
+-----------------
+
+A1's RTL is A0's with changed copies of the files that the change
+touches (``rtl/a1``), and A0's files stay as frozen. The testbench models
+both revisions, chosen per level by the run argument ``+revision=a1``,
+which the design descriptions of the A1 levels set. Every check of A0
+stands in both revisions. A1 adds the check of ``last`` by the rule of
+section 14.1 in both directions, the check of ``ID`` and a directed test
+of the software sequence (``+test=last_clear``). Equivalence is proved
+between each A1 level's final netlist and the synthesis of A1's RTL, and
+the sign-off command runs the testbench on both.
