@@ -35,10 +35,10 @@
       "rtl/top/rob_alloc_broadcast.sv",
       "rtl/top/rob_core_link.sv",
       "rtl/top/rob_dispatch.sv",
-      "rtl/a1/rob_error_queue.sv",
+      "rtl/top/rob_error_queue.sv",
       "rtl/top/rob_event_counters.sv",
       "rtl/top/rob_fifo.sv",
-      "rtl/a1/rob_output_buffer.sv",
+      "rtl/top/rob_output_buffer.sv",
       "rtl/a1/rob_release_arbiter.sv",
       "rtl/top/rob_release_buffer.sv",
       "rtl/top/rob_ring_node.sv",

@@ -238,9 +238,8 @@ module rob_release_arbiter
 
   // Error queue and output buffer
   rob_error_queue #(
-    .WIDTH    (ERR_WIDTH),
-    .DEPTH    (ERR_SLOTS),
-    .LAST_BIT (ERR_LAST_BIT)
+    .WIDTH (ERR_WIDTH),
+    .DEPTH (ERR_SLOTS)
   ) u_err_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -259,8 +258,7 @@ module rob_release_arbiter
   rob_output_buffer #(
     .WIDTH       (ERR_WIDTH),
     .FIELD_LSB   (0),
-    .FIELD_WIDTH (10),
-    .LAST_BIT    (ERR_LAST_BIT)
+    .FIELD_WIDTH (10)
   ) u_err_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
