@@ -23,8 +23,10 @@ R6-8. One trial layout of the grade had been built before that review.
 The plan of the spare cells and the metal-only stage (specification,
 section 13) was worked through with concrete cases on the spared layouts
 and on the two probe changes, which gave rows R7-1 to R7-12. The spared
-layouts and the probes had been built before that review. The last
-column names the test or run that covers each finding.
+layouts and the probes had been built before that review. The section on
+revision A1 (specification, section 14) was worked through with concrete
+cases against A0's routed levels before A1's layout, which gave rows R8-1
+to R8-8. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +456,78 @@ column names the test or run that covers each finding.
      - The stage stops with a plain message when the change names no
        register or narrow net to place it by.
      - none yet
+   * - R8-1
+     - A1 was written with new bits on the ungated clock in the error queue
+       and the error output buffer. A0's routed top already holds bit 28 of
+       every queue entry and of both buffer entries as registers behind
+       their clock gates, with D tied to 0. A1's synthesis then dropped
+       nine of them, and the metal-only stage stops on a register of the
+       level that the changed netlist lacks.
+     - serious
+     - A1 keeps A0's error queue and output buffer and changes only the
+       arbiter's error record bit 28. The change moves the D pins of the
+       eight queue registers from their ties to the DMA record's bit 0
+       net, and takes no spare flip-flop (specification, section 14.2).
+     - A1 stage report, equivalence of ``rob_top_a1``
+   * - R8-2
+     - The ``ID`` reply registers differ between A0 and A1 only when 17
+       input bits line up, so the stage's 4,096 random vectors miss the
+       change (about 0.03 expected hits), and A1 would be built still
+       reading 0x524F_4201.
+     - serious
+     - The stage proves every register that the vectors call unchanged
+       with the equivalence check and takes a failed proof as a change
+       (the step that row R7-3 left open).
+     - A1 stage report listing the ring node's reply registers, A1
+       bench ``ID`` check, equivalence of ``rob_top_a1``
+   * - R8-3
+     - A request of a faulted QP waits in the input skid buffer for a
+       translation credit while its predecessor leaves with ``last`` = 1.
+       A clear written after that completion is applied, and the waiting
+       request later leaves as a DMA read request behind the QP's error
+       completions. The same holds for a request that the NIC hands to the
+       port late.
+     - serious
+     - ``last`` confirms the count of completions that software keeps, as
+       in A0, and does not replace it (specification, section 14.1;
+       integration notes, section 10).
+     - A1 bench run ``last_clear``
+   * - R8-4
+     - The slice's change taps both descriptor banks' read data bit 0,
+       whose nets run on M5 and M6, and the stage reroutes every touched
+       net whole on any layer, so the frozen check that holds the top two
+       layers fails as the probes did in run R23.
+     - serious
+     - The stage routes new wires on the layers below the top two and
+       keeps a touched net's wires on the held layers (specification,
+       section 13.5), or the section states what A1 does not hold.
+     - frozen check of ``rob_slice_a1`` and ``rob_top_a1``
+   * - R8-5
+     - Section 14.3 relied on the stage mending short hold paths, which it
+       did not do (row R7-2 was open).
+     - minor
+     - The stage times hold at FF at every changed endpoint and inserts an
+       island buffer as delay where one is short.
+     - A1 stage report, hold at FF of both A1 levels
+   * - R8-6
+     - The interface datasheet gave ``last``'s window from the pick, which
+       no port shows, and the specification cited section 6.2 for cycle
+       counts that it did not give.
+     - minor
+     - The datasheet gives the window from the head's response transfer,
+       and section 6.2 gives the cycles from acceptance to the slice pins.
+     - A1 bench's window cases
+   * - R8-7
+     - The plan lacked the A1 build target and its place in ``make
+       signoff``, the map of used spares, the A1 hand-off, a run of the A1
+       bench on A0's RTL, and section 14.5 that section 14.3 cited.
+     - minor
+     - All added. The integration notes give the A1 hand-off and state
+       that A0's scan patterns do not apply to A1 unchanged.
+     - ``make signoff`` and ``make handoff`` of release 1.4
+   * - R8-8
+     - Section 6.2 gave the translation request queue 14 slots, but the
+       package gives ``XLT_QUEUE_DEPTH`` = 13.
+     - minor
+     - The section gives 13.
+     - testbench run backpressure

@@ -365,17 +365,18 @@ software clears it. The clear must follow the sequence below:
 A request posted while the clear is pending may complete either way. A core
 reset clears every error state, and a clear lost to it has no effect.
 
-In revision A1 step 2 ends at the error completion of the QP with bit 28,
-``last``, set (interface datasheet, section 4.3). Software that stopped
-posting at the first error completion then writes the clear at once. A
-request posted within a few cycles of the fault may still follow that
-completion with its own, also with ``last`` set. The clear then either
-finds the QP busy, and ``CLEAR_IGNORED`` rises, or meets the late request's
-append, and the QP returns to error with that request's completion. In
-both cases a completion of the QP arrives after the clear, or the counter
-rose, and software repeats the sequence from step 2. Software that reads
-``ID`` as 0x524F_4201 has revision A0, in which bit 28 is zero, and keeps
-to the sequence above without it.
+In revision A1 the error completion's bit 28, ``last``, confirms step 2
+(interface datasheet, section 4.3). The completion of the last request
+that software posted to the QP carries ``last`` set, so software that
+counts its own requests checks the count against it. ``last`` does not
+replace the count. It is set when no later request of the QP has reached
+its slice, and a request that waits in the block's input for a credit, or
+that the NIC has not yet handed to the block, has not. A clear written
+after the first completion with ``last`` set, before the count is
+complete, can be applied while such a request is on its way, and the
+request then leaves as a DMA read request behind the error completions of
+its QP. Software that reads ``ID`` as 0x524F_4201 has revision A0, in which
+bit 28 is zero.
 
 11. Hand-off views
 ==================

@@ -203,13 +203,17 @@ either way.
 
 In revision A1 the error completion's bit 28, ``last``, is 1 when no later
 request of the QP had been appended to the request's chain when the
-request was released in its slice. With the release picked in core cycle
-p, a later request of the QP whose transfer at the work request port came
-in cycle p-6 or earlier, and which did not wait in the input for a
-credit, always gives its predecessor ``last`` = 0. One transferred in
-cycles p-5 to p, or later, may follow a completion with ``last`` = 1, with
-an error completion of its own. A wait for a credit widens that window by
-its length. In revision A0 bit 28 is zero.
+request was released in its slice. Take a QP whose head request faults,
+with its translation response transferred in cycle x and nothing else in
+the block. A later request of the QP transferred at the work request port
+in cycle x-2 or earlier gives the head's completion ``last`` = 0. One
+transferred in cycles x-1 to x+4 gives it ``last`` = 1 and leaves after it
+with an error completion of its own, also with ``last`` set when nothing
+follows. With contention the head is released later and the window moves
+with it, and a request that waits in the block's input for a credit
+reaches its slice later by that wait. ``last`` = 1 thus never says that no
+request of the QP is still in the block's input or on its way to it. In
+revision A0 bit 28 is zero.
 
 4.4 Responses that are not expected
 -----------------------------------

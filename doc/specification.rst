@@ -449,9 +449,12 @@ core reset the initialization sweep of section 4.3 runs first.
 
 Dispatch holds ``ENTRIES`` entry credits per slice and a credit for the
 translation request queue (DR-5). The queue credit counts every request
-from acceptance until it leaves the 14-slot queue for the output buffer, so
+from acceptance until it leaves the 13-slot queue for the output buffer, so
 the tags in flight always find a slot. A work request is accepted only when
-both credits allow. Because requests are accepted in order, a full slice
+both credits allow. Dispatch accepts the request at the head of the input
+skid buffer one cycle after its transfer at the port at the earliest. The
+sequencer takes two cycles and the allocation broadcast one, so the
+request is at its slice's pins three cycles after acceptance. Because requests are accepted in order, a full slice
 stops acceptance at the first request for it. The acceptance count, a
 16-bit counter, is each request's age, and ``now_age`` is sent to the slices
 and the arbiter.
@@ -1977,12 +1980,21 @@ exactly when every allocation of the flow presented at ``alloc_valid`` in
 cycle r-4 or earlier has been released by cycle r. The testbench checks
 ``last`` by this rule in both directions.
 
-Software that posts nothing more to the QP writes ``FLOW_CLEAR`` after the
-completion with ``last`` set. Should a request posted shortly before the
-fault still be on its way, it follows with its own completion, also with
-``last`` set, and the clear is ignored and counted (or, when the clear
-meets its append, applied while the new request is flushed and the QP
-returns to error, section 5.6). The integration notes give the sequence.
+At the ports the pick cannot be seen. For the faulted head of a flow,
+whose response is transferred at ``xlt_rsp_valid`` and ``xlt_rsp_ready`` in
+cycle x, the earliest pick is cycle x+4 (section 7). Without contention, a
+later request transferred in cycle x-2 or earlier gives it ``last`` = 0, and
+one transferred in cycles x-1 to x+4 gives it ``last`` = 1 and follows.
+
+``last`` = 1 therefore says only that no later request of the QP had
+reached its slice. It says nothing of a request that waits in the block's
+input for a credit, or that software posted and the NIC has not yet handed
+to the work request port. Software still counts the completions of the
+requests that it posted, as in revision A0, and ``last`` confirms that the
+count is complete. A clear written before the count is complete can be
+applied while a request of the QP is still on its way, and that request
+then leaves as a DMA read request behind the error completions of its QP
+(review row R8-3). The integration notes give the sequence.
 
 14.2 Where the change lands
 ---------------------------
@@ -1998,9 +2010,8 @@ slice      release register           ``rel_addr[0]`` loads the walk's empty cas
                                       the release is an error release
 top        release arbiter            error record bit 28 is the winning head's
                                       ``rel_addr[0]``
-top        error queue                one bit per entry (8), on ``clk``, loaded with its
-                                      entry and read by the read pointer
-top        error output buffer        one bit in each of its two entries, on ``clk``
+top        error queue                bit 28 of each of the 8 entries loads the error
+                                      record's bit 28 in place of a tie to 0
 top        ring node                  ``ID`` reply data bits 0 and 1
 =========  =========================  ==================================================
 
@@ -2014,15 +2025,17 @@ slice takes no new flip-flop. In the top the error record's bit 28 is the
 same net as the DMA record's bit 0, since both take the winning head's
 address bit.
 
-The error queue's entries and the error output buffer's data registers
-sit behind clock gates, one per entry. A spare flip-flop is a sink of the
-ungated ``clk``, so each new bit holds its value by a multiplexer from its
-own output, selected by the entry's load enable, the net that drives the
-entry's clock gate. The queue's read multiplexer for the new bit is built
-from spare gates and selected by the existing read pointer. The new bits
-have no reset. An entry's bit is read only after its entry was written,
-and the bit of an empty queue or buffer never reaches ``err_data`` while
-``err_valid`` is high.
+The architecture plan expected the error queue's and the error output
+buffer's new bit to need new registers on the ungated clock, taken from
+spare flip-flops and held by multiplexers. A0's routed top already holds
+them. Synthesis keeps registers whose input is constant, so bit 28 of
+each error queue entry and of both entries of the error output buffer is
+a register behind its entry's clock gate, with D tied to 0, and the
+queue's read multiplexer and the buffer's path to ``err_data[28]`` are
+built. A1 therefore only moves the D pins of the eight queue registers
+from their tie cells to the error record's bit 28 (review row R8-1).
+Separate bits on the ungated clock would have removed nine of the level's
+registers, which a metal-only change cannot do.
 
 ``ID`` is constant logic of the ring node's reply multiplexer, so A1
 changes the two gates that give bits 0 and 1 of a read of address 0x00.
@@ -2030,22 +2043,23 @@ changes the two gates that give bits 0 and 1 of a read of address 0x00.
 14.3 Spares, timing and layers
 ------------------------------
 
-The change takes 10 spare flip-flops in the top, from the islands nearest
-the release arbiter at the east end of the spine, and none in the slice.
-The logic is a two-input multiplexer in the slice, and in the top ten
-hold multiplexers, an eight-to-one read multiplexer, the buffer's
-two-to-one input multiplexer and the ``ID`` bits. Section 14.5 lists the
-spares used by type and island as built.
+The change takes no spare flip-flop at either level. In the slice it is a
+two-input multiplexer of spare gates in front of ``rel_addr[0]``. In the top
+the eight queue registers need no gate, only a net from the DMA record's
+bit 0, and the ``ID`` bits take a few gates in front of the ring node's
+reply registers. Section 14.5 lists the spares used by type and island as
+built.
 
-Every new path starts and ends at a register of ``clk`` in one level. The
-slice's new path runs from ``picked_entry_q`` through the linked-bit
+Every new path starts and ends at a register of one clock in one level.
+The slice's new path runs from ``picked_entry_q`` through the linked-bit
 lookup and the new multiplexer into ``rel_addr[0]``, beside the existing
 path from the descriptor read. The top's new paths run from the release
-buffers' heads through the arbiter's record multiplexer to the queue bits,
-and from those to the buffer bits. A spare flip-flop's own hold loop and
-a path from a spare flip-flop to its neighbour in the same island are the
-shortest paths, so the stage times hold at FF on every changed path and
-puts island buffers in as delay where one is short (review row R7-2).
+buffers' heads through the arbiter's record multiplexer to the queue
+registers, about 60 um east of the DMA output buffer that the net already
+feeds. The shortest new path is the slice's select from
+``picked_error_q`` through two spare gates into ``rel_addr[0]``. The stage
+times hold at FF on every changed endpoint and puts an island buffer in as
+delay where one is short (review row R7-2).
 
 The stage routes new wires on the layers below the top two (M1 to M4 in
 the slice, M1 to M5 in the top). A net that gains or loses a pin keeps
@@ -2060,11 +2074,13 @@ Section 14.5 gives the layers that the change touched as built.
 -----------------
 
 A1's RTL is A0's with changed copies of the files that the change
-touches (``rtl/a1``), and A0's files stay as frozen. The testbench models
+touches (``rtl/a1``: the package, the slice and its release register, and
+the release arbiter), and A0's files stay as frozen. The testbench models
 both revisions, chosen per level by the run argument ``+revision=a1``,
 which the design descriptions of the A1 levels set. Every check of A0
 stands in both revisions. A1 adds the check of ``last`` by the rule of
 section 14.1 in both directions, the check of ``ID`` and a directed test
-of the software sequence (``+test=last_clear``). Equivalence is proved
+of the software sequence (``+test=last_clear``). The A1 runs fail on A0's
+RTL, since bit 28 stays zero and ``ID`` reads 0x524F_4201 there. Equivalence is proved
 between each A1 level's final netlist and the synthesis of A1's RTL, and
 the sign-off command runs the testbench on both.
