@@ -201,6 +201,7 @@ $(TOP_DIR)/reports/routed.png: $(TOP_DIR)/final.def flow/common/picture.tcl
 # parasitics under its own instance, at each corner in each mode.
 FLAT_DIR       ?= $(BUILD_DIR)/flat_timing
 FLAT_TOP_DIR   ?= $(TOP_DIR)
+FLAT_SLICE_DIR ?= $(SLICE_DIR)
 FLAT_SDC       ?= constraints/rob_top
 FLAT_CORNERS   ?= ss ff
 FLAT_MODES     ?= func shift
@@ -217,13 +218,13 @@ define write_flat_spef
 	  || { tail -20 $(FLAT_DIR)/logs/$(1)_spef.log; rm -f $@; exit 1; }
 endef
 
-$(FLAT_DIR)/rob_slice.spef: $(SLICE_DIR)/final.odb scripts/write_spef.tcl
+$(FLAT_DIR)/rob_slice.spef: $(FLAT_SLICE_DIR)/final.odb scripts/write_spef.tcl
 	$(call write_flat_spef,rob_slice)
 
 $(FLAT_DIR)/rob_top.spef: $(FLAT_TOP_DIR)/final.odb scripts/write_spef.tcl
 	$(call write_flat_spef,rob_top)
 
-FLAT_INPUTS = $(SLICE_DIR)/final.v $(FLAT_TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
+FLAT_INPUTS = $(FLAT_SLICE_DIR)/final.v $(FLAT_TOP_DIR)/final.v $(FLAT_DIR)/rob_slice.spef $(FLAT_DIR)/rob_top.spef
 
 $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_design.tcl constraints/rob_top.sdc $(FLAT_SDC).func.sdc $(FLAT_SDC).shift.sdc
 	@echo "flat timing: $*"
@@ -231,7 +232,7 @@ $(FLAT_DIR)/%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_design.tc
 	@env FLOW_HOME=$(FLOW_HOME) DESIGN=rob_top THREADS=$(LATE_THREADS) \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  MODE_SDC=$(abspath $(FLAT_SDC).$(word 1,$(subst _, ,$*)).sdc) \
-	  NETLISTS="$(abspath $(SLICE_DIR)/final.v) $(abspath $(FLAT_TOP_DIR)/final.v)" \
+	  NETLISTS="$(abspath $(FLAT_SLICE_DIR)/final.v) $(abspath $(FLAT_TOP_DIR)/final.v)" \
 	  TOP_SPEF=$(abspath $(FLAT_DIR)/rob_top.spef) \
 	  BLOCK_SPEFS="$(foreach slice,$(FLAT_SLICES),$(slice) $(abspath $(FLAT_DIR)/rob_slice.spef))" \
 	  REPORT=$(abspath $@).partial \

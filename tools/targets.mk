@@ -7,6 +7,10 @@ TARGETS_TOOL   ?= openroad
 TARGETS_PLACED ?=
 TARGETS_STAGE  := $(if $(TARGETS_PLACED),3_place,final)
 TARGETS_FLAGS  := $(if $(TARGETS_PLACED),--placed)
+TARGETS_SLICE_DIR   ?= $(SLICE_DIR)
+TARGETS_TOP_DIR     ?= $(TOP_DIR)
+TARGETS_BLOCK_VIEWS ?= $(SLICE_DIR)/views/rob_slice
+TARGETS_ARGS        ?=
 
 .PHONY: check-targets
 
@@ -25,7 +29,7 @@ endef
 
 check-targets:
 	@mkdir -p $(TARGETS_DIR)/logs
-	$(call targets_clocks,rob_slice,$(SLICE_DIR),$(SLICE_SDC:.sdc=.func.sdc))
-	$(call targets_clocks,rob_top,$(TOP_DIR),$(TOP_SDC:.sdc=.func.sdc),\
-	  BLOCK_LEFS=$(abspath $(SLICE_LEF)) BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice))
-	@$(PYTHON_EXE) scripts/check_targets.py --build $(BUILD_DIR) --clock-reports $(TARGETS_DIR) $(TARGETS_FLAGS)
+	$(call targets_clocks,rob_slice,$(TARGETS_SLICE_DIR),$(SLICE_SDC:.sdc=.func.sdc))
+	$(call targets_clocks,rob_top,$(TARGETS_TOP_DIR),$(TOP_SDC:.sdc=.func.sdc),\
+	  BLOCK_LEFS=$(abspath $(SLICE_LEF)) BLOCK_VIEWS=$(abspath $(TARGETS_BLOCK_VIEWS)))
+	@$(PYTHON_EXE) scripts/check_targets.py --build $(BUILD_DIR) --clock-reports $(TARGETS_DIR) $(TARGETS_FLAGS) $(TARGETS_ARGS)
