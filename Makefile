@@ -36,6 +36,7 @@ include tools/checks.mk
 -include tools/targets.mk
 -include tools/eco.mk
 -include tools/metal.mk
+-include tools/a1.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
@@ -94,8 +95,8 @@ signoff-early: synth
 
 # Whole sign-off, slice first, since the top reads its report, then the
 # project's own checks of what the sign-off command does not measure. The
-# ECO revision follows the base. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# ECO revision and revision A1 follow the base, A1 built from the base's
+# routed levels. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top.toml $(SIGNOFF_ARGS)
@@ -109,6 +110,10 @@ signoff: synth slice-final top-final
 	$(MAKE) check-spares CHECK_DIR=build/checks_eco SPARE_SLICE_DEF=build/rob_slice_eco/final.def SPARE_TOP_DEF=build/rob_top_eco/final.def
 	$(MAKE) check-eco equiv-eco
 	$(MAKE) check-handoff-sdc
+	$(MAKE) a1
+	signoff run signoff/rob_slice_a1.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top_a1.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-a1
 	$(MAKE) GRADE=g1000 signoff-grade
 
 # A speed grade's two levels and its own checks, run with GRADE set. The
@@ -178,7 +183,7 @@ doc/images/rob_top_g1000_routed.png: build/g1000/rob_top/reports/routed.png
 
 .PHONY: handoff-grade
 
-handoff: handoff-grade
+handoff: handoff-grade handoff-a1
 
 handoff-grade:
 	$(MAKE) GRADE=g1000 handoff-base
