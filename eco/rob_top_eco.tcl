@@ -197,12 +197,46 @@ save_stage eco_2_pin_nets
 # Stage 3: timing repair on data cells
 # --------------------------------------------------------------------------
 
-# The last pass of setup repair can change the clock tree, so it is left
-# out. Hold repair pads only the ends that miss its margin, as in the base
-# route: without that it padded 900 ends that met hold narrowly.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# Each translation output is still driven by the buffer that the base
+# placed next to its north pin, which now drives 60 to 120 um of wire to
+# the east edge. A BUFx2 took about 130 ps there with its wire, so every
+# such driver is made a BUFx6f in place. Port buffers among them stay
+# kept.
+set far_driver    [expr {round(40.0 * $dbu)}]
+set strong_driver [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set resized_drivers 0
+foreach name $translation_pins {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] != "OUTPUT"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  foreach term [[$bterm getNet] getITerms] {
+    set driver [$term getInst]
+    set box    [$driver getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] && $distance > $far_driver} {
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster $strong_driver
+      $driver setDoNotTouch $kept
+      incr resized_drivers
+    }
+  }
+}
+puts "eco: $resized_drivers translation output drivers made [$strong_driver getName]"
+
+# Setup is repaired to 30 ps, not 5. Flat timing takes the port budgets'
+# reference register from both levels and read the translation ports up
+# to 5 ps worse than this script does, and rerouted neighbours moved them
+# by up to 7 ps. The last pass of setup repair can change the clock tree,
+# so it is left out. Hold repair pads only the ends that miss its margin,
+# as in the base route: without that it padded 900 ends that met hold
+# narrowly.
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # Added, resized and moved cells are legalized while every other cell is
