@@ -87,6 +87,8 @@ R24    f65af89      rob_top    eco     +18.6      0           +9.0        0     
 R24    f65af89      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
 R24    f65af89      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
 R24    f65af89      flat       g1000   +29.7      0           +7.0        --        --     --
+R25    e08a120      rob_top    eco     +30.2      0           +9.0        0         --     48,239
+R25    e08a120      flat       eco     +39.4      0           +9.5        --        --     --
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -128,3 +130,6 @@ The records are:
   against 1.3
 - ``r23_metal_probes.rst``: the metal-only stage on the two probe changes
   and their sign-off
+- ``r25_eco_flat_margin.rst``: the ECO revision's flat setup margin traced
+  to the translation output drivers left by the north edge, and the
+  script's fix
