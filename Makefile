@@ -47,7 +47,7 @@ synth: synth-slice synth-top
 model:
 	protocol/run_models.sh
 
-sim: sim-rtl sim-verilator
+sim: sim-rtl sim-verilator sim-rtl-a1 sim-verilator-a1
 
 # The next table's mask bit 41 is never read back, so its mutant is proved
 # equivalent instead of caught by a test

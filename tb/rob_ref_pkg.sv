@@ -16,6 +16,8 @@ package rob_ref_pkg;
   localparam int ENTRIES = 256;
   localparam int TAGS    = SLICES * ENTRIES;
   localparam int FLOWS_PER_SLICE = QPS / SLICES;
+  localparam int WINDOW_FIRST    = -12;
+  localparam int WINDOW_SPAN     = 16;
 
   localparam bit [7:0]  ADDR_ID            = 8'h00;
   localparam bit [7:0]  ADDR_STATUS        = 8'h01;
@@ -24,6 +26,7 @@ package rob_ref_pkg;
   localparam bit [7:0]  ADDR_CLEAR_IGNORED = 8'h04;
   localparam bit [7:0]  ADDR_FAULTS        = 8'h05;
   localparam bit [31:0] ID_VALUE           = 32'h524F_4201;
+  localparam bit [31:0] ID_VALUE_A1        = 32'h524F_4202;
 
   localparam int CNT_RSP_DROPPED   = 0;
   localparam int CNT_CLEAR_IGNORED = 1;
@@ -33,6 +36,36 @@ package rob_ref_pkg;
   localparam bit [1:0] FRAME_DONE    = 2'd1;
   localparam bit [1:0] FRAME_RETRY   = 2'd2;
   localparam bit [1:0] FRAME_NO_REG  = 2'd3;
+
+  // ========================================================================
+  // Revision and slice pin watch
+  // ========================================================================
+
+  // Revision A1 adds the last bit of error completions and a new ID
+  bit revision_a1 = 1'b0;
+
+  function automatic string signed_text(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic bit [31:0] id_value();
+    return revision_a1 ? ID_VALUE_A1 : ID_VALUE;
+  endfunction
+
+  // Filled by the slice pin watch where a run binds it, in per-QP order
+  typedef struct {
+    longint release_cycle;
+    bit     last;
+  } slice_release_t;
+
+  typedef struct {
+    bit [9:0] qp;
+    longint   alloc_cycle;
+  } slice_alloc_t;
+
+  bit             watch_on = 1'b0;
+  slice_release_t watch_releases [QPS][$];
+  slice_alloc_t   watch_allocs [$];
 
   // ========================================================================
   // Random numbers
@@ -130,6 +163,10 @@ package rob_ref_pkg;
 
     bit          issued;
     bit [9:0]    tag;
+    longint      issue_cycle;
+    longint      alloc_cycle;
+    longint      prior_pick;
+    bit          prior_last;
 
     bit          responded;
     bit          fault;
@@ -155,6 +192,10 @@ package rob_ref_pkg;
       accept_cycle   = 0;
       issued         = 1'b0;
       tag            = '0;
+      issue_cycle    = 0;
+      alloc_cycle    = -1;
+      prior_pick     = -1;
+      prior_last     = 1'b0;
       responded      = 1'b0;
       fault          = 1'b0;
       pa             = '0;
@@ -184,6 +225,7 @@ package rob_ref_pkg;
     bit          in_error [QPS];
     bit          clear_window [QPS];
     int unsigned accepted_qp [QPS];
+    bit          last_owed [QPS];
 
     int unsigned live_total;
     int unsigned live_slice [SLICES];
@@ -205,6 +247,12 @@ package rob_ref_pkg;
     longint      released_err;
     longint      released_fault;
     longint      released_flush;
+    longint      last_set;
+    longint      last_clear;
+    longint      last_watched;
+    longint      window_none [WINDOW_SPAN][2];
+    longint      window_waited [2];
+    longint      window_longest;
 
     function new();
       for (int q = 0; q < QPS; q++) begin
@@ -212,6 +260,7 @@ package rob_ref_pkg;
         in_error[q]     = 1'b0;
         clear_window[q] = 1'b0;
         accepted_qp[q]  = 0;
+        last_owed[q]    = 1'b0;
       end
       for (int t = 0; t < TAGS; t++) begin
         tag_owner[t] = null;
@@ -229,6 +278,14 @@ package rob_ref_pkg;
       released_err       = 0;
       released_fault     = 0;
       released_flush     = 0;
+      last_set           = 0;
+      last_clear         = 0;
+      last_watched       = 0;
+      window_longest     = 0;
+      for (int i = 0; i < WINDOW_SPAN; i++) begin
+        window_none[i] = '{0, 0};
+      end
+      window_waited = '{0, 0};
       for (int c = 0; c < 3; c++) begin
         count[c] = '0;
         record(c, 0.0);
@@ -343,6 +400,7 @@ package rob_ref_pkg;
         end
       end
       request.issued      = 1'b1;
+      request.issue_cycle = cycle;
       request.tag         = tag;
       tag_owner[tag]      = request;
       issued              = issued + 1;
@@ -469,8 +527,11 @@ package rob_ref_pkg;
 
       // Fields
       if (is_error) begin
-        if (data[31:28] != 4'd0) begin
+        if (!revision_a1 && data[31:28] != 4'd0) begin
           report_error($sformatf("error completion of %s: reserved bits %h", request.name(), data[31:28]));
+        end
+        if (revision_a1 && data[31:29] != 3'd0) begin
+          report_error($sformatf("error completion of %s: reserved bits [31:29] %h", request.name(), data[31:29]));
         end
         if (data[63:32] != request.length) begin
           report_error($sformatf("error completion of %s: length %h, expected %h", request.name(), data[63:32], request.length));
@@ -505,6 +566,128 @@ package rob_ref_pkg;
       live[qp].delete(found);
       live_total = live_total - 1;
       live_slice[qp[1:0]]--;
+
+      if (revision_a1) begin
+        last_owed[qp] = 1'b0;
+        window_tally(request);
+        if (is_error) begin
+          check_last(request, data[28], cycle);
+        end
+      end
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Revision A1: last bit of error completions
+    // ----------------------------------------------------------------------
+
+    // A translation request leaves at least five cycles after its
+    // allocation reaches the slice (tag four cycles later, then a top
+    // register), and a pick comes at least four cycles after the response.
+    // A later request issued by six cycles after the response was therefore
+    // appended at least three cycles before the pick.
+    function void check_last(rob_request request, bit last, longint cycle);
+      bit [9:0]       qp;
+      slice_release_t seen;
+      rob_request     later;
+
+      qp = request.qp;
+      if (last) begin
+        last_set++;
+      end else begin
+        last_clear++;
+      end
+
+      // Both directions at the ports
+      if (!last) begin
+        if (live[qp].size() == 0) begin
+          report_error($sformatf("error completion of %s with last 0, but no later request of the QP was accepted", request.name()));
+        end
+        last_owed[qp] = 1'b1;
+      end else if (live[qp].size() != 0) begin
+        later = live[qp][0];
+        if (later.issued && later.issue_cycle <= request.response_cycle + 6) begin
+          report_error($sformatf("error completion of %s with last 1, but %s was issued in cycle %0d, response in cycle %0d",
+                                 request.name(), later.name(), later.issue_cycle, request.response_cycle));
+        end
+      end
+
+      // Exact rule at the slice pins
+      if (!watch_on) begin
+        return;
+      end
+      if (watch_releases[qp].size() == 0) begin
+        report_error($sformatf("error completion of %s in cycle %0d was not released at its slice's pins", request.name(), cycle));
+        return;
+      end
+      seen = watch_releases[qp].pop_front();
+      last_watched++;
+      if (seen.last != last) begin
+        report_error($sformatf("error completion of %s: last %0d, the slice pins give %0d (release in cycle %0d)",
+                               request.name(), last, seen.last, seen.release_cycle));
+      end
+      if (live[qp].size() != 0) begin
+        live[qp][0].prior_pick = seen.release_cycle - 2;
+        live[qp][0].prior_last = last;
+      end
+    endfunction
+
+    // Allocations seen at the slice pins, in per-QP order
+    function void take_allocs();
+      slice_alloc_t alloc;
+      int           index;
+      while (watch_allocs.size() != 0) begin
+        alloc = watch_allocs.pop_front();
+        index = 0;
+        while (index < live[alloc.qp].size() && live[alloc.qp][index].alloc_cycle >= 0) begin
+          index++;
+        end
+        if (index < live[alloc.qp].size()) begin
+          live[alloc.qp][index].alloc_cycle = alloc.alloc_cycle;
+        end
+      end
+    endfunction
+
+    function int unsigned last_owed_count();
+      int unsigned total;
+      total = 0;
+      for (int q = 0; q < QPS; q++) begin
+        total += last_owed[q];
+      end
+      return total;
+    endfunction
+
+    // Window at the work request port: the transfer of the request that
+    // follows an error completion, against the pick of that completion
+    function void window_tally(rob_request request);
+      longint offset;
+      longint waited;
+      if (request.prior_pick < 0 || request.alloc_cycle < 0) begin
+        return;
+      end
+      offset = request.accept_cycle - request.prior_pick;
+      waited = request.alloc_cycle - request.accept_cycle - 4;
+      if (waited < 0) begin
+        report_error($sformatf("%s reached its slice %0d cycles after its transfer", request.name(), waited + 4));
+        return;
+      end
+      if (request.issue_cycle - request.alloc_cycle < 5) begin
+        report_error($sformatf("%s issued %0d cycles after its allocation at the slice", request.name(), request.issue_cycle - request.alloc_cycle));
+      end
+      if (waited != 0) begin
+        window_waited[request.prior_last]++;
+        if (waited > window_longest) begin
+          window_longest = waited;
+        end
+        return;
+      end
+      if (offset >= WINDOW_FIRST && offset < WINDOW_FIRST + WINDOW_SPAN) begin
+        window_none[offset - WINDOW_FIRST][request.prior_last]++;
+      end
+      // Without a wait the window is the six cycles up to the pick
+      if (request.prior_last != (offset >= -5)) begin
+        report_error($sformatf("%s transferred at p%s without a wait, the completion before it has last %0d",
+                               request.name(), signed_text(offset), request.prior_last));
+      end
     endfunction
 
     // Both outputs in one cycle: one QP's two releases go in sequence order
@@ -548,6 +731,8 @@ package rob_ref_pkg;
         next_seq[q]     = '0;
         in_error[q]     = 1'b0;
         clear_window[q] = 1'b0;
+        last_owed[q]    = 1'b0;
+        watch_releases[q].delete();
         for (int i = 0; i < live[q].size(); i++) begin
           live[q][i].dropped = 1'b1;
         end
@@ -557,6 +742,7 @@ package rob_ref_pkg;
         issue_queue[i].dropped = 1'b1;
       end
       issue_queue.delete();
+      watch_allocs.delete();
       for (int t = 0; t < TAGS; t++) begin
         tag_owner[t] = null;
       end
@@ -704,7 +890,7 @@ package rob_ref_pkg;
       end
       case (address)
         ADDR_ID: begin
-          if (data_out != ID_VALUE) begin
+          if (data_out != id_value()) begin
             return $sformatf("ID read %h", data_out);
           end
         end

@@ -15,6 +15,7 @@ module rob_tb;
   real         period_ns   = 1.176;
   real         ring_period = 5.0;
   string       test_name   = "workload";
+  string       revision    = "a0";
   int unsigned seed        = 1;
   int unsigned age_count   = 34000;
   bit          wrap_run    = 1'b1;
@@ -180,6 +181,8 @@ module rob_tb;
   longint      trace_rise [$];
   bit          background_on      = 1'b0;
   int unsigned age_pairs          = 0;
+  bit          err_trace_on       = 1'b0;
+  bit [63:0]   err_trace [$];
 
   // Ring state
   longint          ring_cycle        = 0;
@@ -618,6 +621,9 @@ module rob_tb;
     dma_valid_seen = (dma_valid === 1'b1);
 
     // Scoreboard
+    if (watch_on) begin
+      model.take_allocs();
+    end
     if (wr_fire) begin
       request      = model.accept(wr_data, cycle);
       accept_count = accept_count + 1;
@@ -653,6 +659,9 @@ module rob_tb;
         trace_qp.push_back(err_data[9:0]);
         trace_seq.push_back(err_data[25:10]);
         trace_cycle.push_back(cycle);
+      end
+      if (err_trace_on && err_fire) begin
+        err_trace.push_back(err_data);
       end
     end
 
@@ -1108,6 +1117,27 @@ module rob_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  task automatic last_summary();
+    if (model.last_owed_count() != 0) begin
+      report_error($sformatf("%0d QPs end on an error completion with last 0", model.last_owed_count()));
+    end
+    $display("last: %0d error completions with last 1, %0d with last 0, %0d checked against the slice pins",
+             model.last_set, model.last_clear, model.last_watched);
+    for (int i = 0; i < WINDOW_SPAN; i++) begin
+      if (model.window_none[i][0] + model.window_none[i][1] != 0) begin
+        $display("last window: later request at p%s without a wait: %0d with last 0, %0d with last 1",
+                 signed_text(i + WINDOW_FIRST), model.window_none[i][0], model.window_none[i][1]);
+      end
+    end
+    if (model.window_waited[0] + model.window_waited[1] != 0) begin
+      $display("last window: %0d later requests waited for a credit (longest %0d cycles): %0d with last 0, %0d with last 1",
+               model.window_waited[0] + model.window_waited[1], model.window_longest, model.window_waited[0], model.window_waited[1]);
+    end
+    if ((test_name == "random" || test_name == "last_clear") && (model.last_set == 0 || model.last_clear == 0)) begin
+      report_error($sformatf("run %s gave %0d error completions with last 1 and %0d with last 0", test_name, model.last_set, model.last_clear));
+    end
+  endtask
+
   task automatic finish_test();
     bit [31:0] value;
     drain();
@@ -1116,6 +1146,9 @@ module rob_tb;
     wait_ring_idle();
     if (model.live_total != 0) begin
       report_error($sformatf("%0d requests never released", model.live_total));
+    end
+    if (revision_a1) begin
+      last_summary();
     end
     $display("summary: %0d accepted, %0d DMA read requests, %0d error completions (%0d status 1, %0d status 2), %0d responses, %0d core resets, %0d ring frames (%0d addressed), %0d cycles",
              model.accepted, model.released_dma, model.released_err, model.released_fault, model.released_flush,
@@ -1499,7 +1532,7 @@ module rob_tb;
     ring_access(1'b0, 8'hFF, 32'h0, command);
     ring_access(1'b1, 8'h80, 32'h0, command);
     ring_read(ADDR_ID, value);
-    if (value != ID_VALUE) begin
+    if (value != id_value()) begin
       report_error($sformatf("ID %h", value));
     end
 
@@ -2460,6 +2493,188 @@ module rob_tb;
   endtask
 
   // ========================================================================
+  // Run: clear after the last error completion (revision A1)
+  // ========================================================================
+
+  // Error completions of one QP in the trace
+  function automatic int unsigned traced_errors(bit [9:0] qp, ref bit [63:0] found [$]);
+    found.delete();
+    foreach (err_trace[i]) begin
+      if (err_trace[i][9:0] == qp) begin
+        found.push_back(err_trace[i]);
+      end
+    end
+    return found.size();
+  endfunction
+
+  // Software sequence: requests queued, fault on the head, posting stopped,
+  // completions collected up to the one with last set, then the clear
+  task automatic last_clear_sequence(bit [9:0] qp, int unsigned count);
+    rob_request  chain [$];
+    rob_request  request;
+    bit [63:0]   found [$];
+    bit [31:0]   ignored_before;
+    bit [31:0]   ignored_after;
+    int unsigned waited;
+    int unsigned misplaced;
+
+    wait_ring(80);
+    ring_read(ADDR_CLEAR_IGNORED, ignored_before);
+    hold_and_post(qp, count, chain);
+    for (int i = count - 1; i >= 1; i--) begin
+      answer(chain, i);
+    end
+    err_trace.delete();
+    err_trace_on = 1'b1;
+    answer(chain, 0, 1'b1);
+    hold_qp[qp] = 1'b0;
+
+    // Collect up to the completion with last set
+    waited   = 0;
+    misplaced = 0;
+    while (waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      if (traced_errors(qp, found) != 0 && found[found.size() - 1][28]) begin
+        break;
+      end
+    end
+    err_trace_on = 1'b0;
+    if (found.size() == 0 || !found[found.size() - 1][28]) begin
+      report_error($sformatf("QP %0d: no error completion with last set within %0d cycles", qp, waited));
+      return;
+    end
+    foreach (found[i]) begin
+      if (i >= count || found[i][25:10] != chain[i].seq || (i < count - 1 && found[i][28])) begin
+        misplaced = i + 1;
+      end
+    end
+    if (found.size() != count || misplaced != 0) begin
+      report_error($sformatf("QP %0d: last set on error completion %0d of %0d", qp, found.size(), count));
+    end
+
+    // The clear written now is taken, applied and not counted
+    ring_clear(qp, 1'b1);
+    wait_ring(80);
+    ring_read(ADDR_CLEAR_IGNORED, ignored_after);
+    if (ignored_after != ignored_before || ignored_after != model.count[CNT_CLEAR_IGNORED]) begin
+      report_error($sformatf("QP %0d: CLEAR_IGNORED read %0d before the clear and %0d after it, expected %0d",
+                             qp, ignored_before, ignored_after, model.count[CNT_CLEAR_IGNORED]));
+    end
+
+    // New work leaves as DMA read requests
+    for (int i = 1; i <= 3; i++) begin
+      fault_plan[plan_key(qp, chain[count - 1].seq + 16'(i))] = 1'b0;
+    end
+    err_trace.delete();
+    err_trace_on = 1'b1;
+    post(qp, 3);
+    wait_issued(qp, chain[count - 1].seq + 16'd3, request);
+    wait_released(request);
+    err_trace_on = 1'b0;
+    if (traced_errors(qp, found) != 0) begin
+      report_error($sformatf("QP %0d: %0d error completions after the clear", qp, found.size()));
+    end
+    $display("last clear: QP %0d, %0d error completions before the clear, CLEAR_IGNORED %0d", qp, count, ignored_after);
+  endtask
+
+  // A later request of a one-entry faulted QP, transferred at a lead from
+  // the response of the faulted one. Alone in the block the pick follows
+  // the response by four cycles, so leads from -1 on fall in the window.
+  task automatic last_window_trial(bit [9:0] qp, int offset, ref int hits [int]);
+    rob_request  chain [$];
+    rob_request  first;
+    rob_request  later;
+    bit [63:0]   found [$];
+    longint      lead;
+    bit          expect_last;
+
+    hold_and_post(qp, 1, chain);
+    first = chain[0];
+    hold_qp[qp] = 1'b0;
+    wait_cycles(20);
+    err_trace.delete();
+    err_trace_on = 1'b1;
+    if (offset < 0) begin
+      post(qp);
+      wait_cycles(-offset);
+      respond_now(first, 1'b1);
+    end else begin
+      respond_now(first, 1'b1);
+      wait_cycles(offset);
+      post(qp);
+    end
+    while (model.next_seq[qp] != first.seq + 16'd2) begin
+      @(negedge clk);
+    end
+    later = find_live(qp, first.seq + 16'd1);
+    wait_released(first);
+    wait_released(later);
+    err_trace_on = 1'b0;
+
+    lead        = later.accept_cycle - first.response_cycle;
+    expect_last = lead >= -1;
+    if (!hits.exists(int'(lead))) begin
+      hits[int'(lead)] = 0;
+    end
+    hits[int'(lead)]++;
+    if (traced_errors(qp, found) != 2) begin
+      report_error($sformatf("QP %0d: %0d error completions, expected 2", qp, found.size()));
+    end else begin
+      if (found[0][28] != expect_last) begin
+        report_error($sformatf("QP %0d: later request transferred at %s cycles from the response, first completion has last %0d",
+                               qp, signed_text(lead), found[0][28]));
+      end
+      if (!found[1][28]) begin
+        report_error($sformatf("QP %0d: second error completion has last 0", qp));
+      end
+    end
+    $display("last window: lead %s, last %0d then %0d", signed_text(lead), found.size() > 0 ? found[0][28] : 1'bx, found.size() > 1 ? found[1][28] : 1'bx);
+    ring_clear(qp, 1'b1);
+  endtask
+
+  task automatic test_last_clear();
+    int hits [int];
+    int edges [4] = '{-2, -1, 0, 4};
+
+    if (!revision_a1) begin
+      report_error("run last_clear needs +revision=a1");
+      return;
+    end
+    lat_min = 1;
+    lat_max = 1;
+
+    // Software sequence in each slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      last_clear_sequence(10'(40 + 4 * slice + slice), 3 + slice);
+    end
+
+    // Later request around the pick of a one-entry faulted QP
+    for (int offset = -8; offset <= 5; offset++) begin
+      last_window_trial(10'(600 + 4 * (offset + 8) + (offset & 3)), offset, hits);
+    end
+    foreach (edges[i]) begin
+      if (!hits.exists(edges[i])) begin
+        report_error($sformatf("no trial with the later request at lead %0d", edges[i]));
+      end
+    end
+
+    // The same sequence under random traffic of other QPs
+    gen_list.delete();
+    for (int q = 0; q < 64; q++) begin
+      gen_list.push_back(10'(128 + q));
+    end
+    fault_pct = 5;
+    lat_max   = 20;
+    start_traffic(GEN_LIST, 32'hFFFF_FFFF);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      last_clear_sequence(10'(800 + slice), 4);
+    end
+    gen_on    = 1'b0;
+    fault_pct = 0;
+  endtask
+
+  // ========================================================================
   // Run selection and watchdog
   // ========================================================================
 
@@ -2468,11 +2683,17 @@ module rob_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("age_count=%d", age_count));
+    void'($value$plusargs("revision=%s", revision));
     if ($test$plusargs("no_wrap")) begin
       wrap_run = 1'b0;
     end
     rng_seed(seed);
     $display("rob_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    if (revision == "a1") begin
+      revision_a1 = 1'b1;
+    end else if (revision != "a0") begin
+      report_error($sformatf("unknown revision %s", revision));
+    end
 
     case (test_name)
       "age":   watchdog_ns = 800000.0;
@@ -2489,6 +2710,11 @@ module rob_tb;
     rst_n = 1'b1;
     wait_core_ready();
     wait_ring_idle();
+    if (revision_a1 && watch_on) begin
+      $display("rob_tb: revision a1, last checked at the ports and at the slice pins");
+    end else if (revision_a1) begin
+      $display("rob_tb: revision a1, last checked at the ports");
+    end
 
     case (test_name)
       "workload":     test_workload();
@@ -2501,6 +2727,7 @@ module rob_tb;
       "race":         test_race();
       "fill":         test_fill();
       "random":       test_random();
+      "last_clear":   test_last_clear();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
