@@ -9,29 +9,68 @@ BENCH_RTL   := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard
 BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tb/rob_ref_pkg.sv tb/rob_tb.sv
 BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race fill random
 
-.PHONY: sim-rtl sim-verilator
+# Revision A1: A0's files with the changed copies from rtl/a1, and the
+# watch of the slice pins, which the sign-off runs leave out
+BENCH_RTL_A1   := $(foreach file,$(BENCH_RTL),$(or $(wildcard rtl/a1/$(notdir $(file))),$(file)))
+BENCH_FILES_A1 := $(BENCH_FILES) tb/rob_slice_watch.sv
+BENCH_RUNS_A1  := $(BENCH_RUNS) last_clear
+
+.PHONY: sim-rtl sim-rtl-a1 sim-verilator sim-verilator-a1
 
 # A run passes when it exits 0, prints BENCH PASS and prints no BENCH FAIL
-sim-rtl: $(BENCH_RTL) $(BENCH_FILES)
-	@mkdir -p build/sim/poppy
-	@for run in $(BENCH_RUNS); do \
-	  poppy sim --cache build/sim/poppy/cache --threads $(SIM_THREADS) --top rob_tb $(BENCH_RTL) $(BENCH_FILES) \
-	    +test=$$run +seed=1 > build/sim/poppy/$$run.log 2>&1; \
-	  status=$$?; last=`grep "^BENCH" build/sim/poppy/$$run.log | sort -u`; \
-	  echo "poppy $$run: $$last"; \
+# $(1): log folder, $(2): sources, $(3): runs, $(4): more run arguments,
+# $(5): label
+define poppy_runs
+	@mkdir -p $(1)
+	@for run in $(3); do \
+	  poppy sim --cache $(1)/cache --threads $(SIM_THREADS) --top rob_tb $(2) \
+	    +test=$$run +seed=1 $(4) > $(1)/$$run.log 2>&1; \
+	  status=$$?; last=`grep "^BENCH" $(1)/$$run.log | sort -u`; \
+	  echo "poppy $(5)$$run: $$last"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
 	done
+endef
+
+# $(1): binary, $(2): runs, $(3): more run arguments, $(4): label
+define verilator_runs
+	@for run in $(2); do \
+	  $(1) +test=$$run +seed=1 $(3) > $(dir $(1))$$run.log 2>&1; \
+	  status=$$?; last=`grep "^BENCH" $(dir $(1))$$run.log | sort -u`; \
+	  echo "verilator $(4)$$run: $$last"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done
+endef
+
+# $(1): folder, $(2): sources
+define verilator_build
+	@mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module rob_tb \
+	  --Mdir $(1)/verilator $(2) > $(1)/verilator.log 2>&1 \
+	  || { tail -20 $(1)/verilator.log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Revision A0 on A0's RTL
+# --------------------------------------------------------------------------
+
+sim-rtl: $(BENCH_RTL) $(BENCH_FILES)
+	$(call poppy_runs,build/sim/poppy,$(BENCH_RTL) $(BENCH_FILES),$(BENCH_RUNS))
 
 build/sim/verilator/Vrob_tb: $(BENCH_RTL) $(BENCH_FILES)
-	@mkdir -p build/sim
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module rob_tb \
-	  --Mdir build/sim/verilator $(BENCH_RTL) $(BENCH_FILES) > build/sim/verilator.log 2>&1 \
-	  || { tail -20 build/sim/verilator.log; exit 1; }
+	$(call verilator_build,build/sim,$(BENCH_RTL) $(BENCH_FILES))
 
 sim-verilator: build/sim/verilator/Vrob_tb
-	@for run in $(BENCH_RUNS); do \
-	  $< +test=$$run +seed=1 > build/sim/verilator/$$run.log 2>&1; \
-	  status=$$?; last=`grep "^BENCH" build/sim/verilator/$$run.log | sort -u`; \
-	  echo "verilator $$run: $$last"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
-	done
+	$(call verilator_runs,$<,$(BENCH_RUNS))
+
+# --------------------------------------------------------------------------
+# Revision A1 on A1's RTL
+# --------------------------------------------------------------------------
+
+sim-rtl-a1: $(BENCH_RTL_A1) $(BENCH_FILES_A1)
+	$(call poppy_runs,build/sim_a1/poppy,$(BENCH_RTL_A1) $(BENCH_FILES_A1),$(BENCH_RUNS_A1),+revision=a1,a1 )
+
+build/sim_a1/verilator/Vrob_tb: $(BENCH_RTL_A1) $(BENCH_FILES_A1)
+	$(call verilator_build,build/sim_a1,$(BENCH_RTL_A1) $(BENCH_FILES_A1))
+
+sim-verilator-a1: build/sim_a1/verilator/Vrob_tb
+	$(call verilator_runs,$<,$(BENCH_RUNS_A1),+revision=a1,a1 )
