@@ -130,6 +130,8 @@ signoff-grade: synth slice-final top-final
 ci: synth
 	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_slice
 	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top
+	signoff run signoff/rob_slice_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice_a1
+	signoff run signoff/rob_top_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top_a1
 	$(MAKE) slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def

@@ -1978,7 +1978,13 @@ the window grows by that wait. At the slice pins the rule is exact: with
 ``rel_valid`` and ``rel_error`` high in cycle r (r = p+2), ``last`` is 1
 exactly when every allocation of the flow presented at ``alloc_valid`` in
 cycle r-4 or earlier has been released by cycle r. The testbench checks
-``last`` by this rule in both directions.
+``last`` at the ports in every run: a completion with ``last`` = 0 must have
+a later request of its QP already accepted, and one with ``last`` = 1 must
+have none whose translation request left by six cycles after the head's
+response. The exact rule at the slice pins is checked by a watch bound to
+the slices in the runs of ``make sim``. The sign-off command's bench runs
+leave it out, because that command refuses a bench that reaches inside the
+design.
 
 At the ports the pick cannot be seen. For the faulted head of a flow,
 whose response is transferred at ``xlt_rsp_valid`` and ``xlt_rsp_ready`` in
@@ -2078,8 +2084,8 @@ touches (``rtl/a1``: the package, the slice and its release register, and
 the release arbiter), and A0's files stay as frozen. The testbench models
 both revisions, chosen per level by the run argument ``+revision=a1``,
 which the design descriptions of the A1 levels set. Every check of A0
-stands in both revisions. A1 adds the check of ``last`` by the rule of
-section 14.1 in both directions, the check of ``ID`` and a directed test
+stands in both revisions. A1 adds the checks of ``last`` of section 14.1
+in both directions, the check of ``ID`` and a directed test
 of the software sequence (``+test=last_clear``). The A1 runs fail on A0's
 RTL, since bit 28 stays zero and ``ID`` reads 0x524F_4201 there. Equivalence is proved
 between each A1 level's final netlist and the synthesis of A1's RTL, and
