@@ -1,67 +1,200 @@
 # ==========================================================================
-# metal.mk : metal-only change on spare cells, gatesyn and laypnr
+# metal.mk : metal-only changes on spare cells, gatesyn and laypnr
 # ==========================================================================
 
-# 'make metal-change PROBE=rob_slice' builds the level's probe change from
-# its RTL copies in tests/probes/rob_slice on the routed level
-PROBE          ?= rob_slice
-PROBE_RTL      ?= tests/probes/$(PROBE)
-PROBE_DIR      ?= $(BUILD_DIR)/probe/$(PROBE)
-PROBE_LEVEL    := $(BUILD_DIR)/$(PROBE)
-PROBE_SDC      := constraints/$(PROBE).sdc
-PROBE_BOX      := $(if $(filter rob_top,$(PROBE)),rob_slice)
-PROBE_LAYERS   := $(if $(filter rob_top,$(PROBE)),M2-M7,M2-M6)
-PROBE_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-PROBE_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
-                    $(firstword $(sort $(wildcard $(PROBE_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
-                    $(PROBE_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-                  $(PROBE_NLDM)/fakeregfile_128x64.lib $(PROBE_NLDM)/fakeregfile_64x64.lib \
-                  $(if $(filter rob_top,$(PROBE)),$(SLICE_DIR)/views/rob_slice_ss.lib)
-PROBE_CONES    = $(PYTHON_EXE) scripts/eco_cones.py --base $(PROBE_LEVEL)/final.v --new $(PROBE_DIR)/synth/$(PROBE).v \
-                 $(foreach lib,$(PROBE_LIBS),--liberty $(lib)) --out $(PROBE_DIR)/change
-PROBE_ENV      := CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(PROBE_DIR)/change/plan.tcl) \
-                  ROUTING_LAYERS=$(PROBE_LAYERS) BASE_REPORT=$(abspath $(PROBE_LEVEL)/reports/6_final_corners.rpt) \
-                  $(if $(filter rob_top,$(PROBE)),BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice))
-PROBE_OUT      := $(SIGNOFF_OUT)/probe_$(PROBE)
+# 'make a1' builds revision A1's two levels from the routed base levels of
+# the same build. 'make metal-change PROBE=rob_slice' builds the level's
+# probe change from its RTL copies in tests/probes/rob_slice.
+METAL_HOLD_MARGIN  ?= 10
+METAL_SETUP_MARGIN ?= 60
+METAL_COPY_SLACK   ?= 200
+METAL_SLEW_LIMIT   ?= 300
+
+METAL_NLDM   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+METAL_LIBS   := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+                  $(firstword $(sort $(wildcard $(METAL_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+                  $(METAL_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                $(METAL_NLDM)/fakeregfile_128x64.lib $(METAL_NLDM)/fakeregfile_64x64.lib
+METAL_LEFS    = $(foreach lef,$(PLACE_LEFS),--lef $(lef))
+METAL_RUNNER := taskset -c $(ECO_CPUS)
+
+# Held layers and the layers that new wires may take, per level
+METAL_HELD_rob_slice   := M5 M6 V4 V5
+METAL_HELD_rob_top     := M6 M7 V5 V6
+METAL_ROUTE_rob_slice  := M2-M4
+METAL_ROUTE_rob_top    := M2-M5
+
+# --------------------------------------------------------------------------
+# One change: $(1) level, $(2) RTL folder of the changed copies, $(3) build
+# folder, $(4) the routed level's folder, $(5) for the top, the folder of
+# the slice views that it reads
+# --------------------------------------------------------------------------
+
+# The routed level and the slice views are copied in when their content
+# changes, and never rebuilt from here: a change starts from a level as it
+# was released.
+METAL_BASE_FILES = final.odb final.def final.v synth/$(1).v reports/6_final_corners.rpt spares_used.txt
+METAL_VIEW_FILES = rob_slice.lef rob_slice.gds rob_slice_ss.lib rob_slice_ff.lib rob_slice_tt.lib
+
+.PHONY: metal-force
+
+define metal_copy
+	@mkdir -p $(dir $@)
+	@if [ -f $(1) ]; then cmp -s $(1) $@ || cp $(1) $@; \
+	 elif [ "$(notdir $@)" = spares_used.txt ]; then [ -f $@ ] && [ ! -s $@ ] || : > $@; \
+	 else echo "metal-change: $(1) is missing; build the routed level first"; exit 1; fi
+endef
+
+define metal_change_rules
+$(addprefix $(3)/base/,$(call METAL_BASE_FILES,$(1))): metal-force
+	$$(call metal_copy,$(4)/$$(patsubst $(3)/base/%,%,$$@))
+
+$(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)): metal-force
+	$$(call metal_copy,$(5)/views/$$(notdir $$@)))
+
+$(3)/synth/$(1).v: tools/synth.tcl $(wildcard $(2)/*.sv) $(if $(5),$(TOP_RTL),$(SLICE_RTL)) constraints/$(1).sdc \
+                   constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	RTL_OVERLAY=$(2) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) constraints/$(1).func.sdc $$(@D) \
+	  $(SYNTH_THREADS) $(if $(5),rob_slice) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+
+# Changed endpoints, new registers, and the logic between them and the
+# level's nets, then that logic on the islands' gates alone
+$(3)/change/cone.v: $(3)/synth/$(1).v $(3)/base/final.v $(3)/base/synth/$(1).v $(3)/base/spares_used.txt \
+                    scripts/eco_cones.py $(if $(5),$(3)/block/rob_slice_ss.lib)
+	@mkdir -p $$(@D)
+	$$(call metal_cones,$(1),$(3),$(5))
+
+$(3)/change/mapped.v: $(3)/change/cone.v tools/spare_map.tcl
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/spare_map.tcl $$(@D) > $$(@D)/map.log 2>&1 || { tail -20 $$(@D)/map.log; exit 1; }
+
+$(3)/change/plan.tcl: $(3)/change/mapped.v
+	$$(call metal_cones,$(1),$(3),$(5)) --mapped $$<
+
+$(3)/held_nets.txt: $(3)/base/final.def scripts/metal_wires.py $(if $(5),$(3)/block/rob_slice.lef)
+	$(PYTHON_EXE) scripts/metal_wires.py held --def $$< $$(METAL_LEFS) $(if $(5),--lef $(3)/block/rob_slice.lef) \
+	  --held $(METAL_HELD_$(1)) --out $$@
+
+# The change's connections, on a copy of the routed level
+$(3)/0_base.odb: $(3)/base/final.odb
+	cp $$< $$@
+
+# Setup slack of the drivers that the change may load
+$(3)/copy_slack.txt: $(3)/0_base.odb $(3)/change/plan.tcl flow/common/metal_slack.tcl \
+                     $(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_slack.tcl),metal_slack,$(3)/0_base.odb,,constraints/$(1).sdc,CORNERS=ss THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
+
+$(3)/1_change.def: $(3)/0_base.odb $(3)/change/plan.tcl $(3)/held_nets.txt $(3)/copy_slack.txt flow/common/metal_change.tcl \
+                   flow/common/metal_spares.tcl $(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_change.tcl),metal_change,$(3)/0_base.odb,,constraints/$(1).sdc,CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HELD_NETS=$(abspath $(3)/held_nets.txt) COPY_SLACK=$(abspath $(3)/copy_slack.txt) COPY_SLACK_FLOOR=$(METAL_COPY_SLACK) USED_SPARES=$(abspath $(3)/base/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
+
+# Wiring, twice: the change, then the buffers for slew and hold. Each step
+# routes only the nets whose pins changed since the DEF before it.
+$(3)/2_route.def: $(3)/1_change.def $(3)/base/final.def scripts/metal_wires.py flow/common/metal_route.tcl
+	$$(call metal_wiring,$(1),$(3),$(3)/1_change.def,$(3)/base/final.def,1,$(5))
+
+$(3)/3_hold.def: $(3)/2_route.def flow/common/metal_hold.tcl
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_hold.tcl),metal_hold,,,constraints/$(1).sdc,PREVIOUS_DEF=$(abspath $(3)/2_route.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HOLD_MARGIN=$(METAL_HOLD_MARGIN) SETUP_MARGIN=$(METAL_SETUP_MARGIN) SLEW_LIMIT=$(METAL_SLEW_LIMIT) USED_SPARES=$(abspath $(3)/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
+	$(PYTHON_EXE) scripts/metal_wires.py edit --def $(3)/2_route.def --edits $(3)/3_hold_edits.txt $$(METAL_LEFS) \
+	  $(if $(5),--lef $(3)/block/rob_slice.lef) --out $$@
+
+$(3)/4_route.def: $(3)/3_hold.def scripts/metal_wires.py flow/common/metal_route.tcl
+	$$(call metal_wiring,$(1),$(3),$(3)/3_hold.def,$(3)/2_route.def,2,$(5))
+
+$(3)/reports/metal_wires_compare.txt: $(3)/4_route.def $(3)/base/final.def
+	$(PYTHON_EXE) scripts/metal_wires.py compare --base $(3)/base/final.def --def $(3)/4_route.def $$(METAL_LEFS) \
+	  $(if $(5),--lef $(3)/block/rob_slice.lef) --held $(METAL_HELD_$(1)) --out $$@ > /dev/null
+
+# The final database comes from the spliced DEF, which stays the final DEF
+$(3)/final.odb: $(3)/4_route.def $(3)/reports/metal_wires_compare.txt $(3)/base/reports/6_final_corners.rpt \
+                flow/common/metal_finish.tcl
+	cp $(3)/4_route.def $(3)/final.def
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_finish.tcl),metal_finish,,,constraints/$(1).sdc,PREVIOUS_DEF=$(abspath $(3)/final.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 BASE_REPORT=$(abspath $(3)/base/reports/6_final_corners.rpt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
+
+$(3)/final.def $(3)/final.v $(3)/spares_used.txt: $(3)/final.odb
+	@test -f $$@ || { echo "metal-change: $$@ is missing"; exit 1; }
+
+$(3)/final.gds: $(3)/final.def flow/common/merge_gds.py $(if $(5),$(3)/block/rob_slice.gds $(3)/block/rob_slice.lef)
+	@echo "layout: $(1) metal change gds"
+	@$(PYTHON_EXE) flow/common/merge_gds.py --def $$< --out $$@ \
+	  $(if $(5),$(subst --top rob_slice,--top rob_top,$(GDS_MERGE_ARGS)) --lef $(abspath $(3)/block/rob_slice.lef) \
+	  --block rob_slice=$(abspath $(3)/block/rob_slice.gds),$(GDS_MERGE_ARGS)) > $(3)/logs/gds.log 2>&1 \
+	  || { tail -20 $(3)/logs/gds.log; rm -f $$@; exit 1; }
+
+$(3)/reports/spares.txt: $(3)/final.def scripts/spare_report.py
+	$(PYTHON_EXE) scripts/spare_report.py --def $$< $$(SPARE_LEFS) $(if $(5),--lef $(3)/block/rob_slice.lef) \
+	  --out $$@ > /dev/null
+endef
+
+# The cone script's call: $(1) level, $(2) build folder, $(3) slice views
+define metal_cones
+	$(PYTHON_EXE) scripts/eco_cones.py --base $(2)/base/final.v --new $(2)/synth/$(1).v \
+	  --base-synth $(2)/base/synth/$(1).v --used-spares $(2)/base/spares_used.txt --inserted 'scan_out*' \
+	  $(foreach lib,$(METAL_LIBS) $(if $(3),$(2)/block/rob_slice_ss.lib),--liberty $(lib)) --out $(2)/change
+endef
+
+# One wiring step: $(1) level, $(2) build folder, $(3) changed DEF, $(4)
+# the DEF whose wiring it carries, $(5) step, $(6) slice views of the top
+define metal_wiring
+	@mkdir -p $(2)/reports $(2)/logs
+	$(PYTHON_EXE) scripts/metal_wires.py scratch --def $(3) --previous $(4) $(METAL_LEFS) \
+	  $(if $(6),--lef $(2)/block/rob_slice.lef) --held $(METAL_HELD_$(1)) --out $(2)/scratch_$(5).def \
+	  --plan $(2)/wires_$(5).json --summary $(2)/reports/metal_wires_$(5).txt
+	$(call run_session,$(1),$(2),$(abspath flow/common/metal_route.tcl),metal_route_$(5),,,constraints/$(1).sdc,SCRATCH_DEF=$(abspath $(2)/scratch_$(5).def) ROUTED_DEF=$(abspath $(2)/scratch_$(5)_routed.def) ROUTING_LAYERS=$(METAL_ROUTE_$(1)) THREADS=$(ECO_THREADS) $(if $(6),BLOCK_LEFS=$(abspath $(2)/block/rob_slice.lef)),$(METAL_RUNNER))
+	$(PYTHON_EXE) scripts/metal_wires.py splice --def $(3) --routed $(2)/scratch_$(5)_routed.def \
+	  --plan $(2)/wires_$(5).json $(METAL_LEFS) $(if $(6),--lef $(2)/block/rob_slice.lef) --out $@
+endef
+
+# --------------------------------------------------------------------------
+# Revision A1
+# --------------------------------------------------------------------------
+
+A1_SLICE_DIR ?= $(BUILD_DIR)/rob_slice_a1
+A1_TOP_DIR   ?= $(BUILD_DIR)/rob_top_a1
+
+$(eval $(call metal_change_rules,rob_slice,rtl/a1,$(A1_SLICE_DIR),$(SLICE_DIR)))
+$(eval $(call metal_change_rules,rob_top,rtl/a1,$(A1_TOP_DIR),$(TOP_DIR),$(A1_SLICE_DIR)))
+
+# The top holds the A1 slice, whose views are written as the base slice's
+# are: the abstract, and each corner's timing view in a session of its own
+A1_SLICE_VIEW_FILES := $(A1_SLICE_DIR)/views/rob_slice.lef $(A1_SLICE_DIR)/views/rob_slice.gds \
+                  $(foreach corner,ss ff tt,$(A1_SLICE_DIR)/views/rob_slice_$(corner).lib)
+
+$(A1_SLICE_DIR)/views/rob_slice.lef: $(A1_SLICE_DIR)/final.odb flow/slice/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_slice,$(A1_SLICE_DIR),$(abspath flow/slice/abstract.tcl),abstract,$<,,$(SLICE_SDC),CLOCK_TREE_BUILT=1 THREADS=$(ECO_THREADS),$(METAL_RUNNER))
+
+$(A1_SLICE_DIR)/views/rob_slice_%.lib: $(A1_SLICE_DIR)/final.odb flow/slice/timing_view.tcl
+	@mkdir -p $(dir $@)
+	$(call run_session,rob_slice,$(A1_SLICE_DIR),$(abspath flow/slice/timing_view.tcl),view_$*,$<,,$(SLICE_SDC),CORNER=$* VIEW=$(abspath $@) CLOCK_TREE_BUILT=1 THREADS=$(ECO_THREADS),$(METAL_RUNNER))
+
+$(A1_SLICE_DIR)/views/rob_slice.gds: $(A1_SLICE_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(A1_TOP_DIR)/block/,$(METAL_VIEW_FILES)): $(A1_SLICE_VIEW_FILES)
+
+.PHONY: a1 a1-slice a1-top
+
+a1: a1-slice a1-top
+
+a1-slice: $(A1_SLICE_DIR)/final.gds $(A1_SLICE_DIR)/final.v $(A1_SLICE_VIEW_FILES) $(A1_SLICE_DIR)/reports/spares.txt
+
+a1-top: a1-slice $(A1_TOP_DIR)/final.gds $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/reports/spares.txt
+
+# --------------------------------------------------------------------------
+# Probes
+# --------------------------------------------------------------------------
+
+PROBE     ?= rob_slice
+PROBE_OUT := $(SIGNOFF_OUT)/probe_$(PROBE)
+
+$(eval $(call metal_change_rules,rob_slice,tests/probes/rob_slice,$(BUILD_DIR)/probe/rob_slice,$(SLICE_DIR)))
+$(eval $(call metal_change_rules,rob_top,tests/probes/rob_top,$(BUILD_DIR)/probe/rob_top,$(TOP_DIR),$(SLICE_DIR)))
 
 .PHONY: metal-change probe-signoff
 
-metal-change: $(PROBE_DIR)/final.gds
-
-# The changed RTL's netlist, synthesized as the level's own
-$(PROBE_DIR)/synth/$(PROBE).v: tools/synth.tcl $(wildcard $(PROBE_RTL)/*.sv) $(PROBE_SDC) constraints/$(PROBE).func.sdc
-	@mkdir -p $(@D)
-	RTL_OVERLAY=$(PROBE_RTL) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(PROBE) constraints/$(PROBE).func.sdc $(@D) \
-	  $(SYNTH_THREADS) $(PROBE_BOX) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-
-# Changed and new registers, and the logic between them and the level's nets
-$(PROBE_DIR)/change/cone.v: $(PROBE_DIR)/synth/$(PROBE).v $(PROBE_LEVEL)/final.v scripts/eco_cones.py
-	@mkdir -p $(@D)
-	$(PROBE_CONES)
-
-# That logic on the islands' gates alone
-$(PROBE_DIR)/change/mapped.v: $(PROBE_DIR)/change/cone.v tools/spare_map.tcl
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/spare_map.tcl $(@D) > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
-
-$(PROBE_DIR)/change/plan.tcl: $(PROBE_DIR)/change/mapped.v
-	$(PROBE_CONES) --mapped $<
-
-# The stage runs on a copy of the routed level and writes its own views
-$(PROBE_DIR)/0_base.odb: $(PROBE_LEVEL)/final.odb
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(PROBE_DIR)/final.odb: $(PROBE_DIR)/0_base.odb $(PROBE_DIR)/change/plan.tcl flow/common/metal_change.tcl
-	$(call run_session,$(PROBE),$(PROBE_DIR),$(abspath flow/common/metal_change.tcl),metal_change,$<,,$(PROBE_SDC),$(PROBE_ENV),taskset -c $(ECO_CPUS))
-
-$(PROBE_DIR)/final.def $(PROBE_DIR)/final.v: $(PROBE_DIR)/final.odb
-	@test -f $@ || { echo "metal-change: $@ is missing"; exit 1; }
-
-$(PROBE_DIR)/final.gds: $(PROBE_DIR)/final.def flow/common/merge_gds.py $(if $(filter rob_top,$(PROBE)),$(SLICE_GDS) $(SLICE_LEF))
-	@echo "layout: $(PROBE) metal change gds"
-	@$(PYTHON_EXE) flow/common/merge_gds.py --def $< --out $@ \
-	  $(if $(filter rob_top,$(PROBE)),$(TOP_GDS_ARGS),$(GDS_MERGE_ARGS)) > $(PROBE_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(PROBE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+metal-change: $(BUILD_DIR)/probe/$(PROBE)/final.gds
 
 # Sign-off of the probe: the frozen check, equivalence, timing, layout and
 # decks, in a folder of its own
