@@ -1801,66 +1801,93 @@ given per level in section 13.6.
 13.5 Metal-only stage
 ---------------------
 
-The metal-only stage (``make metal-change PROBE=LEVEL``) takes a level's
-routed database and a changed copy of one or more of its RTL files, and
-writes a new database, netlist, DEF and GDS in which only wires and vias
-differ:
+The metal-only stage takes a level's routed database and a changed copy of
+one or more of its RTL files, and writes a new database, netlist, DEF and
+GDS in which only wires and vias differ. ``make a1`` runs it for revision
+A1 on both levels (section 14), and ``make metal-change PROBE=LEVEL`` for
+a probe. The routed level is copied into the change's folder whenever its
+content changes, and is never rebuilt from there.
 
 1. The changed RTL is synthesized as the level's own, with the same
-   script and constraints.
+   script, constraints and thread count.
 2. ``scripts/eco_cones.py`` compares the routed level's netlist with the
-   new one, register by register. Nets are matched by value: each net
-   gets the vector of its values under 4,096 random values of the
+   new one at every register and output. Nets are matched by value: each
+   net gets the vector of its values under 4,096 random values of the
    registers, ports and macro outputs, shared by both netlists, so that
    the layout's resizing, buffering and restructuring do not hide a net.
-   A register whose D differs is changed, and one that the level lacks is
-   new. A register whose clock source changes, a new register that is not
-   on ``clk``, and a register of the level that the new netlist lacks
-   stop the stage with a plain message.
-3. The next state of each changed or new register is first sought as a
-   function of two or three nets that the level already carries near it
-   (its old D cone, the D and output nets of its module's registers and
-   the new registers), in the forms F(a, b) and F(a, G(b, c)). Otherwise
-   its cone is copied from the new netlist back to the nearest nets whose
-   values the level already has, or their complements.
+   An endpoint whose cone differs from the one in the level's own
+   synthesis but whose random values agree is compared on every value of
+   its inputs, where they are 22 or fewer, so that a change that shows
+   only under many conditions at once (an address decode, say) is found.
+   A register whose D differs is changed, one that the level lacks is
+   new, and an output that differs moves the input of its port buffer. A
+   register that the new netlist drops stays in place, unread. A register
+   whose clock changes, a new register that is not on ``clk``, and a
+   changed input of a register file or clock gate stop the stage with a
+   plain message.
+3. The next state of each endpoint is first sought as a function of two
+   or three nets that the level already carries near it (its old cone,
+   the D and output nets of its module's registers and the new
+   registers), in the forms F(a, b) and F(a, G(b, c)). Otherwise its cone
+   is copied from the new netlist back to the nearest nets whose values
+   the level already has, or their complements, and back to nets of the
+   old cone that are equal on every value for an endpoint compared that
+   way. Endpoints of one value share one output, and an endpoint whose
+   value the level already carries is wired to it directly.
 4. That logic is synthesized onto the islands' gates alone (every other
    cell barred), and the result is written as a plan of spare gates and
-   connections.
+   connections, with every copy of each net that the plan reads.
 5. The layout stage gives each new register the free spare flip-flop
-   nearest to the change, and places the gates from the registers back:
-   a gate that feeds a register takes the nearest free spare of its cell
-   to that register, and any other the nearest to the mean of the spares
-   that it feeds and of its inputs' drivers, leaving out nets with more
-   than 16 loads (such as the reset). It stops with a plain message when
-   no free spare of a cell is left.
-6. Each used spare's inputs leave their tie net, the changed registers'
-   D pins move to the new logic, and every net whose pins changed is
-   destroyed and routed again by incremental global and detailed routing.
-   The detailed router may also reroute a few neighbouring nets to clear
-   its violations. No cell moves or is added, so the fill stands as it
-   was.
+   nearest to the change, and places the gates from the endpoints back,
+   each on the nearest free spare of its cell. Of the copies of a value
+   (a buffered copy, for example) it takes one whose driver keeps 200 ps
+   of setup slack at SS, since the new load slows every path through that
+   driver, then one without wires on the held layers, then the one with a
+   pin nearest to where the value is read. It writes the map of the
+   spares it used (``spares_used.txt``: spare, island, and the gate or
+   register of the change), which the cone script reads in a later
+   change, so that a used spare flip-flop goes by its register's name.
+6. The held layers are the top two routing layers of the level and the
+   vias into them (M5, M6, V4 and V5 in the slice; M6, M7, V5 and V6 in the
+   top). The nets of the change are routed in a scratch session read from
+   the DEF, in which every net whose pins did not change is special, with
+   its shapes as drawn, so that the router leaves it as it is. A new net is
+   routed whole below the held layers (M2 to M4 in the slice, M2 to M5 in
+   the top). A net of the level keeps its wires: a pin that left it loses
+   only the via that reached it, and a new pin gets a branch of its own,
+   which ends on the middle of the net's nearest lower wire or, where only
+   a pin of the net is near, at that pin. A net without wires on the held
+   layers is routed whole instead of branching from a pin, since such a
+   branch crowds the pin's access. The routes and branches are spliced
+   into the changed DEF, and the final database is read from that DEF.
+7. The routed change is then timed on extracted wires. A net that the
+   change loads and whose slew at SS exceeds 300 ps moves its new loads
+   behind the free BUFx4 nearest to its driver. A changed endpoint with
+   less than 10 ps of hold slack at FF gets the nearest free BUFx2 or
+   BUFx4 in front of it, up to four, as long as its setup at SS keeps
+   60 ps. The new nets are routed as in step 6.
+8. The stage's report (``reports/metal_change.rpt``) gives setup at SS and
+   hold at FF before and after, the cells rewired, the spares used by kind
+   and island, each changed endpoint's slack before the hold delay, the
+   buffers for slew, the
+   nets routed, trimmed and branched, the wires and vias that changed on
+   each layer against the released DEF, and the router's rule and wiring
+   checks of the final DEF.
 
 Sign-off of a change uses the level's limits with a frozen check against
 the released routed DEF that keeps ``base_layers``, ``clock_tree``,
-``pins`` and ``outline``, and equivalence against the changed RTL's
-synthesized netlist. The aim was to leave the top two routing layers of
-each level (M5 and M6 in the slice, M6 and M7 in the top) and the grid's
-straps untouched. The straps are untouched, but the router reroutes each
-touched net whole on any layer of the level, including wires of the
-touched nets that already ran on the top two layers, and a layer
-adjustment of 1.0 on those layers during the incremental global route
-did not keep new wires off them (run R23). The frozen check therefore
-lists every routing and via layer of the level. Holding the upper layers
-needs the held nets made special in a session of their own, which the
-stage does not do.
+``pins`` and ``outline`` and holds the layers of step 6, and equivalence
+against the changed RTL's synthesized netlist. The grid's straps are
+special nets and are never routed by the stage. A net that loses its only
+load keeps its wires from its driver as a dead end, which the router's
+wiring check counts.
 
 The scheme cannot make a change that needs more flip-flops or more gates
 of one kind than the islands near it hold (the stage takes farther
 islands, at a cost in timing, until none is left), a new clock gate or
-clock, a new macro or port, or a change of a register's clock. The stage
-checks no timing of its own beyond a report: setup and hold before and
-after come from the flow's timer on extracted wires, and the sign-off
-command judges the result.
+clock, a new macro or port, or a change of a register's clock. An endpoint
+that reads more than 22 registers and ports is compared by random values
+alone, and the equivalence check of the result settles it.
 
 13.6 Built layouts
 ------------------

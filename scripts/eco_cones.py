@@ -4,24 +4,30 @@
 # ==========================================================================
 
 """Compares a level's routed netlist with the changed RTL's synthesized
-netlist, register by register, and writes what a metal-only change must
-build: the registers whose next state changed, the new registers, and the
-logic between them and the nets that the routed level already carries.
+netlist at every register and output, and writes what a metal-only change
+must build: the registers whose next state changed, the new registers,
+the outputs whose driver must move, and the logic between them and the
+nets that the routed level already carries.
 
 Nets are matched by value. Each net gets the vector of its values under
 random values of the registers, ports and macro outputs, the same in both
 netlists, so that the layout's resizing, buffering and restructuring do
 not hide a net. A net of the changed netlist whose value some routed net
 has is taken from there. The rest is written as a module for the spare
-cells' synthesis. Random values can miss a change that shows only under
-many conditions at once; the equivalence proof of the result is what
-settles it.
+cells' synthesis. Random values miss a change that shows only under many
+conditions at once, so an endpoint whose cone differs from the one in the
+level's own synthesis (--base-synth) is compared on every value of its
+inputs where they are few. Wider ones rest on the random values, and the
+equivalence proof of the result settles them.
 
 With --mapped, reads that synthesis's netlist back and writes the change
-as a Tcl plan for the layout stage.
+as a Tcl plan for the layout stage, with every copy of each net that it
+reads.
 """
 
 import argparse
+import fnmatch
+import functools
 import gzip
 import json
 import random
@@ -334,6 +340,7 @@ class Level:
         self.registers = {}
         self.value = {}
         self.active = set()
+        self.layout_names = {}
         for name, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
             if cell is None and not pins:
@@ -420,6 +427,168 @@ class Level:
 
 
 # --------------------------------------------------------------------------
+# Exact values on small supports
+# --------------------------------------------------------------------------
+
+
+# A change that shows only under many conditions at once (a decode of an
+# address and a constant, say) hides from random values. Where the
+# registers, ports and macro pins that a next state reads are few, both
+# netlists are compared on every value of them instead.
+EXACT_LEAVES = 22
+
+
+def truth_pattern(index, count):
+    """Truth table bits of the index-th of count variables"""
+    block = 1 << index
+    pattern = ((1 << block) - 1) << block
+    length = 2 * block
+    while length < (1 << count):
+        pattern |= pattern << length
+        length *= 2
+    return pattern
+
+
+PATTERNS = functools.lru_cache(maxsize=None)(truth_pattern)
+
+
+def support(level, net, memo, limit=EXACT_LEAVES):
+    """Leaves that a net reads, or None where they are more than the limit"""
+    if net in memo:
+        return memo[net]
+    key = level.leaf_key(net)
+    if key is not None:
+        result = frozenset() if key[0] in ("const", "undriven") else frozenset([key])
+    elif net in level.netlist.assigns:
+        result = support(level, level.netlist.assigns[net], memo, limit)
+    else:
+        name, pin = level.driver[net]
+        master, pins = level.netlist.instances[name]
+        result = frozenset()
+        for input_pin in level.signatures.function(master, pin).inputs:
+            part = support(level, pins[input_pin], memo, limit)
+            if part is None:
+                result = None
+                break
+            result = result | part
+            if len(result) > limit:
+                result = None
+                break
+    memo[net] = result
+    return result
+
+
+class Exact:
+    """A netlist's nets as truth tables over a list of leaves"""
+
+    def __init__(self, level, leaves):
+        self.level = level
+        self.full = (1 << (1 << len(leaves))) - 1
+        self.patterns = {key: PATTERNS(index, len(leaves)) for index, key in enumerate(leaves)}
+        self.value = {}
+
+    def net_value(self, net):
+        if net in self.value:
+            return self.value[net]
+        level = self.level
+        key = level.leaf_key(net)
+        if key is not None:
+            if key[0] == "const":
+                value = self.full if key[1] == "1" else 0
+            elif key[0] == "undriven":
+                value = 0
+            else:
+                value = self.patterns[key]
+        elif net in level.netlist.assigns:
+            value = self.net_value(level.netlist.assigns[net])
+        else:
+            name, pin = level.driver[net]
+            master, pins = level.netlist.instances[name]
+            function = level.signatures.function(master, pin)
+            value = function.evaluate([self.net_value(pins[input_pin]) for input_pin in function.inputs], self.full)
+        self.value[net] = value
+        return value
+
+
+def exact_leaves(base, new, base_net, new_net, memos):
+    """The leaves of both nets, where they are few enough"""
+    base_leaves = support(base, base_net, memos[0])
+    new_leaves = support(new, new_net, memos[1])
+    if base_leaves is None or new_leaves is None or len(base_leaves | new_leaves) > EXACT_LEAVES:
+        return None
+    return sorted(base_leaves | new_leaves)
+
+
+def differs_exactly(base, new, base_net, new_net, leaves):
+    return Exact(base, leaves).net_value(base_net) != Exact(new, leaves).net_value(new_net)
+
+
+def cone_hashes(level):
+    """A hash of each net's cone by cell kinds and leaf names alone, so that
+    two syntheses of the same logic give the same hash"""
+    memo = {}
+
+    def cone_hash(net):
+        if net in memo:
+            return memo[net]
+        key = level.leaf_key(net)
+        if key is not None:
+            result = hash(key)
+        elif net in level.netlist.assigns:
+            result = cone_hash(level.netlist.assigns[net])
+        else:
+            name, pin = level.driver[net]
+            master, pins = level.netlist.instances[name]
+            function = level.signatures.function(master, pin)
+            result = hash((function.text, tuple(cone_hash(pins[input_pin]) for input_pin in function.inputs)))
+        memo[net] = result
+        return result
+
+    return cone_hash
+
+
+def suspects(old_synth, new):
+    """Registers and outputs whose cone in the changed netlist differs from
+    the one in the level's own synthesis. The others are unchanged, since
+    the level was proved equal to its synthesis."""
+    old_hash = cone_hashes(old_synth)
+    new_hash = cone_hashes(new)
+    found = set()
+    for name, (master, pins) in new.netlist.instances.items():
+        if name not in new.registers:
+            continue
+        if name not in old_synth.registers or old_hash(old_synth.netlist.instances[name][1]["D"]) != new_hash(pins["D"]):
+            found.add(name)
+    for port in new.netlist.outputs:
+        if port not in old_synth.netlist.outputs or old_hash(port) != new_hash(port):
+            found.add(port)
+    return found
+
+
+def cone_nets(level, net):
+    """Nets of a net's combinational fan-in cone, the net included"""
+    found = []
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found.append(current)
+        if level.leaf_key(current) is not None:
+            continue
+        if current in level.netlist.assigns:
+            stack.append(level.netlist.assigns[current])
+            continue
+        name, pin = level.driver[current]
+        master, pins = level.netlist.instances[name]
+        stack += [pins[input_pin] for input_pin in level.signatures.function(master, pin).inputs]
+    return found
+
+
+
+# --------------------------------------------------------------------------
 # Change
 # --------------------------------------------------------------------------
 
@@ -433,16 +602,30 @@ def base_reference(level, net):
     its port"""
     if net in level.driver:
         instance, pin = level.driver[net]
-        return ("pin", instance, pin)
+        return ("pin", level.layout_names.get(instance, instance), pin)
     if net in level.netlist.inputs:
         return ("port", net)
     raise ChangeError("net %s of the level has no driver" % net)
 
 
-def find_change(base, new):
-    """Changed and new registers, and the level's nets by value"""
+def leaf_reference(level, key):
+    """The level's net for a register, macro or clock gate pin or a port of
+    the same name"""
+    if key[0] == "port":
+        return ("port", key[1])
+    if key[0] in ("register", "macro", "gate") and key[1] in level.netlist.instances:
+        return ("pin", level.layout_names.get(key[1], key[1]), key[2])
+    raise ChangeError("the change reads %s, which the level does not carry" % (key,))
+
+
+def find_change(base, new, used, inserted, suspected):
+    """Endpoints whose next value changed, new registers, registers that
+    the changed netlist drops, and the level's nets by value with every
+    copy of each"""
     base_nets = {}
+    copies = {}
     buffered = set()
+    full = base.signatures.full
     for net, (instance, pin) in sorted(base.driver.items()):
         master = base.netlist.instances[instance][0]
         kind = base.kind(master)
@@ -452,16 +635,20 @@ def find_change(base, new):
         is_buffer = kind == "logic" and base.signatures.function(master, pin).is_buffer
         # A buffered net is taken from its first driver
         if value not in base_nets or (value in buffered and not is_buffer):
-            base_nets[value] = ("pin", instance, pin)
+            base_nets[value] = ("pin", base.layout_names.get(instance, instance), pin)
             if is_buffer:
                 buffered.add(value)
             else:
                 buffered.discard(value)
+        if value not in (0, full) and not instance.startswith("spare_"):
+            copies.setdefault(value, []).append(("pin", base.layout_names.get(instance, instance), pin))
     for port in sorted(base.netlist.inputs):
         base_nets.setdefault(base.net_value(port), ("port", port))
 
-    changed = []
+    endpoints = []
     added = []
+    unsettled = []
+    memos = ({}, {})
     for name in sorted(new.registers):
         pins = new.netlist.instances[name][1]
         new_clock = new.clock_source(pins["CLK"])
@@ -472,17 +659,71 @@ def find_change(base, new):
                 raise ChangeError("register %s changes its clock from %s to %s, which spare cells cannot do"
                                   % (name, base.clock_source(base_pins["CLK"]), new_clock))
             if base.net_value(base_pins["D"]) != new_data:
-                changed.append(name)
+                endpoints.append({"kind": "changed", "name": name, "net": pins["D"], "invert": False,
+                                  "instance": name, "pin": "D"})
+            elif suspected is None or name in suspected:
+                leaves = exact_leaves(base, new, base_pins["D"], pins["D"], memos)
+                if leaves is None:
+                    unsettled.append(name)
+                elif differs_exactly(base, new, base_pins["D"], pins["D"], leaves):
+                    endpoints.append({"kind": "changed", "name": name, "net": pins["D"], "invert": False,
+                                      "instance": name, "pin": "D", "leaves": leaves})
         else:
             if new_clock != ("port", "clk"):
                 raise ChangeError("new register %s is clocked from %s, and spare flip-flops hang on clk only"
                                   % (name, new_clock))
             added.append(name)
-    removed = sorted(name for name in set(base.registers) - set(new.registers) if not name.startswith("spare_"))
-    if removed:
-        raise ChangeError("%d registers of the level are gone in the changed netlist, such as %s"
-                          % (len(removed), removed[:3]))
-    return changed, added, base_nets
+            endpoints.append({"kind": "added", "name": name, "net": pins["D"], "invert": False,
+                              "instance": None, "pin": "D"})
+
+    # Outputs are endpoints too. One whose value changed moves the input of
+    # its port buffer or inverter.
+    for port in sorted(new.netlist.outputs):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in inserted):
+            continue
+        if port not in base.netlist.outputs:
+            raise ChangeError("output %s is new, and metal cannot add a port" % port)
+        leaves = None
+        if new.net_value(port) == base.net_value(port):
+            if suspected is not None and port not in suspected:
+                continue
+            leaves = exact_leaves(base, new, port, port, memos)
+            if leaves is None:
+                unsettled.append(port)
+                continue
+            if not differs_exactly(base, new, port, port, leaves):
+                continue
+        driver = base.driver.get(port)
+        if driver is None:
+            raise ChangeError("output %s changes, and the level drives it from no cell" % port)
+        master = base.netlist.instances[driver[0]][0]
+        if base.kind(master) != "logic":
+            raise ChangeError("output %s changes, and the level drives it from %s" % (port, driver[0]))
+        function = base.signatures.function(master, driver[1])
+        if len(function.inputs) != 1:
+            raise ChangeError("output %s changes, and its driver %s is no buffer or inverter" % (port, driver[0]))
+        endpoint = {"kind": "port", "name": port, "net": port, "invert": not function.is_buffer,
+                    "instance": driver[0], "pin": function.inputs[0]}
+        if leaves is not None:
+            endpoint["leaves"] = leaves
+        endpoints.append(endpoint)
+
+    # Register files and clock gates keep their inputs
+    for name, (master, pins) in sorted(new.netlist.instances.items()):
+        kind = new.kind(master)
+        if kind not in ("macro", "gate") or name not in base.netlist.instances:
+            continue
+        base_pins = base.netlist.instances[name][1]
+        for pin, net in sorted(pins.items()):
+            if pin_direction(new.cells[master], pin) != "input" or pin not in base_pins:
+                continue
+            if new.net_value(net) != base.net_value(base_pins[pin]):
+                raise ChangeError("input %s of %s changes, which the stage does not rewire" % (pin, name))
+
+    # A register that the changed netlist drops is left in place: nothing
+    # of the change reads it, and no cell can be removed by metal
+    dropped = sorted(name for name in set(base.registers) - set(new.registers) if not name.startswith("spare_"))
+    return endpoints, added, dropped, unsettled, base_nets, copies
 
 
 # Two-input functions tried by resubstitution, as Verilog of a and b
@@ -549,7 +790,7 @@ def search(values, candidates, small, target, full):
     return None
 
 
-def resubstitute(base, new, targets, added, depth=3):
+def resubstitute(base, new, endpoints, added, depth=3):
     """Next states that are a function of two or three nets that the level
     already carries near the register (its old D cone, the D and output
     nets of its module's registers and their first gates) or of the new
@@ -560,8 +801,13 @@ def resubstitute(base, new, targets, added, depth=3):
     full = new.signatures.full
     screen = (1 << SCREEN_BITS) - 1
     found = {}
-    for name in targets:
-        target = new.net_value(new.netlist.instances[name][1]["D"])
+    for endpoint in endpoints:
+        if "leaves" in endpoint:
+            continue
+        name = endpoint["name"]
+        target = new.net_value(endpoint["net"])
+        if endpoint["invert"]:
+            target ^= full
         candidates = {}
         small = {}
 
@@ -583,11 +829,11 @@ def resubstitute(base, new, targets, added, depth=3):
                             following += [pins[p] for p in base.signatures.function(master, pin).inputs]
                 frontier = following
 
-        if name in base.registers:
-            add_cone(base.netlist.instances[name][1]["D"], depth + 1)
-        module = name.rsplit(".", 1)[0] + "." if "." in name else ""
+        if endpoint["instance"] is not None:
+            add_cone(base.netlist.instances[endpoint["instance"]][1][endpoint["pin"]], depth + 1)
+        module = name.rsplit(".", 1)[0] + "." if "." in name and endpoint["kind"] != "port" else None
         for register in sorted(base.registers):
-            if register.startswith(module) and not register.startswith("spare_"):
+            if module is not None and register.startswith(module) and not register.startswith("spare_"):
                 pins = base.netlist.instances[register][1]
                 add_cone(pins["D"], 2)
                 if "QN" in pins:
@@ -604,7 +850,70 @@ def resubstitute(base, new, targets, added, depth=3):
     return found
 
 
-def cone_of(new, base_nets, targets, added, resubstituted):
+def exact_resubstitute(base, new, endpoint):
+    """For an endpoint compared exactly, a next state of the form F(old, b)
+    or F(old, G(b, c)) over the nets of its old cone, where old is its old
+    next state. Candidates are screened on the values where the endpoint
+    changed and on a few others, then checked on every value."""
+    leaves = endpoint["leaves"]
+    exact_base = Exact(base, leaves)
+    exact_new = Exact(new, leaves)
+    full = exact_base.full
+    target = exact_new.net_value(endpoint["net"])
+    if endpoint["invert"]:
+        target ^= full
+    old_net = base.netlist.instances[endpoint["instance"]][1][endpoint["pin"]]
+    old = exact_base.net_value(old_net)
+    candidates = {}
+    for net in cone_nets(base, old_net):
+        value = exact_base.net_value(net)
+        if value not in (0, full):
+            candidates.setdefault(value, base_reference(base, net))
+
+    # Screen on up to 64 of the changed values and 192 others
+    positions = []
+    difference = target ^ old
+    while difference and len(positions) < 64:
+        lowest = difference & -difference
+        positions.append(lowest.bit_length() - 1)
+        difference ^= lowest
+    size = len(leaves)
+    generator = random.Random(size)
+    positions += [generator.randrange(1 << size) for _ in range(192)]
+    mask = (1 << len(positions)) - 1
+
+    def project(value):
+        data = value.to_bytes((1 << size) // 8 or 1, "little")
+        result = 0
+        for index, position in enumerate(positions):
+            if data[position >> 3] >> (position & 7) & 1:
+                result |= 1 << index
+        return result
+
+    projected = {value: project(value) for value in candidates}
+    old_screen = project(old)
+    target_screen = project(target)
+    reference = base_reference(base, old_net)
+    for text, function in PAIR_FUNCTIONS:
+        for value, screen in projected.items():
+            if function(old_screen, screen, mask) == target_screen and function(old, value, full) == target:
+                return (text.format(a="{0}", b="{1}"), [reference, candidates[value]])
+    values = list(projected)
+    for inner_text, inner in PAIR_FUNCTIONS:
+        for first_index, b in enumerate(values):
+            for c in values[first_index + 1:]:
+                inner_screen = inner(projected[b], projected[c], mask)
+                for text, function in PAIR_FUNCTIONS:
+                    if function(old_screen, inner_screen, mask) != target_screen:
+                        continue
+                    if function(old, inner(b, c, full), full) == target:
+                        term = inner_text.format(a="{1}", b="{2}")
+                        return (text.format(a="{0}", b=term), [reference, candidates[b], candidates[c]])
+    return None
+
+
+
+def cone_of(base, new, base_nets, endpoints, added, resubstituted):
     """Gates of the new netlist to copy, in order, and the cut nets with
     the level's net that each stands for (inverted or not)"""
     full = new.signatures.full
@@ -642,9 +951,57 @@ def cone_of(new, base_nets, targets, added, resubstituted):
             visit(pins[input_pin])
         gates.append(net)
 
-    for name in targets:
-        if name not in resubstituted:
-            visit(new.netlist.instances[name][1]["D"])
+    # Exact endpoints first, whose cuts are exact too: the nets of the level's
+    # old cone that equal a net of the new one on every value of the leaves
+    for endpoint in endpoints:
+        if "leaves" not in endpoint:
+            continue
+        leaves = endpoint["leaves"]
+        exact_base = Exact(base, leaves)
+        exact_new = Exact(new, leaves)
+        old_net = base.netlist.instances[endpoint["instance"]][1][endpoint["pin"]]
+        exact_cuts = {}
+        for net in cone_nets(base, old_net):
+            value = exact_base.net_value(net)
+            if value not in (0, exact_base.full):
+                exact_cuts.setdefault(value, base_reference(base, net))
+
+        def visit_exact(net):
+            if net in seen:
+                return
+            seen.add(net)
+            key = new.leaf_key(net)
+            if key is not None and key[0] == "register" and key[1] in added:
+                cuts[net] = (("added", key[1]), False)
+                return
+            if key is not None and key[0] == "const":
+                cuts[net] = (("const", key[1]), False)
+                return
+            value = exact_new.net_value(net)
+            if value in exact_cuts:
+                cuts[net] = (exact_cuts[value], False)
+                return
+            if exact_new.full ^ value in exact_cuts:
+                cuts[net] = (exact_cuts[exact_new.full ^ value], True)
+                return
+            if net in new.netlist.assigns:
+                visit_exact(new.netlist.assigns[net])
+                gates.append(net)
+                return
+            if key is not None:
+                cuts[net] = (leaf_reference(base, key), False)
+                return
+            instance, pin = new.driver[net]
+            master, pins = new.netlist.instances[instance]
+            for input_pin in new.signatures.function(master, pin).inputs:
+                visit_exact(pins[input_pin])
+            gates.append(net)
+
+        visit_exact(endpoint["net"])
+
+    for endpoint in endpoints:
+        if endpoint["name"] not in resubstituted and "leaves" not in endpoint:
+            visit(endpoint["net"])
     return gates, cuts
 
 
@@ -652,7 +1009,7 @@ def verilog_name(net):
     return "\\%s " % net
 
 
-def write_cone(path, new, gates, cuts, targets, resubstituted):
+def write_cone(path, new, gates, cuts, endpoints, resubstituted):
     """The change as a module of the cells' functions, for synthesis onto
     the spare cells. Inputs are the level's nets, named in_N."""
     inputs = {}
@@ -682,25 +1039,38 @@ def write_cone(path, new, gates, cuts, targets, resubstituted):
         expression = re.sub(r"[A-Za-z_]\w*", substitute, function)
         expression = expression.replace("+", "|").replace("*", "&").replace("!", "~")
         body.append("  assign %s = %s;" % (verilog_name(net), expression))
-    for index, register in enumerate(targets):
-        if register in resubstituted:
-            text, references = resubstituted[register]
+    # Endpoints that take the same value share one output
+    outputs = {}
+    for endpoint in endpoints:
+        cut = cuts.get(endpoint["net"])
+        if endpoint["name"] not in resubstituted and cut is not None and not cut[1] and not endpoint["invert"] \
+                and cut[0][0] in ("pin", "port", "added"):
+            # A net that the level carries already is wired to the endpoint
+            input_of(cut[0])
+            endpoint["direct"] = cut[0]
+            continue
+        if endpoint["name"] in resubstituted:
+            text, references = resubstituted[endpoint["name"]]
             expression = text.format(*[input_of(reference) for reference in references])
-            body.append("  assign out_%d = %s;" % (index, expression))
         else:
-            body.append("  assign out_%d = %s;" % (index, verilog_name(new.netlist.instances[register][1]["D"])))
+            expression = "%s%s" % ("~" if endpoint["invert"] else "", verilog_name(endpoint["net"]))
+        if expression not in outputs:
+            outputs[expression] = len(outputs)
+            body.append("  assign out_%d = %s;" % (outputs[expression], expression))
+        endpoint["output"] = "out_%d" % outputs[expression]
 
     lines = ["module eco_cone ("]
     ports = ["  input  %s" % name for name in inputs.values()]
-    ports += ["  output out_%d" % index for index in range(len(targets))]
+    ports += ["  output out_%d" % index for index in range(len(outputs))]
     lines.append(",\n".join(ports))
     lines.append(");")
     wires = sorted(set(cuts) | set(gates))
     lines += ["  wire %s;" % verilog_name(net) for net in wires]
     lines += body
     lines.append("endmodule")
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    if path is not None:
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     return {name: reference for reference, name in inputs.items()}
 
 
@@ -717,9 +1087,9 @@ def tcl_reference(reference):
     return "{" + " ".join(tcl_word(part) for part in reference) + "}"
 
 
-def write_plan(path, mapped, cells, inputs, targets, added, changed, spare_masters):
-    """Tcl lists of the spare gates, their connections and the registers'
-    new D nets"""
+def write_plan(path, mapped, cells, inputs, endpoints, copies, spare_masters, layout_names):
+    """Tcl lists of the spare gates, their connections, the endpoints' new
+    nets, and the level's copies of each net that the change reads"""
     driven = {}
     counts = {}
     for name in sorted(mapped.instances):
@@ -776,17 +1146,26 @@ def write_plan(path, mapped, cells, inputs, targets, added, changed, spare_maste
                 connections.append("%s %s" % (pin, tcl_reference(("wire", pins[pin]))))
         gate_lines.append("  {%s %s {%s}}" % (tcl_word(name), master, " ".join(connections)))
 
-    register_lines = []
-    for index, register in enumerate(targets):
-        kind = "added" if register in added else "changed"
-        register_lines.append("  {%s %s %s}" % (kind, tcl_word(register), resolve("out_%d" % index)))
+    endpoint_lines = []
+    for index, endpoint in enumerate(endpoints):
+        instance = "" if endpoint["instance"] is None else layout_names.get(endpoint["instance"], endpoint["instance"])
+        origin = tcl_reference(endpoint["direct"]) if "direct" in endpoint else resolve(endpoint["output"])
+        endpoint_lines.append("  {%s %s %s %s %s}" % (endpoint["kind"], tcl_word(endpoint["name"]), origin,
+                                                      tcl_word(instance), tcl_word(endpoint["pin"])))
+
+    copy_lines = []
+    for reference in sorted(set(inputs.values())):
+        if reference[0] == "pin" and reference in copies:
+            copy_lines.append("  %s {%s}" % (tcl_reference(reference),
+                                             " ".join(tcl_reference(copy) for copy in copies[reference])))
 
     with open(path, "w") as handle:
         handle.write("# Metal-only change, written by scripts/eco_cones.py\n")
-        handle.write("set eco_changed_registers {%s}\n" % " ".join(tcl_word(name) for name in changed))
-        handle.write("set eco_added_registers {%s}\n" % " ".join(tcl_word(name) for name in added))
+        handle.write("set eco_added_registers {%s}\n" % " ".join(tcl_word(endpoint["name"]) for endpoint in endpoints
+                                                                if endpoint["kind"] == "added"))
         handle.write("set eco_gates {\n%s\n}\n" % "\n".join(gate_lines))
-        handle.write("set eco_registers {\n%s\n}\n" % "\n".join(register_lines))
+        handle.write("set eco_endpoints {\n%s\n}\n" % "\n".join(endpoint_lines))
+        handle.write("set eco_copies {\n%s\n}\n" % "\n".join(copy_lines))
     return counts
 
 
@@ -795,8 +1174,25 @@ def write_plan(path, mapped, cells, inputs, targets, added, changed, spare_maste
 # --------------------------------------------------------------------------
 
 
+# Copies of one net that the layout stage chooses among
+COPY_LIMIT = 64
+
 SPARE_MASTERS = ["INVx1_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "NOR2x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R",
                  "OAI21x1_ASAP7_75t_R", "XOR2x1_ASAP7_75t_R", "BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"]
+
+
+def read_used_spares(path):
+    """Spare flip-flops that an earlier change made into registers, as
+    register name -> spare instance"""
+    used = {}
+    if path is None:
+        return used
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 4 and words[2] == "register":
+                used[words[3]] = words[0]
+    return used
 
 
 def main():
@@ -807,20 +1203,43 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True, help="folder for change.json, cone.v and the cells to bar")
     parser.add_argument("--mapped", help="the spare cells' synthesis of cone.v: write plan.tcl")
+    parser.add_argument("--used-spares", help="the map of spares that an earlier change used")
+    parser.add_argument("--base-synth", help="the level's own synthesized netlist: registers whose cone is the same "
+                        "there and in the changed netlist are taken as unchanged")
+    parser.add_argument("--inserted", action="append", default=[],
+                        help="outputs that the layout rewired, such as scan outputs, as patterns")
     args = parser.parse_args()
 
     try:
         cells = read_liberty(args.liberty)
         signatures = Signatures(cells)
-        base = Level(Netlist(args.base), signatures, cells)
+        used = read_used_spares(args.used_spares)
+        base_netlist = Netlist(args.base)
+        # A spare flip-flop that an earlier change used goes by its register
+        for register, spare in used.items():
+            if spare not in base_netlist.instances:
+                raise ChangeError("the used spare %s of register %s is not in the level" % (spare, register))
+            base_netlist.instances[register] = base_netlist.instances.pop(spare)
+        base = Level(base_netlist, signatures, cells)
+        base.layout_names = used
         new = Level(Netlist(args.new), signatures, cells)
-        changed, added, base_nets = find_change(base, new)
-        if not changed and not added:
-            raise ChangeError("no register of the changed netlist differs from the level")
-        targets = changed + added
-        resubstituted = resubstitute(base, new, targets, added)
-        gates, cuts = cone_of(new, base_nets, targets, added, resubstituted)
-        inputs = write_cone("%s/cone.v" % args.out, new, gates, cuts, targets, resubstituted)
+        suspected = None
+        if args.base_synth:
+            suspected = suspects(Level(Netlist(args.base_synth), signatures, cells), new)
+        endpoints, added, dropped, unsettled, base_nets, copies = find_change(base, new, used, args.inserted,
+                                                                              suspected)
+        if not endpoints:
+            raise ChangeError("no register or output of the changed netlist differs from the level")
+        resubstituted = resubstitute(base, new, endpoints, added)
+        for endpoint in endpoints:
+            if "leaves" in endpoint and endpoint["instance"] is not None:
+                match = exact_resubstitute(base, new, endpoint)
+                if match:
+                    resubstituted[endpoint["name"]] = match
+        gates, cuts = cone_of(base, new, base_nets, endpoints, added, resubstituted)
+        # The mapped run reads the same inputs again and leaves cone.v alone
+        cone_path = "%s/cone.v" % args.out if args.mapped is None else None
+        inputs = write_cone(cone_path, new, gates, cuts, endpoints, resubstituted)
 
         if args.mapped is None:
             with open("%s/dont_use.txt" % args.out, "w") as handle:
@@ -828,8 +1247,11 @@ def main():
                     if name not in SPARE_MASTERS:
                         handle.write(name + "\n")
             summary = {
-                "changed_registers": changed,
+                "changed_registers": [endpoint["name"] for endpoint in endpoints if endpoint["kind"] == "changed"],
                 "added_registers": added,
+                "changed_outputs": [endpoint["name"] for endpoint in endpoints if endpoint["kind"] == "port"],
+                "dropped_registers": dropped,
+                "unsettled": unsettled,
                 "resubstituted": {name: [text, [list(reference) for reference in references]]
                                   for name, (text, references) in resubstituted.items()},
                 "gates_copied": len(gates),
@@ -837,15 +1259,30 @@ def main():
             }
             with open("%s/change.json" % args.out, "w") as handle:
                 json.dump(summary, handle, indent=1, sort_keys=True)
-            print("eco_cones: %d changed and %d new registers, %d by resubstitution, %d gates of the changed netlist, "
-                  "%d inputs from the level" % (len(changed), len(added), len(resubstituted), len(gates), len(inputs)))
-            for name in targets:
-                how = ("as %s of %s" % resubstituted[name]) if name in resubstituted else "by its cone"
-                print("eco_cones: %s %s %s" % ("new" if name in added else "changed", name, how))
+            print("eco_cones: %d changed and %d new registers, %d changed outputs, %d by resubstitution, "
+                  "%d gates of the changed netlist, %d inputs from the level"
+                  % (len(summary["changed_registers"]), len(added), len(summary["changed_outputs"]),
+                     len(resubstituted), len(gates), len(inputs)))
+            for endpoint in endpoints:
+                how = ("as %s of %s" % resubstituted[endpoint["name"]]) if endpoint["name"] in resubstituted \
+                    else "by its cone"
+                print("eco_cones: %s %s %s" % (endpoint["kind"], endpoint["name"], how))
+            if dropped:
+                print("eco_cones: %d registers of the level that the changed netlist drops stay in place, such as %s"
+                      % (len(dropped), ", ".join(dropped[:3])))
+            if unsettled:
+                print("eco_cones: %d endpoints read more than %d registers and ports and are compared by random "
+                      "values alone, such as %s" % (len(unsettled), EXACT_LEAVES, ", ".join(unsettled[:3])))
         else:
             mapped = Netlist(args.mapped)
-            counts = write_plan("%s/plan.tcl" % args.out, mapped, cells, inputs, targets, added, changed,
-                                set(SPARE_MASTERS))
+            reference_copies = {}
+            base_names = {spare: register for register, spare in used.items()}
+            for reference in inputs.values():
+                if reference[0] == "pin":
+                    net = base.netlist.instances[base_names.get(reference[1], reference[1])][1][reference[2]]
+                    reference_copies[reference] = copies.get(base.net_value(net), [reference])[:COPY_LIMIT]
+            counts = write_plan("%s/plan.tcl" % args.out, mapped, cells, inputs, endpoints, reference_copies,
+                                set(SPARE_MASTERS), used)
             print("eco_cones: mapped onto %s" % ", ".join("%d %s" % (count, master)
                                                           for master, count in sorted(counts.items())))
     except (LibertyError, NetlistError, ChangeError, OSError) as error:

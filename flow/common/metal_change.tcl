@@ -8,106 +8,31 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 } else {
   source [file dirname [info script]]/open_stage.tcl
 }
-
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
+source [file dirname [info script]]/metal_spares.tcl
 source $::env(PLAN)
-set report_path $::env(BUILD)/reports/metal_change.rpt
-file mkdir [file dirname $report_path]
-set report [open $report_path w]
+file mkdir $::env(BUILD)/reports
 
-# Instances by their netlist names, whose brackets the database may
-# keep escaped
-proc find_inst {name} {
-  global block
-  set inst [$block findInst $name]
-  if {$inst == "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  return $inst
-}
-
-proc fail {message} {
-  puts "metal_change: FAIL $message"
-  exit 1
-}
-
-# --------------------------------------------------------------------------
-# Timing of the routed level
-# --------------------------------------------------------------------------
-
-source [file dirname [info script]]/clock_reports.tcl
-
-# Setup at SS and hold at FF on wires extracted from the layout. The
-# extraction drops the router's patches from the database, so it comes
-# after the change is written.
-proc timing_line {label} {
-  global platform_dir
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  read_sdc $::env(SDC)
-  set setup [lindex [corner_slack max ss] 0]
-  set hold  [lindex [corner_slack min ff] 0]
-  return [format "%-7s setup at ss %.1f ps, hold at ff %.1f ps" $label $setup $hold]
-}
-set before_file [open $::env(BASE_REPORT)]
-set before_lines [split [read $before_file] "\n"]
-close $before_file
-regexp {setup at ss: worst (\S+) ps} [lindex $before_lines 0] -> before_setup
-regexp {hold at ff: worst (\S+) ps} [lindex $before_lines 1] -> before_hold
-puts $report [format "%-7s setup at ss %.1f ps, hold at ff %.1f ps" before $before_setup $before_hold]
-
-# --------------------------------------------------------------------------
-# Free spares
-# --------------------------------------------------------------------------
-
-# A spare is free while every input but clock and scan sits on its
-# island's tie net
-proc is_free_spare {inst} {
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal] || [lsearch {CLK SE SI} [[$term getMTerm] getName]] >= 0} {
-      continue
-    }
-    set net [$term getNet]
-    if {$net == "NULL" || ![string match spare_i*_tie_* [$net getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set free [dict create]
-foreach inst [$block getInsts] {
-  if {[string match spare_i* [$inst getName]] && ![string match *_tielo_* [$inst getName]] && [is_free_spare $inst]} {
-    dict lappend free [[$inst getMaster] getName] $inst
+# Nets with wires on the held layers, which the change reads only where no
+# copy of the same value runs below them
+set held_nets [dict create]
+set channel [open $::env(HELD_NETS)]
+foreach name [split [read $channel] "\n"] {
+  if {$name != ""} {
+    dict set held_nets $name 1
   }
 }
+close $channel
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-# Nearest free spare of a master to a point, taken off the free list
-proc take_spare {master point why} {
-  global free dbu
-  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
-    fail "no free $master is left for $why: the change needs more of this cell than the islands hold"
+# Setup slack at SS at the drivers of the copies
+set copy_slack [dict create]
+set channel [open $::env(COPY_SLACK)]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 3} {
+    dict set copy_slack [lindex $line 0]/[lindex $line 1] [lindex $line 2]
   }
-  set best ""
-  set best_distance 0
-  foreach inst [dict get $free $master] {
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  set remaining [lsearch -all -inline -not -exact [dict get $free $master] $best]
-  dict set free $master $remaining
-  puts [format "metal_change: %s takes %s, %.1f um from its target" $why [$best getName] [expr {$best_distance / $dbu}]]
-  return $best
 }
+close $channel
+set slack_floor $::env(COPY_SLACK_FLOOR)
 
 # Nets such as the reset reach the whole level, so their drivers say
 # nothing of where a change lies
@@ -121,32 +46,17 @@ proc is_wide {reference} {
   return [expr {$net != "NULL" && [llength [$net getITerms]] > 16}]
 }
 
-proc mean_point {points} {
-  if {[llength $points] == 0} {
-    return ""
-  }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
 # --------------------------------------------------------------------------
-# New registers on spare flip-flops
+# Place of the change
 # --------------------------------------------------------------------------
 
-# Each new register takes the free spare flip-flop nearest to the
-# registers and nets of the change
 set change_points {}
-foreach entry $eco_registers {
-  lassign $entry kind name
-  if {$kind == "changed"} {
-    set inst [find_inst $name]
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name reference instance pin
+  if {$kind != "added"} {
+    set inst [find_inst $instance]
     if {$inst == "NULL"} {
-      fail "no register $name in the level"
+      metal_fail "no instance $instance in the level"
     }
     lappend change_points [centre $inst]
   }
@@ -156,7 +66,7 @@ foreach gate $eco_gates {
     if {[lindex $reference 0] == "pin"} {
       set inst [find_inst [lindex $reference 1]]
       if {$inst == "NULL"} {
-        fail "no instance [lindex $reference 1] in the level"
+        metal_fail "no instance [lindex $reference 1] in the level"
       }
       if {![is_wide $reference]} {
         lappend change_points [centre $inst]
@@ -166,8 +76,12 @@ foreach gate $eco_gates {
 }
 set change_centre [mean_point $change_points]
 if {$change_centre == ""} {
-  fail "the change names no register or narrow net of the level to place it by"
+  metal_fail "the change names no register or narrow net of the level to place it by"
 }
+
+# --------------------------------------------------------------------------
+# New registers on spare flip-flops
+# --------------------------------------------------------------------------
 
 set register_spares [dict create]
 foreach name $eco_added_registers {
@@ -178,15 +92,7 @@ foreach name $eco_added_registers {
 # Nets of the change
 # --------------------------------------------------------------------------
 
-set touched [dict create]
 set wires [dict create]
-
-proc touch {net} {
-  global touched
-  if {$net != "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
 
 proc output_net {term name} {
   global block
@@ -198,10 +104,72 @@ proc output_net {term name} {
   return $net
 }
 
-# The net that a reference of the plan stands for
-proc reference_net {reference} {
+# Distance from a point to the nearest pin of a net
+proc net_distance {net point} {
+  set best ""
+  foreach term [$net getITerms] {
+    lassign [centre [$term getInst]] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best == "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Of the level's copies of a value, one whose driver keeps the slack
+# floor, since the new load slows every path through it; among those one
+# without wires on the held layers; and among those the nearest to where
+# it is read. Without a copy at the floor, the one with the most slack.
+proc chosen_copy {reference point} {
+  global eco_copies held_nets copy_slack slack_floor
+  if {$point == "" || ![dict exists $eco_copies $reference]} {
+    return $reference
+  }
+  set best ""
+  foreach copy [dict get $eco_copies $reference] {
+    lassign $copy kind first second
+    set inst [find_inst $first]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $second] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set slack 1e6
+    if {[dict exists $copy_slack $first/$second]} {
+      set slack [dict get $copy_slack $first/$second]
+    }
+    set short [expr {$slack < $slack_floor ? $slack_floor - $slack : 0}]
+    set held [dict exists $held_nets [$net getName]]
+    set key [list $short $held [net_distance $net $point]]
+    if {$best == "" || [key_less $key [lindex $best 0]]} {
+      set best [list $key $copy]
+    }
+  }
+  if {$best == ""} {
+    return $reference
+  }
+  return [lindex $best 1]
+}
+
+proc key_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# The net that a reference of the plan stands for, read at a point
+proc reference_net {reference {point ""}} {
   global block wires register_spares
-  lassign $reference kind first second
+  lassign [chosen_copy $reference $point] kind first second
   switch $kind {
     pin {
       set inst [find_inst $first]
@@ -211,7 +179,7 @@ proc reference_net {reference} {
     port {
       set bterm [$block findBTerm $first]
       if {$bterm == "NULL"} {
-        fail "no port $first"
+        metal_fail "no port $first"
       }
       return [$bterm getNet]
     }
@@ -226,14 +194,15 @@ proc reference_net {reference} {
       return [dict get $wires $first]
     }
     default {
-      fail "reference $reference cannot be wired by metal alone"
+      metal_fail "reference $reference cannot be wired by metal alone"
     }
   }
 }
 
-proc reference_point {reference} {
-  global block register_spares
-  lassign $reference kind first
+# Where a reference is driven, for the placing of the gates it feeds
+proc reference_point {reference target} {
+  global register_spares
+  lassign [chosen_copy $reference $target] kind first
   if {$kind == "pin"} {
     return [centre [find_inst $first]]
   }
@@ -243,32 +212,20 @@ proc reference_point {reference} {
   return ""
 }
 
-# Connect a pin of a spare or a register to a net, freeing it from its tie
-proc rewire {inst pin net} {
-  set term [$inst findITerm $pin]
-  set old [$term getNet]
-  if {$old != "NULL"} {
-    $old setDoNotTouch 0
-    touch $old
-    $term disconnect
-  }
-  $term connect $net
-  touch $net
-}
-
 # --------------------------------------------------------------------------
 # Gates on spare gates
 # --------------------------------------------------------------------------
 
-# Gates are placed from the registers back to their inputs. A gate that
-# feeds a register takes the nearest free spare of its cell to that
-# register. Any other takes the nearest to the mean of the spares that it
-# feeds and of the drivers of its inputs that are not wide nets.
-set register_inputs [dict create]
-foreach entry $eco_registers {
-  lassign $entry kind name reference
+# Gates are placed from the endpoints back to their inputs. A gate that
+# feeds an endpoint takes the nearest free spare of its cell to it. Any
+# other takes the nearest to the mean of the spares that it feeds and of
+# the drivers of its inputs that are not wide nets.
+set endpoint_inputs [dict create]
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name reference instance pin
   if {[lindex $reference 0] == "wire"} {
-    dict lappend register_inputs [lindex $reference 1] $name
+    set inst [expr {$kind == "added" ? [dict get $register_spares $name] : [find_inst $instance]}]
+    dict lappend endpoint_inputs [lindex $reference 1] $inst
   }
 }
 set consumers [dict create]
@@ -285,9 +242,8 @@ foreach gate [lreverse $eco_gates] {
   lassign $gate name master connections
   set output [lindex [dict get $connections Y] 1]
   set points {}
-  if {[dict exists $register_inputs $output]} {
-    foreach register [dict get $register_inputs $output] {
-      set inst [expr {[dict exists $register_spares $register] ? [dict get $register_spares $register] : [find_inst $register]}]
+  if {[dict exists $endpoint_inputs $output]} {
+    foreach inst [dict get $endpoint_inputs $output] {
       lappend points [centre $inst]
     }
   } else {
@@ -298,9 +254,10 @@ foreach gate [lreverse $eco_gates] {
         }
       }
     }
+    set sink [mean_point $points]
     foreach {pin reference} $connections {
       if {$pin != "Y" && [lindex $reference 0] != "wire" && ![is_wide $reference]} {
-        set point [reference_point $reference]
+        set point [reference_point $reference $sink]
         if {$point != ""} {
           lappend points $point
         }
@@ -315,71 +272,60 @@ foreach gate [lreverse $eco_gates] {
 }
 
 set rewired {}
+set loads {}
 foreach gate $eco_gates {
   lassign $gate name master connections
   set inst [dict get $placed_gates $name]
   $inst setDoNotTouch 0
+  set point [centre $inst]
   foreach {pin reference} $connections {
-    rewire $inst $pin [reference_net $reference]
+    rewire $inst $pin [reference_net $reference $point]
+    if {$pin != "Y"} {
+      lappend loads [list [$inst getName] $pin]
+    }
   }
-  lappend rewired [list [$inst getName] $master $name]
+  lappend rewired [list [$inst getName] $master "gate $name"]
+  record_spare $inst "gate $name"
 }
 
 # --------------------------------------------------------------------------
-# Registers
+# Endpoints
 # --------------------------------------------------------------------------
 
-foreach entry $eco_registers {
-  lassign $entry kind name reference
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name reference instance pin
   if {$kind == "added"} {
     set inst [dict get $register_spares $name]
+    record_spare $inst "register $name"
   } else {
-    set inst [find_inst $name]
+    set inst [find_inst $instance]
   }
-  rewire $inst D [reference_net $reference]
-  lappend rewired [list [$inst getName] [[$inst getMaster] getName] "$kind register $name"]
+  rewire $inst $pin [reference_net $reference [centre $inst]]
+  lappend loads [list [$inst getName] $pin]
+  switch $kind {
+    added   { set role "new register $name" }
+    changed { set role "changed register $name" }
+    port    { set role "driver of output $name" }
+  }
+  lappend rewired [list [$inst getName] [[$inst getMaster] getName] $role]
 }
 
 # A tie cell left without loads keeps its net, so the island's rows stay
-# as drawn
+# as drawn. The nets whose pins changed keep their wires here; the wiring
+# step trims and routes them.
+write_def $::env(BUILD)/1_change.def
+write_spare_map $::env(BUILD)/spares_used.txt
 
-# --------------------------------------------------------------------------
-# Routing of the touched nets
-# --------------------------------------------------------------------------
-
-# The router takes each touched net whole and may use every layer of the
-# level. Holding the upper two layers as they are would need the held
-# nets made special in a session of their own.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
-global_route -start_incremental
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+# The pins that the change loads, for the slew check after routing
+set channel [open $::env(BUILD)/change_loads.txt w]
+foreach load $loads {
+  puts $channel $load
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/reports/metal_change_drc.rpt -verbose 1
+close $channel
 
-# No cell moved or came in, so the fill stands as it was
-check_placement -verbose
-
-write_db      $::env(BUILD)/final.odb
-write_def     $::env(BUILD)/final.def
-write_verilog $::env(BUILD)/final.v
-
-# --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
-
-puts $report [timing_line after]
-puts $report "cells rewired: [llength $rewired]"
+set channel [open $::env(BUILD)/reports/metal_change_cells.txt w]
 foreach line $rewired {
-  puts $report [format "  %-28s %-22s %s" {*}$line]
+  puts $channel [format "  %-28s %-22s %s" {*}$line]
 }
-puts $report "nets rerouted: [dict size $touched]"
-foreach name [lsort [dict keys $touched]] {
-  puts $report "  $name"
-}
-close $report
-puts "metal_change: [llength $rewired] cells rewired, [dict size $touched] nets rerouted"
+close $channel
+puts "metal_change: [llength $rewired] cells rewired, [dict size $touched] nets with pins changed"

@@ -23,7 +23,21 @@ if {[info exists ::env(BLOCK_LIBS)]} {
   }
 }
 
-read_db $::env(PREVIOUS_DB)
+# A metal-only change rebuilds its database from its spliced DEF
+if {[info exists ::env(PREVIOUS_DEF)]} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_def $::env(PREVIOUS_DEF)
+} else {
+  read_db $::env(PREVIOUS_DB)
+}
 
 # Stages after the tree time propagated clocks
 set ::clock_tree_built 0

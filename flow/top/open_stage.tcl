@@ -20,7 +20,21 @@ foreach timing_corner $stage_corners {
   }
 }
 
-read_db $::env(PREVIOUS_DB)
+# A metal-only change rebuilds its database from its spliced DEF
+if {[info exists ::env(PREVIOUS_DEF)]} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_def $::env(PREVIOUS_DEF)
+} else {
+  read_db $::env(PREVIOUS_DB)
+}
 
 set ::clock_tree_built 0
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
