@@ -154,8 +154,13 @@ ci-grade: synth
 MARK_ISLANDS = -fill none -stroke magenta -strokewidth 4 \
                -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2 - 6, $$3 - 6, $$4 + 6, $$5 + 6}' $(<:.png=.islands))"
 
+# Spares used by revision A1 are marked by yellow rings
+MARK_USED = -fill none -stroke yellow -strokewidth 5 \
+            -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$2, $$3, $$2 + 14, $$3}' $(<:.png=.used))"
+
 DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png \
-                doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png
+                doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png \
+                doc/images/rob_slice_a1_routed.png doc/images/rob_top_a1_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -178,6 +183,21 @@ doc/images/rob_slice_g1000_routed.png: build/g1000/rob_slice/reports/routed.png
 doc/images/rob_top_g1000_routed.png: build/g1000/rob_top/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< $(MARK_ISLANDS) -resize 900x -colors 64 $@
+
+doc/images/rob_slice_a1_routed.png: build/rob_slice_a1/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 600x -colors 64 $@
+
+doc/images/rob_top_a1_routed.png: build/rob_top_a1/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
+
+# Pictures of revision A1 with the used spares
+build/rob_slice_a1/reports/routed.png: build/rob_slice_a1/final.def build/rob_slice_a1/spares_used.txt flow/common/picture.tcl
+	$(call draw_picture,$<,USED_SPARES=$(abspath build/rob_slice_a1/spares_used.txt))
+
+build/rob_top_a1/reports/routed.png: build/rob_top_a1/final.def build/rob_top_a1/spares_used.txt flow/common/picture.tcl
+	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/rob_top_a1/spares_used.txt))
 
 # --------------------------------------------------------------------------
 # Hand-off of the speed grade

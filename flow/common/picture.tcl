@@ -53,3 +53,25 @@ dict for {island box} $islands {
     [expr {round($x1 / double($dbu) / $resolution)}] [expr {round(($die_y1 - $y0 / double($dbu)) / $resolution)}]]
 }
 close $out
+
+# Used spares in pixels, where a change names them
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  set out [open [file rootname $::env(PICTURE)].used w]
+  foreach line [split [read $channel] "\n"] {
+    set name [lindex $line 0]
+    if {$name == ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      error "picture: no spare $name in the layout"
+    }
+    set box [$inst getBBox]
+    puts $out [format "%s %d %d" $name \
+      [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $resolution)}] \
+      [expr {round(($die_y1 - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / $resolution)}]]
+  }
+  close $channel
+  close $out
+}
