@@ -420,8 +420,9 @@ File                                         Content
 The ECO top also has its own abstract (``rob_top.lef``, with the
 translation pins on the east edge), its own timing models at SS, TT and FF,
 each written in a session of its own, and its own parasitics. ``make
-handoff`` builds the hand-off of both revisions, in ``build/handoff/base``
-and ``build/handoff/eco``.
+handoff`` builds the hand-offs of the base, the ECO revision, the 1 GHz
+grade and revision A1, in ``build/handoff/base``, ``eco``, ``g1000`` and
+``a1``.
 
 The port budgets count from the register whose clock arrival is nearest
 the mean arrival of the block's own registers (section 5.2). The
@@ -455,6 +456,37 @@ netlist under the delivered instance names, and is not meant for
 block-level timing. ``make check-handoff-sdc`` times each flat file against
 its source in flat timing and requires the slack of every port and
 endpoint to agree within 0.1 ps.
+
+``make handoff-a1`` collects the views of revision A1 (specification,
+section 14) in ``build/handoff/a1``, beside the others. Both levels of A1
+differ from A0 in wires and vias alone, so the block's abstract and pin
+order are those of A0. The files that differ from the base hand-off are
+listed below.
+
+===========================================  ========================================================================
+File                                         Content
+===========================================  ========================================================================
+``rob_top.gds``                              the A1 block, with the A1 slices merged in
+``rob_top.v``, ``rob_slice.v``               A1's netlists after the metal-only change
+``rob_top_*.lib``, ``rob_slice_*.lib``       timing models of A1, one corner a file (the slice's ``rel_addr[0]`` arcs differ)
+``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of A1's levels
+``rob_top_a1_MODE_CORNER.sdc``               A0's constraints written from A1's layout, and the ``_flat_`` set from flat timing
+``rob_top_spares_used.txt``, ``rob_slice_``  the spares that A1 uses: spare, island, and the gate of the change it became
+``rob_top_change.rpt``, ``rob_slice_``       the change note of each level: cells rewired, spares by kind and island, nets
+                                             routed and branched, wires and vias changed per layer, timing before and after
+===========================================  ========================================================================
+
+A1 changes the masks of the wiring and via layers below the top two
+routing layers of each level (M2 to M4 and V1 to V3 in the slice, M2 to
+M5 and V1 to V4 in the top). Every cell, the clock tree, the pins, the
+grid and the top two routing layers with their vias are those of A0. A
+part that uses A1 needs new masks for those layers only.
+
+A1 changes the capture of ``rel_addr[0]`` in every slice, of bit 28 of the
+top's eight error queue entries and of bits 0 and 1 of the ring node's
+reply register. The scan chains, their order and length are those of A0,
+but scan test patterns generated for A0 expect A0's captured values in
+those registers and must be generated again for A1.
 
 12. Estimates
 =============
