@@ -360,10 +360,12 @@ to R8-8. The last column names the test or run that covers each finding.
        register, and the stage never uses the islands' buffers as delays,
        since the mapping onto spare gates never chooses a buffer.
      - major
-     - Not fixed. The stage should time hold at FF on each changed
-       endpoint after routing and insert the nearest free ``bufa``. Listed
-       as open.
-     - none yet; probe run R23 has no port-fed register
+     - Fixed in the stage's second version: hold at FF is timed on each
+       changed endpoint after routing, and one short by less than 10 ps
+       takes up to four free island buffers in front of it while setup at
+       SS keeps 60 ps. Tried only on a scratch copy with a 100 ps margin
+       (three buffers went in); A1 needed none.
+     - run R26
    * - R7-3
      - Matching by random values misses a change that appears only under
        many conditions at once (a 16-input AND term: found in about 6% of
@@ -381,9 +383,11 @@ to R8-8. The last column names the test or run that covers each finding.
        its gate where copies stood 19.2 um away, which stretched that net
        and moved the change's centre west of the cut.
      - minor
-     - Not fixed. The choice should be made by distance in the layout
-       stage. Listed as open.
-     - probe run R23 (top, setup unchanged at 131.8 ps)
+     - Fixed in the stage's second version: the plan carries every copy
+       of a value, and the layout stage takes one whose driver keeps
+       200 ps of setup at SS, then one without wires on the held layers,
+       then the nearest.
+     - run R26
    * - R7-5
      - Keeping islands 6 um clear of the busiest cuts forces a change at a
        cut to cross it. The top probe's register and its driver sit beside
@@ -404,16 +408,19 @@ to R8-8. The last column names the test or run that covers each finding.
        NAND2, NOR2 and INV stay free.
      - minor
      - Not fixed. A second mapping with the short kinds barred before the
-       stage stops, or two of each per island in a later release.
+       stage stops, or two of each per island in a later release. A1 took
+       4 AOI21 and 6 OAI21 from six islands without running short.
      - none yet
    * - R7-7
      - A used spare keeps its ``spare_`` name and the script ignores
        ``spare_`` registers, so a second change on a changed level finds
        the first change again and builds it twice.
      - minor
-     - Not fixed. A map of used spares to register names, read by the
-       script, is needed before a second change. Listed as open.
-     - none yet
+     - Fixed in the stage's second version: it writes the map of the
+       spares it used (``spares_used.txt``, also in the hand-off), the cone
+       script reads it in a later change, and the spare report counts used
+       and free spares by kind.
+     - run R26, A1 hand-off
    * - R7-8
      - The stage's rules take the base constraints and key the top's
        options on the name ``rob_top``, so a change of the grade would be
@@ -475,11 +482,15 @@ to R8-8. The last column names the test or run that covers each finding.
        change (about 0.03 expected hits), and A1 would be built still
        reading 0x524F_4201.
      - serious
-     - The stage proves every register that the vectors call unchanged
-       with the equivalence check and takes a failed proof as a change
-       (the step that row R7-3 left open).
-     - A1 stage report listing the ring node's reply registers, A1
-       bench ``ID`` check, equivalence of ``rob_top_a1``
+     - An endpoint whose cone differs from the level's own synthesis but
+       whose random values agree is compared on every value of its
+       inputs, where they are 22 or fewer, which finds the ``ID`` bits.
+       A proof of each register by the equivalence check was tried, and
+       its list of failing points missed the ring registers. Wider
+       endpoints (1,039 in the top) rest on random values and on the
+       equivalence proof of the result, so the row is met in part.
+     - A1 stage report listing ``u_ring_node.out_data_q[0]`` and ``[1]``
+       (run R26), A1 bench ``ID`` check, equivalence of ``rob_top_a1``
    * - R8-3
      - A request of a faulted QP waits in the input skid buffer for a
        translation credit while its predecessor leaves with ``last`` = 1.
@@ -498,17 +509,20 @@ to R8-8. The last column names the test or run that covers each finding.
        net whole on any layer, so the frozen check that holds the top two
        layers fails as the probes did in run R23.
      - serious
-     - The stage routes new wires on the layers below the top two and
-       keeps a touched net's wires on the held layers (specification,
-       section 13.5), or the section states what A1 does not hold.
-     - frozen check of ``rob_slice_a1`` and ``rob_top_a1``
+     - The stage routes the change in a scratch session in which every
+       unchanged net is special, new wires below the top two layers, and
+       a touched net keeps its wires and gains a branch (specification,
+       section 13.5).
+     - frozen check of ``rob_slice_a1`` and ``rob_top_a1`` holding the top
+       two layers and their vias (runs R26 and R28)
    * - R8-5
      - Section 14.3 relied on the stage mending short hold paths, which it
        did not do (row R7-2 was open).
      - minor
      - The stage times hold at FF at every changed endpoint and inserts an
        island buffer as delay where one is short.
-     - A1 stage report, hold at FF of both A1 levels
+     - A1 stage report, hold at FF of both A1 levels (run R26: no
+       endpoint needed a delay)
    * - R8-6
      - The interface datasheet gave ``last``'s window from the pick, which
        no port shows, and the specification cited section 6.2 for cycle
