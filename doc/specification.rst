@@ -2094,11 +2094,12 @@ feeds. The shortest new path is the slice's select from
 times hold at FF on every changed endpoint and puts an island buffer in as
 delay where one is short (review row R7-2).
 
-The stage routes new wires on the layers below the top two (M1 to M4 in
-the slice, M1 to M5 in the top). A net that gains or loses a pin keeps
+The stage routes new wires on the layers below the top two (M2 to M4 in
+the slice, M2 to M5 in the top). A net that gains or loses a pin keeps
 its wires on the top two layers, and a source net is tapped, among the
-nets that carry its value, at the copy nearest to its load that has no
-wire on those layers (R7-6). The frozen check of each A1 level holds the
+nets that carry its value, at a copy whose driver keeps its setup slack,
+without wires on those layers and nearest to its load (section 13.5,
+review row R7-4). The frozen check of each A1 level holds the
 top two routing layers and their vias against A0's final layout, in
 addition to the base layers, the clock tree, the pins and the outline.
 Section 14.5 gives the layers that the change touched as built.
