@@ -18,6 +18,25 @@ rob_slice,setup_slack_ns,0.099763
 rob_slice,synth_cells,15144
 rob_slice,timed_endpoints,12778
 rob_slice,wire_length_um,186780
+rob_slice_a1,bench_accept_per_cycle,1
+rob_slice_a1,bench_chain_gap_cycles,2
+rob_slice_a1,bench_cycles,7417
+rob_slice_a1,bench_head_latency_cycles,8
+rob_slice_a1,bench_one_slice_accept_per_cycle,1
+rob_slice_a1,bench_one_slice_release_per_cycle,0.9998
+rob_slice_a1,bench_release_per_cycle,1
+rob_slice_a1,cell_area_um2,2402.2
+rob_slice_a1,core_area_um2,7173.36
+rob_slice_a1,die_area_um2,7290
+rob_slice_a1,excepted_endpoints,0
+rob_slice_a1,exceptions,1
+rob_slice_a1,hold_slack_ns,0.011708
+rob_slice_a1,period_ns,1.176
+rob_slice_a1,power_mw,46.7623
+rob_slice_a1,setup_slack_ns,0.099653
+rob_slice_a1,synth_cells,14835
+rob_slice_a1,timed_endpoints,12778
+rob_slice_a1,wire_length_um,187004
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -77,6 +96,26 @@ rob_top,setup_slack_ns,0.139268
 rob_top,synth_cells,16702
 rob_top,timed_endpoints,34026
 rob_top,wire_length_um,395143
+rob_top_a1,bench_accept_per_cycle,1
+rob_top_a1,bench_chain_gap_cycles,2
+rob_top_a1,bench_cycles,7417
+rob_top_a1,bench_head_latency_cycles,8
+rob_top_a1,bench_one_slice_accept_per_cycle,1
+rob_top_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_a1,bench_release_per_cycle,1
+rob_top_a1,cell_area_um2,4733.31
+rob_top_a1,core_area_um2,48238.6
+rob_top_a1,die_area_um2,48238.6
+rob_top_a1,excepted_endpoints,452
+rob_top_a1,exceptions,7
+rob_top_a1,hold_slack_ns,0.009026
+rob_top_a1,max_delays_ns,1.176
+rob_top_a1,period_ns,1.176
+rob_top_a1,power_mw,207.159
+rob_top_a1,setup_slack_ns,0.131772
+rob_top_a1,synth_cells,16435
+rob_top_a1,timed_endpoints,34042
+rob_top_a1,wire_length_um,397882
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
@@ -84,20 +123,20 @@ rob_top_eco,bench_head_latency_cycles,8
 rob_top_eco,bench_one_slice_accept_per_cycle,1
 rob_top_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_eco,bench_release_per_cycle,1
-rob_top_eco,cell_area_um2,4733.5
+rob_top_eco,cell_area_um2,4740.41
 rob_top_eco,core_area_um2,48238.6
 rob_top_eco,die_area_um2,48238.6
-rob_top_eco,eco_changed_share,3.75672e-05
+rob_top_eco,eco_changed_share,0.00439536
 rob_top_eco,excepted_endpoints,678
 rob_top_eco,exceptions,7
 rob_top_eco,hold_slack_ns,0.009026
 rob_top_eco,max_delays_ns,1.176
 rob_top_eco,period_ns,1.176
-rob_top_eco,power_mw,207.229
-rob_top_eco,setup_slack_ns,0.018581
+rob_top_eco,power_mw,207.263
+rob_top_eco,setup_slack_ns,0.030211
 rob_top_eco,synth_cells,16702
 rob_top_eco,timed_endpoints,51039
-rob_top_eco,wire_length_um,406324
+rob_top_eco,wire_length_um,406335
 rob_top_g1000,bench_accept_per_cycle,1
 rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
