@@ -2118,3 +2118,36 @@ of the software sequence (``+test=last_clear``). The A1 runs fail on A0's
 RTL, since bit 28 stays zero and ``ID`` reads 0x524F_4201 there. Equivalence is proved
 between each A1 level's final netlist and the synthesis of A1's RTL, and
 the sign-off command runs the testbench on both.
+
+14.5 Built revision
+-------------------
+
+A1's levels are compared with A0's below, from the sign-off command in
+run R27 (A0: run R22). Power and drop rest on the register files'
+typical-only view and are estimates. Setup is at SS and hold at FF.
+
+=================================  ======================  ======================
+Figure                             Slice, A0 / A1          Top, A0 / A1
+=================================  ======================  ======================
+setup                              +99.8 / +99.7 ps        +139.3 / +131.8 ps
+hold                               +11.7 / +11.7 ps        +9.0 / +9.0 ps
+standard cells                     17,758 / 17,758         26,619 / 26,619
+spares used, of which flip-flops   0 / 6, 0                0 / 33, 0
+spares free                        280 / 274               420 / 387
+cell area                          2,402 / 2,402 um2       4,733 / 4,733 um2
+layers changed                     --  / V1 to M4          --  / V1 to M5
+top two routing layers and vias    --  / unchanged         --  / unchanged
+power at TT                        46.76 / 46.76 mW        207.1 / 207.2 mW
+drop, VDD / VSS                    0.87 / 0.88% both       1.34 / 1.36% both
+=================================  ======================  ======================
+
+Flat timing of A1 (own check) gives setup +90.1 ps and hold +9.5 ps, as
+A0 does. The slice's worst path is A0's (``picked_entry_q`` to
+``u_entry_state.head``), and ``rel_addr[0]``'s new path keeps 169 ps of
+setup. The top's worst path moved to the DMA record path through the
+net that now also feeds the eight queue registers, 7.5 ps below A0's
+worst path. The slice's change took 6 spare gates from three islands next
+to the release register, and the top's change 27 gates for the ``ID``
+bits from four islands at the west end of the spine and two beside slice
+0, and 6 island BUFx4 for slew. No spare flip-flop and no hold delay were
+needed. The change's figures per layer and per island are in run R26.
