@@ -89,6 +89,12 @@ R24    f65af89      rob_top    g1000   +75.5      0           +13.5       0     
 R24    f65af89      flat       g1000   +29.7      0           +7.0        --        --     --
 R25    e08a120      rob_top    eco     +30.2      0           +9.0        0         --     48,239
 R25    e08a120      flat       eco     +39.4      0           +9.5        --        --     --
+R26    514adeb      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
+R26    514adeb      rob_top    a1      +131.8     0           +9.0        0         0      48,239
+R26    514adeb      flat       a1      +90.1      0           +9.5        --        --     --
+R27    514adeb      rob_top    eco     +30.2      0           +9.0        0         0      48,239
+R27    514adeb      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
+R27    514adeb      rob_top    a1      +131.8     0           +9.0        0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -133,3 +139,6 @@ The records are:
 - ``r25_eco_flat_margin.rst``: the ECO revision's flat setup margin traced
   to the translation output drivers left by the north edge, and the
   script's fix
+- ``r26_r28_revision_a1.rst``: revision A1 by the metal-only stage's second
+  version, with the top two routing layers held, its recorded figures
+  against A0, and release 1.4
