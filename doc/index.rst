@@ -15,7 +15,8 @@ Document                             Content
 Rodingite-ROB specification          design, storage, clocks and resets,
                                      pipelines, floorplan, timing plan, scan,
                                      the ECO revision, the 1 GHz grade, spare
-                                     cells and metal-only changes
+                                     cells and metal-only changes, revision
+                                     A1
 Rodingite-ROB interface datasheet    ports, fields, registers, resets and
                                      ordering rules of the block and slice
 Rodingite-ROB integration notes      what chip integration supplies and
