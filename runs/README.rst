@@ -95,6 +95,13 @@ R26    514adeb      flat       a1      +90.1      0           +9.5        --    
 R27    514adeb      rob_top    eco     +30.2      0           +9.0        0         0      48,239
 R27    514adeb      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
 R27    514adeb      rob_top    a1      +131.8     0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  final   +99.8      0           +11.7       0         0      7,290
+R28    8cd76de      rob_top    final   +139.3     0           +9.0        0         0      48,239
+R28    8cd76de      rob_top    eco     +30.2      0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
+R28    8cd76de      rob_top    a1      +131.8     0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
+R28    8cd76de      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

@@ -185,3 +185,51 @@ lines below are from R27's reports of the A1 levels:
 
 The ECO top in R27 gave setup +30.2 ps, hold +9.0 ps and a changed share
 of 0.44%, as run R25 found.
+
+5. Release run
+==============
+
+Run R28 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+``8cd76de``. It ran in two parts. The first (76 minutes) gave ``SIGNOFF
+PASS`` for ``rob_slice``, ``rob_top``, ``rob_slice_eco``, ``rob_top_eco``,
+``rob_slice_a1``, ``rob_top_a1`` and ``rob_slice_g1000``, and every own
+check of the base, the ECO revision and A1 passed. It then stopped in the
+sign-off of ``rob_top_g1000``, when the machine's disk filled with older
+scratch clones:
+
+::
+
+  error run: signoff itself failed (RuntimeError("Write error on file: ...
+    /build/signoff/rob_top_g1000/drc//window68.gds (errno=28) ..."))
+  make: *** [Makefile:117: signoff] Error 2
+
+Once the scratch clones were removed, the remaining commands of the
+grade's target were run in the same clone: the sign-off of
+``rob_top_g1000`` with ``--release`` and the grade's own checks. Their
+results are below. A whole ``make signoff`` in one piece was not run for
+release 1.4.
+
+::
+
+  SIGNOFF PASS rob_top_g1000: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  81 passed, 0 failed                      (scan shift)
+  xprop: 6 passed, 0 failed
+  39 passed, 0 failed                      (targets)
+  spare_report: PASS rob_slice: 280 spares in 20 islands, 1.56 % of 17925 standard cells
+  spare_report: PASS rob_top: 420 spares in 30 islands, 1.49 % of 28145 standard cells
+  41 passed, 0 failed                      (floorplan)
+  compare_sdc_timing: g1000 flat func ss agrees on 42631 lines, largest difference 0.000 ps
+
+The grade's part took 17 minutes.
+
+Every own check passed on each level: flat timing (four cases at each of
+the base, the ECO revision, A1 and the grade), the scan shift simulation
+(81 of 81 chains at each), the four-state run (6 of 6 at each), the
+targets (39 of 39 at the base, A1 and the grade), the floorplan (41 of
+41 at the base and the grade), the spare report on all eight levels, the
+ECO checks (13 of 13) and its equivalence proof, the mutant proof, and
+the hand-off constraints (72 comparisons of the base and the ECO
+revision, 24 of A1 and 12 of the grade, each with a largest
+difference of 0.000 ps). The final DEFs of A1 are byte for byte those of
+R26 and R27. ``make handoff`` then built the four hand-offs in
+55 seconds.
