@@ -125,9 +125,12 @@ def check_slice_floorplan(design, masters, listing, start_path, label):
     floorplan.check_chains("slice", design, masters, listing, LEVELS["slice"]["chains"])
 
 
-def check_top_floorplan(design, masters, listing):
+def check_top_floorplan(design, masters, listing, eco_base=None):
     floorplan.check_top_channels(design, masters)
-    floorplan.check_top_pins(design)
+    if eco_base is None:
+        floorplan.check_top_pins(design)
+    else:
+        check_eco_pins(eco_base, design)
     listed = {bus for buses in floorplan.TOP_EDGES.values() for bus in buses}
     unlisted = sorted({floorplan.bus_of(name) for name, pin in design["pins"].items()
                        if not pin["supply"] and floorplan.bus_of(name) not in listed})
@@ -345,6 +348,21 @@ def check_eco_level(level, base_path, eco_path):
         check_translation_pins(base, eco)
 
 
+# The ECO revision's top pins against the base: translation pins moved to
+# the east edge, every other signal pin in place
+def check_eco_pins(base, eco):
+    def place(design, name):
+        pin = design["pins"].get(name)
+        return None if pin is None else (pin["x"], pin["y"], pin["layer"])
+
+    kept = [name for name, pin in base["pins"].items()
+            if floorplan.bus_of(name) not in TRANSLATION_BUSES and not pin["supply"]]
+    shifted = sorted(name for name in kept if place(eco, name) != place(base, name))
+    expect(kept and not shifted, "top ECO: %d other signal pins in place%s" % (
+        len(kept), "" if not shifted else " (%d moved, first %s)" % (len(shifted), shifted[0])))
+    check_translation_pins(base, eco)
+
+
 # Translation pins on the east edge, south to north in the order that the
 # base revision has on the north edge from west to east
 def check_translation_pins(base, eco):
@@ -385,6 +403,8 @@ def main():
                         help="read this DEF for a level")
     parser.add_argument("--netlist", dest="netlists", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this netlist for a level")
+    parser.add_argument("--eco-pins", metavar="PATH",
+                        help="check the top's pins as the ECO revision's, against this base DEF")
     parser.add_argument("--eco", action="store_true",
                         help="compare the ECO revision with the base instead")
     parser.add_argument("--base-def", dest="base_defs", action="append", default=[], metavar="LEVEL=PATH",
@@ -424,6 +444,11 @@ def main():
             if level == "slice":
                 check_slice_floorplan(design, masters, listing, os.path.join(folder, "1_floorplan.def"),
                                       os.path.basename(path))
+            elif arguments.eco_pins:
+                if not os.path.exists(arguments.eco_pins):
+                    fail("top: no base layout %s" % arguments.eco_pins)
+                else:
+                    check_top_floorplan(design, masters, listing, read_layout("top", arguments.eco_pins))
             else:
                 check_top_floorplan(design, masters, listing)
 

@@ -165,7 +165,9 @@ class CellFunction:
         self.inputs = sorted(pin for pin, direction in cell["pins"].items() if direction == "input")
         self.text = cell["functions"][output]
         self.evaluate = compiled_function(self.text, self.inputs)
-        self.is_buffer = len(self.inputs) == 1 and self.text.replace("(", "").replace(")", "").strip() == self.inputs[0]
+        plain = self.text.replace("(", "").replace(")", "").replace(" ", "")
+        self.is_buffer = len(self.inputs) == 1 and plain == self.inputs[0]
+        self.is_inverter = len(self.inputs) == 1 and plain in ("!" + self.inputs[0], self.inputs[0] + "'")
 
 
 # --------------------------------------------------------------------------
@@ -412,17 +414,21 @@ class Level:
         return value
 
     def clock_source(self, net):
-        """Port or clock gate that a clock net comes from, through buffers"""
+        """Port or clock gate that a clock net comes from, through buffers
+        and pairs of inverters"""
+        inverted = False
         for _ in range(64):
             key = self.leaf_key(net)
-            if key is not None:
-                return key
-            name, pin = self.driver[net]
-            master, pins = self.netlist.instances[name]
-            function = self.signatures.function(master, pin)
-            if not function.is_buffer:
-                return ("logic", name, pin)
-            net = pins[function.inputs[0]]
+            if key is None:
+                name, pin = self.driver[net]
+                master, pins = self.netlist.instances[name]
+                function = self.signatures.function(master, pin)
+                if function.is_buffer or function.is_inverter:
+                    inverted ^= function.is_inverter
+                    net = pins[function.inputs[0]]
+                    continue
+                key = ("logic", name, pin)
+            return key + ("inverted",) if inverted else key
         return ("deep", net)
 
 

@@ -87,6 +87,8 @@ def read_lef(path, technology):
                 layer["type"] = words[1]
             elif key == "WIDTH" and layer["width"] is None:
                 layer["width"] = scaled([words[1]], technology.units)[0]
+            elif key == "SPACING" and layer.get("spacing") is None and len(words) > 1:
+                layer["spacing"] = scaled([words[1]], technology.units)[0]
             elif key == "DIRECTION":
                 layer["direction"] = words[1]
         elif key == "VIA" and macro is None:
@@ -188,6 +190,19 @@ class Design:
         self.bterm_pins = {}
         self.read_pins()
         self.net_start, self.net_end, self.nets, self.order = self.read_nets()
+
+    def rule_spacings(self):
+        """Spacing of each non-default rule on each layer"""
+        rules = {}
+        start, end = self.section("NONDEFAULTRULES")
+        if start is None:
+            return rules
+        for statement in self.text[start:end].split(";"):
+            name = re.search(r"^\s*-\s*(\S+)", statement, re.M)
+            if name:
+                rules[name.group(1)] = {layer: int(spacing) for layer, spacing in
+                                        re.findall(r"\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", statement)}
+        return rules
 
     def section(self, name):
         match = re.search(r"^%s (\d+) ;\n" % name, self.text, re.M)
@@ -478,10 +493,13 @@ def stub(design, net, pin, kept_pins, held):
 # --------------------------------------------------------------------------
 
 
-def special_lines(design, net, skip, pieces=None):
+def special_lines(design, net, skip, pieces=None, halo=None):
     """The routing of a net as special wiring, shape by shape, so that the
     router reads each shape as it is drawn. A wire under a branch's pin
-    is replaced by its pieces beyond the pin."""
+    is replaced by its pieces beyond the pin. A wire of a net with a
+    non-default rule grows by the rule's extra spacing (halo), so that new
+    wires keep that spacing from it."""
+    halo = halo or {}
     lines = []
     elements = list(design.elements(net))
     for line, rects in (pieces or {}).items():
@@ -497,6 +515,8 @@ def special_lines(design, net, skip, pieces=None):
             lines.append("%s 0 + SHAPE COREWIRE ( %d %d ) %s" % (lower, x, y, name))
         else:
             layer, (x0, y0, x1, y1) = element.rects[0]
+            grow = halo.get(layer, 0)
+            x0, y0, x1, y1 = x0 - grow, y0 - grow, x1 + grow, y1 + grow
             # The width is the even side, the shorter where both are, so
             # that the centre line falls on the grid
             across_x = (x1 - x0) % 2 == 0 and ((x1 - x0) <= (y1 - y0) or (y1 - y0) % 2)
@@ -690,7 +710,9 @@ def scratch(arguments, technology):
 
     # Every other net is special, with its shapes as they are drawn. A
     # branched net leaves out its new pins and the wire under the branch's
-    # pin, which stands in for it.
+    # pin, which stands in for it. A clock net's wires keep their rule's
+    # spacing, since the router holds special wiring to the layer's own.
+    rules = current.rule_spacings()
     specials = []
     for name in current.order:
         if name in routed:
@@ -708,7 +730,16 @@ def scratch(arguments, technology):
                 skip.add(entry["anchor"])
                 pieces[entry["anchor"]] = anchor_pieces(current, net, entry)
             pins = [pin for pin in pins if list(pin) not in moved]
-        lines = special_lines(current, net, skip, pieces)
+        halo = {}
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", net.head)
+        if rule:
+            if rule.group(1) not in rules:
+                raise DefError("net %s names the rule %s, which the DEF does not define" % (name, rule.group(1)))
+            for layer, spacing in rules[rule.group(1)].items():
+                own = technology.layers.get(layer, {}).get("spacing")
+                if own is not None and spacing > own:
+                    halo[layer] = spacing - own
+        lines = special_lines(current, net, skip, pieces, halo)
         text_lines = ["    - %s %s + USE %s" % (name, pin_text(pins), net_use(net))]
         text_lines += routing_text(lines)
         specials.append("\n".join(text_lines) + " ;\n")

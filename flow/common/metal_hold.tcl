@@ -62,8 +62,10 @@ proc worst_slack {inst pin delay scene} {
 
 # A net whose new loads lie far from its driver can break the slew limit
 # at SS, at the new loads and at the old ones. The new loads then move
-# behind the free BUFx4 (else BUFx2) nearest to the driver, so that the
-# driver sees one pin and the buffer drives the long wire.
+# behind a free buffer by the driver, so that the driver sees one pin and
+# the buffer drives the long wire. A BUFx4 is taken unless a BUFx2 lies
+# more than 10 um nearer, since a buffer far from the driver leaves the
+# long wire on the driver.
 set slew_limit $::env(SLEW_LIMIT)
 set inserted 0
 set edits {}
@@ -101,22 +103,31 @@ proc net_driver {net} {
   return ""
 }
 
+# The worst nets take the buffers first, so that the buffers nearest to
+# their drivers go to the longest wires
+set over_limit {}
 dict for {name pins} $net_loads {
-  set net [$block findNet $name]
-  set slew [worst_net_slew $net]
-  if {$slew <= $slew_limit} {
-    continue
+  set slew [worst_net_slew [$block findNet $name]]
+  if {$slew > $slew_limit} {
+    lappend over_limit [list $name $slew]
   }
+}
+foreach entry [lsort -real -decreasing -index 1 $over_limit] {
+  lassign $entry name slew
+  set net [$block findNet $name]
+  set pins [dict get $net_loads $name]
   set driver [net_driver $net]
   if {$driver == ""} {
     lappend slew_lines [format "  %-40s slew at ss %6.1f ps, no driver cell" $name $slew]
     continue
   }
   set master ""
+  set master_distance 0
   foreach candidate {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
-    if {[dict exists $free $candidate] && [llength [dict get $free $candidate]] > 0} {
+    set distance [nearest_free $candidate [centre $driver]]
+    if {$distance >= 0 && ($master == "" || $distance + 10 * $dbu < $master_distance)} {
       set master $candidate
-      break
+      set master_distance $distance
     }
   }
   if {$master == ""} {

@@ -66,6 +66,22 @@ foreach inst [$block getInsts] {
 }
 
 # Nearest free spare of a master to a point, taken off the free list
+# Distance to the nearest free spare of a kind, or -1 if none is free
+proc nearest_free {master point} {
+  global free
+  set best -1
+  if {[dict exists $free $master]} {
+    foreach inst [dict get $free $master] {
+      lassign [centre $inst] x y
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+      }
+    }
+  }
+  return $best
+}
+
 proc take_spare {master point why} {
   global free dbu
   if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
