@@ -2,9 +2,10 @@
 # metal.mk : metal-only changes on spare cells, gatesyn and laypnr
 # ==========================================================================
 
-# 'make a1' builds revision A1's two levels from the routed base levels of
-# the same build. 'make metal-change PROBE=rob_slice' builds the level's
-# probe change from its RTL copies in tests/probes/rob_slice.
+# 'make a1' builds revision A1's two levels from the routed levels of the
+# same build ('make GRADE=g1000 a1' from the grade's), and 'make eco-a1'
+# the ECO revision's A1 top. 'make metal-change PROBE=rob_slice' builds the
+# level's probe change from its RTL copies in tests/probes/rob_slice.
 METAL_HOLD_MARGIN  ?= 10
 METAL_SETUP_MARGIN ?= 60
 METAL_COPY_SLACK   ?= 200
@@ -27,13 +28,15 @@ METAL_ROUTE_rob_top    := M2-M5
 # --------------------------------------------------------------------------
 # One change: $(1) level, $(2) RTL folder of the changed copies, $(3) build
 # folder, $(4) the routed level's folder, $(5) for the top, the folder of
-# the slice views that it reads
+# the slice views that it reads, $(6) constraints of the routed level
+# without .sdc, $(7) its synthesis constraints without .func.sdc, $(8) its
+# synthesized netlist, $(9) its final timing report, $(10) its limits
 # --------------------------------------------------------------------------
 
 # The routed level and the slice views are copied in when their content
 # changes, and never rebuilt from here: a change starts from a level as it
 # was released.
-METAL_BASE_FILES = final.odb final.def final.v synth/$(1).v reports/6_final_corners.rpt spares_used.txt
+METAL_BASE_FILES = final.odb final.def final.v spares_used.txt
 METAL_VIEW_FILES = rob_slice.lef rob_slice.gds rob_slice_ss.lib rob_slice_ff.lib rob_slice_tt.lib
 
 .PHONY: metal-force
@@ -46,16 +49,30 @@ define metal_copy
 endef
 
 define metal_change_rules
-$(addprefix $(3)/base/,$(call METAL_BASE_FILES,$(1))): metal-force
+$(addprefix $(3)/base/,$(METAL_BASE_FILES)): metal-force
 	$$(call metal_copy,$(4)/$$(patsubst $(3)/base/%,%,$$@))
+
+$(3)/base/synth/$(1).v: metal-force
+	$$(call metal_copy,$(8))
+
+$(3)/base/reports/6_final_corners.rpt: metal-force
+	$$(call metal_copy,$(9))
+
+$(3)/base/limits.toml: metal-force
+	$$(call metal_copy,$(10))
 
 $(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)): metal-force
 	$$(call metal_copy,$(5)/views/$$(notdir $$@)))
 
-$(3)/synth/$(1).v: tools/synth.tcl $(wildcard $(2)/*.sv) $(if $(5),$(TOP_RTL),$(SLICE_RTL)) constraints/$(1).sdc \
-                   constraints/$(1).func.sdc
+# The stage's inputs agree: the routed level is the level, the spare map
+# names its spares, and the constraints time the limits' period
+$(3)/stage_inputs.txt: $(3)/base/final.def $(3)/base/spares_used.txt $(3)/base/limits.toml scripts/metal_inputs.py
+	$(PYTHON_EXE) scripts/metal_inputs.py --design $(1) --def $(3)/base/final.def --spares $(3)/base/spares_used.txt \
+	  --limits $(3)/base/limits.toml --sdc $(6).sdc --out $$@
+
+$(3)/synth/$(1).v: tools/synth.tcl $(wildcard $(2)/*.sv) $(if $(5),$(TOP_RTL),$(SLICE_RTL)) $(7).sdc $(7).func.sdc
 	@mkdir -p $$(@D)
-	RTL_OVERLAY=$(2) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) constraints/$(1).func.sdc $$(@D) \
+	RTL_OVERLAY=$(2) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) $(7).func.sdc $$(@D) \
 	  $(SYNTH_THREADS) $(if $(5),rob_slice) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 
 # Changed endpoints, new registers, and the logic between them and the
@@ -80,26 +97,26 @@ $(3)/0_base.odb: $(3)/base/final.odb
 	cp $$< $$@
 
 # Setup slack of the drivers that the change may load
-$(3)/copy_slack.txt: $(3)/0_base.odb $(3)/change/plan.tcl flow/common/metal_slack.tcl \
+$(3)/copy_slack.txt: $(3)/0_base.odb $(3)/change/plan.tcl $(3)/stage_inputs.txt flow/common/metal_slack.tcl \
                      $(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)))
-	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_slack.tcl),metal_slack,$(3)/0_base.odb,,constraints/$(1).sdc,CORNERS=ss THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_slack.tcl),metal_slack,$(3)/0_base.odb,,$(6).sdc,CORNERS=ss STAGE_INPUTS=$(abspath $(3)/stage_inputs.txt) THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
 
 $(3)/1_change.def: $(3)/0_base.odb $(3)/change/plan.tcl $(3)/held_nets.txt $(3)/copy_slack.txt flow/common/metal_change.tcl \
                    flow/common/metal_spares.tcl $(if $(5),$(addprefix $(3)/block/,$(METAL_VIEW_FILES)))
-	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_change.tcl),metal_change,$(3)/0_base.odb,,constraints/$(1).sdc,CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HELD_NETS=$(abspath $(3)/held_nets.txt) COPY_SLACK=$(abspath $(3)/copy_slack.txt) COPY_SLACK_FLOOR=$(METAL_COPY_SLACK) USED_SPARES=$(abspath $(3)/base/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_change.tcl),metal_change,$(3)/0_base.odb,,$(6).sdc,CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HELD_NETS=$(abspath $(3)/held_nets.txt) COPY_SLACK=$(abspath $(3)/copy_slack.txt) COPY_SLACK_FLOOR=$(METAL_COPY_SLACK) USED_SPARES=$(abspath $(3)/base/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice)),$(METAL_RUNNER))
 
 # Wiring, twice: the change, then the buffers for slew and hold. Each step
 # routes only the nets whose pins changed since the DEF before it.
 $(3)/2_route.def: $(3)/1_change.def $(3)/base/final.def scripts/metal_wires.py flow/common/metal_route.tcl
-	$$(call metal_wiring,$(1),$(3),$(3)/1_change.def,$(3)/base/final.def,1,$(5))
+	$$(call metal_wiring,$(1),$(3),$(3)/1_change.def,$(3)/base/final.def,1,$(5),$(6).sdc)
 
 $(3)/3_hold.def: $(3)/2_route.def flow/common/metal_hold.tcl
-	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_hold.tcl),metal_hold,,,constraints/$(1).sdc,PREVIOUS_DEF=$(abspath $(3)/2_route.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HOLD_MARGIN=$(METAL_HOLD_MARGIN) SETUP_MARGIN=$(METAL_SETUP_MARGIN) SLEW_LIMIT=$(METAL_SLEW_LIMIT) USED_SPARES=$(abspath $(3)/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_hold.tcl),metal_hold,,,$(6).sdc,PREVIOUS_DEF=$(abspath $(3)/2_route.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 PLAN=$(abspath $(3)/change/plan.tcl) HOLD_MARGIN=$(METAL_HOLD_MARGIN) SETUP_MARGIN=$(METAL_SETUP_MARGIN) SLEW_LIMIT=$(METAL_SLEW_LIMIT) USED_SPARES=$(abspath $(3)/spares_used.txt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
 	$(PYTHON_EXE) scripts/metal_wires.py edit --def $(3)/2_route.def --edits $(3)/3_hold_edits.txt $$(METAL_LEFS) \
 	  $(if $(5),--lef $(3)/block/rob_slice.lef) --out $$@
 
 $(3)/4_route.def: $(3)/3_hold.def scripts/metal_wires.py flow/common/metal_route.tcl
-	$$(call metal_wiring,$(1),$(3),$(3)/3_hold.def,$(3)/2_route.def,2,$(5))
+	$$(call metal_wiring,$(1),$(3),$(3)/3_hold.def,$(3)/2_route.def,2,$(5),$(6).sdc)
 
 $(3)/reports/metal_wires_compare.txt: $(3)/4_route.def $(3)/base/final.def
 	$(PYTHON_EXE) scripts/metal_wires.py compare --base $(3)/base/final.def --def $(3)/4_route.def $$(METAL_LEFS) \
@@ -109,7 +126,7 @@ $(3)/reports/metal_wires_compare.txt: $(3)/4_route.def $(3)/base/final.def
 $(3)/final.odb: $(3)/4_route.def $(3)/reports/metal_wires_compare.txt $(3)/base/reports/6_final_corners.rpt \
                 flow/common/metal_finish.tcl
 	cp $(3)/4_route.def $(3)/final.def
-	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_finish.tcl),metal_finish,,,constraints/$(1).sdc,PREVIOUS_DEF=$(abspath $(3)/final.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 BASE_REPORT=$(abspath $(3)/base/reports/6_final_corners.rpt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
+	$$(call run_session,$(1),$(3),$(abspath flow/common/metal_finish.tcl),metal_finish,,,$(6).sdc,PREVIOUS_DEF=$(abspath $(3)/final.def) CORNERS="ss ff" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 BASE_REPORT=$(abspath $(3)/base/reports/6_final_corners.rpt) $(if $(5),BLOCK_VIEWS=$(abspath $(3)/block/rob_slice) BLOCK_LEFS=$(abspath $(3)/block/rob_slice.lef)),$(METAL_RUNNER))
 
 $(3)/final.def $(3)/final.v $(3)/spares_used.txt: $(3)/final.odb
 	@test -f $$@ || { echo "metal-change: $$@ is missing"; exit 1; }
@@ -134,13 +151,14 @@ define metal_cones
 endef
 
 # One wiring step: $(1) level, $(2) build folder, $(3) changed DEF, $(4)
-# the DEF whose wiring it carries, $(5) step, $(6) slice views of the top
+# the DEF whose wiring it carries, $(5) step, $(6) slice views of the top,
+# $(7) constraints
 define metal_wiring
 	@mkdir -p $(2)/reports $(2)/logs
 	$(PYTHON_EXE) scripts/metal_wires.py scratch --def $(3) --previous $(4) $(METAL_LEFS) \
 	  $(if $(6),--lef $(2)/block/rob_slice.lef) --held $(METAL_HELD_$(1)) --out $(2)/scratch_$(5).def \
 	  --plan $(2)/wires_$(5).json --summary $(2)/reports/metal_wires_$(5).txt
-	$(call run_session,$(1),$(2),$(abspath flow/common/metal_route.tcl),metal_route_$(5),,,constraints/$(1).sdc,SCRATCH_DEF=$(abspath $(2)/scratch_$(5).def) ROUTED_DEF=$(abspath $(2)/scratch_$(5)_routed.def) ROUTING_LAYERS=$(METAL_ROUTE_$(1)) THREADS=$(ECO_THREADS) $(if $(6),BLOCK_LEFS=$(abspath $(2)/block/rob_slice.lef)),$(METAL_RUNNER))
+	$(call run_session,$(1),$(2),$(abspath flow/common/metal_route.tcl),metal_route_$(5),,,$(7),SCRATCH_DEF=$(abspath $(2)/scratch_$(5).def) ROUTED_DEF=$(abspath $(2)/scratch_$(5)_routed.def) ROUTING_LAYERS=$(METAL_ROUTE_$(1)) THREADS=$(ECO_THREADS) $(if $(6),BLOCK_LEFS=$(abspath $(2)/block/rob_slice.lef)),$(METAL_RUNNER))
 	$(PYTHON_EXE) scripts/metal_wires.py splice --def $(3) --routed $(2)/scratch_$(5)_routed.def \
 	  --plan $(2)/wires_$(5).json $(METAL_LEFS) $(if $(6),--lef $(2)/block/rob_slice.lef) --out $@
 endef
@@ -149,11 +167,26 @@ endef
 # Revision A1
 # --------------------------------------------------------------------------
 
+# The base and the grade (GRADE set) build A1 from their own routed levels.
+# The ECO revision's top holds the base's A1 slice, since the ECO revision
+# keeps the base slice.
 A1_SLICE_DIR ?= $(BUILD_DIR)/rob_slice_a1
-A1_TOP_DIR   ?= $(BUILD_DIR)/rob_top_a1
+METAL_A1_TOP := $(BUILD_DIR)/rob_top_a1
+ECO_A1_DIR   := build/rob_top_eco_a1
+SLICE_LIMITS := signoff/rob_slice$(GRADE_SUFFIX).limits.toml
+TOP_LIMITS   := signoff/rob_top$(GRADE_SUFFIX).limits.toml
 
-$(eval $(call metal_change_rules,rob_slice,rtl/a1,$(A1_SLICE_DIR),$(SLICE_DIR)))
-$(eval $(call metal_change_rules,rob_top,rtl/a1,$(A1_TOP_DIR),$(TOP_DIR),$(A1_SLICE_DIR)))
+$(eval $(call metal_change_rules,rob_slice,rtl/a1,$(A1_SLICE_DIR),$(SLICE_DIR),,$(SLICE_SDC:.sdc=),$(SLICE_SDC:.sdc=),\
+  $(SLICE_DIR)/synth/rob_slice.v,$(SLICE_DIR)/reports/6_final_corners.rpt,$(SLICE_LIMITS)))
+$(eval $(call metal_change_rules,rob_top,rtl/a1,$(METAL_A1_TOP),$(TOP_DIR),$(A1_SLICE_DIR),$(TOP_SDC:.sdc=),$(TOP_SDC:.sdc=),\
+  $(TOP_DIR)/synth/rob_top.v,$(TOP_DIR)/reports/6_final_corners.rpt,$(TOP_LIMITS)))
+
+# The ECO revision's netlist is the base top's synthesis, so A1's is
+# synthesized under the base's constraints too
+ifeq ($(GRADE),)
+$(eval $(call metal_change_rules,rob_top,rtl/a1,$(ECO_A1_DIR),build/rob_top_eco,build/rob_slice_a1,constraints/rob_top_eco,\
+  constraints/rob_top,build/rob_top/synth/rob_top.v,build/rob_top_eco/reports/eco_final_corners.rpt,signoff/rob_top.limits.toml))
+endif
 
 # The top holds the A1 slice, whose views are written as the base slice's
 # are: the abstract, and each corner's timing view in a session of its own
@@ -172,15 +205,21 @@ $(A1_SLICE_DIR)/views/rob_slice.gds: $(A1_SLICE_DIR)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix $(A1_TOP_DIR)/block/,$(METAL_VIEW_FILES)): $(A1_SLICE_VIEW_FILES)
+$(addprefix $(METAL_A1_TOP)/block/,$(METAL_VIEW_FILES)): $(A1_SLICE_VIEW_FILES)
 
-.PHONY: a1 a1-slice a1-top
+.PHONY: a1 a1-slice a1-top eco-a1
 
 a1: a1-slice a1-top
 
 a1-slice: $(A1_SLICE_DIR)/final.gds $(A1_SLICE_DIR)/final.v $(A1_SLICE_VIEW_FILES) $(A1_SLICE_DIR)/reports/spares.txt
 
-a1-top: a1-slice $(A1_TOP_DIR)/final.gds $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/reports/spares.txt
+a1-top: a1-slice $(METAL_A1_TOP)/final.gds $(METAL_A1_TOP)/final.v $(METAL_A1_TOP)/reports/spares.txt
+
+ifeq ($(GRADE),)
+$(addprefix $(ECO_A1_DIR)/block/,$(METAL_VIEW_FILES)): $(A1_SLICE_VIEW_FILES)
+
+eco-a1: a1-slice $(ECO_A1_DIR)/final.gds $(ECO_A1_DIR)/final.v $(ECO_A1_DIR)/reports/spares.txt
+endif
 
 # --------------------------------------------------------------------------
 # Probes
@@ -189,8 +228,10 @@ a1-top: a1-slice $(A1_TOP_DIR)/final.gds $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/rep
 PROBE     ?= rob_slice
 PROBE_OUT := $(SIGNOFF_OUT)/probe_$(PROBE)
 
-$(eval $(call metal_change_rules,rob_slice,tests/probes/rob_slice,$(BUILD_DIR)/probe/rob_slice,$(SLICE_DIR)))
-$(eval $(call metal_change_rules,rob_top,tests/probes/rob_top,$(BUILD_DIR)/probe/rob_top,$(TOP_DIR),$(SLICE_DIR)))
+$(eval $(call metal_change_rules,rob_slice,tests/probes/rob_slice,$(BUILD_DIR)/probe/rob_slice,$(SLICE_DIR),,\
+  $(SLICE_SDC:.sdc=),$(SLICE_SDC:.sdc=),$(SLICE_DIR)/synth/rob_slice.v,$(SLICE_DIR)/reports/6_final_corners.rpt,$(SLICE_LIMITS)))
+$(eval $(call metal_change_rules,rob_top,tests/probes/rob_top,$(BUILD_DIR)/probe/rob_top,$(TOP_DIR),$(SLICE_DIR),\
+  $(TOP_SDC:.sdc=),$(TOP_SDC:.sdc=),$(TOP_DIR)/synth/rob_top.v,$(TOP_DIR)/reports/6_final_corners.rpt,$(TOP_LIMITS)))
 
 .PHONY: metal-change probe-signoff
 

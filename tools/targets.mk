@@ -10,6 +10,7 @@ TARGETS_FLAGS  := $(if $(TARGETS_PLACED),--placed)
 TARGETS_SLICE_DIR   ?= $(SLICE_DIR)
 TARGETS_TOP_DIR     ?= $(TOP_DIR)
 TARGETS_BLOCK_VIEWS ?= $(SLICE_DIR)/views/rob_slice
+TARGETS_TOP_SDC     ?= $(TOP_SDC)
 TARGETS_ARGS        ?=
 
 .PHONY: check-targets
@@ -30,6 +31,6 @@ endef
 check-targets:
 	@mkdir -p $(TARGETS_DIR)/logs
 	$(call targets_clocks,rob_slice,$(TARGETS_SLICE_DIR),$(SLICE_SDC:.sdc=.func.sdc))
-	$(call targets_clocks,rob_top,$(TARGETS_TOP_DIR),$(TOP_SDC:.sdc=.func.sdc),\
+	$(call targets_clocks,rob_top,$(TARGETS_TOP_DIR),$(TARGETS_TOP_SDC:.sdc=.func.sdc),\
 	  BLOCK_LEFS=$(abspath $(SLICE_LEF)) BLOCK_VIEWS=$(abspath $(TARGETS_BLOCK_VIEWS)))
 	@$(PYTHON_EXE) scripts/check_targets.py --build $(BUILD_DIR) --clock-reports $(TARGETS_DIR) $(TARGETS_FLAGS) $(TARGETS_ARGS)
