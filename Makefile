@@ -95,8 +95,9 @@ signoff-early: synth
 
 # Whole sign-off, slice first, since the top reads its report, then the
 # project's own checks of what the sign-off command does not measure. The
-# ECO revision and revision A1 follow the base, A1 built from the base's
-# routed levels. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# ECO revision and revision A1 follow the base, each A1 level built from
+# the routed level of its variant, then the grade and its A1 levels.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top.toml $(SIGNOFF_ARGS)
@@ -114,10 +115,13 @@ signoff: synth slice-final top-final
 	signoff run signoff/rob_slice_a1.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top_a1.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-a1
+	$(MAKE) eco-a1
+	signoff run signoff/rob_top_eco_a1.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-eco-a1
 	$(MAKE) GRADE=g1000 signoff-grade
 
-# A speed grade's two levels and its own checks, run with GRADE set. The
-# grade has no ECO revision.
+# A speed grade's two levels, its own checks and its A1 levels, run with
+# GRADE set. The grade has no ECO revision.
 signoff-grade: synth slice-final top-final
 	@test -n "$(GRADE)" || { echo "signoff-grade: GRADE is not set"; exit 1; }
 	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml $(SIGNOFF_ARGS)
@@ -125,6 +129,10 @@ signoff-grade: synth slice-final top-final
 	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 	$(MAKE) check-handoff-sdc-base
+	$(MAKE) a1
+	signoff run signoff/rob_slice$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
+	$(MAKE) check-a1
 
 # What continuous integration runs on every landing
 ci: synth
@@ -132,6 +140,7 @@ ci: synth
 	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top
 	signoff run signoff/rob_slice_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice_a1
 	signoff run signoff/rob_top_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top_a1
+	signoff run signoff/rob_top_eco_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top_eco_a1
 	$(MAKE) slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
 	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
@@ -139,10 +148,13 @@ ci: synth
 	python3 scripts/check_floorplan.py
 	$(MAKE) GRADE=g1000 ci-grade
 
-# The grade's sources and constraints, on its synthesized netlists
+# The grade's sources and constraints, on its synthesized netlists, and
+# the sources and benches of its A1 levels
 ci-grade: synth
 	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice$(GRADE_SUFFIX)
 	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top$(GRADE_SUFFIX)
+	signoff run signoff/rob_slice$(GRADE_SUFFIX)_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice$(GRADE_SUFFIX)_a1
+	signoff run signoff/rob_top$(GRADE_SUFFIX)_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top$(GRADE_SUFFIX)_a1
 	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_slice/synth/rob_slice.v
 	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_top/synth/rob_top.v
 
@@ -160,7 +172,9 @@ MARK_USED = -fill none -stroke yellow -strokewidth 5 \
 
 DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png \
                 doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png \
-                doc/images/rob_slice_a1_routed.png doc/images/rob_top_a1_routed.png
+                doc/images/rob_slice_a1_routed.png doc/images/rob_top_a1_routed.png \
+                doc/images/rob_top_eco_a1_routed.png doc/images/rob_slice_g1000_a1_routed.png \
+                doc/images/rob_top_g1000_a1_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -192,6 +206,18 @@ doc/images/rob_top_a1_routed.png: build/rob_top_a1/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
 
+doc/images/rob_top_eco_a1_routed.png: build/rob_top_eco_a1/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
+
+doc/images/rob_slice_g1000_a1_routed.png: build/g1000/rob_slice_a1/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 600x -colors 64 $@
+
+doc/images/rob_top_g1000_a1_routed.png: build/g1000/rob_top_a1/reports/routed.png
+	@mkdir -p $(@D)
+	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
+
 # Pictures of revision A1 with the used spares
 build/rob_slice_a1/reports/routed.png: build/rob_slice_a1/final.def build/rob_slice_a1/spares_used.txt flow/common/picture.tcl
 	$(call draw_picture,$<,USED_SPARES=$(abspath build/rob_slice_a1/spares_used.txt))
@@ -199,13 +225,23 @@ build/rob_slice_a1/reports/routed.png: build/rob_slice_a1/final.def build/rob_sl
 build/rob_top_a1/reports/routed.png: build/rob_top_a1/final.def build/rob_top_a1/spares_used.txt flow/common/picture.tcl
 	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/rob_top_a1/spares_used.txt))
 
+build/rob_top_eco_a1/reports/routed.png: build/rob_top_eco_a1/final.def build/rob_top_eco_a1/spares_used.txt flow/common/picture.tcl
+	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/rob_top_eco_a1/spares_used.txt))
+
+build/g1000/rob_slice_a1/reports/routed.png: build/g1000/rob_slice_a1/final.def build/g1000/rob_slice_a1/spares_used.txt \
+                                             flow/common/picture.tcl
+	$(call draw_picture,$<,USED_SPARES=$(abspath build/g1000/rob_slice_a1/spares_used.txt))
+
+build/g1000/rob_top_a1/reports/routed.png: build/g1000/rob_top_a1/final.def build/g1000/rob_top_a1/spares_used.txt flow/common/picture.tcl
+	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/g1000/rob_top_a1/spares_used.txt))
+
 # --------------------------------------------------------------------------
 # Hand-off of the speed grade
 # --------------------------------------------------------------------------
 
 .PHONY: handoff-grade
 
-handoff: handoff-grade handoff-a1
+handoff: handoff-grade handoff-a1 handoff-eco-a1
 
 handoff-grade:
-	$(MAKE) GRADE=g1000 handoff-base
+	$(MAKE) GRADE=g1000 handoff-base handoff-a1
