@@ -16,7 +16,8 @@ Rodingite-ROB specification          design, storage, clocks and resets,
                                      pipelines, floorplan, timing plan, scan,
                                      the ECO revision, the 1 GHz grade, spare
                                      cells and metal-only changes, revision
-                                     A1
+                                     A1, and A1 on the ECO revision and the
+                                     grade
 Rodingite-ROB interface datasheet    ports, fields, registers, resets and
                                      ordering rules of the block and slice
 Rodingite-ROB integration notes      what chip integration supplies and

@@ -2151,3 +2151,327 @@ to the release register, and the top's change 27 gates for the ``ID``
 bits from four islands at the west end of the spine and two beside slice
 0, and 6 island BUFx4 for slew. No spare flip-flop and no hold delay were
 needed. The change's figures per layer and per island are in run R26.
+
+15. Revision A1 on the ECO revision and the grade
+=================================================
+
+Release 1.4 made revision A1 on the base levels only, so the ECO revision
+and the 1 GHz grade still carry A0's function. The ECO revision is the one
+that ships if the chip owner approves the moved translation unit, and the
+grade serves the faster NIC part. Each gets A1 by metal masks on its own
+routed levels for release 1.5, with the change of sections 14.1 to 14.3
+and the metal-only stage of section 13.5.
+
+Sections 15.1 to 15.5 are the plan and were written before any of these
+layouts was changed. The figures of section 15.4 are derived from the
+routed levels of run R22, from the base's change in run R26 and from the
+kit's Liberty at SS. None of them was timed on a layout of the new levels.
+
+15.1 Levels
+-----------
+
+Each new level is built by the metal-only stage from a routed level of the
+same build. The ECO revision keeps the base slice (``rob_slice_eco`` is
+``rob_slice`` unchanged), so its A1 top holds the base's A1 slice. The
+eleven levels are listed below with the level that each starts from, the
+slice that each top holds and the function that each carries.
+
+======================  =======================================  ======================  ========
+Level                   Built from                               Slice held              Function
+======================  =======================================  ======================  ========
+``rob_slice``           RTL, release flow at 1.176 ns            --                      A0
+``rob_top``             RTL, release flow at 1.176 ns            ``rob_slice``           A0
+``rob_slice_eco``       ``rob_slice``, unchanged                 --                      A0
+``rob_top_eco``         ECO script on the routed ``rob_top``     ``rob_slice_eco``       A0
+``rob_slice_g1000``     RTL, release flow at 1.0 ns              --                      A0
+``rob_top_g1000``       RTL, release flow at 1.0 ns              ``rob_slice_g1000``     A0
+``rob_slice_a1``        stage on the routed ``rob_slice``        --                      A1
+                        (``build/rob_slice``)
+``rob_top_a1``          stage on the routed ``rob_top``          ``rob_slice_a1``        A1
+                        (``build/rob_top``)
+``rob_top_eco_a1``      stage on the routed ``rob_top_eco``      ``rob_slice_a1``        A1
+                        (``build/rob_top_eco/final.def``)
+``rob_slice_g1000_a1``  stage on the routed ``rob_slice_g1000``  --                      A1
+                        (``build/g1000/rob_slice``)
+``rob_top_g1000_a1``    stage on the routed ``rob_top_g1000``    ``rob_slice_g1000_a1``  A1
+                        (``build/g1000/rob_top``)
+======================  =======================================  ======================  ========
+
+The last three levels are new. The A0 levels and the base's A1 levels
+stay built and signed off as before.
+
+15.2 Limits, modes and sign-off
+-------------------------------
+
+A new level is signed off under the locked limits of the variant that it
+starts from. The ECO revision's A1 top keeps the base top's limits, with
+``clk`` at 1.176 ns, and times the functional constraints a third time in
+the mode ``eco`` under the ECO revision's port budgets, as ``rob_top_eco``
+does. The grade's A1 levels keep the grade's limits of section 12: ``clk``
+at 1.0 ns, a static drop of 1.2% in the slice and 1.8% in the top, and
+register files counted at 1.65 mW (128x64) and 0.95 mW (64x64). The
+sign-off configurations are listed below.
+
+===================================  ========================================  =================  =================================
+Configuration                        Limits                                    Modes              Frozen start
+===================================  ========================================  =================  =================================
+``signoff/rob_top_eco_a1.toml``      ``signoff/rob_top.limits.toml``           func, shift, eco   ``build/rob_top_eco/final.def``
+``signoff/rob_slice_g1000_a1.toml``  ``signoff/rob_slice_g1000.limits.toml``   func, shift        ``build/g1000/rob_slice/final.def``
+``signoff/rob_top_g1000_a1.toml``    ``signoff/rob_top_g1000.limits.toml``     func, shift        ``build/g1000/rob_top/final.def``
+===================================  ========================================  =================  =================================
+
+Each configuration is frozen against the final layout of its own variant,
+not against the base's. Its frozen check keeps ``base_layers``,
+``clock_tree``, ``pins`` and ``outline``, and holds the top two routing
+layers and their vias: M5, M6, V4 and V5 in the slice, and M6, M7, V5 and
+V6 in the top. Each top reads the views of the A1 slice that it holds.
+
+The port budgets of the mode ``eco`` are those of the ECO revision's
+sign-off configuration, as shares of the period, and are listed below
+beside those of ``func``.
+
+==========================================  ========  ========
+Ports                                       ``func``  ``eco``
+==========================================  ========  ========
+translation (``xlt_req_*``, ``xlt_rsp_*``)  40%       52%
+DMA read requests (``dma_*``)               40%       50%
+work requests (``wr_*``)                    45%       45%
+error completions (``err_*``)               45%       45%
+register ring (of ``ring_clk``)             50%       50%
+scan (``scan_in``, ``scan_out``)            10%       10%
+==========================================  ========  ========
+
+15.3 Inputs of the metal-only stage
+-----------------------------------
+
+One metal-only stage serves every variant. Its scripts are those of
+section 13.5, no variant keeps a copy of them, and a variant differs only
+in the inputs listed below. Built files are given below ``build/``, and
+LEVEL stands for ``rob_slice`` or ``rob_top``.
+
+=================================  ==============================================  ===========================================
+Input                              ``rob_top_eco_a1``                              ``rob_slice_g1000_a1``, ``rob_top_g1000_a1``
+=================================  ==============================================  ===========================================
+routed level's folder              ``rob_top_eco``                                 ``g1000/LEVEL``
+spare map (``spares_used.txt``)    empty, since no change was made before          empty, since no change was made before
+constraints                        ``constraints/rob_top_eco.sdc``                 ``constraints/LEVEL_g1000.sdc``
+synthesized netlist                ``rob_top/synth/rob_top.v``                     ``g1000/LEVEL/synth/LEVEL.v``
+final timing report                ``rob_top_eco/reports/eco_final_corners.rpt``   ``g1000/LEVEL/reports/6_final_corners.rpt``
+locked limits                      ``signoff/rob_top.limits.toml``                 ``signoff/LEVEL_g1000.limits.toml``
+synthesis constraints of A1's RTL  ``constraints/rob_top.func.sdc``                ``constraints/LEVEL_g1000.func.sdc``
+slice views (top only)             ``rob_slice_a1``                                ``g1000/rob_slice_a1``
+=================================  ==============================================  ===========================================
+
+The stage copies these into the change's folder as in section 13.5. A
+routed level that no change has used has no spare map, and the stage
+starts from an empty one. Before any change is made,
+``scripts/metal_inputs.py`` checks that the routed layout holds the level,
+that it holds spares and that every spare in the map stands in it, and
+reads the functional period of ``clk`` from the limits, which must give
+exactly one. The stage's slack step (``metal_slack``) then stops unless the
+constraints time ``clk`` at that period within 0.5 ps, so that a change
+cannot be judged at the period of another variant.
+
+The ECO revision's netlist is the base top's synthesis (section 11), so
+the A1 RTL of its top is synthesized under the base top's synthesis
+constraints. That synthesis is the one of ``rob_top_a1``. In the stage's
+cone comparison (section 13.5, step 2) the base top's synthesized netlist
+stands as the ECO top's own synthesis. The grade's A1 RTL is synthesized
+under the grade's constraints.
+
+15.4 Timing
+-----------
+
+15.4.1 ECO revision's top
+.........................
+
+The ECO revision's top is the base top with 100 instances changed on the
+translation paths (run R25). Compared by name, none of them is a spare
+that the base's change used or a cell whose output it taps (R25's list of
+changed instances against the change of R26). The ECO top's change is
+therefore planned as the base top's (section 14.3), on the same islands.
+In the base it cost the DMA record's path up to 15.0 ps (R26, section
+15.4.3). The ECO top's worst path is ``xlt_req_ready`` into the request
+buffer's head gate, at +30.2 ps in sign-off (R27), and flat timing of the
+ECO revision keeps +39.4 ps (R25). Neither path is on the change. The
+change moves no port path, so the budgets of the mode ``eco`` do not act
+on it.
+
+15.4.2 Grade slice
+..................
+
+The grade's slice keeps +41.6 ps of setup at SS in sign-off (R22, section
+13.6). The stage times with the flow's timer and starts from the flow's
+final report of the routed slice
+(``build/g1000/rob_slice/reports/6_final_corners.rpt``), whose first line
+gives 29.7 ps, from ``u_entry_state.responded[98]`` to
+``u_credits.error_count[0]``. The change is therefore planned against
+29.7 ps and signed off against the sign-off command's figure.
+
+The walk's empty case (``walk_empty``, section 14.1) is the complement of
+the picked entry's linked bit, looked up from ``picked_entry_q`` in the
+walk cycle. The same lookup sets the successor's head bit, and
+``walk_empty`` clears the flow's busy bit, so every net that carries the
+value lies on the chain walk's loop of section 5.4. A1 carries it to the
+release register as ``rel_addr[0]`` of an error release (section 14.2).
+In the base the stage tapped a buffered copy of the value (a ``BUFx3``
+that clears 16 of the flows' busy bits) and built the register's next
+state from six spare gates (R26). Two NAND2 and an AOI21 select the
+descriptor's address bit 0 by bank, an inverter takes ``picked_error_q``,
+and an AOI21 and an inverter join the empty case. The islands hold RVT
+cells only (section 13.1).
+
+The figures that bound the change at SS are derived below. Cell figures
+come from the kit's Liberty at SS (0.63 V, 100 C), at 40 ps of input slew
+and 2 fF of load for a gate and 6 to 9.5 fF for a driver. Wire capacitance
+is the kit's 0.154 to 0.189 fF/um on M2 to M4.
+
+==================================================  ===========================  ==========================
+Figure                                              Value                        Source
+==================================================  ===========================  ==========================
+grade slice setup at SS, sign-off                   +41.6 ps                     R22
+grade slice setup at SS, flow's final report        29.7 ps                      flow's final report
+input load of a spare gate (NAND2x1, NOR2x1,        0.92, 0.94 to 0.96,          Liberty
+AOI21x1, INVx1)                                     0.89 to 1.07, 0.58 fF
+the kit's smallest NAND2 (NAND2xp33), which the     0.32 fF                      Liberty
+islands do not hold
+branch of 5 to 14 um on M2 to M4                    0.8 to 2.7 fF                derived
+load added to the tapped net                        1.4 to 3.7 fF                derived
+delay per fF of an RVT driver (BUFx3 to AND2x6,     1.2 to 2.0, 2.9, 5.6 ps/fF   Liberty
+BUFx2, INVx1)
+cost on the loop paths through that driver          2 to 7, 4 to 11, 8 to 21 ps  derived
+copies of the empty case at 1,176 ps in the base    +120.1 to +167.4 ps          R26
+the same copies at 1,000 ps on the base's cells     -55.9 to -8.6 ps             derived
+one RVT spare stage (NAND2x1, AOI21x1, INVx1)       28.8 to 30.8 ps              Liberty
+SLVT delay against RVT                              0.60 to 0.65                 Liberty
+empty case to ``rel_addr[0]``, two stages           58 ps RVT, 36 ps SLVT        derived
+descriptor bit 0 to ``rel_addr[0]``, four stages    119 ps RVT, 72 ps SLVT       derived
+new endpoint at 1,176 ps in the base                +169.0 ps                    R26
+the same endpoint at 1,000 ps on the base's cells   -7.0 ps                      derived
+register files' clock lead at SS, base and grade    96.0 and 132.3 ps            flow's final reports
+island buffer delay (BUFx2, BUFx4)                  40 and 48 ps                 Liberty
+==================================================  ===========================  ==========================
+
+A spare gate's load costs the loop paths through its driver 2 to 7 ps on
+a driver of the base's strength (a ``BUFx3`` or larger). An x2 driver
+costs up to 11 ps and an x1 inverter up to 21 ps, about 70% of the
+29.7 ps. The stage's copy rule (section 13.5) asks for 200 ps of slack
+at a copy's driver. No copy of the empty case had that in the base even at
+1,176 ps, so at the grade the stage takes the copy with the most slack.
+
+The new path cannot be made faster by the stage. On the base's cells it
+would keep -7.0 ps at 1,000 ps, so at the grade it closes only through
+what the grade's synthesis and repair gained on the lookup. Its
+descriptor part also gains the register files' larger clock lead, 36.3 ps
+more than the base's at SS. Its RVT spares cost 22 ps against SLVT on the
+two stages of the empty case and 47 ps on the four of the descriptor bit.
+The descriptor part rests on the register files' typical-only view and is
+an estimate.
+
+Where the slice's setup at SS misses, the path report gives the cause (the
+load on the loop, the distance to the island or the RVT delay), and the
+stage may use the fixes below, in this order. Each keeps to the metal-only
+rules. No cell is added, moved, resized or given another threshold, and
+the held layers do not change.
+
+=====  ==============================  ==============================================================
+Order  Fix                             Effect
+=====  ==============================  ==============================================================
+1      another net of the same value   A copy of the empty case, or of its complement, with a stronger
+                                       driver or more slack is tapped, preferably one that clears
+                                       busy bits and feeds no head bit.
+2      another island                  An island nearer the tapped net shortens the branch that the
+                                       loop drives (0.15 to 0.19 fF/um), and the longer wire moves to
+                                       the new net, which the loop does not drive.
+3      an island buffer as isolation   A ``BUFx2`` or ``BUFx4`` on a short stub of the tapped net
+                                       gives the loop 0.51 fF and the stub (about 0.9 fF) in place of
+                                       a gate and its branch (1.4 to 3.7 fF). The new path pays 40 to
+                                       48 ps for it.
+=====  ==============================  ==============================================================
+
+If none of them closes, the level is not signed off, and its miss is
+listed as pending with its figure.
+
+Hold at FF does not depend on the period. The new endpoint kept +59.9 ps
+at FF in the base (R26), far above the stage's margin of 10 ps, and the
+grade's faster cells upstream of the spares can take only part of it. The
+stage adds a hold delay only where the endpoint keeps 60 ps of setup,
+which it is not expected to keep at 1,000 ps, so no hold delay is planned
+in the slice.
+
+15.4.3 Grade top
+................
+
+In the top the change hangs the eight error queue registers on the DMA
+record's address bit 0 net, about 60 um east of the DMA output buffer
+(section 14.3). In the base this cost the DMA record's path up to 15.0 ps,
+since the top's worst path fell from +131.8 to +116.8 ps at the stage, and
+the new endpoints kept +127.0 to +134.7 ps at 1,176 ps, 10 to 18 ps more
+than that path (R26). On the same cells at 1,000 ps they would keep -49.0
+to -41.3 ps, so they too close only through the grade's faster arbiter.
+The grade's top keeps 57.6 ps in the flow's final report of the routed
+top (+75.5 ps in sign-off, R22), so the same loss leaves at least 42.6 ps
+even where the DMA record's path is the level's worst. The ``ID`` gates
+are on ``ring_clk``, whose period is 5 ns in both builds.
+
+The hold case of the grade lies in the top. Its last hold repair kept
+15 ps for flat timing (section 13.6), its flow's final report gives
+15.1 ps at FF and flat timing gives +7.0 ps (R22). Its worst hold path
+is a scan link beside the change (``u_err_queue.entry_q[209]`` to the
+scan input of ``u_err_buffer.tail_data_q[10]``), which the change does
+not rewire, since it moves only D pins. A metal-only change adds load and
+wire to the nets that it taps, which only lengthens the paths through
+them. The nets that lose a load are tie nets and the old input net of a
+changed register, which keeps its wires (section 13.5), so an existing
+hold path can shorten by one pin's load at most. The new branch on the
+DMA record's address bit 0 net ends at the queue registers, which kept
++102.0 to +108.1 ps at FF in the base, and the ``ID`` registers kept
++64.7 and +144.2 ps (R26). A1 on the base needed no hold buffer at either
+level and 6 island ``BUFx4`` for slew in the top (section 14.5). The
+grade's top is expected to need the same slew buffers, since slew follows
+the wires and not the period. The stage pads only endpoints below 10 ps,
+so an endpoint between 10 and 15 ps would stay below the grade's margin,
+and flat timing of the grade's A1 levels is the check for that case.
+
+15.5 Verification
+-----------------
+
+Each new level is verified as the base's A1 levels are (section 14.4),
+against its own variant. The checks are listed below.
+
+======================================  ================================================================
+Check                                   Scope
+======================================  ================================================================
+equivalence                             final netlist against the synthesis of A1's RTL under the
+                                        variant's synthesis constraints (the base top's for the ECO top,
+                                        the grade's for the grade)
+frozen check                            against the final layout of the variant's routed level
+testbench                               the A1 runs with ``+revision=a1`` that
+                                        ``designs/rob_slice_a1.json`` and ``designs/rob_top_a1.json``
+                                        list, and that the grade's A1 design descriptions repeat at
+                                        1.0 ns, on the RTL and the final netlists
+flat timing                             the ECO A1 top with ``rob_slice_a1`` in ``func``, ``shift`` and
+                                        ``eco`` (budgets of 52% and 50%), and the grade's A1 levels
+                                        together at 1.0 ns
+scan shift simulation                   every chain of the final netlists, with the used spares in place
+four-state run                          no control output unknown after reset
+targets                                 the project's target check on the final layouts
+spare report                            spares used and free by kind and island, and the islands' mix
+hand-off constraints                    the hand-off constraints timed against the level's constraints
+======================================  ================================================================
+
+15.6 Built revision
+-------------------
+
+The built figures of the three new levels are entered below from the run
+that builds release 1.5. Setup is at SS and hold at FF, from the stage's
+report before and after the change.
+
+======================  ==================  ==================  ============  ============
+Level                   Setup at SS,        Hold at FF,         Spares used   Nets changed
+                        before / after      before / after
+======================  ==================  ==================  ============  ============
+``rob_top_eco_a1``
+``rob_slice_g1000_a1``
+``rob_top_g1000_a1``
+======================  ==================  ==================  ============  ============
