@@ -21,6 +21,8 @@ R05 on, the figures are those of the sign-off command on extracted
 parasitics (setup at SS, hold at FF), with overflow and DRC from the
 router's own checker, except the top's DRC count, which is the sign-off
 deck's. Flat timing is the project's own check across both levels.
+R29 ran the power check alone on the layouts as built, so its rows give
+no timing, overflow or DRC figure.
 
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage   WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -102,6 +104,10 @@ R28    8cd76de      rob_slice  a1      +99.7      0           +11.7       0     
 R28    8cd76de      rob_top    a1      +131.8     0           +9.0        0         0      48,239
 R28    8cd76de      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
 R28    8cd76de      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
+R29    bef0dfe      rob_slice  power   --         --          --          --        --     7,290
+R29    bef0dfe      rob_top    power   --         --          --          --        --     48,239
+R29    bef0dfe      rob_slice  g1000   --         --          --          --        --     7,290
+R29    bef0dfe      rob_top    g1000   --         --          --          --        --     48,239
 =====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -149,3 +155,7 @@ The records are:
 - ``r26_r28_revision_a1.rst``: revision A1 by the metal-only stage's second
   version, with the top two routing layers held, its recorded figures
   against A0, and release 1.4
+- ``r29_power_breakdown.rst``: where the workload power goes at both levels
+  of the base and the grade, by unit and class of cell, with the clock
+  gates' open rates, the buses' switching and the largest parts that could
+  be reduced
