@@ -4,8 +4,14 @@
 # ==========================================================================
 
 import argparse
+import re
 import sys
 import tomllib
+
+
+# Spare cells, without the islands' tie cells and the flip-flops' scan
+# multiplexers
+SPARE_NAME = re.compile(r"^spare_i\d+_(ff|inv|nand2|nor2|aoi21|oai21|xor2|bufa|bufb)_\d+$")
 
 
 def fail(message):
@@ -72,7 +78,7 @@ def main():
             used.append(fields[0])
 
     period_ns = limits_period(args.limits)
-    spares = sum(1 for name in components if name.startswith("spare_"))
+    spares = sum(1 for name in components if SPARE_NAME.match(name))
     if spares == 0:
         fail(f"{args.def_path} holds no spare cells")
 

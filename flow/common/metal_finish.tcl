@@ -88,6 +88,56 @@ foreach island [lsort [dict keys $islands]] {
 }
 puts $report ""
 
+# Drivers of the existing nets that the change loads, whose paths pay for
+# the new loads even where the level's worst path does not
+set block [ord::get_db_block]
+set slack_before [dict create]
+foreach line [read_lines $build/copy_slack.txt] {
+  dict set slack_before "[lindex $line 0]/[lindex $line 1]" [lindex $line 2]
+}
+set loaded [dict create]
+foreach line [read_lines $build/change_loads.txt] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst == "NULL"} {
+    continue
+  }
+  set term [$inst findITerm [lindex $line 1]]
+  set net [expr {$term == "NULL" ? "NULL" : [$term getNet]}]
+
+  # A load behind a slew buffer loads the buffer's input net instead
+  if {$net != "NULL" && [string match "eco_slew_*" [$net getName]]} {
+    foreach buffer_term [$net getITerms] {
+      if {[$buffer_term isOutputSignal]} {
+        set net [[[$buffer_term getInst] findITerm A] getNet]
+      }
+    }
+  }
+  if {$net == "NULL" || [string match "eco_*" [$net getName]]} {
+    continue
+  }
+  foreach driver_term [$net getITerms] {
+    if {[$driver_term isOutputSignal]} {
+      dict set loaded "[[$driver_term getInst] getName]/[[$driver_term getMTerm] getName]" [$net getName]
+    }
+  }
+}
+puts $report "drivers of the nets that the change loads, setup at ss before and after:"
+dict for {driver net} $loaded {
+  set pin [get_pins -quiet $driver]
+  if {$pin == ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $driver]]
+  }
+  set after [expr {$pin == "" ? "" : [get_property $pin slack_max]}]
+  set before [expr {[dict exists $slack_before $driver] ? [dict get $slack_before $driver] : ""}]
+  set text_before [expr {[string is double -strict $before] ? [format "%8.1f ps" $before] : "       --   "}]
+  set text_after [expr {[string is double -strict $after] ? [format "%8.1f ps" $after] : "       --   "}]
+  puts $report [format "  %-40s %-14s %s %s" $driver $net $text_before $text_after]
+}
+puts $report ""
+
 puts $report "changed endpoints before the hold delay, and buffers for slew:"
 foreach line [read_lines $reports/metal_hold.txt] {
   puts $report $line
