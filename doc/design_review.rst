@@ -26,7 +26,12 @@ and on the two probe changes, which gave rows R7-1 to R7-12. The spared
 layouts and the probes had been built before that review. The section on
 revision A1 (specification, section 14) was worked through with concrete
 cases against A0's routed levels before A1's layout, which gave rows R8-1
-to R8-8. The last column names the test or run that covers each finding.
+to R8-8. The section on revision A1 on the ECO revision and the grade
+(specification, section 15) was worked through with concrete cases against
+the routed levels of the ECO revision and the grade and the A1 levels that
+the metal-only stage built from them, each timed before and after the
+change, which gave rows R9-1 to R9-6. The last column names the test or
+run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +550,89 @@ to R8-8. The last column names the test or run that covers each finding.
      - minor
      - The section gives 13.
      - testbench run backpressure
+   * - R9-1
+     - Sections 15.4.1 and 15.4.3 take the base's cost to the DMA record's
+       path as 15.0 ps, but that is the fall of the top's worst slack, not
+       the path's own loss. Timed at SS on the A0 and A1 databases,
+       ``u_dma_buffer.head_data_q[0]`` falls from +179.9 to +120.2 ps in the
+       base top, from +180.4 to +120.5 ps in the ECO top and from +117.1 to
+       +83.8 ps in the grade top. The RVT INVx3 that drives the net in the
+       base and ECO tops goes from 1.5 to 24.0 fF for the 62 um branch to
+       the queue registers, and its slew from 14 to 128 ps. The grade's
+       bound of at least 42.6 ps rests on the 15.0 ps, and with the base's
+       real loss it would be negative.
+     - minor
+     - Section 15.4 gives the tapped driver's own slack before and after
+       the change at each level and drops the bound. The net has one copy,
+       with 180 ps at 1,176 ps, so the copy rule's 200 ps floor does not
+       protect it. The path keeps at least 83.8 ps at every level, so no
+       level is short.
+     - stage reports of the three new levels, drivers' slack (run R30);
+       specification, sections 15.4 and 15.6
+   * - R9-2
+     - Section 15.4.2 puts the cost of a spare gate's load at 2 to 7 ps on
+       a BUFx3 or larger and at most 21 ps on an x1 inverter. In the grade
+       slice the stage tapped the empty case at ``rebuffer773``, a BUFx3
+       that gained 2.9 fF, and the walk's paths through it into
+       ``u_flow_state.busy[204]``, ``[135]`` and ``[195]`` lost 11.2 ps
+       (+131.9 to +120.7 ps). Of that, 4.1 ps is in the next AO32, from the
+       buffer's slew rising from 54 to 69 ps, which the derivation leaves
+       out. The bank select copy ``rebuffer2131``, an INVx1, took a 23 um
+       net (0.5 to 8.1 fF) to island i03, and its paths into
+       ``u_entry_state.head[20]`` lost 60.7 ps (+421.9 to +361.2 ps).
+     - minor
+     - The derivation counts the branch to the island and the slew at the
+       driver's other loads, and section 15.4.2 quotes the timed losses.
+       Both drivers kept over 100 ps and the slice's worst path stays at
+       +29.6 ps, because the copy rule took copies with slack to spare.
+     - stage report of ``rob_slice_g1000_a1``, drivers' slack (run R30);
+       specification, section 15.4.2
+   * - R9-3
+     - The stage's report gives only the level's worst setup and hold
+       before and after (29.7 and 29.6 ps in the grade slice, 57.6 ps both
+       times in the grade top, 35.3 ps both times in the ECO top), and
+       section 15.6 takes its setup and hold from there. The losses of rows
+       R9-1 and R9-2 appear nowhere, so the rule of section 15.4.2, to read
+       a miss's cause from the paths, has no figures until a level fails.
+     - minor
+     - The stage's report lists each driver of a net that the change
+       loads, with its setup slack at SS before (``copy_slack.txt``) and
+       after the change, and section 15.6 gives the largest loss per level.
+     - stage reports of every A1 level (run R30)
+   * - R9-4
+     - Sections 15.4.2 and 15.4.3 derive the grade's figures at 1,000 ps on
+       the base's cells: copies of the empty case at -55.9 to -8.6 ps, the
+       new path into ``rel_addr[0]`` at -7.0 ps and the queue registers at
+       -49.0 to -41.3 ps. The built grade gives +109.9 to +131.8 ps, +156.4
+       ps and +96.0 to +101.6 ps. Taking 176 ps off the base's slacks
+       assumes the grade's paths are the base's, which its own synthesis
+       and placement are not.
+     - minor
+     - Section 15.6 gives the built figures, and section 15.4 says that
+       they replace the derived ones.
+     - stage reports of ``rob_slice_g1000_a1`` and ``rob_top_g1000_a1``
+       (run R30)
+   * - R9-5
+     - Section 15.4.3 expects the grade top to need the base's slew
+       buffers, given as 6 island BUFx4 (section 14.5). The grade top took
+       12 (5 BUFx2 and 7 BUFx4) for 12 nets of the ``ID`` logic, the worst
+       at 684.3 ps before buffering (``_15416_``), and the base and ECO
+       tops as now built took 2 BUFx2 and 4 BUFx4. The grade's own
+       synthesis of the ring node gives the change other nets and wires.
+     - minor
+     - Sections 14.5 and 15.4.3 give the counts of the stage's reports. The
+       grade top keeps 48 free island buffers.
+     - stage report of ``rob_top_g1000_a1`` (run R30)
+   * - R9-6
+     - ``scripts/metal_inputs.py`` counts every component whose name starts
+       with ``spare_``, the islands' tie cells included, so
+       ``stage_inputs.txt`` gives 320 spares in the grade slice and 480 in
+       each top, against 280 and 420 in the spare report. Its check that
+       the routed level holds spares (section 15.3) would pass a level
+       that holds only tie cells.
+     - minor
+     - The script counts only the islands' spare kinds, without the tie
+       cells and the spare flip-flops' scan multiplexers, as section 13.1
+       counts them.
+     - ``stage_inputs.txt`` of every A1 level: 280 and 420 spares (run
+       R30)

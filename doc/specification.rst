@@ -1851,7 +1851,11 @@ content changes, and is never rebuilt from there.
    vias into them (M5, M6, V4 and V5 in the slice; M6, M7, V5 and V6 in the
    top). The nets of the change are routed in a scratch session read from
    the DEF, in which every net whose pins did not change is special, with
-   its shapes as drawn, so that the router leaves it as it is. A new net is
+   its shapes as drawn, so that the router leaves it as it is. The wires
+   of a net with a non-default rule (the clock tree's) are drawn wider by
+   the rule's extra spacing, because the router holds special wiring to
+   the layer's own spacing, and a new wire beside a clock wire would load
+   the clock. A new net is
    routed whole below the held layers (M2 to M4 in the slice, M2 to M5 in
    the top). A net of the level keeps its wires: a pin that left it loses
    only the via that reached it, and a new pin gets a branch of its own,
@@ -1862,14 +1866,16 @@ content changes, and is never rebuilt from there.
    into the changed DEF, and the final database is read from that DEF.
 7. The routed change is then timed on extracted wires. A net that the
    change loads and whose slew at SS exceeds 300 ps moves its new loads
-   behind the free BUFx4 nearest to its driver. A changed endpoint with
+   behind a free island buffer by its driver, the worst net first: the
+   nearest BUFx4, unless a BUFx2 lies more than 10 um nearer. A changed endpoint with
    less than 10 ps of hold slack at FF gets the nearest free BUFx2 or
    BUFx4 in front of it, up to four, as long as its setup at SS keeps
    60 ps. The new nets are routed as in step 6.
 8. The stage's report (``reports/metal_change.rpt``) gives setup at SS and
    hold at FF before and after, the cells rewired, the spares used by kind
-   and island, each changed endpoint's slack before the hold delay, the
-   buffers for slew, the
+   and island, the setup slack at SS of each driver of a net that the
+   change loads before and after the change, each changed endpoint's
+   slack before the hold delay, the buffers for slew, the
    nets routed, trimmed and branched, the wires and vias that changed on
    each layer against the released DEF, and the router's rule and wiring
    checks of the final DEF.
@@ -2152,6 +2158,14 @@ bits from four islands at the west end of the spine and two beside slice
 0, and 6 island BUFx4 for slew. No spare flip-flop and no hold delay were
 needed. The change's figures per layer and per island are in run R26.
 
+Release 1.5 builds A1's levels with the stage's third version (section
+15.3), which keeps new wires at the clock nets' own spacing and takes slew
+buffers by the driver. The slice's change is the same six gates on other
+wires. The top's change is the same 27 gates, with 2 island BUFx2 and 4
+BUFx4 for slew, and the DMA record's path keeps +120.2 ps at the stage
+(+116.8 ps in release 1.4). The figures of both levels are those of run
+R30 (section 15.6).
+
 15. Revision A1 on the ECO revision and the grade
 =================================================
 
@@ -2290,8 +2304,11 @@ translation paths (run R25). Compared by name, none of them is a spare
 that the base's change used or a cell whose output it taps (R25's list of
 changed instances against the change of R26). The ECO top's change is
 therefore planned as the base top's (section 14.3), on the same islands.
-In the base it cost the DMA record's path up to 15.0 ps (R26, section
-15.4.3). The ECO top's worst path is ``xlt_req_ready`` into the request
+The DMA record's address bit 0 net that the change taps is driven by an
+RVT INVx3 in both tops. The branch of 62 um to the queue registers raises
+its load from 1.5 to 24.0 fF and its slew from 14 to 128 ps, so the DMA
+record's path falls from +179.9 to +120.2 ps at the stage in the base and
+from +180.4 to +120.5 ps in the ECO top (run R30). The ECO top's worst path is ``xlt_req_ready`` into the request
 buffer's head gate, at +30.2 ps in sign-off (R27), and flat timing of the
 ECO revision keeps +39.4 ps (R25). Neither path is on the change. The
 change moves no port path, so the budgets of the mode ``eco`` do not act
@@ -2359,9 +2376,21 @@ costs up to 11 ps and an x1 inverter up to 21 ps, about 70% of the
 at a copy's driver. No copy of the empty case had that in the base even at
 1,176 ps, so at the grade the stage takes the copy with the most slack.
 
+These figures leave out the branch's slew at the driver's other loads.
+Timed on the built slice (run R30), the tapped copy of the empty case, a
+``BUFx3`` (``rebuffer773``), gained 2.9 fF, and the walk's paths through it
+fell from +131.8 to +120.7 ps, 4.1 ps of it in the next gate from the
+buffer's slew. The bank select copy, an ``INVx1`` (``rebuffer2131``), took a
+23 um branch and its paths fell from +421.9 to +361.2 ps. Every tapped
+driver kept more than 100 ps, and the slice's worst path stays at 29.6 ps
+in the flow's report (+41.4 ps in sign-off).
+
 The new path cannot be made faster by the stage. On the base's cells it
 would keep -7.0 ps at 1,000 ps, so at the grade it closes only through
-what the grade's synthesis and repair gained on the lookup. Its
+what the grade's synthesis and repair gained on the lookup. The built
+grade slice gives the copies of the empty case +109.9 to +131.8 ps and
+the new path +156.4 ps (run R30), since the grade's paths are not the
+base's, and these figures replace the derived ones. Its
 descriptor part also gains the register files' larger clock lead, 36.3 ps
 more than the base's at SS. Its RVT spares cost 22 ps against SLVT on the
 two stages of the empty case and 47 ps on the four of the descriptor bit.
@@ -2404,15 +2433,14 @@ in the slice.
 
 In the top the change hangs the eight error queue registers on the DMA
 record's address bit 0 net, about 60 um east of the DMA output buffer
-(section 14.3). In the base this cost the DMA record's path up to 15.0 ps,
-since the top's worst path fell from +131.8 to +116.8 ps at the stage, and
-the new endpoints kept +127.0 to +134.7 ps at 1,176 ps, 10 to 18 ps more
-than that path (R26). On the same cells at 1,000 ps they would keep -49.0
-to -41.3 ps, so they too close only through the grade's faster arbiter.
-The grade's top keeps 57.6 ps in the flow's final report of the routed
-top (+75.5 ps in sign-off, R22), so the same loss leaves at least 42.6 ps
-even where the DMA record's path is the level's worst. The ``ID`` gates
-are on ``ring_clk``, whose period is 5 ns in both builds.
+(section 14.3). In the base the DMA record's path fell from +179.9 to
++120.2 ps (section 15.4.1), and the new endpoints kept +127.0 to
++134.7 ps at 1,176 ps (R26). On the same cells at 1,000 ps the endpoints
+would keep -49.0 to -41.3 ps. The built grade top gives them +96.0 to
++101.6 ps, and its DMA record's path falls from +117.1 to +83.8 ps (run
+R30), so the path is not the level's worst, which stays at 57.6 ps in the
+flow's report (+75.4 ps in sign-off). The ``ID`` gates are on
+``ring_clk``, whose period is 5 ns in both builds.
 
 The hold case of the grade lies in the top. Its last hold repair kept
 15 ps for flat timing (section 13.6), its flow's final report gives
@@ -2421,17 +2449,26 @@ is a scan link beside the change (``u_err_queue.entry_q[209]`` to the
 scan input of ``u_err_buffer.tail_data_q[10]``), which the change does
 not rewire, since it moves only D pins. A metal-only change adds load and
 wire to the nets that it taps, which only lengthens the paths through
-them. The nets that lose a load are tie nets and the old input net of a
+them, as long as no new wire runs beside a clock wire. The first build of
+the grade's A1 top had a new wire beside a gated clock branch of the
+sequencer, which delayed that branch by 7 ps at FF and took the level's
+hold from 15.1 to 11.8 ps on a scan link. The stage now keeps new wires
+at the clock nets' own spacing (section 13.5, step 6), and the level's
+hold stays at 15.1 ps. The nets that lose a load are tie nets and the old input net of a
 changed register, which keeps its wires (section 13.5), so an existing
 hold path can shorten by one pin's load at most. The new branch on the
 DMA record's address bit 0 net ends at the queue registers, which kept
 +102.0 to +108.1 ps at FF in the base, and the ``ID`` registers kept
-+64.7 and +144.2 ps (R26). A1 on the base needed no hold buffer at either
-level and 6 island ``BUFx4`` for slew in the top (section 14.5). The
-grade's top is expected to need the same slew buffers, since slew follows
-the wires and not the period. The stage pads only endpoints below 10 ps,
-so an endpoint between 10 and 15 ps would stay below the grade's margin,
-and flat timing of the grade's A1 levels is the check for that case.
++64.7 and +144.2 ps (R26). In the grade top the DMA record's net gains
+hold: its existing endpoints rise from +56.6 to +73.7 ps and from +71.7
+to +91.8 ps at FF, and the queue registers keep +85.4 to +88.1 ps (run
+R30). A1 on the base needed no hold buffer at either level. The grade's
+own synthesis of the ring node gives the ``ID`` change other nets and
+wires, and the grade top took 12 island buffers for slew (5 BUFx2 and 7
+BUFx4), against 2 BUFx2 and 4 BUFx4 in the base and ECO tops. The stage
+pads only endpoints below 10 ps, so an endpoint between 10 and 15 ps
+would stay below the grade's margin, and flat timing of the grade's A1
+levels is the check for that case.
 
 15.5 Verification
 -----------------
@@ -2463,15 +2500,26 @@ hand-off constraints                    the hand-off constraints timed against t
 15.6 Built revision
 -------------------
 
-The built figures of the three new levels are entered below from the run
-that builds release 1.5. Setup is at SS and hold at FF, from the stage's
-report before and after the change.
+The three new levels are compared with the levels that they start from
+below, from the stage's reports of run R30. Setup is at SS and hold at FF
+in the flow's timer, and the largest loss is that of a driver of a net
+that the change loads, on ``clk``. The sign-off command's figures of every
+level, and A0 against A1 at each level and flat, are in run R30.
 
-======================  ==================  ==================  ============  ============
-Level                   Setup at SS,        Hold at FF,         Spares used   Nets changed
+======================  ==================  ==================  ============  ============  =====================================
+Level                   Setup at SS,        Hold at FF,         Spares used   Nets changed  Largest loss at a tapped driver
                         before / after      before / after
-======================  ==================  ==================  ============  ============
-``rob_top_eco_a1``
-``rob_slice_g1000_a1``
-``rob_top_g1000_a1``
-======================  ==================  ==================  ============  ============
+======================  ==================  ==================  ============  ============  =====================================
+``rob_top_eco_a1``      35.3 / 35.3 ps      9.5 / 9.5 ps        33            79            DMA record bit 0, +180.4 to +120.5 ps
+``rob_slice_g1000_a1``  29.7 / 29.6 ps      12.1 / 12.1 ps      6             19            bank select, +399.5 to +286.0 ps
+``rob_top_g1000_a1``    57.6 / 57.6 ps      15.1 / 15.1 ps      34            80            DMA record bit 0, +117.1 to +83.8 ps
+======================  ==================  ==================  ============  ============  =====================================
+
+The first build of the grade top missed the slew limit at six pins and
+lost 3.3 ps of hold next to a clock wire. With the stage's fixes of run
+R30 (section 13.5, steps 6 and 7) every change met timing, and none of
+the fixes of section 15.4.2 was needed. The grade slice's six
+RVT spare gates close at 1.0 ns with more than 100 ps at every tapped
+driver, so the islands' RVT gates served this change. A change near the
+slice's registers with less slack (review row R7-1) is not covered by
+that.
