@@ -357,7 +357,11 @@ run that covers each finding.
      - Not fixed in release 1.3. Islands need SLVT copies of the inverting
        gates, which changes every layout. The stage has been run on the
        base probes only, and the grade's open items list it.
-     - probe run R23 (slice, 49.8 ps after the change)
+     - probe run R23 (slice, 49.8 ps after the change). Release 1.5's A1
+       change in the grade's slice (six RVT gates) met 1.0 ns, its tapped
+       drivers keeping +120.7 ps or more and the slice +41.4 ps in
+       sign-off (run R30), so the row stays open only for a change near
+       registers with less slack.
    * - R7-2
      - A new register fed from a port misses hold at FF (placement
        estimate, ``rsp_valid`` through a spare inverter into a spare
@@ -432,10 +436,14 @@ run that covers each finding.
        timed at 1,176 ps and one of the ECO revision would get the slice's
        layers. Only the base levels have probe configurations.
      - minor
-     - The stage is released for the base levels only, as the README
-       says. The grade and the ECO revision need their own rules and
-       probes.
-     - none yet
+     - Fixed in release 1.5: one set of rules takes each variant's routed
+       level, spare map, constraints, synthesized netlist, timing report
+       and limits, and stops unless the constraints time ``clk`` at the
+       limits' period (specification, section 15.3). The probes keep
+       configurations of the base levels only.
+     - ``rob_top_eco_a1``, ``rob_slice_g1000_a1`` and ``rob_top_g1000_a1``
+       (run R30); the stage's input check seen to fail on a grade SDC
+       against the base's limits
    * - R7-9
      - Section 13.2 gave the spares as 1.5% to 1.6% of each level's
        standard cells. The top's share is 1.31% (420 of 32,061) in the

@@ -421,8 +421,8 @@ The ECO top also has its own abstract (``rob_top.lef``, with the
 translation pins on the east edge), its own timing models at SS, TT and FF,
 each written in a session of its own, and its own parasitics. ``make
 handoff`` builds the hand-offs of the base, the ECO revision, the 1 GHz
-grade and revision A1, in ``build/handoff/base``, ``eco``, ``g1000`` and
-``a1``.
+grade and revision A1 of each, in ``build/handoff/base``, ``eco``,
+``g1000``, ``a1``, ``eco_a1`` and ``g1000_a1``.
 
 The port budgets count from the register whose clock arrival is nearest
 the mean arrival of the block's own registers (section 5.2). The
@@ -475,6 +475,16 @@ File                                         Content
 ``rob_top_change.rpt``, ``rob_slice_``       the change note of each level: cells rewired, spares by kind and island, nets
                                              routed and branched, wires and vias changed per layer, timing before and after
 ===========================================  ========================================================================
+
+``make handoff-eco-a1`` collects the ECO revision's A1 in
+``build/handoff/eco_a1`` and ``make GRADE=g1000 handoff-a1`` the grade's
+in ``build/handoff/g1000_a1`` (specification, section 15), with the same
+files. The ECO revision's A1 top holds the base's A1 slice, so its slice
+files are those of ``a1``, and its abstract and pin order are those of
+the ECO revision, with the translation pins on the east edge. Its
+constraints are the ECO revision's (``rob_top_eco_a1_MODE_CORNER.sdc``),
+and the grade's are the grade's (``rob_top_g1000_a1_MODE_CORNER.sdc``).
+Each hand-off's spare maps start the next change of its own variant.
 
 A1 changes the masks of the wiring and via layers below the top two
 routing layers of each level (M2 to M4 and V1 to V3 in the slice, M2 to
