@@ -32,11 +32,11 @@ rob_slice_a1,excepted_endpoints,0
 rob_slice_a1,exceptions,1
 rob_slice_a1,hold_slack_ns,0.011708
 rob_slice_a1,period_ns,1.176
-rob_slice_a1,power_mw,46.7623
-rob_slice_a1,setup_slack_ns,0.099653
+rob_slice_a1,power_mw,46.7622
+rob_slice_a1,setup_slack_ns,0.099659
 rob_slice_a1,synth_cells,14835
 rob_slice_a1,timed_endpoints,12778
-rob_slice_a1,wire_length_um,187004
+rob_slice_a1,wire_length_um,187005
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -76,6 +76,25 @@ rob_slice_g1000,setup_slack_ns,0.041556
 rob_slice_g1000,synth_cells,15023
 rob_slice_g1000,timed_endpoints,12778
 rob_slice_g1000,wire_length_um,184319
+rob_slice_g1000_a1,bench_accept_per_cycle,1
+rob_slice_g1000_a1,bench_chain_gap_cycles,2
+rob_slice_g1000_a1,bench_cycles,7424
+rob_slice_g1000_a1,bench_head_latency_cycles,8
+rob_slice_g1000_a1,bench_one_slice_accept_per_cycle,1
+rob_slice_g1000_a1,bench_one_slice_release_per_cycle,0.9998
+rob_slice_g1000_a1,bench_release_per_cycle,1
+rob_slice_g1000_a1,cell_area_um2,2429.26
+rob_slice_g1000_a1,core_area_um2,7173.36
+rob_slice_g1000_a1,die_area_um2,7290
+rob_slice_g1000_a1,excepted_endpoints,0
+rob_slice_g1000_a1,exceptions,1
+rob_slice_g1000_a1,hold_slack_ns,0.012109
+rob_slice_g1000_a1,period_ns,1
+rob_slice_g1000_a1,power_mw,54.8982
+rob_slice_g1000_a1,setup_slack_ns,0.041435
+rob_slice_g1000_a1,synth_cells,14950
+rob_slice_g1000_a1,timed_endpoints,12778
+rob_slice_g1000_a1,wire_length_um,184585
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -111,11 +130,11 @@ rob_top_a1,exceptions,7
 rob_top_a1,hold_slack_ns,0.009026
 rob_top_a1,max_delays_ns,1.176
 rob_top_a1,period_ns,1.176
-rob_top_a1,power_mw,207.159
-rob_top_a1,setup_slack_ns,0.131772
+rob_top_a1,power_mw,207.158
+rob_top_a1,setup_slack_ns,0.134999
 rob_top_a1,synth_cells,16435
 rob_top_a1,timed_endpoints,34042
-rob_top_a1,wire_length_um,397882
+rob_top_a1,wire_length_um,397906
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
@@ -137,6 +156,26 @@ rob_top_eco,setup_slack_ns,0.030211
 rob_top_eco,synth_cells,16702
 rob_top_eco,timed_endpoints,51039
 rob_top_eco,wire_length_um,406335
+rob_top_eco_a1,bench_accept_per_cycle,1
+rob_top_eco_a1,bench_chain_gap_cycles,2
+rob_top_eco_a1,bench_cycles,7417
+rob_top_eco_a1,bench_head_latency_cycles,8
+rob_top_eco_a1,bench_one_slice_accept_per_cycle,1
+rob_top_eco_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_eco_a1,bench_release_per_cycle,1
+rob_top_eco_a1,cell_area_um2,4740.41
+rob_top_eco_a1,core_area_um2,48238.6
+rob_top_eco_a1,die_area_um2,48238.6
+rob_top_eco_a1,excepted_endpoints,678
+rob_top_eco_a1,exceptions,7
+rob_top_eco_a1,hold_slack_ns,0.009026
+rob_top_eco_a1,max_delays_ns,1.176
+rob_top_eco_a1,period_ns,1.176
+rob_top_eco_a1,power_mw,207.281
+rob_top_eco_a1,setup_slack_ns,0.029979
+rob_top_eco_a1,synth_cells,16435
+rob_top_eco_a1,timed_endpoints,51063
+rob_top_eco_a1,wire_length_um,409098
 rob_top_g1000,bench_accept_per_cycle,1
 rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
@@ -157,3 +196,23 @@ rob_top_g1000,setup_slack_ns,0.075532
 rob_top_g1000,synth_cells,16614
 rob_top_g1000,timed_endpoints,34026
 rob_top_g1000,wire_length_um,401979
+rob_top_g1000_a1,bench_accept_per_cycle,1
+rob_top_g1000_a1,bench_chain_gap_cycles,2
+rob_top_g1000_a1,bench_cycles,7424
+rob_top_g1000_a1,bench_head_latency_cycles,8
+rob_top_g1000_a1,bench_one_slice_accept_per_cycle,1
+rob_top_g1000_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_g1000_a1,bench_release_per_cycle,1
+rob_top_g1000_a1,cell_area_um2,4813.02
+rob_top_g1000_a1,core_area_um2,48238.6
+rob_top_g1000_a1,die_area_um2,48238.6
+rob_top_g1000_a1,excepted_endpoints,452
+rob_top_g1000_a1,exceptions,7
+rob_top_g1000_a1,hold_slack_ns,0.01351
+rob_top_g1000_a1,max_delays_ns,1
+rob_top_g1000_a1,period_ns,1
+rob_top_g1000_a1,power_mw,243.342
+rob_top_g1000_a1,setup_slack_ns,0.075426
+rob_top_g1000_a1,synth_cells,16579
+rob_top_g1000_a1,timed_endpoints,34042
+rob_top_g1000_a1,wire_length_um,405040
