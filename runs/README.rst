@@ -22,93 +22,117 @@ parasitics (setup at SS, hold at FF), with overflow and DRC from the
 router's own checker, except the top's DRC count, which is the sign-off
 deck's. Flat timing is the project's own check across both levels.
 R29 ran the power check alone on the layouts as built, so its rows give
-no timing, overflow or DRC figure.
+no timing, overflow or DRC figure. Stages ``a1``, ``eco-a1`` and
+``g1000-a1`` are revision A1, made by the metal-only stage on the routed
+base, ECO and grade levels. The stage places nothing, so from R30 on its
+rows give no overflow.
 
-=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
-Run    Commit       Level      Stage   WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
-=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
-R01    (21:40 RTL)  rob_slice  synth   met (est)  --          --          --        --     --
-R01    (21:40 RTL)  rob_top    synth   met (est)  --          --          --        --     --
-R02    (21:53 RTL)  rob_slice  place   -34.9      -161.1      --          --        --     7,030
-R02    (21:53 RTL)  rob_top    place   -344.4     -107,722    --          0         --     53,412
-R03    26495bb      rob_slice  place   +77.5      0           --          --        --     7,290
-R03    26495bb      rob_top    place   +94.1      0           --          0         --     55,273
-R03    26495bb      rob_top    whatif  +24.5      0           --          --        --     55,273
-R05    16ad4ee      rob_slice  final   +86.2      0           +15.3       0         0      7,290
-R06    16ad4ee      rob_top    final   +46.6      0           +7.0        0         8      55,273
-R07    c1c2e64      rob_slice  final   +86.2      0           +15.3       0         0      7,290
-R07    c1c2e64      rob_top    final   +140.4     0           +7.2        0         8      55,273
-R07    c1c2e64      flat       final   +72.5      0           +7.6        --        --     --
-R08    621aadd      rob_slice  final   +81.7      0           +15.1       0         0      7,290
-R08    621aadd      rob_top    final   +62.9      0           +7.5        0         0      55,273
-R08    621aadd      flat       final   +63.5      0           +7.4        --        --     --
-R10    2f75a1b      rob_top    final   +137.6     0           +8.0        0         0      55,273
-R11    0458924      rob_slice  final   +81.7      0           +15.1       0         0      7,290
-R11    0458924      rob_top    final   +137.6     0           +8.0        0         0      55,273
-R11    0458924      flat       final   +69.6      0           +9.8        --        --     --
-R12    0458924      rob_top    eco     +35.8      0           +8.1        0         0      55,273
-R12    0458924      flat       eco     +39.5      0           +9.8        --        --     --
-R13    d32a27a      rob_slice  final   +81.7      0           +15.1       0         0      7,290
-R13    d32a27a      rob_top    final   +137.6     0           +8.0        0         0      55,273
-R13    d32a27a      rob_top    eco     +35.8      0           +8.1        0         0      55,273
-R14    d42dfde      rob_top    place   -231.9     -278.7      --          0         --     48,239
-R14    d42dfde      rob_top    final   +153.5     0           +7.8        0         0      48,239
-R15    d42dfde      rob_slice  final   +81.7      0           +15.1       0         0      7,290
-R15    d42dfde      rob_top    final   +153.5     0           +7.8        0         0      48,239
-R15    d42dfde      flat       final   +69.6      0           +7.7        --        --     --
-R15    d42dfde      rob_top    eco     +21.2      0           +7.8        0         0      48,239
-R15    d42dfde      flat       eco     +11.0      0           +7.7        --        --     --
-R16    8d3993a      rob_top    final   +153.5     0           +7.8        0         0      48,239
-R16    8d3993a      rob_top    eco     +21.2      0           +7.8        0         0      48,239
-R18    (trial A)    rob_slice  final   +52.6      0           +10.8       0         0      7,290
-R18    (trial A)    rob_top    final   +90.2      0           +8.1        0         0      48,239
-R18    (trial A)    flat       final   +43.1      0           +5.1        --        --     --
-R19    a9e7c4e      rob_slice  final   +62.8      0           +10.1       0         0      7,290
-R19    a9e7c4e      rob_top    final   +90.2      0           +9.6        0         0      48,239
-R19    a9e7c4e      flat       final   +49.4      0           +8.9        --        --     --
-R20    9429a01      rob_slice  final   +62.8      0           +10.1       0         0      7,290
-R20    9429a01      rob_top    final   +90.2      0           +9.6        0         0      48,239
-R21    9362821      rob_slice  final   +99.8      0           +11.7       0         0      7,290
-R21    9362821      rob_top    final   +83.5      0           +8.9        0         0      48,239
-R21    9362821      rob_top    eco     +27.3      0           +8.9        0         0      48,239
-R22    29e3fa0      rob_slice  place   +7.3       0           --          --        --     7,290
-R22    29e3fa0      rob_top    place   +60.0      0           --          0         --     48,239
-R22    29e3fa0      rob_slice  final   +99.8      0           +11.7       0         0      7,290
-R22    29e3fa0      rob_top    final   +139.3     0           +9.0        0         0      48,239
-R22    29e3fa0      flat       final   +90.1      0           +9.5        --        --     --
-R22    29e3fa0      rob_top    eco     +18.6      0           +9.0        0         0      48,239
-R22    29e3fa0      flat       eco     +2.1       0           +9.5        --        --     --
-R22    e782ad2      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
-R22    e782ad2      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
-R22    e782ad2      flat       g1000   +29.7      0           +7.0        --        --     --
-R23    1384980      rob_slice  probe   +72.8      0           +11.7       0         0      7,290
-R23    1384980      rob_top    probe   +139.3     0           +9.0        0         0      48,239
-R24    f65af89      rob_slice  final   +99.8      0           +11.7       0         0      7,290
-R24    f65af89      rob_top    final   +139.3     0           +9.0        0         0      48,239
-R24    f65af89      rob_top    eco     +18.6      0           +9.0        0         0      48,239
-R24    f65af89      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
-R24    f65af89      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
-R24    f65af89      flat       g1000   +29.7      0           +7.0        --        --     --
-R25    e08a120      rob_top    eco     +30.2      0           +9.0        0         --     48,239
-R25    e08a120      flat       eco     +39.4      0           +9.5        --        --     --
-R26    514adeb      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
-R26    514adeb      rob_top    a1      +131.8     0           +9.0        0         0      48,239
-R26    514adeb      flat       a1      +90.1      0           +9.5        --        --     --
-R27    514adeb      rob_top    eco     +30.2      0           +9.0        0         0      48,239
-R27    514adeb      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
-R27    514adeb      rob_top    a1      +131.8     0           +9.0        0         0      48,239
-R28    8cd76de      rob_slice  final   +99.8      0           +11.7       0         0      7,290
-R28    8cd76de      rob_top    final   +139.3     0           +9.0        0         0      48,239
-R28    8cd76de      rob_top    eco     +30.2      0           +9.0        0         0      48,239
-R28    8cd76de      rob_slice  a1      +99.7      0           +11.7       0         0      7,290
-R28    8cd76de      rob_top    a1      +131.8     0           +9.0        0         0      48,239
-R28    8cd76de      rob_slice  g1000   +41.6      0           +12.0       0         0      7,290
-R28    8cd76de      rob_top    g1000   +75.5      0           +13.5       0         0      48,239
-R29    bef0dfe      rob_slice  power   --         --          --          --        --     7,290
-R29    bef0dfe      rob_top    power   --         --          --          --        --     48,239
-R29    bef0dfe      rob_slice  g1000   --         --          --          --        --     7,290
-R29    bef0dfe      rob_top    g1000   --         --          --          --        --     48,239
-=====  ===========  =========  ======  =========  ==========  ==========  ========  =====  ==========
+=====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
+Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
+=====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
+R01    (21:40 RTL)  rob_slice  synth     met (est)  --          --          --        --     --
+R01    (21:40 RTL)  rob_top    synth     met (est)  --          --          --        --     --
+R02    (21:53 RTL)  rob_slice  place     -34.9      -161.1      --          --        --     7,030
+R02    (21:53 RTL)  rob_top    place     -344.4     -107,722    --          0         --     53,412
+R03    26495bb      rob_slice  place     +77.5      0           --          --        --     7,290
+R03    26495bb      rob_top    place     +94.1      0           --          0         --     55,273
+R03    26495bb      rob_top    whatif    +24.5      0           --          --        --     55,273
+R05    16ad4ee      rob_slice  final     +86.2      0           +15.3       0         0      7,290
+R06    16ad4ee      rob_top    final     +46.6      0           +7.0        0         8      55,273
+R07    c1c2e64      rob_slice  final     +86.2      0           +15.3       0         0      7,290
+R07    c1c2e64      rob_top    final     +140.4     0           +7.2        0         8      55,273
+R07    c1c2e64      flat       final     +72.5      0           +7.6        --        --     --
+R08    621aadd      rob_slice  final     +81.7      0           +15.1       0         0      7,290
+R08    621aadd      rob_top    final     +62.9      0           +7.5        0         0      55,273
+R08    621aadd      flat       final     +63.5      0           +7.4        --        --     --
+R10    2f75a1b      rob_top    final     +137.6     0           +8.0        0         0      55,273
+R11    0458924      rob_slice  final     +81.7      0           +15.1       0         0      7,290
+R11    0458924      rob_top    final     +137.6     0           +8.0        0         0      55,273
+R11    0458924      flat       final     +69.6      0           +9.8        --        --     --
+R12    0458924      rob_top    eco       +35.8      0           +8.1        0         0      55,273
+R12    0458924      flat       eco       +39.5      0           +9.8        --        --     --
+R13    d32a27a      rob_slice  final     +81.7      0           +15.1       0         0      7,290
+R13    d32a27a      rob_top    final     +137.6     0           +8.0        0         0      55,273
+R13    d32a27a      rob_top    eco       +35.8      0           +8.1        0         0      55,273
+R14    d42dfde      rob_top    place     -231.9     -278.7      --          0         --     48,239
+R14    d42dfde      rob_top    final     +153.5     0           +7.8        0         0      48,239
+R15    d42dfde      rob_slice  final     +81.7      0           +15.1       0         0      7,290
+R15    d42dfde      rob_top    final     +153.5     0           +7.8        0         0      48,239
+R15    d42dfde      flat       final     +69.6      0           +7.7        --        --     --
+R15    d42dfde      rob_top    eco       +21.2      0           +7.8        0         0      48,239
+R15    d42dfde      flat       eco       +11.0      0           +7.7        --        --     --
+R16    8d3993a      rob_top    final     +153.5     0           +7.8        0         0      48,239
+R16    8d3993a      rob_top    eco       +21.2      0           +7.8        0         0      48,239
+R18    (trial A)    rob_slice  final     +52.6      0           +10.8       0         0      7,290
+R18    (trial A)    rob_top    final     +90.2      0           +8.1        0         0      48,239
+R18    (trial A)    flat       final     +43.1      0           +5.1        --        --     --
+R19    a9e7c4e      rob_slice  final     +62.8      0           +10.1       0         0      7,290
+R19    a9e7c4e      rob_top    final     +90.2      0           +9.6        0         0      48,239
+R19    a9e7c4e      flat       final     +49.4      0           +8.9        --        --     --
+R20    9429a01      rob_slice  final     +62.8      0           +10.1       0         0      7,290
+R20    9429a01      rob_top    final     +90.2      0           +9.6        0         0      48,239
+R21    9362821      rob_slice  final     +99.8      0           +11.7       0         0      7,290
+R21    9362821      rob_top    final     +83.5      0           +8.9        0         0      48,239
+R21    9362821      rob_top    eco       +27.3      0           +8.9        0         0      48,239
+R22    29e3fa0      rob_slice  place     +7.3       0           --          --        --     7,290
+R22    29e3fa0      rob_top    place     +60.0      0           --          0         --     48,239
+R22    29e3fa0      rob_slice  final     +99.8      0           +11.7       0         0      7,290
+R22    29e3fa0      rob_top    final     +139.3     0           +9.0        0         0      48,239
+R22    29e3fa0      flat       final     +90.1      0           +9.5        --        --     --
+R22    29e3fa0      rob_top    eco       +18.6      0           +9.0        0         0      48,239
+R22    29e3fa0      flat       eco       +2.1       0           +9.5        --        --     --
+R22    e782ad2      rob_slice  g1000     +41.6      0           +12.0       0         0      7,290
+R22    e782ad2      rob_top    g1000     +75.5      0           +13.5       0         0      48,239
+R22    e782ad2      flat       g1000     +29.7      0           +7.0        --        --     --
+R23    1384980      rob_slice  probe     +72.8      0           +11.7       0         0      7,290
+R23    1384980      rob_top    probe     +139.3     0           +9.0        0         0      48,239
+R24    f65af89      rob_slice  final     +99.8      0           +11.7       0         0      7,290
+R24    f65af89      rob_top    final     +139.3     0           +9.0        0         0      48,239
+R24    f65af89      rob_top    eco       +18.6      0           +9.0        0         0      48,239
+R24    f65af89      rob_slice  g1000     +41.6      0           +12.0       0         0      7,290
+R24    f65af89      rob_top    g1000     +75.5      0           +13.5       0         0      48,239
+R24    f65af89      flat       g1000     +29.7      0           +7.0        --        --     --
+R25    e08a120      rob_top    eco       +30.2      0           +9.0        0         --     48,239
+R25    e08a120      flat       eco       +39.4      0           +9.5        --        --     --
+R26    514adeb      rob_slice  a1        +99.7      0           +11.7       0         0      7,290
+R26    514adeb      rob_top    a1        +131.8     0           +9.0        0         0      48,239
+R26    514adeb      flat       a1        +90.1      0           +9.5        --        --     --
+R27    514adeb      rob_top    eco       +30.2      0           +9.0        0         0      48,239
+R27    514adeb      rob_slice  a1        +99.7      0           +11.7       0         0      7,290
+R27    514adeb      rob_top    a1        +131.8     0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  final     +99.8      0           +11.7       0         0      7,290
+R28    8cd76de      rob_top    final     +139.3     0           +9.0        0         0      48,239
+R28    8cd76de      rob_top    eco       +30.2      0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  a1        +99.7      0           +11.7       0         0      7,290
+R28    8cd76de      rob_top    a1        +131.8     0           +9.0        0         0      48,239
+R28    8cd76de      rob_slice  g1000     +41.6      0           +12.0       0         0      7,290
+R28    8cd76de      rob_top    g1000     +75.5      0           +13.5       0         0      48,239
+R29    bef0dfe      rob_slice  power     --         --          --          --        --     7,290
+R29    bef0dfe      rob_top    power     --         --          --          --        --     48,239
+R29    bef0dfe      rob_slice  g1000     --         --          --          --        --     7,290
+R29    bef0dfe      rob_top    g1000     --         --          --          --        --     48,239
+R30    0db0727      rob_slice  a1        +99.7      0           +11.7       --        0      7,290
+R30    0db0727      rob_top    a1        +135.0     0           +9.0        --        0      48,239
+R30    0db0727      rob_top    eco-a1    +30.0      0           +9.0        --        0      48,239
+R30    0db0727      rob_slice  g1000-a1  +41.4      0           +12.1       --        0      7,290
+R30    0db0727      rob_top    g1000-a1  +75.4      0           +13.5       --        0      48,239
+R31    8164d30      rob_slice  final     +99.8      0           +11.7       0         0      7,290
+R31    8164d30      rob_top    final     +139.3     0           +9.0        0         0      48,239
+R31    8164d30      rob_top    eco       +30.2      0           +9.0        --        0      48,239
+R31    8164d30      rob_slice  a1        +99.7      0           +11.7       --        0      7,290
+R31    8164d30      rob_top    a1        +135.0     0           +9.0        --        0      48,239
+R31    8164d30      rob_top    eco-a1    +30.0      0           +9.0        --        0      48,239
+R31    8164d30      rob_slice  g1000     +41.6      0           +12.0       0         0      7,290
+R31    8164d30      rob_top    g1000     +75.5      0           +13.5       0         0      48,239
+R31    8164d30      rob_slice  g1000-a1  +41.4      0           +12.1       --        0      7,290
+R31    8164d30      rob_top    g1000-a1  +75.4      0           +13.5       --        0      48,239
+R31    8164d30      flat       final     +90.1      0           +9.5        --        --     --
+R31    8164d30      flat       eco       +39.4      0           +9.5        --        --     --
+R31    8164d30      flat       a1        +90.1      0           +9.5        --        --     --
+R31    8164d30      flat       eco-a1    +39.8      0           +9.5        --        --     --
+R31    8164d30      flat       g1000     +29.7      0           +7.0        --        --     --
+R31    8164d30      flat       g1000-a1  +29.7      0           +6.7        --        --     --
+=====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
 
@@ -159,3 +183,7 @@ The records are:
   of the base and the grade, by unit and class of cell, with the clock
   gates' open rates, the buses' switching and the largest parts that could
   be reduced
+- ``r30_r31_release_1_5.rst``: revision A1 on the ECO revision and both
+  levels of the grade by one metal-only stage for every variant, the
+  changes of each new level, the recorded figures, A0 against A1, and
+  release 1.5
