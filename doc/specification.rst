@@ -2503,8 +2503,12 @@ hand-off constraints                    the hand-off constraints timed against t
 The three new levels are compared with the levels that they start from
 below, from the stage's reports of run R30. Setup is at SS and hold at FF
 in the flow's timer, and the largest loss is that of a driver of a net
-that the change loads, on ``clk``. The sign-off command's figures of every
-level, and A0 against A1 at each level and flat, are in run R30.
+that the change loads, on ``clk``. On the extracted layouts the sign-off
+command gives setup and hold of +30.0 / +9.0 ps for ``rob_top_eco_a1``,
++41.4 / +12.1 ps for ``rob_slice_g1000_a1`` and +75.4 / +13.5 ps for
+``rob_top_g1000_a1`` (run R30, and the release run R31 under the release
+bars). A0 against A1 at each level and flat is in the run record of R30
+and R31, section 5.
 
 ======================  ==================  ==================  ============  ============  =====================================
 Level                   Setup at SS,        Hold at FF,         Spares used   Nets changed  Largest loss at a tapped driver
