@@ -2527,3 +2527,236 @@ RVT spare gates close at 1.0 ns with more than 100 ps at every tapped
 driver, so the islands' RVT gates served this change. A change near the
 slice's registers with less slack (review row R7-1) is not covered by
 that.
+
+16. Revision B0
+===============
+
+Revision B0 is the first full-mask revision after A0. It keeps A1's
+function, outline, pins, clocks, modes and port names, and lowers the
+power that the power breakdown of run R29 found on cycles in which
+nothing happens: the register files' clock pins, which every port
+receives on every cycle, and the slices' 256-bit state vectors, which run
+on the free-running clock. Metal masks can reach neither (R29, section
+7), so B0 changes the RTL and goes through the whole flow again.
+
+16.1 Function and levels
+------------------------
+
+B0's function is A1's (section 14.1): error completion bit 28 carries
+``last``, and ``ID`` reads 0x524F_4202, since ``ID`` names the function
+that software sees. The testbench's A1 runs (``+revision=a1``) therefore
+hold B0, and no test, workload or check of the bench changes.
+
+=====================  ========================================================  ===========================
+Level                  Built from                                                Limits
+=====================  ========================================================  ===========================
+``rob_slice_b0``       B0's RTL through the whole flow (``make REV=b0``), under  the base's, with power at
+                       ``build/b0``, on the base's floorplan and outline          most 18.5 mW
+``rob_top_b0``         B0's RTL with four ``rob_slice_b0``, likewise              the base's, with power at
+                                                                                 most 88.0 mW for the block
+``rob_top_b0_eco``     the ECO script of section 11 on the routed                 the ECO revision's, mode
+                       ``rob_top_b0``, holding ``rob_slice_b0``                   ``eco``
+=====================  ========================================================  ===========================
+
+The grade g1000 is not built for B0. A0's and A1's RTL, scripts and levels
+stay as released: B0's RTL is a set of copies in ``rtl/b0`` that stand in
+for A1's files of the same name, and every flow script keeps A0's steps
+unchanged where B0's netlist does not differ (the revision's own steps are
+named below).
+
+16.2 RTL changes
+----------------
+
+Each change and the line that asks for it are listed below.
+
+==========================================  ===========================================================  ==========================================
+Change                                      Files                                                        Asked for by
+==========================================  ===========================================================  ==========================================
+a clock gate on each register file's        ``rob_rf_128x64.sv``, ``rob_rf_64x64.sv`` (new input         R29 section 7, first lever: 118.2 mW of
+``rclk``, enabled by the read enable, and   ``scan_en``); ``rob_slice.sv`` and ``rob_sequencer.sv``       idle register-file clock (estimate)
+one on ``wclk``, enabled by the write       wire ``scan_en`` to them
+enable, on all 30 macros
+enables and one clock gate per group of     ``rob_slice_entry_state.sv``, ``rob_slice_flow_state.sv``    R29 section 7, second lever: 2,304
+eight entries or flows for the entry and    (new input ``scan_en``)                                      flip-flops on the free-running clock,
+flow vectors                                                                                             2.365 mW a slice
+enables and gates for the top's ungated     ``rob_error_queue.sv``, ``rob_event_counters.sv``,           R29 section 7, smaller levers: 559
+flip-flops whose D rarely changes           ``rob_ring_node.sv``, ``rob_release_arbiter.sv``,            ungated top flip-flops whose D never
+                                            ``rob_top.sv``                                               toggled, 0.39 mW
+``ID``'s revision byte from one tie cell    ``rob_revision_tie.sv`` (new wrapper), ``rob_ring_node.sv``  section 15, note on the next full-mask
+per bit beside the ring node                                                                             revision: A1 spent 27 spare gates on
+                                                                                                         two bits of ``ID``
+==========================================  ===========================================================  ==========================================
+
+Every gate is an instance of ``rob_clock_gate`` in the RTL, with the scan
+enable as its test enable, and synthesis still infers none. A gate's
+enable is a function of flip-flops and of the register files' read data
+only through short decodes; where a port's own enable would reach the
+gate too late, the rule is to compute it from state a cycle earlier, and
+no enable path is excepted from timing.
+
+16.3 Register-file port gates
+-----------------------------
+
+Each register file's two clock pins hang on the early branch of section
+3.3 through their gates: the branch's pin buffer drives the two gates'
+clock inputs, and each gate drives one clock pin. The flow takes the gates
+off the clock before the tree is built, as it takes the pins off in A0,
+and sizes each pin buffer by the arrival at the register file's pins,
+through the gate. A gate's clock input is then ahead of the flip-flops by
+the register file's lead plus the gate's delay, and the enable must meet
+the gate's setup against that edge. The budget of an enable launched by a
+flip-flop of the tree is
+
+  T - U - (lead + gate delay) - gate setup,
+
+with T = 1,176 ps and U = 35 ps at SS. The slice's lead was 88.3 ps at SS
+and 45.3 ps at FF, and the top's 60.4 and 46.6 ps (section 3.3, R15). With
+about 30 ps for the gate at SS and 40 ps for its setup, an enable has
+about 980 ps at SS in the slice and about 1,010 ps in the top. At FF the
+gate's hold is met by the same skew, since the enable is launched after
+the gate's clock edge, by the lead and the gate's delay; the
+gate's hold is checked with 8 ps of uncertainty like any other. These
+budgets are estimates before layout; the built figures stand in section
+16.8.
+
+Every port's gate takes the port's own enable, listed below; the latest of
+them is the descriptor banks' read enable, which waits for bit 7 of the
+pick's entry at the end of the find-first.
+
+==========================  ======  ========  =====================================================  ==================================
+Register file               Count   Port      Enable of the gate                                     Source and depth
+==========================  ======  ========  =====================================================  ==================================
+tail table                  1 a     read,     ``alloc_valid_q``                                      slice input register
+                            slice   write
+next pointers               1 a     read      ``pick_valid`` = release credit and any eligible       OR of 256 ``eligible`` bits,
+                            slice             entry                                                  on the chain walk's loop (16.5)
+                                    write     ``link_valid`` = ``append_valid_q`` and the flow's     256-way multiplexer of ``busy``
+                                              ``busy`` bit
+descriptor low, bank b      2 a     read      ``pick_valid`` and bit 7 of ``pick_entry`` = b         find-first index, the latest
+                            slice                                                                    enable
+                                    write     response accepted, not faulted, bit 7 of the           256-way multiplexers of
+                                              response's entry = b                                   ``allocated`` and ``responded``
+descriptor high, bank b     2 a     read      as the low bank                                        find-first index
+                            slice
+                                    write     ``alloc_valid_q`` and bit 7 of the free entry = b      registers
+entry table                 1 a     read      ``pick_valid``                                         as the next pointers
+                            slice
+                                    write     ``alloc_valid_q``                                      register
+sequence numbers            2, top  read      request accepted and bit 9 of its QP                   dispatch handshake
+                                    write     initialization, or the read stage's valid and bit 9    registers
+                                              of its QP
+==========================  ======  ========  =====================================================  ==================================
+
+In the macros' model a read port that is not enabled holds its read data
+and a write port that is not enabled writes nothing, so a gate that passes
+every enabled edge keeps the function. A gate whose enable is the port's
+own enable passes exactly the enabled edges.
+
+16.4 Slice state vectors
+------------------------
+
+The 256 entries form 32 groups of eight (entry bits [7:3]), and so do the
+256 flows. One gate per group clocks the group's bits of the vectors
+below. The registers keep A1's next-state expressions, and each gate opens
+on every cycle in which one of its bits can change.
+
+===============================  =========================  ====================================================
+Vector                           Gate                       Group's enable: OR of
+===============================  =========================  ====================================================
+``allocated``, ``responded``,    one per group of eight     reset; allocation of an entry of the group; retire
+``faulted``, ``linked``,         entries, 32 a slice        of one (OR of the registered one-hot pick's eight
+``to_error``                                                bits); a response to one; a link of one (the old
+                                                            tail); an append of one; and any walk step that
+                                                            marks an error, which opens every group
+``busy``, ``in_error``           one per group of eight     reset; an append, an empty mark, an error mark or a
+                                 flows, 32 a slice          clear of a flow of the group
+===============================  =========================  ====================================================
+
+The walk's error mark opens every group because the walk's entry comes
+from the next pointers' read data, on the chain walk's loop; decoding it
+for a gate would lengthen the slice's critical path, and error walks are
+rare. Two vectors stay on the free-running clock:
+
+* ``head``: its set term from the walk (``walk_select``) is decoded from
+  the next pointers' read data, and the path from ``picked_entry_q``
+  through the walk to ``head`` is the slice's worst (+99.8 ps at SS in
+  release 1.5's sign-off of ``rob_slice``).
+* the pick's one-hot select (``picked_select``): it is the find-first's
+  decoded result, loaded every cycle, and any enable would be the
+  find-first's own output.
+
+The gated vectors are 1,792 flip-flops of a slice's 2,773 (64.6%), in
+64 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
+
+16.5 Paths on the chain walk's loop
+-----------------------------------
+
+The next pointers' read gate takes ``pick_valid``, whose OR over
+``eligible`` is a side branch of the pick: it adds one gate load to the
+net and no stage to the find-first's index, which sets the pointers' read
+address. The descriptor banks' read gates take bit 7 of that index, the
+same bit that already selects the bank's read enable in A1, so their
+enable arrives with the read address; the gate's clock input leads the
+register file's pin by the gate's delay, and that is what the enable
+loses against A1's read enable. Both are read in each stage's timing
+report before detailed routing; if the banks' read enable misses, the
+banks' gates take the pick's entry bit from state a cycle earlier.
+
+16.6 Top
+--------
+
+The top's gates are added to the flip-flops that R29 found ungated and
+quiet: the error queue, the event counters, the ring node's counters and
+the release arbiter. The list of gated registers and their enables, with
+the flip-flop counts, is given in section 16.8 from the synthesized
+netlist.
+
+``ID``'s low byte, the revision number, comes from eight tie cells of the
+wrapper ``rob_revision_tie``, one a bit, instanced as
+``u_ring_node.u_revision``. Synthesis keeps them (they are instantiated and
+held by name), and the top's placement puts them side by side at the
+middle of the ring node's cells, so that a later metal-only revision
+changes ``ID`` by moving each bit's wire from one tie cell to the other
+kind, with vias and wires alone.
+
+16.7 Spare islands
+------------------
+
+B0's islands follow section 13 with two changes that review rows R7-5 and
+R7-6 asked for:
+
+* R7-5: the top's islands are no longer kept 6 um clear of the spine's
+  busiest cuts, since an island's own wiring is local and the windows
+  forced a change at a cut to cross it.
+* R7-6: every island holds two AOI21 and two OAI21, the second of each in
+  the third row in place of one of its two inverters, so an island holds
+  two inverters. The spare report checks B0's islands against this mix.
+
+16.8 Power budget
+-----------------
+
+The budget below is R29's figures less each lever, at TT on the
+testbench's workload. Every figure rests on the register files'
+typical-only view, which charges an idle clock edge like an access, and
+on a workload that fills 24 of 256 entries and faults no response, so all
+are estimates.
+
+==============================  ===========  ==========  ==========  ====================================================
+Lever                           Slice        Top's own   Block       Source
+==============================  ===========  ==========  ==========  ====================================================
+A1 as measured                  46.76 mW     20.10 mW    207.14 mW   R29 section 2 (A0's layouts; A1 adds 0.1 mW or less)
+port gates                      -28.15       -5.62       -118.2      R29 section 5, idle clock at each port's duty
+state vectors (head and         -1.44        --          -5.8        R29 section 7
+select ungated)
+top's ungated flip-flops        --           -0.39       -0.39       R29 section 7, smaller levers
+B0, estimate                    17.17 mW     14.09 mW    82.8 mW
+goal                            18.5 mW      --          88.0 mW     the B0 limits
+==============================  ===========  ==========  ==========  ====================================================
+
+The port gates' saving takes each gate as passing exactly its port's
+enabled edges, at the duties of R29 section 5 (0.188 for each port of the
+tail table, the entry table and descriptor bank 0, 0.003 for the next
+pointers' write, none for bank 1, which this workload never reaches). With
+port gates alone the block would be about 89 mW, so the goal needs both
+levers. The gates' own power, about 0.5 uW each, is left out. The built
+figures are given below once measured.
