@@ -74,3 +74,26 @@ build/sim_a1/verilator/Vrob_tb: $(BENCH_RTL_A1) $(BENCH_FILES_A1)
 
 sim-verilator-a1: build/sim_a1/verilator/Vrob_tb
 	$(call verilator_runs,$<,$(BENCH_RUNS_A1),+revision=a1,a1 )
+
+# --------------------------------------------------------------------------
+# Revision B0 on B0's RTL
+# --------------------------------------------------------------------------
+
+# B0's files are A1's with the changed copies from rtl/b0, and the files
+# that only B0 has; it is run with A1's runs and revision argument, since
+# B0's function is A1's
+B0_NEW_RTL      := $(filter-out $(addprefix rtl/b0/,$(notdir $(BENCH_RTL))),$(sort $(wildcard rtl/b0/*.sv)))
+BENCH_RTL_B0    := $(foreach file,$(BENCH_RTL_A1),$(or $(wildcard rtl/b0/$(notdir $(file))),$(file))) $(B0_NEW_RTL)
+BENCH_FILES_B0  := $(sort $(wildcard tb/cells/*.sv)) $(filter-out tb/cells/%,$(BENCH_FILES_A1))
+SIM_B0_DIR      ?= build/sim_b0
+
+.PHONY: sim-rtl-b0 sim-verilator-b0
+
+sim-rtl-b0: $(BENCH_RTL_B0) $(BENCH_FILES_B0)
+	$(call poppy_runs,$(SIM_B0_DIR)/poppy,$(BENCH_RTL_B0) $(BENCH_FILES_B0),$(BENCH_RUNS_A1),+revision=a1,b0 )
+
+$(SIM_B0_DIR)/verilator/Vrob_tb: $(BENCH_RTL_B0) $(BENCH_FILES_B0)
+	$(call verilator_build,$(SIM_B0_DIR),$(BENCH_RTL_B0) $(BENCH_FILES_B0))
+
+sim-verilator-b0: $(SIM_B0_DIR)/verilator/Vrob_tb
+	$(call verilator_runs,$<,$(BENCH_RUNS_A1),+revision=a1,b0 )

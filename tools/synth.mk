@@ -17,6 +17,17 @@ MACRO_LIBS     := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/faker
 SLICE_RTL      := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL        := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# Revision B0: each file's copy from rtl/b0, else from rtl/a1, else the
+# base's; the top adds the revision byte's tie cells. The list goes to the
+# synthesis script in RTL_FILES.
+revision_b0    = $(foreach file,$(1),$(or $(wildcard rtl/b0/$(notdir $(file))),$(wildcard rtl/a1/$(notdir $(file))),$(file)))
+ifeq ($(REV),b0)
+SLICE_RTL      := $(call revision_b0,$(SLICE_RTL))
+TOP_RTL        := $(call revision_b0,$(TOP_RTL)) rtl/b0/rob_revision_tie.sv
+SYNTH_SLICE_ENV := RTL_FILES="$(SLICE_RTL)"
+SYNTH_TOP_ENV   := RTL_FILES="$(TOP_RTL)"
+endif
+
 .PHONY: synth-slice synth-top eqcheck-slice equiv-slice
 
 # --------------------------------------------------------------------------
@@ -28,7 +39,7 @@ synth-top: $(BUILD_DIR)/rob_top/synth/rob_top.v
 
 $(BUILD_DIR)/rob_slice/synth/rob_slice.v: tools/synth.tcl $(SLICE_RTL) constraints/rob_slice.sdc $(SLICE_SYNTH_SDC)
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_slice $(SLICE_SYNTH_SDC) $(@D) $(SYNTH_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_SLICE_ENV) gatesyn tools/synth.tcl rob_slice $(SLICE_SYNTH_SDC) $(@D) $(SYNTH_THREADS) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
 	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> $(BUILD_DIR)/synth_counts.txt
@@ -36,7 +47,7 @@ $(BUILD_DIR)/rob_slice/synth/rob_slice.v: tools/synth.tcl $(SLICE_RTL) constrain
 # The slice is a hardened block here, so it stays a black box
 $(BUILD_DIR)/rob_top/synth/rob_top.v: tools/synth.tcl $(TOP_RTL) constraints/rob_top.sdc $(TOP_SYNTH_SDC)
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl rob_top $(TOP_SYNTH_SDC) $(@D) $(SYNTH_THREADS) rob_slice \
+	FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOP_ENV) gatesyn tools/synth.tcl rob_top $(TOP_SYNTH_SDC) $(@D) $(SYNTH_THREADS) rob_slice \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log; cat $(@D)/vt_mix.rpt
 	@echo "`date -u +%FT%TZ` `cat $(@D)/counts.txt`" >> $(BUILD_DIR)/synth_counts.txt

@@ -34,6 +34,10 @@ set sources [list rtl/rob_pkg.sv {*}[lsort [glob rtl/lib/*.sv]] {*}[lsort [glob 
 if {$top eq "rob_top"} {
   lappend sources {*}[lsort [glob rtl/top/*.sv]]
 }
+# A revision built from its own RTL names every file
+if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
+  set sources $::env(RTL_FILES)
+}
 # A probe change's copies of RTL files stand in for the files of the same name
 if {[info exists ::env(RTL_OVERLAY)] && $::env(RTL_OVERLAY) ne ""} {
   set sources [lmap source $sources {
@@ -67,6 +71,12 @@ read_sdc -read_dir /opt/signoff $mode_sdc
 # Instantiated clock gates
 # A gate whose enable is constant would be removed without dont_touch.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+
+# Instantiated tie cells carry a constant that a metal-only change swaps
+set tie_cells [get_cells -hierarchical -filter "ref_name =~ TIE*_ASAP7_75t_R"]
+if {[llength $tie_cells] > 0} {
+  set_dont_touch $tie_cells
+}
 
 # --------------------------------------------------------------------------
 # Synthesis
