@@ -12,7 +12,27 @@ SIGNOFF_OUT := build/signoff
 # as the base, which is built without GRADE.
 GRADE           ?=
 GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
-BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))
+
+# Revision: 'make REV=b0 TARGET' builds revision B0 from its own RTL
+# (rtl/b0 over A1's files) under build/b0, with the base's constraints,
+# folders, rules and scripts. Without REV the base, revision A0, is built.
+REV             ?=
+REV_SUFFIX      := $(if $(REV),_$(REV))
+ifneq ($(filter-out b0,$(REV)),)
+$(error REV=$(REV): the only revision built from its own RTL is b0)
+endif
+ifneq ($(and $(REV),$(GRADE)),)
+$(error REV=$(REV) GRADE=$(GRADE): the grade is not built for revision B0)
+endif
+BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
+
+# Revision B0's spare islands: two AOI21 and two OAI21 in each, and none
+# kept out of the spine's busiest cuts (specification, revision B0)
+ifeq ($(REV),b0)
+export SPARE_COMPLEX_PAIRS := 1
+export SPARE_CUT_WINDOWS   := 0
+SPARE_ARGS      := --complex-pairs
+endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc
 SLICE_SYNTH_SDC ?= $(SLICE_SDC:.sdc=.func.sdc)
@@ -21,8 +41,8 @@ FLAT_SDC        ?= $(TOP_SDC:.sdc=)
 CHECK_DIR       ?= $(BUILD_DIR)/checks
 CHECK_SLICE_DIR ?= $(BUILD_DIR)/rob_slice
 CHECK_TOP_DIR   ?= $(BUILD_DIR)/rob_top
-HANDOFF_DIR     ?= build/handoff/$(or $(GRADE),base)
-export GRADE
+HANDOFF_DIR     ?= build/handoff/$(or $(GRADE),$(REV),base)
+export GRADE REV
 
 .PHONY: all synth model sim prove-next-mask signoff-early signoff signoff-grade ci ci-grade doc-pictures
 .DELETE_ON_ERROR:
@@ -80,8 +100,8 @@ SPARE_TOP_DEF   ?= $(BUILD_DIR)/rob_top/final.def
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/spare_report.py --def $(SPARE_SLICE_DEF) $(SPARE_LEFS) --out $(CHECK_DIR)/spares_rob_slice.txt
-	python3 scripts/spare_report.py --def $(SPARE_TOP_DEF) $(SPARE_LEFS) --lef $(BUILD_DIR)/rob_slice/views/rob_slice.lef \
+	python3 scripts/spare_report.py --def $(SPARE_SLICE_DEF) $(SPARE_LEFS) $(SPARE_ARGS) --out $(CHECK_DIR)/spares_rob_slice.txt
+	python3 scripts/spare_report.py --def $(SPARE_TOP_DEF) $(SPARE_LEFS) $(SPARE_ARGS) --lef $(BUILD_DIR)/rob_slice/views/rob_slice.lef \
 	  --out $(CHECK_DIR)/spares_rob_top.txt
 
 # --------------------------------------------------------------------------

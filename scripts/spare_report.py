@@ -605,7 +605,11 @@ def main():
     parser.add_argument("--max-distance", type=float, default=25.0)
     parser.add_argument("--share", type=float, nargs=2, default=[1.0, 3.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--level")
+    parser.add_argument("--complex-pairs", action="store_true",
+                        help="islands of revision B0: two AOI21, two OAI21 and two inverters each")
     arguments = parser.parse_args()
+    if arguments.complex_pairs:
+        MIX_COUNT.update({"inv": 2, "aoi21": 2, "oai21": 2})
 
     faults = []
     masters = read_lefs(arguments.lef, faults)

@@ -140,4 +140,56 @@ proc write_corner_reports {dir stage {setup_corner ss} {hold_corner ff}} {
     -format full_clock_expanded -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
   report_design_area >> $path
+
+  write_gate_enable_report $dir $stage $setup_corner $hold_corner
+}
+
+# Slack of every clock gate's enable, setup at the slow corner and hold at
+# the fast one, with the register files' port gates (revision B0) marked,
+# in STAGE_gates.rpt. A level without register-file gates gets no report.
+proc write_gate_enable_report {dir stage {setup_corner ss} {hold_corner ff}} {
+  set block [ord::get_db_block]
+  set gates {}
+  set register_file_gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set kind gate
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated != "NULL"} {
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal] && [string match fakeregfile_* [[[$load getInst] getMaster] getName]]} {
+          set kind regfile
+        }
+      }
+    }
+    if {$kind eq "regfile"} {
+      incr register_file_gates
+    }
+    lappend gates [list [$inst getName] $kind]
+  }
+  if {$register_file_gates == 0} {
+    return
+  }
+
+  set out [open $dir/${stage}_gates.rpt w]
+  puts $out "# gate enable slack: kind, gate, setup at $setup_corner, hold at $hold_corner (ps)"
+  set worst [dict create gate 1e9 regfile 1e9]
+  foreach gate $gates {
+    lassign $gate name kind
+    set pin [get_pins $name/ENA]
+    set slacks {}
+    foreach {delay scene} [list max $setup_corner min $hold_corner] {
+      set paths [find_timing_paths -to $pin -path_delay $delay -scene $scene -group_path_count 1]
+      lappend slacks [expr {$paths == "" ? "untimed" : [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]}]
+    }
+    if {[string is double [lindex $slacks 0]]} {
+      dict set worst $kind [expr {min([dict get $worst $kind], [lindex $slacks 0])}]
+    }
+    puts $out [format "%-8s %-56s %9s %9s" $kind $name {*}$slacks]
+  }
+  close $out
+  puts [format "%s: gate enables, worst setup at %s: register-file port gates %.1f ps, other gates %.1f ps (%d gates)" \
+    $stage $setup_corner [dict get $worst regfile] [dict get $worst gate] [llength $gates]]
 }

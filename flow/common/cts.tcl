@@ -67,6 +67,12 @@ proc buffer_shared_ports {args} {
 # The register files come off the clock before the tree is built, since
 # the tree builder would give them a branch of their own, far from the
 # flip-flops' latency. Each level hangs them on an early branch of its own.
+# Where a register file's port clock comes through a clock gate on the
+# clock (revision B0), the gate comes off instead, and the register file's
+# pin is noted as the one whose arrival the branch is sized for.
+set ::register_file_gate_macro [dict create]
+set ::register_file_gate_pin   [dict create]
+
 proc take_register_files_off {clock_net} {
   set pins {}
   foreach term [$clock_net getITerms] {
@@ -74,11 +80,44 @@ proc take_register_files_off {clock_net} {
       lappend pins $term
     }
   }
+  foreach term [gated_register_file_clocks $clock_net] {
+    lappend pins $term
+  }
   foreach term $pins {
     $term disconnect
   }
   puts "cts: [llength $pins] register file clock pins taken off [$clock_net getName]"
   return $pins
+}
+
+# Clock inputs of the gates on the clock whose gated clock drives a
+# register file's clock pin and nothing else
+proc gated_register_file_clocks {clock_net} {
+  set terms {}
+  foreach term [$clock_net getITerms] {
+    set inst [$term getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$term getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated == "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || ![string match fakeregfile_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    dict set ::register_file_gate_macro [$inst getName] [[$load getInst] getName]
+    dict set ::register_file_gate_pin [$inst getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    lappend terms $term
+  }
+  return $terms
 }
 
 # One buffer at the middle of each register file's clock pins, which
@@ -89,29 +128,67 @@ proc buffer_register_files {pins net cell} {
 
   set pins_by_macro {}
   foreach term $pins {
-    dict lappend pins_by_macro [[$term getInst] getName] $term
+    set owner [[$term getInst] getName]
+    if {[dict exists $::register_file_gate_macro $owner]} {
+      set owner [dict get $::register_file_gate_macro $owner]
+    }
+    dict lappend pins_by_macro $owner $term
   }
 
   set branch_buffers {}
   set index 0
   dict for {macro terms} $pins_by_macro {
     set loads {}
+    set measured {}
     set x_sum 0.0
     set y_sum 0.0
     foreach term $terms {
       set box [$term getBBox]
       set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      lappend loads "$macro/[[$term getMTerm] getName]"
+      set owner [[$term getInst] getName]
+      lappend loads "$owner/[[$term getMTerm] getName]"
+      if {[dict exists $::register_file_gate_pin $owner]} {
+        lappend measured [dict get $::register_file_gate_pin $owner]
+      } else {
+        lappend measured "$owner/[[$term getMTerm] getName]"
+      }
       $term connect $net
     }
     set location [list [expr {$x_sum / [llength $terms]}] [expr {$y_sum / [llength $terms]}]]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name regfile_clkbuf_$index -net_name regfile_clknet_$index]
-    lappend branch_buffers [list [$block findInst [get_full_name $buffer]] $loads]
+    lappend branch_buffers [list [$block findInst [get_full_name $buffer]] $loads $measured]
     incr index
   }
   return $branch_buffers
+}
+
+# The register files' port gates (revision B0) each drive one clock pin of
+# about 25 fF, which the RTL's smallest gate drives with some 300 ps of
+# slew. Each size is tried on every such gate, smallest first, and the
+# first whose worst slew at the register files' pins keeps the limit
+# stays; the largest stands in where none does. A level without such
+# gates is left as it is.
+proc size_register_file_gates {cells slew_limit} {
+  set block [ord::get_db_block]
+  if {[dict size $::register_file_gate_macro] == 0} {
+    return
+  }
+  set gates [lmap name [dict keys $::register_file_gate_macro] {$block findInst $name}]
+  set pins [get_pins [dict values $::register_file_gate_pin]]
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    foreach gate $gates {
+      $gate swapMaster $master
+    }
+    estimate_parasitics -placement
+    set slew [worst_pin_slew $pins]
+    if {$slew <= $slew_limit} {
+      break
+    }
+  }
+  puts [format "cts: %d register file gates are %s, worst slew %.1f ps at their pins" [llength $gates] $cell $slew]
 }
 
 # Size nearest to the lead within the slew limit
@@ -142,8 +219,8 @@ proc size_branch_buffers {branch_buffers cells lead slew_limit {corner ss}} {
     estimate_parasitics -placement
     set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] $corner] 3]
     foreach branch $branch_buffers {
-      lassign $branch inst loads
-      set pins [get_pins $loads]
+      lassign $branch inst loads measured
+      set pins [get_pins $measured]
       set pin_lead [expr {$flop_mean - [lindex [arrival_summary $pins $corner] 3]}]
       dict set trials [$inst getName] $cell [list $pin_lead [worst_pin_slew $pins]]
     }

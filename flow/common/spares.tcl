@@ -12,6 +12,14 @@ set spare_rows {
   {xor2 XOR2x1_ASAP7_75t_R 1 bufa BUFx2_ASAP7_75t_R 1 bufb BUFx4_ASAP7_75t_R 1
    inv INVx1_ASAP7_75t_R 2 tielo TIELOx1_ASAP7_75t_R 1}
 }
+# Revision B0 holds two AOI21 and two OAI21 in every island
+# (SPARE_COMPLEX_PAIRS=1), the second of each in the third row in place
+# of one of its inverters, since a change's cones take them first
+if {[info exists ::env(SPARE_COMPLEX_PAIRS)] && $::env(SPARE_COMPLEX_PAIRS) == 1} {
+  lset spare_rows 2 {xor2 XOR2x1_ASAP7_75t_R 1 bufa BUFx2_ASAP7_75t_R 1 bufb BUFx4_ASAP7_75t_R 1
+                     aoi21 AOI21x1_ASAP7_75t_R 1 oai21 OAI21x1_ASAP7_75t_R 1 inv INVx1_ASAP7_75t_R 1
+                     tielo TIELOx1_ASAP7_75t_R 1}
+}
 set spare_island_width 2.7
 set spare_macro_halo   1.0
 

@@ -85,6 +85,11 @@ set head [$block findInst [get_full_name $head]]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Gates of the register files' ports (revision B0), SLVT as the branch
+set register_file_gate_cells {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+                              ICGx8DC_ASAP7_75t_SL}
+size_register_file_gates $register_file_gate_cells $branch_slew_limit
+
 size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $register_file_lead_corner
 
 # Repair keeps the branch as it stands

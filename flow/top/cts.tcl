@@ -182,6 +182,11 @@ puts [format "cts: register files hang on %s (%.1f ps at the slow corner) throug
   [$tap_net getName] [clock_arrival "[$tap getName]/Y" ss] [llength $delay_chain]]
 detailed_placement
 
+# Gates of the register files' ports (revision B0), RVT as the branch
+set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+                              ICGx8DC_ASAP7_75t_R}
+size_register_file_gates $register_file_gate_cells $branch_slew_limit
+
 size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit
 detailed_placement
 

@@ -16,7 +16,13 @@ global_placement -skip_io -density $density
 # Twenty along the middle of the spine, and two in each space beside and
 # between the slices. None stands within 6 um of the spine's busiest cuts
 # (356.5 um in the base, 316.5 um in the 1 GHz grade), which the changes
-# of the neighbouring logic must cross.
+# of the neighbouring logic must cross. Revision B0 drops these windows
+# (SPARE_CUT_WINDOWS=0), since an island's own wiring is local and the
+# windows forced a change at a cut to cross it.
+set cut_windows {{350.5 362.5} {310.5 322.5}}
+if {[info exists ::env(SPARE_CUT_WINDOWS)] && $::env(SPARE_CUT_WINDOWS) == 0} {
+  set cut_windows {}
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -42,7 +48,7 @@ foreach span [concat [lsort -real -index 0 $slice_spans] [list [list $core_x1 $c
   }
   set gap_start [expr {max($gap_start, [lindex $span 1])}]
 }
-insert_spare_islands $targets {{350.5 362.5} {310.5 322.5}} $::env(BUILD)/spare_islands.txt
+insert_spare_islands $targets $cut_windows $::env(BUILD)/spare_islands.txt
 
 # The slices hold chains 0 to 47, wired in the netlist. The top's own
 # flip-flops take chains 48 to 67 on clk and chain 68 on ring_clk.
@@ -56,6 +62,36 @@ global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The revision byte's tie cells (revision B0) stand side by side at the
+# middle of the ring node's cells, so that a metal-only change of ID finds
+# all eight in one place
+set revision_ties {}
+set node_x 0.0
+set node_y 0.0
+set node_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_ring_node.u_revision.* $name] && [string match TIE* [[$inst getMaster] getName]]} {
+    lappend revision_ties $inst
+  } elseif {[string match u_ring_node.* $name]} {
+    lassign [$inst getLocation] x y
+    set node_x [expr {$node_x + $x}]
+    set node_y [expr {$node_y + $y}]
+    incr node_cells
+  }
+}
+if {[llength $revision_ties] > 0} {
+  set x [expr {round($node_x / $node_cells)}]
+  set y [expr {round($node_y / $node_cells)}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $revision_ties] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  detailed_placement
+  puts "place: [llength $revision_ties] revision tie cells placed at the ring node's middle"
+}
 check_placement -verbose
 
 estimate_parasitics -placement
