@@ -1,0 +1,151 @@
+// ==========================================================================
+// rob_slice_entry_state.sv : per-entry state bit vectors, revision B0
+// ==========================================================================
+
+module rob_slice_entry_state
+  import rob_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Allocation
+  input  logic                  alloc_valid,
+  input  logic [ENTRY_BITS-1:0] alloc_entry,
+
+  // Append
+  input  logic                  append_valid,
+  input  logic [ENTRY_BITS-1:0] append_entry,
+  input  logic                  append_head,
+  input  logic                  append_error,
+  input  logic                  link_valid,
+  input  logic [ENTRY_BITS-1:0] link_entry,
+
+  // Response
+  input  logic                  response_valid,
+  input  logic [ENTRY_BITS-1:0] response_entry,
+  input  logic                  response_fault,
+
+  // Retire of the entry picked in the last cycle, and chain walk
+  input  logic [ENTRIES-1:0]    retire_select,
+  input  logic                  walk_valid,
+  input  logic [ENTRY_BITS-1:0] walk_entry,
+  input  logic                  walk_error,
+
+  output logic [ENTRIES-1:0]    allocated,
+  output logic [ENTRIES-1:0]    responded,
+  output logic [ENTRIES-1:0]    faulted,
+  output logic [ENTRIES-1:0]    to_error,
+  output logic [ENTRIES-1:0]    linked,
+  output logic [ENTRIES-1:0]    ready
+);
+
+  logic [ENTRIES-1:0] head;
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] append_select;
+  logic [ENTRIES-1:0] link_select;
+  logic [ENTRIES-1:0] response_select;
+  logic [ENTRIES-1:0] walk_select;
+  logic [ENTRIES-1:0] allocated_next;
+  logic [ENTRIES-1:0] responded_next;
+  logic [ENTRIES-1:0] faulted_next;
+  logic [ENTRIES-1:0] linked_next;
+  logic [ENTRIES-1:0] to_error_next;
+
+  // Entries are gated in groups of eight, numbered by entry[7:3]
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS     = ENTRIES / GROUP_SIZE;
+  localparam int GROUP_LSB  = $clog2(GROUP_SIZE);
+
+  logic [GROUPS-1:0]  alloc_group;
+  logic [GROUPS-1:0]  append_group;
+  logic [GROUPS-1:0]  link_group;
+  logic [GROUPS-1:0]  response_group;
+  logic               error_walk;
+  logic [GROUPS-1:0]  group_enable;
+
+  // Decoders
+  assign alloc_select    = {ENTRIES{alloc_valid}} & (ENTRIES'(1) << alloc_entry);
+  assign append_select   = {ENTRIES{append_valid}} & (ENTRIES'(1) << append_entry);
+  assign link_select     = {ENTRIES{link_valid}} & (ENTRIES'(1) << link_entry);
+  assign response_select = {ENTRIES{response_valid}} & (ENTRIES'(1) << response_entry);
+  assign walk_select     = {ENTRIES{walk_valid}} & (ENTRIES'(1) << walk_entry);
+
+  // Head stays on the free-running clock. Its walk term is decoded from the
+  // next-pointer read data, which is the chain walk's loop, and a gate
+  // enable from that decode would lengthen the slice's critical path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head      <= '0;
+    end else begin
+      head      <= (head & ~retire_select) | (append_select & {ENTRIES{append_head}}) | walk_select;
+    end
+  end
+
+  // Next state of the gated vectors
+  assign allocated_next = (allocated | alloc_select) & ~retire_select;
+
+  // Cleared at allocation, so these need no reset
+  assign responded_next = (responded & ~alloc_select) | response_select;
+  assign faulted_next   = (faulted & ~alloc_select) | (response_select & {ENTRIES{response_fault}});
+  assign linked_next    = (linked & ~alloc_select) | link_select;
+  assign to_error_next  = (to_error & ~alloc_select) | (append_select & {ENTRIES{append_error}}) | (walk_select & {ENTRIES{walk_error}});
+
+  // Group decoders
+  assign alloc_group    = {GROUPS{alloc_valid}} & (GROUPS'(1) << alloc_entry[ENTRY_BITS-1:GROUP_LSB]);
+  assign append_group   = {GROUPS{append_valid}} & (GROUPS'(1) << append_entry[ENTRY_BITS-1:GROUP_LSB]);
+  assign link_group     = {GROUPS{link_valid}} & (GROUPS'(1) << link_entry[ENTRY_BITS-1:GROUP_LSB]);
+  assign response_group = {GROUPS{response_valid}} & (GROUPS'(1) << response_entry[ENTRY_BITS-1:GROUP_LSB]);
+
+  // A walk that passes an error opens every group. Its entry comes from the
+  // next-pointer read on the chain walk's loop, so it is not decoded here,
+  // and such walks are rare.
+  assign error_walk = walk_valid & walk_error;
+
+  // A group's clock runs in a cycle in which one of its bits can change:
+  // reset (allocated is reset through the gated clock), allocation, retire,
+  // response, link, append, or a walk that passes an error. Every term comes
+  // from flip-flops or a short decode, none from the find-first or the walk.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int FIRST = group * GROUP_SIZE;
+
+    logic group_clk;
+
+    assign group_enable[group] = ~rst_n
+                               | alloc_group[group]
+                               | (|retire_select[FIRST +: GROUP_SIZE])
+                               | response_group[group]
+                               | link_group[group]
+                               | append_group[group]
+                               | error_walk;
+
+    rob_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_enable[group]),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    // Occupancy
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        allocated[FIRST +: GROUP_SIZE] <= '0;
+      end else begin
+        allocated[FIRST +: GROUP_SIZE] <= allocated_next[FIRST +: GROUP_SIZE];
+      end
+    end
+
+    // Response, link and error
+    always_ff @(posedge group_clk) begin
+      responded[FIRST +: GROUP_SIZE] <= responded_next[FIRST +: GROUP_SIZE];
+      faulted[FIRST +: GROUP_SIZE]   <= faulted_next[FIRST +: GROUP_SIZE];
+      linked[FIRST +: GROUP_SIZE]    <= linked_next[FIRST +: GROUP_SIZE];
+      to_error[FIRST +: GROUP_SIZE]  <= to_error_next[FIRST +: GROUP_SIZE];
+    end
+  end
+
+  // A picked entry keeps its head bit for one cycle and is masked here by the
+  // registered one-hot pick, which keeps any decoder off the path to the next pick
+  assign ready = head & responded & ~retire_select;
+
+endmodule
