@@ -57,6 +57,20 @@ set chain_ports [dict create \
   ring_clk {68}]
 stitch_scan_chains $chain_ports 400 $::env(BUILD)/scan_chains.txt 1
 
+# The revision byte's tie cells (revision B0) each drive their own bit, so
+# that a metal-only change can move one bit's wire; repair would merge
+# equal ones into one
+foreach inst [$block getInsts] {
+  if {[string match u_ring_node.u_revision.* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] != "NULL"} {
+        [$term getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
