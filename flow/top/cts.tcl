@@ -154,6 +154,21 @@ set branch_buffers [buffer_register_files $register_file_pins $previous BUFx12f_
 detailed_placement
 estimate_parasitics -placement
 
+# Gates of the register files' ports (revision B0), RVT as the branch. They
+# are sized first, and the guess for the pin buffer becomes the measured
+# delay from the chain's last net through pin buffer and gate to the pins.
+set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+                              ICGx8DC_ASAP7_75t_R}
+if {[dict size $::register_file_gate_macro] > 0} {
+  size_register_file_gates $register_file_gate_cells $branch_slew_limit
+  detailed_placement
+  estimate_parasitics -placement
+  set gated_pins [get_pins [dict values $::register_file_gate_pin]]
+  set chain_end [clock_arrival "regfile_clkdelay_[expr {$chain_length - 1}]/Y" ss]
+  set pin_buffer_guess [expr {[lindex [arrival_summary $gated_pins ss] 3] - $chain_end}]
+  puts [format "cts: pin buffer and gate take %.1f ps at the slow corner" $pin_buffer_guess]
+}
+
 # Cut the chain at the stage whose arrival and a pin buffer come nearest
 # to the lead
 set cut [expr {$chain_length - 1}]
@@ -181,11 +196,6 @@ set delay_chain [lrange $delay_chain 0 $cut]
 puts [format "cts: register files hang on %s (%.1f ps at the slow corner) through %d buffers" \
   [$tap_net getName] [clock_arrival "[$tap getName]/Y" ss] [llength $delay_chain]]
 detailed_placement
-
-# Gates of the register files' ports (revision B0), RVT as the branch
-set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-                              ICGx8DC_ASAP7_75t_R}
-size_register_file_gates $register_file_gate_cells $branch_slew_limit
 
 size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit
 detailed_placement
