@@ -27,10 +27,12 @@ endif
 BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
 
 # Revision B0's spare islands: two AOI21 and two OAI21 in each, and none
-# kept out of the spine's busiest cuts (specification, revision B0)
+# kept out of the spine's busiest cuts; its slice keeps the base's outline
+# (specification, revision B0)
 ifeq ($(REV),b0)
 export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
+export SLICE_OUTLINE       := 108.000 67.500
 SPARE_ARGS      := --complex-pairs
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
@@ -153,6 +155,51 @@ signoff-grade: synth slice-final top-final
 	signoff run signoff/rob_slice$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-a1
+
+# Revision B0's two levels, its own checks, its ECO revision and the proofs
+# of its changed units, run with REV=b0. The ECO revision's top holds the
+# B0 slice as signed off on its own.
+.PHONY: signoff-b0 prove-b0 handoff-b0
+
+signoff-b0: synth slice-final top-final
+	@test "$(REV)" = b0 || { echo "signoff-b0: REV is not b0"; exit 1; }
+	signoff run signoff/rob_slice_b0.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top_b0.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+	$(MAKE) check-handoff-sdc-base
+	$(MAKE) eco
+	signoff run signoff/rob_top_b0_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco FLAT_TOP_DIR=$(BUILD_DIR)/rob_top_eco FLAT_SDC=constraints/rob_top_eco
+	$(MAKE) check-scan check-xprop CHECK_DIR=$(BUILD_DIR)/checks_eco SCAN_TOP_NETLIST=$(BUILD_DIR)/rob_top_eco/final.v
+	$(MAKE) check-spares CHECK_DIR=$(BUILD_DIR)/checks_eco SPARE_TOP_DEF=$(BUILD_DIR)/rob_top_eco/final.def
+	$(MAKE) check-eco equiv-eco
+	$(MAKE) check-handoff-sdc-eco
+	$(MAKE) prove-b0
+
+# Each changed unit of B0 against A1's at its ports
+prove-b0:
+	scripts/prove_b0_slice.sh $(BUILD_DIR)/proofs
+	scripts/prove_b0_top.sh $(BUILD_DIR)/proofs
+
+handoff-b0:
+	$(MAKE) REV=b0 handoff-base handoff-eco
+
+# Power of revisions A1 and B0 on the bench's fill and faults runs, each
+# level's own configuration with that run as the workload, beside the
+# sign-off workload; not release figures. POWER_LEVELS picks the levels.
+POWER_LEVELS ?= rob_slice_a1 rob_top_a1 rob_slice_b0 rob_top_b0
+POWER_RUNS   := $(foreach level,$(POWER_LEVELS),$(level)_fill $(level)_faults)
+
+.PHONY: power-runs
+
+power-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for run in $(POWER_RUNS); do \
+	  signoff run tests/power/$$run.toml --only power --out $(SIGNOFF_OUT)/power_$$run > $(SIGNOFF_OUT)/power_$$run.log 2>&1 \
+	    || { tail -5 $(SIGNOFF_OUT)/power_$$run.log; exit 1; }; \
+	  grep -h '^PASS  power\|^figures:' $(SIGNOFF_OUT)/power_$$run.log | sed "s/^/$$run: /"; \
+	done
 
 # What continuous integration runs on every landing
 ci: synth
