@@ -30,7 +30,12 @@ to R8-8. The section on revision A1 on the ECO revision and the grade
 (specification, section 15) was worked through with concrete cases against
 the routed levels of the ECO revision and the grade and the A1 levels that
 the metal-only stage built from them, each timed before and after the
-change, which gave rows R9-1 to R9-6. The last column names the test or
+change, which gave rows R9-1 to R9-6. The section on revision B0
+(specification, section 16) was worked through with concrete cases before
+B0's RTL was relied on, on release 1.5's routed slice with a gate put in
+front of each register file's clock pin in a copy held in memory, on the
+kit's Liberty tables and in a co-simulation of A1's and B0's slice state
+units, which gave rows R10-1 to R10-4. The last column names the test or
 run that covers each finding.
 
 .. list-table::
@@ -644,3 +649,58 @@ run that covers each finding.
        counts them.
      - ``stage_inputs.txt`` of every A1 level: 280 and 420 spares (run
        R30)
+   * - R10-1
+     - Section 16.3 had each register file's port gate drive the clock
+       pin itself, with the RTL's ICGx1. The pin is 25 fF, into which
+       ICGx1 takes 192 to 198 ps at SS with about 385 ps of slew, over
+       the kit's 320 ps and the 60 ps clock slew limit; its enable setup
+       is 64 to 73 ps, not 40. On release 1.5's slice with such gates
+       (placement estimate) the 14 pins fell 57 ps behind the flip-flops
+       at SS and 16 ps at FF, 156 register-file inputs failed hold at FF
+       before repair, and the budget of section 16.3 came to about 785 ps
+       against the 837 to 845 ps that the bank-1 enables need.
+     - major
+     - The tree stage sizes the register files' gates, smallest first,
+       to the first that keeps the clock slew limit at the pins (ICGx5 in
+       the slice, ICGx8DC in the top), and then sizes each pin buffer for
+       the lead measured at the pins through the gates. Section 16.3
+       gives the built structure and budget.
+     - the gate enable report of every stage (``*_gates.rpt``); lead and
+       clock slew in the stage reports; sign-off of ``rob_slice_b0`` and
+       ``rob_top_b0``
+   * - R10-2
+     - Section 16.3 named the banks' read enable as the latest, but the
+       low banks' write enable is later (125.5 against 133.9 ps of slack
+       in release 1.5). Its fallback, the pick's entry bit "from state a
+       cycle earlier", cannot be built: bit 7 of this cycle's pick
+       depends on this cycle's eligible vector.
+     - minor
+     - Section 16.3 lists the write enable as the latest, and sections
+       16.3 and 16.5 give a wider gate enable as the fallback (the
+       response's valid and entry bit 7 for a write, the OR of the bank's
+       ready bits for a read), with the register file's own enable kept
+       exact. The built gates met without it.
+     - the gate enable reports; testbench run ``fill``
+   * - R10-3
+     - Section 16.6 gave no rule for the top's gate enables and deferred
+       the list to section 16.8, which does not hold it. A counter copy
+       of the ring node gated by its load term and the reset alone would
+       miss its clear by the core-ready level: during a long core reset
+       a ring read of ``RSP_DROPPED`` would return the old count, not 0.
+       The bench reads the counters only after the core is ready again.
+     - minor
+     - Section 16.6 states the rule of section 16.4 for the top (a gate
+       opens on every term that can change one of its bits, the reset
+       included) and lists the gates and enables; the ring node's copy
+       gate opens while the core-ready level is low.
+     - proofs of the top's changed units against A1's
+       (``scripts/prove_b0_top.sh``)
+   * - R10-4
+     - Section 16.8 read power on the workload only. Descriptor bank 1's
+       idle clock is 36.6 mW of the block's 118.2 mW port-gate saving,
+       and exists only because the workload never reaches entries 128 to
+       255.
+     - minor
+     - The power check is also read on the bench's ``fill`` and
+       ``faults`` runs at both revisions, as a figure of its own.
+     - the run record of revision B0

@@ -2598,30 +2598,38 @@ no enable path is excepted from timing.
 -----------------------------
 
 Each register file's two clock pins hang on the early branch of section
-3.3 through their gates: the branch's pin buffer drives the two gates'
-clock inputs, and each gate drives one clock pin. The flow takes the gates
-off the clock before the tree is built, as it takes the pins off in A0,
-and sizes each pin buffer by the arrival at the register file's pins,
-through the gate. A gate's clock input is then ahead of the flip-flops by
-the register file's lead plus the gate's delay, and the enable must meet
-the gate's setup against that edge. The budget of an enable launched by a
-flip-flop of the tree is
+3.3 through their gates: the branch's pin buffer drives the register
+file's two gates' clock inputs, and each gate drives one clock pin of
+25 fF. The RTL's gate, ICGx1, would take about 195 ps at SS into that pin
+with about 385 ps of slew (review row R10-1), so the tree stage sizes
+these gates: it tries each size, smallest first, and keeps the first whose
+worst slew at the register files' pins keeps the 60 ps clock slew limit.
+The flow takes the gates off the clock before the tree is built, as it
+takes the pins off in A0, and then sizes each pin buffer by the lead
+measured at the register file's pins, through the gate. A gate's clock
+input is then ahead of the flip-flops by the register file's lead plus
+the gate's delay, and the enable must meet the gate's setup against that
+edge. The budget of an enable launched by a flip-flop of the tree is
 
   T - U - (lead + gate delay) - gate setup,
 
-with T = 1,176 ps and U = 35 ps at SS. The slice's lead was 88.3 ps at SS
-and 45.3 ps at FF, and the top's 60.4 and 46.6 ps (section 3.3, R15). With
-about 30 ps for the gate at SS and 40 ps for its setup, an enable has
-about 980 ps at SS in the slice and about 1,010 ps in the top. At FF the
-gate's hold is met by the same skew, since the enable is launched after
-the gate's clock edge, by the lead and the gate's delay; the
-gate's hold is checked with 8 ps of uncertainty like any other. These
-budgets are estimates before layout; the built figures stand in section
-16.8.
+with T = 1,176 ps and U = 35 ps at SS. Release 1.5's slice leads by
+96.0 ps at SS and 45.3 ps at FF, and its top by 58.7 and 44.9 ps. A sized
+gate into one pin takes about 30 to 40 ps at SS, and the larger gates'
+setup is some 115 to 120 ps at SS, so an enable has about 900 ps at SS in
+the slice. At FF the gate's hold is met by the same skew, since the enable
+is launched after the gate's clock edge, by the lead and the gate's delay;
+the gate's hold is checked with 8 ps of uncertainty like any other. The
+built gates and their enables' slack stand in section 16.9.
 
-Every port's gate takes the port's own enable, listed below; the latest of
-them is the descriptor banks' read enable, which waits for bit 7 of the
-pick's entry at the end of the find-first.
+Every port's gate takes the port's own enable, listed below. The latest
+of them in release 1.5's slice is the low banks' write enable, 845 ps from
+its launching clock pin at SS, then the banks' read enable, 837 ps, which
+waits for bit 7 of the pick's entry at the end of the find-first (review
+row R10-2). Where one misses, the gate takes a wider enable and the
+register file keeps its own exact one: the response's valid and entry
+bit 7 for a descriptor write, and the OR of the bank's ``ready`` bits for
+a read, since bit 7 of this cycle's pick cannot be had a cycle earlier.
 
 ==========================  ======  ========  =====================================================  ==================================
 Register file               Count   Port      Enable of the gate                                     Source and depth
@@ -2697,19 +2705,51 @@ net and no stage to the find-first's index, which sets the pointers' read
 address. The descriptor banks' read gates take bit 7 of that index, the
 same bit that already selects the bank's read enable in A1, so their
 enable arrives with the read address; the gate's clock input leads the
-register file's pin by the gate's delay, and that is what the enable
-loses against A1's read enable. Both are read in each stage's timing
-report before detailed routing; if the banks' read enable misses, the
-banks' gates take the pick's entry bit from state a cycle earlier.
+register file's pin by the gate's delay, and that and the gate's setup
+are what the enable loses against A1's read enable. Both are read in each
+stage's gate enable report (``*_gates.rpt``) before detailed routing; if
+the banks' read enable misses, the banks' gates take the wider enable of
+section 16.3.
 
 16.6 Top
 --------
 
 The top's gates are added to the flip-flops that R29 found ungated and
-quiet: the error queue, the event counters, the ring node's counters and
-the release arbiter. The list of gated registers and their enables, with
-the flip-flop counts, is given in section 16.8 from the synthesized
-netlist.
+quiet: the error queue, the event counters, the ring node's registers and
+the release arbiter. The rule is section 16.4's: a gate opens on the reset
+of its registers, where they have one, and on every term that can change
+one of its bits (review row R10-3). The gates are listed below.
+
+=======================  =====  ==========  ==========================================================
+Unit                     Gates  Flip-flops  Enable
+=======================  =====  ==========  ==========================================================
+error queue, pointers    1      --          reset, push or pop
+and valid bits
+error queue, QP field    8      94 with     reset, or a push into the entry
+of each entry                   the above
+event counters           3      150         reset, a pulse of the counter, or the cycle after one, in
+                                            which the counter's high half takes the carry (a new
+                                            flip-flop per counter holds that)
+ring node (``ring_clk``) 3      119         handshake: reset, or request equal to the synchronized
+                                            acknowledge; pending clear: reset, a clear taken or done;
+                                            counter copies: reset, the core not ready (which clears
+                                            them), or request and acknowledge both high
+release arbiter          1      4           reset, an error completion at the port, or a credit
+                                            still high
+total                    16     367
+=======================  =====  ==========  ==========================================================
+
+B0 adds three flip-flops, one a counter. Of R29's 559 quiet top
+flip-flops the gates take 363; 86 more in these units stay on the
+free-running clock because their enables would lie on the grant or on the
+top's worst setup path (the upper bits of the arbiter's age keys), or on
+the slices' pins a spine away (the event counters' pulse registers), and
+110 lie in other units. The top's saving is therefore about 0.25 mW
+rather than the 0.39 mW of section 16.8.
+
+The error completion's ``last`` bit (section 14.2) is a field of the error
+queue's entry behind the entry's gate already, so B0 needs no change
+there.
 
 ``ID``'s low byte, the revision number, comes from eight tie cells of the
 wrapper ``rob_revision_tie``, one a bit, instanced as
