@@ -141,6 +141,7 @@ signoff: synth slice-final top-final
 	signoff run signoff/rob_top_eco_a1.toml $(SIGNOFF_ARGS)
 	$(MAKE) check-eco-a1
 	$(MAKE) GRADE=g1000 signoff-grade
+	$(MAKE) REV=b0 signoff-b0
 
 # A speed grade's two levels, its own checks and its A1 levels, run with
 # GRADE set. The grade has no ECO revision.
@@ -159,7 +160,7 @@ signoff-grade: synth slice-final top-final
 # Revision B0's two levels, its own checks, its ECO revision and the proofs
 # of its changed units, run with REV=b0. The ECO revision's top holds the
 # B0 slice as signed off on its own.
-.PHONY: signoff-b0 prove-b0 handoff-b0
+.PHONY: signoff-b0 prove-b0 handoff-b0 ci-b0
 
 signoff-b0: synth slice-final top-final
 	@test "$(REV)" = b0 || { echo "signoff-b0: REV is not b0"; exit 1; }
@@ -214,6 +215,15 @@ ci: synth
 	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
 	python3 scripts/check_floorplan.py
 	$(MAKE) GRADE=g1000 ci-grade
+	$(MAKE) REV=b0 ci-b0
+
+# Revision B0's sources, bench, coverage and mutants on its synthesized
+# netlists, and the proofs of its changed units
+ci-b0: synth
+	@test "$(REV)" = b0 || { echo "ci-b0: REV is not b0"; exit 1; }
+	signoff run signoff/rob_slice_b0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_slice_b0
+	signoff run signoff/rob_top_b0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top_b0
+	$(MAKE) prove-b0
 
 # The grade's sources and constraints, on its synthesized netlists, and
 # the sources and benches of its A1 levels
@@ -241,7 +251,9 @@ DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png do
                 doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png \
                 doc/images/rob_slice_a1_routed.png doc/images/rob_top_a1_routed.png \
                 doc/images/rob_top_eco_a1_routed.png doc/images/rob_slice_g1000_a1_routed.png \
-                doc/images/rob_top_g1000_a1_routed.png
+                doc/images/rob_top_g1000_a1_routed.png \
+                doc/images/rob_slice_b0_routed.png doc/images/rob_top_b0_routed.png \
+                doc/images/rob_top_b0_eco_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -285,6 +297,34 @@ doc/images/rob_top_g1000_a1_routed.png: build/g1000/rob_top_a1/reports/routed.pn
 	@mkdir -p $(@D)
 	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
 
+# Revision B0's pictures are drawn by the rules of its own build (REV=b0)
+B0_PICTURE_SOURCES := build/b0/rob_slice/reports/routed.png build/b0/rob_top/reports/routed.png \
+                      build/b0/rob_top_eco/reports/routed.png
+
+.PHONY: b0-pictures
+
+b0-pictures:
+	$(MAKE) REV=b0 $(B0_PICTURE_SOURCES)
+
+# $(1): a picture whose islands file lies beside it
+mark_islands_of = -fill none -stroke magenta -strokewidth 4 \
+                  -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2 - 6, $$3 - 6, $$4 + 6, $$5 + 6}' $(1:.png=.islands))"
+
+doc/images/rob_slice_b0_routed.png: b0-pictures
+	@mkdir -p $(@D)
+	convert build/b0/rob_slice/reports/routed.png $(call mark_islands_of,build/b0/rob_slice/reports/routed.png) \
+	  -resize 600x -colors 64 $@
+
+doc/images/rob_top_b0_routed.png: b0-pictures
+	@mkdir -p $(@D)
+	convert build/b0/rob_top/reports/routed.png $(call mark_islands_of,build/b0/rob_top/reports/routed.png) \
+	  -resize 900x -colors 64 $@
+
+doc/images/rob_top_b0_eco_routed.png: b0-pictures
+	@mkdir -p $(@D)
+	convert build/b0/rob_top_eco/reports/routed.png $(call mark_islands_of,build/b0/rob_top_eco/reports/routed.png) \
+	  -resize 900x -colors 64 $@
+
 # Pictures of revision A1 with the used spares
 build/rob_slice_a1/reports/routed.png: build/rob_slice_a1/final.def build/rob_slice_a1/spares_used.txt flow/common/picture.tcl
 	$(call draw_picture,$<,USED_SPARES=$(abspath build/rob_slice_a1/spares_used.txt))
@@ -308,7 +348,7 @@ build/g1000/rob_top_a1/reports/routed.png: build/g1000/rob_top_a1/final.def buil
 
 .PHONY: handoff-grade
 
-handoff: handoff-grade handoff-a1 handoff-eco-a1
+handoff: handoff-grade handoff-a1 handoff-eco-a1 handoff-b0
 
 handoff-grade:
 	$(MAKE) GRADE=g1000 handoff-base handoff-a1
