@@ -15,7 +15,9 @@ TOP_DIR        ?= $(BUILD_DIR)/rob_top
 TOP_NETLIST    ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
 TOP_SDC        ?= constraints/rob_top.sdc
 
-FLOW_COMMON    := $(filter-out %/picture.tcl,$(wildcard flow/common/*.tcl))
+# The metal-only stage's scripts serve no layout stage, so a change to them
+# rebuilds no level
+FLOW_COMMON    := $(filter-out flow/common/picture.tcl $(wildcard flow/common/metal_*.tcl),$(wildcard flow/common/*.tcl))
 SLICE_LEF      := $(SLICE_DIR)/views/rob_slice.lef
 SLICE_LIBS     := $(foreach corner,ss ff tt,$(SLICE_DIR)/views/rob_slice_$(corner).lib)
 
