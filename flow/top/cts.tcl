@@ -159,14 +159,21 @@ estimate_parasitics -placement
 # delay from the chain's last net through pin buffer and gate to the pins.
 set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
                               ICGx8DC_ASAP7_75t_R}
+# The chain is cut, and the pin buffers sized, for the lead at the fast
+# corner, where the register files' hold needs it: a gate's delay scales
+# with the corner unlike the chain's buffers, and a branch cut at the slow
+# corner kept only 34 ps of lead at the fast one.
+set cut_corner ss
 if {[dict size $::register_file_gate_macro] > 0} {
   size_register_file_gates $register_file_gate_cells $branch_slew_limit
   detailed_placement
   estimate_parasitics -placement
+  set cut_corner ff
+  set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] $cut_corner] 3]
   set gated_pins [get_pins [dict values $::register_file_gate_pin]]
-  set chain_end [clock_arrival "regfile_clkdelay_[expr {$chain_length - 1}]/Y" ss]
-  set pin_buffer_guess [expr {[lindex [arrival_summary $gated_pins ss] 3] - $chain_end}]
-  puts [format "cts: pin buffer and gate take %.1f ps at the slow corner" $pin_buffer_guess]
+  set chain_end [clock_arrival "regfile_clkdelay_[expr {$chain_length - 1}]/Y" $cut_corner]
+  set pin_buffer_guess [expr {[lindex [arrival_summary $gated_pins $cut_corner] 3] - $chain_end}]
+  puts [format "cts: pin buffer and gate take %.1f ps at %s" $pin_buffer_guess $cut_corner]
 }
 
 # Cut the chain at the stage whose arrival and a pin buffer come nearest
@@ -174,7 +181,7 @@ if {[dict size $::register_file_gate_macro] > 0} {
 set cut [expr {$chain_length - 1}]
 set best_miss 1e9
 for {set stage 0} {$stage < $chain_length} {incr stage} {
-  set time [clock_arrival "regfile_clkdelay_$stage/Y" ss]
+  set time [clock_arrival "regfile_clkdelay_$stage/Y" $cut_corner]
   set miss [expr {abs($time + $pin_buffer_guess - ($flop_mean - $register_file_lead))}]
   if {$miss < $best_miss} {
     set cut $stage
@@ -197,7 +204,7 @@ puts [format "cts: register files hang on %s (%.1f ps at the slow corner) throug
   [$tap_net getName] [clock_arrival "[$tap getName]/Y" ss] [llength $delay_chain]]
 detailed_placement
 
-size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit
+size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $cut_corner
 detailed_placement
 
 # Repair keeps the branch as it stands

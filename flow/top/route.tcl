@@ -93,6 +93,28 @@ proc measured_lead {} {
   return [corner_lead $flops $macros]
 }
 
+# The register files' clock pins behind a pin buffer: its loads, or where
+# they are the port gates of revision B0, the pins that the gates drive
+proc branch_end_pins {buffer} {
+  set pins {}
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    } else {
+      lappend pins [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
 set delay_chain {}
 set pin_buffers {}
 foreach inst [$block getInsts] {
@@ -158,7 +180,7 @@ foreach first_cell $first_cells {
       set miss -1e9
       set slew 0.0
       foreach buffer $pin_buffers {
-        set pins [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+        set pins [branch_end_pins $buffer]
         foreach corner {ss ff} {
           set lead [expr {[dict get $flop_mean $corner] - [lindex [arrival_summary $pins $corner] 3]}]
           set miss [expr {max($miss, abs($lead - $register_file_lead) - $lead_tolerance)}]
