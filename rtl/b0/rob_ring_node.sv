@@ -186,6 +186,8 @@ module rob_ring_node
     .gated_clk (pending_clk)
   );
 
+  // The gate opens only for the reset, a clear taken or the clear's end, so
+  // the last branch is the end and needs no condition of its own
   always_ff @(posedge pending_clk) begin
     if (!ring_rst_n) begin
       pending_q    <= 1'b0;
@@ -193,7 +195,7 @@ module rob_ring_node
     end else if (take_clear) begin
       pending_q    <= 1'b1;
       pending_qp_q <= frame_clear_qp;
-    end else if (req_q && ack_sync && command_valid_q) begin
+    end else begin
       pending_q    <= 1'b0;
     end
   end
@@ -208,6 +210,8 @@ module rob_ring_node
     .gated_clk (handshake_clk)
   );
 
+  // The gate opens only for the reset and while request and acknowledge
+  // agree, so the last branch is the lowering of the request
   always_ff @(posedge handshake_clk) begin
     if (!ring_rst_n) begin
       req_q           <= 1'b0;
@@ -217,7 +221,7 @@ module rob_ring_node
       req_q           <= 1'b1;
       command_valid_q <= pending_q;
       command_qp_q    <= pending_qp_q;
-    end else if (req_q && ack_sync) begin
+    end else begin
       req_q           <= 1'b0;
     end
   end
