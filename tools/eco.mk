@@ -7,7 +7,7 @@ SLICE_ECO_DIR  ?= $(BUILD_DIR)/rob_slice_eco
 ECO_SDC        ?= constraints/rob_top_eco.sdc
 ECO_THREADS    ?= 4
 ECO_CPUS       ?= 0-3
-ECO_HANDOFF    := $(BUILD_DIR)/handoff/eco
+ECO_HANDOFF    ?= $(BUILD_DIR)/handoff/eco
 
 ECO_ENV        := CORNERS="$(TOP_CORNERS)" THREADS=$(ECO_THREADS) CLOCK_TREE_BUILT=1 \
                   BLOCK_VIEWS=$(abspath $(SLICE_DIR)/views/rob_slice) BASE_DB=$(TOP_DIR)/final.odb
