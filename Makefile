@@ -34,6 +34,7 @@ export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
 export SLICE_OUTLINE       := 108.000 67.500
 SPARE_ARGS      := --complex-pairs
+ECO_HANDOFF     := build/handoff/b0_eco
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc
