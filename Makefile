@@ -60,6 +60,7 @@ include tools/checks.mk
 -include tools/eco.mk
 -include tools/metal.mk
 -include tools/a1.mk
+include tools/units.mk
 
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
@@ -179,8 +180,10 @@ signoff-b0: synth slice-final top-final
 	$(MAKE) check-handoff-sdc-eco
 	$(MAKE) prove-b0
 
-# Each changed unit of B0 against A1's at its ports
-prove-b0:
+# Each changed unit of B0 against A1's at its ports: B0's synthesized unit
+# against A1's RTL (equiv-b0-units), and B0's RTL against A1's with the scan
+# enable free (SBY)
+prove-b0: equiv-b0-units
 	scripts/prove_b0_slice.sh $(BUILD_DIR)/proofs
 	scripts/prove_b0_top.sh $(BUILD_DIR)/proofs
 
