@@ -1013,7 +1013,10 @@ def section_register_files(level):
             per_toggle = 0.5 * (energy.get("rise_power", 0.0) + energy.get("fall_power", 0.0))
             pin_power = per_toggle * cell["joules"] * toggles[0]
             clock_part += pin_power
-            idle_part += pin_power * (1.0 - enable[1])
+            # Edges on cycles without an access: all but the enabled ones of a
+            # free-running pin, none of a pin that a gate opens only on them
+            edges = toggles[0] / 2.0 / level.frequency
+            idle_part += pin_power * max(0.0, 1.0 - enable[1] / edges) if edges > 0.0 else 0.0
             row.append("%.3f" % enable[1])
         row += [mw(clock_part), mw(idle_part)]
         idle_total += idle_part
@@ -1021,7 +1024,8 @@ def section_register_files(level):
         rows.append(row)
     out = ruled("5. Register files (Liberty only; typical-only view, estimates)")
     out.append("Clock power per port is the Liberty energy of its clock pin at that pin's toggle")
-    out.append("rate. Idle clock power is that part on cycles without an access to the port.")
+    out.append("rate. Idle clock power is that part on cycles without an access to the port: the")
+    out.append("share of the pin's rising edges beyond the port's enable duty.")
     out.append("")
     out += table(["register file", "size", "total mW", "read duty", "write duty", "clock mW", "idle clock mW"], rows)
     out.append("")
