@@ -30,7 +30,9 @@ METAL_ROUTE_rob_top    := M2-M5
 # folder, $(4) the routed level's folder, $(5) for the top, the folder of
 # the slice views that it reads, $(6) constraints of the routed level
 # without .sdc, $(7) its synthesis constraints without .func.sdc, $(8) its
-# synthesized netlist, $(9) its final timing report, $(10) its limits
+# synthesized netlist, $(9) its final timing report, $(10) its limits,
+# $(11) for a revision built from its own RTL, the synthesis's list of RTL
+# files (RTL_FILES="..."), over which the changed copies stand in
 # --------------------------------------------------------------------------
 
 # The routed level and the slice views are copied in when their content
@@ -72,7 +74,7 @@ $(3)/stage_inputs.txt: $(3)/base/final.def $(3)/base/spares_used.txt $(3)/base/l
 
 $(3)/synth/$(1).v: tools/synth.tcl $(wildcard $(2)/*.sv) $(if $(5),$(TOP_RTL),$(SLICE_RTL)) $(7).sdc $(7).func.sdc
 	@mkdir -p $$(@D)
-	RTL_OVERLAY=$(2) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) $(7).func.sdc $$(@D) \
+	$(11) RTL_OVERLAY=$(2) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(1) $(7).func.sdc $$(@D) \
 	  $(SYNTH_THREADS) $(if $(5),rob_slice) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 
 # Changed endpoints, new registers, and the logic between them and the
@@ -233,6 +235,20 @@ $(eval $(call metal_change_rules,rob_slice,tests/probes/rob_slice,$(BUILD_DIR)/p
 $(eval $(call metal_change_rules,rob_top,tests/probes/rob_top,$(BUILD_DIR)/probe/rob_top,$(TOP_DIR),$(SLICE_DIR),\
   $(TOP_SDC:.sdc=),$(TOP_SDC:.sdc=),$(TOP_DIR)/synth/rob_top.v,$(TOP_DIR)/reports/6_final_corners.rpt,$(TOP_LIMITS)))
 
+# Revision B0's top ('make REV=b0 metal-change PROBE=rob_top_b0'): the probe
+# changes ID's revision byte, which the stage makes by moving a bit's load
+# to a tie cell of the other kind in the revision's wrapper. Its synthesis
+# reads B0's RTL with the probe's copy in place of B0's file.
+# Its power and drop are not judged: the bench's workload reads ID and
+# stops on any value but 0x524F_4202.
+PROBE_CHECKS_rob_top_b0 := logic,timing,decks,placement,macros,grid,routing,antenna
+
+ifeq ($(REV),b0)
+$(eval $(call metal_change_rules,rob_top,tests/probes/rob_top_b0,$(BUILD_DIR)/probe/rob_top_b0,$(TOP_DIR),$(SLICE_DIR),\
+  $(TOP_SDC:.sdc=),$(TOP_SDC:.sdc=),$(TOP_DIR)/synth/rob_top.v,$(TOP_DIR)/reports/6_final_corners.rpt,\
+  signoff/rob_top_b0.limits.toml,$(SYNTH_TOP_ENV)))
+endif
+
 .PHONY: metal-change probe-signoff
 
 metal-change: $(BUILD_DIR)/probe/$(PROBE)/final.gds
@@ -240,4 +256,4 @@ metal-change: $(BUILD_DIR)/probe/$(PROBE)/final.gds
 # Sign-off of the probe: the frozen check, equivalence, timing, layout and
 # decks, in a folder of its own
 probe-signoff: metal-change
-	signoff run tests/probes/$(PROBE).toml --only logic,timing,layout,decks --out $(PROBE_OUT)
+	signoff run tests/probes/$(PROBE).toml --only $(or $(PROBE_CHECKS_$(PROBE)),logic,timing,layout,decks) --out $(PROBE_OUT)
