@@ -20,6 +20,13 @@ level's own synthesis (--base-synth) is compared on every value of its
 inputs where they are few. Wider ones rest on the random values, and the
 equivalence proof of the result settles them.
 
+A bit that the RTL takes from a tie cell of its own (a cell named
+WRAPPER.g_bit[N].g_tie.u_tie, as in ID's revision byte) and whose kind
+changes is made by moving the bit's loads to a tie cell of the other kind
+in the same wrapper, which the level holds already. The move is made on
+the level's netlist before the comparison, so that the registers that it
+reaches do not change.
+
 With --mapped, reads that synthesis's netlist back and writes the change
 as a Tcl plan for the layout stage, with every copy of each net that it
 reads.
@@ -732,6 +739,77 @@ def find_change(base, new, used, inserted, suspected):
     return endpoints, added, dropped, unsettled, base_nets, copies
 
 
+# --------------------------------------------------------------------------
+# Tie cells of a constant
+# --------------------------------------------------------------------------
+
+
+# A constant that the RTL takes from tie cells of its own, one a bit, whose
+# cells keep their names through synthesis and layout
+TIE_CELL = re.compile(r"^(.+)\.g_bit\[\d+\]\.g_tie\.u_tie$")
+
+
+def tie_value(netlist, cells, name):
+    """The value and output pin of a tie cell, or None for any other cell"""
+    master, pins = netlist.instances[name]
+    cell = cells.get(master)
+    if cell is None or cell["sequential"] or "buses" in cell:
+        return None
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    if inputs or len(outputs) != 1 or outputs[0] not in pins:
+        return None
+    text = cell["functions"].get(outputs[0], "").strip()
+    return (text, outputs[0]) if text in ("0", "1") else None
+
+
+def tie_moves(base, new, cells):
+    """Tie cells of a wrapper whose value changes: each load of the level's
+    cell moves to a tie cell of the new value in the same wrapper. The
+    moves are made on the level's netlist, and each is returned with the
+    tie cells that can take it."""
+    ties = {}
+    for name in sorted(base.instances):
+        match = TIE_CELL.match(name)
+        value = tie_value(base, cells, name) if match else None
+        if value is not None:
+            ties.setdefault(match.group(1), {}).setdefault(value[0], []).append(("pin", name, value[1]))
+    changed = []
+    for name in sorted(new.instances):
+        match = TIE_CELL.match(name)
+        if match is None or name not in base.instances:
+            continue
+        old_value = tie_value(base, cells, name)
+        new_value = tie_value(new, cells, name)
+        if old_value is not None and new_value is not None and old_value[0] != new_value[0]:
+            changed.append((name, match.group(1), old_value, new_value[0]))
+    # Loads are found on the level's nets before any of them moves, since a
+    # tie cell that changes can take the loads of another
+    moves = []
+    for name, wrapper, (old_value, pin), value in changed:
+        takers = ties[wrapper].get(value, [])
+        if not takers:
+            raise ChangeError("tie cell %s changes from %s to %s, and %s holds no tie cell of value %s to take "
+                              "its loads" % (name, old_value, value, wrapper, value))
+        net = base.instances[name][1][pin]
+        if net in base.assigns.values():
+            raise ChangeError("tie cell %s changes, and its net %s is assigned, which the stage does not move"
+                              % (name, net))
+        new_net = base.instances[takers[0][1]][1][takers[0][2]]
+        for instance, (master, pins) in sorted(base.instances.items()):
+            for load, load_net in sorted(pins.items()):
+                if load_net != net or load == pin and instance == name:
+                    continue
+                if master not in cells:
+                    raise ChangeError("tie cell %s drives %s of %s, which has no Liberty" % (name, load, instance))
+                if pin_direction(cells[master], load) == "input":
+                    moves.append({"kind": "tie", "name": name, "instance": instance, "pin": load,
+                                  "direct": takers[0], "takers": takers, "net": new_net})
+    for move in moves:
+        base.instances[move["instance"]][1][move["pin"]] = move.pop("net")
+    return moves
+
+
 # Two-input functions tried by resubstitution, as Verilog of a and b
 PAIR_FUNCTIONS = [
     ("({a} & {b})", lambda a, b, full: a & b),
@@ -1164,6 +1242,12 @@ def write_plan(path, mapped, cells, inputs, endpoints, copies, spare_masters, la
         if reference[0] == "pin" and reference in copies:
             copy_lines.append("  %s {%s}" % (tcl_reference(reference),
                                              " ".join(tcl_reference(copy) for copy in copies[reference])))
+    # A moved tie load takes the nearest tie cell of its value in the wrapper
+    for reference, takers in sorted({endpoint["direct"]: endpoint["takers"] for endpoint in endpoints
+                                     if endpoint["kind"] == "tie"}.items()):
+        if reference not in inputs.values():
+            copy_lines.append("  %s {%s}" % (tcl_reference(reference),
+                                             " ".join(tcl_reference(taker) for taker in takers)))
 
     with open(path, "w") as handle:
         handle.write("# Metal-only change, written by scripts/eco_cones.py\n")
@@ -1226,15 +1310,17 @@ def main():
             if spare not in base_netlist.instances:
                 raise ChangeError("the used spare %s of register %s is not in the level" % (spare, register))
             base_netlist.instances[register] = base_netlist.instances.pop(spare)
+        new_netlist = Netlist(args.new)
+        moves = tie_moves(base_netlist, new_netlist, cells)
         base = Level(base_netlist, signatures, cells)
         base.layout_names = used
-        new = Level(Netlist(args.new), signatures, cells)
+        new = Level(new_netlist, signatures, cells)
         suspected = None
         if args.base_synth:
             suspected = suspects(Level(Netlist(args.base_synth), signatures, cells), new)
         endpoints, added, dropped, unsettled, base_nets, copies = find_change(base, new, used, args.inserted,
                                                                               suspected)
-        if not endpoints:
+        if not endpoints and not moves:
             raise ChangeError("no register or output of the changed netlist differs from the level")
         resubstituted = resubstitute(base, new, endpoints, added)
         for endpoint in endpoints:
@@ -1263,6 +1349,9 @@ def main():
                 "gates_copied": len(gates),
                 "inputs": {name: list(reference) for name, reference in inputs.items()},
             }
+            if moves:
+                summary["tie_moves"] = [[move["name"], move["instance"], move["pin"], list(move["direct"])]
+                                        for move in moves]
             with open("%s/change.json" % args.out, "w") as handle:
                 json.dump(summary, handle, indent=1, sort_keys=True)
             print("eco_cones: %d changed and %d new registers, %d changed outputs, %d by resubstitution, "
@@ -1273,6 +1362,9 @@ def main():
                 how = ("as %s of %s" % resubstituted[endpoint["name"]]) if endpoint["name"] in resubstituted \
                     else "by its cone"
                 print("eco_cones: %s %s %s" % (endpoint["kind"], endpoint["name"], how))
+            for move in moves:
+                print("eco_cones: tie %s: its load %s/%s moves to the value of %s"
+                      % (move["name"], move["instance"], move["pin"], move["direct"][1]))
             if dropped:
                 print("eco_cones: %d registers of the level that the changed netlist drops stay in place, such as %s"
                       % (len(dropped), ", ".join(dropped[:3])))
@@ -1287,10 +1379,11 @@ def main():
                 if reference[0] == "pin":
                     net = base.netlist.instances[base_names.get(reference[1], reference[1])][1][reference[2]]
                     reference_copies[reference] = copies.get(base.net_value(net), [reference])[:COPY_LIMIT]
-            counts = write_plan("%s/plan.tcl" % args.out, mapped, cells, inputs, endpoints, reference_copies,
-                                set(SPARE_MASTERS), used)
-            print("eco_cones: mapped onto %s" % ", ".join("%d %s" % (count, master)
-                                                          for master, count in sorted(counts.items())))
+            counts = write_plan("%s/plan.tcl" % args.out, mapped, cells, inputs, endpoints + moves,
+                                reference_copies, set(SPARE_MASTERS), used)
+            print("eco_cones: mapped onto %s" % (", ".join("%d %s" % (count, master)
+                                                           for master, count in sorted(counts.items()))
+                                                 or "no spare gate"))
     except (LibertyError, NetlistError, ChangeError, OSError) as error:
         print("eco_cones: FAIL %s" % error)
         return 1

@@ -300,12 +300,18 @@ foreach endpoint $eco_endpoints {
   } else {
     set inst [find_inst $instance]
   }
+  # A tie cell's net is held from repair; the load of a tie cell whose value
+  # changed joins the nearest tie cell of the new value in its wrapper
+  if {$kind == "tie"} {
+    [reference_net $reference [centre $inst]] setDoNotTouch 0
+  }
   rewire $inst $pin [reference_net $reference [centre $inst]]
   lappend loads [list [$inst getName] $pin]
   switch $kind {
     added   { set role "new register $name" }
     changed { set role "changed register $name" }
     port    { set role "driver of output $name" }
+    tie     { set role "load of $name, moved to [lindex [chosen_copy $reference [centre $inst]] 1]" }
   }
   lappend rewired [list [$inst getName] [[$inst getMaster] getName] $role]
 }

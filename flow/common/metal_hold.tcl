@@ -31,9 +31,13 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# A load moved between tie cells carries a constant and has no path to time
 set endpoint_pins {}
 foreach endpoint $eco_endpoints {
   lassign $endpoint kind name reference instance pin
+  if {$kind == "tie"} {
+    continue
+  }
   if {$kind == "added"} {
     set instance [dict get $register_spares $name]
   }
