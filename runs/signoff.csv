@@ -37,6 +37,25 @@ rob_slice_a1,setup_slack_ns,0.099659
 rob_slice_a1,synth_cells,14835
 rob_slice_a1,timed_endpoints,12778
 rob_slice_a1,wire_length_um,187005
+rob_slice_b0,bench_accept_per_cycle,1
+rob_slice_b0,bench_chain_gap_cycles,2
+rob_slice_b0,bench_cycles,7417
+rob_slice_b0,bench_head_latency_cycles,8
+rob_slice_b0,bench_one_slice_accept_per_cycle,1
+rob_slice_b0,bench_one_slice_release_per_cycle,0.9998
+rob_slice_b0,bench_release_per_cycle,1
+rob_slice_b0,cell_area_um2,2473.54
+rob_slice_b0,core_area_um2,7173.36
+rob_slice_b0,die_area_um2,7290
+rob_slice_b0,excepted_endpoints,0
+rob_slice_b0,exceptions,1
+rob_slice_b0,hold_slack_ns,0.012263
+rob_slice_b0,period_ns,1.176
+rob_slice_b0,power_mw,16.308
+rob_slice_b0,setup_slack_ns,0.107094
+rob_slice_b0,synth_cells,15246
+rob_slice_b0,timed_endpoints,12934
+rob_slice_b0,wire_length_um,192527
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -135,6 +154,47 @@ rob_top_a1,setup_slack_ns,0.134999
 rob_top_a1,synth_cells,16435
 rob_top_a1,timed_endpoints,34042
 rob_top_a1,wire_length_um,397906
+rob_top_b0,bench_accept_per_cycle,1
+rob_top_b0,bench_chain_gap_cycles,2
+rob_top_b0,bench_cycles,7417
+rob_top_b0,bench_head_latency_cycles,8
+rob_top_b0,bench_one_slice_accept_per_cycle,1
+rob_top_b0,bench_one_slice_release_per_cycle,0.9998
+rob_top_b0,bench_release_per_cycle,1
+rob_top_b0,cell_area_um2,4959.37
+rob_top_b0,core_area_um2,48238.6
+rob_top_b0,die_area_um2,48238.6
+rob_top_b0,excepted_endpoints,452
+rob_top_b0,exceptions,7
+rob_top_b0,hold_slack_ns,0.007371
+rob_top_b0,max_delays_ns,1.176
+rob_top_b0,period_ns,1.176
+rob_top_b0,power_mw,79.6426
+rob_top_b0,setup_slack_ns,0.129479
+rob_top_b0,synth_cells,16302
+rob_top_b0,timed_endpoints,34094
+rob_top_b0,wire_length_um,397479
+rob_top_b0_eco,bench_accept_per_cycle,1
+rob_top_b0_eco,bench_chain_gap_cycles,2
+rob_top_b0_eco,bench_cycles,7417
+rob_top_b0_eco,bench_head_latency_cycles,8
+rob_top_b0_eco,bench_one_slice_accept_per_cycle,1
+rob_top_b0_eco,bench_one_slice_release_per_cycle,0.9998
+rob_top_b0_eco,bench_release_per_cycle,1
+rob_top_b0_eco,cell_area_um2,4965.98
+rob_top_b0_eco,core_area_um2,48238.6
+rob_top_b0_eco,die_area_um2,48238.6
+rob_top_b0_eco,eco_changed_share,0.00452013
+rob_top_b0_eco,excepted_endpoints,678
+rob_top_b0_eco,exceptions,7
+rob_top_b0_eco,hold_slack_ns,0.007414
+rob_top_b0_eco,max_delays_ns,1.176
+rob_top_b0_eco,period_ns,1.176
+rob_top_b0_eco,power_mw,79.7609
+rob_top_b0_eco,setup_slack_ns,0.033224
+rob_top_b0_eco,synth_cells,16302
+rob_top_b0_eco,timed_endpoints,51141
+rob_top_b0_eco,wire_length_um,408679
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
