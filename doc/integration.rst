@@ -498,6 +498,24 @@ reply register. The scan chains, their order and length are those of A0,
 but scan test patterns generated for A0 expect A0's captured values in
 those registers and must be generated again for A1.
 
+``make handoff-b0`` collects the views of revision B0 (specification,
+section 16) in ``build/handoff/b0`` and those of its ECO revision in
+``build/handoff/b0_eco``, with the same files as the base and the ECO
+revision. B0 is a full-mask revision: every layer differs from A0's and
+A1's, and the block keeps A1's function, outline, pins, clocks, modes and
+port names. Its constraints are the base's, written from B0's layouts
+(``rob_top_MODE_CORNER.sdc`` and the ``_flat_`` set), and the ECO
+revision's are the ECO revision's (``rob_top_eco_MODE_CORNER.sdc``).
+
+B0 clocks each register file's ports through gates and puts most of the
+slices' state vectors and some of the top's quiet registers behind gates
+(79 gates a slice, 99 in the top). Every gate takes ``scan_en`` as its test
+enable, so shift reaches every flip-flop as in A0; the chains are new, and
+the scan test patterns of A0 and A1 do not apply to B0 and must be
+generated from B0's netlists. ``ID``'s low byte comes from eight tie cells
+beside the ring node (``u_ring_node.u_revision``), so that a later
+metal-only revision changes ``ID`` by vias and wires alone.
+
 12. Estimates
 =============
 

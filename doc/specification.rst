@@ -2800,3 +2800,88 @@ pointers' write, none for bank 1, which this workload never reaches). With
 port gates alone the block would be about 89 mW, so the goal needs both
 levers. The gates' own power, about 0.5 uW each, is left out. The built
 figures are given below once measured.
+
+16.9 Built revision
+-------------------
+
+B0's three levels were built from committed files in a clean clone of
+``78459ff`` and recorded by run R32, each with ``SIGNOFF PASS`` under the
+B0 limits. Their sign-off figures against A1's (release 1.5, run R31) are
+listed below. Setup is at SS and hold at FF on extracted parasitics. Power
+is at TT on the testbench's workload and, with the drops, rests on the
+register files' typical-only view, so it is an estimate.
+
+=====================  ==================  ==================  ==================  ==================
+Figure                 ``rob_slice_b0``    A1 slice            ``rob_top_b0``      A1 top
+=====================  ==================  ==================  ==================  ==================
+setup at SS            +107.1 ps           +99.7 ps            +129.5 ps           +135.0 ps
+hold at FF             +12.3 ps            +11.7 ps            +7.4 ps             +9.0 ps
+flat setup / hold      --                  --                  +92.5 / +8.6 ps     +90.1 / +9.5 ps
+cells after synthesis  15,246              14,835              16,302              16,435
+cell area              2,473.5 um2         2,402.2 um2         4,959.4 um2         4,733.3 um2
+wire length            192,527 um          187,005 um          397,479 um          397,906 um
+clock gates            79                  1                   99                  79
+hold buffers           658                 411                 1,494               986
+static drop VDD / VSS  0.30 / 0.31%        0.87 / 0.88%        0.47 / 0.47%        1.34 / 1.36%
+power at TT            16.31 mW            46.76 mW            79.64 mW (block)    207.16 mW (block)
+=====================  ==================  ==================  ==================  ==================
+
+``rob_top_b0_eco`` gives +33.2 / +7.4 ps at the block (flat +35.9 /
++8.6 ps), 79.76 mW, and changes 106 of 32,921 instances (0.32%; the
+sign-off's share, which counts moves from the routed database, is 0.45%)
+with no clock cell and no flip-flop added.
+
+Every gate's enable met its setup with room at every stage before
+detailed routing and after it. On the final layouts the latest register-file
+port enable is descriptor bank 1's low write, +149.2 ps at SS, as review
+row R10-2 foresaw, and the latest state-group enable is the entry group of
+entries 224 to 231, +86.7 ps, which is also the slice's worst setup path
+in the sign-off (+107.1 ps, from ``rsp_entry_q``). The top's latest
+enable is an error queue entry's gate, +129.5 ps. Each register file's
+gate is ICGx5 (SLVT) in the slice and ICGx8DC (RVT) in the top; the
+register files lead the flip-flops by 40.2 ps at FF in the slice and
+43.6 ps in the top in the project's target check (target 50 +- 10 ps).
+
+The gates lengthen the slice's tree by about 40 ps (flip-flops' mean
+234 ps at SS against A1's 194 ps), which the top's tree takes up, and the
+later slice clock raises the top's hold repair from 986 to 1,494 buffers.
+B0's slice has 1,944 of its 2,773 flip-flops behind a gate (70.1%, A1
+5.5%) and the top 7,124 of 7,738 (92.1%, A1 87.4%). The islands hold
+300 spares in the slice and 450 in the top (1.66% and 1.58% of the
+standard cells), with no standard cell farther than 13.8 and 21.2 um from
+one.
+
+The power by lever, A1's against B0's per-instance power, is listed
+below from run R32's power reports (``scripts/power_breakdown.py``), with
+R29's estimate. The measured saving of a lever is the fall of its class of
+cells; the register files' fixed power (9.2 mW a slice, 2.8 mW in the
+top) is the same in both.
+
+==================================  ============  ============  ==========================================
+Lever                               Estimate      Measured      Reason for a difference over 20%
+==================================  ============  ============  ==========================================
+register-file port gates, slice     28.15 mW      28.15 mW      --
+register-file port gates, top       5.62 mW       5.63 mW       --
+state vectors, slice (flip-flops,   1.44 mW       2.31 mW       the tree's cells behind the 64 gates switch
+tree, gates and the rest)                                       only when a gate opens (clock tree 1.24 to
+                                                                0.70 mW), which R29 left out, and gated
+                                                                flip-flops cost less than its 0.16 share
+top's quiet flip-flops              0.39 mW       0.07 mW       section 16.6: the gates take 363 of the
+(the top's own cells but                                        559 quiet flip-flops; the top's other
+the register files)                                             cells gain 0.19 mW of hold buffers and
+                                                                0.22 mW of repeaters at the later slice
+                                                                clock
+slice                               17.17 mW      16.31 mW      --
+block                               82.8 mW       79.64 mW      --
+==================================  ============  ============  ==========================================
+
+On the bench's ``fill`` run (all 256 entries of each slice) a slice takes
+12.56 mW (A1 46.12 mW) and on ``faults`` 15.58 mW (A1 46.66 mW); the top's
+own part takes 7.18 and 13.21 mW (A1 15.86 and 19.44 mW). These are not
+release figures: each comes from the level's own configuration with that
+run as the power workload (``tests/power``), and a top's own part is its
+block figure less four times the slice's workload figure, since a top
+counts each slice with its own run's figure (run R32). The saving rests on
+the register files' view, which charges an idle clock edge like an
+access; a real register file spends less on an idle edge, so the real
+saving is smaller than these figures.
