@@ -295,6 +295,17 @@ outside this budget. The register files' power comes from their
 typical-only view and from the specification's figures of 1.4 mW for each
 128x64 and 0.8 mW for each 64x64 macro.
 
+Revision B0 gates the register files' clocks and most state registers
+(specification, section 16). On the same workload (run R32) a slice
+takes 16.31 mW, the top's own logic and register files 14.41 mW and the
+block 79.64 mW, 79.76 mW in B0's ECO revision; the drops are 0.30% (VDD)
+and 0.31% (VSS) in the slice and 0.47% on each rail in the top, all
+estimates. B0's power follows the activity more closely than A1's, since
+its gates open only with the work: on the bench's ``faults`` run a slice
+takes 15.58 mW and on ``fill`` 12.56 mW (not release figures, section
+16.9 of the specification). A part that carries A0 or A1 keeps the
+figures above.
+
 The grade g1000 runs the same workload at 1.0 ns. Its block keeps the
 limit of 3%, shared as 1.2% inside a slice and 1.8% in the top, and its
 register files count 1.65 mW for each 128x64 and 0.95 mW for each 64x64
