@@ -25,7 +25,8 @@ R29 ran the power check alone on the layouts as built, so its rows give
 no timing, overflow or DRC figure. Stages ``a1``, ``eco-a1`` and
 ``g1000-a1`` are revision A1, made by the metal-only stage on the routed
 base, ECO and grade levels. The stage places nothing, so from R30 on its
-rows give no overflow.
+rows give no overflow. Stages ``b0`` and ``b0-eco`` are revision B0, a
+full-mask revision built from its own RTL, and its ECO revision.
 
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -132,6 +133,11 @@ R31    8164d30      flat       a1        +90.1      0           +9.5        --  
 R31    8164d30      flat       eco-a1    +39.8      0           +9.5        --        --     --
 R31    8164d30      flat       g1000     +29.7      0           +7.0        --        --     --
 R31    8164d30      flat       g1000-a1  +29.7      0           +6.7        --        --     --
+R32    78459ff      rob_slice  b0        +107.1     0           +12.3       0         0      7,290
+R32    78459ff      rob_top    b0        +129.5     0           +7.4        0         0      48,239
+R32    78459ff      rob_top    b0-eco    +33.2      0           +7.4        --        0      48,239
+R32    78459ff      flat       b0        +92.5      0           +8.6        --        --     --
+R32    78459ff      flat       b0-eco    +35.9      0           +8.6        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -187,3 +193,7 @@ The records are:
   levels of the grade by one metal-only stage for every variant, the
   changes of each new level, the recorded figures, A0 against A1, and
   release 1.5
+- ``r32_r33_revision_b0.rst``: revision B0 for power, its RTL changes and
+  proofs, the flow's changes for the gates, the recorded figures of its
+  three levels against A1's, the power by lever, the ECO change table, the
+  probe of ``ID``'s tie cells, and release 1.6
