@@ -197,3 +197,211 @@ The records are:
   proofs, the flow's changes for the gates, the recorded figures of its
   three levels against A1's, the power by lever, the ECO change table, the
   probe of ``ID``'s tie cells, and release 1.6
+
+Results of earlier releases
+===========================
+
+The targets and results of releases 1.0 to 1.5 are listed below, as the
+README gave them at each release, from the
+sign-off command (R11 and R12 for release 1.0, R15 for release 1.1, R19
+for the grade of release 1.2, whose base and ECO figures are those of
+release 1.1, R22 for release 1.3, base, ECO revision and grade, and R27
+for release 1.4's ECO revision and revision A1, R30 and R31 for release
+1.5's A1 levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 12 12 13 13 14 14
+
+   * - Target
+     - Requirement
+     - Release 1.0 (R11, R12)
+     - Release 1.1 (R15)
+     - g1000, release 1.2 (R19)
+     - Release 1.3 (R22)
+     - Release 1.4 (R27, ``514adeb``)
+     - Release 1.5 (R30, R31, ``8164d30``)
+   * - die
+     - goal 48,239 um2
+     - 465.264 x 118.8 um, 55,273 um2
+     - 465.264 x 103.68 um, 48,239 um2
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - spine
+     - derived
+     - 51.3 um
+     - 36.18 um, busiest cut 46.4% of M2, M4 and M6
+     - 36.18 um, busiest cut 50.8%
+     - 36.18 um, busiest cut 44.7% at 297.5 um; grade 50.7% at 349.5 um
+     - unchanged
+     - unchanged
+   * - core clock at SS, setup
+     - 850 MHz (1.176 ns); grade 1 GHz (1.0 ns)
+     - slice +81.7 ps, top +137.6 ps, flat +69.6 ps
+     - slice +81.7 ps, top +153.5 ps, flat +69.6 ps
+     - slice +62.8 ps, top +90.2 ps, flat +49.4 ps
+     - slice +99.8 ps, top +139.3 ps, flat +90.1 ps; grade +41.6, +75.5, +29.7 ps
+     - A1 slice +99.7 ps, top +131.8 ps, flat +90.1 ps; A0 and grade as 1.3
+     - ECO A1 top +30.0 ps; grade A1 slice +41.4, top +75.4 ps; flat ECO A1 +39.8, grade A1 +29.7 ps; base A1 as 1.4, top +135.0 ps
+   * - hold at FF
+     - no negative slack
+     - slice +15.1, top +8.0, flat +9.8 ps
+     - slice +15.1, top +7.8, flat +7.7 ps
+     - slice +10.1, top +9.6, flat +8.9 ps
+     - slice +11.7, top +9.0, flat +9.5 ps; grade +12.0, +13.5, +7.0 ps
+     - A1 slice +11.7, top +9.0, flat +9.5 ps
+     - ECO A1 top +9.0 ps; grade A1 slice +12.1, top +13.5 ps; flat ECO A1 +9.5, grade A1 +6.7 ps
+   * - ECO setup / hold at the top
+     - no negative slack
+     - +35.8 / +8.1 ps
+     - +21.2 / +7.8 ps
+     - not built at the grade
+     - +18.6 / +9.0 ps, flat +2.1 / +9.5 ps
+     - +30.2 / +9.0 ps, flat +39.4 / +9.5 ps
+     - A0 as 1.4; A1 +30.0 / +9.0 ps, flat +39.8 / +9.5 ps
+   * - translation pins
+     - north, then east edge
+     - north; east, same order
+     - north; east, same order
+     - north
+     - north; east, same order
+     - unchanged
+     - unchanged; ECO A1 east, as the ECO revision
+   * - translation and DMA budgets
+     - 40%, then 52% and 50%
+     - met, ECO in mode ``eco``
+     - met, ECO in mode ``eco``
+     - 40% met
+     - met, ECO in mode ``eco``
+     - met, ECO in mode ``eco``
+     - met, ECO and ECO A1 in mode ``eco``
+   * - ECO changed instances per level
+     - at most 5%, no new flop
+     - 0 and 0
+     - 0 and 1 resized of 30,163
+     - not built
+     - 0 and 1 resized of 31,001
+     - 0 and 100 of 31,001 (0.32%)
+     - as 1.4; A1 adds, resizes and moves no cell
+   * - ECO clock tree, equivalence
+     - frozen, proved
+     - unchanged, proved
+     - unchanged, proved
+     - not built
+     - unchanged, proved
+     - unchanged, proved
+     - as 1.4; ECO A1 clock tree unchanged, proved against A1's RTL
+   * - register ring clock
+     - 200 MHz
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+   * - scan shift
+     - 100 MHz, chains <= 400
+     - 81 chains, longest 376
+     - 81 chains, longest 376
+     - 81 chains, longest 376
+     - 81 chains, longest 379, spares included
+     - as 1.3; A1 uses no spare flip-flop
+     - as 1.3 at every level; A1 uses no spare flip-flop
+   * - slice outline
+     - 1.6:1 at 56%
+     - 108.0 x 67.5 um, 7,290 um2
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - channels between slices
+     - at most 10 um
+     - 6.05 um, 9.94 um east
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - SLVT cells per level
+     - at most 25%
+     - slice 0.3%, top 3.8%
+     - slice 0.3%, top 2.7%
+     - slice 1.5%, top 8.2%
+     - slice 0.7%, top 2.9%; grade 1.2%, 11.0%
+     - as 1.3; A1 adds RVT spares only
+     - as 1.3; A1 adds RVT spares only
+   * - static IR drop, top
+     - 2% a rail; grade 1.8%
+     - 1.51% VDD, 1.36% VSS (estimate)
+     - 1.34% VDD, 1.36% VSS (estimate)
+     - 1.57% VDD, 1.59% VSS (estimate)
+     - 1.34% VDD, 1.36% VSS; grade 1.58%, 1.59% (estimate)
+     - A1 1.34% VDD, 1.36% VSS (estimate)
+     - ECO A1 1.34% VDD, 1.36% VSS; grade A1 1.58%, 1.59% (estimate)
+   * - static IR drop, slice
+     - 1% a rail; grade 1.2%
+     - 0.93% (estimate)
+     - unchanged
+     - 1.15% VDD, 1.10% VSS (estimate)
+     - 0.87% VDD, 0.88% VSS; grade 0.98%, 1.00% (estimate)
+     - A1 0.87% VDD, 0.88% VSS (estimate)
+     - grade A1 0.98% VDD, 1.00% VSS (estimate)
+   * - power at TT, block
+     - none
+     - 206.7 mW (estimate)
+     - 206.7 mW (estimate)
+     - 242.2 mW (estimate)
+     - 207.1 mW; grade 243.3 mW (estimate)
+     - A1 207.2 mW (estimate)
+     - ECO A1 207.3 mW; grade A1 243.3 mW (estimate)
+   * - DRC and LVS
+     - a stock block's classes
+     - clean at both levels
+     - clean at both levels
+     - clean at both levels
+     - clean at every level
+     - clean at every level
+     - clean at every level
+   * - hand-off constraints
+     - readable, resolved
+     - sources copied
+     - written per mode and corner, timing equal to the sources
+     - written per mode and corner, timing equal to the sources
+     - as 1.2, and resolved in flat timing, timing equal to the sources
+     - as 1.3, and for A1
+     - as 1.4, and for ECO A1 and grade A1 (144 comparisons)
+   * - cells
+     - about 96,000
+     - 77,200
+     - 77,200
+     - 76,706 after synthesis
+     - as 1.2 after synthesis, with 1,540 spares in the layouts
+     - as 1.3; A1 uses 6 spares a slice and 33 in the top
+     - as 1.3; A1 uses 6 spares a slice, 33 in the base and ECO tops and 34 in the grade top
+   * - register files
+     - 30
+     - 30
+     - 30
+     - 30
+     - 30
+     - 30
+     - 30
+   * - throughput, latency, coverage, mutants
+     - as the specification
+     - met (testbench)
+     - same RTL and testbench
+     - same RTL and testbench, at 1 GHz
+     - same RTL and testbench
+     - A0 as 1.3; A1 testbench adds last and ID, coverage 100%
+     - as 1.4; the A1 testbench at every A1 level
+   * - spare cells
+     - 1% to 3% a level, within 25 um
+     - none
+     - none
+     - none
+     - slice 280 (1.58%), top 420 (1.58%), farthest cell 13.9 and 21.8 um
+     - as 1.3; A1 leaves 274 and 387 free, top two layers unchanged
+     - ECO A1 leaves 387 free in the top; grade A1 274 and 386
