@@ -2551,11 +2551,11 @@ hold B0, and no test, workload or check of the bench changes.
 Level                  Built from                                                Limits
 =====================  ========================================================  ===========================
 ``rob_slice_b0``       B0's RTL through the whole flow (``make REV=b0``), under  the base's, with power at
-                       ``build/b0``, on the base's floorplan and outline          most 18.5 mW
-``rob_top_b0``         B0's RTL with four ``rob_slice_b0``, likewise              the base's, with power at
+                       ``build/b0``, on the base's floorplan and outline         most 18.5 mW
+``rob_top_b0``         B0's RTL with four ``rob_slice_b0``, likewise             the base's, with power at
                                                                                  most 88.0 mW for the block
-``rob_top_b0_eco``     the ECO script of section 11 on the routed                 the ECO revision's, mode
-                       ``rob_top_b0``, holding ``rob_slice_b0``                   ``eco``
+``rob_top_b0_eco``     the ECO script of section 11 on the routed                the ECO revision's, mode
+                       ``rob_top_b0``, holding ``rob_slice_b0``                  ``eco``
 =====================  ========================================================  ===========================
 
 The grade g1000 is not built for B0. A0's and A1's RTL, scripts and levels
@@ -2730,8 +2730,8 @@ of each entry                   the above
 event counters           3      150         reset, a pulse of the counter, or the cycle after one, in
                                             which the counter's high half takes the carry (a new
                                             flip-flop per counter holds that)
-ring node (``ring_clk``) 3      119         handshake: reset, or request equal to the synchronized
-                                            acknowledge; pending clear: reset, a clear taken or done;
+ring node, on            3      119         handshake: reset, or request equal to the synchronized
+``ring_clk``                                acknowledge; pending clear: reset, a clear taken or done;
                                             counter copies: reset, the core not ready (which clears
                                             them), or request and acknowledge both high
 release arbiter          1      4           reset, an error completion at the port, or a credit
