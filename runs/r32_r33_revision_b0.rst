@@ -28,30 +28,31 @@ each register file's read and        ``rob_rf_128x64.sv``,                R29 se
 write clock through a gate enabled   ``rob_rf_64x64.sv``, wired by        of idle register-file clock)          enable free
 by the port's enable (30 macros,     ``rob_slice.sv`` and
 60 gates)                            ``rob_sequencer.sv``
-one gate per group of eight entries  ``rob_slice_entry_state.sv``,        R29 section 7, second lever (2,304    eqcheck (synthesized
+one gate per group of eight entries  ``rob_slice_entry_state.sv``,        R29 section 7, second lever (2,304    equivalence    
 or flows for allocated, responded,   ``rob_slice_flow_state.sv``          free-running flip-flops a slice)      unit, scan enable low)
 faulted, linked, to-error, busy and                                                                             and SBY
 in-error (64 gates a slice)
-gates on the top's quiet registers   ``rob_error_queue.sv``,              R29 section 7, smaller levers (559    eqcheck and SBY
+gates on the top's quiet registers   ``rob_error_queue.sv``,              R29 section 7, smaller levers (559    equivalence and SBY
 (16 gates, 367 flip-flops, three     ``rob_event_counters.sv``,           quiet top flip-flops)
 new)                                 ``rob_ring_node.sv``,
                                      ``rob_release_arbiter.sv``,
                                      ``rob_top.sv``
-``ID``'s revision byte from eight    ``rob_revision_tie.sv`` (new),       section 15, note on the next          eqcheck (ring node) and
+``ID``'s revision byte from eight    ``rob_revision_tie.sv`` (new),       section 15, note on the next          equivalence (ring node),
 tie cells                            ``rob_ring_node.sv``                 full-mask revision                    SBY
 ===================================  ===================================  ====================================  ==========================
 
-``make REV=b0 prove-b0`` runs both kinds of proof. eqcheck proves each of
-the six units that it can compare, synthesized from B0's RTL, equal to
-A1's RTL from two cycles of reset with the scan enable low (all six
-``EQUIVALENT``); on a copy of the flow state without its error term it
-gave ``NOT-EQUIVALENT``. It cannot compare the register-file wrappers and
-the sequencer, whose macros it takes as boxes compared at their pins,
-where B0 gates the clock pins: a trial on the sequencer ended
-inconclusive. SBY proves every changed unit, the wrappers and the
-sequencer included, equal to A1's from RTL with the scan enable free, by
-k-induction (4 slice proofs at depth 6, 10 top proofs at depth 4 to 12,
-each a pass); each runner failed on a copy with one enable term dropped.
+``make REV=b0 prove-b0`` runs both kinds of proof. The equivalence
+checker proves each of the six units that it can compare, synthesized
+from B0's RTL, equal to A1's RTL from two cycles of reset with the scan
+enable low (all six proved equal); on a copy of the flow state without
+its error term it reported the two not equal. It cannot compare the
+register-file wrappers and the sequencer, whose macros it takes as boxes
+compared at their pins, where B0 gates the clock pins: a trial on the
+sequencer ended without a verdict. SBY proves every changed unit, the
+wrappers and the sequencer included, equal to A1's from RTL with the scan
+enable free, by k-induction (4 slice proofs at depth 6, 10 top proofs at
+depth 4 to 12, each a pass); each runner failed on a copy with one enable
+term dropped.
 
 The bench ran every run on B0's RTL with ``+revision=a1`` in both
 simulators (11 runs each, ``BENCH PASS``). The sign-off command's coverage
@@ -294,4 +295,5 @@ run.
 * The grade for B0, which the plan leaves out.
 * Scan test patterns for B0; A0's and A1's do not apply.
 * The B0 probe's power and drop, which the bench's check of ``ID`` stops.
-* eqcheck on the register-file wrappers and the sequencer (SBY only).
+* The equivalence checker on the register-file wrappers and the
+  sequencer (SBY only).
