@@ -144,7 +144,7 @@ Bits         Field     Use
 [27:26]      status    1: this request's translation failed;
                        2: flushed, because an earlier request of the QP
                        failed or the QP is in error
-[28]         last      revision A0: zero. Revision A1: 1 when no later
+[28]         last      revision A0: zero. Revisions A1, B0: 1 when no later
                        request of the QP was appended to this request's
                        chain at its release in the slice (section 4.3)
 [31:29]      --        zero
@@ -200,6 +200,9 @@ slice. A clear of a QP that still holds requests is ignored and counted in
 every error completion of the QP and before it posts new work requests to
 it. A work request of that QP accepted while the clear is pending may leave
 either way.
+
+Revision B0 behaves as A1 at every port and register; what follows of A1
+holds for B0 too.
 
 In revision A1 the error completion's bit 28, ``last``, is 1 when no later
 request of the QP had been appended to the request's chain when the
@@ -294,7 +297,7 @@ returns a copy that is at most 64 ``ring_clk`` cycles old.
 Address  Name               Type  Content
 =======  =================  ====  =======================================
 0x00     ``ID``             RO    revision A0: 0x524F_4201;
-                                  revision A1: 0x524F_4202
+                                  revisions A1 and B0: 0x524F_4202
 0x01     ``STATUS``         RO    bit 0: core ready (out of reset and
                                   initialized); bit 1: a clear is pending
 0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is cleared
