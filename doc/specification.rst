@@ -2554,8 +2554,8 @@ Level                  Built from                                               
                        ``build/b0``, on the base's floorplan and outline         most 18.5 mW
 ``rob_top_b0``         B0's RTL with four ``rob_slice_b0``, likewise             the base's, with power at
                                                                                  most 88.0 mW for the block
-``rob_top_b0_eco``     the ECO script of section 11 on the routed                the ECO revision's, mode
-                       ``rob_top_b0``, holding ``rob_slice_b0``                  ``eco``
+``rob_top_b0_eco``     the ECO script of section 11 on the routed                ``rob_top_b0``'s, and the
+                       ``rob_top_b0``, holding ``rob_slice_b0``                  ECO's mode ``eco``
 =====================  ========================================================  ===========================
 
 The grade g1000 is not built for B0. A0's and A1's RTL, scripts and levels
