@@ -2806,7 +2806,8 @@ figures are given below once measured.
 
 B0's three levels were built from committed files in a clean clone of
 ``78459ff`` and recorded by run R32, each with ``SIGNOFF PASS`` under the
-B0 limits. Their sign-off figures against A1's (release 1.5, run R31) are
+B0 limits, and release 1.6's release run R33 built the same layouts
+again and passed them under the release bars. Their sign-off figures against A1's (release 1.5, run R31) are
 listed below. Setup is at SS and hold at FF on extracted parasitics. Power
 is at TT on the testbench's workload and, with the drops, rests on the
 register files' typical-only view, so it is an estimate.

@@ -138,6 +138,11 @@ R32    78459ff      rob_top    b0        +129.5     0           +7.4        0   
 R32    78459ff      rob_top    b0-eco    +33.2      0           +7.4        --        0      48,239
 R32    78459ff      flat       b0        +92.5      0           +8.6        --        --     --
 R32    78459ff      flat       b0-eco    +35.9      0           +8.6        --        --     --
+R33    cc2aaa1      rob_slice  b0        +107.1     0           +12.3       0         0      7,290
+R33    cc2aaa1      rob_top    b0        +129.5     0           +7.4        0         0      48,239
+R33    cc2aaa1      rob_top    b0-eco    +33.2      0           +7.4        --        0      48,239
+R33    cc2aaa1      flat       b0        +92.5      0           +8.6        --        --     --
+R33    cc2aaa1      flat       b0-eco    +35.9      0           +8.6        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

@@ -12,7 +12,7 @@ register files' port clocks, most of the slices' state vectors and some
 of the top's quiet registers behind clock gates. Run R32 recorded its
 three levels, ``rob_slice_b0``, ``rob_top_b0`` and ``rob_top_b0_eco``,
 from a clean clone. Run R33 is release 1.6's release run of all fourteen
-levels (section 11). Every power figure and drop below rests on the
+levels (section 10). Every power figure and drop below rests on the
 register files' typical-only view and is an estimate.
 
 1. RTL changes
@@ -288,7 +288,61 @@ run.
 .. image:: ../doc/images/rob_top_b0_routed.png
    :width: 700
 
-10. Not run
+10. Release run (R33)
+=====================
+
+The disk held 56 GB free before the run. A clean clone of ``cc2aaa1``
+ran ``make signoff SIGNOFF_ARGS=--release`` uninterrupted, then ``make
+handoff`` (script of its own, 2026-12-25, UTC):
+
+::
+
+  15:47:02 clone cc2aaa1
+  18:24:23 make signoff rc=0
+  18:26:00 make handoff rc=0
+
+The release run took 157 min 21 s and gave ``SIGNOFF PASS`` for all
+fourteen levels, each with its record check passed against
+``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS rob_slice: 29 passed
+  SIGNOFF PASS rob_top: 30 passed
+  SIGNOFF PASS rob_slice_eco: 30 passed
+  SIGNOFF PASS rob_top_eco: 31 passed
+  SIGNOFF PASS rob_slice_a1: 30 passed
+  SIGNOFF PASS rob_top_a1: 31 passed
+  SIGNOFF PASS rob_top_eco_a1: 31 passed
+  SIGNOFF PASS rob_slice_g1000: 29 passed
+  SIGNOFF PASS rob_top_g1000: 30 passed
+  SIGNOFF PASS rob_slice_g1000_a1: 30 passed
+  SIGNOFF PASS rob_top_g1000_a1: 31 passed
+  SIGNOFF PASS rob_slice_b0: 29 passed
+  SIGNOFF PASS rob_top_b0: 30 passed
+  SIGNOFF PASS rob_top_b0_eco: 31 passed
+
+Every own check passed: flat timing at eight builds (base, ECO, A1, ECO
+A1, grade, grade A1, B0 and B0's ECO revision, both modes and corners
+each), the scan shift simulation (81 of 81 chains at each of eight), the
+four-state run (6 of 6 at each of eight), the target and floorplan
+checks (39 of 39 five times and 41 of 41 four times), the ECO checks
+(13 of 13 for both ECO revisions) and their equivalence proofs, the spare
+report of every level, the next table's mutant proof, the 192 comparisons
+of the hand-off constraints with their sources (largest difference
+0.000 ps), and B0's unit proofs (six units proved equal by the equivalence
+checker, 4 and 10 SBY proofs passed). ``make handoff`` built eight
+hand-offs in 97 s: ``base``, ``eco``, ``g1000``, ``a1``, ``eco_a1``,
+``g1000_a1``, ``b0`` and ``b0_eco``.
+
+Every final DEF of the release equals by md5 the one of its recorded run:
+the eleven levels of release 1.5 those of run R31 (with the metal-only
+stage's tie-cell handling added since, A1's levels came out unchanged),
+and B0's three those of run R32. CI (``.ci/run``) passed on a clean clone
+of ``cc2aaa1`` with an empty home folder in 1,594 s, on seven cores beside
+this run.
+
+11. Not run
 ===========
 
 * Power at any corner but TT, and glitch power.
