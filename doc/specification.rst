@@ -2886,3 +2886,302 @@ counts each slice with its own run's figure (run R32). The saving rests on
 the register files' view, which charges an idle clock edge like an
 access; a real register file spends less on an idle edge, so the real
 saving is smaller than these figures.
+
+17. Derivative E192
+===================
+
+E192 is a derivative for a smaller die: revision B0's function and gates
+with 192 entries a slice in place of 256. The NIC is priced on die area,
+and the block accepts 192 to 320 entries a slice, a range that moves the
+tolerance of translation misses and not the throughput. The upper end is
+closed by the interface: the 96-bit translation request holds exactly a
+10-bit tag ``{slice, entry}`` beside the 64-bit address and the 22-bit key
+(interface datasheet, translation request), so a slice can name at most
+256 entries. E192 is built from its own RTL, on an outline derived from
+its own netlist by the base's rule (sections 8.1 and 8.2), with its own
+ECO revision.
+
+17.1 Function and levels
+------------------------
+
+E192's function is B0's (A1's function, ``last`` in error completion
+bit 28) with these differences, which software and the translation unit
+see:
+
+* Each slice has 192 entries, and the top's dispatch holds 192 entry
+  credits a slice (section 6.2), so the block holds 768 requests.
+* A tag keeps its 8-bit entry field. A response whose entry field is 192
+  to 255 names no entry: it changes no state, writes no register file, and
+  is dropped and counted in ``RSP_DROPPED`` like a response to a free
+  entry (section 5.2).
+* ``ID`` reads 0x524F_4502. Byte 1, 0x45, tells E192 from B0 (0x42); the
+  revision byte keeps B0's value, 0x02, and B0's eight tie cells, so that
+  a metal-only revision can still change it by vias and wires alone.
+
+Throughput, the 10-cycle head latency (section 7), the two-cycle chain
+walk, the pins, their edges and order, the clocks, the modes and the port
+names are the base's.
+
+=======================  =========================================================  ===============================
+Level                    Built from                                                 Limits
+=======================  =========================================================  ===============================
+``rob_slice_e192``       E192's RTL through the whole flow (``make REV=e192``),     the base's, with a cell
+                         under ``build/e192``, on an outline derived from its        ceiling of 26,000 and power at
+                         netlist (section 17.6)                                      most 17.3 mW
+``rob_top_e192``         E192's RTL with four ``rob_slice_e192``, likewise, on a    the base's, with power at
+                         die derived from the slice (section 17.7)                   most 83.2 mW for the block
+``rob_top_e192_eco``     the ECO script of section 11 on the routed                 ``rob_top_e192``'s, and the
+                         ``rob_top_e192``, holding ``rob_slice_e192``               ECO's mode ``eco``
+=======================  =========================================================  ===============================
+
+The power goals are B0's less the 1.2 mW a slice of fixed register-file
+power that the two descriptor register files of bank 1 save as 64x64 in
+the sign-off's fixed macro power (1.4 mW for a 128x64, 0.8 mW for a
+64x64). The grade g1000 is not built for E192. A0's, A1's and B0's RTL,
+scripts and levels stay as released: E192's RTL is a set of copies in
+``rtl/e192`` that stand in for B0's files of the same name, and every
+flow script gives the released levels the same result as before (the
+slice's floorplan script, the only one changed, gives the released
+floorplans byte for byte).
+
+17.2 RTL changes
+----------------
+
+E192's RTL is B0's with the three files below. The size is set by the
+package's ``ENTRIES``; every other unit takes its widths from it
+unchanged.
+
+=============================  =============================================================  ==============================
+File                           Change                                                         Reason
+=============================  =============================================================  ==============================
+``rob_pkg.sv``                 ``ENTRIES`` 192; ``BLOCK_ID`` 0x524F_4502                      section 17.1
+``rob_find_first.sv``          request and payload padded with zeros to the next power of     section 17.5
+                               two, so a width of 192 runs through the tree of 256
+``rob_slice.sv``               descriptor bank 1 on two 64x64; the entry table on one 64x64   sections 17.3 and 17.4
+                               with three lanes; the response's entry field decoded before
+                               it indexes a vector
+=============================  =============================================================  ==============================
+
+Units whose function is unchanged and whose width follows ``ENTRIES``:
+the entry state (192-bit vectors in 24 gated groups), the free list and
+the pick (192 requests into the padded find-first), and the top's
+dispatch (entry credit counters of 8 bits, reset to 192). The flow state
+(256 flows), the tail table, the next pointers' code, the release stage
+and every other top unit are B0's files.
+
+17.3 Register files at 192 entries
+----------------------------------
+
+The block keeps 30 register files: seven a slice and the top's two.
+
+====================  =====  ======  =======  ==============================================  ===========
+Store                 Macro  Count   Rows     Mapping                                         Rows used
+====================  =====  ======  =======  ==============================================  ===========
+Descriptor bank 0,    128x64 2       128      entries 0 to 127, row ``entry[6:0]``            128
+low and high
+Descriptor bank 1,    64x64  2       64       entries 128 to 191, row ``entry[5:0]``          64
+low and high
+Next pointers         64x64  1       64       row ``entry[7:2]``, 16-bit lane ``entry[1:0]``  48
+Tail table            128x64 1       128      row ``flow[7:1]``, 32-bit lane (B0's)           128
+Entry table           64x64  1       64       row ``entry[5:0]``, 16-bit lane ``entry[7:6]``  64
+Sequence numbers      128x64 2       128      the top's, unchanged                            128
+====================  =====  ======  =======  ==============================================  ===========
+
+The entry table holds each entry's flow number. It could stay on one
+128x64 at two entries a row (96 rows used) or go to one 64x64 at three
+entries a row. E192 takes the 64x64:
+
+* area: 234.1 um2 against 280.9 um2 of outline, 46.8 um2 less in every
+  slice before the 56% utilization;
+* power: 0.8 mW of fixed power in the sign-off against 1.4 mW;
+* read timing: both views give the same 218 ps from ``rclk`` to the read
+  data. The row is ``entry[5:0]`` and the lane ``entry[7:6]``, bits of the
+  pick's index that need no arithmetic, as the 128x64's row
+  ``entry[7:1]`` needs none. The lane is selected by the registered
+  ``picked_entry_q[7:6]``, a cycle ahead of the read data, so the 3:1
+  lane multiplexer replaces the 128x64's 2:1 on the same path from the
+  read data to the flow state and the release stage.
+
+The entry table's slot in the macro row stays the same (section 17.6).
+
+17.4 Tag decode
+---------------
+
+A response's entry field indexes the 192-bit vectors and selects a
+descriptor bank's row. Left as B0's, an entry field of 192 to 255 would
+index the vectors out of range (an unknown in four-state simulation) and
+write bank 1's 64-row register file at row ``entry[5:0]``, which is that
+of entry ``entry - 64`` (entry 200 onto entry 136's row): a waiting entry
+would then leave with the stray address, and the drop would not be
+counted. E192 therefore reads ``allocated`` and ``responded`` for the
+response through copies padded with zeros to the entry field's 256
+values. An entry field of 192 or more reads as not allocated, so the
+response is not waiting: it is not accepted, writes no register file,
+sets no bit and pulses ``rsp_dropped``, which the top counts in
+``RSP_DROPPED``. The decode adds no stage: the padded read is the same
+multiplexer as B0's, with 64 constant inputs.
+
+Allocations, appends, links, walks and picks name only entries the free
+list gave, which lie below 192, so no other path needs the decode.
+
+17.5 State vectors, find-first and pick
+---------------------------------------
+
+The entry vectors (``allocated``, ``responded``, ``faulted``, ``linked``,
+``to_error``, ``head`` and the pick's one-hot select) are 192 bits. The
+gated ones form 24 groups of eight (``entry[7:3]`` of 0 to 23), with B0's
+enables; ``head`` and the pick's select stay on the free-running clock
+for B0's reasons (section 16.4). The flow vectors stay 256 bits in 32
+groups.
+
+B0's find-first halves its width at each level of a binary tree and
+reaches its root only from a power of two: at 192 inputs its last levels
+would never join entries 128 to 191, ``found`` would stay low, the free
+list would offer entry 0 again after the first allocation and the pick
+would never release. E192's find-first pads its request and payload with
+zeros to 256 inputs, which keeps B0's tree, its depth of eight levels and
+the chain walk's timing; the padded inputs are constants that synthesis
+removes. The pick's round-robin masks keep their 16 by 16 form
+(``entry[7:4]`` and ``entry[3:0]``), of which rows 12 to 15 hold no entry.
+The free list offers the lowest entry that is neither allocated nor on
+offer, so it reaches entries 128 to 191 only when 0 to 127 are taken.
+
+17.6 Slice outline
+------------------
+
+The slice outline is derived from E192's first synthesized netlist by
+section 8.1's rule, 1.6 wide to 1 high at 56% utilization, counting the
+register files and every flip-flop at the area of its scan version. The
+floorplan script sums the register files' outlines from the netlist.
+
+==================  ==========================================  ============
+Item                Derivation                                  Value
+==================  ==========================================  ============
+register files      3 x 8.36 x 33.6 + 4 x 8.36 x 28.0           1,779.0 um2
+cells with scan     12,708 cells, 2,317 flip-flops as scan      1,822.4 um2
+                    flip-flops
+outline area        (1,822.4 + 1,779.0) / 0.56                  6,431 um2
+width               sqrt(6,431 x 1.6) = 101.4, on a 0.432 um    101.520 um
+                    step (8 sites, 9 M5 tracks)
+height              6,431 / 101.52 = 63.35, on two 0.27 um      63.180 um
+                    rows
+aspect ratio        101.52 / 63.18                              1.61
+utilization         3,601.4 / 6,414.0                           56.1%
+core height         63.18 less two empty rows under the pins    62.10 um
+macro row width     7 x 8.36 + 3 x 7.992                        82.50 um
+row margins         (101.52 - 82.50) / 2, on the 0.432 um step  9.504 um
+                                                                west, 9.516
+                                                                um east
+cell band           62.10 - 33.6 over the 128x64s, 62.10 -      28.50 and
+                    28.0 over the 64x64s                        34.10 um
+==================  ==========================================  ============
+
+The macro row keeps B0's slots (section 8.1) and now holds two heights:
+descriptor bank 0 (slots 1 and 2) and the tail table (slot 3) are 33.6 um
+tall, the next pointers (slot 4), the entry table (slot 5) and descriptor
+bank 1 (slots 6 and 7) 28.0 um. Each pin channel's half-density blockage
+reaches the top of the taller macro of its pair: 33.6 um in channels A
+and B, 28.0 um in channel C. The 369 slice pins keep their order and
+their five M5 tracks of 0.240 um; they span 88.3 um, centred on the
+101.52 um north edge with 6.6 um to spare at each end.
+
+The plan estimated about 13,000 cells a slice, a slice near 6,500 um2
+(102.4 x 63.7 um) and register files of 1,826 um2 with the entry table on
+a 128x64. The first synthesis gave 12,708 cells (B0: 15,246) and, with
+the entry table on a 64x64, 1,779.0 um2 of register files, so the slice
+is 6,414 um2 (B0: 7,290 um2, 12.0% less).
+
+17.7 Top
+--------
+
+The die follows from the slice by section 8.2's rule, with the spine kept
+at 36.18 um: the plan's design review found that a die of 44,000 um2 would
+need a spine of 35.64 um, below the lowest height that met every item of
+section 8.3 in the base, so a lower spine is taken only if E192's first
+top placement and global route show it.
+
+==================  ==========================================  ============
+Item                Derivation                                  Value
+==================  ==========================================  ============
+west margin         3 x 1.728                                   5.184 um
+slice pitch         101.52 + 5.0 of channel, up to the 1.728    107.136 um
+                    um step (62 x 1.728)
+slice x positions   5.184 + n x 107.136                         5.184,
+                                                                112.320,
+                                                                219.456,
+                                                                326.592 um
+end of slice row    326.592 + 101.52                            428.112 um
+die width           428.112 + 10.0, on the 0.432 um step, at    438.048 um
+                    most 10 um of east channel
+east channel        438.048 - 428.112                           9.936 um
+spine height        kept (section 8.3)                          36.18 um
+die height          63.18 + 36.18, a multiple of 2.16 um        99.360 um
+die area            438.048 x 99.36                             43,524 um2
+==================  ==========================================  ============
+
+The die is 9.8% smaller than B0's 48,239 um2. Pins keep their edges,
+order and pitches (section 8.2). The west edge's 232 interface pins span
+33.3 um below the north-west corner and end 0.4 um above the slice row;
+the east edge holds the 196 DMA and error pins from 51.1 um down to
+13.6 um, and its upper 45.8 um stay free for the ECO revision's 228
+translation pins, which fit from 96.9 um down to 53.3 um.
+
+B0's top needed 1,494 hold buffers against A1's 986 (section 16.9). The
+plan counts about 1,500 hold buffers in the spine's area for E192 until a
+measure for B0's added ones is shown to work; section 17.8 names their
+endpoints, their cause and E192's measure.
+
+17.8 Top hold repair
+--------------------
+
+(This section is completed from the reading of ``rob_top_b0``'s hold
+report before E192's top is built.)
+
+17.9 Power and area budget
+--------------------------
+
+The budget below starts from B0's measured figures (run R32, section
+16.9) at TT on the testbench's workload. Every figure rests on the
+register files' typical-only view and is an estimate.
+
+==============================  ===========  ==========  ==========  ====================================================
+Item                            Slice        Top's own   Block       Source
+==============================  ===========  ==========  ==========  ====================================================
+B0 as measured                  16.31 mW     14.40 mW    79.64 mW    run R32
+fixed register-file power       -1.80        --          -7.2        descriptor bank 1 and the entry table on 64x64:
+                                                                     3 x 0.6 mW in the sign-off's fixed macro power
+fewer flip-flops and their      -0.4         --          -1.6        456 of 2,773 flip-flops (16%) and their share of
+tree                                                                 the slice's 2.5 mW of flip-flop and tree power
+E192, estimate                  14.1 mW      14.4 mW     70.8 mW
+goal                            17.3 mW      --          83.2 mW     the E192 limits
+==============================  ===========  ==========  ==========  ====================================================
+
+The workload fills 24 of each slice's entries, so bank 1 and entries 128
+to 191 stay idle on it as in B0; the ``fill`` run (all 192 entries) and
+the ``faults`` run are read beside it. Area: register files 1,779.0 um2 a
+slice (B0: 1,919.5), slice 6,414 um2 (B0: 7,290), die 43,524 um2 (B0:
+48,239), of which the spine is 438.048 x 36.18 = 15,849 um2.
+
+17.10 Verification
+------------------
+
+* Testbench: an E192 configuration of every run (``+revision=e192``):
+  192 entries a slice, ``ID`` 0x524F_4502, 192 entry credits a slice, a
+  ``fill`` run that takes every entry of a slice and so reaches entries
+  128 to 191, and a directed run ``tag_range`` that sends responses tagged
+  192 to 255 while entries 128 to 191 wait, checking that no state changes
+  (the waiting entries later leave with their own addresses) and that
+  ``RSP_DROPPED`` counts each. The A0, A1 and B0 runs keep their results.
+  Both simulators run every test on E192's RTL, the coverage of lines and
+  branches is at least B0's (100%), and the mutant checks run on E192 at
+  both levels.
+* Proofs: where a unit's function is unchanged and only its width
+  differs (the find-first, the free list, the pick and the entry state),
+  E192's unit is proved equal to B0's at the shared entries 0 to 191,
+  with B0's inputs for entries 192 to 255 held idle. The top's dispatch,
+  whose credit counters change width, is covered by the bench.
+* Layout: both levels and the ECO revision through the whole flow and
+  sign-off under the E192 limits, with the project's own checks (flat
+  timing with four ``rob_slice_e192``, the scan shift simulation, the
+  four-state run after reset, targets, floorplan, spare islands and the
+  hand-off constraints).
