@@ -18,11 +18,11 @@ GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
 # folders, rules and scripts. Without REV the base, revision A0, is built.
 REV             ?=
 REV_SUFFIX      := $(if $(REV),_$(REV))
-ifneq ($(filter-out b0,$(REV)),)
-$(error REV=$(REV): the only revision built from its own RTL is b0)
+ifneq ($(filter-out b0 e192,$(REV)),)
+$(error REV=$(REV): the revisions built from their own RTL are b0 and e192)
 endif
 ifneq ($(and $(REV),$(GRADE)),)
-$(error REV=$(REV) GRADE=$(GRADE): the grade is not built for revision B0)
+$(error REV=$(REV) GRADE=$(GRADE): the grade is not built for revision B0 or derivative E192)
 endif
 BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
 
@@ -35,6 +35,15 @@ export SPARE_CUT_WINDOWS   := 0
 export SLICE_OUTLINE       := 108.000 67.500
 SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/b0_eco
+endif
+# Derivative E192 ('make REV=e192 TARGET', rtl/e192 over B0's files, under
+# build/e192): B0's spare islands, and a slice outline derived from its own
+# netlist by the base's rule (specification, derivative E192)
+ifeq ($(REV),e192)
+export SPARE_COMPLEX_PAIRS := 1
+export SPARE_CUT_WINDOWS   := 0
+SPARE_ARGS      := --complex-pairs
+ECO_HANDOFF     := build/handoff/e192_eco
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc

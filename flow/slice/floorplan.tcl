@@ -18,10 +18,17 @@ set dbu   [$block getDefUnits]
 # (6 x 280.9 + 234.1 = 1,919.5 um2), at 1.6 wide to 1 high. The netlist of
 # 15,151 cells and 2,773 flip-flops has 2,151.1 um2 of cells with scan, so
 # 4,070.6 um2 / 0.56 = 7,269 um2 gives a die of 108.000 x 67.500 um
-# (55.8%).
+# (55.8%). The register files' area is the sum of their outlines in the
+# netlist, so a derivative with other macros is sized by the same rule.
 set utilization  0.56
 set aspect_ratio 1.6
-set macro_area   1919.5
+set macro_area   0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
 set cell_area    [expr {[scan_inserted_area $block] + $macro_area}]
 set core_area    [expr {$cell_area / $utilization}]
 
@@ -58,13 +65,14 @@ insert_tiecells $tie_hi_pin
 # --------------------------------------------------------------------------
 
 # One row on the south edge, west to east: descriptor bank 0, tail table,
-# next pointers, head or entry table, descriptor bank 1. The pins are on
+# next pointers, head or entry table, descriptor bank 1. A macro is found
+# by its role, whichever of the two register files holds it. The pins are on
 # the west edge of an unmirrored macro, so every other one is mirrored (MY)
 # and each pair faces one shared pin channel. Backs abut.
 proc find_macro {block master pattern} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] == $master && [string match $pattern [$inst getName]]} {
+    if {[string match $master [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -82,13 +90,13 @@ proc find_macro {block master pattern} {
 }
 
 set descriptors [concat \
-  [find_macro $block fakeregfile_128x64 *desc*] \
-  [find_macro $block fakeregfile_128x64 *bank*]]
-set tail_table  [find_macro $block fakeregfile_128x64 *tail*]
+  [find_macro $block fakeregfile_* *desc*] \
+  [find_macro $block fakeregfile_* *bank*]]
+set tail_table  [find_macro $block fakeregfile_* *tail*]
 set head_table  [concat \
-  [find_macro $block fakeregfile_128x64 *head*] \
-  [find_macro $block fakeregfile_128x64 *entry_table*]]
-set next_table  [find_macro $block fakeregfile_64x64  *next*]
+  [find_macro $block fakeregfile_* *head*] \
+  [find_macro $block fakeregfile_* *entry_table*]]
+set next_table  [find_macro $block fakeregfile_* *next*]
 if {[llength $descriptors] != 4 || [llength $tail_table] != 1 || [llength $next_table] != 1} {
   error "floorplan: expected 4 descriptor, 1 tail and 1 next-pointer macro"
 }
@@ -132,7 +140,8 @@ foreach {inst orient} $macro_row {
   if {$index % 2 == 0 && $index < 6} {
     set partner [lindex $macro_row [expr {2 * $index + 2}]]
     if {$inst != "" && $partner != ""} {
-      lappend channels [list $x [expr {$x + $channel_width}]]
+      set pair_height [expr {max([[$inst getMaster] getHeight], [[$partner getMaster] getHeight]) / double($dbu)}]
+      lappend channels [list $x [expr {$x + $channel_width}] $pair_height]
     }
     set x [expr {$x + $channel_width}]
   }
@@ -141,15 +150,17 @@ foreach {inst orient} $macro_row {
 
 # Keep half of each pin channel free for hold buffers. The blockage stops
 # short of the row ends, where the end caps stand, and leaves a band of
-# eight rows at mid height for a spare island.
+# eight rows at mid height for a spare island. It reaches the top of the
+# taller macro of the pair (33.6 um for a 128x64, 28.0 um for a 64x64).
 set macro_height 33.6
 set island_band  [list [expr {0.27 * floor($macro_height / 2.0 / 0.27) - 1.08}] \
                        [expr {0.27 * floor($macro_height / 2.0 / 0.27) + 1.08}]]
 foreach channel $channels {
   set left  [expr {[lindex $channel 0] + 1.25}]
   set right [expr {[lindex $channel 1] - 1.25}]
+  set top   [lindex $channel 2]
   create_blockage -region [list $left 0 $right [lindex $island_band 0]] -max_density 50
-  create_blockage -region [list $left [lindex $island_band 1] $right $macro_height] -max_density 50
+  create_blockage -region [list $left [lindex $island_band 1] $right $top] -max_density 50
 }
 
 # --------------------------------------------------------------------------
