@@ -28,6 +28,15 @@ SYNTH_SLICE_ENV := RTL_FILES="$(SLICE_RTL)"
 SYNTH_TOP_ENV   := RTL_FILES="$(TOP_RTL)"
 endif
 
+# Derivative E192: each file's copy from rtl/e192, else B0's
+revision_e192  = $(foreach file,$(call revision_b0,$(1)),$(or $(wildcard rtl/e192/$(notdir $(file))),$(file)))
+ifeq ($(REV),e192)
+SLICE_RTL      := $(call revision_e192,$(SLICE_RTL))
+TOP_RTL        := $(call revision_e192,$(TOP_RTL)) rtl/b0/rob_revision_tie.sv
+SYNTH_SLICE_ENV := RTL_FILES="$(SLICE_RTL)"
+SYNTH_TOP_ENV   := RTL_FILES="$(TOP_RTL)"
+endif
+
 .PHONY: synth-slice synth-top eqcheck-slice equiv-slice
 
 # --------------------------------------------------------------------------
