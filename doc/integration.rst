@@ -548,3 +548,117 @@ The insertion delays and port timing of sections 3 and 5 are measured on
 the top's own registers and do not rest on either view. The figures of
 the grade g1000 (R19) rest on these views in the same way, and its power
 counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).
+
+13. Known points
+================
+
+Nothing is pending in sign-off at release 1.6. The points below are known
+and recorded, and each stands as stated.
+
+13.1 Revision B0
+----------------
+
+* B0's power saving rests on the register files' typical-only view, which
+  charges an idle clock edge like an access, and on a workload that fills
+  24 of 256 entries with no faults. A real register file spends less on
+  an idle edge, so the real saving is smaller (specification, section
+  16.9).
+* B0's top gates 363 of the 559 quiet flip-flops that run R29 found. The
+  rest lie on the grant, on the top's worst setup path or at the slices'
+  pins a spine away (specification, section 16.6). This lever measured
+  0.07 mW against the 0.39 mW that run R29 estimated, since the later
+  slice clock adds hold buffers and repeaters at the top.
+* B0's gates lengthen the slice's clock tree by about 40 ps, and the top's
+  hold repair rises from 986 to 1,494 buffers.
+* Three of the slice's 30 mutants survive B0's bench, which is locked.
+  Each is covered by a proof instead (run record R32, section 1).
+* The equivalence checker does not compare B0's register-file wrappers and
+  sequencer, whose macros' clock pins B0 gates. SBY proves them from RTL.
+* B0's probe is judged without power and drop, since the bench reads
+  ``ID`` and stops on another value.
+* Scan test patterns for B0 are not generated. Those of A0 and A1 do not
+  apply to it, nor A0's to A1 (section 11).
+
+13.2 Revision A1 and the spare cells
+------------------------------------
+
+* ``last`` confirms software's count of a QP's completions and does not
+  replace it. A request waiting in the block's input for a credit, or not
+  yet handed to the block, is not seen (review row R8-3, section 10).
+* The exact rule for ``last`` at the slice pins is checked only in ``make
+  sim``, by a watch bound to the slices, because the sign-off command
+  refuses a bench that reaches inside the design. The bench, mutant and
+  gate-level runs of the sign-off check ``last`` at the ports, with a
+  bound of six cycles after the head's response.
+* The metal-only stage finds a change by random values, and compares
+  exactly only endpoints with 22 inputs or fewer. 1,039 wider endpoints of
+  the top rest on the random values and on the equivalence proof of the
+  result (review rows R7-3 and R8-2, met in part).
+* The ``ID`` change took 27 spare gates for two constant bits in the base
+  and ECO tops and 22 in the grade's. The DMA record path, which now also
+  feeds the error queue, loses about 60 ps at the stage in the base and
+  ECO tops and 33 ps in the grade's, and keeps +83.8 ps or more (review
+  row R9-1, run R30).
+* In each A1 slice the net that drove ``rel_addr[0]`` keeps its wires from
+  its driver as a dead end, which the router's wiring check counts as 14
+  faults (grade: 16) and the sign-off command's routing check passes.
+* The stage's hold delay from island buffers was tried on a scratch copy
+  only. No A1 level needed one.
+* Review row R7-1 stands open: the islands' RVT gates are too slow for a
+  change near many registers of the grade's slice (A1's change there met
+  1.0 ns, run R30).
+* Review rows R7-5 and R7-6 are met in B0's islands only (no windows at
+  the spine's busiest cuts, two AOI21 and two OAI21 in each). A0's and
+  A1's islands stay as released.
+* The stage's final timing report of an A1 top counts the four slices'
+  clock pins with the register files' (8 pins, 118 to 151 ps ahead, where
+  A0's report gives 4 pins and 58.8 ps). The figure is a report line only
+  and enters no check.
+* The spine's busiest cut moved to 297.5 um in the base (44.7% of the
+  tracks), 5.4 um east of island i12. The islands keep clear of release
+  1.2's busiest cuts (356.5 and 316.5 um).
+
+13.3 Grade g1000
+----------------
+
+* The ECO revision is not built at the grade. Its 52% translation budget
+  into a clock gate's enable leaves about 63 ps too little at 1 GHz
+  (architecture plan, section 12).
+* The grade's first trial layout was built before its plan was written
+  and reviewed (run R18, review rows R6-1 to R6-8). The plan's budgets are
+  read from release 1.1's reports.
+* At the grade the top uses 11.0% SLVT cells (release 1.2: 8.2%), above
+  the 5% that its plan allowed and within the 25% limit, and 2,512 hold
+  buffers, since its last hold repair keeps 15 ps for flat timing. Its
+  busiest spine cut takes 50.7% of the tracks, above the 46% that the
+  outline was derived for, and routes clean (run R22). The grade's flat
+  setup margin is +29.7 ps (release 1.2: +49.4 ps).
+* The architecture plan's section 12 quotes the top's SLVT share of
+  release 1.0 and about 700 ps between register files at 1 GHz, where the
+  specification gives 2.7% and 670 ps (review row R6-8).
+
+13.4 Timing, constraints and sign-off
+-------------------------------------
+
+* The register files' setup and hold checks are timed at their view's
+  50 ps without the 10% derate that their delays get. Every register-file
+  input keeps more than the 5 ps that the derate would take, at both
+  releases and at the grade (review row R6-4).
+* The block-level hand-off constraints differ from their sources by up to
+  10.0 ps in flat timing, because the reference register of the port
+  delays differs there (run R17). For flat timing the hand-off carries
+  files written from a flat session, which name the register resolved
+  there and time equal to the sources (section 11). Some name a register
+  inside ``u_slice1``, so they hold only for the delivered slice netlist.
+* The locked limits give the translation and DMA ports 40% in mode
+  ``func``, and the first matching entry binds, so the ECO's 52% and 50%
+  are held in a third mode ``eco`` that times the functional constraints
+  again (run R12, review row R4-2).
+* The slice's ECO configuration is frozen against the base netlist rather
+  than its layout, because the sign-off command refuses a start equal to
+  the final layout. The project's ECO check compares the slice's pins,
+  placement and outline with the base (run R12).
+* The sign-off DRC samples windows of each die, so a DRC pass rests on
+  that sample (run R08).
+* The base top's hold slack is small (+7.8 ps at FF, on a scan link, run
+  R15).

@@ -203,6 +203,52 @@ The records are:
   three levels against A1's, the power by lever, the ECO change table, the
   probe of ``ID``'s tie cells, and release 1.6
 
+Releases
+========
+
+Releases are named by commit. Each is listed below with its release run,
+which built every level from a clean clone of that commit under the
+release bars.
+
+=======  ===========  =====  =====================================================================
+Release  Commit       Run    Content
+=======  ===========  =====  =====================================================================
+1.0      ``f8cbe21``  R13    base and ECO revision, from A0's frozen RTL (``c1c2e64``)
+1.1      ``8d3993a``  R16    the spine lowered to a die of 48,239 um2, now the locked outline goal
+1.2      ``9429a01``  R20    adds the speed grade ``g1000``
+1.3      ``f65af89``  R24    revision A0, with spare cells in every level
+1.4      ``8cd76de``  R28    revision A1 on the base levels only
+1.5      ``8164d30``  R31    A1 on the ECO revision and the grade, eleven levels
+1.6      ``cc2aaa1``  R33    adds revision B0, fourteen levels
+=======  ===========  =====  =====================================================================
+
+Release 1.5's run R31, one uninterrupted release run from a clean clone
+(144 minutes), gave ``SIGNOFF PASS`` for all eleven levels of A0 and A1,
+every own check passed on each, and ``make handoff`` built the six
+hand-offs (base, ECO, g1000, A1, ECO A1 and g1000 A1). It carries
+revision A1 (specification, sections 14 and 15) to the ECO revision and
+the grade, made by metal masks alone on their routed levels by one
+metal-only stage for every variant. The figures of the five A1 levels
+were recorded by run R30, and the six A0 levels keep the figures that runs
+R22 and R27 recorded.
+
+Release 1.6's run R33 (157 minutes) gave ``SIGNOFF PASS`` for all
+fourteen levels and built the eight hand-offs (base, ECO, g1000, A1, ECO
+A1, g1000 A1, B0 and B0's ECO revision). Revision B0 is a full-mask
+revision for power with A1's function (specification, section 16). Each
+register file's ports are clocked through gates that open only on the
+port's enable, and most of the slices' state vectors and some of the
+top's quiet registers sit behind gates, which brings the block from
+207.2 mW to 79.6 mW at TT on the testbench's workload (estimates on the
+register files' typical-only view). B0's three levels were recorded by
+run R32 from a clean clone of ``78459ff``. The eleven levels of release
+1.5 keep their recorded figures, and their final layouts came out of R33
+byte for byte as in release 1.5. A0's RTL is frozen at ``c1c2e64``. A1's
+RTL is A0's with the changed copies in ``rtl/a1``, and B0's is A1's with
+the changed copies in ``rtl/b0``. CI on a clean clone of ``cc2aaa1`` with
+an empty home folder passed in 1,594 s, on seven cores beside R33, and
+release 1.5's in 896 s without revision B0's checks.
+
 Results of earlier releases
 ===========================
 
