@@ -71,6 +71,12 @@ include tools/checks.mk
 -include tools/a1.mk
 include tools/units.mk
 
+# Derivative E192's top: hold repair may use the kit's delay cells, which
+# the platform's do-not-use list bars (specification, section 17.8)
+ifeq ($(REV),e192)
+TOP_LATE_ENV    += HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
+endif
+
 # --------------------------------------------------------------------------
 # Synthesis, protocol models and simulation
 # --------------------------------------------------------------------------
@@ -153,6 +159,7 @@ signoff: synth slice-final top-final
 	$(MAKE) check-eco-a1
 	$(MAKE) GRADE=g1000 signoff-grade
 	$(MAKE) REV=b0 signoff-b0
+	$(MAKE) REV=e192 signoff-e192
 
 # A speed grade's two levels, its own checks and its A1 levels, run with
 # GRADE set. The grade has no ECO revision.
@@ -198,6 +205,35 @@ prove-b0: equiv-b0-units
 
 handoff-b0:
 	$(MAKE) REV=b0 handoff-base handoff-eco
+
+# Derivative E192's two levels, its own checks (the floorplan against its
+# own macros and die), its ECO revision and the proofs of its units at the
+# shared entries, run with REV=e192. The ECO revision's top holds the E192
+# slice as signed off on its own.
+.PHONY: signoff-e192 prove-e192 handoff-e192 ci-e192
+
+signoff-e192: synth slice-final top-final
+	@test "$(REV)" = e192 || { echo "signoff-e192: REV is not e192"; exit 1; }
+	signoff run signoff/rob_slice_e192.toml $(SIGNOFF_ARGS)
+	signoff run signoff/rob_top_e192.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) --derivative e192
+	$(MAKE) check-handoff-sdc-base
+	$(MAKE) eco
+	signoff run signoff/rob_top_e192_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco FLAT_TOP_DIR=$(BUILD_DIR)/rob_top_eco FLAT_SDC=constraints/rob_top_eco
+	$(MAKE) check-scan check-xprop CHECK_DIR=$(BUILD_DIR)/checks_eco SCAN_TOP_NETLIST=$(BUILD_DIR)/rob_top_eco/final.v
+	$(MAKE) check-spares CHECK_DIR=$(BUILD_DIR)/checks_eco SPARE_TOP_DEF=$(BUILD_DIR)/rob_top_eco/final.def
+	$(MAKE) check-eco equiv-eco
+	$(MAKE) check-handoff-sdc-eco
+	$(MAKE) prove-e192
+
+# E192's width-changed slice units against B0's at entries 0 to 191
+prove-e192:
+	scripts/prove_e192_units.sh $(BUILD_DIR)/proofs_e192
+
+handoff-e192:
+	$(MAKE) REV=e192 handoff-base handoff-eco
 
 # Power of revisions A1 and B0 on the bench's fill and faults runs, each
 # level's own configuration with that run as the workload, beside the
@@ -361,7 +397,7 @@ build/g1000/rob_top_a1/reports/routed.png: build/g1000/rob_top_a1/final.def buil
 
 .PHONY: handoff-grade
 
-handoff: handoff-grade handoff-a1 handoff-eco-a1 handoff-b0
+handoff: handoff-grade handoff-a1 handoff-eco-a1 handoff-b0 handoff-e192
 
 handoff-grade:
 	$(MAKE) GRADE=g1000 handoff-base handoff-a1

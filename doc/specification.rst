@@ -2845,7 +2845,11 @@ register files lead the flip-flops by 40.2 ps at FF in the slice and
 
 The gates lengthen the slice's tree by about 40 ps (flip-flops' mean
 234 ps at SS against A1's 194 ps), which the top's tree takes up, and the
-later slice clock raises the top's hold repair from 986 to 1,494 buffers.
+top's hold repair rises from 986 to 1,494 buffers. A reading of the hold
+buffers' endpoints (section 17.8) later found the added ones on the
+work-request inputs, not at the slices: the top's whole tree became later
+and the write skid buffer's input paths shorter, so the earlier
+attribution of the rise to the later slice clock was wrong.
 B0's slice has 1,944 of its 2,773 flip-flops behind a gate (70.1%, A1
 5.5%) and the top 7,124 of 7,738 (92.1%, A1 87.4%). The islands hold
 300 spares in the slice and 450 in the top (1.66% and 1.58% of the
@@ -2869,9 +2873,9 @@ tree, gates and the rest)                                       only when a gate
                                                                 flip-flops cost less than its 0.16 share
 top's quiet flip-flops              0.39 mW       0.07 mW       section 16.6: the gates take 363 of the
 (the top's own cells but                                        559 quiet flip-flops; the top's other
-the register files)                                             cells gain 0.19 mW of hold buffers and
-                                                                0.22 mW of repeaters at the later slice
-                                                                clock
+the register files)                                             cells gain 0.19 mW of hold buffers (on
+                                                                the work-request inputs, section 17.8)
+                                                                and 0.22 mW of repeaters
 slice                               17.17 mW      16.31 mW      --
 block                               82.8 mW       79.64 mW      --
 ==================================  ============  ============  ==========================================
@@ -3069,8 +3073,8 @@ aspect ratio        101.52 / 63.18                              1.61
 utilization         3,601.4 / 6,414.0                           56.1%
 core height         63.18 less two empty rows under the pins    62.10 um
 macro row width     7 x 8.36 + 3 x 7.992                        82.50 um
-row margins         (101.52 - 82.50) / 2, on the 0.432 um step  9.504 um
-                                                                west, 9.516
+row margins         (101.52 - 82.496) / 2, on the 0.432 um      9.504 um
+                    step                                        west, 9.520
                                                                 um east
 cell band           62.10 - 33.6 over the 128x64s, 62.10 -      28.50 and
                     28.0 over the 64x64s                        34.10 um
@@ -3134,8 +3138,78 @@ endpoints, their cause and E192's measure.
 17.8 Top hold repair
 --------------------
 
-(This section is completed from the reading of ``rob_top_b0``'s hold
-report before E192's top is built.)
+``rob_top_b0``'s hold buffers were read on the final layouts of the base
+top and of ``rob_top_b0`` (run R32's layouts), before E192's top was
+relied on; a first E192 top (trial T1 of run R34), built with B0's flow,
+had been routed before this reading. A hold buffer is an instance that
+hold repair inserted (named ``hold*``). Each chain of them was followed
+forward to its sinks and back to its start in the netlist, and each
+chain's head was timed for hold at FF on extracted wires; the totals
+agree with the flow's own table of the worst path through each chain
+(``6_final_paths.rpt``: port to flip-flop 633 in the base, 1,174 in B0).
+A1's top holds the base's 986 hold buffers under the same names.
+
+===============================================  ========  =====  ======
+Endpoint of the chain                            Base, A1  B0     Change
+===============================================  ========  =====  ======
+write skid buffer, main register only (after     5         372    +367
+its input multiplexer), from ``wr_data``
+write skid buffer, port net (spare register,     284       514    +230
+and main through the multiplexer)
+response distribution's input register           339       352    +13
+(``xlt_rsp_data``)
+ring node's input register (``ring_clk``)        42        49     +7
+slice input pins                                 0         3      +3
+scan inputs of top flip-flops                    186       171    -15
+sequencer's flip-flops                           101       0      -101
+other                                            29        33     +4
+total                                            986       1,494  +508
+===============================================  ========  =====  ======
+
+The added buffers sit on the work-request inputs, not at the slices. The
+top's tree balances each slice by its view's insertion delay as planned:
+between the clock tree and the base, the top's flip-flops less the slice
+clock pins grew by 25.6 ps at SS against the view's 24.7 ps, and the
+slices' own hold paths gained slack. The cause lies in three steps:
+
+1. The top's whole tree became later: its flip-flops' mean at FF rose from
+   263.5 to 306.4 ps on the final layouts.
+2. An input's hold check grows with the tree's depth. The minimum input
+   delay is taken from a reference register's clock taken early, and the
+   capturing register's clock is taken late, with no common path to
+   credit, so the requirement rises by about a tenth of the added
+   latency (about 4 ps at FF), and before hold repair the missed hold sum
+   rose from 4,803 ps on 195 endpoints to 8,567 ps on 367, the worst at
+   the skid's spare register.
+3. The skid's input paths became shorter: each ``wr_data`` bit lost one
+   repeater stage in the tree stage's setup repair, so the main register's
+   path through the skid's multiplexer, which had met hold in the base
+   without a pad, missed by about 9 ps and was padded a second time after
+   the multiplexer (+367), and the spare register's miss grew by about 9
+   ps (+230).
+
+Measure for E192's top: hold repair may use the kit's hold cells
+HB1xp67 to HB4xp67 (RVT), 34 to 41 ps each for the largest at FF against
+13 to 19 ps for a BUFx2, which the platform's do-not-use pattern
+(``*xp*``) bars. The flow frees them for hold repair alone, at the top's
+tree stage and its two repairs at global and detailed routing
+(``HOLD_DELAY_CELLS``, set only for E192), and bars them again for every
+other step. The released levels do not set it and are built as before.
+The second measure read from the report, one kept delay cell on each
+work-request input ahead of the skid's split, was not tried.
+
+================================  ============  ============  ==========
+Figure (flow's final report)      T1, B0 flow   T2, delay     B0 (R32)
+                                                cells
+================================  ============  ============  ==========
+hold buffers                      2,073         1,395         1,494
+of them HB1xp67 to HB4xp67        --            1,159         --
+setup at SS                       +47.7 ps      +134.1 ps     +121.8 ps
+hold at FF                        +8.8 ps       +9.7 ps       +8.6 ps
+================================  ============  ============  ==========
+
+E192's top keeps the measure. The spine's area therefore counts about
+1,400 hold buffers, not the plan's 1,500 (section 17.9).
 
 17.9 Power and area budget
 --------------------------
@@ -3178,8 +3252,14 @@ slice (B0: 1,919.5), slice 6,414 um2 (B0: 7,290), die 43,524 um2 (B0:
 * Proofs: where a unit's function is unchanged and only its width
   differs (the find-first, the free list, the pick and the entry state),
   E192's unit is proved equal to B0's at the shared entries 0 to 191,
-  with B0's inputs for entries 192 to 255 held idle. The top's dispatch,
-  whose credit counters change width, is covered by the bench.
+  with B0's inputs for entries 192 to 255 held as the slice holds them:
+  the find-first's request and payload bits 192 to 255 zero; the free
+  list's entries 192 to 255 held allocated (held free, B0 would offer
+  entry 192 where E192 offers none); the pick's eligible and error bits
+  192 to 255 zero; and the entry state's entry inputs below 192 whenever
+  their valid is high, with its retire select's bits 192 to 255 zero.
+  The top's dispatch, whose credit counters change width, is covered by
+  the bench.
 * Layout: both levels and the ECO revision through the whole flow and
   sign-off under the E192 limits, with the project's own checks (flat
   timing with four ``rob_slice_e192``, the scan shift simulation, the

@@ -27,6 +27,16 @@ TOP_MACROS = {"fakeregfile_128x64": 2, "rob_slice": 4}
 SLICE_CHAINS = {"clk": list(range(12))}
 TOP_CHAINS = {"clk": list(range(48, 68)), "ring_clk": [68]}
 TOP_OUTLINE_UM = (465.264, 103.680)
+
+# Derivative E192 (specification, sections 17.3 and 17.7): descriptor bank
+# 1, the next pointers and the entry table on 64x64, and the die derived
+# from its own slice
+DERIVATIVES = {
+    "e192": {
+        "SLICE_MACROS": {"fakeregfile_128x64": 3, "fakeregfile_64x64": 4},
+        "TOP_OUTLINE_UM": (438.048, 99.360),
+    },
+}
 TOP_AREA_MAX_UM2 = 50000.0
 TOP_SEQUENCE_X_UM = [20.736, 37.088]
 TOP_ECO_SPAN_UM = 2.508 + 45.776
@@ -510,7 +520,11 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--levels", default="slice,top")
+    parser.add_argument("--derivative", choices=sorted(DERIVATIVES), default=None,
+                        help="check a derivative's own macro counts and die outline")
     arguments = parser.parse_args()
+    if arguments.derivative:
+        globals().update(DERIVATIVES[arguments.derivative])
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))

@@ -245,10 +245,44 @@ proc set_branch_dont_touch {insts value} {
 }
 
 # Hold repair and the count of cells it adds
+# Hold repair with delay cells: HOLD_DELAY_CELLS names library cells that
+# the platform's do-not-use list bars (the kit's hold buffers HB*xp67 fall
+# under its *xp* pattern) and that hold repair may use. Setup repair and
+# every other step keep the list. Without the variable nothing changes.
+proc hold_delay_cells {} {
+  if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS) eq ""} {
+    return {}
+  }
+  set cells {}
+  foreach name $::env(HOLD_DELAY_CELLS) {
+    set found [get_lib_cells -quiet */$name]
+    if {[llength $found] == 0} {
+      error "hold repair: no library cell $name"
+    }
+    lappend cells {*}$found
+  }
+  return $cells
+}
+
+proc repair_hold_with_delay_cells {args} {
+  set cells [hold_delay_cells]
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
+  }
+  set status [catch {repair_timing {*}$args} result]
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+  if {$status} {
+    error $result
+  }
+  return $result
+}
+
 proc repair_hold_counted {margin} {
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $margin
+  repair_hold_with_delay_cells -hold -hold_margin $margin
   set added [expr {[llength [$block getInsts]] - $cells_before}]
   puts "cts: hold repair added $added cells"
   return $added

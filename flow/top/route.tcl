@@ -39,7 +39,7 @@ write_slice_clock_report $reports 5_global_route
 # meets it narrowly took 3,500 buffers here.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -hold_missed_only
+repair_hold_with_delay_cells -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 
@@ -213,7 +213,7 @@ set final_hold_margin 5
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
   set final_hold_margin 15
 }
-repair_timing -hold -hold_margin $final_hold_margin -hold_missed_only
+repair_hold_with_delay_cells -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
