@@ -96,6 +96,12 @@ $(SLICE_DIR)/final.odb: $(SLICE_DIR)/5_route.odb flow/slice/finish.tcl
 $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb
 	@test -f $@ || { echo "layout: $@ is missing"; exit 1; }
 
+# Named paths of the slice at SS on a stage's database ('make
+# build/e192/rob_slice/reports/3_place_paths.rpt', or 5_route or final),
+# estimated before the tree and extracted after it
+$(SLICE_DIR)/reports/%_paths.rpt: $(SLICE_DIR)/%.odb flow/slice/path_report.tcl
+	$(call run_session,rob_slice,$(SLICE_DIR),$(abspath flow/slice/path_report.tcl),paths_$*,$<,,$(SLICE_SDC),REPORT=$(abspath $@) THREADS=2 $(if $(filter 3_place,$*),,CLOCK_TREE_BUILT=1))
+
 # The register files have no layout in the platform, so they are drawn as
 # their outlines, and sign-off takes their pins from the LEF
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
