@@ -251,38 +251,113 @@ power-runs:
 	  grep -h '^PASS  power\|^figures:' $(SIGNOFF_OUT)/power_$$run.log | sed "s/^/$$run: /"; \
 	done
 
-# What continuous integration runs on every landing
-ci: synth
-	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_slice
-	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top
-	signoff run signoff/rob_slice_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice_a1
-	signoff run signoff/rob_top_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top_a1
-	signoff run signoff/rob_top_eco_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top_eco_a1
-	$(MAKE) slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# CI runs its checks as parallel jobs of one make. Every job runs on at
+# most CI_CORES cores: each sign-off run takes them by -j, in a folder of its
+# own, and synthesis, layout and the equivalence checks run at that many
+# threads. At most CI_JOBS jobs run together, so CI holds CI_JOBS x CI_CORES
+# cores, 15 by default.
+CI_JOBS             ?= 5
+CI_CORES            ?= 3
+CI_THREADS          := THREADS=$(CI_CORES) SYNTH_THREADS=$(CI_CORES) UNIT_THREADS=$(CI_CORES)
+CI_FUNCTION_CHECKS  := lock,design,bench,coverage,mutants
+CI_SOURCE_CHECKS    := lock,design,bench
+CI_LEVEL_SUFFIX     := $(GRADE_SUFFIX)$(REV_SUFFIX)
+
+# Revisions built from their own RTL. For each, CI runs the function checks
+# of both its levels, and ci-REV-flow with REV set (synthesis, the flow
+# through placement with the checks that follow it, and its own proofs).
+CI_REVISIONS        ?= b0 e192
+
+# Lock, design, bench, coverage and mutants of the base and of each
+# revision, the tops first since they take longest; lock, design and bench
+# of the grade and of every A1 level
+CI_FUNCTION_RUNS    := $(foreach level,rob_top rob_slice,$(addprefix ci-function-$(level),$(addprefix _,$(CI_REVISIONS)) _))
+CI_FUNCTION_RUNS    := $(patsubst %_,%,$(CI_FUNCTION_RUNS))
+CI_SOURCE_RUNS      := $(addprefix ci-sources-,rob_slice_g1000 rob_top_g1000 rob_slice_a1 rob_top_a1 rob_top_eco_a1 \
+                         rob_slice_g1000_a1 rob_top_g1000_a1)
+
+.PHONY: ci-jobs ci-layout ci-early-synth ci-grade-early $(addprefix ci-revision-,$(CI_REVISIONS))
+
+# What continuous integration runs on every landing. Make starts the jobs in
+# this order, so the long ones and those that wait on synthesis come first.
+ci:
+	$(MAKE) synth
+	$(MAKE) GRADE=g1000 synth
+	$(foreach rev,$(CI_REVISIONS),$(MAKE) REV=$(rev) synth && ) true
+	$(MAKE) -j$(CI_JOBS) $(CI_THREADS) ci-jobs
+
+ci-jobs: $(filter ci-function-rob_top%,$(CI_FUNCTION_RUNS)) $(addprefix ci-revision-,$(CI_REVISIONS)) ci-layout \
+         $(filter ci-function-rob_slice%,$(CI_FUNCTION_RUNS)) ci-grade-early $(CI_SOURCE_RUNS)
+
+$(addprefix ci-revision-,$(CI_REVISIONS)): ci-revision-%:
+	$(MAKE) REV=$* ci-$*-flow
+
+ci-grade-early:
+	$(MAKE) GRADE=g1000 ci-early-synth
+
+# Lock, design, bench, coverage and mutants of one configuration
+ci-function-%:
+	signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_$*
+
+# Lock, design and bench of one configuration
+ci-sources-%:
+	signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_SOURCE_CHECKS) --out $(SIGNOFF_OUT)/ci_$*
+
+# One job, in this order: both levels through global placement, the
+# slice's views taken from its placement; the placed slice proved equal to
+# its RTL; early sign-off of the placed slice and of the top's netlist,
+# which reads those views; the floorplan and scan check of both levels
+ci-layout:
+	$(MAKE) SLICE_VIEW_DB=$(BUILD_DIR)/rob_slice/3_place.odb slice-layout slice-views top-layout $(SLICE_PLACED_NETLIST)
 	$(MAKE) equiv-slice SLICE_EQ_NETLIST=$(SLICE_PLACED_NETLIST)
-	signoff run signoff/rob_slice.toml --early build/rob_slice/3_place.def
-	signoff run signoff/rob_top.toml --early build/rob_top/synth/rob_top.v
-	python3 scripts/check_floorplan.py
-	$(MAKE) GRADE=g1000 ci-grade
-	$(MAKE) REV=b0 ci-b0
+	signoff run signoff/rob_slice$(CI_LEVEL_SUFFIX).toml -j $(CI_CORES) --early $(BUILD_DIR)/rob_slice/3_place.def
+	signoff run signoff/rob_top$(CI_LEVEL_SUFFIX).toml -j $(CI_CORES) --early $(BUILD_DIR)/rob_top/synth/rob_top.v
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR) $(if $(filter e192,$(REV)),--derivative e192)
 
-# Revision B0's sources, bench, coverage and mutants on its synthesized
-# netlists, and the proofs of its changed units
-ci-b0: synth
-	@test "$(REV)" = b0 || { echo "ci-b0: REV is not b0"; exit 1; }
-	signoff run signoff/rob_slice_b0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_slice_b0
-	signoff run signoff/rob_top_b0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_rob_top_b0
-	$(MAKE) prove-b0
+# Early sign-off of both synthesized netlists, for a level that CI does not
+# place
+ci-early-synth: ci-early-synth-slice ci-early-synth-top
 
-# The grade's sources and constraints, on its synthesized netlists, and
-# the sources and benches of its A1 levels
-ci-grade: synth
-	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice$(GRADE_SUFFIX)
-	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top$(GRADE_SUFFIX)
-	signoff run signoff/rob_slice$(GRADE_SUFFIX)_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_slice$(GRADE_SUFFIX)_a1
-	signoff run signoff/rob_top$(GRADE_SUFFIX)_a1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rob_top$(GRADE_SUFFIX)_a1
-	signoff run signoff/rob_slice$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_slice/synth/rob_slice.v
-	signoff run signoff/rob_top$(GRADE_SUFFIX).toml --early $(BUILD_DIR)/rob_top/synth/rob_top.v
+ci-early-synth-%: synth
+	signoff run signoff/rob_$*$(CI_LEVEL_SUFFIX).toml -j $(CI_CORES) --early $(BUILD_DIR)/rob_$*/synth/rob_$*.v
+
+# Revision B0: the function checks of both levels, and with REV=b0 its
+# flow through placement with the checks that follow it and the proofs of
+# its changed units
+.PHONY: ci-b0-flow ci-prove-b0 ci-prove-b0-slice ci-prove-b0-top
+
+ci-b0: ci-function-rob_top_b0 ci-function-rob_slice_b0 ci-b0-flow
+
+ci-b0-flow: ci-layout ci-prove-b0
+	@test "$(REV)" = b0 || { echo "ci-b0-flow: REV is not b0"; exit 1; }
+
+# prove-b0's three parts side by side
+ci-prove-b0: equiv-b0-units ci-prove-b0-slice ci-prove-b0-top
+
+ci-prove-b0-slice:
+	scripts/prove_b0_slice.sh $(BUILD_DIR)/proofs
+
+ci-prove-b0-top:
+	scripts/prove_b0_top.sh $(BUILD_DIR)/proofs
+
+# Derivative E192: the function checks of both levels, and with REV=e192
+# its flow through placement with the checks that follow it and the proofs
+# of its units against B0's
+.PHONY: ci-e192-flow
+
+ci-e192: ci-function-rob_top_e192 ci-function-rob_slice_e192 ci-e192-flow
+
+ci-e192-flow: ci-layout prove-e192
+	@test "$(REV)" = e192 || { echo "ci-e192-flow: REV is not e192"; exit 1; }
+
+# The grade's sources and benches and those of its A1 levels, and early
+# sign-off of its synthesized netlists, run with GRADE set
+ci-grade: $(addprefix ci-sources-rob_,slice$(GRADE_SUFFIX) top$(GRADE_SUFFIX) slice$(GRADE_SUFFIX)_a1 top$(GRADE_SUFFIX)_a1) ci-early-synth
+	@test -n "$(GRADE)" || { echo "ci-grade: GRADE is not set"; exit 1; }
 
 # --------------------------------------------------------------------------
 # Layout pictures for the documents, reduced to a small palette
