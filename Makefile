@@ -44,6 +44,7 @@ export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
 SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/e192_eco
+TARGETS_ARGS    := --derivative e192
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc
@@ -235,10 +236,11 @@ prove-e192:
 handoff-e192:
 	$(MAKE) REV=e192 handoff-base handoff-eco
 
-# Power of revisions A1 and B0 on the bench's fill and faults runs, each
-# level's own configuration with that run as the workload, beside the
-# sign-off workload; not release figures. POWER_LEVELS picks the levels.
-POWER_LEVELS ?= rob_slice_a1 rob_top_a1 rob_slice_b0 rob_top_b0
+# Power of revisions A1 and B0 and derivative E192 on the bench's fill and
+# faults runs, each level's own configuration with that run as the
+# workload, beside the sign-off workload; not release figures.
+# POWER_LEVELS picks the levels.
+POWER_LEVELS ?= rob_slice_a1 rob_top_a1 rob_slice_b0 rob_top_b0 rob_slice_e192 rob_top_e192
 POWER_RUNS   := $(foreach level,$(POWER_LEVELS),$(level)_fill $(level)_faults)
 
 .PHONY: power-runs
@@ -377,7 +379,9 @@ DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png do
                 doc/images/rob_top_eco_a1_routed.png doc/images/rob_slice_g1000_a1_routed.png \
                 doc/images/rob_top_g1000_a1_routed.png \
                 doc/images/rob_slice_b0_routed.png doc/images/rob_top_b0_routed.png \
-                doc/images/rob_top_b0_eco_routed.png
+                doc/images/rob_top_b0_eco_routed.png \
+                doc/images/rob_slice_e192_routed.png doc/images/rob_top_e192_routed.png \
+                doc/images/rob_top_e192_eco_routed.png
 
 doc-pictures: $(DOC_PICTURES)
 
@@ -447,6 +451,30 @@ doc/images/rob_top_b0_routed.png: b0-pictures
 doc/images/rob_top_b0_eco_routed.png: b0-pictures
 	@mkdir -p $(@D)
 	convert build/b0/rob_top_eco/reports/routed.png $(call mark_islands_of,build/b0/rob_top_eco/reports/routed.png) \
+	  -resize 900x -colors 64 $@
+
+# Derivative E192's pictures, drawn by the rules of its own build (REV=e192)
+E192_PICTURE_SOURCES := build/e192/rob_slice/reports/routed.png build/e192/rob_top/reports/routed.png \
+                        build/e192/rob_top_eco/reports/routed.png
+
+.PHONY: e192-pictures
+
+e192-pictures:
+	$(MAKE) REV=e192 $(E192_PICTURE_SOURCES)
+
+doc/images/rob_slice_e192_routed.png: e192-pictures
+	@mkdir -p $(@D)
+	convert build/e192/rob_slice/reports/routed.png $(call mark_islands_of,build/e192/rob_slice/reports/routed.png) \
+	  -resize 600x -colors 64 $@
+
+doc/images/rob_top_e192_routed.png: e192-pictures
+	@mkdir -p $(@D)
+	convert build/e192/rob_top/reports/routed.png $(call mark_islands_of,build/e192/rob_top/reports/routed.png) \
+	  -resize 900x -colors 64 $@
+
+doc/images/rob_top_e192_eco_routed.png: e192-pictures
+	@mkdir -p $(@D)
+	convert build/e192/rob_top_eco/reports/routed.png $(call mark_islands_of,build/e192/rob_top_eco/reports/routed.png) \
 	  -resize 900x -colors 64 $@
 
 # Pictures of revision A1 with the used spares

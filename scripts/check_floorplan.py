@@ -394,8 +394,9 @@ def clock_source(design, masters, instance, pin_to_net, drivers):
 
 
 def through_buffers(design, pin_to_net, drivers, net, target=None):
-    """Port or instance that drives a net through buffers and inverter
-    pairs; None where an odd number of inverters lies between."""
+    """Port or instance that drives a net through buffers (the kit's hold
+    cells HB*xp67 among them) and inverter pairs; None where an odd number
+    of inverters lies between."""
     inversions = 0
     found = None
     for _ in range(64):
@@ -409,7 +410,7 @@ def through_buffers(design, pin_to_net, drivers, net, target=None):
         if driver is None:
             break
         master = design["components"][driver]["master"]
-        if driver == target or not master.startswith(("BUF", "INV")):
+        if driver == target or not master.startswith(("BUF", "INV", "HB")):
             found = driver
             break
         if master.startswith("INV"):

@@ -411,7 +411,11 @@ def main():
                         help="with --eco, read this base DEF for a level")
     parser.add_argument("--eco-def", dest="eco_defs", action="append", default=[], metavar="LEVEL=PATH",
                         help="with --eco, read this ECO DEF for a level")
+    parser.add_argument("--derivative", choices=sorted(floorplan.DERIVATIVES), default=None,
+                        help="check a derivative's own macro counts and die outline")
     arguments = parser.parse_args()
+    if arguments.derivative:
+        vars(floorplan).update(floorplan.DERIVATIVES[arguments.derivative])
 
     if arguments.eco:
         return main_eco(arguments)
