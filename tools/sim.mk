@@ -97,3 +97,25 @@ $(SIM_B0_DIR)/verilator/Vrob_tb: $(BENCH_RTL_B0) $(BENCH_FILES_B0)
 
 sim-verilator-b0: $(SIM_B0_DIR)/verilator/Vrob_tb
 	$(call verilator_runs,$<,$(BENCH_RUNS_A1),+revision=a1,b0 )
+
+# --------------------------------------------------------------------------
+# Derivative E192 on E192's RTL
+# --------------------------------------------------------------------------
+
+# E192's files are B0's with the changed copies from rtl/e192; it is run
+# with A1's runs, the run of entry fields that name no entry, and its own
+# revision argument
+BENCH_RTL_E192  := $(foreach file,$(BENCH_RTL_B0),$(or $(wildcard rtl/e192/$(notdir $(file))),$(file)))
+BENCH_RUNS_E192 := $(BENCH_RUNS_A1) tag_range
+SIM_E192_DIR    ?= build/sim_e192
+
+.PHONY: sim-rtl-e192 sim-verilator-e192
+
+sim-rtl-e192: $(BENCH_RTL_E192) $(BENCH_FILES_B0)
+	$(call poppy_runs,$(SIM_E192_DIR)/poppy,$(BENCH_RTL_E192) $(BENCH_FILES_B0),$(BENCH_RUNS_E192),+revision=e192,e192 )
+
+$(SIM_E192_DIR)/verilator/Vrob_tb: $(BENCH_RTL_E192) $(BENCH_FILES_B0)
+	$(call verilator_build,$(SIM_E192_DIR),$(BENCH_RTL_E192) $(BENCH_FILES_B0))
+
+sim-verilator-e192: $(SIM_E192_DIR)/verilator/Vrob_tb
+	$(call verilator_runs,$<,$(BENCH_RUNS_E192),+revision=e192,e192 )
