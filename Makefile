@@ -87,7 +87,7 @@ synth: synth-slice synth-top
 model:
 	protocol/run_models.sh
 
-sim: sim-rtl sim-verilator sim-rtl-a1 sim-verilator-a1
+sim: sim-rtl sim-verilator sim-rtl-a1 sim-verilator-a1 sim-rtl-b0 sim-verilator-b0 sim-rtl-e192 sim-verilator-e192
 
 # The next table's mask bit 41 is never read back, so its mutant is proved
 # equivalent instead of caught by a test

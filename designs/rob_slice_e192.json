@@ -62,7 +62,7 @@
       "+test=ring_reset +revision=e192",
       "+test=age +revision=e192",
       "+test=race +revision=e192",
-      "+test=fill +revision=e192",
+      "+test=tag_range,fill +revision=e192",
       "+test=random +seed=1 +revision=e192",
       "+test=random +seed=2 +revision=e192",
       "+test=last_clear +revision=e192"

@@ -35,8 +35,13 @@ change, which gave rows R9-1 to R9-6. The section on revision B0
 B0's RTL was relied on, on release 1.5's routed slice with a gate put in
 front of each register file's clock pin in a copy held in memory, on the
 kit's Liberty tables and in a co-simulation of A1's and B0's slice state
-units, which gave rows R10-1 to R10-4. The last column names the test or
-run that covers each finding.
+units, which gave rows R10-1 to R10-4. The plan of derivative E192 was
+reviewed once against concrete cases before its RTL, which gave rows DE-1
+to DE-6, and the specification's section on E192 (section 17) was worked
+through with concrete cases on E192's RTL, with bench runs on it and on a
+copy without the tag decode, which gave rows R11-1 to R11-4. The first
+E192 top had been built before that review. The last column names the
+test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -704,3 +709,103 @@ run that covers each finding.
      - The power check is also read on the bench's ``fill`` and
        ``faults`` runs at both revisions, as a figure of its own.
      - the run record of revision B0
+   * - DE-1
+     - The released find-first halves its width at each level of its tree
+       and reaches its root only from a power of two. At 192 inputs its
+       last levels never join entries 128 to 191, ``found`` stays low, the
+       free list offers entry 0 again after the first allocation and the
+       pick never releases.
+     - serious
+     - E192's find-first pads its request and payload with zeros to 256
+       inputs, keeping B0's tree and depth; the released file is unchanged
+       (specification, section 17.5).
+     - testbench E192 runs of every test, ``fill`` taking all 192 entries
+       of each slice; proofs of the find-first, the free list and the pick
+       against B0's at entries 0 to 191 (``make prove-e192``); the slice's
+       path report, chain walk loop +128.8 ps at SS against B0's +131.4
+       ps (run R34)
+   * - DE-2
+     - A response tagged entry 200 indexes the 192-bit vectors out of
+       range and writes bank 1's 64-row register file at row 8, entry
+       136's. A waiting entry 136 then leaves with the stray address, and
+       the drop is not counted (an unknown in four-state simulation).
+     - serious
+     - The response's entry field is decoded before it indexes a vector or
+       a register file: entries 192 to 255 read as not allocated, change
+       no state, write no register file and are counted as dropped
+       (specification, section 17.4).
+     - testbench run ``tag_range`` (E192); the four-state run after reset
+       of ``rob_top_e192``
+   * - DE-3
+     - The chip floorplan that moves the translation unit is still open,
+       and the plan gave E192 no ECO revision, so no E192 level had
+       translation pins on the east edge at 52% with DMA at 50%.
+     - serious
+     - ``rob_top_e192_eco`` by the same ECO script on the routed
+       ``rob_top_e192``, in mode ``eco``; the 99.36 um east edge holds the
+       228 translation and 196 DMA and error pins (section 17.7).
+     - sign-off of ``rob_top_e192_eco`` with the ECO checks and its
+       equivalence (run R34)
+   * - DE-4
+     - The plan's estimate of 17,000 cells a slice came from the
+       requirements' 20,000, which the measured slice had replaced, and
+       gave a slice larger than B0's.
+     - minor
+     - Estimate from B0's measured slice, about 13,000 cells; slice cell
+       ceiling 26,000.
+     - first synthesis of E192: 12,708 cells (section 17.6)
+   * - DE-5
+     - A die of 44,000 um2 would need a spine of 35.64 um, below the 36.18
+       um that the base found to be its lowest that meets every item.
+     - minor
+     - Spine kept at 36.18 um, a lower one only if E192's first top
+       placement and global route show it.
+     - first top placement and global route of E192: global-route
+       overflow and the busiest spine cut above B0's, so the spine stays
+       at 36.18 um (run R34)
+   * - DE-6
+     - The plan's remedy for B0's top hold buffers, balancing each slice by
+       its insertion delay, was already in the released tree, which still
+       needed 1,494 buffers.
+     - minor
+     - ``rob_top_b0``'s hold buffers were traced to their endpoints: the
+       added ones sit on the work-request inputs into the write skid
+       buffer, not at the slices. E192's top lets hold repair use the
+       kit's hold cells (specification, section 17.8).
+     - E192's top: 1,395 hold buffers against 2,073 with B0's flow, B0's
+       1,494 and A1's 986 (run R34)
+   * - R11-1
+     - The directed test of DE-2 was not among the E192 runs that the
+       sign-off's bench, coverage and mutant checks read, so no sign-off
+       run sent a response tagged 192 to 255. On a copy without the tag
+       decode the run passes in the two-state simulator, where the
+       out-of-range index reads 0, and fails only in the four-state one.
+     - minor
+     - ``+test=tag_range +revision=e192`` is one of the E192 runs of both
+       levels' design configurations, so the sign-off's bench runs it in
+       both simulators.
+     - sign-off bench of ``rob_slice_e192`` and ``rob_top_e192``
+   * - R11-2
+     - Section 17.10 held B0's inputs for entries 192 to 255 "idle" in
+       the proofs. Held free, with entries 0 to 191 allocated, B0's free
+       list offers entry 192 where E192's offers none, so the free list's
+       proof as worded fails.
+     - minor
+     - Section 17.10 states each unit's held values: the free list's
+       entries 192 to 255 held allocated, the find-first's and the pick's
+       bits 192 to 255 zero, the entry state's entry inputs below 192.
+     - ``make prove-e192``
+   * - R11-3
+     - Section 17.6 gave the east row margin as 9.516 um from the rounded
+       82.50 um row; the row is 82.496 um, so the margin is 9.520 um.
+     - minor
+     - Section 17.6 corrected.
+     - the floorplan check of ``rob_slice_e192`` (macro positions)
+   * - R11-4
+     - Section 17.7 named section 17.8 for the endpoints and cause of B0's
+       added hold buffers, which was still empty, and the first E192 top
+       had been built and routed without that reading.
+     - minor
+     - Section 17.8 gives the reading and the measure; the first top is
+       trial T1 of run R34.
+     - run R34

@@ -27,6 +27,7 @@ package rob_ref_pkg;
   localparam bit [7:0]  ADDR_FAULTS        = 8'h05;
   localparam bit [31:0] ID_VALUE           = 32'h524F_4201;
   localparam bit [31:0] ID_VALUE_A1        = 32'h524F_4202;
+  localparam bit [31:0] ID_VALUE_E192      = 32'h524F_4502;
 
   localparam int CNT_RSP_DROPPED   = 0;
   localparam int CNT_CLEAR_IGNORED = 1;
@@ -44,11 +45,19 @@ package rob_ref_pkg;
   // Revision A1 adds the last bit of error completions and a new ID
   bit revision_a1 = 1'b0;
 
+  // Derivative E192 has A1's function with 192 entries a slice and an ID
+  // of its own. Arrays keep room for the 256 entries that a tag can name.
+  bit          revision_e192 = 1'b0;
+  int unsigned entries       = ENTRIES;
+
   function automatic string signed_text(longint value);
     return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
   endfunction
 
   function automatic bit [31:0] id_value();
+    if (revision_e192) begin
+      return ID_VALUE_E192;
+    end
     return revision_a1 ? ID_VALUE_A1 : ID_VALUE;
   endfunction
 
@@ -384,6 +393,9 @@ package rob_ref_pkg;
       if (data[9:8] != request.qp[1:0]) begin
         report_error($sformatf("translation request of %s: slice %0d, expected %0d", request.name(), data[9:8], request.qp[1:0]));
       end
+      if (data[7:0] >= entries) begin
+        report_error($sformatf("translation request of %s: entry %0d, but a slice has %0d entries", request.name(), data[7:0], entries));
+      end
       if (data[73:10] != request.va) begin
         report_error($sformatf("translation request of %s: va %h, expected %h", request.name(), data[73:10], request.va));
       end
@@ -411,8 +423,12 @@ package rob_ref_pkg;
     // Translation response accepted
     // ----------------------------------------------------------------------
 
+    // An entry field at or above the slice's entry count names no entry
     function bit waiting(bit [9:0] tag);
       rob_request owner;
+      if (tag[7:0] >= entries) begin
+        return 1'b0;
+      end
       owner = tag_owner[tag];
       if (owner == null) begin
         return 1'b0;
@@ -422,6 +438,9 @@ package rob_ref_pkg;
 
     // A response to this tag is dropped whatever the block does meanwhile
     function bit surely_dropped(bit [9:0] tag);
+      if (tag[7:0] >= entries) begin
+        return 1'b1;
+      end
       if (issue_slice[tag[9:8]] != 0) begin
         return 1'b0;
       end

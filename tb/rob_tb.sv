@@ -15,6 +15,7 @@ module rob_tb;
   real         period_ns   = 1.176;
   real         ring_period = 5.0;
   string       test_name   = "workload";
+  string       test_list [$];
   string       revision    = "a0";
   int unsigned seed        = 1;
   int unsigned age_count   = 34000;
@@ -183,6 +184,8 @@ module rob_tb;
   int unsigned age_pairs          = 0;
   bit          err_trace_on       = 1'b0;
   bit [63:0]   err_trace [$];
+  bit [9:0]    block_flows [SLICES][$];
+  rob_request  block_entry [SLICES][ENTRIES];
 
   // Ring state
   longint          ring_cycle        = 0;
@@ -240,6 +243,15 @@ module rob_tb;
   // ========================================================================
   // Helpers
   // ========================================================================
+
+  function automatic bit run_has(string name);
+    foreach (test_list[i]) begin
+      if (test_list[i] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic int plan_key(bit [9:0] qp, bit [15:0] seq);
     return {6'd0, qp, seq};
@@ -1133,7 +1145,7 @@ module rob_tb;
       $display("last window: %0d later requests waited for a credit (longest %0d cycles): %0d with last 0, %0d with last 1",
                model.window_waited[0] + model.window_waited[1], model.window_longest, model.window_waited[0], model.window_waited[1]);
     end
-    if ((test_name == "random" || test_name == "last_clear") && (model.last_set == 0 || model.last_clear == 0)) begin
+    if ((run_has("random") || run_has("last_clear")) && (model.last_set == 0 || model.last_clear == 0)) begin
       report_error($sformatf("run %s gave %0d error completions with last 1 and %0d with last 0", test_name, model.last_set, model.last_clear));
     end
   endtask
@@ -1542,6 +1554,123 @@ module rob_tb;
     start_traffic(GEN_SWEEP, 3000);
     wait_input_idle();
     fault_pct = 0;
+
+    // E192's runs only, so that the runs of A0, A1 and B0 stay as
+    // released: error state held in every group of flows, after the fault
+    // has left a later request still leaves as an error completion until
+    // the clear
+    if (revision_e192) begin
+      drain();
+      for (int group = 0; group < FLOWS_PER_SLICE / 8; group++) begin
+        qp = {5'(group), 3'(group % 8), 2'(group % 4)};
+        fault_drained(qp);
+        post_released(qp);
+        ring_clear(qp, 1'b1);
+        post_released(qp);
+      end
+      busy_error_groups();
+    end
+  endtask
+
+  // One flow of each group of eight in every slice: its faulted head leaves
+  // while the next request is still unanswered and linked, so the walk does
+  // not mark the flow empty. A request appended to the flow while it is
+  // still busy must leave as an error completion, and the flow is cleared.
+  // No other flow of the group is active, so only the error mark itself
+  // can open the group's gate in the cycle of the faulted pick.
+  task automatic busy_error_groups();
+    bit [9:0]    flows [$];
+    bit [15:0]   first [$];
+    rob_request  heads [$];
+    rob_request  seconds [$];
+    rob_request  appended [$];
+    rob_request  request;
+    longint      errors_before;
+    longint      dma_before;
+
+    drain();
+    for (int group = 0; group < FLOWS_PER_SLICE / 8; group++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        flows.push_back({5'(group), 3'((group + s + 3) % 8), 2'(s)});
+      end
+    end
+    foreach (flows[i]) begin
+      if (model.in_error[flows[i]]) begin
+        ring_clear(flows[i], 1'b1);
+      end
+    end
+    errors_before = err_count;
+    dma_before    = dma_count;
+
+    // Two requests of each flow, answers held
+    foreach (flows[i]) begin
+      hold_qp[flows[i]] = 1'b1;
+      first.push_back(model.next_seq[flows[i]]);
+      post(flows[i], 2);
+    end
+    foreach (flows[i]) begin
+      wait_issued(flows[i], first[i], request);
+      heads.push_back(request);
+      wait_issued(flows[i], first[i] + 16'd1, request);
+      seconds.push_back(request);
+    end
+
+    // Faulted heads leave, the second requests stay linked behind them
+    foreach (heads[i]) begin
+      respond_now(heads[i], 1'b1);
+    end
+    foreach (heads[i]) begin
+      wait_released(heads[i]);
+    end
+
+    // One more request of each busy flow
+    foreach (flows[i]) begin
+      post(flows[i], 1);
+    end
+    foreach (flows[i]) begin
+      wait_issued(flows[i], first[i] + 16'd2, request);
+      appended.push_back(request);
+    end
+    foreach (seconds[i]) begin
+      if (is_gone(seconds[i])) begin
+        report_error($sformatf("busy flow in error: QP %0d seq %0d left before its answer", flows[i], first[i] + 16'd1));
+      end
+    end
+
+    // The appended requests answered first, then the linked ones
+    foreach (appended[i]) begin
+      respond_now(appended[i]);
+    end
+    wait_cycles(20);
+    foreach (seconds[i]) begin
+      respond_now(seconds[i]);
+    end
+    foreach (flows[i]) begin
+      hold_qp[flows[i]] = 1'b0;
+    end
+    foreach (flows[i]) begin
+      wait_released(seconds[i]);
+      wait_released(appended[i]);
+    end
+    $display("busy flows in error: %0d flows, %0d error completions, %0d DMA read requests",
+             flows.size(), err_count - errors_before, dma_count - dma_before);
+    if (err_count - errors_before != 3 * flows.size() || dma_count != dma_before) begin
+      report_error($sformatf("busy flows in error: %0d error completions and %0d DMA read requests from %0d flows, expected %0d and 0",
+                             err_count - errors_before, dma_count - dma_before, flows.size(), 3 * flows.size()));
+    end
+
+    // Each flow cleared, then released normally
+    foreach (flows[i]) begin
+      ring_clear(flows[i], 1'b1);
+    end
+    dma_before = dma_count;
+    foreach (flows[i]) begin
+      post(flows[i], 1);
+    end
+    drain();
+    if (dma_count - dma_before != flows.size()) begin
+      report_error($sformatf("cleared flows: %0d DMA read requests from %0d flows", dma_count - dma_before, flows.size()));
+    end
   endtask
 
   // ========================================================================
@@ -1727,6 +1856,27 @@ module rob_tb;
     end
     wait_cycles(500);
     gen_on = 1'b0;
+
+    // E192's runs only, so that the runs of A0, A1 and B0 stay as
+    // released: every entry of every slice in use at a core reset, then
+    // every entry free again after it
+    if (revision_e192) begin
+      fault_pct = 0;
+      drain();
+      fill_block("before a reset", 1'b0);
+      fork
+        core_reset(16, 0.5);
+      join_none
+      while (!reset_wiped || !core_reset_seen) begin
+        @(negedge clk);
+      end
+      wr_queue.delete();
+      wr_cur = 1'b0;
+      wait_core_ready();
+      wait_cycles(2);
+      fill_block("after a reset", 1'b0);
+      unhold_block();
+    end
   endtask
 
   // ========================================================================
@@ -2138,9 +2288,9 @@ module rob_tb;
     end
   endfunction
 
-  // One request for each flow of the slice, answers held. The request after
-  // them for the same slice, and the one behind it for another slice, must
-  // wait until an entry is released.
+  // One request for each entry of the slice, each in a flow of its own,
+  // answers held. The request after them for the same slice, and the one
+  // behind it for another slice, must wait until an entry is released.
   task automatic fill_slice(int slice, ref rob_request by_entry [ENTRIES], output rob_request extra, output rob_request behind, output bit complete);
     bit [9:0]    flows [$];
     bit [15:0]   first [$];
@@ -2148,12 +2298,16 @@ module rob_tb;
     bit [15:0]   extra_seq;
     bit [15:0]   behind_seq;
     bit          used [ENTRIES];
+    int unsigned upper;
     rob_request  request;
 
     for (int f = 0; f < FLOWS_PER_SLICE; f++) begin
       flows.push_back({8'(f), 2'(slice)});
     end
     shuffle_qps(flows);
+    while (flows.size() > entries) begin
+      void'(flows.pop_back());
+    end
     other = {8'(rng_range(0, 255)), 2'(slice ^ 1)};
     foreach (flows[i]) begin
       hold_qp[flows[i]] = 1'b1;
@@ -2194,7 +2348,15 @@ module rob_tb;
       report_error($sformatf("slice %0d full: next request issued %0d, request for slice %0d behind it issued %0d, all requests accepted %0d",
                              slice, is_issued(extra), slice ^ 1, is_issued(behind), input_idle()));
     end
-    for (int e = 0; e < ENTRIES; e++) begin
+    upper = 0;
+    for (int e = 128; e < ENTRIES; e++) begin
+      upper += used[e];
+    end
+    $display("fill: slice %0d, %0d entries taken, %0d of them from entry 128 up", slice, flows.size(), upper);
+    if (upper != entries - 128) begin
+      report_error($sformatf("slice %0d full: %0d entries taken from entry 128 up, expected %0d", slice, upper, entries - 128));
+    end
+    for (int e = 0; e < entries; e++) begin
       if (by_entry[e] == null) begin
         report_error($sformatf("slice %0d full: entry %0d not used", slice, e));
         return;
@@ -2242,7 +2404,7 @@ module rob_tb;
     for (int i = start; i < order.size(); i++) begin
       last     = order[i - 1];
       expected = -1;
-      for (int e = last + 1; e < ENTRIES && expected < 0; e++) begin
+      for (int e = last + 1; e < entries && expected < 0; e++) begin
         if (remaining[e]) begin
           expected = e;
         end
@@ -2290,7 +2452,7 @@ module rob_tb;
       end
       wait_cycles(8);
     end
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int e = 0; e < entries; e++) begin
       if (e > top_entry || e <= int'(top_entry) - 24) begin
         rest.push_back(e);
       end
@@ -2317,13 +2479,13 @@ module rob_tb;
     trace_cycle.delete();
     trace_on = 1'b1;
     set_readies(100, 100, 100);
-    for (int e = 0; e < ENTRIES; e++) begin
+    for (int e = 0; e < entries; e++) begin
       wait_released(by_entry[e]);
     end
     trace_on = 1'b0;
     foreach (trace_qp[i]) begin
       if (trace_qp[i][1:0] == 2'(slice)) begin
-        for (int e = 0; e < ENTRIES; e++) begin
+        for (int e = 0; e < entries; e++) begin
           if (by_entry[e].qp == trace_qp[i] && by_entry[e].seq == trace_seq[i]) begin
             order.push_back(e);
           end
@@ -2337,7 +2499,7 @@ module rob_tb;
   // Error class carried with the pick: every entry answered alone, half of
   // them faulted, so that each pick goes through the lowest-entry search
   // (descending) or the search above the last pick (ascending)
-  task automatic error_class_trial(int slice, bit descending);
+  task automatic error_class_trial(int slice, bit descending, int unsigned fault_percent = 50);
     rob_request  by_entry [ENTRIES];
     rob_request  extra;
     rob_request  behind;
@@ -2349,9 +2511,9 @@ module rob_tb;
     if (!complete) begin
       return;
     end
-    for (int step = 0; step < ENTRIES; step++) begin
-      e = descending ? ENTRIES - 1 - step : step;
-      respond_now(by_entry[e], rng_percent(50));
+    for (int step = 0; step < entries; step++) begin
+      e = descending ? entries - 1 - step : step;
+      respond_now(by_entry[e], rng_percent(fault_percent));
       while (!by_entry[e].responded) begin
         @(negedge clk);
       end
@@ -2373,10 +2535,15 @@ module rob_tb;
     lat_min = 1;
     lat_max = 4;
     for (int slice = 0; slice < SLICES; slice++) begin
-      rotation_trial(slice, ENTRIES - 1);
+      rotation_trial(slice, entries - 1);
       rotation_trial(slice, 130 + 17 * slice);
       error_class_trial(slice, 1'b1);
       error_class_trial(slice, 1'b0);
+      // E192's runs only: every entry of the slice faulted once, so each
+      // entry's faulted bit decides its release
+      if (revision_e192) begin
+        error_class_trial(slice, 1'b1, 100);
+      end
     end
   endtask
 
@@ -2675,10 +2842,250 @@ module rob_tb;
   endtask
 
   // ========================================================================
+  // Every slice full
+  // ========================================================================
+
+  // The entry count of every slice issued, one request a flow, answers
+  // held. The next request of each slice gets no entry, and the port takes
+  // no more than its two-entry skid. QPs in error may be left out, since
+  // their requests would leave as error completions.
+  task automatic fill_block(string label, bit skip_error);
+    bit [9:0]    healthy [$];
+    bit [15:0]   first [SLICES][$];
+    rob_request  request;
+    rob_request  extra;
+    bit [15:0]   extra_seq [SLICES];
+    int unsigned upper;
+    int unsigned extra_issued;
+    longint      accepted_before;
+    longint      issued_before;
+
+    for (int s = 0; s < SLICES; s++) begin
+      healthy.delete();
+      for (int f = 0; f < FLOWS_PER_SLICE; f++) begin
+        if (!skip_error || !model.in_error[{8'(f), 2'(s)}]) begin
+          healthy.push_back({8'(f), 2'(s)});
+        end
+      end
+      shuffle_qps(healthy);
+      while (healthy.size() > entries) begin
+        void'(healthy.pop_back());
+      end
+      if (healthy.size() < entries) begin
+        report_error($sformatf("%s: slice %0d has %0d flows out of error for %0d entries", label, s, healthy.size(), entries));
+        return;
+      end
+      block_flows[s] = healthy;
+      first[s].delete();
+      for (int i = 0; i < entries; i++) begin
+        hold_qp[block_flows[s][i]] = 1'b1;
+        first[s].push_back(model.next_seq[block_flows[s][i]]);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        block_entry[s][e] = null;
+      end
+    end
+    accepted_before = accept_count;
+    issued_before   = req_count;
+    for (int i = 0; i < entries; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        post(block_flows[s][i]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      extra_seq[s] = model.next_seq[block_flows[s][0]] + 16'd1;
+      post(block_flows[s][0]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < entries; i++) begin
+        wait_issued(block_flows[s][i], first[s][i], request);
+        if (request != null) begin
+          if (block_entry[s][request.tag[7:0]] != null) begin
+            report_error($sformatf("%s: slice %0d: entry %0d given twice while both requests are held", label, s, request.tag[7:0]));
+          end
+          block_entry[s][request.tag[7:0]] = request;
+        end
+      end
+    end
+    wait_cycles(100);
+    extra_issued = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      extra = find_live(block_flows[s][0], extra_seq[s]);
+      extra_issued += is_issued(extra);
+    end
+    $display("%s: %0d translation requests with every answer held, %0d transfers at the work request port, %0d requests left waiting there",
+             label, req_count - issued_before, accept_count - accepted_before, SLICES * entries + SLICES - (accept_count - accepted_before));
+    if (req_count - issued_before != SLICES * entries || extra_issued != 0 || wr_ready !== 1'b0 || input_idle() ||
+        accept_count - accepted_before < SLICES * entries || accept_count - accepted_before > SLICES * entries + 2) begin
+      report_error($sformatf("%s: block full: %0d translation requests, expected %0d; %0d transfers at the port, expected %0d to %0d; wr_ready %b",
+                             label, req_count - issued_before, SLICES * entries, accept_count - accepted_before,
+                             SLICES * entries, SLICES * entries + 2, wr_ready));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      upper = 0;
+      for (int e = 0; e < entries; e++) begin
+        if (block_entry[s][e] == null) begin
+          report_error($sformatf("%s: slice %0d full: entry %0d not used", label, s, e));
+        end else if (e >= 128) begin
+          upper++;
+        end
+      end
+      if (upper != entries - 128) begin
+        report_error($sformatf("%s: slice %0d full: %0d entries taken from entry 128 up, expected %0d", label, s, upper, entries - 128));
+      end
+    end
+  endtask
+
+  function automatic void unhold_block();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < block_flows[s].size(); i++) begin
+        hold_qp[block_flows[s][i]] = 1'b0;
+      end
+    end
+  endfunction
+
+  // ========================================================================
+  // Run: responses whose entry field names no entry (derivative E192)
+  // ========================================================================
+
+  // Every slice full with its answers held, then responses tagged with each
+  // entry field from the entry count to 255, faulted and not, while
+  // responded and unanswered entries wait. They change nothing and are
+  // counted in RSP_DROPPED, and every request leaves with its own fields.
+  task automatic test_tag_range();
+    rob_request  answered [$];
+    bit [127:0]  strays [$];
+    bit [127:0]  swap;
+    int unsigned other;
+    longint      responses_before;
+    longint      dma_before;
+    longint      err_before;
+    bit [31:0]   dropped_before;
+    bit [31:0]   dropped_after;
+    bit [31:0]   faults_before;
+    bit [31:0]   faults_after;
+    int unsigned released;
+
+    if (!revision_e192) begin
+      report_error($sformatf("run tag_range needs +revision=e192: with %0d entries a slice every entry field names an entry", entries));
+      return;
+    end
+    lat_min = 1;
+    lat_max = 4;
+    set_readies(100, 0, 100);
+    fill_block("tag range", 1'b1);
+
+    // Every second entry answered, those below 128 first, so that a later
+    // response that wrote another entry's row would show. With dma_ready
+    // low most of them stay in the slice, translated and not picked.
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int e = bank * 128; e < (bank == 0 ? 128 : entries); e += 2) begin
+          if (block_entry[s][e] != null) begin
+            answered.push_back(block_entry[s][e]);
+            respond_now(block_entry[s][e]);
+          end
+        end
+      end
+      foreach (answered[i]) begin
+        while (!answered[i].responded) begin
+          @(negedge clk);
+        end
+      end
+    end
+    wait_cycles(40);
+
+    // Responses to the entry fields that name no entry, in random order
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = entries; e < 256; e++) begin
+        for (int fault = 0; fault < 2; fault++) begin
+          swap         = {rng64(), rng64()};
+          swap[73:64]  = {2'(s), 8'(e)};
+          swap[74]     = 1'(fault);
+          strays.push_back(swap);
+        end
+      end
+    end
+    for (int i = strays.size() - 1; i > 0; i--) begin
+      other         = rng_range(0, i);
+      swap          = strays[i];
+      strays[i]     = strays[other];
+      strays[other] = swap;
+    end
+    wait_ring(80);
+    wait_cycles(80);
+    ring_read(ADDR_RSP_DROPPED, dropped_before);
+    ring_read(ADDR_FAULTS, faults_before);
+    responses_before = model.responses;
+    dma_before       = dma_count;
+    err_before       = err_count;
+    foreach (strays[i]) begin
+      inject_queue.push_back(strays[i]);
+    end
+    while (inject_queue.size() != 0 || rsp_cur) begin
+      @(negedge clk);
+    end
+    wait_cycles(100);
+    if (err_count != err_before) begin
+      report_error($sformatf("%0d error completions left after responses to entries that do not exist", err_count - err_before));
+    end
+    if (dma_count != dma_before) begin
+      report_error($sformatf("%0d DMA read requests left with dma_ready low", dma_count - dma_before));
+    end
+    wait_ring(80);
+    wait_cycles(80);
+    ring_read(ADDR_RSP_DROPPED, dropped_after);
+    ring_read(ADDR_FAULTS, faults_after);
+    $display("tag range: %0d responses to entries %0d to 255, RSP_DROPPED rose by %0d, FAULTS by %0d",
+             model.responses - responses_before, entries, dropped_after - dropped_before, faults_after - faults_before);
+    if (model.responses - responses_before != strays.size() || dropped_after - dropped_before != strays.size()) begin
+      report_error($sformatf("%0d responses to entries that do not exist, RSP_DROPPED rose by %0d",
+                             model.responses - responses_before, dropped_after - dropped_before));
+    end
+    if (faults_after != faults_before) begin
+      report_error($sformatf("FAULTS rose by %0d on responses to entries that do not exist", faults_after - faults_before));
+    end
+
+    // The answered entries leave with their own addresses, and nothing else
+    set_readies(100, 100, 100);
+    foreach (answered[i]) begin
+      wait_released(answered[i]);
+    end
+    wait_cycles(100);
+    released = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < entries; e++) begin
+        if (block_entry[s][e] != null && block_entry[s][e].released) begin
+          released++;
+        end
+      end
+    end
+    $display("tag range: %0d of %0d answered requests released, %0d DMA read requests",
+             released, answered.size(), dma_count - dma_before);
+    if (released != answered.size() || dma_count - dma_before != answered.size() || err_count != err_before) begin
+      report_error($sformatf("%0d requests released, %0d DMA read requests and %0d error completions, after %0d answers",
+                             released, dma_count - dma_before, err_count - err_before, answered.size()));
+    end
+
+    // The rest answered, so that each leaves with its own address
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < entries; e++) begin
+        if (block_entry[s][e] != null && !block_entry[s][e].responded) begin
+          respond_now(block_entry[s][e]);
+        end
+      end
+    end
+    unhold_block();
+    release_holds();
+  endtask
+
+  // ========================================================================
   // Run selection and watchdog
   // ========================================================================
 
   initial begin
+    int start;
+
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2691,14 +3098,26 @@ module rob_tb;
     $display("rob_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     if (revision == "a1") begin
       revision_a1 = 1'b1;
+    end else if (revision == "e192") begin
+      revision_a1   = 1'b1;
+      revision_e192 = 1'b1;
+      entries       = 192;
     end else if (revision != "a0") begin
       report_error($sformatf("unknown revision %s", revision));
     end
 
-    case (test_name)
-      "age":   watchdog_ns = 800000.0;
-      default: watchdog_ns = 200000.0;
-    endcase
+    // A run may chain tests, with commas between their names
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (test_list[i]) begin
+      watchdog_ns += (test_list[i] == "age") ? 800000.0 : 200000.0;
+    end
 
     // Both resets from time zero, ring reset released first
     rst_n      = 1'b0;
@@ -2711,27 +3130,37 @@ module rob_tb;
     wait_core_ready();
     wait_ring_idle();
     if (revision_a1 && watch_on) begin
-      $display("rob_tb: revision a1, last checked at the ports and at the slice pins");
+      $display("rob_tb: revision %s, last checked at the ports and at the slice pins", revision);
     end else if (revision_a1) begin
-      $display("rob_tb: revision a1, last checked at the ports");
+      $display("rob_tb: revision %s, last checked at the ports", revision);
+    end
+    if (revision_e192) begin
+      $display("rob_tb: %0d entries a slice", entries);
     end
 
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "faults":       test_faults();
-      "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "age":          test_age();
-      "race":         test_race();
-      "fill":         test_fill();
-      "random":       test_random();
-      "last_clear":   test_last_clear();
-      default: begin
-        report_error($sformatf("unknown test %s", test_name));
+    // Each chained test starts on a drained block
+    foreach (test_list[i]) begin
+      if (i != 0) begin
+        drain();
       end
-    endcase
+      case (test_list[i])
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "faults":       test_faults();
+        "backpressure": test_backpressure();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "age":          test_age();
+        "race":         test_race();
+        "fill":         test_fill();
+        "random":       test_random();
+        "last_clear":   test_last_clear();
+        "tag_range":    test_tag_range();
+        default: begin
+          report_error($sformatf("unknown test %s", test_list[i]));
+        end
+      endcase
+    end
     finish_test();
   end
 
