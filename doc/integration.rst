@@ -36,6 +36,30 @@ register files         30, of which 2 in the top's spine
 The static IR drop analysis holds every M7 strap at the ideal supply, so
 the chip grid must reach every strap.
 
+Derivative E192 (specification, section 17) is a smaller block with
+revision B0's function and gates and 192 entries a slice in place of 256.
+It is delivered in the same two revisions, base and ECO, with the same
+pins, edges, order, budgets, clocks, modes and port names, on its own
+outline:
+
+=====================  ==============================================
+Item                   E192
+=====================  ==============================================
+outline                438.048 x 99.36 um (43,524 um2)
+slices                 four of 101.52 x 63.18 um along the south edge
+register files         30: in each slice three 128x64 and four 64x64,
+                       in the spine two 128x64
+``ID``                 0x524F_4502
+entries                192 a slice, 768 requests in the block; a
+                       response tagged 192 to 255 is dropped and
+                       counted in ``RSP_DROPPED``
+=====================  ==============================================
+
+The translation unit sees only tags of entries 0 to 191 from E192, and
+returns no other. Software tells E192 from B0 by ``ID``'s byte 1 (0x45
+against 0x42). E192's hand-off views stand in ``build/handoff/e192`` and
+``build/handoff/e192_eco`` (``make handoff-e192``).
+
 2. Pins
 =======
 
@@ -566,11 +590,16 @@ and recorded, and each stands as stated.
 * B0's top gates 363 of the 559 quiet flip-flops that run R29 found. The
   rest lie on the grant, on the top's worst setup path or at the slices'
   pins a spine away (specification, section 16.6). This lever measured
-  0.07 mW against the 0.39 mW that run R29 estimated, since the later
-  slice clock adds hold buffers and repeaters at the top.
+  0.07 mW against the 0.39 mW that run R29 estimated, since the top's
+  hold buffers and repeaters rise; the added hold buffers sit on the
+  work-request inputs (specification, section 17.8).
 * B0's gates lengthen the slice's clock tree by about 40 ps, and the top's
-  hold repair rises from 986 to 1,494 buffers.
-* Three of the slice's 30 mutants survive B0's bench, which is locked.
+  hold repair rises from 986 to 1,494 buffers. The added buffers sit on
+  the work-request inputs into the write skid buffer, not at the slices
+  (specification, section 17.8, which corrects the earlier attribution to
+  the later slice clock).
+* Three of the slice's 30 mutants survive B0's bench, which was locked at
+  release 1.6.
   Each is covered by a proof instead (run record R32, section 1).
 * The equivalence checker does not compare B0's register-file wrappers and
   sequencer, whose macros' clock pins B0 gates. SBY proves them from RTL.

@@ -223,7 +223,9 @@ revision A0 bit 28 is zero.
 
 A response whose entry is not waiting for a response (the entry is free, or
 has already had its response) is accepted, dropped, and counted in
-``RSP_DROPPED``. It changes no request.
+``RSP_DROPPED``. It changes no request. In derivative E192, whose slices
+hold entries 0 to 191, a response whose entry field is 192 to 255 names
+no entry and is handled the same way.
 
 4.5 Throughput and latency
 --------------------------
@@ -253,7 +255,8 @@ stops only DMA read requests, and ``err_ready`` low stops only error
 completions, except that a release waits for the earlier releases of its own
 QP on the other output. ``xlt_req_ready`` low stops acceptance once the
 translation request queue and the tags in flight fill it, and loses no
-request. The block holds ``ENTRIES`` requests per slice (256). When a slice
+request. The block holds ``ENTRIES`` requests per slice (256; 192 in
+derivative E192, whose tags name entries 0 to 191 only). When a slice
 is full, acceptance stops at the first work request for that slice, since
 work requests are accepted in order. The work request input may take up to
 two work requests beyond the first one that finds its slice full. They wait
@@ -297,7 +300,8 @@ returns a copy that is at most 64 ``ring_clk`` cycles old.
 Address  Name               Type  Content
 =======  =================  ====  =======================================
 0x00     ``ID``             RO    revision A0: 0x524F_4201;
-                                  revisions A1 and B0: 0x524F_4202
+                                  revisions A1 and B0: 0x524F_4202;
+                                  derivative E192: 0x524F_4502
 0x01     ``STATUS``         RO    bit 0: core ready (out of reset and
                                   initialized); bit 1: a clear is pending
 0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is cleared

@@ -2978,18 +2978,18 @@ and every other top unit are B0's files.
 
 The block keeps 30 register files: seven a slice and the top's two.
 
-====================  =====  ======  =======  ==============================================  ===========
-Store                 Macro  Count   Rows     Mapping                                         Rows used
-====================  =====  ======  =======  ==============================================  ===========
-Descriptor bank 0,    128x64 2       128      entries 0 to 127, row ``entry[6:0]``            128
+====================  ======  =====  =======  ==============================================  ===========
+Store                 Macro   Count  Rows     Mapping                                         Rows used
+====================  ======  =====  =======  ==============================================  ===========
+Descriptor bank 0,    128x64  2      128      entries 0 to 127, row ``entry[6:0]``            128
 low and high
-Descriptor bank 1,    64x64  2       64       entries 128 to 191, row ``entry[5:0]``          64
+Descriptor bank 1,    64x64   2      64       entries 128 to 191, row ``entry[5:0]``          64
 low and high
-Next pointers         64x64  1       64       row ``entry[7:2]``, 16-bit lane ``entry[1:0]``  48
-Tail table            128x64 1       128      row ``flow[7:1]``, 32-bit lane (B0's)           128
-Entry table           64x64  1       64       row ``entry[5:0]``, 16-bit lane ``entry[7:6]``  64
-Sequence numbers      128x64 2       128      the top's, unchanged                            128
-====================  =====  ======  =======  ==============================================  ===========
+Next pointers         64x64   1      64       row ``entry[7:2]``, 16-bit lane ``entry[1:0]``  48
+Tail table            128x64  1      128      row ``flow[7:1]``, 32-bit lane (B0's)           128
+Entry table           64x64   1      64       row ``entry[5:0]``, 16-bit lane ``entry[7:6]``  64
+Sequence numbers      128x64  2      128      the top's, unchanged                            128
+====================  ======  =====  =======  ==============================================  ===========
 
 The entry table holds each entry's flow number. It could stay on one
 128x64 at two entries a row (96 rows used) or go to one 64x64 at three
@@ -3265,3 +3265,56 @@ slice (B0: 1,919.5), slice 6,414 um2 (B0: 7,290), die 43,524 um2 (B0:
   timing with four ``rob_slice_e192``, the scan shift simulation, the
   four-state run after reset, targets, floorplan, spare islands and the
   hand-off constraints).
+
+17.11 Built derivative and RTL freeze
+-------------------------------------
+
+E192's three levels were built from committed files in a clean clone of
+``03f3d60`` and recorded by run R34, each with ``SIGNOFF PASS`` under the
+E192 limits, with every own check passing on the same clone. Their
+sign-off figures against B0's (run R32) are listed below. Setup is at SS
+and hold at FF on extracted parasitics. Power is at TT on the testbench's
+workload and, with the drops, rests on the register files' typical-only
+view, so it is an estimate.
+
+=====================  ==================  ==================  ==================  ==================
+Figure                 ``rob_slice_e192``  B0 slice            ``rob_top_e192``    B0 top
+=====================  ==================  ==================  ==================  ==================
+outline                101.520 x 63.180    108.000 x 67.500    438.048 x 99.360    465.264 x 103.680
+                       um, 6,414 um2       um, 7,290 um2       um, 43,524 um2      um, 48,239 um2
+setup at SS            +88.9 ps            +107.1 ps           +147.8 ps           +129.5 ps
+hold at FF             +13.2 ps            +12.3 ps            +9.3 ps             +7.4 ps
+flat setup / hold      --                  --                  +79.5 / +9.7 ps     +92.5 / +8.6 ps
+cells after synthesis  12,701              15,246              16,193              16,302
+cell area              2,088.4 um2         2,473.5 um2         4,912.9 um2         4,959.4 um2
+wire length            153,617 um          192,527 um          390,820 um          397,479 um
+clock gates            71                  79                  99                  99
+hold buffers           663                 658                 1,395               1,494
+SLVT share             0.4%                1.4%                4.2%                3.4%
+static drop VDD / VSS  0.32 / 0.38%        0.30 / 0.31%        0.46 / 0.43%        0.47 / 0.47%
+power at TT            14.29 mW            16.31 mW            71.35 mW (block)    79.64 mW (block)
+=====================  ==================  ==================  ==================  ==================
+
+``rob_top_e192_eco``, the ECO script on the routed ``rob_top_e192``
+unchanged, gives the figures of run R34's section 6.
+
+E192's RTL is frozen: the copies in ``rtl/e192`` as committed in
+``c47783d`` over B0's files, unchanged through the recorded commit
+``03f3d60``. The outlines that the frozen netlist derives, and that may
+join the limits as goals, are listed below.
+
+=========  =======================================  =============================================  ==========
+Level      Outline                                  Grid                                           Area
+=========  =======================================  =============================================  ==========
+slice      101.520 x 63.180 um                      235 steps of 0.432 um (8 sites, 9 M5 tracks)   6,414 um2
+                                                    by 117 steps of 0.54 um (two rows)
+die        438.048 x 99.360 um                      1,014 steps of 0.432 um by 46 steps of         43,524 um2
+                                                    2.16 um
+=========  =======================================  =============================================  ==========
+
+The slice follows from the first synthesis by section 8.1's rule (section
+17.6: 3,601.4 um2 of cells with scan and register files at 56% and 1.6:1,
+on the 0.432 um and 0.54 um steps), and the die from the slice by section
+8.2's (section 17.7: four slices on the 1.728 um step with 5.0 um
+channels, at most 10 um of east channel, and the 36.18 um spine on the
+2.16 um height step).

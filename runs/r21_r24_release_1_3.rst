@@ -39,11 +39,11 @@ Figure (flow's estimate)                 Release 1.2 (R20)      With islands (R2
 slice utilization at placement           59%                    60%
 slice setup at SS, placement             +155.7 ps              +7.3 ps
 slice setup at SS, global route          +4.5 ps                -0.1 ps (repaired)
-slice overflowing GCells, routing       150                    465
+slice overflowing GCells, routing        150                    465
 top utilization at placement             71%                    71%
 top setup at SS, placement               -231.9 ps              +60.0 ps
 top setup at SS, global route            -25.5 ps               +11.3 ps
-top overflowing GCells, routing         149                    623
+top overflowing GCells, routing          149                    623
 =======================================  =====================  =====================
 
 Both levels then routed with no violation at the router's check. The
