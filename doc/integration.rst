@@ -608,7 +608,40 @@ and recorded, and each stands as stated.
 * Scan test patterns for B0 are not generated. Those of A0 and A1 do not
   apply to it, nor A0's to A1 (section 11).
 
-13.2 Revision A1 and the spare cells
+13.2 Derivative E192
+--------------------
+
+E192 is recorded (run R34) and its RTL frozen; it is not yet part of a
+release, whose run builds every level from one clean clone.
+
+* E192's power (14.29 mW a slice, 71.35 mW the block) rests on the
+  register files' typical-only view and on a workload that fills 24 of
+  192 entries with no faults, as B0's does.
+* Two mutants survive E192's bench, one a level, and neither has a test
+  that could catch it: in the slice, bit 10 of the flow state's error
+  group stuck at 0 (unobservable at the slice's ports: a copy with it
+  passed every E192 run with identical logs); in the top, a register
+  file's write-enable pin stuck at 1 behind the write clock gate, which
+  is equivalent with the scan enable low (run record R34, section 1).
+* The sign-off allows twelve bench runs a level, so E192's ``tag_range``
+  and ``fill`` run chained in one run.
+* E192's top holds 212 hold buffers between slice 2's release outputs and
+  its release buffer's spine register, which B0's top does not need;
+  their cause was not traced (run record R34, section 3).
+* The busiest spine cut of E192's top takes 54.3% of the M2, M4 and M6
+  tracks (B0: 45.7%), with the spine kept at 36.18 um; it routes clean.
+* The ECO revision's worst VDD drop is 1.31% (B0's: 0.47%), at a resized
+  buffer in the top row under the base's cut-back straps; not traced
+  further, within the 2% limit.
+* In the power runs of E192's top on ``fill`` and ``faults`` the sign-off's
+  figure left the slices out, although its note counts them; the top's own
+  part is given as that figure (run record R34, section 5).
+* The second measure for the top's hold buffers (a kept delay cell on
+  each work-request input) was not tried (specification, section 17.8).
+* No E192 probe of the metal-only stage was built, and the grade is not
+  built for E192.
+
+13.3 Revision A1 and the spare cells
 ------------------------------------
 
 * ``last`` confirms software's count of a QP's completions and does not
@@ -647,7 +680,7 @@ and recorded, and each stands as stated.
   tracks), 5.4 um east of island i12. The islands keep clear of release
   1.2's busiest cuts (356.5 and 316.5 um).
 
-13.3 Grade g1000
+13.4 Grade g1000
 ----------------
 
 * The ECO revision is not built at the grade. Its 52% translation budget
@@ -666,7 +699,7 @@ and recorded, and each stands as stated.
   release 1.0 and about 700 ps between register files at 1 GHz, where the
   specification gives 2.7% and 670 ps (review row R6-8).
 
-13.4 Timing, constraints and sign-off
+13.5 Timing, constraints and sign-off
 -------------------------------------
 
 * The register files' setup and hold checks are timed at their view's

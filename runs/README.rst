@@ -26,7 +26,13 @@ no timing, overflow or DRC figure. Stages ``a1``, ``eco-a1`` and
 ``g1000-a1`` are revision A1, made by the metal-only stage on the routed
 base, ECO and grade levels. The stage places nothing, so from R30 on its
 rows give no overflow. Stages ``b0`` and ``b0-eco`` are revision B0, a
-full-mask revision built from its own RTL, and its ECO revision.
+full-mask revision built from its own RTL, and its ECO revision. Stages
+``e192`` and ``e192-eco`` are derivative E192 and its ECO revision; its
+first row is the slice's placement (flow's estimate), and rows T1 and T2
+are the top's two trials in the flow's final report (run record R34,
+section 3). The first three were made from files that were committed
+afterwards in the commit named (``48f597b`` adds the synthesis list to
+``c47783d``).
 
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -143,6 +149,14 @@ R33    cc2aaa1      rob_top    b0        +129.5     0           +7.4        0   
 R33    cc2aaa1      rob_top    b0-eco    +33.2      0           +7.4        --        0      48,239
 R33    cc2aaa1      flat       b0        +92.5      0           +8.6        --        --     --
 R33    cc2aaa1      flat       b0-eco    +35.9      0           +8.6        --        --     --
+R34    c47783d      rob_slice  e192      +134.8     0           --          --        --     6,414
+R34    c47783d      rob_top    e192 T1   +47.7      0           +8.8        --        0      43,524
+R34    4ae99fc      rob_top    e192 T2   +134.1     0           +9.7        --        0      43,524
+R34    03f3d60      rob_slice  e192      +88.9      0           +13.2       --        0      6,414
+R34    03f3d60      rob_top    e192      +147.8     0           +9.3        --        0      43,524
+R34    03f3d60      rob_top    e192-eco  +42.7      0           +9.3        --        0      43,524
+R34    03f3d60      flat       e192      +79.5      0           +9.7        --        --     --
+R34    03f3d60      flat       e192-eco  +37.4      0           +9.7        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -202,6 +216,11 @@ The records are:
   proofs, the flow's changes for the gates, the recorded figures of its
   three levels against A1's, the power by lever, the ECO change table, the
   probe of ``ID``'s tie cells, and release 1.6
+- ``r34_derivative_e192.rst``: derivative E192 at 192 entries a slice, its
+  RTL changes, proofs and bench, the first synthesis and the derived
+  outline, the trials of the top and its hold buffers, the recorded
+  figures of its three levels against B0's, the power by class, the ECO
+  change table, and its RTL freeze
 
 Releases
 ========

@@ -256,3 +256,79 @@ register files alone, and stands here as given. E192's ``faults`` run
 also holds the E192-only steps of section 1 (error marks on busy flows,
 an all-faulted trial is in ``fill``), so its figures are not those of the
 same run as B0's.
+
+6. ECO revision
+===============
+
+The ECO script ran unchanged on the routed ``rob_top_e192``. Its change
+table (``changed_instances.txt``) against B0's ECO revision:
+
+==========================  ==================  ==================
+Change                      B0 ECO (R32)        E192 ECO (R34)
+==========================  ==================  ==================
+added                       0                   0
+resized                     100                 98
+moved                       29                  27
+removed                     0                   0
+instances changed           106 of 32,921       98 of 32,167
+clock cells changed         0 of 802            0 of 841
+flip-flops added            0                   0
+==========================  ==================  ==================
+
+The sign-off's share, counted against the routed database, is 0.45% (at
+most 5%). The frozen check keeps ports, logic, clock tree and outline.
+The ECO top gives +42.7 ps of setup at SS and +9.3 ps of hold at FF
+(flat +37.4 / +9.7 ps) and 71.47 mW, with its translation pins on the
+east edge from 96.9 um down, in the base's order. Its worst VDD drop is
+1.31% at a resized buffer in the top row at (397.1, 99.1) um, where the
+base top's M5 straps end short of the north pins that the ECO revision
+moves away (B0's ECO top: 0.47%); this was not traced further, and it
+lies within the 2% limit.
+
+7. Report excerpts
+==================
+
+``rob_top_e192``, run R34:
+
+::
+
+  goals power_mw 71.349 (at most 83.2)
+  power: each rob_slice counts with the 14.29 mW of its own run
+  slack setup/func/SS 0.14775 ns (at least 0), u_release_arbiter.u_err_buffer.tail_field_q[8]$_SDFFE_PP0P_/QN
+        to g_release[2].u_release_buffer.head_key_q[15]$_SDFF_PP0_/D
+  ir drop/VDD 0.45943 % (at most 2), 3.22 mV at u_sequencer.g_macro[1].u_seq_rf.u_macro (41.268, 82.704)
+  levels rob_slice build/signoff/rob_slice_e192/report.json says PASS
+  SIGNOFF PASS rob_top_e192: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``rob_slice_e192``, run R34:
+
+::
+
+  goals power_mw 14.288 (at most 17.3)
+  slack setup/func/SS 0.088889 ns (at least 0), picked_entry_q[7]$_DFF_P_/QN to u_release.rel_age[13]$_DFF_P_/D
+  equiv registers 2353 of 2353 registers' next states proved equal to the synthesised netlist
+  ir drop/VSS 0.37729 % (at most 1), 2.64 mV at _14704_ (7.722, 26.46)
+  SIGNOFF PASS rob_slice_e192: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``rob_top_e192_eco``, run R34:
+
+::
+
+  goals eco_changed_share 0.0044625 (at most 0.05)
+  frozen clock_tree 0 changes
+  slack setup/func/SS 0.042669 ns (at least 0), xlt_req_ready to u_xlt_request.u_buffer.u_head_gate.u_icg/ENA
+  SIGNOFF PASS rob_top_e192_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+8. Pictures
+===========
+
+``doc/images/rob_slice_e192_routed.png``, ``rob_top_e192_routed.png`` and
+``rob_top_e192_eco_routed.png`` show the routed E192 levels with their
+islands (``make e192-pictures doc-pictures``), drawn from trial T2's
+layouts, which the record run rebuilt byte for byte.
+
+.. image:: ../doc/images/rob_slice_e192_routed.png
+   :width: 500
+
+.. image:: ../doc/images/rob_top_e192_routed.png
+   :width: 700
