@@ -332,3 +332,30 @@ layouts, which the record run rebuilt byte for byte.
 
 .. image:: ../doc/images/rob_top_e192_routed.png
    :width: 700
+
+9. Continuous integration
+=========================
+
+``make ci`` runs its checks as parallel jobs of one make, at most five
+at once on three cores each, every sign-off run in a folder of its own;
+synthesis of every build runs first. It adds E192's function checks,
+E192's and B0's flow through placement with the placed slice's
+equivalence, early sign-off and the floorplan and scan check, and E192's
+unit proofs. The slice's timing views for the top's placement come from
+the slice's placement, so CI no longer routes the slice, which was no
+check. No check moved to ``make signoff``.
+
+The first run of ``.ci/run`` on a clean clone of ``845f4fd`` failed after
+366 s: the equivalence checker ended undecided on E192's placed slice
+against its RTL, with every output pointed at and no register relation
+found. E192's RTL reads its 192-bit entry vectors at the registered pick
+index, whose eight bits could name entries 192 to 255 in a state that no
+run reaches; such a read is unknown in the RTL and any value in the
+netlist. With the RTL's unknowns taken as don't-care for E192 alone the
+proof closes in seconds, and it reports not equal on a copy of the
+placed netlist with one AND2 changed to OR2 (``a1d3251``). A run with a
+reset held for two cycles instead used up its budget undecided.
+
+``.ci/run`` on a clean clone of ``7004893`` with an empty home folder,
+alone on the machine's 15 cores, then passed in 658 s (release 1.6: 1,594
+s before E192's checks, one check after another).
