@@ -3208,8 +3208,8 @@ setup at SS                       +47.7 ps      +134.1 ps     +121.8 ps
 hold at FF                        +8.8 ps       +9.7 ps       +8.6 ps
 ================================  ============  ============  ==========
 
-E192's top keeps the measure. The spine's area therefore counts about
-1,400 hold buffers, not the plan's 1,500 (section 17.9).
+E192's top keeps the measure, and its recorded layout holds 1,395 hold
+buffers in place of the plan's allowance of about 1,500 (section 17.11).
 
 17.9 Power and area budget
 --------------------------
