@@ -29,3 +29,7 @@ period_ns = 10.0
 [[goal]]
 figure = "power_mw"
 max = 17.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 6415

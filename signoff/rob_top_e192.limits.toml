@@ -85,3 +85,7 @@ max = 2
 [[goal]]
 figure = "power_mw"
 max = 83.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 43525
