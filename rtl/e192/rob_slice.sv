@@ -128,6 +128,8 @@ module rob_slice
   logic                  response_waiting;
   logic [ENTRY_SPACE-1:0] allocated_named;
   logic [ENTRY_SPACE-1:0] responded_named;
+  logic [ENTRY_SPACE-1:0] linked_named;
+  logic [ENTRY_SPACE-1:0] faulted_named;
 
   logic                  release_available;
   logic                  error_available;
@@ -474,8 +476,13 @@ module rob_slice
   assign next_entry     = next_rd_data[{picked_entry_q[1:0], 4'd0} +: ENTRY_BITS];
   assign successor      = race_late ? check_entry_q : next_entry;
   assign picked_flow    = entry_rd_data[{picked_entry_q[7:6], 4'd0} +: FLOW_BITS];
-  assign picked_linked  = linked[picked_entry_q];
-  assign picked_faulted = faulted[picked_entry_q];
+  // The picked entry's state is read through copies padded with zeros to
+  // the entry field's range, like the response's, so that the read is
+  // defined for every index value
+  assign linked_named   = ENTRY_SPACE'(linked);
+  assign faulted_named  = ENTRY_SPACE'(faulted);
+  assign picked_linked  = linked_named[picked_entry_q];
+  assign picked_faulted = faulted_named[picked_entry_q];
   assign walk_valid     = picked_valid_q & picked_linked;
   assign walk_empty     = picked_valid_q & ~picked_linked;
 
