@@ -76,14 +76,8 @@ quoted_libs = $(subst $(space),$(comma) ,$(strip $(foreach lib,$(ASAP7_SS_LIBS) 
 
 # scan_en is held low, and scan_out, which the RTL ties low, is taken off both
 # designs because scan insertion rewires it. An unknown of the RTL (golden)
-# is free by default; derivative E192 sets it to dont_care, since its RTL
-# reads the 192-bit entry vectors at the registered pick index, whose
-# 8 bits could name entries 192 to 255 in a state that no run reaches,
-# and such a read is unknown in the RTL and any value in the netlist.
+# is free at every level and revision.
 SLICE_EQ_GOLDEN_X ?= free
-ifeq ($(REV),e192)
-SLICE_EQ_GOLDEN_X := dont_care
-endif
 define slice_eq_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
