@@ -73,9 +73,12 @@ include tools/checks.mk
 include tools/units.mk
 
 # Derivative E192's top: hold repair may use the kit's delay cells, which
-# the platform's do-not-use list bars (specification, section 17.8)
+# the platform's do-not-use list bars, and a slice whose outputs miss 20 ps
+# of hold at FF after the tree gets its clock pin delayed (specification,
+# section 17.8)
 ifeq ($(REV),e192)
 TOP_LATE_ENV    += HOLD_DELAY_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
+TOP_LATE_ENV    += SLICE_OUTPUT_HOLD_MARGIN=20
 endif
 
 # --------------------------------------------------------------------------

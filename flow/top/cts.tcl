@@ -210,6 +210,54 @@ detailed_placement
 # Repair keeps the branch as it stands
 set_branch_dont_touch [concat $delay_chain [lmap branch $branch_buffers {lindex $branch 0}]] 1
 
+# --------------------------------------------------------------------------
+# Slice clock pins behind spine registers
+# --------------------------------------------------------------------------
+
+# Where a spine register stands on a slice's output pins with no wire
+# between them, hold rests on the skew alone. The clock pin of a slice
+# whose outputs miss SLICE_OUTPUT_HOLD_MARGIN (ps, at the fast corner) is
+# delayed by up to three buffers, so that skew meets that hold and no pad
+# stands on the outputs. Only derivative E192 sets the variable.
+proc slice_output_hold {slice} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $slice] -filter "direction == output"] {
+    if {![sta::is_clock $pin]} {
+      lappend pins $pin
+    }
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -from $pins -path_delay min -scene ff -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+if {[info exists ::env(SLICE_OUTPUT_HOLD_MARGIN)] && $::env(SLICE_OUTPUT_HOLD_MARGIN) ne ""} {
+  estimate_parasitics -placement
+  set slice_clock_buffers {}
+  foreach slice [slice_instances] {
+    set before [slice_output_hold $slice]
+    set arrival [clock_arrival $slice/clk ff]
+    set stages 0
+    while {[slice_output_hold $slice] < $::env(SLICE_OUTPUT_HOLD_MARGIN) && $stages < 3} {
+      set box [[[$block findInst $slice] findITerm clk] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $slice/clk] -location $location \
+        -buffer_name slice_clkbuf -net_name slice_clknet]
+      set buffer [$block findInst [get_full_name $buffer]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend slice_clock_buffers $buffer
+      detailed_placement
+      estimate_parasitics -placement
+      incr stages
+    }
+    puts [format "cts: %s outputs' hold %.1f ps, clock pin %.1f ps at ff; %d buffers added: %.1f ps, %.1f ps at ff, %.1f ps at ss" \
+      $slice $before $arrival $stages [slice_output_hold $slice] [clock_arrival $slice/clk ff] [clock_arrival $slice/clk ss]]
+  }
+  set_branch_dont_touch $slice_clock_buffers 1
+}
+
 # The port budgets follow the tree, so the constraints are read again
 read_sdc $::env(SDC)
 estimate_parasitics -placement
