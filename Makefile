@@ -37,14 +37,16 @@ SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/b0_eco
 endif
 # Derivative E192 ('make REV=e192 TARGET', rtl/e192 over B0's files, under
-# build/e192): B0's spare islands, and a slice outline derived from its own
-# netlist by the base's rule (specification, derivative E192)
+# build/e192): B0's spare islands, a slice outline derived from its own
+# netlist by the base's rule, and no cells in the top's two rows under the
+# north pins (specification, derivative E192)
 ifeq ($(REV),e192)
 export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
 SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/e192_eco
 TARGETS_ARGS    := --derivative e192
+export TOP_PIN_ROWS        := 0.54
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc

@@ -39,3 +39,62 @@ define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -halo {1.0 1
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
+
+# Rows under the north pins
+# The M5 straps end short of the north pins, so along the pin row the two
+# rails at the edge get no via and are fed only from the straps beside it.
+# Derivative E192 keeps cells out of those rows (TOP_PIN_ROWS, the height
+# in um below the north edge), as the slice's core does under its pins.
+if {[info exists ::env(TOP_PIN_ROWS)] && $::env(TOP_PIN_ROWS) ne ""} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set die   [$block getDieArea]
+  set pin_edges {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == [$die yMax] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend pin_edges [$box xMin] [$box xMax]
+        }
+      }
+    }
+  }
+  if {$pin_edges eq ""} {
+    error "pdn: TOP_PIN_ROWS is set, but no pin lies on the north edge"
+  }
+
+  # One strap pitch beyond the pin row on each side, within the die. The
+  # rows' taps and end caps stay where the floorplan put them, so each row
+  # is blocked in the gaps between them.
+  set strap_pitch 5.4
+  set left   [expr {max([$die xMin], [tcl::mathfunc::min {*}$pin_edges] - round($strap_pitch * $dbu))}]
+  set right  [expr {min([$die xMax], [tcl::mathfunc::max {*}$pin_edges] + round($strap_pitch * $dbu))}]
+  set bottom [expr {[$die yMax] - round($::env(TOP_PIN_ROWS) * $dbu)}]
+  set blocked 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $bottom || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box yMin] == [$row_box yMin] && [$box xMax] > $left && [$box xMin] < $right} {
+        lappend fixed [list [$box xMin] [$box xMax]]
+      }
+    }
+    set gap_start [expr {max($left, [$row_box xMin])}]
+    foreach span [concat [lsort -integer -index 0 $fixed] [list [list $right $right]]] {
+      lassign $span span_left span_right
+      set gap_end [expr {min($span_left, [$row_box xMax])}]
+      if {$gap_end > $gap_start} {
+        create_blockage -region [list [expr {$gap_start / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}] \
+          [expr {$gap_end / double($dbu)}] [expr {[$row_box yMax] / double($dbu)}]]
+        incr blocked
+      }
+      set gap_start [expr {max($gap_start, $span_right)}]
+    }
+  }
+  puts [format "pdn: %d blockages keep cells out of the rows under the north pins, x %.3f to %.3f um, y %.3f um up" \
+    $blocked [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [expr {$bottom / double($dbu)}]]
+}
