@@ -244,7 +244,12 @@ handoff-e192:
 # Power of revisions A1 and B0 and derivative E192 on the bench's fill and
 # faults runs, each level's own configuration with that run as the
 # workload, beside the sign-off workload; not release figures.
-# POWER_LEVELS picks the levels.
+# POWER_LEVELS picks the levels. A top's run counts each slice with the
+# figure of the slice's own whole run only where that run passed on the
+# slice's GDS as built here; else the slice counts by its Liberty, which
+# carries no power. A top's run whose log does not say that each slice
+# counts with its own run therefore fails: run the slice's whole sign-off
+# in the same build first.
 POWER_LEVELS ?= rob_slice_a1 rob_top_a1 rob_slice_b0 rob_top_b0 rob_slice_e192 rob_top_e192
 POWER_RUNS   := $(foreach level,$(POWER_LEVELS),$(level)_fill $(level)_faults)
 
@@ -256,6 +261,9 @@ power-runs:
 	  signoff run tests/power/$$run.toml --only power --out $(SIGNOFF_OUT)/power_$$run > $(SIGNOFF_OUT)/power_$$run.log 2>&1 \
 	    || { tail -5 $(SIGNOFF_OUT)/power_$$run.log; exit 1; }; \
 	  grep -h '^PASS  power\|^figures:' $(SIGNOFF_OUT)/power_$$run.log | sed "s/^/$$run: /"; \
+	  case $$run in rob_top*) grep -q 'note: each rob_slice counts with' $(SIGNOFF_OUT)/power_$$run.log \
+	    || { echo "$$run: the slices are not counted with their own runs (no slice run passed on this GDS)"; exit 1; } ;; esac; \
+	  grep -h 'note: each rob_slice counts with' $(SIGNOFF_OUT)/power_$$run.log | sed "s/^ */$$run: /"; \
 	done
 
 # --------------------------------------------------------------------------
