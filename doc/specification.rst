@@ -2963,7 +2963,8 @@ File                           Change                                           
                                two, so a width of 192 runs through the tree of 256
 ``rob_slice.sv``               descriptor bank 1 on two 64x64; the entry table on one 64x64   sections 17.3 and 17.4
                                with three lanes; the response's entry field decoded before
-                               it indexes a vector
+                               it indexes a vector; the picked entry's ``linked`` and
+                               ``faulted`` read through padded copies
 =============================  =============================================================  ==============================
 
 Units whose function is unchanged and whose width follows ``ENTRIES``:
@@ -3026,7 +3027,20 @@ sets no bit and pulses ``rsp_dropped``, which the top counts in
 multiplexer as B0's, with 64 constant inputs.
 
 Allocations, appends, links, walks and picks name only entries the free
-list gave, which lie below 192, so no other path needs the decode.
+list gave, which lie below 192, so no other path needs the decode for its
+function. The registered pick index, however, has eight bits, and the
+RTL read ``linked`` and ``faulted`` of the picked entry at it directly: a
+read that is unknown in the RTL for the values 192 to 255, which no run
+reaches but the equivalence checker has to consider. With the RTL's
+unknowns free, as at every other level, the slice's equivalence then
+ended undecided, and it had to take every unknown of the RTL as
+don't-care, which says less than the other levels' proofs. E192 therefore
+reads both bits through copies padded with zeros to 256 values, like the
+response's read: every read of an entry vector is defined for every
+index value, a picked index of 192 or more would read as not linked and
+not faulted, and the slice proves equal to its RTL with the same unknown
+setting as every other level (run R35). The change adds no function and
+no stage; synthesis gives 12,690 cells (run R34's netlist: 12,708).
 
 17.5 State vectors, find-first and pick
 ---------------------------------------
