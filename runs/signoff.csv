@@ -63,18 +63,18 @@ rob_slice_e192,bench_head_latency_cycles,8
 rob_slice_e192,bench_one_slice_accept_per_cycle,1
 rob_slice_e192,bench_one_slice_release_per_cycle,0.9998
 rob_slice_e192,bench_release_per_cycle,1
-rob_slice_e192,cell_area_um2,2088.42
+rob_slice_e192,cell_area_um2,2091.03
 rob_slice_e192,core_area_um2,6304.39
 rob_slice_e192,die_area_um2,6414.03
 rob_slice_e192,excepted_endpoints,0
 rob_slice_e192,exceptions,1
-rob_slice_e192,hold_slack_ns,0.013218
+rob_slice_e192,hold_slack_ns,0.011791
 rob_slice_e192,period_ns,1.176
-rob_slice_e192,power_mw,14.2877
-rob_slice_e192,setup_slack_ns,0.088889
-rob_slice_e192,synth_cells,12701
+rob_slice_e192,power_mw,14.2558
+rob_slice_e192,setup_slack_ns,0.115531
+rob_slice_e192,synth_cells,12683
 rob_slice_e192,timed_endpoints,11114
-rob_slice_e192,wire_length_um,153617
+rob_slice_e192,wire_length_um,149227
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -221,19 +221,19 @@ rob_top_e192,bench_head_latency_cycles,8
 rob_top_e192,bench_one_slice_accept_per_cycle,1
 rob_top_e192,bench_one_slice_release_per_cycle,0.9998
 rob_top_e192,bench_release_per_cycle,1
-rob_top_e192,cell_area_um2,4912.86
+rob_top_e192,cell_area_um2,4893.22
 rob_top_e192,core_area_um2,43524.4
 rob_top_e192,die_area_um2,43524.4
 rob_top_e192,excepted_endpoints,452
 rob_top_e192,exceptions,7
-rob_top_e192,hold_slack_ns,0.00931
+rob_top_e192,hold_slack_ns,0.00766
 rob_top_e192,max_delays_ns,1.176
 rob_top_e192,period_ns,1.176
-rob_top_e192,power_mw,71.3493
-rob_top_e192,setup_slack_ns,0.147752
+rob_top_e192,power_mw,71.0961
+rob_top_e192,setup_slack_ns,0.082774
 rob_top_e192,synth_cells,16193
 rob_top_e192,timed_endpoints,34078
-rob_top_e192,wire_length_um,390820
+rob_top_e192,wire_length_um,388746
 rob_top_e192_eco,bench_accept_per_cycle,1
 rob_top_e192_eco,bench_chain_gap_cycles,2
 rob_top_e192_eco,bench_cycles,7417
@@ -241,20 +241,20 @@ rob_top_e192_eco,bench_head_latency_cycles,8
 rob_top_e192_eco,bench_one_slice_accept_per_cycle,1
 rob_top_e192_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_e192_eco,bench_release_per_cycle,1
-rob_top_e192_eco,cell_area_um2,4919.98
+rob_top_e192_eco,cell_area_um2,4900.56
 rob_top_e192_eco,core_area_um2,43524.4
 rob_top_e192_eco,die_area_um2,43524.4
-rob_top_e192_eco,eco_changed_share,0.00446253
+rob_top_e192_eco,eco_changed_share,0.00502495
 rob_top_e192_eco,excepted_endpoints,678
 rob_top_e192_eco,exceptions,7
-rob_top_e192_eco,hold_slack_ns,0.00931
+rob_top_e192_eco,hold_slack_ns,0.00766
 rob_top_e192_eco,max_delays_ns,1.176
 rob_top_e192_eco,period_ns,1.176
-rob_top_e192_eco,power_mw,71.4669
-rob_top_e192_eco,setup_slack_ns,0.042669
+rob_top_e192_eco,power_mw,71.2099
+rob_top_e192_eco,setup_slack_ns,0.037626
 rob_top_e192_eco,synth_cells,16193
 rob_top_e192_eco,timed_endpoints,51117
-rob_top_e192_eco,wire_length_um,402024
+rob_top_e192_eco,wire_length_um,399907
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
