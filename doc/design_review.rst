@@ -40,7 +40,9 @@ reviewed once against concrete cases before its RTL, which gave rows DE-1
 to DE-6, and the specification's section on E192 (section 17) was worked
 through with concrete cases on E192's RTL, with bench runs on it and on a
 copy without the tag decode, which gave rows R11-1 to R11-4. The first
-E192 top had been built before that review. The last column names the
+E192 top had been built before that review. Run R34's recorded result was
+read once against its figures and reports, which gave rows R12-1 to
+R12-4. The last column names the
 test or run that covers each finding.
 
 .. list-table::
@@ -809,3 +811,42 @@ test or run that covers each finding.
      - Section 17.8 gives the reading and the measure; the first top is
        trial T1 of run R34.
      - run R34
+   * - R12-1
+     - E192's RTL read ``linked`` and ``faulted`` at the registered 8-bit
+       pick index, which is unknown in the RTL for 192 to 255; the placed
+       slice's equivalence ended undecided with the RTL's unknowns free,
+       and E192 alone ran with them as don't-care, which covers every
+       unknown of the slice.
+     - minor
+     - Both reads go through copies padded with zeros to 256 values
+       (specification, section 17.4); the don't-care setting is taken out.
+     - equivalence of the placed ``rob_slice_e192`` with the RTL's
+       unknowns free, not equal on a broken copy; ``make prove-e192``
+       (run R35)
+   * - R12-2
+     - R34's top held 212 hold buffers on slice 2's release outputs and
+       none at slices 0 and 3: its spine registers stand on the pins with
+       no wire, and the tree reached slice 2's clock pin 8 to 10 ps early
+       at FF.
+     - minor
+     - A slice whose outputs miss 20 ps of hold at FF after the tree gets
+       up to three buffers before its clock pin (specification, section
+       17.8).
+     - trials H1 to H3 of run R35; E192's recorded top (run R36)
+   * - R12-3
+     - The ECO top's worst VDD drop, 1.31%, lay in the two rows under the
+       north pin row, whose rails get no via over 59.4 um in every top;
+       the ECO resizes the translation drivers there.
+     - minor
+     - E192's top keeps cells out of those two rows (specification,
+       section 17.7).
+     - trial G1 of run R35; E192's recorded ECO top (run R36)
+   * - R12-4
+     - R34's power runs of E192's top on ``fill`` and ``faults`` left the
+       slices out: they ran where no whole slice run had passed on the
+       slice's GDS, so each slice counted by its Liberty.
+     - minor
+     - ``make power-runs`` fails a top's run that does not count each
+       slice with its own run.
+     - the power runs of run R36; the check failed on B0's top in the
+       working tree (run R35)

@@ -3149,6 +3149,25 @@ plan counts about 1,500 hold buffers in the spine's area for E192 until a
 measure for B0's added ones is shown to work; section 17.8 names their
 endpoints, their cause and E192's measure.
 
+Rows under the north pins. Across the north pin row (the base's
+translation pins, 228 on M5 at a 0.24 um pitch, 2.532 um from the east
+edge) the M5 straps end short of the pins, so the two rails at the north
+edge get no via over 59.4 um and are fed only from the strap stacks at
+the span's ends (section 8.4). This holds in every top: the row and the
+strap rule are counted from the east edge. The ECO revision moves the
+translation pins to the east edge and resizes their 25 drivers in place
+to BUFx6f, which raised those two rows' load from 7.6 to 27.6 uW in R34's
+E192 ECO top and gave its worst VDD drop, 1.31% at a driver in the top
+row, 18.6 um from the nearest feed (B0's ECO top in release 1.6's run:
+0.47%, at slice 2; the base's ECO top in release 1.1: 1.53% in the same
+rows, section 8.4). E192's top keeps cells out of the two rows under the
+pin row and one strap pitch beyond it, between the rows' taps and end
+caps (five placement blockages, ``TOP_PIN_ROWS``, set only for E192), as
+the slice's core stops below its own north pins. On R34's placement the
+ECO top's worst VDD drop then fell to 0.46%, at a register file (run
+R35). The blocked sites (about 34 um2) hold no cell. The released levels
+do not set it and are built as before.
+
 17.8 Top hold repair
 --------------------
 
@@ -3222,8 +3241,56 @@ setup at SS                       +47.7 ps      +134.1 ps     +121.8 ps
 hold at FF                        +8.8 ps       +9.7 ps       +8.6 ps
 ================================  ============  ============  ==========
 
-E192's top keeps the measure, and its recorded layout holds 1,395 hold
-buffers in place of the plan's allowance of about 1,500 (section 17.11).
+E192's top keeps the measure. Run R34's layout held 1,395 hold buffers
+in place of the plan's allowance of about 1,500.
+
+Of those 1,395, 212 stood between slice 2's release outputs and its
+release buffer's spine registers, none at slices 0 and 3, 10 at slice 1,
+and none at any slice in B0. The hold paths were timed at FF on R34's
+placement with the tree built and hold repair left out (run R35, means
+over each slice's 167 release paths):
+
+===================  ======  ======  ==========  ========  =======  =======  =====
+Slice                worst   mean    slice pin   view's    data     capture  skew
+                     slack   slack   (launch)    clock to  path     clock
+                                                 output
+===================  ======  ======  ==========  ========  =======  =======  =====
+E192 slice 1         25.5    66.6    184.8       156.0     59.4     337.0    152.2
+E192 slice 2         0.8     19.5    177.2       158.3     10.3     333.9    156.7
+E192 slice 3         37.0    64.3    186.1       159.1     40.8     333.3    147.2
+B0 slice 2           27.1    54.9    217.3       168.8     12.2     355.6    138.3
+===================  ======  ======  ==========  ========  =======  =======  =====
+
+All figures are in ps. The capture clock of slice 2's spine registers
+equals that of slices 1 and 3 (the tree's branch to the register is not
+the cause), and the four slices share one timing view, whose insertion
+delay equals B0's within 0.4 ps (not the slice's own insertion delay).
+The cause is placement with the launch clock: slice 2's spine registers
+stand on its release pins, so 113 of its 167 paths have less than 5 ps
+of wire and cells before the register, where every other slice's paths
+run through a repeater and wire (at least 23.5 ps); hold on them rests on
+the skew alone. B0's slice 2 has the same placement (105 such paths) but
+held by 27.1 ps: E192's tree reached slice 2's clock pin 8 to 10 ps
+earlier at FF than slices 1 and 3, though balanced at SS, with 5.4 ps
+less common path, and its view's outputs are 10.5 ps faster than B0's.
+
+Measure for E192's top: after the tree, each slice's release outputs are
+timed for hold at FF on placement wires, and the clock pin of a slice
+that misses 20 ps gets up to three BUFx4 in front of it, kept from
+repair (``SLICE_OUTPUT_HOLD_MARGIN``, set only for E192). On R34's
+placement it took two buffers at slice 2, which moved its pin 31 ps later
+at FF and 58 ps at SS, beyond section 3.2's balance by the view's
+insertion delay; the 212 buffers went to 0 and the top's total to 1,091,
+with setup at +33.8 ps and hold at +9.2 ps in the flow's final report
+(R34's layout: +134.1 ps). The setup loss lies in data paths that do not
+start at slice 2: the two buffers change the global route of the tree's
+upper nets, the timing at global route is made on estimated clocks,
+and the setup repair there then takes another course (run R35); moving
+one unrelated inverter leaves the figures as they were. In E192's
+recorded top (run R36), built from the changed RTL, the outputs of the
+four slices meet 20.7, 46.2, 20.9 and 45.9 ps after the tree, so the
+measure adds no buffer, and no hold buffer stands on any slice's release
+paths.
 
 17.9 Power and area budget
 --------------------------

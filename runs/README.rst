@@ -32,7 +32,11 @@ first row is the slice's placement (flow's estimate), and rows T1 and T2
 are the top's two trials in the flow's final report (run record R34,
 section 3). The first three were made from files that were committed
 afterwards in the commit named (``48f597b`` adds the synthesis list to
-``c47783d``).
+``c47783d``). Rows H1 to H3, G1 and ``eco G1`` of R35 are trials of E192's top
+and ECO top on R34's placement in the flow's final report (run record
+R35, sections 2 and 3), made on ``9998c76`` with the measure that was
+committed afterwards in the commit named; H1 and H2 are variants of the
+measure that were not kept.
 
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -157,6 +161,11 @@ R34    03f3d60      rob_top    e192      +147.8     0           +9.3        --  
 R34    03f3d60      rob_top    e192-eco  +42.7      0           +9.3        --        0      43,524
 R34    03f3d60      flat       e192      +79.5      0           +9.7        --        --     --
 R34    03f3d60      flat       e192-eco  +37.4      0           +9.7        --        --     --
+R35    248cff8      rob_top    e192 H1   +99.7      0           +10.0       --        0      43,524
+R35    248cff8      rob_top    e192 H2   +29.7      0           +9.5        --        0      43,524
+R35    248cff8      rob_top    e192 H3   +33.8      0           +9.2        --        0      43,524
+R35    ead40f8      rob_top    e192 G1   +134.5     0           +6.7        --        0      43,524
+R35    ead40f8      rob_top    eco G1    +33.8      0           +6.7        --        0      43,524
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
