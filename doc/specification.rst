@@ -3351,38 +3351,52 @@ slice (B0: 1,919.5), slice 6,414 um2 (B0: 7,290), die 43,524 um2 (B0:
 -------------------------------------
 
 E192's three levels were built from committed files in a clean clone of
-``03f3d60`` and recorded by run R34, each with ``SIGNOFF PASS`` under the
-E192 limits, with every own check passing on the same clone. Their
-sign-off figures against B0's (run R32) are listed below. Setup is at SS
-and hold at FF on extracted parasitics. Power is at TT on the testbench's
-workload and, with the drops, rests on the register files' typical-only
-view, so it is an estimate.
+``53a7435`` and recorded by run R36, each with ``SIGNOFF PASS`` under the
+E192 limits with their die goals, with every own check passing on the
+same clone. Run R34 had recorded the first build, before the changes of
+run R35 (sections 17.4, 17.7 and 17.8). Their sign-off figures against
+R34's and B0's (run R32) are listed below. Setup is at SS and hold at FF
+on extracted parasitics. Power is at TT on the testbench's workload and,
+with the drops, rests on the register files' typical-only view, so it is
+an estimate.
 
-=====================  ==================  ==================  ==================  ==================
-Figure                 ``rob_slice_e192``  B0 slice            ``rob_top_e192``    B0 top
-=====================  ==================  ==================  ==================  ==================
-outline                101.520 x 63.180    108.000 x 67.500    438.048 x 99.360    465.264 x 103.680
-                       um, 6,414 um2       um, 7,290 um2       um, 43,524 um2      um, 48,239 um2
-setup at SS            +88.9 ps            +107.1 ps           +147.8 ps           +129.5 ps
-hold at FF             +13.2 ps            +12.3 ps            +9.3 ps             +7.4 ps
-flat setup / hold      --                  --                  +79.5 / +9.7 ps     +92.5 / +8.6 ps
-cells after synthesis  12,701              15,246              16,193              16,302
-cell area              2,088.4 um2         2,473.5 um2         4,912.9 um2         4,959.4 um2
-wire length            153,617 um          192,527 um          390,820 um          397,479 um
-clock gates            71                  79                  99                  99
-hold buffers           663                 658                 1,395               1,494
-SLVT share             0.4%                1.4%                4.2%                3.4%
-static drop VDD / VSS  0.32 / 0.38%        0.30 / 0.31%        0.46 / 0.43%        0.47 / 0.47%
-power at TT            14.29 mW            16.31 mW            71.35 mW (block)    79.64 mW (block)
-=====================  ==================  ==================  ==================  ==================
+=====================  ==================  ==========  ==========  ==================  ==========  ==========
+Figure                 ``rob_slice_e192``  R34 slice   B0 slice    ``rob_top_e192``    R34 top     B0 top
+=====================  ==================  ==========  ==========  ==================  ==========  ==========
+outline                101.520 x 63.180    same        108.000 x   438.048 x 99.360    same        465.264 x
+                       um, 6,414 um2                   67.500 um,  um, 43,524 um2                  103.680 um,
+                                                       7,290 um2                                   48,239 um2
+setup at SS            +115.5 ps           +88.9 ps    +107.1 ps   +82.8 ps            +147.8 ps   +129.5 ps
+hold at FF             +11.8 ps            +13.2 ps    +12.3 ps    +7.7 ps             +9.3 ps     +7.4 ps
+flat setup / hold      --                  --          --          +60.6 / +7.9 ps     +79.5 /     +92.5 /
+                                                                                       +9.7 ps     +8.6 ps
+cells after synthesis  12,683              12,701      15,246      16,193              16,193      16,302
+cell area              2,091.0 um2         2,088.4     2,473.5     4,893.2 um2         4,912.9     4,959.4
+wire length            149,227 um          153,617     192,527     388,746 um          390,820     397,479
+clock gates            71                  71          79          99                  99          99
+hold buffers           606                 663         658         1,298               1,395       1,494
+SLVT share             0.6%                0.4%        1.4%        4.2%                4.2%        3.4%
+static drop VDD / VSS  0.28 / 0.37%        0.32 /      0.30 /      0.46 / 0.43%        0.46 /      0.47 /
+                                           0.38%       0.31%                           0.43%       0.47%
+power at TT            14.26 mW            14.29 mW    16.31 mW    71.10 mW (block)    71.35 mW    79.64 mW
+=====================  ==================  ==========  ==========  ==================  ==========  ==========
 
-``rob_top_e192_eco``, the ECO script on the routed ``rob_top_e192``
-unchanged, gives the figures of run R34's section 6.
+The top's worst setup path moved from the release buffers' keys (R34) to
+the DMA ready input into its buffer's head clock gate (+82.8 ps), within
+the port's budget. ``rob_top_e192_eco``, the ECO script on the routed
+``rob_top_e192`` unchanged, gives +37.6 ps and +7.7 ps (flat +37.2 /
++7.9 ps), 117 of 32,415 instances changed (0.36%; the sign-off's share
+0.50%), no flip-flop added and the tree unchanged, and a worst VDD drop of
+0.46% at a register file (R34: 1.31% at a translation driver in the top
+row; section 17.7). Run record R36 gives the rest.
 
 E192's RTL is frozen: the copies in ``rtl/e192`` as committed in
-``c47783d`` over B0's files, unchanged through the recorded commit
-``03f3d60``. The outlines that the frozen netlist derives, and that may
-join the limits as goals, are listed below.
+``416de2b`` over B0's files, unchanged through the recorded commit
+``53a7435``. The freeze moved there from ``c47783d`` because the picked
+entry's reads were made defined (section 17.4); the change adds no
+function, and every bench run of R34 passes unchanged on it. The outlines
+that the netlist derives, now the limits' goals of 6,415 and 43,525 um2,
+are listed below; the changed netlist derives the same ones.
 
 =========  =======================================  =============================================  ==========
 Level      Outline                                  Grid                                           Area

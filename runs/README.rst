@@ -166,6 +166,11 @@ R35    248cff8      rob_top    e192 H2   +29.7      0           +9.5        --  
 R35    248cff8      rob_top    e192 H3   +33.8      0           +9.2        --        0      43,524
 R35    ead40f8      rob_top    e192 G1   +134.5     0           +6.7        --        0      43,524
 R35    ead40f8      rob_top    eco G1    +33.8      0           +6.7        --        0      43,524
+R36    53a7435      rob_slice  e192      +115.5     0           +11.8       --        0      6,414
+R36    53a7435      rob_top    e192      +82.8      0           +7.7        --        0      43,524
+R36    53a7435      rob_top    e192-eco  +37.6      0           +7.7        --        0      43,524
+R36    53a7435      flat       e192      +60.6      0           +7.9        --        --     --
+R36    53a7435      flat       e192-eco  +37.2      0           +7.9        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
