@@ -611,31 +611,47 @@ and recorded, and each stands as stated.
 13.2 Derivative E192
 --------------------
 
-E192 is recorded (run R34) and its RTL frozen; it is not yet part of a
-release, whose run builds every level from one clean clone.
+E192 is recorded by run R36, after run R35 traced four findings on its
+first record (R34) and fixed each at its cause; its RTL is frozen at
+``416de2b``.
 
-* E192's power (14.29 mW a slice, 71.35 mW the block) rests on the
+* E192's power (14.26 mW a slice, 71.10 mW the block) rests on the
   register files' typical-only view and on a workload that fills 24 of
   192 entries with no faults, as B0's does.
 * Two mutants survive E192's bench, one a level, and neither has a test
   that could catch it: in the slice, bit 10 of the flow state's error
   group stuck at 0 (unobservable at the slice's ports: a copy with it
-  passed every E192 run with identical logs); in the top, a register
-  file's write-enable pin stuck at 1 behind the write clock gate, which
-  is equivalent with the scan enable low (run record R34, section 1).
+  passed every E192 run with identical logs, run R34); in the top, a
+  register file's write-enable pin stuck at 1 behind the write clock
+  gate, which is equivalent with the scan enable low (run record R36,
+  section 1).
 * The sign-off allows twelve bench runs a level, so E192's ``tag_range``
   and ``fill`` run chained in one run.
-* E192's top holds 212 hold buffers between slice 2's release outputs and
-  its release buffer's spine register, which B0's top does not need;
-  their cause was not traced (run record R34, section 3).
-* The busiest spine cut of E192's top takes 54.3% of the M2, M4 and M6
+* E192's top delays a slice's clock pin by up to three buffers where that
+  slice's release outputs miss 20 ps of hold at FF after the tree
+  (specification, section 17.8). In R36 it added none: the outputs met
+  20.7, 46.2, 20.9 and 45.9 ps, two of them close to the bar, so a
+  changed top may bring it into action. Where it acted, on R34's
+  placement, it removed R34's 212 hold buffers at slice 2, and the top's
+  setup fell to +33.8 ps through the route stage's setup repair, not
+  through the moved clock (run record R35, section 2).
+* The route stage's setup repair at global route acts on the paths from
+  ``scan_en`` to the ring node's scan enables, which fail there only
+  because the port budgets follow a reference register timed on
+  estimated clocks; it then takes a different course from one layout to
+  the next (R36's top +82.8 ps against R34's +147.8 ps). It was not
+  changed, since the change would rebuild the released levels.
+* E192's top keeps cells out of the two rows under the north pin row,
+  whose rails get no via from the M5 straps over 59.4 um (specification,
+  section 17.7); the ECO top's worst VDD drop is 0.46% (R34: 1.31%). The
+  released tops keep those rows as released; their ECO tops' worst drops
+  lie elsewhere (B0 0.47% and the base 1.34% at slice 2, release 1.6's
+  run).
+* The busiest spine cut of E192's top takes 52.5% of the M2, M4 and M6
   tracks (B0: 45.7%), with the spine kept at 36.18 um; it routes clean.
-* The ECO revision's worst VDD drop is 1.31% (B0's: 0.47%), at a resized
-  buffer in the top row under the base's cut-back straps; not traced
-  further, within the 2% limit.
-* In the power runs of E192's top on ``fill`` and ``faults`` the sign-off's
-  figure left the slices out, although its note counts them; the top's own
-  part is given as that figure (run record R34, section 5).
+* A top's power run counts each slice with its own run's figure only
+  where a whole run of the slice passed on the same GDS; ``make
+  power-runs`` fails otherwise (run record R35, section 4).
 * The second measure for the top's hold buffers (a kept delay cell on
   each work-request input) was not tried (specification, section 17.8).
 * No E192 probe of the metal-only stage was built, and the grade is not
