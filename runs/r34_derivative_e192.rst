@@ -327,11 +327,8 @@ lies within the 2% limit.
 islands (``make e192-pictures doc-pictures``), drawn from trial T2's
 layouts, which the record run rebuilt byte for byte.
 
-.. image:: ../doc/images/rob_slice_e192_routed.png
-   :width: 500
-
-.. image:: ../doc/images/rob_top_e192_routed.png
-   :width: 700
+The pictures now in ``doc/images`` are those of run R36's layouts (run
+record R36, section 5).
 
 9. Continuous integration
 =========================

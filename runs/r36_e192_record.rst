@@ -139,3 +139,22 @@ top's first slice in the same testbench run.
   coverage lines 100 % (at least 90), 187 of 187 covered
   goals die_area_um2 6414 (at most 6415)
   SIGNOFF PASS rob_slice_e192: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+5. Pictures
+===========
+
+The routed slice, top and ECO top of R36, drawn by ``make e192-pictures``
+and the rules of ``doc/images`` from the working tree's build of
+``53a7435``, whose final DEFs equal the record clone's. Spare islands are
+marked in magenta. The top's rows under the north pins, at the east end
+of the north edge, hold no cell.
+
+.. image:: ../doc/images/rob_slice_e192_routed.png
+   :width: 500
+
+.. image:: ../doc/images/rob_top_e192_routed.png
+   :width: 700
+
+.. image:: ../doc/images/rob_top_e192_eco_routed.png
+   :width: 700
+
