@@ -235,6 +235,13 @@ The records are:
   outline, the trials of the top and its hold buffers, the recorded
   figures of its three levels against B0's, the power by class, the ECO
   change table, and its RTL freeze
+- ``r35_e192_findings.rst``: four findings on E192 as recorded in R34 (the
+  RTL's unknown reads, slice 2's hold buffers, the ECO top's drop, the
+  top's power runs), each traced to its cause, with the trials of the
+  fixes
+- ``r36_e192_record.rst``: E192 recorded again after R35's changes, its
+  figures against R34's, the power runs with the slices counted, and the
+  pictures
 
 Releases
 ========
