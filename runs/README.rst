@@ -171,6 +171,11 @@ R36    53a7435      rob_top    e192      +82.8      0           +7.7        --  
 R36    53a7435      rob_top    e192-eco  +37.6      0           +7.7        --        0      43,524
 R36    53a7435      flat       e192      +60.6      0           +7.9        --        --     --
 R36    53a7435      flat       e192-eco  +37.2      0           +7.9        --        --     --
+R37    1cca680      rob_slice  e192      +115.5     0           +11.8       --        0      6,414
+R37    1cca680      rob_top    e192      +82.8      0           +7.7        --        0      43,524
+R37    1cca680      rob_top    e192-eco  +37.6      0           +7.7        --        0      43,524
+R37    1cca680      flat       e192      +60.6      0           +7.9        --        --     --
+R37    1cca680      flat       e192-eco  +37.2      0           +7.9        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -242,6 +247,8 @@ The records are:
 - ``r36_e192_record.rst``: E192 recorded again after R35's changes, its
   figures against R34's, the power runs with the slices counted, and the
   pictures
+- ``r37_release_1_7.rst``: release 1.7's release run of seventeen levels
+  and ten hand-offs, and continuous integration
 
 Releases
 ========
@@ -260,6 +267,7 @@ Release  Commit       Run    Content
 1.4      ``8cd76de``  R28    revision A1 on the base levels only
 1.5      ``8164d30``  R31    A1 on the ECO revision and the grade, eleven levels
 1.6      ``cc2aaa1``  R33    adds revision B0, fourteen levels
+1.7      ``1cca680``  R37    adds derivative E192, seventeen levels
 =======  ===========  =====  =====================================================================
 
 Release 1.5's run R31, one uninterrupted release run from a clean clone
@@ -288,6 +296,20 @@ RTL is A0's with the changed copies in ``rtl/a1``, and B0's is A1's with
 the changed copies in ``rtl/b0``. CI on a clean clone of ``cc2aaa1`` with
 an empty home folder passed in 1,594 s, on seven cores beside R33, and
 release 1.5's in 896 s without revision B0's checks.
+
+Release 1.7's run R37 (182 minutes) gave ``SIGNOFF PASS`` for all
+seventeen levels and built the ten hand-offs (release 1.6's eight, E192
+and E192's ECO revision). Derivative E192 is B0's function with 192
+entries a slice on an outline derived from its own netlist
+(specification, section 17), now the limits' die goals of 6,415 and
+43,525 um2. Its three levels were recorded by run R36 from a clean clone
+of ``53a7435``, after run R35 traced four findings on its first record
+(R34); its RTL is E192's copies in ``rtl/e192`` over B0's, frozen at
+``416de2b``. The fourteen levels of release 1.6 keep their recorded
+figures, and every final layout of the release came out byte for byte as
+recorded. CI on a clean clone of ``b48f994`` with an empty home folder
+passed in 613 s. Release 1.6's figures are those of release 1.7's README
+without E192's.
 
 Results of earlier releases
 ===========================
