@@ -576,7 +576,7 @@ counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).
 13. Known points
 ================
 
-Nothing is pending in sign-off at release 1.6. The points below are known
+Nothing is pending in sign-off at release 1.7. The points below are known
 and recorded, and each stands as stated.
 
 13.1 Revision B0
@@ -611,9 +611,9 @@ and recorded, and each stands as stated.
 13.2 Derivative E192
 --------------------
 
-E192 is recorded by run R36, after run R35 traced four findings on its
-first record (R34) and fixed each at its cause; its RTL is frozen at
-``416de2b``.
+E192 is part of release 1.7, recorded by run R36 after run R35 traced
+four findings on its first record (R34) and fixed each at its cause; its
+RTL is frozen at ``416de2b``.
 
 * E192's power (14.26 mW a slice, 71.10 mW the block) rests on the
   register files' typical-only view and on a workload that fills 24 of
