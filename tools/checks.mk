@@ -8,8 +8,8 @@ CHECK_FLOW_HOME     ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_SLICE_DIR     ?= build/rob_slice
 CHECK_TOP_DIR       ?= build/rob_top
 
-SCAN_SLICE_NETLIST  ?= $(CHECK_SLICE_DIR)/3_place.v
-SCAN_TOP_NETLIST    ?= $(CHECK_TOP_DIR)/3_place.v
+SCAN_SLICE_NETLIST  ?= $(CHECK_SLICE_DIR)/final.v
+SCAN_TOP_NETLIST    ?= $(CHECK_TOP_DIR)/final.v
 XPROP_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
 XPROP_TOP_NETLIST   ?= $(SCAN_TOP_NETLIST)
 
@@ -23,22 +23,11 @@ CHECK_POPPY          = poppy sim --cache $(CHECK_DIR)/cache --threads $(CHECK_TH
 .PHONY: check-scan check-xprop
 
 # --------------------------------------------------------------------------
-# Cell models and the top's placed netlist
+# Cell models
 # --------------------------------------------------------------------------
 
 $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(CHECK_FLOW_HOME)/platforms/asap7/verilog/stdcell --output $@
-
-CHECK_LEF_DIR       := $(CHECK_FLOW_HOME)/platforms/asap7/lef
-CHECK_LEFS          := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
-                       $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                       $(CHECK_LEF_DIR)/fakeregfile_128x64.lef $(CHECK_LEF_DIR)/fakeregfile_64x64.lef \
-                       $(CHECK_SLICE_DIR)/views/rob_slice.lef
-
-$(CHECK_TOP_DIR)/3_place.v: $(CHECK_TOP_DIR)/3_place.odb
-	printf 'read_lef %s\n' $(CHECK_LEFS) > $(@D)/write_netlist.tcl
-	printf 'read_def %s\nwrite_verilog %s\n' $(<:.odb=.def) $@ >> $(@D)/write_netlist.tcl
-	openroad -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Scan shift through every chain of both levels
