@@ -152,7 +152,8 @@ signoff: synth slice-final top-final
 	signoff run signoff/rob_slice_eco.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) flat-timing FLAT_DIR=build/flat_timing_eco FLAT_TOP_DIR=build/rob_top_eco FLAT_SDC=constraints/rob_top_eco
-	$(MAKE) check-scan check-xprop CHECK_DIR=build/checks_eco SCAN_TOP_NETLIST=build/rob_top_eco/final.v
+	$(MAKE) check-scan check-xprop CHECK_DIR=build/checks_eco SCAN_SLICE_NETLIST=build/rob_slice_eco/final.v \
+	  SCAN_TOP_NETLIST=build/rob_top_eco/final.v
 	$(MAKE) check-spares CHECK_DIR=build/checks_eco SPARE_SLICE_DEF=build/rob_slice_eco/final.def SPARE_TOP_DEF=build/rob_top_eco/final.def
 	$(MAKE) check-eco equiv-eco
 	$(MAKE) check-handoff-sdc
