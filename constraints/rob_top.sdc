@@ -201,3 +201,12 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning from clk to the asynchronous ring_clk either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The layout flow's exception for scan_en, which is timed on clk, must also
+# hold at the ring_clk registers and clock gates that it enables. A max delay
+# outranks a multicycle path, so the bound above would time them at one core
+# period. A bound from the port itself is the more specific and gives them
+# the same 8 functional cycles.
+if {![info exists scan_enable]} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] [expr {8 * $clk_period}]
+}
