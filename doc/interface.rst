@@ -191,7 +191,8 @@ leaves as an error completion with status 1. Every later request of the QP
 (by sequence number) leaves as an error completion with status 2, until the
 error state is cleared. Earlier requests of the QP are not affected. A
 response with ``fault`` clear to a request of a QP in error still completes
-that request as status 2. Its address is not used.
+that request as status 2. Its address is not used. A request whose own
+translation failed leaves with status 1, also in a QP already in error.
 
 The error state of a QP is cleared by a write of ``FLOW_CLEAR`` (section 5).
 The slice applies the clear only when the QP holds no request inside the
@@ -215,8 +216,12 @@ with an error completion of its own, also with ``last`` set when nothing
 follows. With contention the head is released later and the window moves
 with it, and a request that waits in the block's input for a credit
 reaches its slice later by that wait. ``last`` = 1 thus never says that no
-request of the QP is still in the block's input or on its way to it. In
-revision A0 bit 28 is zero.
+request of the QP is still in the block's input or on its way to it. At the
+ports, a completion with ``last`` = 1 has no later request of its QP whose
+translation request left by the sixth cycle after the completed request's
+response, and one with ``last`` = 0 follows the transfer of a later request
+of its QP at the work request port by at least 10 cycles. In revision A0
+bit 28 is zero.
 
 4.4 Responses that are not expected
 -----------------------------------
@@ -294,7 +299,9 @@ read that is done it also replaces the data. Other frames pass unchanged.
 
 The registers are listed below. Counters are 32 bits wide, count in the
 core domain, wrap, and are cleared by a core reset. A read of a counter
-returns a copy that is at most 64 ``ring_clk`` cycles old.
+returns a copy that is at most 64 ``ring_clk`` cycles old. While
+``STATUS`` bit 0 is low, a counter reads 0 or its copy from before the core
+reset.
 
 =======  =================  ====  =======================================
 Address  Name               Type  Content
@@ -303,8 +310,10 @@ Address  Name               Type  Content
                                   revisions A1 and B0: 0x524F_4202;
                                   derivative E192: 0x524F_4502
 0x01     ``STATUS``         RO    bit 0: core ready (out of reset and
-                                  initialized); bit 1: a clear is pending
-0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is cleared
+                                  initialized); bit 1: a clear is pending;
+                                  bits [31:2] read 0
+0x02     ``FLOW_CLEAR``     WO    bits [9:0]: QP whose error state is
+                                  cleared; bits [31:10] are ignored
 0x03     ``RSP_DROPPED``    RO    responses dropped (section 4.4)
 0x04     ``CLEAR_IGNORED``  RO    clears ignored (section 4.3)
 0x05     ``FAULTS``         RO    responses with ``fault`` set that reached
