@@ -38,7 +38,7 @@ units=(
 declare -A breaks=(
   [error_queue]='s/(!rst_n || push || pop)/(!rst_n || push)/'
   [event_counters]='s/ | (|pulses) | low_moved_q;/ | (|pulses);/'
-  [ring_node]='s/(!ring_rst_n || !ready_sync || (req_q \&\& ack_sync))/(!ring_rst_n || (req_q \&\& ack_sync))/'
+  [ring_node]='s/(!ready_sync || (req_q \&\& ack_sync))/(req_q \&\& ack_sync)/'
   [release_arbiter]='s/(!rst_n || err_valid || (|err_credit_q))/(!rst_n || err_valid)/'
 )
 

@@ -53,16 +53,18 @@ module rob_ring_node
   logic [RING_WIDTH-1:0] frame_next;
 
   // Synchronizers
+  // Neither takes the ring reset, so that frames after a ring reset see the
+  // core's state. Both are set through the crossing by the core reset.
   rob_sync u_ready_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_ready),
     .sync_out (ready_sync)
   );
 
   rob_sync u_ack_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_ack),
     .sync_out (ack_sync)
   );
@@ -187,10 +189,12 @@ module rob_ring_node
   );
 
   // The gate opens only for the reset, a clear taken or the clear's end, so
-  // the last branch is the end and needs no condition of its own
+  // the last branch is the end and needs no condition of its own. A ring
+  // reset keeps only a clear whose request is up and not yet acknowledged,
+  // since the core may be applying it.
   always_ff @(posedge pending_clk) begin
     if (!ring_rst_n) begin
-      pending_q    <= 1'b0;
+      pending_q    <= req_q & command_valid_q & ~ack_sync;
       pending_qp_q <= '0;
     end else if (take_clear) begin
       pending_q    <= 1'b1;
@@ -201,43 +205,37 @@ module rob_ring_node
   end
 
   // Four-phase handshake, run continuously
-  // The command is loaded only while req is low, so it is stable for the
-  // whole time the core may sample it.
+  // The ring reset does not stop it, because the core may sample the
+  // command at any time while req is high. The command is loaded only while
+  // req is low, and during a ring reset it carries no clear.
   rob_clock_gate u_handshake_gate (
     .clk       (ring_clk),
-    .enable    (!ring_rst_n || (req_q == ack_sync)),
+    .enable    (!req_q || ack_sync),
     .scan_en   (scan_en),
     .gated_clk (handshake_clk)
   );
 
-  // The gate opens only for the reset and while request and acknowledge
-  // agree, so the last branch is the lowering of the request
+  // The gate opens while req is low and when ack is seen, the only cycles
+  // in which req or the command can change
   always_ff @(posedge handshake_clk) begin
-    if (!ring_rst_n) begin
-      req_q           <= 1'b0;
-      command_valid_q <= 1'b0;
-      command_qp_q    <= '0;
-    end else if (!req_q && !ack_sync) begin
-      req_q           <= 1'b1;
-      command_valid_q <= pending_q;
+    req_q <= ~ack_sync;
+    if (!req_q) begin
+      command_valid_q <= pending_q & ring_rst_n;
       command_qp_q    <= pending_qp_q;
-    end else begin
-      req_q           <= 1'b0;
     end
   end
 
   // Counter copies
-  // While the core is in reset or initializing its counters are zero, and
-  // the handshake does not run during its reset.
+  // While the core is in reset or initializing its counters are zero
   rob_clock_gate u_copy_gate (
     .clk       (ring_clk),
-    .enable    (!ring_rst_n || !ready_sync || (req_q && ack_sync)),
+    .enable    (!ready_sync || (req_q && ack_sync)),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (!ring_rst_n || !ready_sync) begin
+    if (!ready_sync) begin
       dropped_q <= '0;
       ignored_q <= '0;
       faults_q  <= '0;

@@ -21,8 +21,10 @@ module rob_core_link
 );
 
   logic                 req_sync;
-  logic                 ack_q;
   logic                 capture;
+  logic [5:0]           settle_q;
+  logic                 ack_q;
+  logic                 copy_enable;
   logic                 copy_clk;
   logic [95:0]          copy_q;
   logic [SLICES-1:0]    clear_valid_q;
@@ -38,20 +40,30 @@ module rob_core_link
   // Four-phase handshake
   // The ring side holds the clear command stable from before req rises
   // until it sees ack, so it is sampled here without a synchronizer.
-  assign capture = req_sync & ~ack_q;
+  assign capture = req_sync & ~ack_q & ~(|settle_q);
 
+  // A clear's outcome reaches the counters six cycles after capture (the
+  // slice's clear register and ignore flag, then the counters' pulse, low
+  // and delayed low registers), so the copy and ack wait for it. A core
+  // reset holds ack high and then waits as after a capture, so a request
+  // raised before or during the reset is acknowledged without its clear,
+  // and the ring side's handshake starts from a known state at power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_q <= 1'b0;
+      settle_q <= '1;
+      ack_q    <= 1'b1;
     end else begin
-      ack_q <= req_sync;
+      settle_q <= {settle_q[4:0], capture};
+      ack_q    <= settle_q[5] | (ack_q & req_sync);
     end
   end
 
   // Counter copy, stable while ack is high
+  assign copy_enable = settle_q[5] & ~ack_q;
+
   rob_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (copy_enable),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
