@@ -146,9 +146,13 @@ The grade g1000 of the block (``rob_top_g1000``) runs ``clk`` at 1.0 ns
 and keeps every other clock figure and rule of this section. A blank cell
 in the grade's columns of this section equals release 1.1's figure.
 
-The two clocks need no phase or frequency relation. Every path between
-them ends in a synchronizer or in a register that a synchronized signal
-enables. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
+The two clocks need no phase relation. ``clk`` must run at one to five
+times the frequency of ``ring_clk``, as every pair of clocks above does.
+Across that range the register ring's figures of the Rodingite-ROB
+interface datasheet, section 5.2, hold, and the ring side of the crossing
+is known when the resets end at power-up. Every path between the clocks ends in a
+synchronizer or in a register that a synchronized signal enables. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps on both.
 
 The clock of each port reaches the block's registers after the insertion
 delays listed below, which the sign-off command measured on the routed
@@ -197,9 +201,9 @@ two resets may be applied alone or together, in any order. Within 4 ``clk``
 cycles of ``rst_n`` falling, ``wr_ready``, ``xlt_rsp_ready``,
 ``xlt_req_valid``, ``dma_valid`` and ``err_valid`` are low. After ``rst_n`` rises, the block initializes its sequence numbers
 and raises ``wr_ready`` and ``xlt_rsp_ready`` within 200 ``clk`` cycles.
-Software can poll ``STATUS`` bit 0 for the same event. ``ring_out_valid``
-is low during a ring reset and for 4 ``ring_clk`` cycles after it, and
-frames sent in those cycles are lost.
+Software can poll ``STATUS`` bit 0 for the same event. The ring frames that
+a ring reset loses are listed in the Rodingite-ROB interface datasheet,
+section 6.2.
 
 Each reset pin drives only the first stage of its synchronizer. Its wire
 is bounded by one core period, 1,176 ps (1,000 ps in the grade g1000), and
@@ -398,7 +402,9 @@ software clears it. The clear must follow the sequence below:
 6. Resume posting work requests to the QP.
 
 A request posted while the clear is pending may complete either way. A core
-reset clears every error state, and a clear lost to it has no effect.
+reset clears every error state, and a clear lost to it has no effect. A
+ring reset before step 4 has seen bit 1 low can drop the clear, and the
+sequence then restarts at step 3.
 
 In revision A1 the error completion's bit 28, ``last``, confirms step 2
 (interface datasheet, section 4.3). The completion of the last request

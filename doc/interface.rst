@@ -313,9 +313,13 @@ Address  Name               Type  Content
 
 A write to ``FLOW_CLEAR`` is taken (status 1) when the core is ready and no
 clear is pending, and is not taken (status 2) otherwise. A taken clear is
-pending until the core has applied it. A read of ``FLOW_CLEAR`` returns 0.
-A write to a read-only register or an access to an address not listed
-returns status 3.
+pending until the core has applied it and the counter copies hold its
+outcome, so a counter read that follows a ``STATUS`` read with bit 1 low
+includes every clear that the core has applied. While the core is ready, a
+clear is pending for at most 12 ``ring_clk`` cycles plus 30 ``clk`` cycles
+(95 ns at 200 and 850 MHz). A read of ``FLOW_CLEAR`` returns 0. A write to
+a read-only register or an access to an address not listed returns status
+3.
 
 6. Resets
 =========
@@ -338,20 +342,44 @@ low and clears not taken while the core is in reset or initializing.
 --------------
 
 ``ring_rst_n`` is asynchronous to ``ring_clk`` and active low. It must stay
-low for at least 8 ``ring_clk`` cycles with ``ring_clk`` running.
-``ring_out_valid`` is low during the reset and for 4 cycles after it, and
-frames sent in those 4 cycles are lost. A ring
-reset alone returns the node to idle, drops a clear that is not yet taken
-and leaves the core running. A clear that was taken before the reset may
-still be applied.
+low for at least 8 ``ring_clk`` cycles with ``ring_clk`` running. It acts
+through a two-stage synchronizer, so frames are lost as listed below. Edges
+are the rising edges of ``ring_clk``, counted from the first one after
+``ring_rst_n`` falls or rises, and a frame is sent at the edge that samples
+it at ``ring_in_*``. Each boundary moves one edge later when the
+synchronizer's first stage resolves late.
+
+==========================  =========================================
+Frames sent at              Outcome
+==========================  =========================================
+edge 1 after the fall       answered
+edge 2 after the fall,      lost
+up to edge 2 after the
+rise
+edge 3 after the rise and   answered
+later
+==========================  =========================================
+
+``ring_out_valid`` is low from edge 3 after the fall up to edge 4 after the
+rise. A ring reset alone leaves the core running. Every frame that is
+answered, before and after the reset, shows the block's state: ``STATUS``
+bit 0, the counters and the status of a ``FLOW_CLEAR`` write are as in
+section 5.2, and ``STATUS`` bit 1 is as given below.
+
+The reset drops a taken clear that the node has not yet passed to the core,
+and ``STATUS`` bit 1 is then low after it. A clear that the node has passed
+is applied, and bit 1 stays high until its outcome is in the counters, as
+in section 5.2. A clear is passed to the core at most 8 ``ring_clk``
+cycles plus 18 ``clk`` cycles after it is taken.
 
 6.3 Both resets
 ---------------
 
 The resets may assert and release in any order and at any time relative to
-each other. The crossing between the two clocks returns to idle when either
-side alone is reset. A clear that is lost to a core reset has no further
-effect, because the core reset clears every error state.
+each other. A ring reset does not stop the crossing between the two clocks,
+and a core reset ends the transfer in it, so neither waits for the other
+side. A clear that is lost to a core reset has no further effect, because
+the core reset clears every error state.
 
 6.4 Integration rule for translation
 ------------------------------------

@@ -205,13 +205,16 @@ end of the spine, so asserting and releasing either reset needs its clock to
 run. The synchronized core reset reaches each slice through one flip-flop
 placed at the slice's reset pin, so the slice's reset is synchronous at its
 own level. Flip-flops without reset hold only data that a reset valid bit
-qualifies, or per-entry bits that are cleared at allocation.
+qualifies, or per-entry bits that are cleared at allocation. The ring side of
+the crossing (its request, command, two synchronizers and counter copies)
+takes no ring reset and follows the core, which sets it through the crossing
+(section 6.5).
 
 4.2 Minimum lengths
 -------------------
 
-A reset must reach every flip-flop of its domain and leave the crossing and
-the port pipelines idle before it is released. The minimum lengths are
+A reset must reach every flip-flop that it resets and leave the port
+pipelines idle before it is released. The minimum lengths are
 derived below, in cycles of the reset's own clock.
 
 =====================  ====  ====
@@ -220,8 +223,8 @@ Step                   Core  Ring
 synchronizer           3     3
 slice reset register   1     0
 pipeline flush         2     2
-crossing               0     1
-sum                    6     6
+crossing               0     0
+sum                    6     5
 minimum                16    8
 =====================  ====  ====
 
@@ -229,11 +232,23 @@ The synchronizer takes its two stages plus one cycle to capture the
 asynchronous edge. The core reset then passes the flip-flop at each slice's
 reset pin. The flush covers the slice's output registers and then the top's
 spine registers behind them, or the node's two frame stages on the ring
-side. A ring reset drops the request, and the core lowers its acknowledge
-within one ring cycle, before the node's acknowledge synchronizer leaves
-reset. The core minimum of the Rodingite-ROB interface datasheet, section
-6.1, leaves 10 cycles for reset and spine pipeline registers that placement
-may add. The ring minimum of section 6.2 leaves 2 cycles.
+side. A ring reset leaves the handshake of section 6.5 running, so the
+crossing needs no ring cycles. A core reset holds the acknowledge high, and
+the core lowers it no earlier than 6 cycles after the reset ends, once it
+sees the request low. The core minimum of the Rodingite-ROB interface
+datasheet, section 6.1, leaves 10 cycles for reset and spine pipeline
+registers that placement may add. The ring minimum of section 6.2 leaves 3
+cycles.
+
+At power-up both resets are asserted together, and the ring side of the
+crossing is set through the crossing. The acknowledge is high from the third
+``clk`` edge after ``rst_n`` falls, the node's request is low from the third
+``ring_clk`` edge after that level arrives, and its command carries no clear
+one edge later. At the clock relation of the Rodingite-ROB integration
+notes, section 3, this is within the ring minimum and before the core lowers
+its acknowledge, so the ring side is known when the resets end. The core's
+counter copy has no reset and is first loaded during the sequence sweep,
+while the node's copies are held at zero.
 
 4.3 Each reset alone
 --------------------
@@ -245,11 +260,13 @@ sequence macros in 128 cycles and writes zero. ``wr_ready`` and
 (core ready) is the synchronized end of the sweep. The ring keeps its
 registers and its frames during a core reset.
 
-A ring reset alone returns the node's registers to their defaults and drops
-a clear that is not yet taken. Traffic keeps running. Both resets may
-overlap in any order. In every case the four-phase handshake of section 6.5
-returns to idle, because each side drives its own signal low in reset and
-the ring side raises a request only while it sees the acknowledge low.
+A ring reset alone returns the node's frame stages to idle and drops a
+pending clear that is not yet in a raised request. Traffic keeps running,
+and so does the handshake of section 6.5, so the node's core-ready level and
+counter copies stay those of the core. Both resets may overlap in any order.
+In every case the handshake goes on without waiting for the other side,
+because a ring reset does not touch it and a core reset acknowledges the
+request that it finds.
 
 5. Slice
 ========
@@ -510,21 +527,60 @@ arbiter grants on the buffer's registered room.
 --------------------------
 
 The ring node runs a four-phase handshake with the core continuously. The
-ring side loads its command (a pending clear, if any) only while its request
-and the synchronized acknowledge are both low, so the command is stable
-whenever the core samples it. The core side synchronizes the request, and on
-its rise applies the clear to the owning slice and copies the three
-counters into a register that stays stable while the acknowledge is high.
-When the ring side sees the acknowledge, it takes the counter copy, ends a
-pending clear and drops the request. One handshake takes about 8
-``ring_clk`` cycles, so a counter read returns a copy well within the 64
-cycles that the interface allows. ``STATUS`` bit 0 is the end of the
-sequence sweep through a two-stage synchronizer of ``ring_clk``.
+ring side raises its request when it sees the acknowledge low and drops it
+when it sees the acknowledge high. It loads its command (a pending clear, if
+any) only while the request is low, so the command is stable whenever the
+core samples it. The core side synchronizes the request and on its rise
+applies the clear to the owning slice. Six cycles later the clear's outcome
+has reached the counters (the slice's clear register and ignore flag, then
+the counters' pulse, low and delayed low registers). The core then copies
+the three counters into a register that stays stable while the acknowledge
+is high, and raises the acknowledge in the same cycle. When the ring side
+sees the acknowledge, it takes the counter copy, ends a pending clear and
+drops the request, so the copy taken at the end of a clear holds that
+clear's outcome. ``STATUS`` bit 0 is the end of the sequence sweep through
+a two-stage synchronizer of ``ring_clk``.
 
-During a core reset the core's acknowledge stays low, so a handshake in
-flight completes after the reset. Its clear then meets flows that hold no
-request and no error, before any work request is accepted, and has no
-effect.
+The bounds below count each crossing from the launching edge to the edge
+that acts on it. A crossing takes its wire (at most one core period,
+section 3.1) and at most four cycles of the receiving clock: up to one to
+its first edge, one more when the first synchronizer stage resolves late,
+and two through the synchronizer.
+
+=================================  =========================================
+Interval                           Longest
+=================================  =========================================
+request rise to acknowledge rise   1 wire + 10 ``clk``
+acknowledge to request change      1 wire + 4 ``ring_clk``
+request fall to acknowledge fall   1 wire + 4 ``clk``
+one handshake                      4 wires + 14 ``clk`` + 8 ``ring_clk``
+clear taken to its end             6 wires + 24 ``clk`` + 12 ``ring_clk``
+age of the counter copy at a read  5 wires + 14 ``clk`` + 13 ``ring_clk``
+=================================  =========================================
+
+A clear taken in the cycle in which the request rises waits for that
+handshake and then rides the next one, which gives the longest pending
+time. With a wire counted as one ``clk`` cycle, a clear ends within 12
+``ring_clk`` and 30 ``clk`` cycles (95 ns at 200 and 850 MHz), and a copy is
+at most 13 ``ring_clk`` and 19 ``clk`` cycles old (88 ns, 18 ``ring_clk``
+cycles). At the slowest ``clk`` that the integration notes allow, equal to
+``ring_clk``, a copy is at most 32 ``ring_clk`` cycles old, within the
+interface's 64.
+
+A ring reset does not touch the handshake, the synchronizers or the counter
+copies. It drops a pending clear that is not yet in a raised request, and
+while it lasts the command carries no clear. A clear in a raised request is
+applied and stays pending until its handshake ends, because the core may be
+sampling it.
+
+A core reset holds the acknowledge high. The ring side takes it as the end
+of its request, and a clear in that request is dropped, which has no effect
+because the core reset clears every error state. After the reset the
+acknowledge stays high for 6 cycles and then until the core sees the
+request low, so a request raised before the reset ended is never applied.
+A clear still pending is applied after the reset, during the sequence sweep,
+and meets flows that hold no request and no error. The counter copies are
+zero while ``STATUS`` bit 0 is low.
 
 7. Latency and throughput
 =========================
@@ -2730,10 +2786,10 @@ of each entry                   the above
 event counters           3      150         reset, a pulse of the counter, or the cycle after one, in
                                             which the counter's high half takes the carry (a new
                                             flip-flop per counter holds that)
-ring node, on            3      119         handshake: reset, or request equal to the synchronized
-``ring_clk``                                acknowledge; pending clear: reset, a clear taken or done;
-                                            counter copies: reset, the core not ready (which clears
-                                            them), or request and acknowledge both high
+ring node, on            3      119         handshake: request low, or the synchronized acknowledge
+``ring_clk``                                high; pending clear: reset, a clear taken or done; counter
+                                            copies: the core not ready (which clears them), or
+                                            request and acknowledge both high
 release arbiter          1      4           reset, an error completion at the port, or a credit
                                             still high
 total                    16     367
