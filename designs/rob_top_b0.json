@@ -67,10 +67,10 @@
     "plusargs": [
       "+test=workload +revision=a1",
       "+test=latency +revision=a1",
-      "+test=faults +revision=a1",
+      "+test=faults,clear_ignored +revision=a1",
       "+test=backpressure +revision=a1",
       "+test=core_reset +revision=a1",
-      "+test=ring_reset +revision=a1",
+      "+test=ring_reset,ring_release,clear_crossing +revision=a1",
       "+test=age +revision=a1",
       "+test=race +revision=a1",
       "+test=fill +revision=a1",

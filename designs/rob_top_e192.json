@@ -67,10 +67,10 @@
     "plusargs": [
       "+test=workload +revision=e192",
       "+test=latency +revision=e192",
-      "+test=faults +revision=e192",
+      "+test=faults,clear_ignored +revision=e192",
       "+test=backpressure +revision=e192",
       "+test=core_reset +revision=e192",
-      "+test=ring_reset +revision=e192",
+      "+test=ring_reset,ring_release,clear_crossing +revision=e192",
       "+test=age +revision=e192",
       "+test=race +revision=e192",
       "+test=tag_range,fill +revision=e192",

@@ -15,10 +15,10 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=faults",
+      "+test=faults,clear_ignored",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,ring_release,clear_crossing",
       "+test=age",
       "+test=race",
       "+test=fill",

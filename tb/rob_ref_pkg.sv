@@ -959,6 +959,8 @@ package rob_ref_pkg;
     bit        first_seen;
     bit [1:0]  first_status;
     bit        count_ignored;
+    bit        loss_allowed;
+    longint    sent_cycle;
 
     function new(bit is_write, bit [7:0] register_address, bit [31:0] write_data);
       write           = is_write;
@@ -972,6 +974,8 @@ package rob_ref_pkg;
       first_seen      = 1'b0;
       first_status    = '0;
       count_ignored   = 1'b0;
+      loss_allowed    = 1'b0;
+      sent_cycle      = 0;
     endfunction
 
     function bit [47:0] frame();

@@ -54,7 +54,19 @@ module rob_tb;
   logic [59:0]  scan_in        = '0;
   logic [59:0]  scan_out;
 
-  always #(period_ns / 2.0) clk = ~clk;
+  // A test may stretch one half period of clk to move its phase
+  real         clk_stretch_ns = 0.0;
+  realtime     clk_rise_time  = 0.0;
+
+  always begin
+    #(period_ns / 2.0 + clk_stretch_ns);
+    clk_stretch_ns = 0.0;
+    clk = ~clk;
+    if (clk) begin
+      clk_rise_time = $realtime;
+    end
+  end
+
   always #(ring_period / 2.0) ring_clk = ~ring_clk;
 
   rob_top dut (
@@ -206,6 +218,7 @@ module rob_tb;
   bit [47:0]       ring_next_data    = '0;
   rob_ring_command ring_next_command = null;
   rob_ring_command ring_in_command   = null;
+  rob_ring_command ring_script [$];
   realtime         last_take_time    = -1.0;
   realtime         last_reset_time   = 0.0;
   longint          ring_frames       = 0;
@@ -881,7 +894,7 @@ module rob_tb;
           end
         end
       end else begin
-        if (in_valid && !window) begin
+        if (in_valid && !window && !(command != null && command.loss_allowed)) begin
           report_error($sformatf("ring frame %h was lost", in_data));
         end
         if (command != null) begin
@@ -914,6 +927,16 @@ module rob_tb;
       end
     end else if (ring_noise_pct != 0 && ring_rng_range(0, 99) < ring_noise_pct) begin
       ring_next_data = noise_frame(ring_next_valid);
+    end
+
+    // Scripted frames, one at every edge, which a test starts with the
+    // master idle
+    if (ring_script.size() != 0) begin
+      ring_next_command            = ring_script.pop_front();
+      ring_next_command.sent_cycle = ring_cycle + 1;
+      ring_next_command.attempts++;
+      ring_next_valid              = 1'b1;
+      ring_next_data               = ring_next_command.frame();
     end
   end
 
@@ -3080,6 +3103,336 @@ module rob_tb;
   endtask
 
   // ========================================================================
+  // Run: CLEAR_IGNORED at the end of the clear sequence
+  // ========================================================================
+
+  // Waits for a ring_clk falling edge at which a command queued now is
+  // sampled in the given part of the clk period
+  task automatic wait_ring_phase(int unsigned part, int unsigned parts);
+    real         phase;
+    int unsigned waited;
+    bit          found;
+    found  = 1'b0;
+    waited = 0;
+    while (!found && waited < 2000) begin
+      @(negedge ring_clk);
+      waited++;
+      phase = ($realtime + 1.5 * ring_period - clk_rise_time) / period_ns;
+      phase = phase - $floor(phase);
+      found = phase >= real'(part) / real'(parts) && phase < real'(part + 1) / real'(parts);
+    end
+    if (!found) begin
+      report_error($sformatf("no ring edge found in part %0d of %0d of the clk period", part, parts));
+    end
+  endtask
+
+  // Integration notes, section 10, steps 3 to 5, on a QP that holds a
+  // request or on an idle one
+  task automatic clear_sequence_trial(bit [9:0] qp, bit held, int unsigned part, int unsigned parts, ref int unsigned misses);
+    rob_request      chain [$];
+    rob_ring_command command;
+    bit [31:0]       ignored_before;
+    bit [31:0]       value;
+    bit [31:0]       expected;
+    int unsigned     polls;
+
+    if (held) begin
+      hold_and_post(qp, 1, chain);
+    end
+    wait_ring(70);
+    ring_read(ADDR_CLEAR_IGNORED, ignored_before);
+    if (ignored_before != model.count[CNT_CLEAR_IGNORED]) begin
+      report_error($sformatf("clear sequence: CLEAR_IGNORED read %0d before the clear of QP %0d, expected %0d",
+                             ignored_before, qp, model.count[CNT_CLEAR_IGNORED]));
+    end
+
+    // Clear, repeated by the ring master while not taken
+    wait_ring_phase(part, parts);
+    command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, qp});
+    command.count_ignored  = held;
+    model.clear_window[qp] = !held;
+    ring_queue.push_back(command);
+    while (!command.done) begin
+      @(negedge ring_clk);
+    end
+    if (command.status != FRAME_DONE) begin
+      report_error($sformatf("clear sequence: clear of QP %0d ended with status %0d", qp, command.status));
+    end
+
+    // STATUS in every following frame until no clear is pending
+    polls = 1;
+    ring_read(ADDR_STATUS, value);
+    while (value[1] && polls < 200) begin
+      ring_read(ADDR_STATUS, value);
+      polls++;
+    end
+    if (value[1]) begin
+      report_error($sformatf("clear sequence: clear of QP %0d still pending after %0d STATUS reads", qp, polls));
+    end
+
+    // CLEAR_IGNORED in the next frame
+    ring_read(ADDR_CLEAR_IGNORED, value);
+    expected = held ? ignored_before + 32'd1 : ignored_before;
+    if (value != expected) begin
+      report_error($sformatf("clear sequence: QP %0d %s, clear sampled in part %0d of %0d of the clk period, %0d STATUS reads: CLEAR_IGNORED read %0d in the next frame, expected %0d",
+                             qp, held ? "holding a request" : "idle", part, parts, polls, value, expected));
+      misses++;
+    end
+
+    if (held) begin
+      hold_qp[qp] = 1'b0;
+      respond_now(chain[0]);
+      wait_released(chain[0]);
+    end else begin
+      model.clear_result(qp, 1'b1, $realtime);
+      model.clear_window[qp] = 1'b0;
+    end
+  endtask
+
+  task automatic test_clear_ignored();
+    int unsigned ignored_misses;
+    int unsigned taken_misses;
+    bit [31:0]   value;
+
+    ignored_misses = 0;
+    taken_misses   = 0;
+    for (int i = 0; i < 20; i++) begin
+      clear_sequence_trial(10'(300 + i), 1'b1, i, 20, ignored_misses);
+    end
+    for (int i = 0; i < 16; i++) begin
+      clear_sequence_trial(10'(340 + i), 1'b0, i, 16, taken_misses);
+    end
+
+    // Taken clears are not counted later either
+    wait_ring(70);
+    ring_read(ADDR_CLEAR_IGNORED, value);
+    if (value != model.count[CNT_CLEAR_IGNORED]) begin
+      report_error($sformatf("clear sequence: CLEAR_IGNORED read %0d at the end, expected %0d", value, model.count[CNT_CLEAR_IGNORED]));
+    end
+    $display("clear sequence: CLEAR_IGNORED wrong in the frame after STATUS for %0d of 20 ignored clears and %0d of 16 taken clears",
+             ignored_misses, taken_misses);
+  endtask
+
+  // ========================================================================
+  // Run: a frame at every ring edge after a ring reset
+  // ========================================================================
+
+  // Edge 1 is the first rising ring_clk edge after ring_rst_n rises. Every
+  // frame sent from edge RELEASE_EDGE on must be answered, and each frame
+  // that is answered must show the block's state. RELEASE_EDGE is the first
+  // edge whose frame the interface datasheet, section 6.2, does not call
+  // lost. Frames before it are not required to be lost.
+  localparam int       RELEASE_EDGE   = 5;
+  localparam int       RING_RESET_MIN = 8;
+  localparam int       RELEASE_FRAMES = 12;
+  localparam bit [9:0] RELEASE_QP     = 10'd77;
+
+  task automatic release_trial(int kind, real phase);
+    rob_ring_command frames [$];
+    rob_ring_command command;
+    bit [31:0]       dropped;
+    bit              first_write;
+    bit              edge_seen;
+    longint          edge_number;
+    int unsigned     noise;
+    string           label;
+
+    dropped = model.count[CNT_RSP_DROPPED];
+    label   = kind == 0 ? "RSP_DROPPED read" : (kind == 1 ? "STATUS read" : "FLOW_CLEAR write");
+    wait_ring_idle();
+    noise          = ring_noise_pct;
+    ring_noise_pct = 0;
+    wait_ring(4);
+
+    // Frames from the assertion on, one at every edge
+    fork
+      ring_reset(RING_RESET_MIN, phase);
+    join_none
+    wait (ring_rst_n === 1'b0);
+    for (int i = 0; i < RING_RESET_MIN + RELEASE_FRAMES + 2; i++) begin
+      case (kind)
+        0:       command = new(1'b0, ADDR_RSP_DROPPED, '0);
+        1:       command = new(1'b0, ADDR_STATUS, '0);
+        default: command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, RELEASE_QP});
+      endcase
+      command.loss_allowed = 1'b1;
+      frames.push_back(command);
+      ring_script.push_back(command);
+    end
+    while (ring_script.size() != 0) begin
+      @(negedge ring_clk);
+    end
+    wait_ring(4);
+    ring_noise_pct = noise;
+
+    first_write = 1'b1;
+    edge_seen   = 1'b0;
+    foreach (frames[i]) begin
+      edge_number = frames[i].sent_cycle - ring_rise + 1;
+      edge_seen   = edge_seen || edge_number == RELEASE_EDGE;
+      if (edge_number >= 1 && !frames[i].first_seen && edge_number >= RELEASE_EDGE) begin
+        report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d was lost", phase, label, edge_number));
+      end
+      if (edge_number >= 1 && frames[i].first_seen) begin
+        case (kind)
+          0: begin
+            if (frames[i].first_status != FRAME_DONE || frames[i].result != dropped) begin
+              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d returned status %0d data %0d, expected status 1 data %0d",
+                                     phase, label, edge_number, frames[i].first_status, frames[i].result, dropped));
+            end
+          end
+          1: begin
+            if (frames[i].first_status != FRAME_DONE || frames[i].result != 32'd1) begin
+              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d returned status %0d data %h, expected status 1 data 1 (core ready, no clear pending)",
+                                     phase, label, edge_number, frames[i].first_status, frames[i].result));
+            end
+          end
+          default: begin
+            if (first_write && frames[i].first_status != FRAME_DONE) begin
+              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d, the first answered, returned status %0d with the core ready and no clear pending",
+                                     phase, label, edge_number, frames[i].first_status));
+            end
+            first_write = 1'b0;
+          end
+        endcase
+      end
+    end
+    if (!edge_seen) begin
+      report_error($sformatf("ring release at phase %0.1f: no %s sent at edge %0d", phase, label, RELEASE_EDGE));
+    end
+
+    // A clear taken here is applied, so the model learns of it
+    wait_ring_idle();
+    if (kind == 2) begin
+      ring_clear(RELEASE_QP, 1'b1);
+    end
+  endtask
+
+  task automatic test_ring_release();
+    bit [127:0] stale;
+    bit [31:0]  value;
+    real        phases [3] = '{0.3, 0.6, 0.9};
+
+    // Five responses to free entries
+    for (int i = 0; i < 5; i++) begin
+      stale        = {rng64(), rng64()};
+      stale[73:64] = {2'(i), 8'(7 * i)};
+      stale[74]    = 1'b0;
+      if (model.surely_dropped(stale[73:64])) begin
+        inject_queue.push_back(stale);
+      end
+    end
+    wait_cycles(40);
+    wait_ring(70);
+    ring_read(ADDR_RSP_DROPPED, value);
+    if (value != model.count[CNT_RSP_DROPPED] || value == 0) begin
+      report_error($sformatf("ring release: RSP_DROPPED read %0d before the resets, expected %0d", value, model.count[CNT_RSP_DROPPED]));
+    end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (phases[i]) begin
+        release_trial(kind, phases[i]);
+      end
+    end
+    $display("ring release: RSP_DROPPED %0d, frames from edge %0d on must be answered", model.count[CNT_RSP_DROPPED], RELEASE_EDGE);
+  endtask
+
+  // ========================================================================
+  // Run: ring reset in each ring cycle of a clear's crossing
+  // ========================================================================
+
+  // Clears of QP 0x3FF, each with a ring reset that starts in one of the
+  // ring cycles from the clear's frame to past its handshake, with the clk
+  // phase swept over its period. The QPs in crossing_others are in error
+  // and idle, and a clear of any of them is a fault.
+  localparam bit [9:0] CROSSING_QP      = 10'h3FF;
+  localparam int       CROSSING_CYCLES  = 16;
+  localparam int       CROSSING_PHASES  = 16;
+
+  bit [9:0] crossing_others [8] = '{10'h155, 10'h2AA, 10'h000, 10'h0FF, 10'h3FE, 10'h1FF, 10'h37F, 10'h3FC};
+
+  // Moves clk so that it rises a given part of its period after a rising
+  // ring_clk edge
+  task automatic align_clk(real part);
+    realtime stretch;
+    @(posedge ring_clk);
+    stretch = $realtime + part * period_ns - clk_rise_time;
+    stretch = stretch - period_ns * $floor(stretch / period_ns);
+    clk_stretch_ns = stretch;
+    wait_cycles(3);
+  endtask
+
+  task automatic crossing_trial(real part, int cycles);
+    rob_ring_command command;
+    rob_request      request;
+    rob_request      others [$];
+    bit [15:0]       seqs [$];
+    longint          dma_before;
+
+    align_clk(part);
+    @(negedge ring_clk);
+    command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, CROSSING_QP});
+    model.clear_window[CROSSING_QP] = 1'b1;
+    ring_queue.push_back(command);
+    repeat (cycles) @(negedge ring_clk);
+    ring_reset(RING_RESET_MIN, 0.4);
+    while (!command.done) begin
+      @(negedge ring_clk);
+    end
+    wait_ring_idle();
+    model.clear_window[CROSSING_QP] = 1'b0;
+
+    // Every other QP still completes as an error
+    dma_before = dma_count;
+    foreach (crossing_others[i]) begin
+      seqs.push_back(model.next_seq[crossing_others[i]]);
+      post(crossing_others[i]);
+    end
+    foreach (crossing_others[i]) begin
+      wait_issued(crossing_others[i], seqs[i], request);
+      others.push_back(request);
+    end
+    foreach (others[i]) begin
+      wait_released(others[i]);
+    end
+    if (dma_count != dma_before) begin
+      report_error($sformatf("clear crossing: %0d QPs other than %h left their error state, clk period %0.3f ns, clk at %0.3f of its period, ring reset %0d ring cycles after the clear",
+                             dma_count - dma_before, CROSSING_QP, period_ns, part, cycles));
+    end
+  endtask
+
+  task automatic test_clear_crossing();
+    real periods [$];
+    real first_period;
+    int  trials;
+
+    first_period = period_ns;
+    periods = '{1.176, 1.4, 2.0};
+    if (period_ns != 1.176 && period_ns != 1.4 && period_ns != 2.0) begin
+      periods.push_front(period_ns);
+    end
+    ring_clear(CROSSING_QP, 1'b1);
+    foreach (crossing_others[i]) begin
+      fault_drained(crossing_others[i]);
+    end
+
+    trials = 0;
+    foreach (periods[p]) begin
+      period_ns = periods[p];
+      wait_cycles(4);
+      for (int phase = 0; phase < CROSSING_PHASES; phase++) begin
+        for (int cycles = 0; cycles < CROSSING_CYCLES; cycles++) begin
+          crossing_trial(real'(phase) / real'(CROSSING_PHASES), cycles);
+          trials++;
+        end
+      end
+    end
+    period_ns = first_period;
+    wait_cycles(4);
+    $display("clear crossing: %0d ring resets across clears of QP %h at %0d clk periods", trials, CROSSING_QP, periods.size());
+  endtask
+
+  // ========================================================================
   // Run selection and watchdog
   // ========================================================================
 
@@ -3116,7 +3469,7 @@ module rob_tb;
     end
     watchdog_ns = 0.0;
     foreach (test_list[i]) begin
-      watchdog_ns += (test_list[i] == "age") ? 800000.0 : 200000.0;
+      watchdog_ns += (test_list[i] == "age" || test_list[i] == "clear_crossing") ? 800000.0 : 200000.0;
     end
 
     // Both resets from time zero, ring reset released first
@@ -3144,18 +3497,21 @@ module rob_tb;
         drain();
       end
       case (test_list[i])
-        "workload":     test_workload();
-        "latency":      test_latency();
-        "faults":       test_faults();
-        "backpressure": test_backpressure();
-        "core_reset":   test_core_reset();
-        "ring_reset":   test_ring_reset();
-        "age":          test_age();
-        "race":         test_race();
-        "fill":         test_fill();
-        "random":       test_random();
-        "last_clear":   test_last_clear();
-        "tag_range":    test_tag_range();
+        "workload":       test_workload();
+        "latency":        test_latency();
+        "faults":         test_faults();
+        "backpressure":   test_backpressure();
+        "core_reset":     test_core_reset();
+        "ring_reset":     test_ring_reset();
+        "age":            test_age();
+        "race":           test_race();
+        "fill":           test_fill();
+        "random":         test_random();
+        "last_clear":     test_last_clear();
+        "tag_range":      test_tag_range();
+        "clear_ignored":  test_clear_ignored();
+        "ring_release":   test_ring_release();
+        "clear_crossing": test_clear_crossing();
         default: begin
           report_error($sformatf("unknown test %s", test_list[i]));
         end
