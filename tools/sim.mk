@@ -6,8 +6,11 @@ SIM_THREADS ?= 4
 
 BENCH_RTL   := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
                $(sort $(wildcard rtl/top/*.sv)) models/fakeregfile_128x64.v models/fakeregfile_64x64.v
-BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tb/rob_ref_pkg.sv tb/rob_tb.sv
-BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race fill random
+# The watch of the clear command at the core link looks inside the design,
+# so the sign-off runs leave it out
+BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tb/rob_ref_pkg.sv tb/rob_tb.sv tb/rob_link_watch.sv
+BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race fill random \
+               clear_ignored ring_release clear_crossing
 
 # Revision A1: A0's files with the changed copies from rtl/a1, and the
 # watch of the slice pins, which the sign-off runs leave out
