@@ -3106,29 +3106,19 @@ module rob_tb;
   // Run: CLEAR_IGNORED at the end of the clear sequence
   // ========================================================================
 
-  // Waits for a ring_clk falling edge at which a command queued now is
-  // sampled in the given part of the clk period
-  task automatic wait_ring_phase(int unsigned part, int unsigned parts);
-    real         phase;
-    int unsigned waited;
-    bit          found;
-    found  = 1'b0;
-    waited = 0;
-    while (!found && waited < 2000) begin
-      @(negedge ring_clk);
-      waited++;
-      phase = ($realtime + 1.5 * ring_period - clk_rise_time) / period_ns;
-      phase = phase - $floor(phase);
-      found = phase >= real'(part) / real'(parts) && phase < real'(part + 1) / real'(parts);
-    end
-    if (!found) begin
-      report_error($sformatf("no ring edge found in part %0d of %0d of the clk period", part, parts));
-    end
-  endtask
+  // Stretches one half period of clk so that it rises the given part of
+  // its period before a time, give or take whole periods
+  function automatic void set_clk_phase(realtime edge_time, real part);
+    realtime stretch;
+    stretch        = edge_time - part * period_ns - clk_rise_time;
+    stretch        = stretch - period_ns * $floor(stretch / period_ns);
+    clk_stretch_ns = stretch;
+  endfunction
 
   // Integration notes, section 10, steps 3 to 5, on a QP that holds a
-  // request or on an idle one
-  task automatic clear_sequence_trial(bit [9:0] qp, bit held, int unsigned part, int unsigned parts, ref int unsigned misses);
+  // request or on an idle one. The clear's frame follows the first read by
+  // a number of ring cycles, with clk rising a part of its period before it.
+  task automatic clear_sequence_trial(bit [9:0] qp, bit held, int unsigned lead, real part, ref int unsigned misses);
     rob_request      chain [$];
     rob_ring_command command;
     bit [31:0]       ignored_before;
@@ -3146,8 +3136,10 @@ module rob_tb;
                              ignored_before, qp, model.count[CNT_CLEAR_IGNORED]));
     end
 
-    // Clear, repeated by the ring master while not taken
-    wait_ring_phase(part, parts);
+    // Clear, repeated by the ring master while not taken. Queued now, it is
+    // sampled one and a half ring periods later.
+    wait_ring(lead + 1);
+    set_clk_phase($realtime + 1.5 * ring_period, part);
     command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, qp});
     command.count_ignored  = held;
     model.clear_window[qp] = !held;
@@ -3174,8 +3166,8 @@ module rob_tb;
     ring_read(ADDR_CLEAR_IGNORED, value);
     expected = held ? ignored_before + 32'd1 : ignored_before;
     if (value != expected) begin
-      report_error($sformatf("clear sequence: QP %0d %s, clear sampled in part %0d of %0d of the clk period, %0d STATUS reads: CLEAR_IGNORED read %0d in the next frame, expected %0d",
-                             qp, held ? "holding a request" : "idle", part, parts, polls, value, expected));
+      report_error($sformatf("clear sequence: QP %0d %s, clear %0d ring cycles after the first read with clk rising %0.3f of its period before it, %0d STATUS reads: CLEAR_IGNORED read %0d in the next frame, expected %0d",
+                             qp, held ? "holding a request" : "idle", lead, part, polls, value, expected));
       misses++;
     end
 
@@ -3189,6 +3181,9 @@ module rob_tb;
     end
   endtask
 
+  localparam int CLEAR_LEADS  = 6;
+  localparam int CLEAR_PHASES = 4;
+
   task automatic test_clear_ignored();
     int unsigned ignored_misses;
     int unsigned taken_misses;
@@ -3196,11 +3191,11 @@ module rob_tb;
 
     ignored_misses = 0;
     taken_misses   = 0;
-    for (int i = 0; i < 20; i++) begin
-      clear_sequence_trial(10'(300 + i), 1'b1, i, 20, ignored_misses);
+    for (int i = 0; i < CLEAR_LEADS * CLEAR_PHASES; i++) begin
+      clear_sequence_trial(10'(300 + i), 1'b1, i % CLEAR_LEADS, (real'(i / CLEAR_LEADS) + 0.5) / real'(CLEAR_PHASES), ignored_misses);
     end
-    for (int i = 0; i < 16; i++) begin
-      clear_sequence_trial(10'(340 + i), 1'b0, i, 16, taken_misses);
+    for (int i = 0; i < CLEAR_LEADS * CLEAR_PHASES; i++) begin
+      clear_sequence_trial(10'(400 + i), 1'b0, i % CLEAR_LEADS, (real'(i / CLEAR_LEADS) + 0.5) / real'(CLEAR_PHASES), taken_misses);
     end
 
     // Taken clears are not counted later either
@@ -3209,8 +3204,8 @@ module rob_tb;
     if (value != model.count[CNT_CLEAR_IGNORED]) begin
       report_error($sformatf("clear sequence: CLEAR_IGNORED read %0d at the end, expected %0d", value, model.count[CNT_CLEAR_IGNORED]));
     end
-    $display("clear sequence: CLEAR_IGNORED wrong in the frame after STATUS for %0d of 20 ignored clears and %0d of 16 taken clears",
-             ignored_misses, taken_misses);
+    $display("clear sequence: CLEAR_IGNORED wrong in the frame after STATUS for %0d of %0d ignored clears and %0d of %0d taken clears",
+             ignored_misses, CLEAR_LEADS * CLEAR_PHASES, taken_misses, CLEAR_LEADS * CLEAR_PHASES);
   endtask
 
   // ========================================================================
@@ -3351,17 +3346,6 @@ module rob_tb;
 
   bit [9:0] crossing_others [8] = '{10'h155, 10'h2AA, 10'h000, 10'h0FF, 10'h3FE, 10'h1FF, 10'h37F, 10'h3FC};
 
-  // Moves clk so that it rises a given part of its period after a rising
-  // ring_clk edge
-  task automatic align_clk(real part);
-    realtime stretch;
-    @(posedge ring_clk);
-    stretch = $realtime + part * period_ns - clk_rise_time;
-    stretch = stretch - period_ns * $floor(stretch / period_ns);
-    clk_stretch_ns = stretch;
-    wait_cycles(3);
-  endtask
-
   task automatic crossing_trial(real part, int cycles);
     rob_ring_command command;
     rob_request      request;
@@ -3369,7 +3353,9 @@ module rob_tb;
     bit [15:0]       seqs [$];
     longint          dma_before;
 
-    align_clk(part);
+    @(posedge ring_clk);
+    set_clk_phase($realtime, part);
+    wait_cycles(3);
     @(negedge ring_clk);
     command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, CROSSING_QP});
     model.clear_window[CROSSING_QP] = 1'b1;
