@@ -66,13 +66,13 @@
     "inc": [],
     "plusargs": [
       "+test=workload +revision=e192",
-      "+test=latency +revision=e192",
-      "+test=faults,clear_ignored +revision=e192",
-      "+test=backpressure +revision=e192",
+      "+test=latency,age_wrap +revision=e192",
+      "+test=faults +revision=e192",
+      "+test=backpressure,dma_stall +revision=e192",
       "+test=core_reset +revision=e192",
       "+test=ring_reset,ring_release,clear_crossing +revision=e192",
       "+test=age +revision=e192",
-      "+test=race +revision=e192",
+      "+test=race,clear_ignored +revision=e192",
       "+test=tag_range,fill +revision=e192",
       "+test=random +seed=1 +revision=e192",
       "+test=random +seed=2 +revision=e192",

@@ -14,13 +14,13 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=faults,clear_ignored",
-      "+test=backpressure",
+      "+test=latency,age_wrap",
+      "+test=faults",
+      "+test=backpressure,dma_stall",
       "+test=core_reset",
       "+test=ring_reset,ring_release,clear_crossing",
       "+test=age",
-      "+test=race",
+      "+test=race,clear_ignored",
       "+test=fill",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -65,13 +65,13 @@
     "inc": [],
     "plusargs": [
       "+test=workload +revision=a1",
-      "+test=latency +revision=a1",
-      "+test=faults,clear_ignored +revision=a1",
-      "+test=backpressure +revision=a1",
+      "+test=latency,age_wrap +revision=a1",
+      "+test=faults +revision=a1",
+      "+test=backpressure,dma_stall +revision=a1",
       "+test=core_reset +revision=a1",
       "+test=ring_reset,ring_release,clear_crossing +revision=a1",
       "+test=age +revision=a1",
-      "+test=race +revision=a1",
+      "+test=race,clear_ignored +revision=a1",
       "+test=fill +revision=a1",
       "+test=random +seed=1 +revision=a1",
       "+test=random +seed=2 +revision=a1",

@@ -183,6 +183,8 @@ package rob_ref_pkg;
     longint      response_cycle;
 
     bit          either;
+    bit          settled;
+    bit [1:0]    settled_status;
     bit          released;
 
     // Translation model state
@@ -210,6 +212,8 @@ package rob_ref_pkg;
       pa             = '0;
       response_cycle = 0;
       either         = 1'b0;
+      settled        = 1'b0;
+      settled_status = 2'd0;
       released       = 1'b0;
       due            = 0;
       hold           = 1'b0;
@@ -532,7 +536,7 @@ package rob_ref_pkg;
       end
 
       // Outcome
-      expect_status = expected_status(request);
+      expect_status = request.settled ? request.settled_status : expected_status(request);
       if (request.either && !request.fault && (is_error ? (status == 2'd2) : 1'b1)) begin
         expect_status = status;
       end
@@ -568,7 +572,7 @@ package rob_ref_pkg;
       end
 
       // The QP is in error from its faulted request on
-      if (is_error && request.fault) begin
+      if (is_error && request.fault && !request.settled) begin
         in_error[qp] = 1'b1;
       end
       if (is_error) begin
@@ -733,8 +737,19 @@ package rob_ref_pkg;
     // Error state clear, as found by the testbench through the ring
     // ----------------------------------------------------------------------
 
+    // A clear applied while answered requests of the QP are still on their
+    // way to the outputs leaves their outcomes as they were
     function void clear_result(bit [9:0] qp, bit applied, realtime now);
+      bit error_before;
       if (applied) begin
+        error_before = in_error[qp];
+        for (int i = 0; i < live[qp].size(); i++) begin
+          if (live[qp][i].responded && !live[qp][i].either) begin
+            error_before               = error_before || live[qp][i].fault;
+            live[qp][i].settled        = 1'b1;
+            live[qp][i].settled_status = live[qp][i].fault ? 2'd1 : (error_before ? 2'd2 : 2'd0);
+          end
+        end
         in_error[qp] = 1'b0;
       end else begin
         bump(CNT_CLEAR_IGNORED, now);

@@ -1697,6 +1697,212 @@ module rob_tb;
   endtask
 
   // ========================================================================
+  // Run: error completions while dma_ready is low
+  // ========================================================================
+
+  // Limit from a response to the transfer of its error completion: the
+  // head latency of the interface datasheet (section 4.5, 10 cycles,
+  // stated for DMA read requests) and 10 cycles of margin
+  localparam int ERROR_LATENCY_LIMIT = 20;
+
+  int unsigned fresh_flow [SLICES] = '{150, 150, 150, 150};
+
+  // A QP of the slice that holds no request and is not in error
+  function automatic bit [9:0] fresh_qp(int slice);
+    bit [9:0] qp;
+    for (int i = 0; i < FLOWS_PER_SLICE; i++) begin
+      qp                = {8'(fresh_flow[slice]), 2'(slice)};
+      fresh_flow[slice] = (fresh_flow[slice] + 1) % FLOWS_PER_SLICE;
+      if (model.live[qp].size() == 0 && !model.in_error[qp] && !hold_qp[qp] && !qp_blocked[qp]) begin
+        return qp;
+      end
+    end
+    report_error($sformatf("no QP of slice %0d is free", slice));
+    return qp;
+  endfunction
+
+  task automatic wait_answered(rob_request request);
+    int unsigned waited;
+    waited = 0;
+    while (!request.responded && !request.dropped && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!request.responded) begin
+      report_error($sformatf("%s got no response", request.name()));
+    end
+  endtask
+
+  task automatic post_answered(bit [9:0] qp, bit fault, output rob_request request);
+    bit [15:0] seq;
+    seq = model.next_seq[qp];
+    fault_plan[plan_key(qp, seq)] = fault;
+    post(qp, 1);
+    wait_issued(qp, seq, request);
+    wait_answered(request);
+  endtask
+
+  // The error completion must leave within the limit of its response
+  task automatic error_leaves(rob_request request, string label);
+    int unsigned waited;
+    longint      latency;
+    waited = 0;
+    while (!is_gone(request) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (is_gone(request)) begin
+      latency = cycle - request.response_cycle;
+      $display("dma_stall: %s, error completion of %s out %0d cycles after its response", label, request.name(), latency);
+    end else begin
+      latency = -1;
+      $display("dma_stall: %s, error completion of %s still held after 400 cycles", label, request.name());
+    end
+    if (latency < 0 || latency > ERROR_LATENCY_LIMIT) begin
+      report_error($sformatf("dma_stall: %s, error completion of %s not out within %0d cycles of its response with dma_ready low",
+                             label, request.name(), ERROR_LATENCY_LIMIT));
+    end
+  endtask
+
+  // DMA read requests of other QPs wait in one slice, then a faulted
+  // request of a fresh QP of that slice. With prefill, two DMA read
+  // requests of the next slice fill the DMA output buffer first, so every
+  // waiting request of the slice stands in its own release path.
+  task automatic stall_case(int slice, int waiting, bit prefill);
+    rob_request request;
+    rob_request faulted;
+    bit [9:0]   qp;
+    string      label;
+
+    set_readies(100, 0, 100);
+    if (prefill) begin
+      for (int i = 0; i < 2; i++) begin
+        post_answered(fresh_qp((slice + 1) % SLICES), 1'b0, request);
+      end
+    end
+    for (int i = 0; i < waiting; i++) begin
+      post_answered(fresh_qp(slice), 1'b0, request);
+    end
+    wait_cycles(60);
+    qp = fresh_qp(slice);
+    post_answered(qp, 1'b1, faulted);
+    label = $sformatf("slice %0d, waiting DMA read requests: %0d", slice, waiting);
+    if (prefill) begin
+      label = {label, " behind a full DMA output buffer"};
+    end
+    error_leaves(faulted, label);
+    drain();
+    ring_clear(qp, 1'b1);
+  endtask
+
+  // An error completion waits for the DMA read request of its own QP, and
+  // a faulted request of another QP of the slice still leaves
+  task automatic stall_order_before(int slice, int ahead);
+    rob_request chain [$];
+    rob_request request;
+    rob_request other;
+    bit [9:0]   qp;
+    bit [9:0]   other_qp;
+
+    set_readies(100, 0, 100);
+    for (int i = 0; i < ahead; i++) begin
+      post_answered(fresh_qp(slice), 1'b0, request);
+    end
+    qp = fresh_qp(slice);
+    hold_and_post(qp, 2, chain);
+    answer(chain, 0);
+    answer(chain, 1, 1'b1);
+    other_qp = fresh_qp(slice);
+    post_answered(other_qp, 1'b1, other);
+    error_leaves(other, $sformatf("slice %0d, DMA read requests ahead of the held QP: %0d", slice, ahead));
+    wait_cycles(200);
+    if (is_gone(chain[1])) begin
+      report_error($sformatf("dma_stall: error completion of %s left while the DMA read request of %s waited",
+                             chain[1].name(), chain[0].name()));
+    end
+    hold_qp[qp] = 1'b0;
+    set_readies(100, 100, 100);
+    wait_released(chain[0]);
+    wait_released(chain[1]);
+    drain();
+    ring_clear(qp, 1'b1);
+    ring_clear(other_qp, 1'b1);
+  endtask
+
+  // A DMA read request waits for the error completion of its own QP. The
+  // clear is written while that completion is still offered, which the
+  // interface datasheet (section 4.3) tells software not to do, so only
+  // the order of section 4.2 is checked. With behind set, a completion of
+  // the next slice stands at the error output first.
+  task automatic stall_order_after(int slice, bit behind);
+    rob_request faulted;
+    rob_request later;
+    rob_request request;
+    bit [9:0]   qp;
+    bit [9:0]   other_qp;
+    int unsigned waited;
+
+    set_readies(100, 0, 0);
+    if (behind) begin
+      other_qp = fresh_qp((slice + 1) % SLICES);
+      post_answered(other_qp, 1'b1, request);
+    end
+    qp = fresh_qp(slice);
+    post_answered(qp, 1'b1, faulted);
+    if (behind) begin
+      wait_cycles(100);
+    end else begin
+      waited = 0;
+      while (!(err_valid === 1'b1 && err_data[9:0] == qp && err_data[25:10] == faulted.seq) && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 200) begin
+        report_error($sformatf("dma_stall: error completion of %s not offered at the error output", faulted.name()));
+      end
+    end
+    ring_clear(qp, 1'b1);
+    post_answered(qp, 1'b0, later);
+    wait_cycles(100);
+    set_readies(100, 100, 0);
+    wait_cycles(100);
+    if (is_gone(later)) begin
+      report_error($sformatf("dma_stall: DMA read request of %s left while the error completion of %s waited",
+                             later.name(), faulted.name()));
+    end
+    if (is_gone(faulted)) begin
+      report_error($sformatf("dma_stall: error completion of %s left with err_ready low", faulted.name()));
+    end
+    set_readies(100, 100, 100);
+    wait_released(faulted);
+    wait_released(later);
+    drain();
+    if (behind) begin
+      ring_clear(other_qp, 1'b1);
+    end
+  endtask
+
+  task automatic test_dma_stall();
+    int counts [6] = '{0, 1, 2, 3, 6, 12};
+    int slice;
+
+    lat_min = 2;
+    lat_max = 6;
+    slice   = 0;
+    for (int prefill = 0; prefill < 2; prefill++) begin
+      foreach (counts[i]) begin
+        stall_case(slice, counts[i], prefill[0]);
+        slice = (slice + 1) % SLICES;
+      end
+    end
+    stall_order_before(1, 0);
+    stall_order_before(2, 3);
+    stall_order_before(3, 8);
+    stall_order_after(0, 1'b0);
+    stall_order_after(2, 1'b1);
+  endtask
+
+  // ========================================================================
   // Run: back-pressure on every output
   // ========================================================================
 
@@ -2232,6 +2438,233 @@ module rob_tb;
     if (model.accepted_qp[5] <= 65536 || model.accepted_qp[6] <= 65536) begin
       report_error("sequence numbers of QPs 5 and 6 did not wrap");
     end
+  endtask
+
+  // ========================================================================
+  // Run: heads that waited for more than the age counter's range
+  // ========================================================================
+
+  localparam int AGE_CLAMP = 16384;
+
+  // Rank by the rule of the interface datasheet, section 4.2: the oldest
+  // head first, heads older than the clamp equal, ties to the lower slice
+  function automatic longint head_rank(rob_request request);
+    longint distance;
+    distance = model.next_id - request.id - 1;
+    if (distance > AGE_CLAMP) begin
+      distance = AGE_CLAMP;
+    end
+    return distance * SLICES + (SLICES - 1 - request.qp[1:0]);
+  endfunction
+
+  function automatic string heads_text(rob_request heads [$]);
+    string text;
+    text = "";
+    foreach (heads[i]) begin
+      if (i != 0) begin
+        text = {text, ", "};
+      end
+      text = {text, $sformatf("%s (slice %0d, %0d accepted after it)", heads[i].name(), heads[i].qp[1:0], model.next_id - heads[i].id - 1)};
+    end
+    return text;
+  endfunction
+
+  // Heads settled at the arbiter behind dma_ready low, granted once it rises
+  task automatic age_grants(rob_request heads [$], string label);
+    rob_request expected [$];
+    rob_request seen [$];
+    rob_request swap;
+    int         position [$];
+    int         held;
+    bit         match;
+
+    expected = heads;
+    for (int i = 1; i < expected.size(); i++) begin
+      for (int j = i; j > 0 && head_rank(expected[j]) > head_rank(expected[j - 1]); j--) begin
+        swap            = expected[j];
+        expected[j]     = expected[j - 1];
+        expected[j - 1] = swap;
+      end
+    end
+
+    trace_qp.delete();
+    trace_seq.delete();
+    trace_cycle.delete();
+    trace_on = 1'b1;
+    set_readies(100, 100, 100);
+    foreach (heads[i]) begin
+      wait_released(heads[i]);
+    end
+    trace_on = 1'b0;
+
+    foreach (trace_qp[t]) begin
+      foreach (heads[i]) begin
+        if (trace_qp[t] == heads[i].qp && trace_seq[t] == heads[i].seq) begin
+          seen.push_back(heads[i]);
+        end
+      end
+    end
+    match = seen.size() == expected.size();
+    foreach (seen[i]) begin
+      if (match && seen[i] != expected[i]) begin
+        match = 1'b0;
+      end
+    end
+    $display("age_wrap: %s: granted %s", label, heads_text(seen));
+    if (!match) begin
+      report_error($sformatf("age_wrap: %s: granted %s, expected %s", label, heads_text(seen), heads_text(expected)));
+    end
+  endtask
+
+  // Traffic on the QPs of gen_list, waited until all of it has left
+  task automatic age_wrap_traffic(int unsigned count);
+    int unsigned left;
+    start_traffic(GEN_LIST, count);
+    wait_input_idle();
+    do begin
+      @(negedge clk);
+      left = 0;
+      foreach (gen_list[i]) begin
+        left += model.live[gen_list[i]].size();
+      end
+    end while (left != 0);
+  endtask
+
+  // The case of the defect: A waits for its response while 65,000 more
+  // requests pass, then B, 1,000 more, C, 5 more and D; only A is older
+  // than the clamp, so the order is A, B, C, D
+  task automatic age_wrap_miss();
+    rob_request chain [$];
+    rob_request heads [$];
+    rob_request plug;
+    int         slices [4] = '{0, 1, 3, 2};
+    int         gaps [3]   = '{65000, 1000, 5};
+
+    set_readies(100, 100, 100);
+    gen_list.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      gen_list.push_back(fresh_qp(s));
+      gen_list.push_back(fresh_qp(s));
+    end
+    foreach (slices[i]) begin
+      hold_and_post(fresh_qp(slices[i]), 1, chain);
+      heads.push_back(chain[0]);
+      if (i < 3) begin
+        age_wrap_traffic(gaps[i]);
+      end
+    end
+
+    // Two DMA read requests fill the DMA output buffer, then the heads
+    // are answered youngest first
+    set_readies(100, 0, 100);
+    post_answered(fresh_qp(0), 1'b0, plug);
+    post_answered(fresh_qp(1), 1'b0, plug);
+    wait_cycles(30);
+    for (int i = heads.size() - 1; i >= 0; i--) begin
+      hold_qp[heads[i].qp] = 1'b0;
+      respond_now(heads[i]);
+      wait_answered(heads[i]);
+    end
+    wait_cycles(40);
+    age_grants(heads, "A held by a translation miss");
+    drain();
+  endtask
+
+  // Two heads older than the clamp rank as equal, so the lower slice goes
+  // first although its head was accepted later; the order is F, E, G, H
+  task automatic age_wrap_tie();
+    rob_request chain [$];
+    rob_request heads [$];
+    rob_request plug;
+    int         slices [4] = '{3, 1, 0, 2};
+    int         gaps [4]   = '{0, 17000, 5, 0};
+
+    set_readies(100, 100, 100);
+    gen_list.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      gen_list.push_back(fresh_qp(s));
+      gen_list.push_back(fresh_qp(s));
+    end
+    foreach (slices[i]) begin
+      hold_and_post(fresh_qp(slices[i]), 1, chain);
+      heads.push_back(chain[0]);
+      if (gaps[i] != 0) begin
+        age_wrap_traffic(gaps[i]);
+      end
+    end
+    set_readies(100, 0, 100);
+    post_answered(fresh_qp(0), 1'b0, plug);
+    post_answered(fresh_qp(1), 1'b0, plug);
+    wait_cycles(30);
+    for (int i = heads.size() - 1; i >= 0; i--) begin
+      hold_qp[heads[i].qp] = 1'b0;
+      respond_now(heads[i]);
+      wait_answered(heads[i]);
+    end
+    wait_cycles(40);
+    age_grants(heads, "E and F beyond the clamp");
+    drain();
+  endtask
+
+  // A reaches the arbiter with dma_ready low and waits there while error
+  // completions of 65,000 more requests of other slices leave, then B,
+  // 1,000 more, C, 5 more and D as in the case above
+  task automatic age_wrap_top();
+    rob_request chain [$];
+    rob_request heads [$];
+    rob_request request;
+    bit [9:0]   qp;
+    bit [9:0]   faulty [$];
+    int         slices [3] = '{1, 3, 2};
+    int         gaps [3]   = '{65000, 1000, 5};
+
+    set_readies(100, 0, 100);
+    post_answered(fresh_qp(2), 1'b0, request);
+    post_answered(fresh_qp(2), 1'b0, request);
+    wait_cycles(30);
+    post_answered(fresh_qp(0), 1'b0, request);
+    heads.push_back(request);
+    wait_cycles(40);
+
+    // Every request of the traffic leaves as an error completion
+    gen_list.delete();
+    for (int s = 1; s < SLICES; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        qp = fresh_qp(s);
+        fault_plan[plan_key(qp, model.next_seq[qp])] = 1'b1;
+        gen_list.push_back(qp);
+      end
+    end
+    age_wrap_traffic(gaps[0]);
+    foreach (slices[i]) begin
+      hold_and_post(fresh_qp(slices[i]), 1, chain);
+      heads.push_back(chain[0]);
+      if (i < 2) begin
+        age_wrap_traffic(gaps[i + 1]);
+      end
+    end
+    if (is_gone(heads[0])) begin
+      report_error($sformatf("age_wrap: %s left with dma_ready low", heads[0].name()));
+    end
+    for (int i = heads.size() - 1; i >= 1; i--) begin
+      hold_qp[heads[i].qp] = 1'b0;
+      respond_now(heads[i]);
+      wait_answered(heads[i]);
+    end
+    wait_cycles(40);
+    age_grants(heads, "A waiting at the arbiter");
+    drain();
+    foreach (gen_list[i]) begin
+      ring_clear(gen_list[i], 1'b1);
+    end
+  endtask
+
+  task automatic test_age_wrap();
+    lat_min = 2;
+    lat_max = 6;
+    age_wrap_miss();
+    age_wrap_tie();
+    age_wrap_top();
   endtask
 
   // ========================================================================
@@ -3455,7 +3888,13 @@ module rob_tb;
     end
     watchdog_ns = 0.0;
     foreach (test_list[i]) begin
-      watchdog_ns += (test_list[i] == "age" || test_list[i] == "clear_crossing") ? 800000.0 : 200000.0;
+      if (test_list[i] == "age" || test_list[i] == "clear_crossing") begin
+        watchdog_ns += 800000.0;
+      end else if (test_list[i] == "age_wrap") begin
+        watchdog_ns += 400000.0;
+      end else begin
+        watchdog_ns += 200000.0;
+      end
     end
 
     // Both resets from time zero, ring reset released first
@@ -3486,10 +3925,12 @@ module rob_tb;
         "workload":       test_workload();
         "latency":        test_latency();
         "faults":         test_faults();
+        "dma_stall":      test_dma_stall();
         "backpressure":   test_backpressure();
         "core_reset":     test_core_reset();
         "ring_reset":     test_ring_reset();
         "age":            test_age();
+        "age_wrap":       test_age_wrap();
         "race":           test_race();
         "fill":           test_fill();
         "random":         test_random();
