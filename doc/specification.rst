@@ -56,9 +56,8 @@ Sequence numbers   top    2      128     macro ``qp[9]``, row ``qp[8:2]``,
 
 Each descriptor macro has one writer, so a response and an allocation never
 compete for a write port. Per-entry state is held in flip-flop vectors of
-256 bits: allocated, responded, faulted, to-error, head, linked and the two
-age marks (section 5.3). Two vectors of 256 bits mark each flow busy and in
-error.
+256 bits: allocated, responded, faulted, to-error, head and linked. Two
+vectors of 256 bits mark each flow busy and in error.
 
 The plan held each flow's head entry and expected sequence number in the
 second flow-state macro. The head of a flow is already marked by the
@@ -331,20 +330,6 @@ and faulted bits. ``rel_valid`` and ``entry_freed`` are high in the cycle
 after that. A picked entry has always had its own
 response, so a late response can never land in a reused entry.
 
-The released age is the entry's acceptance stamp, or ``now_age`` - 16,384
-when the entry has waited more than 16,384 acceptances (DR-8). The wait is
-read as ``now_age`` minus the stamp, modulo 2^16, which is exact only below
-65,536 acceptances, so each entry also carries two marks. Bit 14 of
-``now_age`` toggles once in every quarter of the count's range, since the
-count steps by at most one a cycle. The first mark is cleared at allocation
-and set by every toggle. The second is a copy of the first, loaded at every
-toggle through one clock gate, and counts only while the first is set. Both
-are set once two toggles have passed since allocation, and the entry is then
-released with ``now_age`` - 16,384 whatever its distance. Two toggles take
-more than 16,384 acceptances, and with fewer the wait is below three
-quarters of the range, where the distance is exact. The result is the clamp
-of the true wait, however often the count has wrapped.
-
 5.4 Chain walk
 --------------
 
@@ -516,9 +501,8 @@ two slots through its error credits, and needs no room check.
 
 The arbiter grants the oldest eligible head. Age is compared modulo 16 bits
 as the distance from ``now_age``, and each distance is clamped to a quarter
-of the range (16,384) both in the slice and again in the arbiter (DR-8).
-The slice's clamp holds for a wait of any length (section 5.3). A head
-held by a long miss therefore compares as the oldest, and the compare
+of the range (16,384) both in the slice and again in the arbiter (DR-8). A
+head held by a long miss therefore compares as the oldest, and the compare
 stays exact for every head that waits. A tie goes to the lower slice. Age
 orders only the grant between slices, never the order within a QP.
 
@@ -2744,12 +2728,10 @@ on every cycle in which one of its bits can change.
 Vector                           Gate                       Group's enable: OR of
 ===============================  =========================  ====================================================
 ``allocated``, ``responded``,    one per group of eight     reset; allocation of an entry of the group; retire
-``faulted``, ``linked``,                                    of one (OR of the registered one-hot pick's eight
-``to_error``, the first age      entries, 32 a slice        bits); a response to one; a link of one (the old
-mark                                                        tail); an append of one; and any walk step that
-                                                            marks an error or a step of bit 14 of ``now_age``,
-                                                            either of which opens every group
-the second age mark              one for all entries        a step of bit 14 of ``now_age``
+``faulted``, ``linked``,         entries, 32 a slice        of one (OR of the registered one-hot pick's eight
+``to_error``                                                bits); a response to one; a link of one (the old
+                                                            tail); an append of one; and any walk step that
+                                                            marks an error, which opens every group
 ``busy``, ``in_error``           one per group of eight     reset; an append, an empty mark, an error mark or a
                                  flows, 32 a slice          clear of a flow of the group
 ===============================  =========================  ====================================================
@@ -2767,8 +2749,8 @@ rare. Two vectors stay on the free-running clock:
   decoded result, loaded every cycle, and any enable would be the
   find-first's own output.
 
-The gated vectors are 2,304 flip-flops of a slice's 3,286 (70.1%), in
-65 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
+The gated vectors are 1,792 flip-flops of a slice's 2,773 (64.6%), in
+64 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
 
 16.5 Paths on the chain walk's loop
 -----------------------------------
@@ -3120,11 +3102,10 @@ no stage; synthesis gives 12,690 cells (run R34's netlist: 12,708).
 ---------------------------------------
 
 The entry vectors (``allocated``, ``responded``, ``faulted``, ``linked``,
-``to_error``, ``head``, the two age marks and the pick's one-hot select)
-are 192 bits. The gated ones form 24 groups of eight (``entry[7:3]`` of 0
-to 23), with B0's enables, and the second age mark has B0's single gate;
-``head`` and the pick's select stay on the free-running clock for B0's
-reasons (section 16.4). The flow vectors stay 256 bits in 32
+``to_error``, ``head`` and the pick's one-hot select) are 192 bits. The
+gated ones form 24 groups of eight (``entry[7:3]`` of 0 to 23), with B0's
+enables; ``head`` and the pick's select stay on the free-running clock
+for B0's reasons (section 16.4). The flow vectors stay 256 bits in 32
 groups.
 
 B0's find-first halves its width at each level of a binary tree and

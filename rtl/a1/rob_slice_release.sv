@@ -11,7 +11,6 @@ module rob_slice_release
   input  logic                    load,
   input  logic                    load_error,
   input  logic                    load_faulted,
-  input  logic                    load_aged,
   input  logic                    load_last,
   input  logic [FLOW_BITS-1:0]    load_flow,
   input  logic                    load_bank,
@@ -47,11 +46,9 @@ module rob_slice_release
   end
 
   // Age clamp
-  // The distance is taken modulo the count's range, so an entry marked aged
-  // is clamped whatever its distance shows
   assign age         = fields[63:48];
   assign elapsed     = now_age - age;
-  assign clamped_age = (load_aged | (elapsed > AGE_BITS'(AGE_CLAMP))) ? (now_age - AGE_BITS'(AGE_CLAMP)) : age;
+  assign clamped_age = (elapsed > AGE_BITS'(AGE_CLAMP)) ? (now_age - AGE_BITS'(AGE_CLAMP)) : age;
 
   // Qualifiers
   always_ff @(posedge clk) begin

@@ -141,7 +141,6 @@ module rob_slice
   logic [ENTRY_BITS-1:0] successor;
   logic                  walk_valid;
   logic                  walk_empty;
-  logic                  picked_aged;
 
   logic                  clear_busy;
 
@@ -181,14 +180,12 @@ module rob_slice
     .walk_valid     (walk_valid),
     .walk_entry     (successor),
     .walk_error     (picked_error_q),
-    .quarter_parity (now_age_q[AGE_BITS-2]),
     .allocated      (allocated),
     .responded      (responded),
     .faulted        (faulted),
     .to_error       (to_error),
     .linked         (linked),
-    .ready          (ready),
-    .retire_aged    (picked_aged)
+    .ready          (ready)
   );
 
   rob_slice_flow_state u_flow_state (
@@ -446,7 +443,6 @@ module rob_slice
     .load         (picked_valid_q),
     .load_error   (picked_error_q),
     .load_faulted (picked_faulted),
-    .load_aged    (picked_aged),
     .load_last    (walk_empty),
     .load_flow    (picked_flow),
     .load_bank    (picked_entry_q[7]),

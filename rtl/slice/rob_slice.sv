@@ -141,7 +141,6 @@ module rob_slice
   logic [ENTRY_BITS-1:0] successor;
   logic                  walk_valid;
   logic                  walk_empty;
-  logic                  picked_aged;
 
   logic                  clear_busy;
 
@@ -165,7 +164,6 @@ module rob_slice
   rob_slice_entry_state u_entry_state (
     .clk            (clk),
     .rst_n          (reset_n),
-    .scan_en        (scan_en),
     .alloc_valid    (alloc_valid_q),
     .alloc_entry    (free_entry),
     .append_valid   (append_valid_q),
@@ -181,14 +179,12 @@ module rob_slice
     .walk_valid     (walk_valid),
     .walk_entry     (successor),
     .walk_error     (picked_error_q),
-    .quarter_parity (now_age_q[AGE_BITS-2]),
     .allocated      (allocated),
     .responded      (responded),
     .faulted        (faulted),
     .to_error       (to_error),
     .linked         (linked),
-    .ready          (ready),
-    .retire_aged    (picked_aged)
+    .ready          (ready)
   );
 
   rob_slice_flow_state u_flow_state (
@@ -440,7 +436,6 @@ module rob_slice
     .load         (picked_valid_q),
     .load_error   (picked_error_q),
     .load_faulted (picked_faulted),
-    .load_aged    (picked_aged),
     .load_flow    (picked_flow),
     .load_bank    (picked_entry_q[7]),
     .low_data     (low_rd_data),
