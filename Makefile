@@ -26,21 +26,25 @@ $(error REV=$(REV) GRADE=$(GRADE): the grade is not built for revision B0 or der
 endif
 BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
 
+# Every slice keeps its released outline, whatever its netlist's area,
+# since the outlines are the limits' die goals: 108.000 x 67.500 um in the
+# base, the grade and revision B0, and E192's own below
+export SLICE_OUTLINE := 108.000 67.500
+
 # Revision B0's spare islands: two AOI21 and two OAI21 in each, and none
-# kept out of the spine's busiest cuts; its slice keeps the base's outline
-# (specification, revision B0)
+# kept out of the spine's busiest cuts (specification, revision B0)
 ifeq ($(REV),b0)
 export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
-export SLICE_OUTLINE       := 108.000 67.500
 SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/b0_eco
 endif
 # Derivative E192 ('make REV=e192 TARGET', rtl/e192 over B0's files, under
-# build/e192): B0's spare islands, a slice outline derived from its own
-# netlist by the base's rule, and no cells in the top's two rows under the
-# north pins (specification, derivative E192)
+# build/e192): B0's spare islands, its own slice outline, which the base's
+# rule derived from its netlist at its freeze, and no cells in the top's two
+# rows under the north pins (specification, derivative E192)
 ifeq ($(REV),e192)
+export SLICE_OUTLINE       := 101.520 63.180
 export SPARE_COMPLEX_PAIRS := 1
 export SPARE_CUT_WINDOWS   := 0
 SPARE_ARGS      := --complex-pairs

@@ -36,10 +36,9 @@ set core_area    [expr {$cell_area / $utilization}]
 set core_width  [expr {0.432 * round(sqrt($core_area * $aspect_ratio) / 0.432)}]
 set core_height [expr {0.54 * round($core_area / $core_width / 0.54)}]
 
-# A later revision keeps the released outline (SLICE_OUTLINE, width and
-# height in um), whatever its netlist's area: revision B0's gates and
-# their tree add about 30 um2 of cells, which would widen the die by one
-# step of 0.432 um
+# A released slice keeps its outline (SLICE_OUTLINE, width and height in
+# um), whatever its netlist's area, since the outlines are the die goals:
+# a few more cells would widen the die by one step of 0.432 um
 if {[info exists ::env(SLICE_OUTLINE)] && $::env(SLICE_OUTLINE) ne ""} {
   lassign $::env(SLICE_OUTLINE) core_width core_height
 }
