@@ -123,9 +123,10 @@ module rob_slice
   logic                  response_accept;
   logic                  response_waiting;
 
-  logic                  release_available;
-  logic                  error_available;
+  logic [3:0]            release_available;
+  logic [3:0]            error_available;
   logic [ENTRIES-1:0]    error_class;
+  logic [ENTRIES-1:0]    credited;
   logic [ENTRIES-1:0]    eligible;
   logic                  pick_valid;
   logic [ENTRY_BITS-1:0] pick_entry;
@@ -383,14 +384,22 @@ module rob_slice
   // Pick
   // ------------------------------------------------------------------------
 
-  // Every release takes a release credit and an error release also an error credit
+  // A DMA release takes a release credit and an error release an error
+  // credit, so waiting DMA releases never hold an error release back
   assign error_class = faulted | to_error;
-  assign eligible    = ready & ~(error_class & {ENTRIES{~error_available}});
+
+  // Each quarter of the entries reads its own copy of the credit flags
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      credited[e] = error_class[e] ? error_available[e / (ENTRIES / 4)] : release_available[e / (ENTRIES / 4)];
+    end
+  end
+
+  assign eligible = ready & credited;
 
   rob_slice_pick u_pick (
     .clk           (clk),
     .rst_n         (reset_n),
-    .enable        (release_available),
     .eligible      (eligible),
     .error_class   (error_class),
     .pick_valid    (pick_valid),
@@ -404,7 +413,7 @@ module rob_slice
     .rst_n             (reset_n),
     .release_return    (rel_credit_q),
     .error_return      (err_credit_q),
-    .release_spend     (pick_valid),
+    .release_spend     (pick_valid & ~pick_error),
     .error_spend       (pick_valid & pick_error),
     .release_available (release_available),
     .error_available   (error_available)

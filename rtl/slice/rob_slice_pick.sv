@@ -7,7 +7,6 @@ module rob_slice_pick
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  enable,
   input  logic [ENTRIES-1:0]    eligible,
   input  logic [ENTRIES-1:0]    error_class,
   output logic                  pick_valid,
@@ -62,8 +61,7 @@ module rob_slice_pick
     .index_payload (any_error)
   );
 
-  // The release credit applies to every entry alike, so it gates the result
-  assign pick_valid = any_found & enable;
+  assign pick_valid = any_found;
   assign pick_entry = upper_found ? upper_entry : any_entry;
   assign pick_error = upper_found ? upper_error : any_error;
 

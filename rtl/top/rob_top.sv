@@ -368,13 +368,35 @@ module rob_top
   logic [RELEASE_WIDTH-1:0] release_record [SLICES];
   logic [SLICES-1:0]        release_head_valid;
   logic [RELEASE_KEY-1:0]   release_key  [SLICES];
+  logic [SLICES-1:0]        release_head_marked;
+  logic [SLICES-1:0]        release_head_held;
   logic [RELEASE_WIDTH-1:0] release_head [SLICES];
-  logic [SLICES-1:0]        release_grant;
+  logic [SLICES-1:0]        release_dma_grant;
   logic [AGE_BITS-1:0]      release_now_q;
+  logic                     release_cross_q;
+
+  logic [ERR_CREDITS-1:0]                    release_error_valid  [SLICES];
+  logic [ERR_CREDITS-1:0][RELEASE_KEY-1:0]   release_error_key    [SLICES];
+  logic [ERR_CREDITS-1:0]                    release_error_marked [SLICES];
+  logic [ERR_CREDITS-1:0]                    release_error_held   [SLICES];
+  logic [ERR_CREDITS-1:0][RELEASE_WIDTH-1:0] release_error_data   [SLICES];
+  logic [ERR_CREDITS-1:0]                    release_error_grant  [SLICES];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]              allocated_age [SLICES];
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Age the arbiter compares against, and a pulse when it enters another
+  // quarter of its range
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      release_now_q   <= '0;
+      release_cross_q <= 1'b0;
+    end else begin
+      release_now_q   <= now_age;
+      release_cross_q <= (now_age[AGE_BITS-1 -: 2] != release_now_q[AGE_BITS-1 -: 2]);
+    end
+  end
 
   // The clamped age arrives on rel_age, so the stamp inside the fields
   // is not carried.
@@ -387,46 +409,55 @@ module rob_top
       .KEY_LSB   (RELEASE_WIDTH - RELEASE_KEY),
       .KEY_WIDTH (RELEASE_KEY)
     ) u_release_buffer (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .scan_en    (scan_en),
-      .rel_valid  (rel_valid[s]),
-      .rel_data   (release_record[s]),
-      .head_valid (release_head_valid[s]),
-      .head_key   (release_key[s]),
-      .head_data  (release_head[s]),
-      .grant      (release_grant[s]),
-      .rel_credit (rel_credit[s])
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .age_cross    (release_cross_q),
+      .rel_valid    (rel_valid[s]),
+      .rel_data     (release_record[s]),
+      .head_valid   (release_head_valid[s]),
+      .head_key     (release_key[s]),
+      .head_marked  (release_head_marked[s]),
+      .head_held    (release_head_held[s]),
+      .head_data    (release_head[s]),
+      .dma_grant    (release_dma_grant[s]),
+      .error_valid  (release_error_valid[s]),
+      .error_key    (release_error_key[s]),
+      .error_marked (release_error_marked[s]),
+      .error_held   (release_error_held[s]),
+      .error_data   (release_error_data[s]),
+      .error_grant  (release_error_grant[s]),
+      .rel_credit   (rel_credit[s])
     );
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      release_now_q <= '0;
-    end else begin
-      release_now_q <= now_age;
-    end
   end
 
   rob_release_arbiter #(
     .WIDTH     (RELEASE_WIDTH),
     .KEY_WIDTH (RELEASE_KEY)
   ) u_release_arbiter (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .now_age    (release_now_q),
-    .head_valid (release_head_valid),
-    .head_key   (release_key),
-    .head_data  (release_head),
-    .grant      (release_grant),
-    .err_credit (err_credit),
-    .dma_valid  (dma_valid),
-    .dma_ready  (dma_ready),
-    .dma_data   (dma_data),
-    .err_valid  (err_valid),
-    .err_ready  (err_ready),
-    .err_data   (err_data)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .now_age      (release_now_q),
+    .head_valid   (release_head_valid),
+    .head_key     (release_key),
+    .head_marked  (release_head_marked),
+    .head_held    (release_head_held),
+    .head_data    (release_head),
+    .dma_grant    (release_dma_grant),
+    .error_valid  (release_error_valid),
+    .error_key    (release_error_key),
+    .error_marked (release_error_marked),
+    .error_held   (release_error_held),
+    .error_data   (release_error_data),
+    .error_grant  (release_error_grant),
+    .err_credit   (err_credit),
+    .dma_valid    (dma_valid),
+    .dma_ready    (dma_ready),
+    .dma_data     (dma_data),
+    .err_valid    (err_valid),
+    .err_ready    (err_ready),
+    .err_data     (err_data)
   );
 
   // ==========================================================================

@@ -5,7 +5,6 @@
 module pick_miter (
   input logic         clk,
   input logic         rst_n,
-  input logic         enable,
   input logic [191:0] eligible,
   input logic [191:0] error_class
 );
@@ -22,7 +21,6 @@ module pick_miter (
   rob_slice_pick u_e192 (
     .clk           (clk),
     .rst_n         (rst_n),
-    .enable        (enable),
     .eligible      (eligible),
     .error_class   (error_class),
     .pick_valid    (e192_pick_valid),
@@ -35,7 +33,6 @@ module pick_miter (
   rob_slice_pick_b0 u_b0 (
     .clk           (clk),
     .rst_n         (rst_n),
-    .enable        (enable),
     .eligible      ({64'd0, eligible}),
     .error_class   ({64'd0, error_class}),
     .pick_valid    (b0_pick_valid),

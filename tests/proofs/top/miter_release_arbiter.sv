@@ -10,7 +10,14 @@ module miter_release_arbiter
   input logic [AGE_BITS-1:0]  now_age_in,
   input logic [SLICES-1:0]    head_valid_in,
   input logic [25:0]          head_key_in [SLICES],
+  input logic [SLICES-1:0]    head_marked_in,
+  input logic [SLICES-1:0]    head_held_in,
   input logic [137:0]         head_data_in [SLICES],
+  input logic [ERR_CREDITS-1:0]         error_valid_in [SLICES],
+  input logic [ERR_CREDITS-1:0][25:0]   error_key_in [SLICES],
+  input logic [ERR_CREDITS-1:0]         error_marked_in [SLICES],
+  input logic [ERR_CREDITS-1:0]         error_held_in [SLICES],
+  input logic [ERR_CREDITS-1:0][137:0]  error_data_in [SLICES],
   input logic                 dma_ready_in,
   input logic                 err_ready_in
 );
@@ -25,17 +32,26 @@ module miter_release_arbiter
   logic [AGE_BITS-1:0]  now_age;
   logic [SLICES-1:0]    head_valid;
   logic [KEY_WIDTH-1:0] head_key [SLICES];
+  logic [SLICES-1:0]    head_marked;
+  logic [SLICES-1:0]    head_held;
   logic [WIDTH-1:0]     head_data [SLICES];
+  logic [ERR_CREDITS-1:0]                error_valid [SLICES];
+  logic [ERR_CREDITS-1:0][KEY_WIDTH-1:0] error_key [SLICES];
+  logic [ERR_CREDITS-1:0]                error_marked [SLICES];
+  logic [ERR_CREDITS-1:0]                error_held [SLICES];
+  logic [ERR_CREDITS-1:0][WIDTH-1:0]     error_data [SLICES];
   logic                 dma_ready;
   logic                 err_ready;
 
   logic [SLICES-1:0]    gold_grant;
+  logic [ERR_CREDITS-1:0] gold_error_grant [SLICES];
   logic [SLICES-1:0]    gold_err_credit;
   logic                 gold_dma_valid;
   logic [DMA_WIDTH-1:0] gold_dma_data;
   logic                 gold_err_valid;
   logic [ERR_WIDTH-1:0] gold_err_data;
   logic [SLICES-1:0]    gate_grant;
+  logic [ERR_CREDITS-1:0] gate_error_grant [SLICES];
   logic [SLICES-1:0]    gate_err_credit;
   logic                 gate_dma_valid;
   logic [DMA_WIDTH-1:0] gate_dma_data;
@@ -55,7 +71,14 @@ module miter_release_arbiter
     now_age    <= now_age_in;
     head_valid <= head_valid_in;
     head_key   <= head_key_in;
+    head_marked <= head_marked_in;
+    head_held  <= head_held_in;
     head_data  <= head_data_in;
+    error_valid  <= error_valid_in;
+    error_key    <= error_key_in;
+    error_marked <= error_marked_in;
+    error_held   <= error_held_in;
+    error_data   <= error_data_in;
     dma_ready  <= dma_ready_in;
     err_ready  <= err_ready_in;
   end
@@ -71,8 +94,16 @@ module miter_release_arbiter
     .now_age    (now_age),
     .head_valid (head_valid),
     .head_key   (head_key),
+    .head_marked (head_marked),
+    .head_held  (head_held),
     .head_data  (head_data),
-    .grant      (gold_grant),
+    .dma_grant  (gold_grant),
+    .error_valid  (error_valid),
+    .error_key    (error_key),
+    .error_marked (error_marked),
+    .error_held   (error_held),
+    .error_data   (error_data),
+    .error_grant  (gold_error_grant),
     .err_credit (gold_err_credit),
     .dma_valid  (gold_dma_valid),
     .dma_ready  (dma_ready),
@@ -92,8 +123,16 @@ module miter_release_arbiter
     .now_age    (now_age),
     .head_valid (head_valid),
     .head_key   (head_key),
+    .head_marked (head_marked),
+    .head_held  (head_held),
     .head_data  (head_data),
-    .grant      (gate_grant),
+    .dma_grant  (gate_grant),
+    .error_valid  (error_valid),
+    .error_key    (error_key),
+    .error_marked (error_marked),
+    .error_held   (error_held),
+    .error_data   (error_data),
+    .error_grant  (gate_error_grant),
     .err_credit (gate_err_credit),
     .dma_valid  (gate_dma_valid),
     .dma_ready  (dma_ready),
@@ -127,11 +166,14 @@ module miter_release_arbiter
     same[17] = gold.u_err_queue.valid_q == gate.u_err_queue.valid_q;
     same[18] = gold.u_err_queue.entry_q == gate.u_err_queue.entry_q;
     same[19] = gold.u_err_queue.qp_q == gate.u_err_queue.qp_q;
-    for (int s = 0; s < SLICES; s++) begin
-      same[20 + s] = gold.age_key_q[s] == gate.age_key_q[s];
-      same[24 + s] = gold.order_q[s] == gate.order_q[s];
+    same[20] = 1'b1;
+    for (int c = 0; c < SLICES * (1 + ERR_CREDITS); c++) begin
+      if (gold.age_key_q[c] != gate.age_key_q[c]) begin
+        same[20] = 1'b0;
+      end
     end
-    same[31:28] = '1;
+    same[21] = gold.order_q == gate.order_q;
+    same[31:22] = '1;
   end
 
   // Start
@@ -162,12 +204,13 @@ module miter_release_arbiter
   always_comb begin
     assume (!scan_en);
     assert (gold_grant == gate_grant);
+    assert (gold_error_grant == gate_error_grant);
     assert (gold_err_credit == gate_err_credit);
     assert (gold_dma_valid == gate_dma_valid);
     assert (gold_dma_data == gate_dma_data);
     assert (gold_err_valid == gate_err_valid);
     assert (gold_err_data == gate_err_data);
-    for (int i = 0; i < 28; i++) begin
+    for (int i = 0; i < 22; i++) begin
       assert (same[i]);
     end
   end
