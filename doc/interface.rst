@@ -177,11 +177,14 @@ design keeps. Within one slice, when several entries are eligible at once
 and room in the output path), the slice releases first the
 lowest-numbered eligible entry above the entry it released last, or else
 the lowest-numbered eligible entry. Entry numbers are those of the tags.
-Between slices, the release arbiter grants the heads of the four slices in
-order of acceptance, except that a head which reached the arbiter within
-the last two cycles ranks behind the others. A request whose response was
-held back by a long translation miss therefore keeps its place against
-younger requests, however many requests were accepted in between.
+Between slices, the release arbiter grants the waiting releases in order
+of acceptance: the oldest DMA read request of each slice and every error
+completion that waits in the top. A release that reached the arbiter within
+the last two cycles ranks behind the others. Releases accepted more than
+16,384 requests ago rank as equal, and among them the lower slice goes
+first. A request whose response was held back by a long translation miss
+therefore goes ahead of every request accepted within the last 16,384,
+however long it waited.
 
 4.3 Faults and the error state
 ------------------------------
@@ -411,8 +414,8 @@ The top holds ``ENTRIES`` entry credits per slice and spends one for each
 ``alloc_valid``, so an allocation always finds a free entry. ``tag_valid``
 follows ``alloc_valid`` at the same fixed latency in every slice. The slice
 starts with ``REL_CREDITS`` release credits and ``ERR_CREDITS`` error
-credits after reset and spends one release credit for each ``rel_valid``
-and also one error credit for each ``rel_error``, so the top's buffers
-never overflow. An error completion is picked only once it holds an error
-credit, so a stalled error output never blocks the DMA read requests of the
-slice.
+credits after reset. It spends one release credit for each ``rel_valid``
+with ``rel_error`` low and one error credit for each ``rel_error``, so the
+top's buffers never overflow. Each kind is picked only once it holds a
+credit of its own, so a stalled output never blocks the releases of the
+other.

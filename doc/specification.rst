@@ -298,12 +298,13 @@ A response to an entry that is not waiting is dropped and pulses
 5.3 Pick
 --------
 
-An entry is eligible when it is a head and responded, a release credit is
-held, and, for a faulted or to-error entry, an error credit is also held. A
-find-first with rotating priority picks at most one eligible entry a cycle:
-the lowest-numbered eligible entry above the last pick, or else the
-lowest-numbered eligible entry. The rotating mask and the one-hot of the
-pick are kept in registers, so that the find-first starts from registers.
+An entry is eligible when it is a head and responded and a credit of its
+own kind is held: a release credit for a DMA read request, an error credit
+for a faulted or to-error entry. A find-first with rotating priority picks
+at most one eligible entry a cycle: the lowest-numbered eligible entry
+above the last pick, or else the lowest-numbered eligible entry. The
+rotating mask and the one-hot of the pick are kept in registers, so that
+the find-first starts from registers.
 In the pick cycle the credits are spent, and the next pointer, both
 descriptor halves and the entry table of the entry are read. The picked
 entry is masked out of the eligible vector at once and freed (allocated
@@ -376,13 +377,21 @@ either outcome for a request accepted while a clear is pending.
 -----------
 
 The slice starts with ``REL_CREDITS`` (6) release credits and
-``ERR_CREDITS`` (2) error credits. Every release spends a release credit,
-and an error completion also spends an error credit. The top returns a
-release credit when it grants the slice's buffer head and an error credit
-when an error completion of the slice leaves ``err_data``. An error
-completion is picked only with an error credit in hand, so it always finds
-a reserved slot in the top's error path (R2-2). A stalled error output
-therefore never blocks DMA read requests behind it.
+``ERR_CREDITS`` (2) error credits. A DMA read request spends a release
+credit and an error completion spends an error credit. The top returns a
+release credit when it grants a DMA read request of the slice and an error
+credit when an error completion of the slice leaves ``err_data``. A release
+credit stands for a slot in the slice's DMA path of the top (the spine
+register and the five-slot queue), and an error credit for an entry of the
+slice's error store and a slot of the error queue (R2-2). Each kind is
+picked only with its own credit in hand and always finds its slot, so a
+stalled DMA output never holds back error completions and a stalled error
+output never holds back DMA read requests, however many of the other kind
+wait.
+
+Each credit flag is held in four equal registers, one for each quarter of
+the entries, because a single register driving all 256 eligible bits sits
+on the pick's longest path.
 
 5.8 Protocol models
 -------------------
@@ -475,31 +484,64 @@ latency.
 6.4 Release arbiter and outputs
 -------------------------------
 
-Each slice's releases enter a spine register and a six-slot release buffer
-at the east end. An empty buffer offers the spine register to the arbiter
-directly. In every cycle the arbiter grants one buffer head among the four.
-A DMA read request needs room in the DMA output buffer. An error completion
-goes to the error path, an eight-slot queue in which every slice reserves
-two slots through its error credits, and needs no room check.
+Each slice's DMA read requests enter a spine register and a five-slot
+queue at the east end, one slot for each release credit. An empty queue
+offers the spine register to the arbiter directly. Each slice's error
+completions enter an error store of two entries, one for each error
+credit, and every entry is offered to the arbiter on its own. The
+candidates are therefore the four DMA heads and the eight store entries,
+and the arbiter grants one of them in every cycle. A DMA read request needs
+room in the DMA output buffer. A granted error completion goes to an
+eight-slot error queue, in which every slice reserves two slots through its
+error credits, and needs no room check.
 
-The arbiter grants the oldest eligible head. Age is compared modulo 16 bits
-as the distance from ``now_age``, and each distance is clamped to a quarter
-of the range (16,384) both in the slice and again in the arbiter (DR-8). A
-head held by a long miss therefore compares as the oldest, and the compare
-stays exact for every head that waits. A tie goes to the lower slice. Age
-orders only the grant between slices, never the order within a QP.
+The arbiter grants the oldest eligible candidate. Age is compared modulo 16
+bits as the distance from ``now_age``, and each distance is clamped to a
+quarter of the range (16,384) in the slice and again in the arbiter (DR-8).
+A release leaves the slice within the clamp, but it can then wait in the
+top for any number of acceptances, since one output keeps flowing while the
+other is stopped. Every release in the release buffer therefore keeps two
+marks, cleared when it enters the buffer and carried with it from the spine
+register into the queue. The first mark is set when ``now_age[15:14]``
+changes, and the second when it changes again with the first set. A
+release whose second mark is set compares as clamped. Two changes take
+more than 16,384 acceptances, and with fewer the distance stays below
+65,536, so the modular compare is exact. Candidates beyond the
+clamp compare as equal, and a tie goes to the lower slice (within a slice,
+to the DMA head and then the lower store entry). Age orders only the grant,
+never the order within a QP.
 
-To keep the age compare out of the grant path, the clamped age of each
-head is registered, and the six pairwise order bits of the four heads are
+To keep the age compare out of the grant path, the clamped age of each of
+the twelve candidates is registered, and the 66 pairwise order bits are
 registered from those, so the grant is a few gates of registered bits. The
-order is therefore two cycles old. A head that changed in the last two
-cycles ranks behind every settled head, and such heads rank among
-themselves by slice number.
+order is therefore two cycles old. A candidate that changed in the last two
+cycles ranks behind every settled candidate, and such candidates rank among
+themselves by number (slice first).
 
-A head is held while an earlier release of its own QP waits on the other
-path. A DMA read request waits while the error path or the error output
-buffer holds the QP, and an error completion waits while the DMA output
-buffer holds it. This keeps the per-QP order across both outputs counted by
+A release waits while an earlier release of its own QP waits on the other
+path. An error completion is never held by a release of another QP, and a
+DMA read request only by the earlier ones of its slice's queue and by the
+DMA output. The release buffer tracks the order
+within its slice with flags. Each DMA slot holds one flag per store entry,
+set when the DMA read request arrives while that entry is occupied, and
+each store entry holds one flag per other store entry. A flag is cleared
+when its store entry is written, so the order holds however long a release
+waits. The holds are as follows.
+
+* A DMA head waits while an earlier error completion of its QP is in its
+  slice's error store, or while the error queue or the error output buffer
+  holds its QP.
+* A store entry waits while an earlier DMA read request of its QP is in its
+  slice's spine register or DMA queue, or while the DMA output buffer holds
+  its QP, and while the other store entry holds an earlier error
+  completion of its QP.
+
+A release in the output buffers or the error queue is always earlier than
+one of its QP that still waits in a release buffer, so those compare the QP
+alone. A store entry's hold is registered to keep the compares out of the
+grant. An earlier release never arrives later, so the hold can only end,
+and it ends one cycle after its cause. A new store entry is held in its
+first cycle. These keep the per-QP order across both outputs, counted by
 the cycle of transfer.
 
 The DMA and error outputs each end in a two-entry output buffer (DR-11).
@@ -2636,8 +2678,8 @@ Register file               Count   Port      Enable of the gate                
 ==========================  ======  ========  =====================================================  ==================================
 tail table                  1 a     read,     ``alloc_valid_q``                                      slice input register
                             slice   write
-next pointers               1 a     read      ``pick_valid`` = release credit and any eligible       OR of 256 ``eligible`` bits,
-                            slice             entry                                                  on the chain walk's loop (16.5)
+next pointers               1 a     read      ``pick_valid`` = any eligible entry                    OR of 256 ``eligible`` bits,
+                            slice                                                                    on the chain walk's loop (16.5)
                                     write     ``link_valid`` = ``append_valid_q`` and the flow's     256-way multiplexer of ``busy``
                                               ``busy`` bit
 descriptor low, bank b      2 a     read      ``pick_valid`` and bit 7 of ``pick_entry`` = b         find-first index, the latest
