@@ -25,12 +25,14 @@ limit=${PROVE_B0_LIMIT:-3600}
 # --------------------------------------------------------------------------
 
 # name, unit file, the files below it, induction depth in solver steps (two
-# steps a clock cycle), solver
+# steps a clock cycle), solver. The release arbiter's induction with twelve
+# candidates closes on Yices in about two minutes and did not close on Z3
+# within 48 minutes; the arbiter holds no sum wider than 16 bits.
 units=(
   "error_queue     rob_error_queue.sv     rob_clock_gate.sv                                         12 z3"
   "event_counters  rob_event_counters.sv  rob_clock_gate.sv                                         12 z3"
   "ring_node       rob_ring_node.sv       rob_sync.sv,rob_clock_gate.sv,rob_revision_tie.sv          12 z3"
-  "release_arbiter rob_release_arbiter.sv rob_output_buffer.sv,rob_error_queue.sv,rob_clock_gate.sv 4 z3"
+  "release_arbiter rob_release_arbiter.sv rob_output_buffer.sv,rob_error_queue.sv,rob_clock_gate.sv 4 yices"
   "sequencer       rob_sequencer.sv       rob_rf_128x64.sv,rob_clock_gate.sv                        12 z3"
 )
 
@@ -70,7 +72,7 @@ b0_file() {
 shared="$PWD/rtl/a1/rob_pkg.sv $PWD/tb/cells/ICGx1_ASAP7_75t_R.sv $PWD/tb/cells/TIEHIx1_ASAP7_75t_R.sv \
 $PWD/tb/cells/TIELOx1_ASAP7_75t_R.sv $PWD/models/fakeregfile_128x64.v"
 
-for tool in sby yosys yosys-smtbmc z3; do
+for tool in sby yosys yosys-smtbmc z3 yices-smt2; do
   if ! command -v $tool > /dev/null; then
     echo "FAIL setup: $tool is not installed"
     exit 1
