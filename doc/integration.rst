@@ -641,12 +641,6 @@ RTL is frozen at ``416de2b``.
   placement, it removed R34's 212 hold buffers at slice 2, and the top's
   setup fell to +33.8 ps through the route stage's setup repair, not
   through the moved clock (run record R35, section 2).
-* The route stage's setup repair at global route acts on the paths from
-  ``scan_en`` to the ring node's scan enables, which fail there only
-  because the port budgets follow a reference register timed on
-  estimated clocks; it then takes a different course from one layout to
-  the next (R36's top +82.8 ps against R34's +147.8 ps). It was not
-  changed, since the change would rebuild the released levels.
 * E192's top keeps cells out of the two rows under the north pin row,
   whose rails get no via from the M5 straps over 59.4 um (specification,
   section 17.7); the ECO top's worst VDD drop is 0.46% (R34: 1.31%). The

@@ -89,7 +89,11 @@ serves every corner. The two clocks are asynchronous in both modes, and no
 scan chain mixes them. Paths between them are bounded at one core period
 and have no hold check, since the crossing of section 6.5 holds every word
 stable before it is used. The mode is set by case analysis on ``scan_en``,
-held at 0 in ``func`` and at 1 in ``shift``. Clock gates use the kit's ICG
+held at 0 in ``func`` and at 1 in ``shift``. The layout flow leaves
+``scan_en`` free and gives it 8 core cycles of setup, because it changes
+only between shift cycles. That bound also holds at the ``ring_clk``
+registers and gates that it reaches, in place of the crossing's bound.
+Clock gates use the kit's ICG
 cell behind ``rob_clock_gate``, with the test enable tied to ``scan_en``,
 so every gate is open in shift. The slice has one clock gate and the top 79.
 
