@@ -28,7 +28,7 @@ package rob_pkg;
 
   // Scan
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_CLK_CHAINS    = 20;
+  localparam int TOP_CLK_CHAINS    = 22;
   localparam int TOP_RING_CHAINS   = 1;
   localparam int TOP_SCAN_CHAINS   = SLICES * SLICE_SCAN_CHAINS + TOP_CLK_CHAINS + TOP_RING_CHAINS;
 

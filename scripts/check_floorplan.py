@@ -25,7 +25,7 @@ SLICE_MACROS = {"fakeregfile_128x64": 6, "fakeregfile_64x64": 1}
 SLICE_MACRO_ORIENTS = ["FN", "N", "FN", "N", "FN", "N", "FN"]
 TOP_MACROS = {"fakeregfile_128x64": 2, "rob_slice": 4}
 SLICE_CHAINS = {"clk": list(range(12))}
-TOP_CHAINS = {"clk": list(range(48, 68)), "ring_clk": [68]}
+TOP_CHAINS = {"clk": list(range(48, 70)), "ring_clk": [70]}
 TOP_OUTLINE_UM = (465.264, 103.680)
 
 # Derivative E192 (specification, sections 17.3 and 17.7): descriptor bank
