@@ -50,7 +50,7 @@ check-scan: $(CHECK_CELLS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_SLIC
 	  || echo "check-scan: the top run exited $$?, see $(CHECK_DIR)/scan_top.log"
 	@python3 scripts/check_scan.py \
 	  rob_slice:12:$(CHECK_DIR)/scan_slice.log:$(SCAN_SLICE_LISTING) \
-	  rob_top:69:$(CHECK_DIR)/scan_top.log:$(SCAN_TOP_LISTING):$(SCAN_SLICE_LISTING):4
+	  rob_top:71:$(CHECK_DIR)/scan_top.log:$(SCAN_TOP_LISTING):$(SCAN_SLICE_LISTING):4
 
 # --------------------------------------------------------------------------
 # Four-state run of the top from X through both resets
