@@ -180,7 +180,12 @@ the lowest-numbered eligible entry. Entry numbers are those of the tags.
 Between slices, the release arbiter grants the waiting releases in order
 of acceptance: the oldest DMA read request of each slice and every error
 completion that waits in the top. A release that reached the arbiter within
-the last two cycles ranks behind the others. Releases accepted more than
+the last two cycles ranks behind the others. A release reaches the arbiter
+6 cycles after the transfer of its translation response. A DMA read request
+behind another of its slice reaches it in the cycle after that one's grant
+if that is later. An error completion can be granted from the cycle after it
+reaches the arbiter. A grant into an empty output buffer shows as that
+output's valid in the next cycle. Releases accepted more than
 16,384 requests ago rank as equal, and among them the lower slice goes
 first. A request whose response was held back by a long translation miss
 therefore goes ahead of every request accepted within the last 16,384,
