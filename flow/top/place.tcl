@@ -51,10 +51,19 @@ foreach span [concat [lsort -real -index 0 $slice_spans] [list [list $core_x1 $c
 insert_spare_islands $targets $cut_windows $::env(BUILD)/spare_islands.txt
 
 # The slices hold chains 0 to 47, wired in the netlist. The top's own
-# flip-flops take chains 48 to 67 on clk and chain 68 on ring_clk.
-set chain_ports [dict create \
-  clk      {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67} \
-  ring_clk {68}]
+# flip-flops take the chains from 48 on, the last one on ring_clk and the
+# others on clk (48 to 69 and 70).
+set last_chain -1
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    set last_chain [expr {max($last_chain, $index)}]
+  }
+}
+set clk_chains {}
+for {set chain 48} {$chain < $last_chain} {incr chain} {
+  lappend clk_chains $chain
+}
+set chain_ports [dict create clk $clk_chains ring_clk [list $last_chain]]
 stitch_scan_chains $chain_ports 400 $::env(BUILD)/scan_chains.txt 1
 
 # The revision byte's tie cells (revision B0) each drive their own bit, so
