@@ -230,8 +230,8 @@ Ports                                   Clock         Functional, base  Function
 ``dma_*``                               ``clk``       40%, 471 ps       50%, 588 ps       40%, 4,000 ps     40%, 400 ps
 ``err_*``                               ``clk``       45%, 530 ps       45%, 530 ps       45%, 4,500 ps     45%, 450 ps
 ``ring_in_*``, ``ring_out_*``           ``ring_clk``  50%, 2,500 ps     50%, 2,500 ps     50%, 5,000 ps     50%, 2,500 ps
-``scan_in[67:0]``, ``scan_out[67:0]``   ``clk``       10%, 118 ps       10%, 118 ps       40%, 4,000 ps     10%, 100 ps
-``scan_in[68]``, ``scan_out[68]``       ``ring_clk``  10%, 500 ps       10%, 500 ps       40%, 4,000 ps     10%, 500 ps
+``scan_in[69:0]``, ``scan_out[69:0]``   ``clk``       10%, 118 ps       10%, 118 ps       40%, 4,000 ps     10%, 100 ps
+``scan_in[70]``, ``scan_out[70]``       ``ring_clk``  10%, 500 ps       10%, 500 ps       40%, 4,000 ps     10%, 500 ps
 ``scan_en``                             none          held at 0         held at 0         held at 1         held at 0
 ``rst_n``, ``ring_rst_n``               none          1,176 ps bound    1,176 ps bound    1,176 ps bound    1,000 ps bound
 ======================================  ============  ================  ================  ================  ================
@@ -342,7 +342,7 @@ macro. Its power and drops are estimates for the same reason.
 7. Scan
 =======
 
-Scan uses ``scan_en``, ``scan_in[68:0]`` and ``scan_out[68:0]``. In shift
+Scan uses ``scan_en``, ``scan_in[70:0]`` and ``scan_out[70:0]``. In shift
 mode ``scan_en`` is held at 1 and both clock ports run at 100 MHz. In
 functional mode ``scan_en`` is held at 0. The chains are listed below.
 
@@ -351,8 +351,8 @@ Chains         Clock         Flip-flops                  Length
 =============  ============  ==========================  ==================
 0 to 47        ``clk``       slice ``s`` on chains       234 or 235
                              ``12*s`` to ``12*s+11``
-48 to 67       ``clk``       top's own                   378 or 379
-68             ``ring_clk``  top's own                   220
+48 to 69       ``clk``       top's own                   384 or 385
+70             ``ring_clk``  top's own                   220
 =============  ============  ==========================  ==================
 
 No chain is longer than 400 flip-flops or mixes the two clocks. The first

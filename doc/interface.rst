@@ -57,8 +57,8 @@ Port                    Dir    Width  Clock     Edge       Budget (base)
 ``ring_out_valid``      out    1      ring_clk  west       50%
 ``ring_out_data``       out    48     ring_clk  west       50%
 ``scan_en``             in     1      --        west       --
-``scan_in``             in     69     --        west       --
-``scan_out``            out    69     --        west       --
+``scan_in``             in     71     --        west       --
+``scan_out``            out    71     --        west       --
 ======================  =====  =====  ========  =========  =================
 
 The budget is the share of the clock period taken outside the block, as
