@@ -191,9 +191,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set crossing_bound $core_period
 
 # Paths from ring_clk end in the request synchronizer or in registers that
-# the synchronized request enables. The command changes only with the
-# request low and is held until the acknowledge is seen, through a ring
-# reset too. The core uses it two cycles after its synchronizer first sees
+# the synchronized request enables. The command changes only as the
+# request rises, after the core has dropped its acknowledge, and is held
+# until the acknowledge is seen, through a ring reset too. The core uses it two cycles after its synchronizer first sees
 # the request, so one core period bounds the skew of its bits.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
 # Paths from clk end in the acknowledge and core-ready synchronizers or in

@@ -575,8 +575,9 @@ arbiter grants on the buffer's registered room.
 The ring node runs a four-phase handshake with the core continuously. The
 ring side raises its request when it sees the acknowledge low and drops it
 when it sees the acknowledge high. It loads its command (a pending clear, if
-any) only while the request is low, so the command is stable whenever the
-core samples it. The core side synchronizes the request and on its rise
+any) only in the cycle in which it raises the request, after the core has
+seen the request low and dropped its acknowledge, so the command is stable
+whenever the core's synchronized request is high, at every clock ratio. The core side synchronizes the request and on its rise
 applies the clear to the owning slice. Six cycles later the clear's outcome
 has reached the counters (the slice's clear register and ignore flag, then
 the counters' pulse, low and delayed low registers). The core then copies

@@ -150,4 +150,4 @@ reason = "four-phase request and acknowledge between ring_clk and clk, and the c
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.command_*", "u_core_link.copy_q*"]
-reason = "clear command loaded only while the request is low and held until acknowledged, through a ring reset too, and counter copy held while acknowledge is high"
+reason = "clear command loaded only as the request rises, after the core has dropped its acknowledge, and held until acknowledged, through a ring reset too, and counter copy held while acknowledge is high"

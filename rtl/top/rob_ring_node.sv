@@ -183,11 +183,12 @@ module rob_ring_node
 
   // Four-phase handshake, run continuously
   // The ring reset does not stop it, because the core may sample the
-  // command at any time while req is high. The command is loaded only while
-  // req is low, and during a ring reset it carries no clear.
+  // command at any time while req is high. The command is loaded only in
+  // the cycle in which req rises, once the core has seen req low and
+  // dropped ack, and during a ring reset it carries no clear.
   always_ff @(posedge ring_clk) begin
     req_q <= ~ack_sync;
-    if (!req_q) begin
+    if (!req_q && !ack_sync) begin
       command_valid_q <= pending_q & ring_rst_n;
       command_qp_q    <= pending_qp_q;
     end
