@@ -42,7 +42,11 @@ through with concrete cases on E192's RTL, with bench runs on it and on a
 copy without the tag decode, which gave rows R11-1 to R11-4. The first
 E192 top had been built before that review. Run R34's recorded result was
 read once against its figures and reports, which gave rows R12-1 to
-R12-4. The last column names the
+R12-4. The changed release path (credits by kind, the error store and the
+twelve-candidate arbiter) and the changed ring crossing were worked through
+with concrete cases on their RTL, with simulations of the cases outside the
+bench, which gave rows R13-1 to R13-4. The slice's age epoch in the entry
+table was not part of that review. The last column names the
 test or run that covers each finding.
 
 .. list-table::
@@ -850,3 +854,47 @@ test or run that covers each finding.
        slice with its own run.
      - the power runs of run R36; the check failed on B0's top in the
        working tree (run R35)
+   * - R13-1
+     - With ``dma_ready`` low, a QP with a translated request and then two
+       faults (or two QPs, each with a translated request and then a fault)
+       puts two error completions into its slice's error store, each held
+       behind a DMA read request of its own QP. They keep both error
+       credits, so a fault of a third QP of the slice is not picked, and its
+       error completion waits for ``dma_ready``.
+     - serious
+     - Stated as a limit (interface datasheet, section 4.6; specification,
+       section 5.7). No store size closes it, since one QP can fill any
+       number of entries. A fix keeps an error-class head in the slice
+       while an earlier DMA read request of its QP is in the top: a bit per
+       entry and a record of the outstanding DMA picks, about 330
+       flip-flops a slice, which the fixed slice outlines at 56% starting
+       utilization do not hold.
+     - open; the review's simulation of the case, not a bench run
+   * - R13-2
+     - With ``err_ready`` low, after a ``FLOW_CLEAR`` written while an
+       error completion of the QP still waits, the QP's next DMA read
+       request waits for that completion and holds back the DMA read
+       requests of other QPs behind it in its slice's queue.
+     - minor
+     - Stated (specification, section 5.7): the wait arises only against
+       the clear sequence of the integration notes, section 10.
+     - bench run ``dma_stall`` (the held DMA read request); the requests
+       behind it are not checked
+   * - R13-3
+     - With ``clk`` equal to ``ring_clk``, the ring node loaded its command
+       in every cycle with its request low, while the core's synchronized
+       request was still high after the fall. The core did not capture,
+       since its acknowledge was high, but the watch of the clear command
+       failed ``clear_ignored`` and ``ring_release`` at a core period of
+       5.0 ns.
+     - minor
+     - The command is loaded only in the cycle in which the request rises
+       (specification, section 6.5).
+     - ``make sim``'s runs at core periods of 5.0 and 1.0 ns with the watch
+   * - R13-4
+     - The bench's ``ring_release`` run demanded answers only from edge 5
+       after a ring reset's rise, while the datasheet's table promises
+       them from edge 3 and at edge 1 after the fall.
+     - minor
+     - The run checks the table as written.
+     - bench run ``ring_release``

@@ -266,7 +266,13 @@ chain gap                      at most 2 cycles between releases of one QP
 Any output ready may be low for any number of cycles. ``dma_ready`` low
 stops only DMA read requests, and ``err_ready`` low stops only error
 completions, except that a release waits for the earlier releases of its own
-QP on the other output. ``xlt_req_ready`` low stops acceptance once the
+QP on the other output. With ``dma_ready`` low, once two error completions
+of a slice wait for earlier DMA read requests of their own QPs, an error
+completion of any other QP of that slice waits until ``dma_ready`` rises. With
+``err_ready`` low, a DMA read request that waits for an earlier error
+completion of its own QP (possible only after a ``FLOW_CLEAR`` written
+before every error completion of the QP arrived) holds back the later DMA
+read requests of its slice. ``xlt_req_ready`` low stops acceptance once the
 translation request queue and the tags in flight fill it, and loses no
 request. The block holds ``ENTRIES`` requests per slice (256; 192 in
 derivative E192, whose tags name entries 0 to 191 only). When a slice
@@ -459,5 +465,5 @@ starts with ``REL_CREDITS`` release credits and ``ERR_CREDITS`` error
 credits after reset. It spends one release credit for each ``rel_valid``
 with ``rel_error`` low and one error credit for each ``rel_error``, so the
 top's buffers never overflow. Each kind is picked only once it holds a
-credit of its own, so a stalled output never blocks the releases of the
-other.
+credit of its own, so waiting releases of one kind never take the credits
+of the other.

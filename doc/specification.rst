@@ -405,10 +405,21 @@ credit when an error completion of the slice leaves ``err_data``. A release
 credit stands for a slot in the slice's DMA path of the top (the spine
 register and the five-slot queue), and an error credit for an entry of the
 slice's error store and a slot of the error queue (R2-2). Each kind is
-picked only with its own credit in hand and always finds its slot, so a
-stalled DMA output never holds back error completions and a stalled error
-output never holds back DMA read requests, however many of the other kind
-wait.
+picked only with its own credit in hand and always finds its slot, so
+waiting DMA read requests never take an error completion's credit, however
+many wait, and waiting error completions never take a DMA read request's.
+
+An error completion that waits in the store for an earlier DMA read request
+of its own QP keeps its error credit. With ``dma_ready`` low, two such
+completions of one slice (one QP after a translated request and two faults,
+or two QPs each after a translated request and a fault) hold both credits,
+and an error completion of another QP of that slice is then picked only
+once ``dma_ready`` rises (R13-1). In the same way, with ``err_ready`` low, a
+DMA read request that waits for an earlier error completion of its own QP
+holds back the DMA read requests behind it in its slice's queue. That wait
+arises only when software writes ``FLOW_CLEAR`` before it has received
+every error completion of the QP, against the clear sequence of the
+Rodingite-ROB integration notes, section 10 (R13-2).
 
 Each credit flag is held in four equal registers, one for each quarter of
 the entries, because a single register driving all 256 eligible bits sits
@@ -540,9 +551,10 @@ cycles ranks behind every settled candidate, and such candidates rank among
 themselves by number (slice first).
 
 A release waits while an earlier release of its own QP waits on the other
-path. An error completion is never held by a release of another QP, and a
-DMA read request only by the earlier ones of its slice's queue and by the
-DMA output. The release buffer tracks the order
+path. In the top an error completion is never held by a release of
+another QP, and a DMA read request only by the earlier ones of its slice's
+queue and by the DMA output. Section 5.7 gives the limit that the error
+credits set in the slice. The release buffer tracks the order
 within its slice with flags. Each DMA slot holds one flag per store entry,
 set when the DMA read request arrives while that entry is occupied, and
 each store entry holds one flag per other store entry. A flag is cleared
