@@ -17,6 +17,15 @@ MACRO_LIBS     := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/faker
 SLICE_RTL      := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL        := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# Revision A1: each file's copy from rtl/a1, else the base's
+revision_a1    = $(foreach file,$(1),$(or $(wildcard rtl/a1/$(notdir $(file))),$(file)))
+ifeq ($(REV),a1)
+SLICE_RTL      := $(call revision_a1,$(SLICE_RTL))
+TOP_RTL        := $(call revision_a1,$(TOP_RTL))
+SYNTH_SLICE_ENV := RTL_FILES="$(SLICE_RTL)"
+SYNTH_TOP_ENV   := RTL_FILES="$(TOP_RTL)"
+endif
+
 # Revision B0: each file's copy from rtl/b0, else from rtl/a1, else the
 # base's; the top adds the revision byte's tie cells. The list goes to the
 # synthesis script in RTL_FILES.
