@@ -18,10 +18,10 @@ GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
 # folders, rules and scripts. Without REV the base, revision A0, is built.
 REV             ?=
 REV_SUFFIX      := $(if $(REV),_$(REV))
-ifneq ($(filter-out b0 e192,$(REV)),)
-$(error REV=$(REV): the revisions built from their own RTL are b0 and e192)
+ifneq ($(filter-out a1 b0 e192,$(REV)),)
+$(error REV=$(REV): the revisions built from their own RTL are a1, b0 and e192)
 endif
-ifneq ($(and $(REV),$(GRADE)),)
+ifneq ($(and $(filter-out a1,$(REV)),$(GRADE)),)
 $(error REV=$(REV) GRADE=$(GRADE): the grade is not built for revision B0 or derivative E192)
 endif
 BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
@@ -30,6 +30,11 @@ BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
 # since the outlines are the limits' die goals: 108.000 x 67.500 um in the
 # base, the grade and revision B0, and E192's own below
 export SLICE_OUTLINE := 108.000 67.500
+
+# Revision A1's ECO hand-off keeps its name from the metal-only builds
+ifeq ($(REV),a1)
+ECO_HANDOFF     := build/handoff/eco_a1
+endif
 
 # Revision B0's spare islands: two AOI21 and two OAI21 in each, and none
 # kept out of the spine's busiest cuts (specification, revision B0)
@@ -60,7 +65,7 @@ FLAT_SDC        ?= $(TOP_SDC:.sdc=)
 CHECK_DIR       ?= $(BUILD_DIR)/checks
 CHECK_SLICE_DIR ?= $(BUILD_DIR)/rob_slice
 CHECK_TOP_DIR   ?= $(BUILD_DIR)/rob_top
-HANDOFF_DIR     ?= build/handoff/$(or $(GRADE),$(REV),base)
+HANDOFF_DIR     ?= build/handoff/$(or $(subst $(eval) ,_,$(strip $(GRADE) $(REV))),base)
 export GRADE REV
 
 .PHONY: all synth model sim prove-next-mask signoff-early signoff signoff-grade ci ci-grade doc-pictures
@@ -144,8 +149,8 @@ signoff-early: synth
 
 # Whole sign-off, slice first, since the top reads its report, then the
 # project's own checks of what the sign-off command does not measure. The
-# ECO revision and revision A1 follow the base, each A1 level built from
-# the routed level of its variant, then the grade and its A1 levels.
+# ECO revision follows the base, then revision A1 with its ECO revision,
+# the grade with its A1 levels, B0 and E192, each built from its own RTL.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: synth slice-final top-final
 	signoff run signoff/rob_slice.toml $(SIGNOFF_ARGS)
@@ -161,13 +166,7 @@ signoff: synth slice-final top-final
 	$(MAKE) check-spares CHECK_DIR=build/checks_eco SPARE_SLICE_DEF=build/rob_slice_eco/final.def SPARE_TOP_DEF=build/rob_top_eco/final.def
 	$(MAKE) check-eco equiv-eco
 	$(MAKE) check-handoff-sdc
-	$(MAKE) a1
-	signoff run signoff/rob_slice_a1.toml $(SIGNOFF_ARGS)
-	signoff run signoff/rob_top_a1.toml $(SIGNOFF_ARGS)
-	$(MAKE) check-a1
-	$(MAKE) eco-a1
-	signoff run signoff/rob_top_eco_a1.toml $(SIGNOFF_ARGS)
-	$(MAKE) check-eco-a1
+	$(MAKE) REV=a1 signoff-a1
 	$(MAKE) GRADE=g1000 signoff-grade
 	$(MAKE) REV=b0 signoff-b0
 	$(MAKE) REV=e192 signoff-e192
@@ -181,10 +180,31 @@ signoff-grade: synth slice-final top-final
 	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
 	$(MAKE) check-handoff-sdc-base
-	$(MAKE) a1
+	$(MAKE) REV=a1 signoff-a1
+
+# Revision A1's two levels and its own checks, run with REV=a1, and its ECO
+# revision unless GRADE is set. A1's RTL is A0's with the copies in rtl/a1,
+# laid out by the whole flow as A0 is; the metal-only stage that made A1
+# from A0's routed levels up to release 1.7 (tools/metal.mk and
+# tools/a1.mk, at commit 1cca680) is not part of this build.
+.PHONY: signoff-a1
+
+signoff-a1: synth slice-final top-final
+	@test "$(REV)" = a1 || { echo "signoff-a1: REV is not a1"; exit 1; }
 	signoff run signoff/rob_slice$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
 	signoff run signoff/rob_top$(GRADE_SUFFIX)_a1.toml $(SIGNOFF_ARGS)
-	$(MAKE) check-a1
+	$(MAKE) flat-timing check-scan check-xprop check-targets check-spares
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+	$(MAKE) check-handoff-sdc-base
+ifeq ($(GRADE),)
+	$(MAKE) eco
+	signoff run signoff/rob_top_eco_a1.toml $(SIGNOFF_ARGS)
+	$(MAKE) flat-timing FLAT_DIR=$(BUILD_DIR)/flat_timing_eco FLAT_TOP_DIR=$(BUILD_DIR)/rob_top_eco FLAT_SDC=constraints/rob_top_eco
+	$(MAKE) check-scan check-xprop CHECK_DIR=$(BUILD_DIR)/checks_eco SCAN_TOP_NETLIST=$(BUILD_DIR)/rob_top_eco/final.v
+	$(MAKE) check-spares CHECK_DIR=$(BUILD_DIR)/checks_eco SPARE_TOP_DEF=$(BUILD_DIR)/rob_top_eco/final.def
+	$(MAKE) check-eco equiv-eco
+	$(MAKE) check-handoff-sdc-eco
+endif
 
 # Revision B0's two levels, its own checks, its ECO revision and the proofs
 # of its changed units, run with REV=b0. The ECO revision's top holds the
@@ -387,15 +407,8 @@ ci-grade: $(addprefix ci-sources-rob_,slice$(GRADE_SUFFIX) top$(GRADE_SUFFIX) sl
 MARK_ISLANDS = -fill none -stroke magenta -strokewidth 4 \
                -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2 - 6, $$3 - 6, $$4 + 6, $$5 + 6}' $(<:.png=.islands))"
 
-# Spares used by revision A1 are marked by yellow rings
-MARK_USED = -fill none -stroke yellow -strokewidth 5 \
-            -draw "$$(awk '{printf "circle %d,%d %d,%d ", $$2, $$3, $$2 + 14, $$3}' $(<:.png=.used))"
-
 DOC_PICTURES := doc/images/rob_slice_routed.png doc/images/rob_top_routed.png doc/images/rob_top_eco_routed.png \
                 doc/images/rob_slice_g1000_routed.png doc/images/rob_top_g1000_routed.png \
-                doc/images/rob_slice_a1_routed.png doc/images/rob_top_a1_routed.png \
-                doc/images/rob_top_eco_a1_routed.png doc/images/rob_slice_g1000_a1_routed.png \
-                doc/images/rob_top_g1000_a1_routed.png \
                 doc/images/rob_slice_b0_routed.png doc/images/rob_top_b0_routed.png \
                 doc/images/rob_top_b0_eco_routed.png \
                 doc/images/rob_slice_e192_routed.png doc/images/rob_top_e192_routed.png \
@@ -422,26 +435,6 @@ doc/images/rob_slice_g1000_routed.png: build/g1000/rob_slice/reports/routed.png
 doc/images/rob_top_g1000_routed.png: build/g1000/rob_top/reports/routed.png
 	@mkdir -p $(@D)
 	convert $< $(MARK_ISLANDS) -resize 900x -colors 64 $@
-
-doc/images/rob_slice_a1_routed.png: build/rob_slice_a1/reports/routed.png
-	@mkdir -p $(@D)
-	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 600x -colors 64 $@
-
-doc/images/rob_top_a1_routed.png: build/rob_top_a1/reports/routed.png
-	@mkdir -p $(@D)
-	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
-
-doc/images/rob_top_eco_a1_routed.png: build/rob_top_eco_a1/reports/routed.png
-	@mkdir -p $(@D)
-	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
-
-doc/images/rob_slice_g1000_a1_routed.png: build/g1000/rob_slice_a1/reports/routed.png
-	@mkdir -p $(@D)
-	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 600x -colors 64 $@
-
-doc/images/rob_top_g1000_a1_routed.png: build/g1000/rob_top_a1/reports/routed.png
-	@mkdir -p $(@D)
-	convert $< $(MARK_ISLANDS) $(MARK_USED) -resize 900x -colors 64 $@
 
 # Revision B0's pictures are drawn by the rules of its own build (REV=b0)
 B0_PICTURE_SOURCES := build/b0/rob_slice/reports/routed.png build/b0/rob_top/reports/routed.png \
@@ -495,30 +488,19 @@ doc/images/rob_top_e192_eco_routed.png: e192-pictures
 	convert build/e192/rob_top_eco/reports/routed.png $(call mark_islands_of,build/e192/rob_top_eco/reports/routed.png) \
 	  -resize 900x -colors 64 $@
 
-# Pictures of revision A1 with the used spares
-build/rob_slice_a1/reports/routed.png: build/rob_slice_a1/final.def build/rob_slice_a1/spares_used.txt flow/common/picture.tcl
-	$(call draw_picture,$<,USED_SPARES=$(abspath build/rob_slice_a1/spares_used.txt))
-
-build/rob_top_a1/reports/routed.png: build/rob_top_a1/final.def build/rob_top_a1/spares_used.txt flow/common/picture.tcl
-	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/rob_top_a1/spares_used.txt))
-
-build/rob_top_eco_a1/reports/routed.png: build/rob_top_eco_a1/final.def build/rob_top_eco_a1/spares_used.txt flow/common/picture.tcl
-	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/rob_top_eco_a1/spares_used.txt))
-
-build/g1000/rob_slice_a1/reports/routed.png: build/g1000/rob_slice_a1/final.def build/g1000/rob_slice_a1/spares_used.txt \
-                                             flow/common/picture.tcl
-	$(call draw_picture,$<,USED_SPARES=$(abspath build/g1000/rob_slice_a1/spares_used.txt))
-
-build/g1000/rob_top_a1/reports/routed.png: build/g1000/rob_top_a1/final.def build/g1000/rob_top_a1/spares_used.txt flow/common/picture.tcl
-	$(call draw_picture,$<,BLOCK_LEFS=$(abspath $(SLICE_LEF)) PICTURE_WIDTH=2000 USED_SPARES=$(abspath build/g1000/rob_top_a1/spares_used.txt))
-
 # --------------------------------------------------------------------------
 # Hand-off of the speed grade
 # --------------------------------------------------------------------------
 
 .PHONY: handoff-grade
 
-handoff: handoff-grade handoff-a1 handoff-eco-a1 handoff-b0 handoff-e192
+handoff: handoff-grade handoff-rev-a1 handoff-b0 handoff-e192
 
 handoff-grade:
-	$(MAKE) GRADE=g1000 handoff-base handoff-a1
+	$(MAKE) GRADE=g1000 handoff-base
+	$(MAKE) GRADE=g1000 REV=a1 handoff-base
+
+.PHONY: handoff-rev-a1
+
+handoff-rev-a1:
+	$(MAKE) REV=a1 handoff-base handoff-eco

@@ -2063,9 +2063,17 @@ at every level (R22).
 Release 1.3 is revision A0, the block as taped out. Revision A1 is its
 first functional change, made in the metal and via masks alone on A0's
 routed ``rob_slice`` and ``rob_top``, and released as 1.4. Its levels are
-``rob_slice_a1`` and ``rob_top_a1``, built by the metal-only stage of
-section 13.5 and signed off under the base's limits. The ECO revision and
-the 1 GHz grade keep A0's function.
+``rob_slice_a1`` and ``rob_top_a1``, signed off under the base's limits.
+The ECO revision and the 1 GHz grade keep A0's function.
+
+Every mask of A0 changes with the repairs of the clear sequence, the
+release path, the ring reset, the age compare and the ring crossing, so
+A1's levels, its ECO revision's top and the grade's A1 levels are laid out
+from A1's RTL by the whole flow, as A0's are (``make REV=a1``). The
+metal-only stage of section 13.5 and the A1 checks that go with it are
+kept in the tree (``tools/metal.mk``, ``tools/a1.mk``) and run at commit
+``1cca680``, release 1.7. Sections 14.2 to 15 describe A1 as that stage
+made it up to release 1.7.
 
 14.1 Function
 -------------

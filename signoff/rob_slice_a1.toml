@@ -6,9 +6,9 @@ include = "signoff/rob_slice.limits.toml"
 design = "designs/rob_slice_a1.json"
 
 [files]
-synth = "build/rob_slice_a1/synth/rob_slice.v"
-def   = "build/rob_slice_a1/final.def"
-gds   = "build/rob_slice_a1/final.gds"
+synth = "build/a1/rob_slice/synth/rob_slice.v"
+def   = "build/a1/rob_slice/final.def"
+gds   = "build/a1/rob_slice/final.gds"
 
 # Register files
 [[macro]]
@@ -58,12 +58,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan, and the RTL ties scan_out low"
-
-# Revision A1 against revision A0's routed slice: cells, fill, clock tree,
-# pins and outline stay, and the top two routing layers with the vias
-# into them are held as they were
-[frozen]
-start  = "build/rob_slice/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["M5", "M6", "V4", "V5"]
-reason = "revision A1 is made by metal masks alone: spare cells are rewired by new wires and vias on the layers below the top two"

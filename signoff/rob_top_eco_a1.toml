@@ -1,18 +1,19 @@
 # ==========================================================================
-# rob_top_eco_a1.toml : sign-off of the ECO revision's top, revision A1
+# rob_top_eco_a1.toml : sign-off of the ECO revision of revision A1's top
 # ==========================================================================
 
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top_a1.json"
 
-# Constraint files of the modes, the ECO revision's
+# Constraint files of the modes; "-D constraints=rob_top" reads the base
+# revision's instead, against which the ECO's port budgets must fail
 [vars]
 constraints = "rob_top_eco"
 
 [files]
-synth = "build/rob_top_eco_a1/synth/rob_top.v"
-def   = "build/rob_top_eco_a1/final.def"
-gds   = "build/rob_top_eco_a1/final.gds"
+synth = "build/a1/rob_top/synth/rob_top.v"
+def   = "build/a1/rob_top_eco/final.def"
+gds   = "build/a1/rob_top_eco/final.gds"
 
 # Register files
 [[macro]]
@@ -23,12 +24,12 @@ model = ["models/fakeregfile_128x64.v"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# Hardened slice of revision A1, which the ECO revision keeps as the base's
+# Hardened slice of revision A1, as signed off on its own
 [[macro]]
 name = "rob_slice"
-lef  = "build/rob_slice_a1/views/rob_slice.lef"
-gds  = "build/rob_slice_a1/views/rob_slice.gds"
-lib  = { slow = "build/rob_slice_a1/views/rob_slice_ss.lib", typical = "build/rob_slice_a1/views/rob_slice_tt.lib", fast = "build/rob_slice_a1/views/rob_slice_ff.lib" }
+lef  = "build/a1/rob_slice/views/rob_slice.lef"
+gds  = "build/a1/rob_slice/views/rob_slice.gds"
+lib  = { slow = "build/a1/rob_slice/views/rob_slice_ss.lib", typical = "build/a1/rob_slice/views/rob_slice_tt.lib", fast = "build/a1/rob_slice/views/rob_slice_ff.lib" }
 report = "build/signoff/rob_slice_a1/report.json"
 
 # Modes
@@ -44,6 +45,20 @@ sdc  = ["constraints/$constraints.shift.sdc"]
 [[mode]]
 name = "eco"
 sdc  = ["constraints/$constraints.func.sdc"]
+
+# ECO revision against the routed A1 top. The translation pins move to the
+# east edge, so their shapes and the pin order are not kept.
+[frozen]
+start  = "build/a1/rob_top/5_route.def"
+keep   = ["ports", "logic", "clock_tree", "outline"]
+reason = "the ECO moves the translation pins to the east edge and repairs data paths only; the port list, the logic, the clock tree and the outline stay"
+
+# Share of the base instances that the ECO adds, resizes or moves. The
+# base count is the ECO's placed cells less those added, plus those removed.
+[[goal]]
+figure = "eco_changed_share"
+value  = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 0.05
 
 # The ECO's port budgets. The locked limits' 40% entries for these ports
 # name the mode func, and the first matching entry binds, so the ECO's
@@ -136,12 +151,3 @@ reason = "four-phase request and acknowledge between ring_clk and clk, and the c
 scheme = "qualified"
 from   = ["u_ring_node.command_*", "u_core_link.copy_q*"]
 reason = "clear command loaded only as the request rises, after the core has dropped its acknowledge, and held until acknowledged, through a ring reset too, and counter copy held while acknowledge is high"
-
-# Revision A1 against the ECO revision's routed top: cells, fill, clock
-# tree, pins and outline stay, and the top two routing layers with the
-# vias into them are held as they were
-[frozen]
-start  = "build/rob_top_eco/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "revision A1 is made by metal masks alone: spare cells are rewired by new wires and vias on the layers below the top two"

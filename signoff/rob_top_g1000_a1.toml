@@ -6,9 +6,9 @@ include = "signoff/rob_top_g1000.limits.toml"
 design = "designs/rob_top_g1000_a1.json"
 
 [files]
-synth = "build/g1000/rob_top_a1/synth/rob_top.v"
-def   = "build/g1000/rob_top_a1/final.def"
-gds   = "build/g1000/rob_top_a1/final.gds"
+synth = "build/g1000/a1/rob_top/synth/rob_top.v"
+def   = "build/g1000/a1/rob_top/final.def"
+gds   = "build/g1000/a1/rob_top/final.gds"
 
 # Register files
 [[macro]]
@@ -22,9 +22,9 @@ model = ["models/fakeregfile_64x64.v"]
 # Hardened slice of the grade, revision A1
 [[macro]]
 name = "rob_slice"
-lef  = "build/g1000/rob_slice_a1/views/rob_slice.lef"
-gds  = "build/g1000/rob_slice_a1/views/rob_slice.gds"
-lib  = { slow = "build/g1000/rob_slice_a1/views/rob_slice_ss.lib", typical = "build/g1000/rob_slice_a1/views/rob_slice_tt.lib", fast = "build/g1000/rob_slice_a1/views/rob_slice_ff.lib" }
+lef  = "build/g1000/a1/rob_slice/views/rob_slice.lef"
+gds  = "build/g1000/a1/rob_slice/views/rob_slice.gds"
+lib  = { slow = "build/g1000/a1/rob_slice/views/rob_slice_ss.lib", typical = "build/g1000/a1/rob_slice/views/rob_slice_tt.lib", fast = "build/g1000/a1/rob_slice/views/rob_slice_ff.lib" }
 report = "build/signoff/rob_slice_g1000_a1/report.json"
 
 # Modes
@@ -92,12 +92,3 @@ reason = "four-phase request and acknowledge between ring_clk and clk, and the c
 scheme = "qualified"
 from   = ["u_ring_node.command_*", "u_core_link.copy_q*"]
 reason = "clear command loaded only as the request rises, after the core has dropped its acknowledge, and held until acknowledged, through a ring reset too, and counter copy held while acknowledge is high"
-
-# Revision A1 against the grade's routed A0 top: cells, fill, clock tree,
-# pins and outline stay, and the top two routing layers with the vias
-# into them are held as they were
-[frozen]
-start  = "build/g1000/rob_top/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["M6", "M7", "V5", "V6"]
-reason = "revision A1 is made by metal masks alone: spare cells are rewired by new wires and vias on the layers below the top two"
