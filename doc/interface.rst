@@ -178,10 +178,14 @@ and room in the output path), the slice releases first the
 lowest-numbered eligible entry above the entry it released last, or else
 the lowest-numbered eligible entry. Entry numbers are those of the tags.
 Between slices, the release arbiter grants the heads of the four slices in
-order of acceptance, except that a head which reached the arbiter within
-the last two cycles ranks behind the others. A request whose response was
-held back by a long translation miss therefore keeps its place against
-younger requests, however many requests were accepted in between.
+order of acceptance, with two exceptions. A head which reached the arbiter
+within the last two cycles ranks behind the others. Heads 16,384 or more
+acceptances old rank as equal, and the lower slice goes first among them. A
+request whose response was held back by a long translation miss therefore
+goes ahead of every head younger than 16,384 acceptances. This holds for a
+wait of fewer than 2^40 - 2^16 acceptances in revisions A0, A1 and B0 (at
+least 21 minutes at 850 MHz) and fewer than 2^24 - 2^16 in E192 (at least
+19.7 ms), which bounds the design.
 
 4.3 Faults and the error state
 ------------------------------

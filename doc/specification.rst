@@ -49,7 +49,9 @@ Tail table         slice  1      128     row ``flow[7:1]``, 32-bit lane
                                          ``flow[0]``, the flow's tail entry
 Entry table        slice  1      128     row ``entry[7:1]``, 32-bit lane
                                          ``entry[0]``, the entry's flow in
-                                         bits [7:0], written at allocation
+                                         bits [7:0] and its stamp's epoch
+                                         in bits [31:8], written at
+                                         allocation
 Sequence numbers   top    2      128     macro ``qp[9]``, row ``qp[8:2]``,
                                          16-bit lane ``qp[1:0]``
 =================  =====  =====  ======  ===================================
@@ -330,6 +332,24 @@ and faulted bits. ``rel_valid`` and ``entry_freed`` are high in the cycle
 after that. A picked entry has always had its own
 response, so a late response can never land in a reused entry.
 
+The released age is the entry's acceptance stamp, or ``now_age`` - 16,384
+when the entry has waited more than 16,384 acceptances (DR-8). The 16-bit
+distance ``now_age`` - stamp gives the wait only below 65,536 acceptances,
+so the slice also counts the wraps of its registered ``now_age`` in an
+epoch of 24 bits (8 bits in E192, section 17.3). A wrap is a fall of bit
+15, since the count steps by at most one a cycle. At allocation the entry
+table stores the epoch of the stamp. That is the current epoch, or one
+less when the stamp is in the upper half of the range and ``now_age`` in
+the lower, because the stamp trails ``now_age`` by only a few
+acceptances. At the pick the release stage reads that epoch with the
+stamp and takes ``now_age`` - 16,384 whatever the distance when the epoch
+is two or more behind, or one behind unless the stamp is in the last
+quarter of the range and ``now_age`` in the first. Every other case is a
+wait below 65,536 acceptances, which the distance clamps exactly. The
+released age is thus the clamp of the true wait for every wait of fewer
+than 2^40 - 2^16 acceptances (2^24 - 2^16 in E192), after which the epoch
+itself wraps.
+
 5.4 Chain walk
 --------------
 
@@ -501,10 +521,14 @@ two slots through its error credits, and needs no room check.
 
 The arbiter grants the oldest eligible head. Age is compared modulo 16 bits
 as the distance from ``now_age``, and each distance is clamped to a quarter
-of the range (16,384) both in the slice and again in the arbiter (DR-8). A
-head held by a long miss therefore compares as the oldest, and the compare
-stays exact for every head that waits. A tie goes to the lower slice. Age
-orders only the grant between slices, never the order within a QP.
+of the range (16,384) both in the slice and again in the arbiter (DR-8).
+The slice's clamp holds for every wait of fewer than 2^40 - 2^16
+acceptances (2^24 - 2^16 in E192) through the epoch of section 5.3. At one
+acceptance a cycle that is at least 21 minutes at 850 MHz (19.7 ms in
+E192). A head held by a long miss therefore compares as old as any other
+head. Heads 16,384 or more acceptances old compare as equal, and a tie goes
+to the lower slice. Age orders only the grant between slices, never the
+order within a QP.
 
 To keep the age compare out of the grant path, the clamped age of each
 head is registered, and the six pairwise order bits of the four heads are
@@ -2734,6 +2758,7 @@ Vector                           Gate                       Group's enable: OR o
                                                             marks an error, which opens every group
 ``busy``, ``in_error``           one per group of eight     reset; an append, an empty mark, an error mark or a
                                  flows, 32 a slice          clear of a flow of the group
+the age epoch (section 5.3)      one                        reset; a wrap of ``now_age``
 ===============================  =========================  ====================================================
 
 The walk's error mark opens every group because the walk's entry comes
@@ -2749,8 +2774,8 @@ rare. Two vectors stay on the free-running clock:
   decoded result, loaded every cycle, and any enable would be the
   find-first's own output.
 
-The gated vectors are 1,792 flip-flops of a slice's 2,773 (64.6%), in
-64 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
+The gated registers are 1,816 flip-flops of a slice's 2,798 (64.9%), in
+65 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
 
 16.5 Paths on the chain walk's loop
 -----------------------------------
@@ -3048,9 +3073,10 @@ Entry table           64x64   1      64       row ``entry[5:0]``, 16-bit lane ``
 Sequence numbers      128x64  2      128      the top's, unchanged                            128
 ====================  ======  =====  =======  ==============================================  ===========
 
-The entry table holds each entry's flow number. It could stay on one
-128x64 at two entries a row (96 rows used) or go to one 64x64 at three
-entries a row. E192 takes the 64x64:
+The entry table holds each entry's flow number and, in the lane's upper
+byte, its stamp's epoch, which is therefore 8 bits in E192 (section 5.3).
+It could stay on one 128x64 at two entries a row (96 rows used) or go to
+one 64x64 at three entries a row. E192 takes the 64x64:
 
 * area: 234.1 um2 against 280.9 um2 of outline, 46.8 um2 less in every
   slice before the 56% utilization;
