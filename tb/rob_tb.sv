@@ -3645,44 +3645,67 @@ module rob_tb;
   // Run: a frame at every ring edge after a ring reset
   // ========================================================================
 
-  // Edge 1 is the first rising ring_clk edge after ring_rst_n rises. Every
-  // frame sent from edge RELEASE_EDGE on must be answered, and each frame
-  // that is answered must show the block's state. RELEASE_EDGE is the first
-  // edge whose frame the interface datasheet, section 6.2, does not call
-  // lost. Frames before it are not required to be lost.
-  localparam int       RELEASE_EDGE   = 5;
+  // Edges count from the first rising ring_clk edge after ring_rst_n falls
+  // or rises. The frame sent at edge 1 after the fall and every frame sent
+  // from edge RELEASE_EDGE after the rise on must be answered, and each
+  // frame that is answered must show the block's state. RELEASE_EDGE is the
+  // first edge after the rise that the interface datasheet, section 6.2,
+  // lists as answered. Frames in between are not required to be lost.
+  localparam int       RELEASE_EDGE   = 3;
   localparam int       RING_RESET_MIN = 8;
   localparam int       RELEASE_FRAMES = 12;
   localparam bit [9:0] RELEASE_QP     = 10'd77;
 
+  // Kinds: 0 RSP_DROPPED reads, 1 STATUS reads, 2 a STATUS read at edge 1
+  // after the fall and FLOW_CLEAR writes after it, 3 a FLOW_CLEAR write at
+  // edge 1 after the fall and STATUS reads after it
   task automatic release_trial(int kind, real phase);
     rob_ring_command frames [$];
     rob_ring_command command;
     bit [31:0]       dropped;
     bit              first_write;
+    bit              pending_seen_low;
     bit              edge_seen;
+    bit              fall_seen;
     longint          edge_number;
+    longint          fall_number;
     int unsigned     noise;
     string           label;
+    string           first_lost;
+    string           last_lost;
+    int unsigned     lost;
 
     dropped = model.count[CNT_RSP_DROPPED];
-    label   = kind == 0 ? "RSP_DROPPED read" : (kind == 1 ? "STATUS read" : "FLOW_CLEAR write");
+    case (kind)
+      0:       label = "RSP_DROPPED read";
+      1:       label = "STATUS read";
+      2:       label = "FLOW_CLEAR write";
+      default: label = "STATUS read after a FLOW_CLEAR write";
+    endcase
     wait_ring_idle();
     noise          = ring_noise_pct;
     ring_noise_pct = 0;
     wait_ring(4);
 
-    // Frames from the assertion on, one at every edge
+    // One frame at every edge from edge 1 after the fall. The reset falls
+    // the given part of a ring period after the falling edge that follows
+    // this one, and a frame queued at a falling edge is sampled one and a
+    // half periods later.
+    @(negedge ring_clk);
     fork
       ring_reset(RING_RESET_MIN, phase);
     join_none
-    wait (ring_rst_n === 1'b0);
-    for (int i = 0; i < RING_RESET_MIN + RELEASE_FRAMES + 2; i++) begin
-      case (kind)
-        0:       command = new(1'b0, ADDR_RSP_DROPPED, '0);
-        1:       command = new(1'b0, ADDR_STATUS, '0);
-        default: command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, RELEASE_QP});
-      endcase
+    if (phase >= 0.5) begin
+      @(negedge ring_clk);
+    end
+    for (int i = 0; i < RING_RESET_MIN + RELEASE_FRAMES + 3; i++) begin
+      if ((kind == 1 || kind == 3) && i != 0 || (kind == 2 && i == 0)) begin
+        command = new(1'b0, ADDR_STATUS, '0);
+      end else if (kind == 0) begin
+        command = new(1'b0, ADDR_RSP_DROPPED, '0);
+      end else begin
+        command = new(1'b1, ADDR_FLOW_CLEAR, {22'd0, RELEASE_QP});
+      end
       command.loss_allowed = 1'b1;
       frames.push_back(command);
       ring_script.push_back(command);
@@ -3693,45 +3716,71 @@ module rob_tb;
     wait_ring(4);
     ring_noise_pct = noise;
 
-    first_write = 1'b1;
-    edge_seen   = 1'b0;
+    first_write      = 1'b1;
+    pending_seen_low = 1'b0;
+    edge_seen        = 1'b0;
+    fall_seen        = 1'b0;
+    first_lost       = "none";
+    last_lost        = "none";
+    lost             = 0;
     foreach (frames[i]) begin
       edge_number = frames[i].sent_cycle - ring_rise + 1;
+      fall_number = frames[i].sent_cycle - ring_fall + 1;
       edge_seen   = edge_seen || edge_number == RELEASE_EDGE;
-      if (edge_number >= 1 && !frames[i].first_seen && edge_number >= RELEASE_EDGE) begin
-        report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d was lost", phase, label, edge_number));
+      fall_seen   = fall_seen || fall_number == 1;
+      if (!frames[i].first_seen) begin
+        last_lost = edge_number >= 1 ? $sformatf("%0d after the rise", edge_number) : $sformatf("%0d after the fall", fall_number);
+        if (lost == 0) begin
+          first_lost = last_lost;
+        end
+        lost++;
       end
-      if (edge_number >= 1 && frames[i].first_seen) begin
-        case (kind)
-          0: begin
-            if (frames[i].first_status != FRAME_DONE || frames[i].result != dropped) begin
-              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d returned status %0d data %0d, expected status 1 data %0d",
-                                     phase, label, edge_number, frames[i].first_status, frames[i].result, dropped));
-            end
-          end
-          1: begin
-            if (frames[i].first_status != FRAME_DONE || frames[i].result != 32'd1) begin
-              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d returned status %0d data %h, expected status 1 data 1 (core ready, no clear pending)",
-                                     phase, label, edge_number, frames[i].first_status, frames[i].result));
-            end
-          end
-          default: begin
-            if (first_write && frames[i].first_status != FRAME_DONE) begin
-              report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d, the first answered, returned status %0d with the core ready and no clear pending",
-                                     phase, label, edge_number, frames[i].first_status));
-            end
-            first_write = 1'b0;
-          end
-        endcase
+      if (!frames[i].first_seen && (edge_number >= RELEASE_EDGE || fall_number == 1)) begin
+        report_error($sformatf("ring release at phase %0.1f: %s sent at edge %0d after the %s was lost",
+                               phase, frames[i].write ? "FLOW_CLEAR write" : "read",
+                               fall_number == 1 ? fall_number : edge_number, fall_number == 1 ? "fall" : "rise"));
       end
+      if (frames[i].first_seen) begin
+        if (frames[i].write) begin
+          if (first_write && frames[i].first_status != FRAME_DONE) begin
+            report_error($sformatf("ring release at phase %0.1f: FLOW_CLEAR write sent at edge %0d after the fall, the first answered, returned status %0d with the core ready and no clear pending",
+                                   phase, fall_number, frames[i].first_status));
+          end
+          first_write = 1'b0;
+        end else if (frames[i].address == ADDR_RSP_DROPPED) begin
+          if (frames[i].first_status != FRAME_DONE || frames[i].result != dropped) begin
+            report_error($sformatf("ring release at phase %0.1f: RSP_DROPPED read sent at edge %0d after the fall returned status %0d data %0d, expected status 1 data %0d",
+                                   phase, fall_number, frames[i].first_status, frames[i].result, dropped));
+          end
+        end else if (kind != 3) begin
+          if (frames[i].first_status != FRAME_DONE || frames[i].result != 32'd1) begin
+            report_error($sformatf("ring release at phase %0.1f: STATUS read sent at edge %0d after the fall returned status %0d data %h, expected status 1 data 1 (core ready, no clear pending)",
+                                   phase, fall_number, frames[i].first_status, frames[i].result));
+          end
+        end else begin
+          // The reset drops the clear or the core applies it, so a clear
+          // pending may read once it ends but never after it has ended
+          if (frames[i].first_status != FRAME_DONE || frames[i].result[31:2] != '0 || !frames[i].result[0] ||
+              pending_seen_low && frames[i].result[1]) begin
+            report_error($sformatf("ring release at phase %0.1f: STATUS read sent at edge %0d after the fall returned status %0d data %h after a clear taken at edge 1, expected status 1, core ready and a clear pending only up to its end",
+                                   phase, fall_number, frames[i].first_status, frames[i].result));
+          end
+          pending_seen_low = pending_seen_low || !frames[i].result[1];
+        end
+      end
+    end
+    if (!fall_seen) begin
+      report_error($sformatf("ring release at phase %0.1f: no frame sent at edge 1 after the fall", phase));
     end
     if (!edge_seen) begin
-      report_error($sformatf("ring release at phase %0.1f: no %s sent at edge %0d", phase, label, RELEASE_EDGE));
+      report_error($sformatf("ring release at phase %0.1f: no %s sent at edge %0d after the rise", phase, label, RELEASE_EDGE));
     end
+    $display("ring release at phase %0.1f, %s: %0d frames lost, from edge %s to edge %s",
+             phase, label, lost, first_lost, last_lost);
 
     // A clear taken here is applied, so the model learns of it
     wait_ring_idle();
-    if (kind == 2) begin
+    if (kind >= 2) begin
       ring_clear(RELEASE_QP, 1'b1);
     end
   endtask
@@ -3757,12 +3806,13 @@ module rob_tb;
       report_error($sformatf("ring release: RSP_DROPPED read %0d before the resets, expected %0d", value, model.count[CNT_RSP_DROPPED]));
     end
 
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       foreach (phases[i]) begin
         release_trial(kind, phases[i]);
       end
     end
-    $display("ring release: RSP_DROPPED %0d, frames from edge %0d on must be answered", model.count[CNT_RSP_DROPPED], RELEASE_EDGE);
+    $display("ring release: RSP_DROPPED %0d, frames at edge 1 after the fall and from edge %0d after the rise on must be answered",
+             model.count[CNT_RSP_DROPPED], RELEASE_EDGE);
   endtask
 
   // ========================================================================
