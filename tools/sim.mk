@@ -122,3 +122,45 @@ $(SIM_E192_DIR)/verilator/Vrob_tb: $(BENCH_RTL_E192) $(BENCH_FILES_B0)
 
 sim-verilator-e192: $(SIM_E192_DIR)/verilator/Vrob_tb
 	$(call verilator_runs,$<,$(BENCH_RUNS_E192),+revision=e192,e192 )
+
+# --------------------------------------------------------------------------
+# Ring and reset runs at the ends of the clock ratio
+# --------------------------------------------------------------------------
+
+# clk at ring_clk's 200 MHz and at five times it, on the Verilator builds
+# above; every run is made, and the target fails after them if one failed
+RATIO_RUNS    := clear_ignored ring_release clear_crossing ring_reset core_reset
+RATIO_PERIODS := 5.0 1.0
+
+# $(1): binary, $(2): more run arguments, $(3): label
+define verilator_ratio_runs
+	@failed=0; \
+	for period in $(RATIO_PERIODS); do \
+	  for run in $(RATIO_RUNS); do \
+	    log=$(dir $(1))$$run.period_$$period.log; \
+	    $(1) +test=$$run +seed=1 $(2) +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; last=`grep "^BENCH" $$log | sort -u`; \
+	    echo "verilator $(3)$$run period_ns=$$period: $$last"; \
+	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: sim-ratios sim-ratios-a0 sim-ratios-a1 sim-ratios-b0 sim-ratios-e192
+
+sim: sim-ratios
+
+sim-ratios: sim-ratios-a0 sim-ratios-a1 sim-ratios-b0 sim-ratios-e192
+
+sim-ratios-a0: build/sim/verilator/Vrob_tb
+	$(call verilator_ratio_runs,$<,,)
+
+sim-ratios-a1: build/sim_a1/verilator/Vrob_tb
+	$(call verilator_ratio_runs,$<,+revision=a1,a1 )
+
+sim-ratios-b0: $(SIM_B0_DIR)/verilator/Vrob_tb
+	$(call verilator_ratio_runs,$<,+revision=a1,b0 )
+
+sim-ratios-e192: $(SIM_E192_DIR)/verilator/Vrob_tb
+	$(call verilator_ratio_runs,$<,+revision=e192,e192 )
