@@ -7,24 +7,47 @@
 -- --------------------------------------------------------------------------
 
 const
-  FLOWS         : 2;
-  ENTRIES       : 3;
-  SEQ_MOD       : 4;
-  REL_CREDITS   : 2;
-  ERR_CREDITS   : 1;
-  DMA_SLOTS     : 2;
-  PEND_SLOTS    : 2;
+  FLOWS           : 2;
+  ENTRIES         : 3;
+  FLOW_REQUESTS   : 2;
+  SEQ_MOD         : 3;
+  REL_CREDITS     : 1;
+  ERR_CREDITS     : 2;
+  DMA_SLOTS       : 1;
+  PEND_SLOTS      : 2;
 
   -- Error completions reserve a slot of the error queue when picked.
-  ERROR_CREDIT  : true;
+  ERROR_CREDIT    : true;
 
-  -- A clear waits until no error completion of the slice is in the top.
-  CLEAR_WAITS   : true;
+  -- An error completion also spends a release credit, returned at its grant.
+  SHARED_CREDIT   : false;
+
+  -- Order flags of the release buffer.
+  DMA_WAITS_STORE : true;
+  STORE_WAITS_DMA : true;
+  STORE_ORDER     : true;
+
+  -- The DMA head waits for its flow in the error queue.
+  DMA_WAITS_QUEUE : true;
+
+  -- Software writes a clear only after every error completion of the flow
+  -- has left, as the interface datasheet asks.
+  CLEAR_AFTER_ERRORS : true;
+
+  -- Output modes, chosen by the start state
+  RUNNING         : 0;
+  ERR_STALLED     : 1;
+  DMA_STALLED     : 2;
+  FIRST_MODE      : 0;
+  LAST_MODE       : 2;
 
 type
   flow_t  : scalarset(FLOWS);
   entry_t : scalarset(ENTRIES);
   seq_t   : 0..SEQ_MOD-1;
+  store_t : 0..ERR_CREDITS-1;
+  flags_t : array[store_t] of boolean;
+  mode_t  : RUNNING..DMA_STALLED;
 
   request_t : record
     flow : flow_t;
@@ -76,6 +99,10 @@ var
   translations  : array[entry_t] of translation_t;
   rel_count     : 0..REL_CREDITS;
   rel_queue     : array[0..REL_CREDITS-1] of release_t;
+  rel_flags     : array[0..REL_CREDITS-1] of flags_t;
+  store_valid   : flags_t;
+  store         : array[store_t] of release_t;
+  store_before  : array[store_t] of flags_t;
   dma_count     : 0..DMA_SLOTS;
   dma_queue     : array[0..DMA_SLOTS-1] of release_t;
   err_count     : 0..ERR_CREDITS;
@@ -88,12 +115,12 @@ var
   err_credits   : 0..ERR_CREDITS;
 
   -- checker
-  outstanding   : array[flow_t] of 0..SEQ_MOD-1;
+  outstanding   : array[flow_t] of 0..FLOW_REQUESTS;
   pick_seq      : array[flow_t] of seq_t;
   port_seq      : array[flow_t] of seq_t;
   ghost_error   : array[flow_t] of boolean;
   tainted       : array[flow_t] of boolean;
-  err_stalled   : boolean;
+  mode          : mode_t;
 
 -- --------------------------------------------------------------------------
 -- Functions
@@ -123,18 +150,18 @@ begin
   return n;
 end;
 
-function queued_errors() : 0..REL_CREDITS;
-var n : 0..REL_CREDITS;
+function stored_errors() : 0..ERR_CREDITS;
+var n : 0..ERR_CREDITS;
 begin
   n := 0;
-  for i : 0..REL_CREDITS-1 do
-    if i < rel_count & rel_queue[i].errored then n := n+1; endif;
+  for e : store_t do
+    if store_valid[e] then n := n+1; endif;
   endfor;
   return n;
 end;
 
-function held_by(f : flow_t) : 0..ENTRIES+REL_CREDITS+DMA_SLOTS+ERR_CREDITS;
-var n : 0..ENTRIES+REL_CREDITS+DMA_SLOTS+ERR_CREDITS;
+function held_by(f : flow_t) : 0..ENTRIES+REL_CREDITS+ERR_CREDITS+DMA_SLOTS+ERR_CREDITS;
+var n : 0..ENTRIES+REL_CREDITS+ERR_CREDITS+DMA_SLOTS+ERR_CREDITS;
 begin
   n := 0;
   for e : entry_t do
@@ -143,6 +170,9 @@ begin
   for i : 0..REL_CREDITS-1 do
     if i < rel_count & rel_queue[i].flow = f then n := n+1; endif;
   endfor;
+  for e : store_t do
+    if store_valid[e] & store[e].flow = f then n := n+1; endif;
+  endfor;
   for i : 0..DMA_SLOTS-1 do
     if i < dma_count & dma_queue[i].flow = f then n := n+1; endif;
   endfor;
@@ -150,6 +180,65 @@ begin
     if i < err_count & err_queue[i].flow = f then n := n+1; endif;
   endfor;
   return n;
+end;
+
+function error_queue_holds(f : flow_t) : boolean;
+begin
+  for i : 0..ERR_CREDITS-1 do
+    if i < err_count & err_queue[i].flow = f then return true; endif;
+  endfor;
+  return false;
+end;
+
+function errors_in_top(f : flow_t) : boolean;
+begin
+  return error_queue_holds(f) | exists e : store_t do store_valid[e] & store[e].flow = f endexists;
+end;
+
+-- An error completion or a request in the slice that will leave as one
+function errors_waiting(f : flow_t) : boolean;
+begin
+  return errors_in_top(f) |
+         exists e : entry_t do
+           entries[e].allocated & entries[e].owner.flow = f & entries[e].responded &
+           (entries[e].faulted | entries[e].to_error)
+         endexists;
+end;
+
+-- The oldest request of the flow still held is a DMA read request
+function dma_first(f : flow_t) : boolean;
+begin
+  for i : 0..REL_CREDITS-1 do
+    if i < rel_count & rel_queue[i].flow = f & rel_queue[i].seq = port_seq[f] then return true; endif;
+  endfor;
+  for i : 0..DMA_SLOTS-1 do
+    if i < dma_count & dma_queue[i].flow = f & dma_queue[i].seq = port_seq[f] then return true; endif;
+  endfor;
+  return exists e : entry_t do
+           entries[e].allocated & entries[e].owner.flow = f & entries[e].owner.seq = port_seq[f] &
+           entries[e].responded & !entries[e].faulted & !entries[e].to_error
+         endexists;
+end;
+
+-- Release buffer holds of the DMA head and of store entry e
+function dma_head_held() : boolean;
+var f : flow_t;
+begin
+  f := rel_queue[0].flow;
+  if DMA_WAITS_QUEUE & error_queue_holds(f) then return true; endif;
+  return DMA_WAITS_STORE &
+         exists e : store_t do store_valid[e] & rel_flags[0][e] & store[e].flow = f endexists;
+end;
+
+function store_held(e : store_t) : boolean;
+var f : flow_t;
+begin
+  f := store[e].flow;
+  for i : 0..REL_CREDITS-1 do
+    if STORE_WAITS_DMA & i < rel_count & rel_queue[i].flow = f & !rel_flags[i][e] then return true; endif;
+  endfor;
+  return STORE_ORDER &
+         exists g : store_t do g != e & store_valid[g] & store_before[e][g] & store[g].flow = f endexists;
 end;
 
 procedure clear_entry(e : entry_t);
@@ -165,11 +254,6 @@ begin
   undefine entries[e].addr;
 end;
 
-function errors_in_top() : boolean;
-begin
-  return queued_errors() > 0 | err_count > 0;
-end;
-
 procedure port_transfer(r : release_t);
 begin
   assert r.seq = port_seq[r.flow] "order at the outputs";
@@ -182,9 +266,9 @@ end;
 -- Start
 -- --------------------------------------------------------------------------
 
--- The error output either works or stalls for good, fixed from reset, so
--- that no path can leave the stalled mode.
-ruleset stalled : boolean do
+-- Each output either works or stalls for good, fixed from reset, so that
+-- no path can leave the stalled mode.
+ruleset start_mode : FIRST_MODE..LAST_MODE do
 startstate
 begin
   for f : flow_t do
@@ -213,13 +297,17 @@ begin
   undefine tag_message;
   rel_count := 0;
   undefine rel_queue;
+  undefine rel_flags;
+  for e : store_t do store_valid[e] := false; endfor;
+  undefine store;
+  undefine store_before;
   dma_count := 0;
   undefine dma_queue;
   err_count := 0;
   undefine err_queue;
   rel_credits := REL_CREDITS;
   err_credits := ERR_CREDITS;
-  err_stalled := stalled;
+  mode := start_mode;
 end;
 endruleset;
 
@@ -229,7 +317,7 @@ endruleset;
 
 ruleset f : flow_t do
   rule "accept work request"
-    outstanding[f] < SEQ_MOD-1 & entry_credits > 0 & alloc_count = 0 & pend_count < PEND_SLOTS
+    outstanding[f] < FLOW_REQUESTS & entry_credits > 0 & alloc_count = 0 & pend_count < PEND_SLOTS
   ==>
   begin
     alloc_message.flow := f;
@@ -341,10 +429,12 @@ endruleset;
 
 ruleset e : entry_t do
   rule "pick"
-    entries[e].allocated & entries[e].head & entries[e].responded & rel_credits > 0 &
-    !(ERROR_CREDIT & (entries[e].faulted | entries[e].to_error) & err_credits = 0)
+    entries[e].allocated & entries[e].head & entries[e].responded &
+    (entries[e].faulted | entries[e].to_error
+       ? !(ERROR_CREDIT & err_credits = 0) & !(SHARED_CREDIT & rel_credits = 0)
+       : rel_credits > 0)
   ==>
-  var f : flow_t; r : release_t; n : entry_t; is_error : boolean;
+  var f : flow_t; r : release_t; n : entry_t; is_error : boolean; slot : store_t; found : boolean;
   begin
     f := entries[e].owner.flow;
     is_error := entries[e].faulted | entries[e].to_error;
@@ -364,10 +454,31 @@ ruleset e : entry_t do
     r.errored := is_error;
     r.faulted := entries[e].faulted;
     if is_error then undefine r.addr; else r.addr := entries[e].addr; endif;
-    rel_queue[rel_count] := r;
-    rel_count := rel_count + 1;
-    rel_credits := rel_credits - 1;
-    if ERROR_CREDIT & is_error then err_credits := err_credits - 1; endif;
+
+    -- DMA slot, or the lowest free store entry
+    if is_error then
+      if ERROR_CREDIT then err_credits := err_credits - 1; endif;
+      if SHARED_CREDIT then rel_credits := rel_credits - 1; endif;
+      found := false;
+      for k : store_t do
+        if !found & !store_valid[k] then slot := k; found := true; endif;
+      endfor;
+      if !found then error "error completion finds the error store full"; endif;
+      store[slot] := r;
+      store_before[slot] := store_valid;
+      store_valid[slot] := true;
+      for i : 0..REL_CREDITS-1 do
+        if i < rel_count then rel_flags[i][slot] := false; endif;
+      endfor;
+      for k : store_t do
+        if k != slot & store_valid[k] then store_before[k][slot] := false; endif;
+      endfor;
+    else
+      rel_queue[rel_count] := r;
+      rel_flags[rel_count] := store_valid;
+      rel_count := rel_count + 1;
+      rel_credits := rel_credits - 1;
+    endif;
 
     -- walk
     if entries[e].linked then
@@ -389,45 +500,54 @@ endruleset;
 -- Top: release arbiter and outputs
 -- --------------------------------------------------------------------------
 
-rule "arbiter grant"
-  rel_count > 0 &
-  (rel_queue[0].errored -> err_count < ERR_CREDITS) &
-  (!rel_queue[0].errored -> dma_count < DMA_SLOTS)
+-- The grant takes any eligible candidate, which stands for every age order.
+rule "DMA grant"
+  rel_count > 0 & dma_count < DMA_SLOTS & !dma_head_held()
 ==>
 begin
-  if rel_queue[0].errored then
-    err_queue[err_count] := rel_queue[0];
-    err_count := err_count + 1;
-  else
-    dma_queue[dma_count] := rel_queue[0];
-    dma_count := dma_count + 1;
-  endif;
-  for i : 0..REL_CREDITS-2 do rel_queue[i] := rel_queue[i+1]; endfor;
+  dma_queue[dma_count] := rel_queue[0];
+  dma_count := dma_count + 1;
+  for i : 0..REL_CREDITS-1 do
+    if i < REL_CREDITS-1 then
+      rel_queue[i] := rel_queue[i+1];
+      rel_flags[i] := rel_flags[i+1];
+    endif;
+  endfor;
   undefine rel_queue[REL_CREDITS-1];
+  undefine rel_flags[REL_CREDITS-1];
   rel_count := rel_count - 1;
   rel_credits := rel_credits + 1;
 end;
 
-rule "error completion blocks the release queue"
-  ERROR_CREDIT & rel_count > 0 & rel_queue[0].errored & err_count = ERR_CREDITS
-==>
-begin
-  error "error queue full although the completion holds a credit";
-end;
+ruleset e : store_t do
+  rule "error grant"
+    store_valid[e] & !store_held(e) & !dma_holds_flow(store[e].flow)
+  ==>
+  begin
+    if err_count = ERR_CREDITS then error "error queue full although the completion holds a credit"; endif;
+    err_queue[err_count] := store[e];
+    err_count := err_count + 1;
+    store_valid[e] := false;
+    undefine store[e];
+    undefine store_before[e];
+    if SHARED_CREDIT then rel_credits := rel_credits + 1; endif;
+  end;
+endruleset;
 
-rule "dma transfer"
-  dma_count > 0
+rule "DMA transfer"
+  dma_count > 0 & mode != DMA_STALLED
 ==>
 begin
   port_transfer(dma_queue[0]);
-  for i : 0..DMA_SLOTS-2 do dma_queue[i] := dma_queue[i+1]; endfor;
+  for i : 0..DMA_SLOTS-1 do
+    if i < DMA_SLOTS-1 then dma_queue[i] := dma_queue[i+1]; endif;
+  endfor;
   undefine dma_queue[DMA_SLOTS-1];
   dma_count := dma_count - 1;
 end;
 
--- An error completion waits while a DMA read of its own flow is still queued.
 rule "error transfer"
-  err_count > 0 & !err_stalled & !dma_holds_flow(err_queue[0].flow)
+  err_count > 0 & mode != ERR_STALLED
 ==>
 begin
   port_transfer(err_queue[0]);
@@ -443,15 +563,17 @@ end;
 -- Ring: flow error clear
 -- --------------------------------------------------------------------------
 
+-- A flow whose error completion is still in the top stays tainted, since its
+-- next DMA read request waits for that completion.
 ruleset f : flow_t do
   rule "flow clear"
-    true
+    !(CLEAR_AFTER_ERRORS & errors_in_top(f))
   ==>
   begin
-    if !flows[f].busy & !(CLEAR_WAITS & errors_in_top()) then
+    if !flows[f].busy then
       flows[f].in_error := false;
       ghost_error[f] := false;
-      tainted[f] := false;
+      tainted[f] := errors_in_top(f);
     endif;
   end;
 endruleset;
@@ -477,10 +599,10 @@ invariant "entry credits conserved"
   entry_credits + alloc_count + (ENTRIES - free_entries()) = ENTRIES;
 
 invariant "release credits conserved"
-  rel_credits + rel_count = REL_CREDITS;
+  rel_credits + rel_count + (SHARED_CREDIT ? stored_errors() : 0) = REL_CREDITS;
 
 invariant "error credits conserved"
-  ERROR_CREDIT -> err_credits + err_count + queued_errors() = ERR_CREDITS;
+  ERROR_CREDIT -> err_credits + err_count + stored_errors() = ERR_CREDITS;
 
 invariant "every request held once"
   forall f : flow_t do
@@ -489,7 +611,10 @@ invariant "every request held once"
   endforall;
 
 liveness "every request leaves"
-  err_stalled | forall f : flow_t do outstanding[f] = 0 endforall;
+  mode != RUNNING | forall f : flow_t do outstanding[f] = 0 endforall;
 
 liveness "stalled error output leaves healthy flows running"
-  !err_stalled | forall f : flow_t do tainted[f] | outstanding[f] = 0 endforall;
+  mode != ERR_STALLED | forall f : flow_t do tainted[f] | outstanding[f] = 0 endforall;
+
+liveness "stalled DMA output leaves error completions running"
+  mode != DMA_STALLED | forall f : flow_t do !errors_waiting(f) | dma_first(f) endforall;

@@ -10,8 +10,8 @@ const
   FLOWS          : 2;
   ENTRIES        : 3;
   SEQ_MOD        : 4;
-  REL_CREDITS    : 2;
-  ERR_CREDITS    : 1;
+  REL_CREDITS    : 1;
+  ERR_CREDITS    : 2;
 
   -- An append that meets the pick of its old tail takes the to-error bit
   -- of the picked entry.
@@ -20,8 +20,15 @@ const
   -- Cycles from the walk (empty mark) to the write of the flow error bit.
   ERROR_DELAY    : 0;
 
-  -- A clear waits until every error credit is home.
-  CLEAR_WAITS    : true;
+  -- An error completion also spends a release credit.
+  SHARED_CREDIT  : false;
+
+  -- Output modes, chosen by the start state
+  RUNNING        : 0;
+  ERR_STALLED    : 1;
+  DMA_STALLED    : 2;
+  FIRST_MODE     : 0;
+  LAST_MODE      : 2;
 
 type
   flow_t  : scalarset(FLOWS);
@@ -98,7 +105,7 @@ var
   pick_seq      : array[flow_t] of seq_t;
   ghost_error   : array[flow_t] of boolean;
   tainted       : array[flow_t] of boolean;
-  err_stalled   : boolean;
+  mode          : RUNNING..DMA_STALLED;
 
 -- --------------------------------------------------------------------------
 -- Functions
@@ -111,13 +118,32 @@ end;
 
 function eligible(e : entry_t) : boolean;
 begin
-  return entries[e].allocated & entries[e].head & entries[e].responded & rel_credits > 0 &
-         !((entries[e].faulted | entries[e].to_error) & err_credits = 0);
+  return entries[e].allocated & entries[e].head & entries[e].responded &
+         (entries[e].faulted | entries[e].to_error
+            ? err_credits > 0 & !(SHARED_CREDIT & rel_credits = 0)
+            : rel_credits > 0);
 end;
 
 function any_eligible() : boolean;
 begin
   return exists e : entry_t do eligible(e) endexists;
+end;
+
+function errors_waiting(f : flow_t) : boolean;
+begin
+  return exists e : entry_t do
+           entries[e].allocated & entries[e].owner.flow = f & entries[e].responded &
+           (entries[e].faulted | entries[e].to_error)
+         endexists;
+end;
+
+-- The oldest request of the flow still in the slice is a DMA read request
+function dma_first(f : flow_t) : boolean;
+begin
+  return exists e : entry_t do
+           entries[e].allocated & entries[e].owner.flow = f & entries[e].owner.seq = pick_seq[f] &
+           entries[e].responded & !entries[e].faulted & !entries[e].to_error
+         endexists;
 end;
 
 function waiting(e : entry_t) : boolean;
@@ -195,8 +221,12 @@ begin
     pick_seq[f] := next_seq(pick_seq[f]);
     if was[pick_entry].faulted then ghost_error[f] := true; endif;
 
-    rel_credits := rel_credits - 1;
-    if pick_error then err_credits := err_credits - 1; endif;
+    if pick_error then
+      err_credits := err_credits - 1;
+      if SHARED_CREDIT then rel_credits := rel_credits - 1; endif;
+    else
+      rel_credits := rel_credits - 1;
+    endif;
 
     next_walk.valid := true;
     next_walk.flow := f;
@@ -231,7 +261,7 @@ begin
   -- flow clear
   clear_applied := false;
   if do_clear then
-    if !now[clear_flow].busy & !(CLEAR_WAITS & err_credits < ERR_CREDITS) then
+    if !now[clear_flow].busy then
       clear_applied := true;
       flows[clear_flow].in_error := false;
       ghost_error[clear_flow] := false;
@@ -306,9 +336,9 @@ end;
 -- Start
 -- --------------------------------------------------------------------------
 
--- The error output either works or stalls for good, fixed from reset, so
--- that no path can leave the stalled mode.
-ruleset stalled : boolean do
+-- Each output either works or stalls for good, fixed from reset, so that
+-- no path can leave the stalled mode.
+ruleset start_mode : FIRST_MODE..LAST_MODE do
 startstate
 begin
   for e : entry_t do
@@ -335,7 +365,7 @@ begin
   rel_credits := REL_CREDITS;
   err_credits := ERR_CREDITS;
   entry_credits := ENTRIES;
-  err_stalled := stalled;
+  mode := start_mode;
 end;
 endruleset;
 
@@ -383,14 +413,14 @@ ruleset e : entry_t; fault : boolean do
 endruleset;
 
 rule "release credit returns"
-  rel_credits < REL_CREDITS
+  rel_credits < REL_CREDITS & mode != DMA_STALLED
 ==>
 begin
   rel_credits := rel_credits + 1;
 end;
 
 rule "error credit returns"
-  err_credits < ERR_CREDITS & !err_stalled
+  err_credits < ERR_CREDITS & mode != ERR_STALLED
 ==>
 begin
   err_credits := err_credits + 1;
@@ -419,10 +449,13 @@ invariant "entry credits conserved"
   entry_credits + (entry_freed ? 1 : 0) + used_entries() = ENTRIES;
 
 liveness "every request leaves"
-  err_stalled | forall e : entry_t do !entries[e].allocated endforall;
+  mode != RUNNING | forall e : entry_t do !entries[e].allocated endforall;
 
 liveness "stalled error output leaves healthy flows running"
-  !err_stalled |
+  mode != ERR_STALLED |
   forall f : flow_t do
     tainted[f] | forall e : entry_t do !(entries[e].allocated & entries[e].owner.flow = f) endforall
   endforall;
+
+liveness "stalled DMA output leaves error completions running"
+  mode != DMA_STALLED | forall f : flow_t do !errors_waiting(f) | dma_first(f) endforall;

@@ -8,29 +8,32 @@ here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-$(dirname "$here")/build/protocol}
 mkdir -p "$out"
 limit=300
+threads=${MODEL_THREADS:-2}
 failures=0
 
 # --------------------------------------------------------------------------
-# check NAME MODEL EXPECT [SED]
+# check NAME MODEL EXPECT [SED ...]
 #   EXPECT is "pass", or text that the failure report must contain.
-#   SED turns the model into a variant that must fail.
+#   Each SED picks the start modes or sizes of a run, or turns the model
+#   into a variant that must fail, and must change the model.
 # --------------------------------------------------------------------------
 check() {
-  local name=$1 model=$2 expect=$3 edit=${4:-}
+  local name=$1 model=$2 expect=$3
   local source=$out/$name.m
+  shift 3
 
-  if [ -n "$edit" ]; then
-    sed "$edit" "$here/$model" > "$source"
-    if cmp -s "$source" "$here/$model"; then
-      echo "FAIL  $name: the variant edit matched nothing"
+  cp "$here/$model" "$source"
+  for edit in "$@"; do
+    sed "$edit" "$source" > "$source.new"
+    if cmp -s "$source.new" "$source"; then
+      echo "FAIL  $name: the edit $edit matched nothing"
       failures=$((failures + 1))
       return
     fi
-  else
-    cp "$here/$model" "$source"
-  fi
+    mv "$source.new" "$source"
+  done
 
-  if ! rumur --threads 4 --pack-state off --deadlock-detection off \
+  if ! rumur --threads "$threads" --pack-state off --deadlock-detection off \
          --output "$out/$name.c" "$source" > "$out/$name.gen" 2>&1 ||
      ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
     echo "FAIL  $name: does not build"
@@ -52,7 +55,8 @@ check() {
     if [ $code -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
       echo "PASS  $name: $states, $took s"
     else
-      echo "FAIL  $name: $(grep -E -m1 'failed|violated|error:|deadlock' "$out/$name.log")"
+      sed -n '/error trace for\|violated/,$p' "$out/$name.log" > "$out/$name.trace.txt"
+      echo "FAIL  $name: $(grep -E -m1 'failed|violated|error:|deadlock' "$out/$name.log"), trace in $out/$name.trace.txt"
       failures=$((failures + 1))
     fi
   else
@@ -67,17 +71,40 @@ check() {
 }
 
 # --------------------------------------------------------------------------
-# Message model
+# Message model, one run for each output mode
 # --------------------------------------------------------------------------
-check messages            rob_messages.m pass
-check messages_no_credit  rob_messages.m 'stalled error output leaves healthy flows running' \
-  's/ERROR_CREDIT  : true/ERROR_CREDIT  : false/'
-check messages_early_clear rob_messages.m 'order at the outputs' \
-  's/CLEAR_WAITS   : true/CLEAR_WAITS   : false/'
+early_clear='s/CLEAR_AFTER_ERRORS : true/CLEAR_AFTER_ERRORS : false/'
+running=('s/^  LAST_MODE       : 2;/  LAST_MODE       : 0;/' "$early_clear")
+err_stalled=('s/^  FIRST_MODE      : 0;/  FIRST_MODE      : 1;/' 's/^  LAST_MODE       : 2;/  LAST_MODE       : 1;/')
+dma_stalled=('s/^  FIRST_MODE      : 0;/  FIRST_MODE      : 2;/')
+
+check messages_running     rob_messages.m pass "${running[@]}"
+check messages_err_stalled rob_messages.m pass "${err_stalled[@]}"
+check messages_err_stalled_early_clear rob_messages.m 'stalled error output leaves healthy flows running' \
+  "${err_stalled[@]}" "$early_clear"
+check messages_dma_stalled rob_messages.m pass "${dma_stalled[@]}"
+check messages_dma_stalled_one_error_credit rob_messages.m pass \
+  "${dma_stalled[@]}" 's/^  ERR_CREDITS     : 2;/  ERR_CREDITS     : 1;/'
+
+# --------------------------------------------------------------------------
+# Message model variants
+# --------------------------------------------------------------------------
+check messages_no_credit  rob_messages.m 'error completion finds the error store full' \
+  "${running[@]}" 's/ERROR_CREDIT    : true/ERROR_CREDIT    : false/'
+check messages_shared_credit rob_messages.m 'stalled DMA output leaves error completions running' \
+  "${dma_stalled[@]}" 's/SHARED_CREDIT   : false/SHARED_CREDIT   : true/'
+check messages_dma_passes_store rob_messages.m 'order at the outputs' \
+  "${running[@]}" 's/DMA_WAITS_STORE : true/DMA_WAITS_STORE : false/'
+check messages_dma_passes_queue rob_messages.m 'order at the outputs' \
+  "${running[@]}" 's/DMA_WAITS_QUEUE : true/DMA_WAITS_QUEUE : false/'
+check messages_store_passes_dma rob_messages.m 'order at the outputs' \
+  "${running[@]}" 's/STORE_WAITS_DMA : true/STORE_WAITS_DMA : false/'
+check messages_store_order rob_messages.m 'order at the outputs' \
+  "${running[@]}" 's/STORE_ORDER     : true/STORE_ORDER     : false/'
 check messages_no_hold    rob_messages.m 'order at the outputs' \
-  's/!err_stalled & !dma_holds_flow(err_queue\[0\].flow)/!err_stalled/'
+  "${running[@]}" 's/store_valid\[e\] & !store_held(e) & !dma_holds_flow(store\[e\].flow)/store_valid[e] \& !store_held(e)/'
 check messages_early_free rob_messages.m 'entry freed before its own response' \
-  's/entries\[e\].head & entries\[e\].responded & rel_credits > 0/entries[e].head \& rel_credits > 0/'
+  "${running[@]}" 's/entries\[e\].allocated & entries\[e\].head & entries\[e\].responded &$/entries[e].allocated \& entries[e].head \&/'
 
 # --------------------------------------------------------------------------
 # Pipeline model
@@ -94,7 +121,9 @@ check pipeline_no_same    rob_pipeline.m 'busy flow holds a chain' \
 check pipeline_no_prev    rob_pipeline.m 'append to a free tail' \
   's/match_prev := walk.valid & walk.entry = append.old_tail;/match_prev := false;/'
 check pipeline_no_fault_pick rob_pipeline.m 'every request leaves' \
-  's/entries\[e\].head & entries\[e\].responded & rel_credits/entries[e].head \& entries[e].responded \& !entries[e].faulted \& rel_credits/'
+  's/^  return entries\[e\].allocated & entries\[e\].head & entries\[e\].responded &$/  return entries[e].allocated \& entries[e].head \& entries[e].responded \& !entries[e].faulted \&/'
+check pipeline_shared_credit rob_pipeline.m 'stalled DMA output leaves error completions running' \
+  's/^  FIRST_MODE     : 0;/  FIRST_MODE     : 2;/' 's/SHARED_CREDIT  : false/SHARED_CREDIT  : true/'
 
 if [ $failures -ne 0 ]; then
   echo "$failures check(s) failed"
