@@ -413,26 +413,42 @@ on the pick's longest path.
 5.8 Protocol models
 -------------------
 
-The ordering and fault rules of the slice are checked by two Murphi models
-at the smallest size at which requests collide (one slice, two flows,
-three entries, two release credits and one error credit). One takes each
-message of the block as a rule, and the other steps the slice's pipelines
-cycle by cycle with all its tables. Both check that an entry belongs to
-one request and is freed only after its own response, that a release
-carries its own address, per-flow order over both outputs, the fault rule,
-and that every flow drains, also with the error output stalled from reset
-for the flows without a fault.
+The ordering and fault rules of the slice and its release path are checked
+by two Murphi models at the smallest size at which the rules meet: one
+slice, two flows, three entries, one release credit and two error credits.
+At that size a DMA read request of one flow can wait while an error
+completion of the other flow and one of its own flow are picked. One model
+takes each message of the block as a rule and holds the top's DMA queue,
+error store and order flags as described in section 6.4. The other steps
+the slice's pipelines cycle by cycle with all its tables. Both check that an
+entry belongs to one request and is freed only after its own response, that
+a release carries its own address, per-flow order over both outputs, the
+fault rule, and that every flow drains. With the error output stalled from
+reset every flow without a fault must still drain, and with the DMA output
+stalled from reset every error completion whose flow has no earlier DMA
+read request waiting must still leave.
 
-Each rule of sections 5.1 to 5.7 was needed: a model without it fails.
-The models showed that the flow's error bit must be written in the cycle
-of the walk that marks the flow empty, since a later write lets an append
-in the next cycle see neither, and that both race compares of section 5.5
-are needed. They also showed that a clear applied while an error
-completion of the flow is still in the top lets the next DMA read request
-of that QP pass it, which the release arbiter prevents by its per-QP order
-check in both directions (section 6.4). Each counterexample is a case of
-the testbench run ``race`` or ``faults``. The models leave out the top's
-age order, the ring, resets and more than one slice.
+Each rule of sections 5.1 to 5.7 and of the release buffer in section 6.4
+was needed: a model without it fails. The models showed that the flow's
+error bit must be written in the cycle of the walk that marks the flow
+empty, since a later write lets an append in the next cycle see neither,
+and that both race compares of section 5.5 are needed. A DMA read request
+follows an error completion of its own QP in the top only after a clear
+that was written before that completion left, and then the order flags and
+the error queue check of section 6.4 keep it behind. A release credit
+spent by error completions lets waiting DMA read requests hold them back.
+
+The models also show two cases in which an output that is stopped holds
+releases of other QPs. Error completions that wait for an earlier DMA read
+request of their own QP keep their error credits, so with ``dma_ready`` low
+and two such completions in the store, an error completion of another QP
+of the slice is not picked. A clear written while an error completion of
+the QP is still in the top lets the QP's next DMA read request wait for it
+at the head of the DMA queue, so with ``err_ready`` low the DMA read
+requests of other QPs of the slice wait behind it. The models leave out
+the top's age order, the ring, resets and more than one slice, and allow
+two requests of a flow in the block, since three do not finish within five
+minutes.
 
 6. Top
 ======
