@@ -446,9 +446,10 @@ of the slice is not picked. A clear written while an error completion of
 the QP is still in the top lets the QP's next DMA read request wait for it
 at the head of the DMA queue, so with ``err_ready`` low the DMA read
 requests of other QPs of the slice wait behind it. The models leave out
-the top's age order, the ring, resets and more than one slice, and allow
-two requests of a flow in the block, since three do not finish within five
-minutes.
+the top's age order, the ring, resets and more than one slice. They allow
+two requests of a flow in the block, and three with the DMA output
+stalled, since the other modes do not finish within five minutes at that
+size.
 
 6. Top
 ======

@@ -56,7 +56,7 @@ check() {
       echo "PASS  $name: $states, $took s"
     else
       sed -n '/error trace for\|violated/,$p' "$out/$name.log" > "$out/$name.trace.txt"
-      echo "FAIL  $name: $(grep -E -m1 'failed|violated|error:|deadlock' "$out/$name.log"), trace in $out/$name.trace.txt"
+      echo "FAIL  $name: $(grep -E -m1 'failed|violated|error:|deadlock' "$out/$name.log" | sed 's/^[[:space:]]*//; s/:$//'), $states, $took s, trace in $out/$name.trace.txt"
       failures=$((failures + 1))
     fi
   else
@@ -83,8 +83,8 @@ check messages_err_stalled rob_messages.m pass "${err_stalled[@]}"
 check messages_err_stalled_early_clear rob_messages.m 'stalled error output leaves healthy flows running' \
   "${err_stalled[@]}" "$early_clear"
 check messages_dma_stalled rob_messages.m pass "${dma_stalled[@]}"
-check messages_dma_stalled_one_error_credit rob_messages.m pass \
-  "${dma_stalled[@]}" 's/^  ERR_CREDITS     : 2;/  ERR_CREDITS     : 1;/'
+check messages_dma_stalled_three_requests rob_messages.m pass \
+  "${dma_stalled[@]}" 's/^  FLOW_REQUESTS   : 2;/  FLOW_REQUESTS   : 3;/' 's/^  SEQ_MOD         : 3;/  SEQ_MOD         : 4;/'
 
 # --------------------------------------------------------------------------
 # Message model variants
