@@ -869,7 +869,9 @@ test or run that covers each finding.
        entry and a record of the outstanding DMA picks, about 330
        flip-flops a slice, which the fixed slice outlines at 56% starting
        utilization do not hold.
-     - open; the review's simulation of the case, not a bench run
+     - open; the review's simulation of the case and the message
+       model's liveness property with ``dma_ready`` low, which fails
+       (``make model``); no bench run
    * - R13-2
      - With ``err_ready`` low, after a ``FLOW_CLEAR`` written while an
        error completion of the QP still waits, the QP's next DMA read
