@@ -668,23 +668,10 @@ RTL is frozen at ``416de2b``.
   refuses a bench that reaches inside the design. The bench, mutant and
   gate-level runs of the sign-off check ``last`` at the ports, with a
   bound of six cycles after the head's response.
-* The metal-only stage finds a change by random values, and compares
-  exactly only endpoints with 22 inputs or fewer. 1,039 wider endpoints of
-  the top rest on the random values and on the equivalence proof of the
-  result (review rows R7-3 and R8-2, met in part).
-* The ``ID`` change took 27 spare gates for two constant bits in the base
-  and ECO tops and 22 in the grade's. The DMA record path, which now also
-  feeds the error queue, loses about 60 ps at the stage in the base and
-  ECO tops and 33 ps in the grade's, and keeps +83.8 ps or more (review
-  row R9-1, run R30).
-* In each A1 slice the net that drove ``rel_addr[0]`` keeps its wires from
-  its driver as a dead end, which the router's wiring check counts as 14
-  faults (grade: 16) and the sign-off command's routing check passes.
-* The stage's hold delay from island buffers was tried on a scratch copy
-  only. No A1 level needed one.
-* Review row R7-1 stands open: the islands' RVT gates are too slow for a
-  change near many registers of the grade's slice (A1's change there met
-  1.0 ns, run R30).
+* A1's levels and its ECO top are laid out from A1's RTL by the whole
+  flow (specification, section 14). The metal-only stage and its checks
+  are kept in the tree and run at commit ``1cca680``, with the known
+  points that these notes list there.
 * Review rows R7-5 and R7-6 are met in B0's islands only (no windows at
   the spine's busiest cuts, two AOI21 and two OAI21 in each). A0's and
   A1's islands stay as released.
@@ -692,9 +679,6 @@ RTL is frozen at ``416de2b``.
   clock pins with the register files' (8 pins, 118 to 151 ps ahead, where
   A0's report gives 4 pins and 58.8 ps). The figure is a report line only
   and enters no check.
-* The spine's busiest cut moved to 297.5 um in the base (44.7% of the
-  tracks), 5.4 um east of island i12. The islands keep clear of release
-  1.2's busiest cuts (356.5 and 316.5 um).
 
 13.4 Grade g1000
 ----------------
@@ -715,7 +699,29 @@ RTL is frozen at ``416de2b``.
   release 1.0 and about 700 ps between register files at 1 GHz, where the
   specification gives 2.7% and 670 ps (review row R6-8).
 
-13.5 Timing, constraints and sign-off
+13.5 Release path and register ring
+-----------------------------------
+
+* With ``dma_ready`` low, two error completions of a slice that wait for
+  earlier DMA read requests of their own QPs keep both of the slice's
+  error credits, and an error completion of any other QP of that slice
+  then waits for ``dma_ready`` (interface datasheet, section 4.6; review
+  row R13-1, open). The protocol model's liveness property for this case
+  fails (``make model`` exits 1), and no bench run checks it.
+* A ``FLOW_CLEAR`` written before every error completion of the QP has
+  arrived, against section 10, lets the QP's next DMA read request wait
+  for that completion and hold back the DMA read requests behind it while
+  ``err_ready`` is low (review row R13-2).
+* ``clk`` must run at one to five times ``ring_clk`` (section 3).
+  ``make sim`` runs the ring and reset runs at both ends of that range;
+  the sign-off bench runs at the functional period only.
+* The age order holds for waits in a slice of fewer than 2^40 - 2^16
+  acceptances, 2^24 - 2^16 in E192 (interface datasheet, section 4.2).
+* The probes of the metal-only stage (``tests/probes``) run at
+  ``1cca680``; their copy of the slice's release module predates the
+  slice's epoch.
+
+13.6 Timing, constraints and sign-off
 -------------------------------------
 
 * The register files' setup and hold checks are timed at their view's
