@@ -355,7 +355,7 @@ module rob_slice
   // ------------------------------------------------------------------------
 
   // The epoch counts wraps of now_age_q in the entry table's spare lane bits
-  localparam int EPOCH_BITS = 32 - FLOW_BITS;
+  localparam int EPOCH_BITS = 8;
 
   logic                  age_top_q;
   logic                  age_wrap;
@@ -392,7 +392,7 @@ module rob_slice
   // ------------------------------------------------------------------------
 
   // Flow number and stamp epoch of each entry, two entries a row
-  assign entry_wr_data = {2{alloc_epoch, alloc_flow_q}};
+  assign entry_wr_data = {2{(32 - EPOCH_BITS - FLOW_BITS)'(0), alloc_epoch, alloc_flow_q}};
   assign entry_wr_mask = free_entry[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
 
   // A picked entry is written again three cycles after its pick at the earliest
@@ -479,7 +479,7 @@ module rob_slice
 
   logic [EPOCH_BITS-1:0] picked_epoch;
 
-  assign picked_epoch = picked_entry_q[0] ? entry_rd_data[63:40] : entry_rd_data[31:8];
+  assign picked_epoch = picked_entry_q[0] ? entry_rd_data[32 + FLOW_BITS +: EPOCH_BITS] : entry_rd_data[FLOW_BITS +: EPOCH_BITS];
 
   rob_slice_release #(.EPOCH_BITS(EPOCH_BITS)) u_release (
     .clk          (clk),
