@@ -715,8 +715,9 @@ RTL is frozen at ``416de2b``.
 * ``clk`` must run at one to five times ``ring_clk`` (section 3).
   ``make sim`` runs the ring and reset runs at both ends of that range;
   the sign-off bench runs at the functional period only.
-* The age order holds for waits in a slice of fewer than 2^40 - 2^16
-  acceptances, 2^24 - 2^16 in E192 (interface datasheet, section 4.2).
+* The age order holds for waits in a slice of fewer than 2^24 - 2^16
+  acceptances, at least 19.7 ms at 850 MHz (interface datasheet, section
+  4.2).
 * The probes of the metal-only stage (``tests/probes``) run at
   ``1cca680``; their copy of the slice's release module predates the
   slice's epoch.

@@ -189,9 +189,8 @@ output's valid in the next cycle. Releases accepted 16,384 or more requests
 ago rank as equal, and among them the lower slice goes first. A request
 whose response was held back by a long translation miss therefore goes
 ahead of every request accepted within the last 16,384. This holds for a
-wait in the slice of fewer than 2^40 - 2^16 acceptances in revisions A0, A1
-and B0 (at least 21 minutes at 850 MHz) and fewer than 2^24 - 2^16 in E192
-(at least 19.7 ms), which bounds the design, and for any wait in the top.
+wait in the slice of fewer than 2^24 - 2^16 acceptances (at least 19.7 ms at
+850 MHz), which bounds the design, and for any wait in the top.
 
 4.3 Faults and the error state
 ------------------------------

@@ -50,7 +50,7 @@ Tail table         slice  1      128     row ``flow[7:1]``, 32-bit lane
 Entry table        slice  1      128     row ``entry[7:1]``, 32-bit lane
                                          ``entry[0]``, the entry's flow in
                                          bits [7:0] and its stamp's epoch
-                                         in bits [31:8], written at
+                                         in bits [15:8], written at
                                          allocation
 Sequence numbers   top    2      128     macro ``qp[9]``, row ``qp[8:2]``,
                                          16-bit lane ``qp[1:0]``
@@ -341,7 +341,7 @@ The released age is the entry's acceptance stamp, or ``now_age`` - 16,384
 when the entry has waited more than 16,384 acceptances (DR-8). The 16-bit
 distance ``now_age`` - stamp gives the wait only below 65,536 acceptances,
 so the slice also counts the wraps of its registered ``now_age`` in an
-epoch of 24 bits (8 bits in E192, section 17.3). A wrap is a fall of bit
+epoch of 8 bits. A wrap is a fall of bit
 15, since the count steps by at most one a cycle. At allocation the entry
 table stores the epoch of the stamp. That is the current epoch, or one
 less when the stamp is in the upper half of the range and ``now_age`` in
@@ -352,8 +352,9 @@ is two or more behind, or one behind unless the stamp is in the last
 quarter of the range and ``now_age`` in the first. Every other case is a
 wait below 65,536 acceptances, which the distance clamps exactly. The
 released age is thus the clamp of the true wait for every wait of fewer
-than 2^40 - 2^16 acceptances (2^24 - 2^16 in E192), after which the epoch
-itself wraps.
+than 2^24 - 2^16 acceptances, after which the epoch itself wraps. Eight
+bits keep the slice within its outline's starting utilization, where 24
+bits took it past 57%.
 
 5.4 Chain walk
 --------------
@@ -567,12 +568,11 @@ error credits, and needs no room check.
 The arbiter grants the oldest eligible candidate. Age is compared modulo 16
 bits as the distance from ``now_age``, and each distance is clamped to a
 quarter of the range (16,384) in the slice and again in the arbiter (DR-8).
-The slice's clamp holds for every wait of fewer than 2^40 - 2^16
-acceptances (2^24 - 2^16 in E192) through the epoch of section 5.3. At one
-acceptance a cycle that is at least 21 minutes at 850 MHz (19.7 ms in
-E192). A release leaves the slice within the clamp, but it can then wait in
-the top for any number of acceptances, since one output keeps flowing while
-the other is stopped. Every release in the release buffer therefore keeps
+The slice's clamp holds for every wait of fewer than 2^24 - 2^16
+acceptances through the epoch of section 5.3. At one acceptance a cycle
+that is at least 19.7 ms at 850 MHz. A release leaves the slice within the
+clamp, but it can then wait in the top for any number of acceptances,
+since one output keeps flowing while the other is stopped. Every release in the release buffer therefore keeps
 two marks, cleared when it enters the buffer and carried with it from the
 spine register into the queue. The first mark is set when
 ``now_age[15:14]`` changes, and the second when it changes again with the
@@ -3157,7 +3157,7 @@ Sequence numbers      128x64  2      128      the top's, unchanged              
 ====================  ======  =====  =======  ==============================================  ===========
 
 The entry table holds each entry's flow number and, in the lane's upper
-byte, its stamp's epoch, which is therefore 8 bits in E192 (section 5.3).
+byte, its stamp's epoch of 8 bits (section 5.3).
 It could stay on one 128x64 at two entries a row (96 rows used) or go to
 one 64x64 at three entries a row. E192 takes the 64x64:
 
