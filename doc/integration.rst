@@ -716,8 +716,9 @@ RTL is frozen at ``416de2b``.
   ``make sim`` runs the ring and reset runs at both ends of that range;
   the sign-off bench runs at the functional period only.
 * The age order holds for waits in a slice of fewer than 2^24 - 2^16
-  acceptances, at least 19.7 ms at 850 MHz (interface datasheet, section
-  4.2).
+  acceptances, at least 19.7 ms at 850 MHz, and 2^20 - 2^16 in E192, at
+  least 1.15 ms (interface datasheet, section 4.2). The epoch's width is
+  set by the slices' starting utilization.
 * The probes of the metal-only stage (``tests/probes``) run at
   ``1cca680``; their copy of the slice's release module predates the
   slice's epoch.

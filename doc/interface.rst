@@ -190,7 +190,8 @@ ago rank as equal, and among them the lower slice goes first. A request
 whose response was held back by a long translation miss therefore goes
 ahead of every request accepted within the last 16,384. This holds for a
 wait in the slice of fewer than 2^24 - 2^16 acceptances (at least 19.7 ms at
-850 MHz), which bounds the design, and for any wait in the top.
+850 MHz), 2^20 - 2^16 in E192 (at least 1.15 ms), which bounds the design,
+and for any wait in the top.
 
 4.3 Faults and the error state
 ------------------------------

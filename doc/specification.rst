@@ -341,7 +341,7 @@ The released age is the entry's acceptance stamp, or ``now_age`` - 16,384
 when the entry has waited more than 16,384 acceptances (DR-8). The 16-bit
 distance ``now_age`` - stamp gives the wait only below 65,536 acceptances,
 so the slice also counts the wraps of its registered ``now_age`` in an
-epoch of 8 bits. A wrap is a fall of bit
+epoch of 8 bits (4 bits in E192, section 17.3). A wrap is a fall of bit
 15, since the count steps by at most one a cycle. At allocation the entry
 table stores the epoch of the stamp. That is the current epoch, or one
 less when the stamp is in the upper half of the range and ``now_age`` in
@@ -352,9 +352,9 @@ is two or more behind, or one behind unless the stamp is in the last
 quarter of the range and ``now_age`` in the first. Every other case is a
 wait below 65,536 acceptances, which the distance clamps exactly. The
 released age is thus the clamp of the true wait for every wait of fewer
-than 2^24 - 2^16 acceptances, after which the epoch itself wraps. Eight
-bits keep the slice within its outline's starting utilization, where 24
-bits took it past 57%.
+than 2^24 - 2^16 acceptances (2^20 - 2^16 in E192), after which the epoch
+itself wraps. These widths keep each slice within one point of its
+outline's starting utilization, which 24 bits exceeded.
 
 5.4 Chain walk
 --------------
@@ -569,8 +569,9 @@ The arbiter grants the oldest eligible candidate. Age is compared modulo 16
 bits as the distance from ``now_age``, and each distance is clamped to a
 quarter of the range (16,384) in the slice and again in the arbiter (DR-8).
 The slice's clamp holds for every wait of fewer than 2^24 - 2^16
-acceptances through the epoch of section 5.3. At one acceptance a cycle
-that is at least 19.7 ms at 850 MHz. A release leaves the slice within the
+acceptances (2^20 - 2^16 in E192) through the epoch of section 5.3. At one
+acceptance a cycle that is at least 19.7 ms at 850 MHz (1.15 ms in
+E192). A release leaves the slice within the
 clamp, but it can then wait in the top for any number of acceptances,
 since one output keeps flowing while the other is stopped. Every release in the release buffer therefore keeps
 two marks, cleared when it enters the buffer and carried with it from the
@@ -3156,8 +3157,8 @@ Entry table           64x64   1      64       row ``entry[5:0]``, 16-bit lane ``
 Sequence numbers      128x64  2      128      the top's, unchanged                            128
 ====================  ======  =====  =======  ==============================================  ===========
 
-The entry table holds each entry's flow number and, in the lane's upper
-byte, its stamp's epoch of 8 bits (section 5.3).
+The entry table holds each entry's flow number and, in bits [11:8] of the
+lane, its stamp's epoch of 4 bits (section 5.3).
 It could stay on one 128x64 at two entries a row (96 rows used) or go to
 one 64x64 at three entries a row. E192 takes the 64x64:
 

@@ -407,7 +407,7 @@ module rob_slice
   // ------------------------------------------------------------------------
 
   // The epoch counts wraps of now_age_q in the entry table's spare lane bits
-  localparam int EPOCH_BITS = 16 - FLOW_BITS;
+  localparam int EPOCH_BITS = 4;
 
   logic                  age_top_q;
   logic                  age_wrap;
@@ -461,7 +461,7 @@ module rob_slice
 
   // Flow number and stamp epoch of each entry, three entries a row: row
   // entry[5:0], 16-bit lane entry[7:6], flow in the lane's low byte
-  assign entry_wr_data = {4{alloc_epoch, alloc_flow_q}};
+  assign entry_wr_data = {4{(16 - EPOCH_BITS - FLOW_BITS)'(0), alloc_epoch, alloc_flow_q}};
   assign entry_wr_mask = 64'hFFFF << {free_entry[7:6], 4'd0};
 
   // A picked entry is written again three cycles after its pick at the earliest
