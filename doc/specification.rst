@@ -1068,7 +1068,8 @@ Layer  Use              Level  Width      Gap    Pitch   Offset  Share
 =====  ===============  =====  =========  =====  ======  ======  ==========
 M1     rails            both   0.018 um          0.54    0       row rails
 M2     rails            both   0.018 um          0.54    0       row rails
-M5     straps           both   0.120 um   0.072  5.4     0.3     4.4%
+M5     straps           slice  0.120 um   0.072  2.7     0.3     8.9%
+M5     straps           top    0.120 um   0.072  5.4     0.3     4.4%
 M6     straps, slice    both   0.288 um   0.096  5.4     0.513   10.7%
        supply pins
 M7     straps, top      top    0.544 um   0.128  10.8    1.0     10.1%
