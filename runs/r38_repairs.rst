@@ -23,8 +23,10 @@ files' typical-only view.
 
 Every test below was run on the RTL before its repair in both
 simulators and failed there on A0, A1, B0 and E192 alike, and passes on
-the repaired RTL in both simulators on all four (``make sim``, 15 runs
-a revision at 850 MHz, 17 with A1's and E192's own).
+the repaired RTL in both simulators on all four. ``make sim`` on the RTL
+of ``d9e874b`` passed all 168 runs: 15 runs on A0, 16 on A1 and B0 and 17
+on E192 at 850 MHz in both simulators, and the ring and reset runs on all
+four at core periods of 5.0 and 1.0 ns in Verilator (40 runs).
 
 .. list-table::
    :header-rows: 1
