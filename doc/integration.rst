@@ -498,46 +498,15 @@ block-level timing. ``make check-handoff-sdc`` times each flat file against
 its source in flat timing and requires the slack of every port and
 endpoint to agree within 0.1 ps.
 
-``make handoff-a1`` collects the views of revision A1 (specification,
-section 14) in ``build/handoff/a1``, beside the others. Both levels of A1
-differ from A0 in wires and vias alone, so the block's abstract and pin
-order are those of A0. The files that differ from the base hand-off are
-listed below.
-
-===========================================  ========================================================================
-File                                         Content
-===========================================  ========================================================================
-``rob_top.gds``                              the A1 block, with the A1 slices merged in
-``rob_top.v``, ``rob_slice.v``               A1's netlists after the metal-only change
-``rob_top_*.lib``, ``rob_slice_*.lib``       timing models of A1, one corner a file (the slice's ``rel_addr[0]`` arcs differ)
-``rob_top.spef``, ``rob_slice.spef``         extracted parasitics of A1's levels
-``rob_top_a1_MODE_CORNER.sdc``               A0's constraints written from A1's layout, and the ``_flat_`` set from flat timing
-``rob_top_spares_used.txt``, ``rob_slice_``  the spares that A1 uses: spare, island, and the gate of the change it became
-``rob_top_change.rpt``, ``rob_slice_``       the change note of each level: cells rewired, spares by kind and island, nets
-                                             routed and branched, wires and vias changed per layer, timing before and after
-===========================================  ========================================================================
-
-``make handoff-eco-a1`` collects the ECO revision's A1 in
-``build/handoff/eco_a1`` and ``make GRADE=g1000 handoff-a1`` the grade's
-in ``build/handoff/g1000_a1`` (specification, section 15), with the same
-files. The ECO revision's A1 top holds the base's A1 slice, so its slice
-files are those of ``a1``, and its abstract and pin order are those of
-the ECO revision, with the translation pins on the east edge. Its
-constraints are the ECO revision's (``rob_top_eco_a1_MODE_CORNER.sdc``),
-and the grade's are the grade's (``rob_top_g1000_a1_MODE_CORNER.sdc``).
-Each hand-off's spare maps start the next change of its own variant.
-
-A1 changes the masks of the wiring and via layers below the top two
-routing layers of each level (M2 to M4 and V1 to V3 in the slice, M2 to
-M5 and V1 to V4 in the top). Every cell, the clock tree, the pins, the
-grid and the top two routing layers with their vias are those of A0. A
-part that uses A1 needs new masks for those layers only.
-
-A1 changes the capture of ``rel_addr[0]`` in every slice, of bit 28 of the
-top's eight error queue entries and of bits 0 and 1 of the ring node's
-reply register. The scan chains, their order and length are those of A0,
-but scan test patterns generated for A0 expect A0's captured values in
-those registers and must be generated again for A1.
+``make handoff-rev-a1`` collects the views of revision A1 (specification,
+section 14) in ``build/handoff/a1`` and those of its ECO revision in
+``build/handoff/eco_a1``, and ``make handoff-grade`` the grade's A1 in
+``build/handoff/g1000_a1``, with the same files as the base, the ECO
+revision and the grade. A1 is laid out from its own RTL, so every layer
+differs from A0's, and the block keeps A0's outline, pins, clocks, modes
+and port names. Its constraints are the base's, written from A1's layouts,
+and the ECO revision's are the ECO revision's. The chains are A1's own,
+so scan test patterns must be generated from A1's netlists.
 
 ``make handoff-b0`` collects the views of revision B0 (specification,
 section 16) in ``build/handoff/b0`` and those of its ECO revision in

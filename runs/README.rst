@@ -249,6 +249,11 @@ The records are:
   pictures
 - ``r37_release_1_7.rst``: release 1.7's release run of seventeen levels
   and ten hand-offs, and continuous integration
+- ``r38_repairs.rst``: repairs of five RTL defects, the layout
+  constraint on ``scan_en`` and the scan and four-state checks' netlists,
+  each defect's bench test before and after, and what the repairs found
+- ``r39_record.rst``: the record run of every level on the repaired RTL
+  from a clean clone, and continuous integration
 
 Releases
 ========
