@@ -551,11 +551,16 @@ counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).
 13. Known points
 ================
 
-Nothing is pending in sign-off at release 1.7. The points below are known
-and recorded, and each stands as stated.
+Three misses are pending in sign-off after run R39: the static drop of
+``rob_top_eco_a1``, the equivalence checker's undecided proofs of the ECO
+tops, and the register files' clock lead in A1's top (README, section 1).
+The points below are known and recorded, and each stands as stated.
 
 13.1 Revision B0
 ----------------
+
+The figures below are those of release 1.6's runs, and run record R39
+gives the current ones.
 
 * B0's power saving rests on the register files' typical-only view, which
   charges an idle clock edge like an access, and on a workload that fills
@@ -587,8 +592,10 @@ and recorded, and each stands as stated.
 --------------------
 
 E192 is part of release 1.7, recorded by run R36 after run R35 traced
-four findings on its first record (R34) and fixed each at its cause; its
-RTL is frozen at ``416de2b``.
+four findings on its first record (R34) and fixed each at its cause. Its
+RTL now carries the repairs of run R38, and run R39 laid it out again.
+The figures below are those of runs R34 to R36, and run record R39 gives
+the current ones.
 
 * E192's power (14.26 mW a slice, 71.10 mW the block) rests on the
   register files' typical-only view and on a workload that fills 24 of
