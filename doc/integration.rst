@@ -551,10 +551,11 @@ counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).
 13. Known points
 ================
 
-Three misses are pending in sign-off after run R39: the static drop of
-``rob_top_eco_a1``, the equivalence checker's undecided proofs of the ECO
-tops, and the register files' clock lead in A1's top (README, section 1).
-The points below are known and recorded, and each stands as stated.
+The misses pending in sign-off after run R39 stand in ``signoff/pending``
+and the README, section 1: E192's top timing and one slew, the static
+drop of ``rob_top_eco_a1``, the equivalence checker's undecided proofs of
+the ECO tops and the register files' clock lead in A1's top. The points
+below are known and recorded, and each stands as stated.
 
 13.1 Revision B0
 ----------------

@@ -176,6 +176,33 @@ R37    1cca680      rob_top    e192      +82.8      0           +7.7        --  
 R37    1cca680      rob_top    e192-eco  +37.6      0           +7.7        --        0      43,524
 R37    1cca680      flat       e192      +60.6      0           +7.9        --        --     --
 R37    1cca680      flat       e192-eco  +37.2      0           +7.9        --        --     --
+R39    0ff36d7      rob_slice  final     +118.6     0           +11.3       --        0      7,290
+R39    0ff36d7      rob_top    final     +21.2      0           +7.1        --        0      48,239
+R39    0ff36d7      rob_slice  eco       +118.6     0           +11.3       --        0      7,290
+R39    0ff36d7      rob_top    eco       +23.5      0           +7.0        --        0      48,239
+R39    0ff36d7      rob_slice  a1        +89.9      0           +8.9        --        0      7,290
+R39    0ff36d7      rob_top    a1        +53.4      0           +6.7        --        0      48,239
+R39    0ff36d7      rob_top    eco-a1    +36.5      0           +6.7        --        0      48,239
+R39    0ff36d7      rob_slice  g1000     +55.7      0           +12.0       --        0      7,290
+R39    0ff36d7      rob_top    g1000     +65.2      0           +13.1       --        0      48,239
+R39    0ff36d7      rob_slice  g1000-a1  +64.7      0           +12.1       --        0      7,290
+R39    0ff36d7      rob_top    g1000-a1  +62.7      0           +12.2       --        0      48,239
+R39    0ff36d7      rob_slice  b0        +60.8      0           +13.3       --        0      7,290
+R39    0ff36d7      rob_top    b0        +109.3     0           +7.6        --        0      48,239
+R39    0ff36d7      rob_top    b0-eco    +32.0      0           +7.8        --        0      48,239
+R39    0ff36d7      rob_slice  e192      +106.8     0           +7.5        --        0      6,414
+R39    0ff36d7      rob_top    e192      -1.3       -1.3        +6.9        --        0      43,524
+R39    0ff36d7      rob_top    e192-eco  +24.4      0           +6.9        --        0      43,524
+R39    0ff36d7      flat       final     +7.4       0           +8.8        --        --     --
+R39    0ff36d7      flat       eco       +33.5      0           +8.8        --        --     --
+R39    0ff36d7      flat       a1        +41.5      0           +5.4        --        --     --
+R39    0ff36d7      flat       eco-a1    +39.1      0           +5.3        --        --     --
+R39    0ff36d7      flat       g1000     +43.8      0           +12.5       --        --     --
+R39    0ff36d7      flat       g1000-a1  +48.6      0           +12.3       --        --     --
+R39    0ff36d7      flat       b0        +38.3      0           +7.7        --        --     --
+R39    0ff36d7      flat       b0-eco    +38.3      0           +7.8        --        --     --
+R39    0ff36d7      flat       e192      -11.7      -15.4       --          --        --     --
+R39    0ff36d7      flat       e192-eco  +28.9      0           +8.0        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

@@ -6,18 +6,18 @@ rob_slice,bench_head_latency_cycles,8
 rob_slice,bench_one_slice_accept_per_cycle,1
 rob_slice,bench_one_slice_release_per_cycle,0.9998
 rob_slice,bench_release_per_cycle,1
-rob_slice,cell_area_um2,2402.2
+rob_slice,cell_area_um2,2469.47
 rob_slice,core_area_um2,7173.36
 rob_slice,die_area_um2,7290
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,1
-rob_slice,hold_slack_ns,0.011708
+rob_slice,hold_slack_ns,0.011315
 rob_slice,period_ns,1.176
-rob_slice,power_mw,46.7601
-rob_slice,setup_slack_ns,0.099763
-rob_slice,synth_cells,15144
-rob_slice,timed_endpoints,12778
-rob_slice,wire_length_um,186780
+rob_slice,power_mw,46.8064
+rob_slice,setup_slack_ns,0.118637
+rob_slice,synth_cells,15763
+rob_slice,timed_endpoints,12870
+rob_slice,wire_length_um,187692
 rob_slice_a1,bench_accept_per_cycle,1
 rob_slice_a1,bench_chain_gap_cycles,2
 rob_slice_a1,bench_cycles,7417
@@ -25,18 +25,18 @@ rob_slice_a1,bench_head_latency_cycles,8
 rob_slice_a1,bench_one_slice_accept_per_cycle,1
 rob_slice_a1,bench_one_slice_release_per_cycle,0.9998
 rob_slice_a1,bench_release_per_cycle,1
-rob_slice_a1,cell_area_um2,2402.2
+rob_slice_a1,cell_area_um2,2459.85
 rob_slice_a1,core_area_um2,7173.36
 rob_slice_a1,die_area_um2,7290
 rob_slice_a1,excepted_endpoints,0
 rob_slice_a1,exceptions,1
-rob_slice_a1,hold_slack_ns,0.011708
+rob_slice_a1,hold_slack_ns,0.0089
 rob_slice_a1,period_ns,1.176
-rob_slice_a1,power_mw,46.7622
-rob_slice_a1,setup_slack_ns,0.099659
-rob_slice_a1,synth_cells,14835
-rob_slice_a1,timed_endpoints,12778
-rob_slice_a1,wire_length_um,187005
+rob_slice_a1,power_mw,46.8412
+rob_slice_a1,setup_slack_ns,0.089855
+rob_slice_a1,synth_cells,15650
+rob_slice_a1,timed_endpoints,12870
+rob_slice_a1,wire_length_um,196304
 rob_slice_b0,bench_accept_per_cycle,1
 rob_slice_b0,bench_chain_gap_cycles,2
 rob_slice_b0,bench_cycles,7417
@@ -44,18 +44,18 @@ rob_slice_b0,bench_head_latency_cycles,8
 rob_slice_b0,bench_one_slice_accept_per_cycle,1
 rob_slice_b0,bench_one_slice_release_per_cycle,0.9998
 rob_slice_b0,bench_release_per_cycle,1
-rob_slice_b0,cell_area_um2,2473.54
+rob_slice_b0,cell_area_um2,2555.83
 rob_slice_b0,core_area_um2,7173.36
 rob_slice_b0,die_area_um2,7290
 rob_slice_b0,excepted_endpoints,0
 rob_slice_b0,exceptions,1
-rob_slice_b0,hold_slack_ns,0.012263
+rob_slice_b0,hold_slack_ns,0.013312
 rob_slice_b0,period_ns,1.176
-rob_slice_b0,power_mw,16.308
-rob_slice_b0,setup_slack_ns,0.107094
-rob_slice_b0,synth_cells,15246
-rob_slice_b0,timed_endpoints,12934
-rob_slice_b0,wire_length_um,192527
+rob_slice_b0,power_mw,16.404
+rob_slice_b0,setup_slack_ns,0.060844
+rob_slice_b0,synth_cells,15747
+rob_slice_b0,timed_endpoints,13028
+rob_slice_b0,wire_length_um,200420
 rob_slice_e192,bench_accept_per_cycle,1
 rob_slice_e192,bench_chain_gap_cycles,2
 rob_slice_e192,bench_cycles,7417
@@ -63,18 +63,18 @@ rob_slice_e192,bench_head_latency_cycles,8
 rob_slice_e192,bench_one_slice_accept_per_cycle,1
 rob_slice_e192,bench_one_slice_release_per_cycle,0.9998
 rob_slice_e192,bench_release_per_cycle,1
-rob_slice_e192,cell_area_um2,2091.03
+rob_slice_e192,cell_area_um2,2140.71
 rob_slice_e192,core_area_um2,6304.39
 rob_slice_e192,die_area_um2,6414.03
 rob_slice_e192,excepted_endpoints,0
 rob_slice_e192,exceptions,1
-rob_slice_e192,hold_slack_ns,0.011791
+rob_slice_e192,hold_slack_ns,0.007455
 rob_slice_e192,period_ns,1.176
-rob_slice_e192,power_mw,14.2558
-rob_slice_e192,setup_slack_ns,0.115531
-rob_slice_e192,synth_cells,12683
-rob_slice_e192,timed_endpoints,11114
-rob_slice_e192,wire_length_um,149227
+rob_slice_e192,power_mw,14.3741
+rob_slice_e192,setup_slack_ns,0.10685
+rob_slice_e192,synth_cells,13221
+rob_slice_e192,timed_endpoints,11192
+rob_slice_e192,wire_length_um,162670
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
@@ -82,19 +82,19 @@ rob_slice_eco,bench_head_latency_cycles,8
 rob_slice_eco,bench_one_slice_accept_per_cycle,1
 rob_slice_eco,bench_one_slice_release_per_cycle,0.9998
 rob_slice_eco,bench_release_per_cycle,1
-rob_slice_eco,cell_area_um2,2402.2
+rob_slice_eco,cell_area_um2,2469.47
 rob_slice_eco,core_area_um2,7173.36
 rob_slice_eco,die_area_um2,7290
 rob_slice_eco,eco_changed_share,0
 rob_slice_eco,excepted_endpoints,0
 rob_slice_eco,exceptions,1
-rob_slice_eco,hold_slack_ns,0.011708
+rob_slice_eco,hold_slack_ns,0.011315
 rob_slice_eco,period_ns,1.176
-rob_slice_eco,power_mw,46.7601
-rob_slice_eco,setup_slack_ns,0.099763
-rob_slice_eco,synth_cells,15144
-rob_slice_eco,timed_endpoints,12778
-rob_slice_eco,wire_length_um,186780
+rob_slice_eco,power_mw,46.8064
+rob_slice_eco,setup_slack_ns,0.118637
+rob_slice_eco,synth_cells,15763
+rob_slice_eco,timed_endpoints,12870
+rob_slice_eco,wire_length_um,187692
 rob_slice_g1000,bench_accept_per_cycle,1
 rob_slice_g1000,bench_chain_gap_cycles,2
 rob_slice_g1000,bench_cycles,7424
@@ -102,18 +102,18 @@ rob_slice_g1000,bench_head_latency_cycles,8
 rob_slice_g1000,bench_one_slice_accept_per_cycle,1
 rob_slice_g1000,bench_one_slice_release_per_cycle,0.9998
 rob_slice_g1000,bench_release_per_cycle,1
-rob_slice_g1000,cell_area_um2,2429.26
+rob_slice_g1000,cell_area_um2,2501.93
 rob_slice_g1000,core_area_um2,7173.36
 rob_slice_g1000,die_area_um2,7290
 rob_slice_g1000,excepted_endpoints,0
 rob_slice_g1000,exceptions,1
-rob_slice_g1000,hold_slack_ns,0.011958
+rob_slice_g1000,hold_slack_ns,0.012017
 rob_slice_g1000,period_ns,1
-rob_slice_g1000,power_mw,54.8953
-rob_slice_g1000,setup_slack_ns,0.041556
-rob_slice_g1000,synth_cells,15023
-rob_slice_g1000,timed_endpoints,12778
-rob_slice_g1000,wire_length_um,184319
+rob_slice_g1000,power_mw,54.9581
+rob_slice_g1000,setup_slack_ns,0.055716
+rob_slice_g1000,synth_cells,15929
+rob_slice_g1000,timed_endpoints,12870
+rob_slice_g1000,wire_length_um,189145
 rob_slice_g1000_a1,bench_accept_per_cycle,1
 rob_slice_g1000_a1,bench_chain_gap_cycles,2
 rob_slice_g1000_a1,bench_cycles,7424
@@ -121,18 +121,18 @@ rob_slice_g1000_a1,bench_head_latency_cycles,8
 rob_slice_g1000_a1,bench_one_slice_accept_per_cycle,1
 rob_slice_g1000_a1,bench_one_slice_release_per_cycle,0.9998
 rob_slice_g1000_a1,bench_release_per_cycle,1
-rob_slice_g1000_a1,cell_area_um2,2429.26
+rob_slice_g1000_a1,cell_area_um2,2478.7
 rob_slice_g1000_a1,core_area_um2,7173.36
 rob_slice_g1000_a1,die_area_um2,7290
 rob_slice_g1000_a1,excepted_endpoints,0
 rob_slice_g1000_a1,exceptions,1
-rob_slice_g1000_a1,hold_slack_ns,0.012109
+rob_slice_g1000_a1,hold_slack_ns,0.012127
 rob_slice_g1000_a1,period_ns,1
-rob_slice_g1000_a1,power_mw,54.8982
-rob_slice_g1000_a1,setup_slack_ns,0.041435
-rob_slice_g1000_a1,synth_cells,14950
-rob_slice_g1000_a1,timed_endpoints,12778
-rob_slice_g1000_a1,wire_length_um,184585
+rob_slice_g1000_a1,power_mw,54.9418
+rob_slice_g1000_a1,setup_slack_ns,0.064664
+rob_slice_g1000_a1,synth_cells,15832
+rob_slice_g1000_a1,timed_endpoints,12870
+rob_slice_g1000_a1,wire_length_um,193831
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -140,19 +140,19 @@ rob_top,bench_head_latency_cycles,8
 rob_top,bench_one_slice_accept_per_cycle,1
 rob_top,bench_one_slice_release_per_cycle,0.9998
 rob_top,bench_release_per_cycle,1
-rob_top,cell_area_um2,4733.31
+rob_top,cell_area_um2,5626.44
 rob_top,core_area_um2,48238.6
 rob_top,die_area_um2,48238.6
 rob_top,excepted_endpoints,452
 rob_top,exceptions,7
-rob_top,hold_slack_ns,0.009026
+rob_top,hold_slack_ns,0.007128
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,207.139
-rob_top,setup_slack_ns,0.139268
-rob_top,synth_cells,16702
-rob_top,timed_endpoints,34026
-rob_top,wire_length_um,395143
+rob_top,power_mw,208.087
+rob_top,setup_slack_ns,0.021219
+rob_top,synth_cells,20808
+rob_top,timed_endpoints,37634
+rob_top,wire_length_um,434361
 rob_top_a1,bench_accept_per_cycle,1
 rob_top_a1,bench_chain_gap_cycles,2
 rob_top_a1,bench_cycles,7417
@@ -160,19 +160,19 @@ rob_top_a1,bench_head_latency_cycles,8
 rob_top_a1,bench_one_slice_accept_per_cycle,1
 rob_top_a1,bench_one_slice_release_per_cycle,0.9998
 rob_top_a1,bench_release_per_cycle,1
-rob_top_a1,cell_area_um2,4733.31
+rob_top_a1,cell_area_um2,5891.46
 rob_top_a1,core_area_um2,48238.6
 rob_top_a1,die_area_um2,48238.6
 rob_top_a1,excepted_endpoints,452
 rob_top_a1,exceptions,7
-rob_top_a1,hold_slack_ns,0.009026
+rob_top_a1,hold_slack_ns,0.006659
 rob_top_a1,max_delays_ns,1.176
 rob_top_a1,period_ns,1.176
-rob_top_a1,power_mw,207.158
-rob_top_a1,setup_slack_ns,0.134999
-rob_top_a1,synth_cells,16435
-rob_top_a1,timed_endpoints,34042
-rob_top_a1,wire_length_um,397906
+rob_top_a1,power_mw,208.609
+rob_top_a1,setup_slack_ns,0.053434
+rob_top_a1,synth_cells,20741
+rob_top_a1,timed_endpoints,37682
+rob_top_a1,wire_length_um,456089
 rob_top_b0,bench_accept_per_cycle,1
 rob_top_b0,bench_chain_gap_cycles,2
 rob_top_b0,bench_cycles,7417
@@ -180,19 +180,19 @@ rob_top_b0,bench_head_latency_cycles,8
 rob_top_b0,bench_one_slice_accept_per_cycle,1
 rob_top_b0,bench_one_slice_release_per_cycle,0.9998
 rob_top_b0,bench_release_per_cycle,1
-rob_top_b0,cell_area_um2,4959.37
+rob_top_b0,cell_area_um2,5564.94
 rob_top_b0,core_area_um2,48238.6
 rob_top_b0,die_area_um2,48238.6
 rob_top_b0,excepted_endpoints,452
 rob_top_b0,exceptions,7
-rob_top_b0,hold_slack_ns,0.007371
+rob_top_b0,hold_slack_ns,0.007634
 rob_top_b0,max_delays_ns,1.176
 rob_top_b0,period_ns,1.176
-rob_top_b0,power_mw,79.6426
-rob_top_b0,setup_slack_ns,0.129479
-rob_top_b0,synth_cells,16302
-rob_top_b0,timed_endpoints,34094
-rob_top_b0,wire_length_um,397479
+rob_top_b0,power_mw,80.4592
+rob_top_b0,setup_slack_ns,0.109335
+rob_top_b0,synth_cells,20525
+rob_top_b0,timed_endpoints,37734
+rob_top_b0,wire_length_um,438567
 rob_top_b0_eco,bench_accept_per_cycle,1
 rob_top_b0_eco,bench_chain_gap_cycles,2
 rob_top_b0_eco,bench_cycles,7417
@@ -200,20 +200,20 @@ rob_top_b0_eco,bench_head_latency_cycles,8
 rob_top_b0_eco,bench_one_slice_accept_per_cycle,1
 rob_top_b0_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_b0_eco,bench_release_per_cycle,1
-rob_top_b0_eco,cell_area_um2,4965.98
+rob_top_b0_eco,cell_area_um2,5571.09
 rob_top_b0_eco,core_area_um2,48238.6
 rob_top_b0_eco,die_area_um2,48238.6
-rob_top_b0_eco,eco_changed_share,0.00452013
+rob_top_b0_eco,eco_changed_share,0.0038431
 rob_top_b0_eco,excepted_endpoints,678
 rob_top_b0_eco,exceptions,7
-rob_top_b0_eco,hold_slack_ns,0.007414
+rob_top_b0_eco,hold_slack_ns,0.007755
 rob_top_b0_eco,max_delays_ns,1.176
 rob_top_b0_eco,period_ns,1.176
-rob_top_b0_eco,power_mw,79.7609
-rob_top_b0_eco,setup_slack_ns,0.033224
-rob_top_b0_eco,synth_cells,16302
-rob_top_b0_eco,timed_endpoints,51141
-rob_top_b0_eco,wire_length_um,408679
+rob_top_b0_eco,power_mw,80.5663
+rob_top_b0_eco,setup_slack_ns,0.031982
+rob_top_b0_eco,synth_cells,20525
+rob_top_b0_eco,timed_endpoints,56601
+rob_top_b0_eco,wire_length_um,449560
 rob_top_e192,bench_accept_per_cycle,1
 rob_top_e192,bench_chain_gap_cycles,2
 rob_top_e192,bench_cycles,7417
@@ -221,19 +221,19 @@ rob_top_e192,bench_head_latency_cycles,8
 rob_top_e192,bench_one_slice_accept_per_cycle,1
 rob_top_e192,bench_one_slice_release_per_cycle,0.9998
 rob_top_e192,bench_release_per_cycle,1
-rob_top_e192,cell_area_um2,4893.22
+rob_top_e192,cell_area_um2,5837.57
 rob_top_e192,core_area_um2,43524.4
 rob_top_e192,die_area_um2,43524.4
 rob_top_e192,excepted_endpoints,452
 rob_top_e192,exceptions,7
-rob_top_e192,hold_slack_ns,0.00766
+rob_top_e192,hold_slack_ns,0.00695
 rob_top_e192,max_delays_ns,1.176
 rob_top_e192,period_ns,1.176
-rob_top_e192,power_mw,71.0961
-rob_top_e192,setup_slack_ns,0.082774
-rob_top_e192,synth_cells,16193
-rob_top_e192,timed_endpoints,34078
-rob_top_e192,wire_length_um,388746
+rob_top_e192,power_mw,72.4014
+rob_top_e192,setup_slack_ns,-0.001296
+rob_top_e192,synth_cells,20554
+rob_top_e192,timed_endpoints,37718
+rob_top_e192,wire_length_um,425945
 rob_top_e192_eco,bench_accept_per_cycle,1
 rob_top_e192_eco,bench_chain_gap_cycles,2
 rob_top_e192_eco,bench_cycles,7417
@@ -241,20 +241,20 @@ rob_top_e192_eco,bench_head_latency_cycles,8
 rob_top_e192_eco,bench_one_slice_accept_per_cycle,1
 rob_top_e192_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_e192_eco,bench_release_per_cycle,1
-rob_top_e192_eco,cell_area_um2,4900.56
+rob_top_e192_eco,cell_area_um2,5845.24
 rob_top_e192_eco,core_area_um2,43524.4
 rob_top_e192_eco,die_area_um2,43524.4
-rob_top_e192_eco,eco_changed_share,0.00502495
+rob_top_e192_eco,eco_changed_share,0.00492008
 rob_top_e192_eco,excepted_endpoints,678
 rob_top_e192_eco,exceptions,7
-rob_top_e192_eco,hold_slack_ns,0.00766
+rob_top_e192_eco,hold_slack_ns,0.00695
 rob_top_e192_eco,max_delays_ns,1.176
 rob_top_e192_eco,period_ns,1.176
-rob_top_e192_eco,power_mw,71.2099
-rob_top_e192_eco,setup_slack_ns,0.037626
-rob_top_e192_eco,synth_cells,16193
-rob_top_e192_eco,timed_endpoints,51117
-rob_top_e192_eco,wire_length_um,399907
+rob_top_e192_eco,power_mw,72.5218
+rob_top_e192_eco,setup_slack_ns,0.024375
+rob_top_e192_eco,synth_cells,20554
+rob_top_e192_eco,timed_endpoints,56577
+rob_top_e192_eco,wire_length_um,437098
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
@@ -262,20 +262,20 @@ rob_top_eco,bench_head_latency_cycles,8
 rob_top_eco,bench_one_slice_accept_per_cycle,1
 rob_top_eco,bench_one_slice_release_per_cycle,0.9998
 rob_top_eco,bench_release_per_cycle,1
-rob_top_eco,cell_area_um2,4740.41
+rob_top_eco,cell_area_um2,5633.54
 rob_top_eco,core_area_um2,48238.6
 rob_top_eco,die_area_um2,48238.6
-rob_top_eco,eco_changed_share,0.00439536
+rob_top_eco,eco_changed_share,0.00392342
 rob_top_eco,excepted_endpoints,678
 rob_top_eco,exceptions,7
-rob_top_eco,hold_slack_ns,0.009026
+rob_top_eco,hold_slack_ns,0.007045
 rob_top_eco,max_delays_ns,1.176
 rob_top_eco,period_ns,1.176
-rob_top_eco,power_mw,207.263
-rob_top_eco,setup_slack_ns,0.030211
-rob_top_eco,synth_cells,16702
-rob_top_eco,timed_endpoints,51039
-rob_top_eco,wire_length_um,406335
+rob_top_eco,power_mw,208.2
+rob_top_eco,setup_slack_ns,0.023516
+rob_top_eco,synth_cells,20808
+rob_top_eco,timed_endpoints,56451
+rob_top_eco,wire_length_um,445468
 rob_top_eco_a1,bench_accept_per_cycle,1
 rob_top_eco_a1,bench_chain_gap_cycles,2
 rob_top_eco_a1,bench_cycles,7417
@@ -283,19 +283,20 @@ rob_top_eco_a1,bench_head_latency_cycles,8
 rob_top_eco_a1,bench_one_slice_accept_per_cycle,1
 rob_top_eco_a1,bench_one_slice_release_per_cycle,0.9998
 rob_top_eco_a1,bench_release_per_cycle,1
-rob_top_eco_a1,cell_area_um2,4740.41
+rob_top_eco_a1,cell_area_um2,5899.29
 rob_top_eco_a1,core_area_um2,48238.6
 rob_top_eco_a1,die_area_um2,48238.6
+rob_top_eco_a1,eco_changed_share,0.00445294
 rob_top_eco_a1,excepted_endpoints,678
 rob_top_eco_a1,exceptions,7
-rob_top_eco_a1,hold_slack_ns,0.009026
+rob_top_eco_a1,hold_slack_ns,0.006683
 rob_top_eco_a1,max_delays_ns,1.176
 rob_top_eco_a1,period_ns,1.176
-rob_top_eco_a1,power_mw,207.281
-rob_top_eco_a1,setup_slack_ns,0.029979
-rob_top_eco_a1,synth_cells,16435
-rob_top_eco_a1,timed_endpoints,51063
-rob_top_eco_a1,wire_length_um,409098
+rob_top_eco_a1,power_mw,208.73
+rob_top_eco_a1,setup_slack_ns,0.036517
+rob_top_eco_a1,synth_cells,20741
+rob_top_eco_a1,timed_endpoints,56523
+rob_top_eco_a1,wire_length_um,466894
 rob_top_g1000,bench_accept_per_cycle,1
 rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
@@ -303,19 +304,19 @@ rob_top_g1000,bench_head_latency_cycles,8
 rob_top_g1000,bench_one_slice_accept_per_cycle,1
 rob_top_g1000,bench_one_slice_release_per_cycle,0.9998
 rob_top_g1000,bench_release_per_cycle,1
-rob_top_g1000,cell_area_um2,4813.02
+rob_top_g1000,cell_area_um2,5586.37
 rob_top_g1000,core_area_um2,48238.6
 rob_top_g1000,die_area_um2,48238.6
 rob_top_g1000,excepted_endpoints,452
 rob_top_g1000,exceptions,7
-rob_top_g1000,hold_slack_ns,0.013509
+rob_top_g1000,hold_slack_ns,0.013063
 rob_top_g1000,max_delays_ns,1
 rob_top_g1000,period_ns,1
-rob_top_g1000,power_mw,243.319
-rob_top_g1000,setup_slack_ns,0.075532
-rob_top_g1000,synth_cells,16614
-rob_top_g1000,timed_endpoints,34026
-rob_top_g1000,wire_length_um,401979
+rob_top_g1000,power_mw,244.179
+rob_top_g1000,setup_slack_ns,0.065201
+rob_top_g1000,synth_cells,21327
+rob_top_g1000,timed_endpoints,37634
+rob_top_g1000,wire_length_um,438735
 rob_top_g1000_a1,bench_accept_per_cycle,1
 rob_top_g1000_a1,bench_chain_gap_cycles,2
 rob_top_g1000_a1,bench_cycles,7424
@@ -323,16 +324,16 @@ rob_top_g1000_a1,bench_head_latency_cycles,8
 rob_top_g1000_a1,bench_one_slice_accept_per_cycle,1
 rob_top_g1000_a1,bench_one_slice_release_per_cycle,0.9998
 rob_top_g1000_a1,bench_release_per_cycle,1
-rob_top_g1000_a1,cell_area_um2,4813.02
+rob_top_g1000_a1,cell_area_um2,5547.06
 rob_top_g1000_a1,core_area_um2,48238.6
 rob_top_g1000_a1,die_area_um2,48238.6
 rob_top_g1000_a1,excepted_endpoints,452
 rob_top_g1000_a1,exceptions,7
-rob_top_g1000_a1,hold_slack_ns,0.01351
+rob_top_g1000_a1,hold_slack_ns,0.012212
 rob_top_g1000_a1,max_delays_ns,1
 rob_top_g1000_a1,period_ns,1
-rob_top_g1000_a1,power_mw,243.342
-rob_top_g1000_a1,setup_slack_ns,0.075426
-rob_top_g1000_a1,synth_cells,16579
-rob_top_g1000_a1,timed_endpoints,34042
-rob_top_g1000_a1,wire_length_um,405040
+rob_top_g1000_a1,power_mw,243.964
+rob_top_g1000_a1,setup_slack_ns,0.062711
+rob_top_g1000_a1,synth_cells,21031
+rob_top_g1000_a1,timed_endpoints,37682
+rob_top_g1000_a1,wire_length_um,439651
