@@ -117,7 +117,7 @@ targets                     39 of 39 at the base, the grade, grade A1, B0
 floorplan and scan          41 of 41 at each of six builds; slices 56.6% to
                             57.0% after scan on their fixed outlines
 ECO checks                  13 of 13 at each of the four ECO revisions
-ECO equivalence proof       undecided at A0's, A1's and E192's ECO tops
+ECO equivalence proof       undecided at each of the four ECO tops
                             (section 4)
 spare report                every level; 280 spares a slice and 420 a top
                             (E192 300 and 450), farthest cell 14.8 and
@@ -125,8 +125,10 @@ spare report                every level; 280 spares a slice and 420 a top
 hand-off constraints        every comparison with its source, at every
                             build
 next table's mutant proof   passed
-unit proofs                 B0's against A1's (``prove-b0``) and E192's
-                            against B0's (5 of 5)
+unit proofs                 B0's against A1's (``prove-b0``: six units
+                            equivalent, four slice units and ten top
+                            proofs passed) and E192's against B0's (5 of
+                            5)
 ==========================  ================================================
 
 4. Misses
@@ -152,7 +154,7 @@ Each miss below stands in ``signoff/pending`` with its figure.
   E192's top keeps cells out of those rows (``TOP_PIN_ROWS``); the other
   tops keep them as released.
 * The project's equivalence proofs of the ECO tops (``make equiv-eco``)
-  end undecided at A0's, A1's and E192's ECO tops (exit 2, no relation
+  end undecided at all four ECO tops (exit 2, no relation
   between the registers found); the base top's synthesized netlist ends
   the same, with and without the resets named (trials with
   ``mode: replace`` and ``mode: reset``). The sign-off command's
