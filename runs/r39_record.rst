@@ -144,7 +144,10 @@ Each miss below stands in ``signoff/pending`` with its figure.
   the ECO's repair). E192's flat timing misses setup by 11.7 ps (TNS
   -15.4 ps), as the flow's own final report of the top did (two
   endpoints), so the route stage's repair left them and no later stage
-  repaired them. A trial build of E192 on the RTL before the epoch's last
+  repaired them. E192's flat timing stopped its line of checks, so its
+  scan shift simulation (83 of 83), four-state run (6 of 6), targets (39
+  of 39) and spare report ran on their own afterwards and passed. A trial
+  build of E192 on the RTL before the epoch's last
   change had met +131.8 ps in that report; the layouts differ, and the
   failing paths were not read further.
 * ``rob_top_eco_a1``: VDD drop 2.47% against 2% (17.3 mV at a buffer at
