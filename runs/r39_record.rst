@@ -180,6 +180,6 @@ documents only.
 
 * No release run: the record run is not uninterrupted, and three
   checks miss (section 4).
-* The power runs on the bench's ``fill`` and ``faults`` runs, the probes
-  of the metal-only stage and ``make model`` (which fails on review row
-  R13-1, run record R38) were not run with the record run.
+* ``make handoff``, the power runs on the bench's ``fill`` and ``faults``
+  runs, the probes of the metal-only stage and ``make model`` (which fails
+  on review row R13-1, run record R38) were not run with the record run.
