@@ -146,11 +146,12 @@ The grade g1000 of the block (``rob_top_g1000``) runs ``clk`` at 1.0 ns
 and keeps every other clock figure and rule of this section. A blank cell
 in the grade's columns of this section equals release 1.1's figure.
 
-The two clocks need no phase relation. ``clk`` must run at one to five
-times the frequency of ``ring_clk``, as every pair of clocks above does.
-Across that range the register ring's figures of the Rodingite-ROB
-interface datasheet, section 5.2, hold, and the ring side of the crossing
-is known when the resets end at power-up. Every path between the clocks ends in a
+The two clocks need no phase relation. ``clk`` must run at least as fast
+as ``ring_clk``. Every interval of the register ring crossing counts
+``ring_clk`` cycles plus ``clk`` cycles (specification, section 6.5), so a
+faster ``clk`` only shortens it, and the register ring's figures of the
+Rodingite-ROB interface datasheet, section 5.2, hold at any such ratio.
+The ring side of the crossing is known when the resets end at power-up. Every path between the clocks ends in a
 synchronizer or in a register that a synchronized signal enables. Setup
 uncertainty is 35 ps and hold uncertainty 8 ps on both.
 
@@ -689,9 +690,10 @@ the current ones.
   arrived, against section 10, lets the QP's next DMA read request wait
   for that completion and hold back the DMA read requests behind it while
   ``err_ready`` is low (review row R13-2).
-* ``clk`` must run at one to five times ``ring_clk`` (section 3).
-  ``make sim`` runs the ring and reset runs at both ends of that range;
-  the sign-off bench runs at the functional period only.
+* ``clk`` must run at least as fast as ``ring_clk`` (section 3).
+  ``make sim`` runs the ring and reset runs with ``clk`` at one and at
+  five times ``ring_clk``, and the sign-off bench at the functional
+  periods only.
 * The age order holds for waits in a slice of fewer than 2^24 - 2^16
   acceptances, at least 19.7 ms at 850 MHz, and 2^20 - 2^16 in E192, at
   least 1.15 ms (interface datasheet, section 4.2). The epoch's width is
