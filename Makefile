@@ -31,9 +31,13 @@ BUILD_DIR       ?= build$(if $(GRADE),/$(GRADE))$(if $(REV),/$(REV))
 # base, the grade and revision B0, and E192's own below
 export SLICE_OUTLINE := 108.000 67.500
 
-# Revision A1's ECO hand-off keeps its name from the metal-only builds
+# Revision A1's ECO hand-off keeps its name from the metal-only builds.
+# Its ECO resizes translation drivers in the top's two rows under the north
+# pins, whose rails the straps do not reach, so A1 keeps cells out of them
+# as E192 does.
 ifeq ($(REV),a1)
 ECO_HANDOFF     := build/handoff/eco_a1
+export TOP_PIN_ROWS        := 0.54
 endif
 
 # Revision B0's spare islands: two AOI21 and two OAI21 in each, and none

@@ -47,7 +47,7 @@ estimate_parasitics -placement
 # nearest inner net of the ungated tree, through a chain of buffers beside
 # them, whose delay follows the corner as the tree's does. The chain is
 # cut where its arrival suits, and each register file gets one buffer at
-# its clock pins, whose size brings the pins' mean arrival at the slow
+# its clock pins, whose size brings the pins' mean arrival at the fast
 # corner nearest to the lead below the flip-flops' mean, within the clock
 # slew limit.
 set register_file_lead 50.0
@@ -57,7 +57,6 @@ set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_A
 set branch_slew_limit 60.0
 set chain_cell   BUFx4_ASAP7_75t_R
 set chain_length 20
-set pin_buffer_guess 55.0
 
 # Clock buffers and inverters between the clk port and any clock gate
 # that drive other buffers or inverters only
@@ -160,21 +159,28 @@ estimate_parasitics -placement
 set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
                               ICGx8DC_ASAP7_75t_R}
 # The chain is cut, and the pin buffers sized, for the lead at the fast
-# corner, where the register files' hold needs it: a gate's delay scales
-# with the corner unlike the chain's buffers, and a branch cut at the slow
-# corner kept only 34 ps of lead at the fast one.
-set cut_corner ss
+# corner, where the register files' hold needs it and where the lead is
+# held to its target: a gate's delay scales with the corner unlike the
+# chain's buffers, and a branch cut at the slow corner kept only 34 ps of
+# lead at the fast one with the gates (revision B0) and 37.8 ps without
+# them (revision A1, run R39). The guess for the pin buffer becomes the
+# measured delay from the chain's last net to the pins that the branch
+# drives.
+set cut_corner ff
 if {[dict size $::register_file_gate_macro] > 0} {
   size_register_file_gates $register_file_gate_cells $branch_slew_limit
   detailed_placement
   estimate_parasitics -placement
-  set cut_corner ff
-  set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] $cut_corner] 3]
-  set gated_pins [get_pins [dict values $::register_file_gate_pin]]
-  set chain_end [clock_arrival "regfile_clkdelay_[expr {$chain_length - 1}]/Y" $cut_corner]
-  set pin_buffer_guess [expr {[lindex [arrival_summary $gated_pins $cut_corner] 3] - $chain_end}]
-  puts [format "cts: pin buffer and gate take %.1f ps at %s" $pin_buffer_guess $cut_corner]
+  set branch_pins [get_pins [dict values $::register_file_gate_pin]]
+} else {
+  set branch_pins [get_pins [lmap term $register_file_pins {
+    format "%s/%s" [[$term getInst] getName] [[$term getMTerm] getName]
+  }]]
 }
+set flop_mean [lindex [arrival_summary [lindex [clock_sinks] 0] $cut_corner] 3]
+set chain_end [clock_arrival "regfile_clkdelay_[expr {$chain_length - 1}]/Y" $cut_corner]
+set pin_buffer_guess [expr {[lindex [arrival_summary $branch_pins $cut_corner] 3] - $chain_end}]
+puts [format "cts: pin buffer to the branch's pins takes %.1f ps at %s" $pin_buffer_guess $cut_corner]
 
 # Cut the chain at the stage whose arrival and a pin buffer come nearest
 # to the lead

@@ -43,7 +43,7 @@ pdngen
 # Rows under the north pins
 # The M5 straps end short of the north pins, so along the pin row the two
 # rails at the edge get no via and are fed only from the straps beside it.
-# Derivative E192 keeps cells out of those rows (TOP_PIN_ROWS, the height
+# Derivative E192 and revision A1 keep cells out of those rows (TOP_PIN_ROWS, the height
 # in um below the north edge), as the slice's core does under its pins.
 if {[info exists ::env(TOP_PIN_ROWS)] && $::env(TOP_PIN_ROWS) ne ""} {
   set block [ord::get_db_block]

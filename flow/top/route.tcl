@@ -67,30 +67,24 @@ global_route -start_incremental
 # stage, where the flip-flops' clock came out 45 ps later than extracted.
 # Whole stages are taken off or added to bring the pins' mean within half
 # a stage of the lead, and the pin buffers are sized again. The lead is
-# the mean of the slow and the fast corner's, since the chain shrinks less
-# than the tree at the fast corner (a lead of 39.5 ps at the slow corner
-# left 31.3 ps at the fast one). The fast corner's lead comes out about
-# 12 ps below the slow one's, and a whole stage moves it by about 35 ps,
-# so the band that the final sizes aim at is centred 5 ps above the plan's
-# 50 ps, which keeps the fast corner above 40 ps.
-set register_file_lead 55.0
-set lead_tolerance     10.0
+# held at the fast corner, where the register files' hold needs it and
+# where its target is checked. The slow corner's lead comes out about
+# 12 ps above it and is only reported: a lead aimed at the mean of both
+# corners left 37.8 ps at the fast one in revision A1 (run R39).
+set register_file_lead 50.0
+set lead_corner        ff
 set stage_delay        35.0
 set branch_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                   BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
                   BUFx24_ASAP7_75t_R}
 
-proc corner_lead {flops pins} {
-  set sum 0.0
-  foreach corner {ss ff} {
-    set sum [expr {$sum + [lindex [arrival_summary $flops $corner] 3] - [lindex [arrival_summary $pins $corner] 3]}]
-  }
-  return [expr {$sum / 2.0}]
+proc corner_lead {flops pins corner} {
+  return [expr {[lindex [arrival_summary $flops $corner] 3] - [lindex [arrival_summary $pins $corner] 3]}]
 }
 
-proc measured_lead {} {
+proc measured_lead {corner} {
   lassign [clock_sinks] flops macros
-  return [corner_lead $flops $macros]
+  return [corner_lead $flops $macros $corner]
 }
 
 # The register files' clock pins behind a pin buffer: its loads, or where
@@ -126,7 +120,7 @@ foreach inst [$block getInsts] {
 }
 set delay_chain [lsort -command {apply {{a b} {expr {[scan [$a getName] regfile_clkdelay_%d] - [scan [$b getName] regfile_clkdelay_%d]}}}} $delay_chain]
 set_branch_dont_touch [concat $delay_chain $pin_buffers] 0
-set lead_before [measured_lead]
+set lead_before [measured_lead $lead_corner]
 set stages [expr {round(($register_file_lead - $lead_before) / $stage_delay)}]
 for {set stage 0} {$stage < $stages && [llength $delay_chain] > 1} {incr stage} {
   set last [lindex $delay_chain end]
@@ -155,10 +149,10 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 read_sdc $::env(SDC)
 
 # The chain's last two stages and the pin buffers are sized together, for
-# the least miss of the band at either corner within the clock slew limit
+# the least miss of the lead at any pin buffer within the clock slew limit
 set last_stages [lrange $delay_chain end-1 end]
 lassign [clock_sinks] flops
-set flop_mean [dict create ss [lindex [arrival_summary $flops ss] 3] ff [lindex [arrival_summary $flops ff] 3]]
+set flop_mean [lindex [arrival_summary $flops $lead_corner] 3]
 set best {}
 set best_miss 1e9
 
@@ -181,10 +175,8 @@ foreach first_cell $first_cells {
       set slew 0.0
       foreach buffer $pin_buffers {
         set pins [branch_end_pins $buffer]
-        foreach corner {ss ff} {
-          set lead [expr {[dict get $flop_mean $corner] - [lindex [arrival_summary $pins $corner] 3]}]
-          set miss [expr {max($miss, abs($lead - $register_file_lead) - $lead_tolerance)}]
-        }
+        set lead [expr {$flop_mean - [lindex [arrival_summary $pins $lead_corner] 3]}]
+        set miss [expr {max($miss, abs($lead - $register_file_lead))}]
         set slew [expr {max($slew, [worst_pin_slew $pins])}]
       }
       if {$slew <= 60.0 && $miss < $best_miss} {
@@ -203,8 +195,8 @@ foreach buffer $pin_buffers {
 }
 detailed_placement
 set_branch_dont_touch [concat $delay_chain $pin_buffers] 1
-puts [format "route: register files %.1f ps ahead on extracted wires, %.1f ps with %d chain stages, the last two %s and %s, and %s pin buffers" \
-  $lead_before [measured_lead] [llength $delay_chain] $first_cell $second_cell $cell]
+puts [format "route: register files %.1f ps ahead at %s on extracted wires, %.1f ps with %d chain stages (%.1f ps at ss), the last two %s and %s, and %s pin buffers" \
+  $lead_before $lead_corner [measured_lead $lead_corner] [llength $delay_chain] [measured_lead ss] $first_cell $second_cell $cell]
 
 # The 1 GHz grade keeps 15 ps: its flat timing read the port hold paths
 # of the write skid buffer 8.4 ps worse than the top alone, since flat
