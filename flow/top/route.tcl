@@ -205,6 +205,48 @@ set final_hold_margin 5
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
   set final_hold_margin 15
 }
+
+# Loads over the slew limit on extracted wires
+# Setup repair can leave a load at the far end of a long wire from a strong
+# buffer (0.442 ns against 0.32 ns over 214 um in E192), which the repair
+# of global routes did not see. Each such load gets a buffer halfway along.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    error "route: [llength $pins] slew violators read from the report, $count counted"
+  }
+  return $pins
+}
+
+set slew_buffers 0
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set load_inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [$load_inst getLocation] load_x load_y
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -location $location \
+    -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+puts "route: $slew_buffers loads over the slew limit given a buffer"
+detailed_placement
+
+# Setup is repaired once more on extracted wires, ahead of hold: one
+# endpoint missed by 1.3 ps after the estimates of global routing had
+# passed it (E192, run R39)
+repair_timing -setup -setup_margin 5
 repair_hold_with_delay_cells -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
