@@ -62,6 +62,7 @@ $(ECO_DIR)/rob_top.pins: $(TOP_DIR)/final.def $(ECO_DIR)/final.def scripts/pin_o
 
 equiv-eco: $(ECO_DIR)/final.v
 	$(MAKE) eqcheck-top TOP_EQ_NETLIST=$(ECO_DIR)/final.v TOP_EQ_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/eqcheck
+	$(MAKE) eqcheck-top-fault TOP_EQ_NETLIST=$(ECO_DIR)/final.v TOP_EQ_DIR=$(or $(realpath $(ECO_DIR)),$(abspath $(ECO_DIR)))/eqcheck
 
 # The ECO top's own abstract and timing views, each corner in a session of
 # its own

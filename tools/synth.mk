@@ -131,6 +131,17 @@ eqcheck-slice: $(BUILD_DIR)/rob_slice/synth/rob_slice.v
 TOP_EQ_NETLIST ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
 TOP_EQ_DIR     ?= $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/rob_top/eqcheck
 
+# The release buffers' queues hold five entries behind a three-bit read
+# pointer, and the RTL reads their mark bits at that pointer. The read is
+# unknown in the RTL at pointer values 5 to 7, which no run from reset
+# reaches, and some value in the netlist. With the RTL's unknowns free the
+# checker finds no relation between the registers and ends undecided, so
+# they are don't-care at the top while the reference holds these reads
+# alone. Any other unknown, undriven net, case rule or warning of the
+# reference stops the proof.
+TOP_EQ_FINDINGS_CHECKED := ^(x|z|undriven|full_case|parallel_case|warning)( |$$)
+TOP_EQ_FINDINGS_KNOWN   := ^(x Index in rob_top|x g_release\[[0-3]\]\.u_release_buffer\.u_queue\.head_marked|warning the output scan_out is left out|warning rtl/top/rob_fifo\.sv:140: this read of second_mark_q can pass the end of .*)$$
+
 define top_eq_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -139,7 +150,7 @@ verilog_design1_top: 'rob_top'
 verilog_design2_top: 'rob_top'
 liberty_files: [$(quoted_libs)]
 mode: replace
-golden_x: free
+golden_x: TOP_EQ_GOLDEN_X
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
@@ -161,9 +172,29 @@ eqcheck-top: $(BUILD_DIR)/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST)
 	gatesyn ref --top rob_top --blackbox rob_slice $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(TOP_EQ_DIR)/in/ref.findings -o $(TOP_EQ_DIR)/in/ref.v $(TOP_RTL) > $(TOP_EQ_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(TOP_EQ_DIR)/ref.log; exit 1; }
+	@grep -E '$(TOP_EQ_FINDINGS_CHECKED)' $(TOP_EQ_DIR)/in/ref.findings | grep -v -E '$(TOP_EQ_FINDINGS_KNOWN)' \
+	  > $(TOP_EQ_DIR)/unknowns.txt; test ! -s $(TOP_EQ_DIR)/unknowns.txt \
+	  || { echo "eqcheck-top: the reference holds other unknowns or warnings:"; cat $(TOP_EQ_DIR)/unknowns.txt; exit 1; }
 	cp -r $(BUILD_DIR)/rob_top/synth/stages $(TOP_EQ_DIR)/in/stages
 	perl -0777 -pe 's/(module\s+rob_top\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(TOP_EQ_NETLIST) > $(TOP_EQ_DIR)/in/net.v
-	printf '%s\n' "$$top_eq_job" > $(TOP_EQ_DIR)/job.yaml
+	printf '%s\n' "$$top_eq_job" | sed "s/TOP_EQ_GOLDEN_X/`grep -q '^x ' \
+	  $(TOP_EQ_DIR)/in/ref.findings && echo dont_care || echo free`/" > $(TOP_EQ_DIR)/job.yaml
 	cd $(TOP_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep "Verdict" $(TOP_EQ_DIR)/run.log
+
+# The proof is seen to fail on a copy of the netlist in which the flip-flop
+# behind dma_valid keeps its own value
+TOP_EQ_FAULT_DIR ?= $(TOP_EQ_DIR)_fault
+
+.PHONY: eqcheck-top-fault equiv-top-fault
+
+equiv-top-fault: eqcheck-top-fault
+
+eqcheck-top-fault: $(BUILD_DIR)/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST) scripts/netlist_fault.py
+	@rm -rf $(TOP_EQ_FAULT_DIR) && mkdir -p $(TOP_EQ_FAULT_DIR)
+	python3 scripts/netlist_fault.py drop-reset --port dma_valid --netlist $(TOP_EQ_NETLIST) --output $(TOP_EQ_FAULT_DIR)/rob_top.v
+	$(MAKE) eqcheck-top TOP_EQ_NETLIST=$(TOP_EQ_FAULT_DIR)/rob_top.v TOP_EQ_DIR=$(TOP_EQ_FAULT_DIR)/eqcheck || true
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(TOP_EQ_FAULT_DIR)/eqcheck/run.log \
+	  || { echo "eqcheck-top-fault: the faulty netlist did not end NOT-EQUIVALENT"; exit 1; }
+	@grep "Verdict" $(TOP_EQ_FAULT_DIR)/eqcheck/run.log

@@ -125,10 +125,12 @@ module rob_fifo #(
     after_head_data  = '0;
     head_flags       = '0;
     after_head_flags = '0;
+    head_marked      = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_ptr_q == PTR_BITS'(i)) begin
-        head_data  = entry_q[i];
-        head_flags = flags_q[i];
+        head_data   = entry_q[i];
+        head_flags  = flags_q[i];
+        head_marked = second_mark_q[i];
       end
       if (after_head_ptr == PTR_BITS'(i)) begin
         after_head_data  = entry_q[i];
@@ -137,7 +139,6 @@ module rob_fifo #(
     end
   end
 
-  assign head_marked = second_mark_q[read_ptr_q];
   assign entry_valid = valid_q;
 
   // Every entry, for the order checks
