@@ -131,16 +131,12 @@ eqcheck-slice: $(BUILD_DIR)/rob_slice/synth/rob_slice.v
 TOP_EQ_NETLIST ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
 TOP_EQ_DIR     ?= $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/rob_top/eqcheck
 
-# The release buffers' queues hold five entries behind a three-bit read
-# pointer, and the RTL reads their mark bits at that pointer. The read is
-# unknown in the RTL at pointer values 5 to 7, which no run from reset
-# reaches, and some value in the netlist. With the RTL's unknowns free the
-# checker finds no relation between the registers and ends undecided, so
-# they are don't-care at the top while the reference holds these reads
-# alone. Any other unknown, undriven net, case rule or warning of the
-# reference stops the proof.
+# A proof against a reference with unknowns ends undecided (a read past
+# the end of a queue's marks did so until it was given a defined value), so
+# any unknown, undriven net, case rule or warning of the reference stops the
+# rule before the proof, other than the left-out scan output
 TOP_EQ_FINDINGS_CHECKED := ^(x|z|undriven|full_case|parallel_case|warning)( |$$)
-TOP_EQ_FINDINGS_KNOWN   := ^(x Index in rob_top|x g_release\[[0-3]\]\.u_release_buffer\.u_queue\.head_marked|warning the output scan_out is left out|warning rtl/top/rob_fifo\.sv:140: this read of second_mark_q can pass the end of .*)$$
+TOP_EQ_FINDINGS_KNOWN   := ^warning the output scan_out is left out$$
 
 define top_eq_job
 input_paths:
@@ -150,7 +146,7 @@ verilog_design1_top: 'rob_top'
 verilog_design2_top: 'rob_top'
 liberty_files: [$(quoted_libs)]
 mode: replace
-golden_x: TOP_EQ_GOLDEN_X
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
@@ -178,8 +174,7 @@ eqcheck-top: $(BUILD_DIR)/rob_top/synth/rob_top.v $(TOP_EQ_NETLIST)
 	cp -r $(BUILD_DIR)/rob_top/synth/stages $(TOP_EQ_DIR)/in/stages
 	perl -0777 -pe 's/(module\s+rob_top\s*\([^;]*?)\s*,\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
 	  $(TOP_EQ_NETLIST) > $(TOP_EQ_DIR)/in/net.v
-	printf '%s\n' "$$top_eq_job" | sed "s/TOP_EQ_GOLDEN_X/`grep -q '^x ' \
-	  $(TOP_EQ_DIR)/in/ref.findings && echo dont_care || echo free`/" > $(TOP_EQ_DIR)/job.yaml
+	printf '%s\n' "$$top_eq_job" > $(TOP_EQ_DIR)/job.yaml
 	cd $(TOP_EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep "Verdict" $(TOP_EQ_DIR)/run.log
 
