@@ -1882,6 +1882,74 @@ module rob_tb;
     end
   endtask
 
+  // Limit from the rise of dma_ready to the last held release of a case
+  localparam int HELD_DRAIN_LIMIT = 200;
+
+  // Held QPs of one slice, each with a translated request and then faulted
+  // ones, so that every error completion waits for its own QP's DMA read
+  // request. A faulted request of a fresh QP must still leave within the
+  // limit with dma_ready low, and once dma_ready rises every held
+  // completion leaves after its own QP's DMA read request, which the
+  // scoreboard checks.
+  task automatic stall_held(int slice, int held, int faults, int fresh_slice);
+    rob_request chain [$];
+    rob_request waiting [$];
+    rob_request faulted;
+    bit [9:0]   qps [$];
+    bit [9:0]   qp;
+    int unsigned waited;
+    int unsigned left;
+
+    set_readies(100, 0, 100);
+    for (int i = 0; i < held; i++) begin
+      qp = fresh_qp(slice);
+      qps.push_back(qp);
+      hold_and_post(qp, 1 + faults, chain);
+      answer(chain, 0);
+      for (int k = 1; k <= faults; k++) begin
+        answer(chain, k, 1'b1);
+      end
+      foreach (chain[k]) begin
+        waiting.push_back(chain[k]);
+      end
+    end
+    wait_cycles(60);
+    qp = fresh_qp(fresh_slice);
+    post_answered(qp, 1'b1, faulted);
+    error_leaves(faulted, $sformatf("slice %0d, held QPs: %0d with %0d faults each, fresh QP in slice %0d",
+                                    slice, held, faults, fresh_slice));
+    wait_cycles(100);
+    foreach (waiting[i]) begin
+      if (is_gone(waiting[i])) begin
+        report_error($sformatf("dma_stall: %s of a held QP left with dma_ready low", waiting[i].name()));
+      end
+    end
+
+    // Held releases once dma_ready rises
+    foreach (qps[i]) begin
+      hold_qp[qps[i]] = 1'b0;
+    end
+    set_readies(100, 100, 100);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      left = 0;
+      foreach (waiting[i]) begin
+        left += !is_gone(waiting[i]);
+      end
+    end while (left != 0 && waited < HELD_DRAIN_LIMIT);
+    if (left != 0) begin
+      report_error($sformatf("dma_stall: %0d of %0d held releases of slice %0d not out within %0d cycles of dma_ready rising",
+                             left, waiting.size(), slice, HELD_DRAIN_LIMIT));
+    end
+    drain();
+    foreach (qps[i]) begin
+      ring_clear(qps[i], 1'b1);
+    end
+    ring_clear(qp, 1'b1);
+  endtask
+
   task automatic test_dma_stall();
     int counts [6] = '{0, 1, 2, 3, 6, 12};
     int slice;
@@ -1900,6 +1968,18 @@ module rob_tb;
     stall_order_before(3, 8);
     stall_order_after(0, 1'b0);
     stall_order_after(2, 1'b1);
+
+    // Two held QPs in every slice, then one QP with two faults, more held
+    // QPs, and the fresh QP in another slice
+    for (int s = 0; s < SLICES; s++) begin
+      stall_held(s, 2, 1, s);
+    end
+    stall_held(1, 1, 2, 1);
+    stall_held(2, 3, 1, 2);
+    stall_held(3, 6, 1, 3);
+    stall_held(0, 4, 2, 0);
+    stall_held(2, 2, 1, 3);
+    stall_held(3, 6, 2, 0);
   endtask
 
   // ========================================================================
