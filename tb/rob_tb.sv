@@ -964,10 +964,10 @@ module rob_tb;
     end
   endtask
 
-  task automatic wait_input_idle();
+  task automatic wait_input_idle(int unsigned limit = 200000);
     int unsigned waited;
     waited = 0;
-    while (!input_idle() && waited < 200000) begin
+    while (!input_idle() && waited < limit) begin
       @(negedge clk);
       waited++;
     end
@@ -2590,9 +2590,9 @@ module rob_tb;
         match = 1'b0;
       end
     end
-    $display("age_wrap: %s: granted %s", label, heads_text(seen));
+    $display("%s: granted %s", label, heads_text(seen));
     if (!match) begin
-      report_error($sformatf("age_wrap: %s: granted %s, expected %s", label, heads_text(seen), heads_text(expected)));
+      report_error($sformatf("%s: granted %s, expected %s", label, heads_text(seen), heads_text(expected)));
     end
   endtask
 
@@ -2600,7 +2600,7 @@ module rob_tb;
   task automatic age_wrap_traffic(int unsigned count);
     int unsigned left;
     start_traffic(GEN_LIST, count);
-    wait_input_idle();
+    wait_input_idle(count + 200000);
     do begin
       @(negedge clk);
       left = 0;
@@ -2610,15 +2610,12 @@ module rob_tb;
     end while (left != 0);
   endtask
 
-  // The case of the defect: A waits for its response while 65,000 more
-  // requests pass, then B, 1,000 more, C, 5 more and D; only A is older
-  // than the clamp, so the order is A, B, C, D
-  task automatic age_wrap_miss();
+  // A waits for its response while gaps[0] more requests pass, then B,
+  // gaps[1] more, C, gaps[2] more and D, each in its slice of the list
+  task automatic age_miss_order(int slices [4], int gaps [3], string label);
     rob_request chain [$];
     rob_request heads [$];
     rob_request plug;
-    int         slices [4] = '{0, 1, 3, 2};
-    int         gaps [3]   = '{65000, 1000, 5};
 
     set_readies(100, 100, 100);
     gen_list.delete();
@@ -2646,8 +2643,15 @@ module rob_tb;
       wait_answered(heads[i]);
     end
     wait_cycles(40);
-    age_grants(heads, "A held by a translation miss");
+    age_grants(heads, label);
     drain();
+  endtask
+
+  // The case of the defect: A waits for its response while 65,000 more
+  // requests pass, then B, 1,000 more, C, 5 more and D; only A is older
+  // than the clamp, so the order is A, B, C, D
+  task automatic age_wrap_miss();
+    age_miss_order('{0, 1, 3, 2}, '{65000, 1000, 5}, "age_wrap: A held by a translation miss");
   endtask
 
   // Two heads older than the clamp rank as equal, so the lower slice goes
@@ -2682,7 +2686,7 @@ module rob_tb;
       wait_answered(heads[i]);
     end
     wait_cycles(40);
-    age_grants(heads, "E and F beyond the clamp");
+    age_grants(heads, "age_wrap: E and F beyond the clamp");
     drain();
   endtask
 
@@ -2732,7 +2736,7 @@ module rob_tb;
       wait_answered(heads[i]);
     end
     wait_cycles(40);
-    age_grants(heads, "A waiting at the arbiter");
+    age_grants(heads, "age_wrap: A waiting at the arbiter");
     drain();
     foreach (gen_list[i]) begin
       ring_clear(gen_list[i], 1'b1);
@@ -2745,6 +2749,31 @@ module rob_tb;
     age_wrap_miss();
     age_wrap_tie();
     age_wrap_top();
+  endtask
+
+  // ========================================================================
+  // Run: head held by a miss beyond 2^24 acceptances, 2^20 in E192
+  // ========================================================================
+
+  // Requests that pass between A and B. A is granted 2^24 + 500
+  // acceptances after its own (2^20 + 500 in E192), where a count kept
+  // modulo that range would rank A between B and C.
+  function automatic int unsigned age_long_count();
+    return revision_e192 ? (1 << 20) - 510 : (1 << 24) - 510;
+  endfunction
+
+  // The traffic takes one request a cycle, answered at once, with every
+  // output ready
+  task automatic test_age_long();
+    longint accepted_before;
+    longint cycle_before;
+
+    lat_min         = 1;
+    lat_max         = 1;
+    accepted_before = model.accepted;
+    cycle_before    = cycle;
+    age_miss_order('{3, 1, 0, 2}, '{age_long_count(), 1000, 5}, "age_long: A held by a translation miss");
+    $display("age_long: %0d requests accepted in %0d cycles", model.accepted - accepted_before, cycle - cycle_before);
   endtask
 
   // ========================================================================
@@ -4022,6 +4051,8 @@ module rob_tb;
         watchdog_ns += 800000.0;
       end else if (test_list[i] == "age_wrap") begin
         watchdog_ns += 400000.0;
+      end else if (test_list[i] == "age_long") begin
+        watchdog_ns += 200000.0 + 1.5 * real'(age_long_count()) * period_ns;
       end else begin
         watchdog_ns += 200000.0;
       end
@@ -4061,6 +4092,7 @@ module rob_tb;
         "ring_reset":     test_ring_reset();
         "age":            test_age();
         "age_wrap":       test_age_wrap();
+        "age_long":       test_age_long();
         "race":           test_race();
         "fill":           test_fill();
         "random":         test_random();
