@@ -9,8 +9,10 @@ BENCH_RTL   := rtl/rob_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard
 # The watch of the clear command at the core link looks inside the design,
 # so the sign-off runs leave it out
 BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv tb/rob_ref_pkg.sv tb/rob_tb.sv tb/rob_link_watch.sv
+# age_long passes 2^24 acceptances (2^20 in E192), far beyond the sign-off
+# bench's time, so only make sim runs it
 BENCH_RUNS  := workload latency faults backpressure core_reset ring_reset age race fill random \
-               clear_ignored ring_release clear_crossing dma_stall age_wrap
+               clear_ignored ring_release clear_crossing dma_stall age_wrap age_long
 
 # Revision A1: A0's files with the changed copies from rtl/a1, and the
 # watch of the slice pins, which the sign-off runs leave out
