@@ -101,6 +101,10 @@ var
   seq_next      : array[flow_t] of seq_t;
   translations  : array[entry_t] of translation_t;
 
+  -- stand-ins for an absent input, never defined
+  no_flow       : flow_t;
+  no_entry      : entry_t;
+
   -- checker
   pick_seq      : array[flow_t] of seq_t;
   ghost_error   : array[flow_t] of boolean;
@@ -365,6 +369,8 @@ begin
   rel_credits := REL_CREDITS;
   err_credits := ERR_CREDITS;
   entry_credits := ENTRIES;
+  undefine no_flow;
+  undefine no_entry;
   mode := start_mode;
 end;
 endruleset;
@@ -373,18 +379,87 @@ endruleset;
 -- One cycle, all inputs at once
 -- --------------------------------------------------------------------------
 
-ruleset do_alloc : boolean; alloc_flow : flow_t; alloc_entry : entry_t;
-        do_clear : boolean; clear_flow : flow_t;
-        do_pick : boolean; pick_entry : entry_t do
-  rule "cycle"
-    (do_alloc -> entry_credits > 0 & !entries[alloc_entry].allocated) &
-    (do_clear -> flows[clear_flow].in_error | error_write.valid) &
-    (do_pick -> eligible(pick_entry)) &
-    (!do_pick -> !any_eligible())
+-- Each set of inputs has its own rules, so that an absent input does not
+-- fire the same cycle once for each of its values.
+
+function alloc_ok(e : entry_t) : boolean;
+begin
+  return entry_credits > 0 & !entries[e].allocated;
+end;
+
+function clear_ok(f : flow_t) : boolean;
+begin
+  return flows[f].in_error | error_write.valid;
+end;
+
+rule "cycle"
+  !any_eligible()
+==>
+begin
+  clock(false, no_flow, no_entry, false, no_flow, false, no_entry);
+end;
+
+ruleset pick_entry : entry_t do
+  rule "cycle with pick"
+    eligible(pick_entry)
   ==>
   begin
-    clock(do_alloc, alloc_flow, alloc_entry, do_clear, clear_flow, do_pick, pick_entry);
+    clock(false, no_flow, no_entry, false, no_flow, true, pick_entry);
   end;
+endruleset;
+
+ruleset clear_flow : flow_t do
+  rule "cycle with clear"
+    clear_ok(clear_flow) & !any_eligible()
+  ==>
+  begin
+    clock(false, no_flow, no_entry, true, clear_flow, false, no_entry);
+  end;
+
+  ruleset pick_entry : entry_t do
+    rule "cycle with clear and pick"
+      clear_ok(clear_flow) & eligible(pick_entry)
+    ==>
+    begin
+      clock(false, no_flow, no_entry, true, clear_flow, true, pick_entry);
+    end;
+  endruleset;
+endruleset;
+
+ruleset alloc_flow : flow_t; alloc_entry : entry_t do
+  rule "cycle with allocation"
+    alloc_ok(alloc_entry) & !any_eligible()
+  ==>
+  begin
+    clock(true, alloc_flow, alloc_entry, false, no_flow, false, no_entry);
+  end;
+
+  ruleset pick_entry : entry_t do
+    rule "cycle with allocation and pick"
+      alloc_ok(alloc_entry) & eligible(pick_entry)
+    ==>
+    begin
+      clock(true, alloc_flow, alloc_entry, false, no_flow, true, pick_entry);
+    end;
+  endruleset;
+
+  ruleset clear_flow : flow_t do
+    rule "cycle with allocation and clear"
+      alloc_ok(alloc_entry) & clear_ok(clear_flow) & !any_eligible()
+    ==>
+    begin
+      clock(true, alloc_flow, alloc_entry, true, clear_flow, false, no_entry);
+    end;
+
+    ruleset pick_entry : entry_t do
+      rule "cycle with allocation, clear and pick"
+        alloc_ok(alloc_entry) & clear_ok(clear_flow) & eligible(pick_entry)
+      ==>
+      begin
+        clock(true, alloc_flow, alloc_entry, true, clear_flow, true, pick_entry);
+      end;
+    endruleset;
+  endruleset;
 endruleset;
 
 -- --------------------------------------------------------------------------
