@@ -16,6 +16,12 @@ const
   DMA_SLOTS       : 1;
   PEND_SLOTS      : 2;
 
+  -- rel_sent reaches the slice through two registers, so a record waits
+  -- picked (one per release credit), granted (one per DMA output slot) or
+  -- sent (one per register).
+  SENT_DELAY      : 2;
+  RECORDS         : REL_CREDITS + DMA_SLOTS + SENT_DELAY;
+
   -- Error completions reserve a slot of the error queue when picked.
   ERROR_CREDIT    : true;
 
@@ -86,6 +92,16 @@ type
     va    : request_t;
   end;
 
+  -- A DMA read request picked and not yet sent, with the flow's next entry
+  -- after it
+  record_t : record
+    flow       : flow_t;
+    seq        : seq_t;
+    latest     : boolean;
+    head_valid : boolean;
+    head_entry : entry_t;
+  end;
+
 var
   -- top
   seq_next      : array[flow_t] of seq_t;
@@ -113,6 +129,9 @@ var
   flows         : array[flow_t] of flow_state_t;
   rel_credits   : 0..REL_CREDITS;
   err_credits   : 0..ERR_CREDITS;
+  rec_count     : 0..RECORDS;
+  records       : array[0..RECORDS-1] of record_t;
+  sent_count    : 0..SENT_DELAY;
 
   -- checker
   outstanding   : array[flow_t] of 0..FLOW_REQUESTS;
@@ -138,6 +157,23 @@ begin
     if i < dma_count & dma_queue[i].flow = f then return true; endif;
   endfor;
   return false;
+end;
+
+function dma_in_top(f : flow_t) : boolean;
+begin
+  for i : 0..REL_CREDITS-1 do
+    if i < rel_count & rel_queue[i].flow = f then return true; endif;
+  endfor;
+  return dma_holds_flow(f);
+end;
+
+-- Allocated and not head, and kept as a record's head entry
+function parked(e : entry_t) : boolean;
+begin
+  return entries[e].allocated & !entries[e].head &
+         exists i : 0..RECORDS-1 do
+           i < rec_count & records[i].head_valid & records[i].head_entry = e
+         endexists;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -307,6 +343,9 @@ begin
   undefine err_queue;
   rel_credits := REL_CREDITS;
   err_credits := ERR_CREDITS;
+  rec_count := 0;
+  undefine records;
+  sent_count := 0;
   mode := start_mode;
 end;
 endruleset;
@@ -364,7 +403,7 @@ ruleset e : entry_t do
   rule "allocate and append"
     alloc_count = 1 & !entries[e].allocated & tag_count = 0
   ==>
-  var f : flow_t;
+  var f : flow_t; parks : boolean;
   begin
     f := alloc_message.flow;
     entries[e].allocated := true;
@@ -375,7 +414,16 @@ ruleset e : entry_t do
       entries[flows[f].tail].linked := true;
       entries[flows[f].tail].next := e;
     else
-      entries[e].head := true;
+      -- park behind a DMA read request of the flow still on its way
+      parks := false;
+      for i : 0..RECORDS-1 do
+        if i < rec_count & records[i].flow = f & records[i].latest & !records[i].head_valid then
+          records[i].head_valid := true;
+          records[i].head_entry := e;
+          parks := true;
+        endif;
+      endfor;
+      if !parks then entries[e].head := true; endif;
       flows[f].busy := true;
     endif;
     flows[f].tail := e;
@@ -407,6 +455,7 @@ ruleset t : entry_t; fault : boolean do
       tainted[entries[e].owner.flow] := true;
     else
       entries[e].addr := translations[t].va;
+      if parked(e) then entries[e].head := true; endif;
     endif;
     translations[t].valid := false;
     undefine translations[t].entry;
@@ -442,6 +491,7 @@ ruleset e : entry_t do
     -- checks
     assert entries[e].owner.seq = pick_seq[f] "pick order";
     assert is_error = (entries[e].faulted | ghost_error[f]) "fault rule";
+    assert !(is_error & dma_in_top(f)) "error completion leaves behind a DMA read request of its flow";
     for t : entry_t do
       assert !(translations[t].valid & translations[t].entry = e) "entry freed before its own response";
     endfor;
@@ -478,12 +528,32 @@ ruleset e : entry_t do
       rel_flags[rel_count] := store_valid;
       rel_count := rel_count + 1;
       rel_credits := rel_credits - 1;
+
+      -- record, which takes over from the record that kept this entry
+      for i : 0..RECORDS-1 do
+        if i < rec_count & records[i].head_valid & records[i].head_entry = e then
+          records[i].latest := false;
+          records[i].head_valid := false;
+          undefine records[i].head_entry;
+        endif;
+      endfor;
+      if rec_count = RECORDS then error "record list full"; endif;
+      records[rec_count].flow := f;
+      records[rec_count].seq := r.seq;
+      records[rec_count].latest := true;
+      records[rec_count].head_valid := entries[e].linked;
+      if entries[e].linked then records[rec_count].head_entry := entries[e].next; endif;
+      rec_count := rec_count + 1;
     endif;
 
     -- walk
     if entries[e].linked then
       n := entries[e].next;
-      entries[n].head := true;
+
+      -- a successor without a translation stays parked behind a DMA read request
+      if is_error | (entries[n].responded & !entries[n].faulted) then
+        entries[n].head := true;
+      endif;
       entries[n].to_error := entries[n].to_error | is_error;
     else
       flows[f].busy := false;
@@ -535,9 +605,12 @@ ruleset e : store_t do
 endruleset;
 
 rule "DMA transfer"
-  dma_count > 0 & mode != DMA_STALLED
+  dma_count > 0 & mode != DMA_STALLED & sent_count < SENT_DELAY
 ==>
 begin
+  assert sent_count < rec_count & records[sent_count].flow = dma_queue[0].flow &
+         records[sent_count].seq = dma_queue[0].seq "rel_sent meets the record of its own request";
+  sent_count := sent_count + 1;
   port_transfer(dma_queue[0]);
   for i : 0..DMA_SLOTS-1 do
     if i < DMA_SLOTS-1 then dma_queue[i] := dma_queue[i+1]; endif;
@@ -557,6 +630,20 @@ begin
   undefine err_queue[ERR_CREDITS-1];
   err_count := err_count - 1;
   if ERROR_CREDIT then err_credits := err_credits + 1; endif;
+end;
+
+-- The oldest record leaves, and the entry it kept becomes head.
+rule "rel_sent"
+  sent_count > 0
+==>
+begin
+  if records[0].latest & records[0].head_valid then
+    entries[records[0].head_entry].head := true;
+  endif;
+  for i : 0..RECORDS-2 do records[i] := records[i+1]; endfor;
+  undefine records[RECORDS-1];
+  rec_count := rec_count - 1;
+  sent_count := sent_count - 1;
 end;
 
 -- --------------------------------------------------------------------------
@@ -593,6 +680,34 @@ invariant "one head per flow"
 invariant "busy flow holds an entry"
   forall f : flow_t do
     flows[f].busy = exists e : entry_t do entries[e].allocated & entries[e].owner.flow = f endexists
+  endforall;
+
+invariant "one latest record per flow"
+  forall i : 0..RECORDS-1 do
+    i < rec_count ->
+      records[i].latest =
+        !exists j : 0..RECORDS-1 do j > i & j < rec_count & records[j].flow = records[i].flow endexists
+  endforall;
+
+invariant "a record keeps an entry of its own flow"
+  forall i : 0..RECORDS-1 do
+    i < rec_count & records[i].head_valid ->
+      records[i].latest & entries[records[i].head_entry].allocated &
+      entries[records[i].head_entry].owner.flow = records[i].flow
+  endforall;
+
+invariant "a parked entry holds no translation"
+  forall e : entry_t do
+    parked(e) -> !(entries[e].responded & !entries[e].faulted)
+  endforall;
+
+invariant "no stored error completion waits for a DMA read request"
+  forall e : store_t do
+    store_valid[e] ->
+      !dma_holds_flow(store[e].flow) &
+      !exists i : 0..REL_CREDITS-1 do
+         i < rel_count & rel_queue[i].flow = store[e].flow & !rel_flags[i][e]
+       endexists
   endforall;
 
 invariant "entry credits conserved"

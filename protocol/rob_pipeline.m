@@ -12,6 +12,13 @@ const
   SEQ_MOD        : 4;
   REL_CREDITS    : 1;
   ERR_CREDITS    : 2;
+  DMA_SLOTS      : 1;
+
+  -- rel_sent reaches the slice through two registers, so a record waits
+  -- picked (one per release credit), granted (one per DMA output slot) or
+  -- sent (one per register).
+  SENT_DELAY     : 2;
+  RECORDS        : REL_CREDITS + DMA_SLOTS + SENT_DELAY;
 
   -- An append that meets the pick of its old tail takes the to-error bit
   -- of the picked entry.
@@ -66,13 +73,14 @@ type
   end;
 
   walk_stage_t : record
-    valid   : boolean;
-    flow    : flow_t;
-    entry   : entry_t;
-    linked  : boolean;
-    next    : entry_t;
-    errored : boolean;
-    matched : boolean;
+    valid       : boolean;
+    flow        : flow_t;
+    entry       : entry_t;
+    linked      : boolean;
+    next        : entry_t;
+    errored     : boolean;
+    matched     : boolean;
+    match_entry : entry_t;
   end;
 
   error_stage_t : record
@@ -85,6 +93,20 @@ type
     va    : request_t;
   end;
 
+  -- A DMA read request picked and not yet sent, with the flow's next entry
+  -- after it
+  record_t : record
+    flow       : flow_t;
+    latest     : boolean;
+    head_valid : boolean;
+    head_entry : entry_t;
+  end;
+
+  sent_t : record
+    valid : boolean;
+    flow  : flow_t;
+  end;
+
 var
   -- slice
   entries       : array[entry_t] of entry_state_t;
@@ -95,9 +117,15 @@ var
   entry_freed   : boolean;
   rel_credits   : 0..REL_CREDITS;
   err_credits   : 0..ERR_CREDITS;
+  rec_count     : 0..RECORDS;
+  records       : array[0..RECORDS-1] of record_t;
 
   -- top and translation unit
   entry_credits : 0..ENTRIES;
+  dma_count     : 0..REL_CREDITS+DMA_SLOTS;
+  dma_path      : array[0..REL_CREDITS+DMA_SLOTS-1] of flow_t;
+  granted       : 0..DMA_SLOTS;
+  sent          : array[0..SENT_DELAY-1] of sent_t;
   seq_next      : array[flow_t] of seq_t;
   translations  : array[entry_t] of translation_t;
 
@@ -141,12 +169,28 @@ begin
          endexists;
 end;
 
--- The oldest request of the flow still in the slice is a DMA read request
+-- A DMA read request of the flow is between the pick and the DMA output
+function dma_on_path(f : flow_t) : boolean;
+begin
+  return exists i : 0..REL_CREDITS+DMA_SLOTS-1 do i < dma_count & dma_path[i] = f endexists;
+end;
+
+-- The oldest request of the flow not yet sent is a DMA read request
 function dma_first(f : flow_t) : boolean;
 begin
-  return exists e : entry_t do
+  return dma_on_path(f) |
+         exists e : entry_t do
            entries[e].allocated & entries[e].owner.flow = f & entries[e].owner.seq = pick_seq[f] &
            entries[e].responded & !entries[e].faulted & !entries[e].to_error
+         endexists;
+end;
+
+-- Allocated and not head, and kept as a record's head entry
+function parked(e : entry_t) : boolean;
+begin
+  return entries[e].allocated & !entries[e].head &
+         exists i : 0..RECORDS-1 do
+           i < rec_count & records[i].head_valid & records[i].head_entry = e
          endexists;
 end;
 
@@ -196,6 +240,9 @@ var
   next_walk     : walk_stage_t;
   next_append   : append_stage_t;
   next_error    : error_stage_t;
+  popping       : boolean;
+  popped        : record_t;
+  parks         : boolean;
 begin
   now := flows;
   was := entries;
@@ -214,12 +261,31 @@ begin
     match_prev := walk.valid & walk.entry = append.old_tail;
   endif;
 
+  -- rel_sent: the oldest record leaves, and the entry it kept becomes head.
+  -- The free of the entry picked in the cycle before wins, because its
+  -- record is cleared only at the push in this cycle.
+  popping := sent[SENT_DELAY-1].valid;
+  if popping then
+    assert rec_count > 0 & records[0].flow = sent[SENT_DELAY-1].flow "rel_sent meets the record of its own request";
+    popped := records[0];
+    if popped.latest & popped.head_valid then
+      if !(walk.valid & walk.entry = popped.head_entry) then entries[popped.head_entry].head := true; endif;
+    endif;
+    for i : 0..RECORDS-2 do records[i] := records[i+1]; endfor;
+    undefine records[RECORDS-1];
+    rec_count := rec_count - 1;
+  endif;
+  for i : 1..SENT_DELAY-1 do sent[SENT_DELAY-i] := sent[SENT_DELAY-1-i]; endfor;
+  undefine sent[0];
+  sent[0].valid := false;
+
   -- pick
   if do_pick then
     f := was[pick_entry].owner.flow;
     pick_error := was[pick_entry].faulted | was[pick_entry].to_error;
     assert was[pick_entry].owner.seq = pick_seq[f] "release order";
     assert pick_error = (was[pick_entry].faulted | ghost_error[f]) "fault rule";
+    assert !(pick_error & dma_on_path(f)) "error completion leaves behind a DMA read request of its flow";
     assert pick_error | was[pick_entry].addr = was[pick_entry].owner "release carries its own address";
     assert !translations[pick_entry].valid "entry freed before its own response";
     pick_seq[f] := next_seq(pick_seq[f]);
@@ -230,6 +296,8 @@ begin
       if SHARED_CREDIT then rel_credits := rel_credits - 1; endif;
     else
       rel_credits := rel_credits - 1;
+      dma_path[dma_count] := f;
+      dma_count := dma_count + 1;
     endif;
 
     next_walk.valid := true;
@@ -239,6 +307,7 @@ begin
     if was[pick_entry].linked then next_walk.next := was[pick_entry].next; endif;
     next_walk.errored := pick_error;
     next_walk.matched := match_same;
+    if match_same then next_walk.match_entry := append.entry; endif;
     clear_entry(pick_entry);
   endif;
 
@@ -246,7 +315,11 @@ begin
   if walk.valid then
     if walk.linked then
       if !was[walk.next].allocated then error "walk reaches a free entry"; endif;
-      entries[walk.next].head := true;
+
+      -- a successor without a translation stays parked behind a DMA read request
+      if walk.errored | (was[walk.next].responded & !was[walk.next].faulted) then
+        entries[walk.next].head := true;
+      endif;
       entries[walk.next].to_error := entries[walk.next].to_error | walk.errored;
     elsif !(walk.matched | match_prev) then
       flows[walk.flow].busy := false;
@@ -259,6 +332,30 @@ begin
         next_error.valid := true;
         next_error.flow := walk.flow;
       endif;
+    else
+      -- record of the DMA read request, which takes over from the record
+      -- that kept the picked entry
+      for i : 0..RECORDS-1 do
+        if i < rec_count & records[i].head_valid & records[i].head_entry = walk.entry then
+          records[i].latest := false;
+          records[i].head_valid := false;
+          undefine records[i].head_entry;
+        endif;
+      endfor;
+      if rec_count = RECORDS then error "record list full"; endif;
+      records[rec_count].flow := walk.flow;
+      records[rec_count].latest := true;
+      records[rec_count].head_valid := true;
+      if walk.linked then
+        records[rec_count].head_entry := walk.next;
+      elsif walk.matched then
+        records[rec_count].head_entry := walk.match_entry;
+      elsif match_prev then
+        records[rec_count].head_entry := append.entry;
+      else
+        records[rec_count].head_valid := false;
+      endif;
+      rec_count := rec_count + 1;
     endif;
   endif;
 
@@ -300,7 +397,24 @@ begin
       if walk.valid & walk.flow = f & !walk.linked & !(walk.matched | match_prev) then
         error "walk empties a flow that gains a head";
       endif;
-      entries[append.entry].head := true;
+
+      -- park behind a DMA read request of the flow still on its way
+      if match_same then
+        parks := !pick_error;
+      elsif match_prev then
+        parks := !walk.errored;
+      else
+        -- a record popped in this cycle is gone, so its flow's entry is head
+        parks := false;
+        for i : 0..RECORDS-1 do
+          if i < rec_count & records[i].flow = f & records[i].latest & !records[i].head_valid then
+            records[i].head_valid := true;
+            records[i].head_entry := append.entry;
+            parks := true;
+          endif;
+        endfor;
+      endif;
+      if !parks then entries[append.entry].head := true; endif;
       flows[f].busy := true;
     endif;
     flows[f].tail := append.entry;
@@ -368,7 +482,16 @@ begin
   entry_freed := false;
   rel_credits := REL_CREDITS;
   err_credits := ERR_CREDITS;
+  rec_count := 0;
+  undefine records;
   entry_credits := ENTRIES;
+  dma_count := 0;
+  undefine dma_path;
+  granted := 0;
+  for i : 0..SENT_DELAY-1 do
+    undefine sent[i];
+    sent[i].valid := false;
+  endfor;
   undefine no_flow;
   undefine no_entry;
   mode := start_mode;
@@ -466,11 +589,15 @@ endruleset;
 -- Inputs that commute with the cycle
 -- --------------------------------------------------------------------------
 
--- A response touches only its own waiting entry, which no pipeline writes in
--- the same fields, so it is taken between two edges.
+-- A response is taken between two edges. The walk sees it at the next edge,
+-- as the slice's bypass of a response in the walk cycle does, and it makes a
+-- parked entry head at once. It arrives only after the append stage and
+-- after the record push of a pick that the append met, which the tag
+-- latency ensures.
 ruleset e : entry_t; fault : boolean do
   rule "translation response"
-    translations[e].valid
+    translations[e].valid & !(append.valid & append.entry = e) &
+    !(walk.valid & walk.matched & !walk.errored & walk.match_entry = e)
   ==>
   begin
     if !waiting(e) then error "own response finds its entry not waiting"; endif;
@@ -481,14 +608,39 @@ ruleset e : entry_t; fault : boolean do
       tainted[entries[e].owner.flow] := true;
     else
       entries[e].addr := translations[e].va;
+      if parked(e) then entries[e].head := true; endif;
     endif;
     translations[e].valid := false;
     undefine translations[e].va;
   end;
 endruleset;
 
-rule "release credit returns"
-  rel_credits < REL_CREDITS & mode != DMA_STALLED
+-- Top: the DMA grant returns the release credit, and the transfer sends
+-- rel_sent, at most one a cycle.
+rule "DMA grant"
+  granted < dma_count & granted < DMA_SLOTS
+==>
+begin
+  granted := granted + 1;
+  rel_credits := rel_credits + 1;
+end;
+
+rule "DMA transfer"
+  granted > 0 & !sent[0].valid & mode != DMA_STALLED
+==>
+begin
+  sent[0].valid := true;
+  sent[0].flow := dma_path[0];
+  for i : 0..REL_CREDITS+DMA_SLOTS-2 do
+    if i+1 < dma_count then dma_path[i] := dma_path[i+1]; else undefine dma_path[i]; endif;
+  endfor;
+  undefine dma_path[REL_CREDITS+DMA_SLOTS-1];
+  dma_count := dma_count - 1;
+  granted := granted - 1;
+end;
+
+rule "release credit of an error completion returns"
+  SHARED_CREDIT & rel_credits + dma_count - granted < REL_CREDITS
 ==>
 begin
   rel_credits := rel_credits + 1;
@@ -518,6 +670,30 @@ invariant "busy flow holds a chain"
           entries[e].allocated & entries[e].owner.flow = f & !(append.valid & append.entry = e)
         endexists) |
        (walk.valid & walk.flow = f))
+  endforall;
+
+invariant "one latest record per flow"
+  forall i : 0..RECORDS-1 do
+    i < rec_count ->
+      records[i].latest =
+        !exists j : 0..RECORDS-1 do j > i & j < rec_count & records[j].flow = records[i].flow endexists
+  endforall;
+
+-- The entry of the walk stage is picked, and its record's head entry is
+-- cleared at the push.
+invariant "a record keeps an entry of its own flow"
+  forall i : 0..RECORDS-1 do
+    i < rec_count & records[i].head_valid ->
+      records[i].latest &
+      (walk.valid & walk.entry = records[i].head_entry
+         ? walk.flow = records[i].flow & !walk.errored
+         : entries[records[i].head_entry].allocated &
+           entries[records[i].head_entry].owner.flow = records[i].flow)
+  endforall;
+
+invariant "a parked entry holds no translation"
+  forall e : entry_t do
+    parked(e) -> !(entries[e].responded & !entries[e].faulted)
   endforall;
 
 invariant "entry credits conserved"

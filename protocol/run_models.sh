@@ -93,18 +93,24 @@ check messages_no_credit  rob_messages.m 'error completion finds the error store
   "${running[@]}" 's/ERROR_CREDIT    : true/ERROR_CREDIT    : false/'
 check messages_shared_credit rob_messages.m 'stalled DMA output leaves error completions running' \
   "${dma_stalled[@]}" 's/SHARED_CREDIT   : false/SHARED_CREDIT   : true/'
-check messages_dma_passes_store rob_messages.m 'order at the outputs' \
+check messages_dma_passes_store rob_messages.m 'no stored error completion waits for a DMA read request' \
   "${running[@]}" 's/DMA_WAITS_STORE : true/DMA_WAITS_STORE : false/'
 check messages_dma_passes_queue rob_messages.m 'order at the outputs' \
   "${running[@]}" 's/DMA_WAITS_QUEUE : true/DMA_WAITS_QUEUE : false/'
-check messages_store_passes_dma rob_messages.m 'order at the outputs' \
-  "${running[@]}" 's/STORE_WAITS_DMA : true/STORE_WAITS_DMA : false/'
 check messages_store_order rob_messages.m 'order at the outputs' \
   "${running[@]}" 's/STORE_ORDER     : true/STORE_ORDER     : false/'
-check messages_no_hold    rob_messages.m 'order at the outputs' \
-  "${running[@]}" 's/store_valid\[e\] & !store_held(e) & !dma_holds_flow(store\[e\].flow)/store_valid[e] \& !store_held(e)/'
 check messages_early_free rob_messages.m 'entry freed before its own response' \
   "${running[@]}" 's/entries\[e\].allocated & entries\[e\].head & entries\[e\].responded &$/entries[e].allocated \& entries[e].head \&/'
+check messages_no_walk_park rob_messages.m 'error completion leaves behind a DMA read request of its flow' \
+  "${running[@]}" 's/if is_error | (entries\[n\].responded & !entries\[n\].faulted) then/if true then/'
+check messages_no_append_park rob_messages.m 'error completion leaves behind a DMA read request of its flow' \
+  "${running[@]}" 's/if i < rec_count & records\[i\].flow = f & records\[i\].latest & !records\[i\].head_valid then/if false then/'
+check messages_no_response_restore rob_messages.m 'a parked entry holds no translation' \
+  "${running[@]}" 's/      if parked(e) then entries\[e\].head := true; endif;//'
+check messages_no_pop_restore rob_messages.m 'stalled error output leaves healthy flows running' \
+  "${err_stalled[@]}" 's/  if records\[0\].latest & records\[0\].head_valid then/  if false then/'
+check messages_no_push_clear rob_messages.m 'one latest record per flow' \
+  "${running[@]}" 's/if i < rec_count & records\[i\].head_valid & records\[i\].head_entry = e then/if false then/'
 
 # --------------------------------------------------------------------------
 # Pipeline model
@@ -124,6 +130,25 @@ check pipeline_no_fault_pick rob_pipeline.m 'every request leaves' \
   's/^  return entries\[e\].allocated & entries\[e\].head & entries\[e\].responded &$/  return entries[e].allocated \& entries[e].head \& entries[e].responded \& !entries[e].faulted \&/'
 check pipeline_shared_credit rob_pipeline.m 'stalled DMA output leaves error completions running' \
   's/^  FIRST_MODE     : 0;/  FIRST_MODE     : 2;/' 's/SHARED_CREDIT  : false/SHARED_CREDIT  : true/'
+
+pipe_err_stalled=('s/^  FIRST_MODE     : 0;/  FIRST_MODE     : 1;/' 's/^  LAST_MODE      : 2;/  LAST_MODE      : 1;/')
+
+check pipeline_no_walk_park rob_pipeline.m 'error completion leaves behind a DMA read request of its flow' \
+  's/if walk.errored | (was\[walk.next\].responded & !was\[walk.next\].faulted) then/if true then/'
+check pipeline_no_append_park rob_pipeline.m 'error completion leaves behind a DMA read request of its flow' \
+  's/if i < rec_count & records\[i\].flow = f & records\[i\].latest & !records\[i\].head_valid then/if false then/'
+check pipeline_no_race_park rob_pipeline.m 'error completion leaves behind a DMA read request of its flow' \
+  's/        parks := !pick_error;/        parks := false;/' 's/        parks := !walk.errored;/        parks := false;/'
+check pipeline_no_response_restore rob_pipeline.m 'a parked entry holds no translation' \
+  's/      if parked(e) then entries\[e\].head := true; endif;//'
+check pipeline_no_pop_restore rob_pipeline.m 'stalled error output leaves healthy flows running' \
+  "${pipe_err_stalled[@]}" 's/    if popped.latest & popped.head_valid then/    if false then/'
+check pipeline_no_push_clear rob_pipeline.m 'one latest record per flow' \
+  's/if i < rec_count & records\[i\].head_valid & records\[i\].head_entry = walk.entry then/if false then/'
+check pipeline_park_meets_pop rob_pipeline.m 'stalled error output leaves healthy flows running' \
+  "${pipe_err_stalled[@]}" 's/        parks := false;$/        parks := popping \& popped.flow = f \& popped.latest \& !popped.head_valid;/'
+check pipeline_restore_meets_free rob_pipeline.m 'one head per flow' \
+  's/if !(walk.valid & walk.entry = popped.head_entry) then entries\[popped.head_entry\].head := true; endif;/entries[popped.head_entry].head := true;/'
 
 if [ $failures -ne 0 ]; then
   echo "$failures check(s) failed"
