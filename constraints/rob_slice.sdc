@@ -62,7 +62,7 @@ set clk_at [at_mean_arrival clk]
 # so the period is split evenly between the top and the slice.
 set spine_budget [expr {ceil(0.50 * $clk_period)}]
 set spine_inputs [get_ports {rst_n alloc_* now_age rsp_valid rsp_entry* rsp_fault rsp_addr*
-                             rel_credit err_credit clear_valid clear_flow*}]
+                             rel_credit err_credit rel_sent clear_valid clear_flow*}]
 set spine_outputs [get_ports {tag_* entry_freed rel_valid rel_error rel_faulted rel_flow* rel_age*
                               rel_addr* rel_fields* rsp_dropped clear_ignored fault_seen}]
 

@@ -180,7 +180,7 @@ set pin_order {
   rsp_valid rsp_entry rsp_fault rsp_addr
   clk rst_n scan_en scan_in scan_out
   rel_valid rel_error rel_faulted rel_flow rel_age rel_addr rel_fields
-  rel_credit err_credit clear_valid clear_flow rsp_dropped clear_ignored fault_seen
+  rel_credit err_credit rel_sent clear_valid clear_flow rsp_dropped clear_ignored fault_seen
 }
 set pin_names [ordered_pins $block $pin_order]
 if {[llength $pin_names] != [llength [$block getBTerms]]} {

@@ -44,6 +44,7 @@ module scan_shift_slice_tb;
     .rel_fields    (),
     .rel_credit    (1'b0),
     .err_credit    (1'b0),
+    .rel_sent      (1'b0),
     .clear_valid   (1'b0),
     .clear_flow    ('0),
     .rsp_dropped   (),
