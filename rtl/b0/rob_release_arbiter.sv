@@ -25,6 +25,7 @@ module rob_release_arbiter
   input  logic [ERR_CREDITS-1:0][WIDTH-1:0]     error_data [SLICES],
   output logic [ERR_CREDITS-1:0]                error_grant [SLICES],
   output logic [SLICES-1:0]                     err_credit,
+  output logic [SLICES-1:0]                     rel_sent,
   output logic                                  dma_valid,
   input  logic                                  dma_ready,
   output logic [DMA_WIDTH-1:0]                  dma_data,
@@ -102,6 +103,7 @@ module rob_release_arbiter
   logic [DMA_WIDTH-1:0]  dma_record;
   logic [ERR_WIDTH-1:0]  err_record;
   logic [SLICES-1:0]     err_credit_q;
+  logic [SLICES-1:0]     rel_sent_q;
   logic                  credit_clk;
 
   // Candidate fields
@@ -346,5 +348,19 @@ module rob_release_arbiter
   end
 
   assign err_credit = err_credit_q;
+
+  // DMA read request sent, told to its slice. The pulse changes with most
+  // DMA transfers, so it stays on the free-running clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_sent_q <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        rel_sent_q[s] <= dma_valid & dma_ready & (dma_data[97:96] == 2'(s));
+      end
+    end
+  end
+
+  assign rel_sent = rel_sent_q;
 
 endmodule

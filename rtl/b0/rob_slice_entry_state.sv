@@ -25,12 +25,18 @@ module rob_slice_entry_state
   input  logic                  response_valid,
   input  logic [ENTRY_BITS-1:0] response_entry,
   input  logic                  response_fault,
+  input  logic                  response_head,
 
   // Retire of the entry picked in the last cycle, and chain walk
   input  logic [ENTRIES-1:0]    retire_select,
   input  logic                  walk_valid,
   input  logic [ENTRY_BITS-1:0] walk_entry,
   input  logic                  walk_error,
+  input  logic                  walk_after_dma,
+
+  // Parked head whose flow's DMA read requests have left
+  input  logic                  restore_valid,
+  input  logic [ENTRY_BITS-1:0] restore_entry,
 
   output logic [ENTRIES-1:0]    allocated,
   output logic [ENTRIES-1:0]    responded,
@@ -46,6 +52,9 @@ module rob_slice_entry_state
   logic [ENTRIES-1:0] link_select;
   logic [ENTRIES-1:0] response_select;
   logic [ENTRIES-1:0] walk_select;
+  logic [ENTRIES-1:0] restore_select;
+  logic [ENTRIES-1:0] clean_response;
+  logic [ENTRIES-1:0] walk_head;
   logic [ENTRIES-1:0] allocated_next;
   logic [ENTRIES-1:0] responded_next;
   logic [ENTRIES-1:0] faulted_next;
@@ -70,6 +79,16 @@ module rob_slice_entry_state
   assign link_select     = {ENTRIES{link_valid}} & (ENTRIES'(1) << link_entry);
   assign response_select = {ENTRIES{response_valid}} & (ENTRIES'(1) << response_entry);
   assign walk_select     = {ENTRIES{walk_valid}} & (ENTRIES'(1) << walk_entry);
+  assign restore_select  = {ENTRIES{restore_valid}} & (ENTRIES'(1) << restore_entry);
+
+  // Parked heads
+  // After a DMA pick the successor becomes a head only with a response
+  // without fault, in this cycle or before, so that no error completion of
+  // the flow is picked while its DMA read request is still in the block.
+  // The terms come from flip-flops and the response decoder, none from the
+  // walk's read.
+  assign clean_response = response_select & {ENTRIES{~response_fault}};
+  assign walk_head      = walk_select & ({ENTRIES{~walk_after_dma}} | (responded & ~faulted) | clean_response);
 
   // Head stays on the free-running clock. Its walk term is decoded from the
   // next-pointer read data, which is the chain walk's loop, and a gate
@@ -78,7 +97,10 @@ module rob_slice_entry_state
     if (!rst_n) begin
       head      <= '0;
     end else begin
-      head      <= (head & ~retire_select) | (append_select & {ENTRIES{append_head}}) | walk_select;
+      head      <= ((head | restore_select) & ~retire_select)
+                 | (append_select & {ENTRIES{append_head}})
+                 | walk_head
+                 | (clean_response & {ENTRIES{response_head}});
     end
   end
 

@@ -212,6 +212,7 @@ module rob_top
   logic [FIELDS_WIDTH-1:0] rel_fields [SLICES];
   logic [SLICES-1:0]       rel_credit;
   logic [SLICES-1:0]       err_credit;
+  logic [SLICES-1:0]       rel_sent;
   logic [SLICES-1:0]       clear_valid;
   logic [FLOW_BITS-1:0]    clear_flow;
   logic [SLICES-1:0]       rsp_dropped;
@@ -241,6 +242,7 @@ module rob_top
     .rel_fields    (rel_fields[0]),
     .rel_credit    (rel_credit[0]),
     .err_credit    (err_credit[0]),
+    .rel_sent      (rel_sent[0]),
     .clear_valid   (clear_valid[0]),
     .clear_flow    (clear_flow),
     .rsp_dropped   (rsp_dropped[0]),
@@ -274,6 +276,7 @@ module rob_top
     .rel_fields    (rel_fields[1]),
     .rel_credit    (rel_credit[1]),
     .err_credit    (err_credit[1]),
+    .rel_sent      (rel_sent[1]),
     .clear_valid   (clear_valid[1]),
     .clear_flow    (clear_flow),
     .rsp_dropped   (rsp_dropped[1]),
@@ -307,6 +310,7 @@ module rob_top
     .rel_fields    (rel_fields[2]),
     .rel_credit    (rel_credit[2]),
     .err_credit    (err_credit[2]),
+    .rel_sent      (rel_sent[2]),
     .clear_valid   (clear_valid[2]),
     .clear_flow    (clear_flow),
     .rsp_dropped   (rsp_dropped[2]),
@@ -340,6 +344,7 @@ module rob_top
     .rel_fields    (rel_fields[3]),
     .rel_credit    (rel_credit[3]),
     .err_credit    (err_credit[3]),
+    .rel_sent      (rel_sent[3]),
     .clear_valid   (clear_valid[3]),
     .clear_flow    (clear_flow),
     .rsp_dropped   (rsp_dropped[3]),
@@ -452,6 +457,7 @@ module rob_top
     .error_data   (release_error_data),
     .error_grant  (release_error_grant),
     .err_credit   (err_credit),
+    .rel_sent     (rel_sent),
     .dma_valid    (dma_valid),
     .dma_ready    (dma_ready),
     .dma_data     (dma_data),

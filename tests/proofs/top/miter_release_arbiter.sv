@@ -46,6 +46,7 @@ module miter_release_arbiter
   logic [SLICES-1:0]    gold_grant;
   logic [ERR_CREDITS-1:0] gold_error_grant [SLICES];
   logic [SLICES-1:0]    gold_err_credit;
+  logic [SLICES-1:0]    gold_rel_sent;
   logic                 gold_dma_valid;
   logic [DMA_WIDTH-1:0] gold_dma_data;
   logic                 gold_err_valid;
@@ -53,6 +54,7 @@ module miter_release_arbiter
   logic [SLICES-1:0]    gate_grant;
   logic [ERR_CREDITS-1:0] gate_error_grant [SLICES];
   logic [SLICES-1:0]    gate_err_credit;
+  logic [SLICES-1:0]    gate_rel_sent;
   logic                 gate_dma_valid;
   logic [DMA_WIDTH-1:0] gate_dma_data;
   logic                 gate_err_valid;
@@ -105,6 +107,7 @@ module miter_release_arbiter
     .error_data   (error_data),
     .error_grant  (gold_error_grant),
     .err_credit (gold_err_credit),
+    .rel_sent   (gold_rel_sent),
     .dma_valid  (gold_dma_valid),
     .dma_ready  (dma_ready),
     .dma_data   (gold_dma_data),
@@ -134,6 +137,7 @@ module miter_release_arbiter
     .error_data   (error_data),
     .error_grant  (gate_error_grant),
     .err_credit (gate_err_credit),
+    .rel_sent   (gate_rel_sent),
     .dma_valid  (gate_dma_valid),
     .dma_ready  (dma_ready),
     .dma_data   (gate_dma_data),
@@ -173,7 +177,8 @@ module miter_release_arbiter
       end
     end
     same[21] = gold.order_q == gate.order_q;
-    same[31:22] = '1;
+    same[22] = gold.rel_sent_q == gate.rel_sent_q;
+    same[31:23] = '1;
   end
 
   // Start
@@ -206,11 +211,12 @@ module miter_release_arbiter
     assert (gold_grant == gate_grant);
     assert (gold_error_grant == gate_error_grant);
     assert (gold_err_credit == gate_err_credit);
+    assert (gold_rel_sent == gate_rel_sent);
     assert (gold_dma_valid == gate_dma_valid);
     assert (gold_dma_data == gate_dma_data);
     assert (gold_err_valid == gate_err_valid);
     assert (gold_err_data == gate_err_data);
-    for (int i = 0; i < 22; i++) begin
+    for (int i = 0; i < 23; i++) begin
       assert (same[i]);
     end
   end
