@@ -10,6 +10,7 @@
     "rtl/e192/rob_find_first.sv",
     "rtl/e192/rob_slice.sv",
     "rtl/slice/rob_slice_credits.sv",
+    "rtl/slice/rob_slice_dma_record.sv",
     "rtl/b0/rob_slice_entry_state.sv",
     "rtl/b0/rob_slice_flow_state.sv",
     "rtl/slice/rob_slice_free.sv",

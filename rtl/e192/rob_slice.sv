@@ -27,6 +27,7 @@ module rob_slice
   output logic [FIELDS_WIDTH-1:0]      rel_fields,
   input  logic                         rel_credit,
   input  logic                         err_credit,
+  input  logic                         rel_sent,
   input  logic                         clear_valid,
   input  logic [FLOW_BITS-1:0]         clear_flow,
   output logic                         rsp_dropped,
@@ -59,6 +60,7 @@ module rob_slice
   logic [ADDR_WIDTH-1:0]   rsp_addr_q;
   logic                    rel_credit_q;
   logic                    err_credit_q;
+  logic                    rel_sent_q;
   logic                    clear_valid_q;
   logic [FLOW_BITS-1:0]    clear_flow_q;
   logic [AGE_BITS-1:0]     now_age_q;
@@ -70,12 +72,14 @@ module rob_slice
       rsp_valid_q   <= 1'b0;
       rel_credit_q  <= 1'b0;
       err_credit_q  <= 1'b0;
+      rel_sent_q    <= 1'b0;
       clear_valid_q <= 1'b0;
     end else begin
       alloc_valid_q <= alloc_valid;
       rsp_valid_q   <= rsp_valid;
       rel_credit_q  <= rel_credit;
       err_credit_q  <= err_credit;
+      rel_sent_q    <= rel_sent;
       clear_valid_q <= clear_valid;
     end
   end
@@ -151,6 +155,15 @@ module rob_slice
   logic                  walk_valid;
   logic                  walk_empty;
 
+  logic                  picked_dma;
+  logic                  append_new;
+  logic                  append_parked;
+  logic                  record_head_valid;
+  logic [ENTRY_BITS-1:0] record_head_entry;
+  logic                  response_head;
+  logic                  restore_valid;
+  logic [ENTRY_BITS-1:0] restore_entry;
+
   logic                  clear_busy;
 
   // Macro ports
@@ -185,10 +198,14 @@ module rob_slice
     .response_valid (response_accept),
     .response_entry (rsp_entry_q),
     .response_fault (rsp_fault_q),
+    .response_head  (response_head),
     .retire_select  (picked_select_q),
     .walk_valid     (walk_valid),
     .walk_entry     (successor),
     .walk_error     (picked_error_q),
+    .walk_after_dma (picked_dma),
+    .restore_valid  (restore_valid),
+    .restore_entry  (restore_entry),
     .allocated      (allocated),
     .responded      (responded),
     .faulted        (faulted),
@@ -294,7 +311,9 @@ module rob_slice
   // Old tail picked in the last cycle, so its walk has already missed the link
   assign race_last = link_valid & picked_valid_q & (picked_entry_q == tail_entry);
 
-  assign append_head  = ~append_busy | race_last;
+  // A new head of a flow whose DMA read request is still in the block is
+  // parked in that request's record
+  assign append_head  = (~append_busy & ~append_parked) | (race_last & picked_error_q);
   assign append_error = append_in_error | (race_last & picked_error_q);
 
   // Old tail picked in this cycle is checked one cycle later against the walk
@@ -547,6 +566,36 @@ module rob_slice
   assign picked_faulted = faulted_named[picked_entry_q];
   assign walk_valid     = picked_valid_q & picked_linked;
   assign walk_empty     = picked_valid_q & ~picked_linked;
+
+  // ------------------------------------------------------------------------
+  // DMA records
+  // ------------------------------------------------------------------------
+
+  // The flow's next entry is recorded with the DMA pick: the successor, or
+  // the entry appended to the picked tail in this cycle
+  assign picked_dma        = picked_valid_q & ~picked_error_q;
+  assign append_new        = append_valid_q & ~append_busy;
+  assign record_head_valid = walk_valid | race_last;
+  assign record_head_entry = race_last ? append_entry_q : successor;
+
+  rob_slice_dma_record u_dma_record (
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .push            (picked_dma),
+    .push_flow       (picked_flow),
+    .push_entry      (picked_entry_q),
+    .push_head_valid (record_head_valid),
+    .push_head_entry (record_head_entry),
+    .append_valid    (append_new),
+    .append_flow     (append_flow_q),
+    .append_entry    (append_entry_q),
+    .append_parked   (append_parked),
+    .response_entry  (rsp_entry_q),
+    .response_head   (response_head),
+    .sent            (rel_sent_q),
+    .restore_valid   (restore_valid),
+    .restore_entry   (restore_entry)
+  );
 
   // ------------------------------------------------------------------------
   // Release

@@ -17,10 +17,14 @@ module entry_state_miter (
   input logic         response_valid,
   input logic [7:0]   response_entry,
   input logic         response_fault,
+  input logic         response_head,
   input logic [191:0] retire_select,
   input logic         walk_valid,
   input logic [7:0]   walk_entry,
-  input logic         walk_error
+  input logic         walk_error,
+  input logic         walk_after_dma,
+  input logic         restore_valid,
+  input logic [7:0]   restore_entry
 );
 
   localparam int ENTRIES = 192;
@@ -53,10 +57,14 @@ module entry_state_miter (
     .response_valid (response_valid),
     .response_entry (response_entry),
     .response_fault (response_fault),
+    .response_head  (response_head),
     .retire_select  (retire_select),
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .walk_after_dma (walk_after_dma),
+    .restore_valid  (restore_valid),
+    .restore_entry  (restore_entry),
     .allocated      (e192_allocated),
     .responded      (e192_responded),
     .faulted        (e192_faulted),
@@ -81,10 +89,14 @@ module entry_state_miter (
     .response_valid (response_valid),
     .response_entry (response_entry),
     .response_fault (response_fault),
+    .response_head  (response_head),
     .retire_select  ({64'd0, retire_select}),
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .walk_after_dma (walk_after_dma),
+    .restore_valid  (restore_valid),
+    .restore_entry  (restore_entry),
     .allocated      (b0_allocated),
     .responded      (b0_responded),
     .faulted        (b0_faulted),
@@ -122,7 +134,8 @@ module entry_state_miter (
   end
 
   // Entries come from the free list, which offers only entries below 192,
-  // and a response reaches the unit only for a waiting entry
+  // a response reaches the unit only for a waiting entry, and a parked head
+  // is an allocated entry
   always_comb begin
     if (alloc_valid) begin
       assume (alloc_entry < ENTRIES);
@@ -138,6 +151,9 @@ module entry_state_miter (
     end
     if (response_valid) begin
       assume (response_entry < ENTRIES);
+    end
+    if (restore_valid) begin
+      assume (restore_entry < ENTRIES);
     end
   end
 
