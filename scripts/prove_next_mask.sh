@@ -64,7 +64,9 @@ fi
 
 # Two copies hold the bit low and high. Flip-flops, register files and the
 # clock gate are cut open into shared inputs and compared outputs, so the
-# proof covers every state, and every macro pin is compared.
+# proof covers every state, and every macro pin is compared. The RTL's
+# assertions serve simulation and are removed, since sat has no model for
+# them.
 slice_rtl="rtl/rob_pkg.sv $(ls rtl/lib/*.sv | sort | tr '\n' ' ')$(ls rtl/slice/*.sv | sort | tr '\n' ' ')"
 boxes='t:fakeregfile_* t:ICGx1_ASAP7_75t_R'
 
@@ -74,6 +76,7 @@ read_verilog -sv -lib tb/cells/ICGx1_ASAP7_75t_R.sv
 read_slang --top rob_slice $slice_rtl
 hierarchy -top rob_slice
 proc
+chformal -remove
 flatten
 memory
 opt_clean
