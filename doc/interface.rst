@@ -450,6 +450,8 @@ Port                    Dir    Width  Use
 ``rel_fields``          out    64     the entry's fields, as allocated
 ``rel_credit``          in     1      one slot freed in the top's buffer
 ``err_credit``          in     1      one slot freed in the top's error queue
+``rel_sent``            in     1      one DMA read request of the slice
+                                      left on ``dma_data``
 ``clear_valid``         in     1      clear the error state of a flow
 ``clear_flow``          in     8      that flow
 ``rsp_dropped``         out    1      one response dropped
