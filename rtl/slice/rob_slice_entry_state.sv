@@ -7,6 +7,7 @@ module rob_slice_entry_state
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Allocation
   input  logic                  alloc_valid,
@@ -31,12 +32,16 @@ module rob_slice_entry_state
   input  logic [ENTRY_BITS-1:0] walk_entry,
   input  logic                  walk_error,
 
+  // Acceptance count bit 14
+  input  logic                  quarter_parity,
+
   output logic [ENTRIES-1:0]    allocated,
   output logic [ENTRIES-1:0]    responded,
   output logic [ENTRIES-1:0]    faulted,
   output logic [ENTRIES-1:0]    to_error,
   output logic [ENTRIES-1:0]    linked,
-  output logic [ENTRIES-1:0]    ready
+  output logic [ENTRIES-1:0]    ready,
+  output logic                  retire_aged
 );
 
   logic [ENTRIES-1:0] head;
@@ -45,6 +50,11 @@ module rob_slice_entry_state
   logic [ENTRIES-1:0] link_select;
   logic [ENTRIES-1:0] response_select;
   logic [ENTRIES-1:0] walk_select;
+  logic [ENTRIES-1:0] crossed;
+  logic [ENTRIES-1:0] crossed_before;
+  logic               quarter_q;
+  logic               crossing;
+  logic               quarter_clk;
 
   // Decoders
   assign alloc_select    = {ENTRIES{alloc_valid}} & (ENTRIES'(1) << alloc_entry);
@@ -71,6 +81,37 @@ module rob_slice_entry_state
     linked    <= (linked & ~alloc_select) | link_select;
     to_error  <= (to_error & ~alloc_select) | (append_select & {ENTRIES{append_error}}) | (walk_select & {ENTRIES{walk_error}});
   end
+
+  // Age marks
+  // The count steps by at most one a cycle, so bit 14 toggles once in every
+  // quarter of its range. An entry is aged once two toggles have passed since
+  // its allocation, however often the count has wrapped: the first sets
+  // crossed, and the copy of crossed taken at the next is then set as well.
+  // The copy may be left from an earlier allocation, so it counts only
+  // together with crossed, which is cleared at allocation. Neither needs a reset.
+  always_ff @(posedge clk) begin
+    quarter_q <= quarter_parity;
+  end
+
+  assign crossing = quarter_parity ^ quarter_q;
+
+  always_ff @(posedge clk) begin
+    crossed <= (crossed | {ENTRIES{crossing}}) & ~alloc_select;
+  end
+
+  rob_clock_gate u_quarter_gate (
+    .clk       (clk),
+    .enable    (crossing),
+    .scan_en   (scan_en),
+    .gated_clk (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk) begin
+    crossed_before <= crossed;
+  end
+
+  // Mark of the entry that retires
+  assign retire_aged = |(crossed & crossed_before & retire_select);
 
   // A picked entry keeps its head bit for one cycle and is masked here by the
   // registered one-hot pick, which keeps any decoder off the path to the next pick

@@ -4,23 +4,19 @@
 
 module rob_slice_release
   import rob_pkg::*;
-#(
-  parameter int EPOCH_BITS = 24
-) (
+(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    load,
   input  logic                    load_error,
   input  logic                    load_faulted,
+  input  logic                    load_aged,
   input  logic [FLOW_BITS-1:0]    load_flow,
-  input  logic [EPOCH_BITS-1:0]   load_epoch,
   input  logic                    load_bank,
   input  logic [ADDR_WIDTH-1:0]   low_data   [2],
   input  logic [FIELDS_WIDTH-1:0] high_data  [2],
   input  logic [AGE_BITS-1:0]     now_age,
-  input  logic [EPOCH_BITS-1:0]   now_epoch,
-  input  logic [EPOCH_BITS-1:0]   last_epoch,
   output logic                    rel_valid,
   output logic                    rel_error,
   output logic                    rel_faulted,
@@ -34,10 +30,6 @@ module rob_slice_release
   logic [FIELDS_WIDTH-1:0] fields;
   logic [AGE_BITS-1:0]     age;
   logic [AGE_BITS-1:0]     elapsed;
-  logic                    stamp_fresh;
-  logic                    epoch_same;
-  logic                    epoch_last;
-  logic                    aged;
   logic [AGE_BITS-1:0]     clamped_age;
   logic                    release_clk;
 
@@ -46,17 +38,11 @@ module rob_slice_release
   assign fields  = load_bank ? high_data[1] : high_data[0];
 
   // Age clamp
-  // The 16-bit distance is exact below 65,536 acceptances, so the entry's
-  // epoch only has to mark a longer wait. One wrap behind is a wait above
-  // the clamp unless the stamp is in the last quarter and now_age in the
-  // first, which the quarter bits tell without a compare of the stamp.
+  // The distance is taken modulo the count's range, so an entry marked aged
+  // is clamped whatever its distance shows
   assign age         = fields[63:48];
   assign elapsed     = now_age - age;
-  assign stamp_fresh = (age[15:14] == 2'b11) & (now_age[15:14] == 2'b00);
-  assign epoch_same  = (load_epoch == now_epoch);
-  assign epoch_last  = (load_epoch == last_epoch);
-  assign aged        = ~epoch_same & ~(epoch_last & stamp_fresh);
-  assign clamped_age = (aged | (elapsed > AGE_BITS'(AGE_CLAMP))) ? (now_age - AGE_BITS'(AGE_CLAMP)) : age;
+  assign clamped_age = (load_aged | (elapsed > AGE_BITS'(AGE_CLAMP))) ? (now_age - AGE_BITS'(AGE_CLAMP)) : age;
 
   // Qualifiers
   always_ff @(posedge clk) begin
