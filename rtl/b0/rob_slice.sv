@@ -142,6 +142,7 @@ module rob_slice
   logic [ENTRY_BITS-1:0] successor;
   logic                  walk_valid;
   logic                  walk_empty;
+  logic                  picked_aged;
 
   logic                  clear_busy;
 
@@ -156,7 +157,9 @@ module rob_slice
   logic [63:0]           next_wr_mask;
   logic [ADDR_WIDTH-1:0]   low_rd_data  [2];
   logic [FIELDS_WIDTH-1:0] high_rd_data [2];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]           entry_rd_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]           entry_wr_data;
   logic [63:0]           entry_wr_mask;
 
@@ -179,12 +182,14 @@ module rob_slice
     .walk_valid     (walk_valid),
     .walk_entry     (successor),
     .walk_error     (picked_error_q),
+    .quarter_parity (now_age_q[AGE_BITS-2]),
     .allocated      (allocated),
     .responded      (responded),
     .faulted        (faulted),
     .to_error       (to_error),
     .linked         (linked),
-    .ready          (ready)
+    .ready          (ready),
+    .retire_aged    (picked_aged)
   );
 
   rob_slice_flow_state u_flow_state (
@@ -357,64 +362,11 @@ module rob_slice
   end
 
   // ------------------------------------------------------------------------
-  // Age epoch
-  // ------------------------------------------------------------------------
-
-  // The epoch counts wraps of now_age_q in the entry table's spare lane bits
-  localparam int EPOCH_BITS = 8;
-
-  logic                  age_top_q;
-  logic                  age_wrap;
-  logic [EPOCH_BITS-1:0] epoch_q;
-  logic [EPOCH_BITS-1:0] epoch_now;
-  logic [EPOCH_BITS-1:0] epoch_last;
-  logic                  stamp_wrapped;
-  logic [EPOCH_BITS-1:0] alloc_epoch;
-  logic                  epoch_clk;
-
-  // now_age steps by at most one a cycle, so a wrap is a fall of its top
-  // bit. epoch_now counts the wrap in the cycle that shows it, in step with
-  // now_age_q.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      age_top_q <= 1'b0;
-    end else begin
-      age_top_q <= now_age_q[AGE_BITS-1];
-    end
-  end
-
-  assign age_wrap = age_top_q & ~now_age_q[AGE_BITS-1];
-
-  // Counter loads only at reset and at a wrap
-  rob_clock_gate u_epoch_gate (
-    .clk       (clk),
-    .enable    (age_wrap | ~reset_n),
-    .scan_en   (scan_en),
-    .gated_clk (epoch_clk)
-  );
-
-  always_ff @(posedge epoch_clk) begin
-    if (!reset_n) begin
-      epoch_q <= '0;
-    end else begin
-      epoch_q <= epoch_q + 1'b1;
-    end
-  end
-
-  assign epoch_now  = age_wrap ? epoch_q + 1'b1 : epoch_q;
-  assign epoch_last = age_wrap ? epoch_q : epoch_q - 1'b1;
-
-  // A stamp trails now_age_q by a few acceptances, so a stamp in the upper
-  // half against a count in the lower half was taken before the last wrap
-  assign stamp_wrapped = alloc_fields_q[FIELDS_WIDTH-1] & ~now_age_q[AGE_BITS-1];
-  assign alloc_epoch   = stamp_wrapped ? epoch_last : epoch_now;
-
-  // ------------------------------------------------------------------------
   // Entry table
   // ------------------------------------------------------------------------
 
-  // Flow number and stamp epoch of each entry, two entries a row
-  assign entry_wr_data = {2{(32 - EPOCH_BITS - FLOW_BITS)'(0), alloc_epoch, alloc_flow_q}};
+  // Flow number of each entry, two entries a row
+  assign entry_wr_data = {2{24'd0, alloc_flow_q}};
   assign entry_wr_mask = free_entry[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
 
   // A picked entry is written again three cycles after its pick at the earliest
@@ -500,26 +452,20 @@ module rob_slice
   // Release
   // ------------------------------------------------------------------------
 
-  logic [EPOCH_BITS-1:0] picked_epoch;
-
-  assign picked_epoch = picked_entry_q[0] ? entry_rd_data[32 + FLOW_BITS +: EPOCH_BITS] : entry_rd_data[FLOW_BITS +: EPOCH_BITS];
-
-  rob_slice_release #(.EPOCH_BITS(EPOCH_BITS)) u_release (
+  rob_slice_release u_release (
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .load         (picked_valid_q),
     .load_error   (picked_error_q),
     .load_faulted (picked_faulted),
+    .load_aged    (picked_aged),
     .load_last    (walk_empty),
     .load_flow    (picked_flow),
-    .load_epoch   (picked_epoch),
     .load_bank    (picked_entry_q[7]),
     .low_data     (low_rd_data),
     .high_data    (high_rd_data),
     .now_age      (now_age_q),
-    .now_epoch    (epoch_now),
-    .last_epoch   (epoch_last),
     .rel_valid    (rel_valid),
     .rel_error    (rel_error),
     .rel_faulted  (rel_faulted),

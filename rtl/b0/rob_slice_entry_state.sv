@@ -32,12 +32,16 @@ module rob_slice_entry_state
   input  logic [ENTRY_BITS-1:0] walk_entry,
   input  logic                  walk_error,
 
+  // Acceptance count bit 14
+  input  logic                  quarter_parity,
+
   output logic [ENTRIES-1:0]    allocated,
   output logic [ENTRIES-1:0]    responded,
   output logic [ENTRIES-1:0]    faulted,
   output logic [ENTRIES-1:0]    to_error,
   output logic [ENTRIES-1:0]    linked,
-  output logic [ENTRIES-1:0]    ready
+  output logic [ENTRIES-1:0]    ready,
+  output logic                  retire_aged
 );
 
   logic [ENTRIES-1:0] head;
@@ -51,6 +55,12 @@ module rob_slice_entry_state
   logic [ENTRIES-1:0] faulted_next;
   logic [ENTRIES-1:0] linked_next;
   logic [ENTRIES-1:0] to_error_next;
+  logic [ENTRIES-1:0] crossed;
+  logic [ENTRIES-1:0] crossed_next;
+  logic [ENTRIES-1:0] crossed_before;
+  logic               quarter_q;
+  logic               crossing;
+  logic               quarter_clk;
 
   // Entries are gated in groups of eight, numbered by entry[7:3]
   localparam int GROUP_SIZE = 8;
@@ -62,6 +72,7 @@ module rob_slice_entry_state
   logic [GROUPS-1:0]  link_group;
   logic [GROUPS-1:0]  response_group;
   logic               error_walk;
+  logic               every_group;
   logic [GROUPS-1:0]  group_enable;
 
   // Decoders
@@ -91,6 +102,34 @@ module rob_slice_entry_state
   assign linked_next    = (linked & ~alloc_select) | link_select;
   assign to_error_next  = (to_error & ~alloc_select) | (append_select & {ENTRIES{append_error}}) | (walk_select & {ENTRIES{walk_error}});
 
+  // Age marks
+  // The count steps by at most one a cycle, so bit 14 toggles once in every
+  // quarter of its range. An entry is aged once two toggles have passed since
+  // its allocation, however often the count has wrapped: the first sets
+  // crossed, and the copy of crossed taken at the next is then set as well.
+  // The copy may be left from an earlier allocation, so it counts only
+  // together with crossed, which is cleared at allocation. Neither needs a reset.
+  always_ff @(posedge clk) begin
+    quarter_q <= quarter_parity;
+  end
+
+  assign crossing     = quarter_parity ^ quarter_q;
+  assign crossed_next = (crossed | {ENTRIES{crossing}}) & ~alloc_select;
+
+  rob_clock_gate u_quarter_gate (
+    .clk       (clk),
+    .enable    (crossing),
+    .scan_en   (scan_en),
+    .gated_clk (quarter_clk)
+  );
+
+  always_ff @(posedge quarter_clk) begin
+    crossed_before <= crossed;
+  end
+
+  // Mark of the entry that retires
+  assign retire_aged = |(crossed & crossed_before & retire_select);
+
   // Group decoders
   assign alloc_group    = {GROUPS{alloc_valid}} & (GROUPS'(1) << alloc_entry[ENTRY_BITS-1:GROUP_LSB]);
   assign append_group   = {GROUPS{append_valid}} & (GROUPS'(1) << append_entry[ENTRY_BITS-1:GROUP_LSB]);
@@ -102,10 +141,14 @@ module rob_slice_entry_state
   // and such walks are rare.
   assign error_walk = walk_valid & walk_error;
 
+  // Terms that open every group
+  assign every_group = error_walk | crossing;
+
   // A group's clock runs in a cycle in which one of its bits can change:
   // reset (allocated is reset through the gated clock), allocation, retire,
-  // response, link, append, or a walk that passes an error. Every term comes
-  // from flip-flops or a short decode, none from the find-first or the walk.
+  // response, link, append, a walk that passes an error, or a quarter step
+  // of the acceptance count. Every term comes from flip-flops or a short
+  // decode, none from the find-first or the walk.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int FIRST = group * GROUP_SIZE;
 
@@ -117,7 +160,7 @@ module rob_slice_entry_state
                                | response_group[group]
                                | link_group[group]
                                | append_group[group]
-                               | error_walk;
+                               | every_group;
 
     rob_clock_gate u_gate (
       .clk       (clk),
@@ -141,6 +184,11 @@ module rob_slice_entry_state
       faulted[FIRST +: GROUP_SIZE]   <= faulted_next[FIRST +: GROUP_SIZE];
       linked[FIRST +: GROUP_SIZE]    <= linked_next[FIRST +: GROUP_SIZE];
       to_error[FIRST +: GROUP_SIZE]  <= to_error_next[FIRST +: GROUP_SIZE];
+    end
+
+    // Age mark
+    always_ff @(posedge group_clk) begin
+      crossed[FIRST +: GROUP_SIZE] <= crossed_next[FIRST +: GROUP_SIZE];
     end
   end
 
