@@ -20,7 +20,8 @@ module entry_state_miter (
   input logic [191:0] retire_select,
   input logic         walk_valid,
   input logic [7:0]   walk_entry,
-  input logic         walk_error
+  input logic         walk_error,
+  input logic         quarter_parity
 );
 
   localparam int ENTRIES = 192;
@@ -31,12 +32,14 @@ module entry_state_miter (
   logic [191:0] e192_to_error;
   logic [191:0] e192_linked;
   logic [191:0] e192_ready;
+  logic         e192_retire_aged;
   logic [255:0] b0_allocated;
   logic [255:0] b0_responded;
   logic [255:0] b0_faulted;
   logic [255:0] b0_to_error;
   logic [255:0] b0_linked;
   logic [255:0] b0_ready;
+  logic         b0_retire_aged;
 
   rob_slice_entry_state u_e192 (
     .clk            (clk),
@@ -57,12 +60,14 @@ module entry_state_miter (
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .quarter_parity (quarter_parity),
     .allocated      (e192_allocated),
     .responded      (e192_responded),
     .faulted        (e192_faulted),
     .to_error       (e192_to_error),
     .linked         (e192_linked),
-    .ready          (e192_ready)
+    .ready          (e192_ready),
+    .retire_aged    (e192_retire_aged)
   );
 
   // B0's pick never selects entries 192 to 255, so none retires
@@ -85,12 +90,14 @@ module entry_state_miter (
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .quarter_parity (quarter_parity),
     .allocated      (b0_allocated),
     .responded      (b0_responded),
     .faulted        (b0_faulted),
     .to_error       (b0_to_error),
     .linked         (b0_linked),
-    .ready          (b0_ready)
+    .ready          (b0_ready),
+    .retire_aged    (b0_retire_aged)
   );
 
   // Start
@@ -118,6 +125,9 @@ module entry_state_miter (
       assume (e192_faulted == b0_faulted[191:0]);
       assume (e192_to_error == b0_to_error[191:0]);
       assume (e192_linked == b0_linked[191:0]);
+      assume (u_e192.crossed == u_b0.crossed[191:0]);
+      assume (u_e192.crossed_before == u_b0.crossed_before[191:0]);
+      assume (u_e192.quarter_q == u_b0.quarter_q);
     end
   end
 
@@ -142,8 +152,9 @@ module entry_state_miter (
   end
 
   // Every output at the shared entries, B0's allocated and ready above
-  // them, and the head vector, which ready shows only where responded is
-  // set. Without head the induction cannot close.
+  // them, the head vector, which ready shows only where responded is set,
+  // and the age marks, which the output shows only for the retiring entry.
+  // Without them the induction cannot close.
   always_comb begin
     if (clocked) begin
       assert (e192_allocated == b0_allocated[191:0]);
@@ -154,7 +165,11 @@ module entry_state_miter (
       assert (e192_ready == b0_ready[191:0]);
       assert (b0_allocated[255:192] == '0);
       assert (b0_ready[255:192] == '0);
+      assert (e192_retire_aged == b0_retire_aged);
       assert (u_e192.head == u_b0.head[191:0]);
+      assert (u_e192.crossed == u_b0.crossed[191:0]);
+      assert (u_e192.crossed_before == u_b0.crossed_before[191:0]);
+      assert (u_e192.quarter_q == u_b0.quarter_q);
       assert (u_b0.head[255:192] == '0);
     end
   end

@@ -22,7 +22,8 @@ module entry_state_miter
   input  logic [ENTRIES-1:0]    retire_select,
   input  logic                  walk_valid,
   input  logic [ENTRY_BITS-1:0] walk_entry,
-  input  logic                  walk_error
+  input  logic                  walk_error,
+  input  logic                  quarter_parity
 );
 
   logic [ENTRIES-1:0] a1_allocated;
@@ -31,16 +32,19 @@ module entry_state_miter
   logic [ENTRIES-1:0] a1_to_error;
   logic [ENTRIES-1:0] a1_linked;
   logic [ENTRIES-1:0] a1_ready;
+  logic               a1_retire_aged;
   logic [ENTRIES-1:0] b0_allocated;
   logic [ENTRIES-1:0] b0_responded;
   logic [ENTRIES-1:0] b0_faulted;
   logic [ENTRIES-1:0] b0_to_error;
   logic [ENTRIES-1:0] b0_linked;
   logic [ENTRIES-1:0] b0_ready;
+  logic               b0_retire_aged;
 
   rob_slice_entry_state_a1 u_a1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .append_valid   (append_valid),
@@ -56,12 +60,14 @@ module entry_state_miter
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .quarter_parity (quarter_parity),
     .allocated      (a1_allocated),
     .responded      (a1_responded),
     .faulted        (a1_faulted),
     .to_error       (a1_to_error),
     .linked         (a1_linked),
-    .ready          (a1_ready)
+    .ready          (a1_ready),
+    .retire_aged    (a1_retire_aged)
   );
 
   rob_slice_entry_state u_b0 (
@@ -83,12 +89,14 @@ module entry_state_miter
     .walk_valid     (walk_valid),
     .walk_entry     (walk_entry),
     .walk_error     (walk_error),
+    .quarter_parity (quarter_parity),
     .allocated      (b0_allocated),
     .responded      (b0_responded),
     .faulted        (b0_faulted),
     .to_error       (b0_to_error),
     .linked         (b0_linked),
-    .ready          (b0_ready)
+    .ready          (b0_ready),
+    .retire_aged    (b0_retire_aged)
   );
 
   // Start
@@ -116,11 +124,15 @@ module entry_state_miter
       assume (a1_faulted == b0_faulted);
       assume (a1_to_error == b0_to_error);
       assume (a1_linked == b0_linked);
+      assume (u_a1.crossed == u_b0.crossed);
+      assume (u_a1.crossed_before == u_b0.crossed_before);
+      assume (u_a1.quarter_q == u_b0.quarter_q);
     end
   end
 
-  // Every output, and the head vector, which ready shows only where
-  // responded is set. Without head the induction cannot close.
+  // Every output, the head vector, which ready shows only where responded
+  // is set, and the age marks, which the output shows only for the retiring
+  // entry. Without them the induction cannot close.
   always_comb begin
     if (clocked) begin
       assert (a1_allocated == b0_allocated);
@@ -129,7 +141,11 @@ module entry_state_miter
       assert (a1_to_error == b0_to_error);
       assert (a1_linked == b0_linked);
       assert (a1_ready == b0_ready);
+      assert (a1_retire_aged == b0_retire_aged);
       assert (u_a1.head == u_b0.head);
+      assert (u_a1.crossed == u_b0.crossed);
+      assert (u_a1.crossed_before == u_b0.crossed_before);
+      assert (u_a1.quarter_q == u_b0.quarter_q);
     end
   end
 
