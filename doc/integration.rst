@@ -125,7 +125,7 @@ pins are listed from south to north, and north and south pins from west
 to east. The file is read from the routed DEF, so it always matches the
 abstract and the GDS of the same build.
 
-All 369 pins of the slice are on its north edge, on M5 at 0.240 um,
+All 370 pins of the slice are on its north edge, on M5 at 0.240 um,
 facing the top's spine. The slice is placed only inside the block, so its
 pins concern the chip team only through the slice's abstract.
 
@@ -680,12 +680,6 @@ the current ones.
 13.5 Release path and register ring
 -----------------------------------
 
-* With ``dma_ready`` low, two error completions of a slice that wait for
-  earlier DMA read requests of their own QPs keep both of the slice's
-  error credits, and an error completion of any other QP of that slice
-  then waits for ``dma_ready`` (interface datasheet, section 4.6; review
-  row R13-1, open). The protocol model's liveness property for this case
-  fails (``make model`` exits 1), and no bench run checks it.
 * A ``FLOW_CLEAR`` written before every error completion of the QP has
   arrived, against section 10, lets the QP's next DMA read request wait
   for that completion and hold back the DMA read requests behind it while
@@ -694,13 +688,9 @@ the current ones.
   ``make sim`` runs the ring and reset runs with ``clk`` at one and at
   five times ``ring_clk``, and the sign-off bench at the functional
   periods only.
-* The age order holds for waits in a slice of fewer than 2^24 - 2^16
-  acceptances, at least 19.7 ms at 850 MHz, and 2^20 - 2^16 in E192, at
-  least 1.15 ms (interface datasheet, section 4.2). The epoch's width is
-  set by the slices' starting utilization.
 * The probes of the metal-only stage (``tests/probes``) run at
   ``1cca680``; their copy of the slice's release module predates the
-  slice's epoch.
+  slice's age marks.
 
 13.6 Timing, constraints and sign-off
 -------------------------------------

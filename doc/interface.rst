@@ -188,10 +188,8 @@ reaches the arbiter. A grant into an empty output buffer shows as that
 output's valid in the next cycle. Releases accepted 16,384 or more requests
 ago rank as equal, and among them the lower slice goes first. A request
 whose response was held back by a long translation miss therefore goes
-ahead of every request accepted within the last 16,384. This holds for a
-wait in the slice of fewer than 2^24 - 2^16 acceptances (at least 19.7 ms at
-850 MHz), 2^20 - 2^16 in E192 (at least 1.15 ms), which bounds the design,
-and for any wait in the top.
+ahead of every request accepted within the last 16,384, however long it
+waited.
 
 4.3 Faults and the error state
 ------------------------------
@@ -268,9 +266,7 @@ chain gap                      at most 2 cycles between releases of one QP
 Any output ready may be low for any number of cycles. ``dma_ready`` low
 stops only DMA read requests, and ``err_ready`` low stops only error
 completions, except that a release waits for the earlier releases of its own
-QP on the other output. With ``dma_ready`` low, once two error completions
-of a slice wait for earlier DMA read requests of their own QPs, an error
-completion of any other QP of that slice waits until ``dma_ready`` rises. With
+QP on the other output. With
 ``err_ready`` low, a DMA read request that waits for an earlier error
 completion of its own QP (possible only after a ``FLOW_CLEAR`` written
 before every error completion of the QP arrived) holds back the later DMA

@@ -49,17 +49,16 @@ Tail table         slice  1      128     row ``flow[7:1]``, 32-bit lane
                                          ``flow[0]``, the flow's tail entry
 Entry table        slice  1      128     row ``entry[7:1]``, 32-bit lane
                                          ``entry[0]``, the entry's flow in
-                                         bits [7:0] and its stamp's epoch
-                                         in bits [15:8], written at
-                                         allocation
+                                         bits [7:0], written at allocation
 Sequence numbers   top    2      128     macro ``qp[9]``, row ``qp[8:2]``,
                                          16-bit lane ``qp[1:0]``
 =================  =====  =====  ======  ===================================
 
 Each descriptor macro has one writer, so a response and an allocation never
 compete for a write port. Per-entry state is held in flip-flop vectors of
-256 bits: allocated, responded, faulted, to-error, head and linked. Two
-vectors of 256 bits mark each flow busy and in error.
+256 bits: allocated, responded, faulted, to-error, head, linked and the
+two age marks (section 5.3). Two vectors of 256 bits mark each flow busy
+and in error.
 
 The plan held each flow's head entry and expected sequence number in the
 second flow-state macro. The head of a flow is already marked by the
@@ -338,23 +337,20 @@ after that. A picked entry has always had its own
 response, so a late response can never land in a reused entry.
 
 The released age is the entry's acceptance stamp, or ``now_age`` - 16,384
-when the entry has waited more than 16,384 acceptances (DR-8). The 16-bit
-distance ``now_age`` - stamp gives the wait only below 65,536 acceptances,
-so the slice also counts the wraps of its registered ``now_age`` in an
-epoch of 8 bits (4 bits in E192, section 17.3). A wrap is a fall of bit
-15, since the count steps by at most one a cycle. At allocation the entry
-table stores the epoch of the stamp. That is the current epoch, or one
-less when the stamp is in the upper half of the range and ``now_age`` in
-the lower, because the stamp trails ``now_age`` by only a few
-acceptances. At the pick the release stage reads that epoch with the
-stamp and takes ``now_age`` - 16,384 whatever the distance when the epoch
-is two or more behind, or one behind unless the stamp is in the last
-quarter of the range and ``now_age`` in the first. Every other case is a
-wait below 65,536 acceptances, which the distance clamps exactly. The
-released age is thus the clamp of the true wait for every wait of fewer
-than 2^24 - 2^16 acceptances (2^20 - 2^16 in E192), after which the epoch
-itself wraps. These widths keep each slice within one point of its
-outline's starting utilization, which 24 bits exceeded.
+when the entry has waited more than 16,384 acceptances (DR-8). The wait is
+read as ``now_age`` minus the stamp, modulo 2^16, which is exact only below
+65,536 acceptances, so each entry also carries two marks. Bit 14 of
+``now_age`` toggles once in every quarter of the count's range, since the
+count steps by at most one a cycle. The first mark is cleared at allocation
+and set by every toggle. The second is a copy of the first, loaded at every
+toggle through one clock gate, and counts only while the first is set. Both
+are set once two toggles have passed since allocation, and the entry is then
+released with ``now_age`` - 16,384 whatever its distance. Two toggles take
+more than 16,384 acceptances, and with fewer the wait is below three
+quarters of the range, where the distance is exact. The released age is
+therefore the clamp of the true wait, however often the count has wrapped.
+The marks of the retiring entry are read through the registered one-hot
+pick, so no new vector loads the chain walk's loop or the find-first.
 
 5.4 Chain walk
 --------------
@@ -430,13 +426,39 @@ picked only with its own credit in hand and always finds its slot, so
 waiting DMA read requests never take an error completion's credit, however
 many wait, and waiting error completions never take a DMA read request's.
 
-An error completion that waits in the store for an earlier DMA read request
-of its own QP keeps its error credit. With ``dma_ready`` low, two such
-completions of one slice (one QP after a translated request and two faults,
-or two QPs each after a translated request and a fault) hold both credits,
-and an error completion of another QP of that slice is then picked only
-once ``dma_ready`` rises (R13-1). In the same way, with ``err_ready`` low, a
-DMA read request that waits for an earlier error completion of its own QP
+An error completion does not leave its slice while an earlier DMA read
+request of its QP is still in the block, so it never waits in the store
+for one and its error credit always returns while ``err_ready`` is high,
+however many such completions wait, from one QP or from several. The
+slice keeps a record of each DMA read request from its pick until the top
+reports it sent on ``dma_*`` (``rel_sent``, registered in the arbiter and
+at the slice's input). A record holds the request's flow, a latest bit
+(no later record of the flow) and the flow's next entry. The records follow
+the slice's DMA path in order, so each ``rel_sent`` retires the oldest.
+There are at most ten: six between pick and grant (the release credits),
+two in the DMA output buffer and two in the pulse's registers.
+
+The next entry is held back from the head vector ("parked") while the
+record lasts, unless it has a response without fault:
+
+* At the walk after a DMA pick, the successor becomes a head only if it
+  has a response without fault, in that cycle or before. Otherwise the
+  record keeps it as its entry.
+* A new head appended to a flow that is empty in the slice but has a
+  latest record without an entry is parked and taken by that record, also
+  when the append meets the pick of the flow's last entry.
+* A response without fault to a parked entry makes it a head.
+* When a latest record with an entry retires, that entry becomes a head.
+* A DMA pick of a record's entry clears that record's latest bit and entry.
+
+All these terms come from flip-flops and the existing decoders, none from
+the walk's read of the next pointers. An entry parked before its response
+becomes a head in the cycle of a response without fault, the cycle in
+which it would have been marked responded, so a DMA read request is never
+held back by the records, and the head latency and chain gap of section 7
+stay as they were.
+
+With ``err_ready`` low, a DMA read request that waits for an earlier error completion of its own QP
 holds back the DMA read requests behind it in its slice's queue. That wait
 arises only when software writes ``FLOW_CLEAR`` before it has received
 every error completion of the QP, against the clear sequence of the
@@ -456,36 +478,53 @@ At that size a DMA read request of one flow can wait while an error
 completion of the other flow and one of its own flow are picked. One model
 takes each message of the block as a rule and holds the top's DMA queue,
 error store and order flags as described in section 6.4. The other steps
-the slice's pipelines cycle by cycle with all its tables. Both check that an
-entry belongs to one request and is freed only after its own response, that
-a release carries its own address, per-flow order over both outputs, the
-fault rule, and that every flow drains. With the error output stalled from
-reset every flow without a fault must still drain, and with the DMA output
-stalled from reset every error completion whose flow has no earlier DMA
-read request waiting must still leave.
+the slice's pipelines cycle by cycle with all its tables, and reduces the
+top to a grant into a one-slot DMA output buffer, a transfer and the two
+registers of ``rel_sent``. Both hold the slice's records of section 5.7,
+one for each release credit, each slot of the DMA output buffer and each
+register of ``rel_sent``, which is four at this size.
+
+Both models check that an entry belongs to one request and is freed only
+after its own response, that a release carries its own address, per-flow
+order over both outputs, the fault rule, and that every flow drains. They
+check that an error completion is picked only when no DMA read request of
+its QP is between its pick and ``dma_data``, that a flow has one latest
+record, that a record's entry belongs to the record's flow, that a parked
+entry holds no translation, and that each ``rel_sent`` retires its own
+request's record. With the error output stalled from reset every flow
+without a fault must still drain, and with the DMA output stalled from
+reset every error completion whose flow has no earlier DMA read request
+waiting must still leave, with three requests of a flow as well as two
+(R13-1).
 
 Each rule of sections 5.1 to 5.7 and of the release buffer in section 6.4
-was needed: a model without it fails. The models showed that the flow's
-error bit must be written in the cycle of the walk that marks the flow
-empty, since a later write lets an append in the next cycle see neither,
-and that both race compares of section 5.5 are needed. A DMA read request
-follows an error completion of its own QP in the top only after a clear
-that was written before that completion left, and then the order flags and
-the error queue check of section 6.4 keep it behind. A release credit
-spent by error completions lets waiting DMA read requests hold them back.
+is needed, and a model without it fails, except the store's holds on DMA
+read requests, which never act. The models showed that the flow's error
+bit must be written in the cycle of the walk that marks the flow empty,
+since a later write lets an append in the next cycle see neither, and that
+both race compares of section 5.5 are needed. Without the parking at the
+walk or at an append, an error completion leaves the slice behind a DMA
+read request of its QP. Without the restore at a response, a translated
+entry stays parked until the DMA read request before it is sent. Without
+the restore at ``rel_sent``, a parked entry whose response is faulted
+never leaves. Without the clear at a push, a flow keeps two latest
+records. The models also fixed three rules of the records. A record keeps
+the successor as its entry even when the walk makes it a head, so that the
+successor's own DMA pick clears that record. An append that would park in
+a record retired in the same cycle makes its entry a head. A restore in
+the cycle in which its entry is freed is dropped.
 
-The models also show two cases in which an output that is stopped holds
-releases of other QPs. Error completions that wait for an earlier DMA read
-request of their own QP keep their error credits, so with ``dma_ready`` low
-and two such completions in the store, an error completion of another QP
-of the slice is not picked. A clear written while an error completion of
-the QP is still in the top lets the QP's next DMA read request wait for it
-at the head of the DMA queue, so with ``err_ready`` low the DMA read
-requests of other QPs of the slice wait behind it. The models leave out
-the top's age order, the ring, resets and more than one slice. They allow
-two requests of a flow in the block, and three with the DMA output
-stalled, since the other modes do not finish within five minutes at that
-size.
+A DMA read request follows an error completion of its own QP in the top
+only after a clear that was written before that completion left, and then
+the order flags and the error queue check of section 6.4 keep it behind.
+In that case, with ``err_ready`` low, the DMA read requests of other QPs
+of the slice wait behind it (R13-2), which is the one case in which a
+stopped output holds releases of other QPs. The models leave out the top's
+age order, the ring, resets and more than one slice. They take a response
+in the walk's cycle as seen by the walk, and no response before the tag.
+They allow two requests of a flow in the block, and three with the DMA
+output stalled, since the other modes do not finish within five minutes
+at that size.
 
 6. Top
 ======
@@ -568,11 +607,8 @@ error credits, and needs no room check.
 The arbiter grants the oldest eligible candidate. Age is compared modulo 16
 bits as the distance from ``now_age``, and each distance is clamped to a
 quarter of the range (16,384) in the slice and again in the arbiter (DR-8).
-The slice's clamp holds for every wait of fewer than 2^24 - 2^16
-acceptances (2^20 - 2^16 in E192) through the epoch of section 5.3. At one
-acceptance a cycle that is at least 19.7 ms at 850 MHz (1.15 ms in
-E192). A release leaves the slice within the
-clamp, but it can then wait in the top for any number of acceptances,
+The slice's clamp holds for a wait of any length (section 5.3). A
+release leaves the slice within the clamp, but it can then wait in the top for any number of acceptances,
 since one output keeps flowing while the other is stopped. Every release in the release buffer therefore keeps
 two marks, cleared when it enters the buffer and carried with it from the
 spine register into the queue. The first mark is set when
@@ -592,10 +628,13 @@ cycles ranks behind every settled candidate, and such candidates rank among
 themselves by number (slice first).
 
 A release waits while an earlier release of its own QP waits on the other
-path. In the top an error completion is never held by a release of
-another QP, and a DMA read request only by the earlier ones of its slice's
-queue and by the DMA output. Section 5.7 gives the limit that the error
-credits set in the slice. The release buffer tracks the order
+path. An error completion enters the store only after every earlier DMA
+read request of its QP has left on ``dma_*`` (section 5.7), so in the top
+it waits only for an earlier error completion of its QP and for the error
+output. A DMA read request waits only for the earlier ones of its slice's
+queue, for an earlier error completion of its QP and for the DMA output.
+The store's holds on DMA read requests below stay in the top as a second
+guard of the order; the slice's records leave them nothing to hold. The release buffer tracks the order
 within its slice with flags. Each DMA slot holds one flag per store entry,
 set when the DMA read request arrives while that entry is occupied, and
 each store entry holds one flag per other store entry. A flag is cleared
@@ -785,12 +824,12 @@ M5 over their M1 to M4 blockage, and a strip of M5 0.6 um wide over each
 pin edge is kept clear until routing ends, so that the pins' vias find
 room. Taps stand every 25 um, with end caps.
 
-All 369 slice pins are on the north edge, on M5 at 0.240 um (five M5
-tracks), centred on the edge. They span 368 x 0.240 = 88.3 um, from
-9.852 um to 98.172 um. From west to east they run as follows: allocation,
+All 370 slice pins are on the north edge, on M5 at 0.240 um (five M5
+tracks), centred on the edge. They span 369 x 0.240 = 88.6 um, from
+9.756 um to 98.316 um. From west to east they run as follows: allocation,
 tag, ``entry_freed``, ``now_age``, response, then ``clk``, ``rst_n`` and
-the scan ports in the middle, then the release bus, the credits, the clear
-and the three event pulses. The two rows under the pins (1.08 um) hold no
+the scan ports in the middle, then the release bus, the credits,
+``rel_sent``, the clear and the three event pulses. The two rows under the pins (1.08 um) hold no
 cells (section 8.4).
 
 8.2 Top
@@ -2837,13 +2876,14 @@ on every cycle in which one of its bits can change.
 Vector                           Gate                       Group's enable: OR of
 ===============================  =========================  ====================================================
 ``allocated``, ``responded``,    one per group of eight     reset; allocation of an entry of the group; retire
-``faulted``, ``linked``,         entries, 32 a slice        of one (OR of the registered one-hot pick's eight
-``to_error``                                                bits); a response to one; a link of one (the old
-                                                            tail); an append of one; and any walk step that
-                                                            marks an error, which opens every group
+``faulted``, ``linked``,                                    of one (OR of the registered one-hot pick's eight
+``to_error``, the first age      entries, 32 a slice        bits); a response to one; a link of one (the old
+mark (section 5.3)                                          tail); an append of one; and any walk step that
+                                                            marks an error or a step of bit 14 of ``now_age``,
+                                                            either of which opens every group
+the second age mark              one for all entries        a step of bit 14 of ``now_age``
 ``busy``, ``in_error``           one per group of eight     reset; an append, an empty mark, an error mark or a
                                  flows, 32 a slice          clear of a flow of the group
-the age epoch (section 5.3)      one                        reset; a wrap of ``now_age``
 ===============================  =========================  ====================================================
 
 The walk's error mark opens every group because the walk's entry comes
@@ -3158,8 +3198,7 @@ Entry table           64x64   1      64       row ``entry[5:0]``, 16-bit lane ``
 Sequence numbers      128x64  2      128      the top's, unchanged                            128
 ====================  ======  =====  =======  ==============================================  ===========
 
-The entry table holds each entry's flow number and, in bits [11:8] of the
-lane, its stamp's epoch of 4 bits (section 5.3).
+The entry table holds each entry's flow number.
 It could stay on one 128x64 at two entries a row (96 rows used) or go to
 one 64x64 at three entries a row. E192 takes the 64x64:
 
@@ -3213,9 +3252,10 @@ no stage; synthesis gives 12,690 cells (run R34's netlist: 12,708).
 ---------------------------------------
 
 The entry vectors (``allocated``, ``responded``, ``faulted``, ``linked``,
-``to_error``, ``head`` and the pick's one-hot select) are 192 bits. The
-gated ones form 24 groups of eight (``entry[7:3]`` of 0 to 23), with B0's
-enables; ``head`` and the pick's select stay on the free-running clock
+``to_error``, ``head``, the two age marks and the pick's one-hot select)
+are 192 bits. The gated ones form 24 groups of eight (``entry[7:3]`` of 0
+to 23), with B0's enables, and the second age mark has B0's single gate;
+``head`` and the pick's select stay on the free-running clock
 for B0's reasons (section 16.4). The flow vectors stay 256 bits in 32
 groups.
 
@@ -3266,9 +3306,9 @@ descriptor bank 0 (slots 1 and 2) and the tail table (slot 3) are 33.6 um
 tall, the next pointers (slot 4), the entry table (slot 5) and descriptor
 bank 1 (slots 6 and 7) 28.0 um. Each pin channel's half-density blockage
 reaches the top of the taller macro of its pair: 33.6 um in channels A
-and B, 28.0 um in channel C. The 369 slice pins keep their order and
-their five M5 tracks of 0.240 um; they span 88.3 um, centred on the
-101.52 um north edge with 6.6 um to spare at each end.
+and B, 28.0 um in channel C. The 370 slice pins keep their order and
+their five M5 tracks of 0.240 um; they span 88.6 um, centred on the
+101.52 um north edge with 6.5 um to spare at each end.
 
 The plan estimated about 13,000 cells a slice, a slice near 6,500 um2
 (102.4 x 63.7 um) and register files of 1,826 um2 with the entry table on
