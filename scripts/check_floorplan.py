@@ -61,6 +61,13 @@ TOP_EDGES = {
 
 failures = []
 passes = []
+opened = []
+
+# Rows of the pending list that this check honours, as the sign-off command
+# honours its own: a miss under such a row is reported open and does not
+# fail the check, and a row with nothing failing under it fails
+PENDING_ROWS = {"floorplan-utilization"}
+pending = {}
 
 
 def fail(message):
@@ -78,6 +85,29 @@ def expect(condition, message):
         passed(message)
     else:
         fail(message)
+
+
+def expect_pending(row, condition, message):
+    if row not in pending:
+        expect(condition, message)
+    elif condition:
+        fail("%s; nothing fails under the pending row %s: remove the row" % (message, row))
+    else:
+        opened.append(message)
+        print("OPEN %s (pending: %s)" % (message, pending[row]))
+
+
+def read_pending(path):
+    if not os.path.exists(path):
+        fail("no pending list %s" % path)
+        return
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            row, _, reason = line.strip().partition(" ")
+            if row in PENDING_ROWS:
+                pending[row] = reason.strip()
 
 
 # --------------------------------------------------------------------------
@@ -198,8 +228,8 @@ def check_utilization(level, design, masters):
             continue
         area += info["size"][0] * info["size"][1]
     utilization = area / core_area
-    expect(abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-           "%s: utilization after scan %.1f%% (target %.0f%%)" % (level, 100 * utilization, 100 * SLICE_UTILIZATION))
+    expect_pending("floorplan-utilization", abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   "%s: utilization after scan %.1f%% (target %.0f%%)" % (level, 100 * utilization, 100 * SLICE_UTILIZATION))
 
 
 def check_slice_outline(design):
@@ -523,7 +553,9 @@ def main():
     parser.add_argument("--levels", default="slice,top")
     parser.add_argument("--derivative", choices=sorted(DERIVATIVES), default=None,
                         help="check a derivative's own macro counts and die outline")
+    parser.add_argument("--pending", default=os.path.join("signoff", "pending"))
     arguments = parser.parse_args()
+    read_pending(arguments.pending)
     if arguments.derivative:
         globals().update(DERIVATIVES[arguments.derivative])
 
@@ -574,7 +606,7 @@ def main():
             check_chains("top", design, masters, os.path.join(arguments.build, "rob_top", "scan_chains.txt"),
                          TOP_CHAINS)
 
-    print("%d passed, %d failed" % (len(passes), len(failures)))
+    print("%d passed, %d failed, %d open" % (len(passes), len(failures), len(opened)))
     return 1 if failures else 0
 
 

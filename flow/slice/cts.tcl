@@ -61,7 +61,17 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
   set branch_cells [lrange $branch_cells 0 end-1]
 }
 
-set root_net [[[[lindex [$clock_net getITerms] 0] getInst] findITerm Y] getNet]
+# The tree's root buffer on the port's net, which may also hold other loads
+set root_net ""
+foreach term [$clock_net getITerms] {
+  if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+    set root_net [[[$term getInst] findITerm Y] getNet]
+    break
+  }
+}
+if {$root_net eq ""} {
+  error "cts: no buffer on the clk port's net"
+}
 set branch_buffers [buffer_register_files $register_file_pins $root_net $branch_head_cell]
 
 # Head of the branch, in the middle of the macro row
