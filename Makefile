@@ -50,8 +50,9 @@ ECO_HANDOFF     := build/handoff/b0_eco
 endif
 # Derivative E192 ('make REV=e192 TARGET', rtl/e192 over B0's files, under
 # build/e192): B0's spare islands, its own slice outline, which the base's
-# rule derived from its netlist at its freeze, and no cells in the top's two
-# rows under the north pins (specification, derivative E192)
+# rule derived from its netlist at its freeze, its slice's row margins at
+# half density, and no cells in the top's two rows under the north pins
+# (specification, derivative E192)
 ifeq ($(REV),e192)
 export SLICE_OUTLINE       := 101.520 63.180
 export SPARE_COMPLEX_PAIRS := 1
@@ -60,6 +61,7 @@ SPARE_ARGS      := --complex-pairs
 ECO_HANDOFF     := build/handoff/e192_eco
 TARGETS_ARGS    := --derivative e192
 export TOP_PIN_ROWS        := 0.54
+export SLICE_MARGIN_DENSITY := 50
 endif
 SLICE_SDC       ?= constraints/rob_slice$(GRADE_SUFFIX).sdc
 TOP_SDC         ?= constraints/rob_top$(GRADE_SUFFIX).sdc

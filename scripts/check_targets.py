@@ -411,9 +411,11 @@ def main():
                         help="with --eco, read this base DEF for a level")
     parser.add_argument("--eco-def", dest="eco_defs", action="append", default=[], metavar="LEVEL=PATH",
                         help="with --eco, read this ECO DEF for a level")
+    parser.add_argument("--pending", default=os.path.join("signoff", "pending"))
     parser.add_argument("--derivative", choices=sorted(floorplan.DERIVATIVES), default=None,
                         help="check a derivative's own macro counts and die outline")
     arguments = parser.parse_args()
+    floorplan.read_pending(arguments.pending)
     if arguments.derivative:
         vars(floorplan).update(floorplan.DERIVATIVES[arguments.derivative])
 
@@ -459,7 +461,7 @@ def main():
         check_slvt_share(level, netlist)
         check_clocks(level, os.path.join(arguments.clock_reports, "%s_clocks.txt" % design_name), arguments.placed)
 
-    print("%d passed, %d failed" % (len(floorplan.passes), len(floorplan.failures)))
+    print("%d passed, %d failed, %d open" % (len(floorplan.passes), len(floorplan.failures), len(floorplan.opened)))
     return 1 if floorplan.failures else 0
 
 

@@ -162,20 +162,24 @@ foreach channel $channels {
   create_blockage -region [list $left [lindex $island_band 1] $right $top] -max_density 50
 }
 
-# The row margins west and east of the macro row are held at half density
-# in the same way. Cells there reach the rest of the slice only over the
-# macros or up the margin, and with the records and age marks of the
-# release path the E192 slice's router did not converge with them full
-# (16,720 tracks of overflow at the first routes, nearly all west of
-# x = 20 um below the macros' top).
-set row_left  [expr {0.432 * round(($core_width - $row_width) / 2.0 / 0.432)}]
-set row_right [expr {$row_left + $row_width}]
-set row_insts [lsearch -all -inline -not -exact [lmap {inst orient} $macro_row {set inst}] ""]
-foreach {left right inst} [list 1.25 [expr {$row_left - 1.25}] [lindex $row_insts 0] \
-                                [expr {$row_right + 1.25}] [expr {$core_width - 1.25}] [lindex $row_insts end]] {
-  set top [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  create_blockage -region [list $left 0 $right [lindex $island_band 0]] -max_density 50
-  create_blockage -region [list $left [lindex $island_band 1] $right $top] -max_density 50
+# Derivative E192 holds its row margins west and east of the macro row at
+# SLICE_MARGIN_DENSITY percent in the same way. Cells there reach the rest
+# of the slice only over the macros or up the margin, and with the release
+# path's records and age marks E192's router did not converge with them
+# full (16,720 tracks of overflow at the first routes, nearly all west of
+# x = 20 um below the macros' top). The base outline's margins are 3.5 um
+# wider and route clean without it, and there the blockage cost 182 ps of
+# setup to detours of the global routes.
+if {[info exists ::env(SLICE_MARGIN_DENSITY)] && $::env(SLICE_MARGIN_DENSITY) ne ""} {
+  set row_left  [expr {0.432 * round(($core_width - $row_width) / 2.0 / 0.432)}]
+  set row_right [expr {$row_left + $row_width}]
+  set row_insts [lsearch -all -inline -not -exact [lmap {inst orient} $macro_row {set inst}] ""]
+  foreach {left right inst} [list 1.25 [expr {$row_left - 1.25}] [lindex $row_insts 0] \
+                                  [expr {$row_right + 1.25}] [expr {$core_width - 1.25}] [lindex $row_insts end]] {
+    set top [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    create_blockage -region [list $left 0 $right [lindex $island_band 0]] -max_density $::env(SLICE_MARGIN_DENSITY)
+    create_blockage -region [list $left [lindex $island_band 1] $right $top] -max_density $::env(SLICE_MARGIN_DENSITY)
+  }
 }
 
 # --------------------------------------------------------------------------
