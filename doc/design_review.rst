@@ -862,16 +862,16 @@ test or run that covers each finding.
        credits, so a fault of a third QP of the slice is not picked, and its
        error completion waits for ``dma_ready``.
      - serious
-     - Stated as a limit (interface datasheet, section 4.6; specification,
-       section 5.7). No store size closes it, since one QP can fill any
-       number of entries. A fix keeps an error-class head in the slice
-       while an earlier DMA read request of its QP is in the top: a bit per
-       entry and a record of the outstanding DMA picks, about 330
-       flip-flops a slice, which the fixed slice outlines at 56% starting
-       utilization do not hold.
-     - open; the review's simulation of the case and the message
-       model's liveness property with ``dma_ready`` low, which fails
-       (``make model``); no bench run
+     - Fixed. No store size closes it, since one QP can fill any number
+       of entries, so the slice keeps such a completion as a parked entry
+       until the earlier DMA read requests of its QP have left on
+       ``dma_*``, through records of its DMA read requests in flight and
+       the top's ``rel_sent`` pulse (specification, section 5.7). It adds
+       about 200 flip-flops a slice, beyond the 56% starting utilization
+       of the fixed slice outlines (section 8.1).
+     - bench run ``dma_stall`` (two, three, six and eight held
+       completions, from one QP and from several); the message model's
+       liveness property with ``dma_ready`` low (``make model``)
    * - R13-2
      - With ``err_ready`` low, after a ``FLOW_CLEAR`` written while an
        error completion of the QP still waits, the QP's next DMA read

@@ -162,11 +162,13 @@ slice    a head buffer beside the root buffer on the  the size whose mean
          pins of each register file, one level        comes nearest to the
          shorter than the flip-flops' path            50 ps lead within
                                                       60 ps of slew
-top      a chain of buffers from the nearest inner    the same rule, sized
-         net of the ungated tree, cut where its       again on extracted
-         arrival suits the lead, then one buffer at   wires after whole
-         each register file                           chain stages are
-                                                      added or removed
+top      a chain of buffers from the nearest inner    the size whose mean
+         net of the ungated tree, cut where its       pin arrival at FF
+         arrival suits the lead at FF, then one       comes nearest to the
+         buffer at each register file                 lead, sized again on
+                                                      extracted wires after
+                                                      whole chain stages
+                                                      are added or removed
 =======  ===========================================  =====================
 
 The slice's branch hangs on the port's net because the far register files
@@ -790,6 +792,14 @@ row margins         (108.0 - 82.50) / 2, on the 0.432 um step   12.96 um
 cell band           66.42 - 33.6, over the full width           32.82 um
 ==================  ==========================================  ============
 
+The release path's records and parked heads (section 5.7) and the two age
+marks per entry (section 5.3) came after the freeze. They add 703
+flip-flops and 431.1 um2 of cells to the synthesized slice (15,770 to
+18,497 cells), so the slice now starts at 63.3% after scan on this outline
+(A1 63.4%, B0 63.6%), against the 56% from which it was derived. The
+outline stays, since it is the slice's die-area goal, and the floorplan
+check's utilization target is open (``signoff/pending``).
+
 The plan sized the outline for 20,000 cells at 114 x 71 um. The first
 synthesis gave 15,144 cells, so the outline follows the netlist. After
 placement, buffering and hold repair the slice holds 2,377.2 um2 of cells,
@@ -1262,6 +1272,13 @@ after the clock tree               10 ps        10 ps        257 slice,         
 on global routes                   5 ps         10 ps
 after detailed routing             none         5 ps
 =================================  ===========  ===========  ====================  ====================
+
+At the top, the step after detailed routing first gives every load that
+is over the slew limit on extracted wires a buffer halfway along its wire,
+and repairs setup with a margin of 5 ps, ahead of hold. E192's top had
+kept one load at 0.457 ns of slew, at the far end of a 214 um wire from a
+strong buffer, and one endpoint 1.3 ps short of setup after the repairs on
+global routes had passed both (R39).
 
 The top's final layout in release 1.1 holds 1,077 hold buffers (83.5 um2,
 R15). Of these, 738 pad input ports (713 of ``clk`` and 25 of
@@ -2899,8 +2916,10 @@ rare. Two vectors stay on the free-running clock:
   decoded result, loaded every cycle, and any enable would be the
   find-first's own output.
 
-The gated registers are 1,816 flip-flops of a slice's 2,798 (64.9%), in
-65 gates, and the slice's gated share rises from 5.5% (R29) to about 70%.
+The gated registers are 2,328 flip-flops of a slice's 3,491 (66.7%), in
+66 gates, and the slice's gated share rises from 5.5% (R29) to about 67%.
+The records of DMA read requests in flight (section 5.7) and the input
+register of ``rel_sent`` stay on the free-running clock.
 
 16.5 Paths on the chain walk's loop
 -----------------------------------
@@ -3315,6 +3334,15 @@ The plan estimated about 13,000 cells a slice, a slice near 6,500 um2
 a 128x64. The first synthesis gave 12,708 cells (B0: 15,246) and, with
 the entry table on a 64x64, 1,779.0 um2 of register files, so the slice
 is 6,414 um2 (B0: 7,290 um2, 12.0% less).
+
+The release path's records and the two age marks per entry (sections 5.3
+and 5.7) add 579 flip-flops and 374.4 um2 of cells to E192's synthesized
+slice (13,228 to 15,841 cells), which then starts at 63.5% after scan on
+this outline. The row margins west and east of the macro row are held at
+half placement density below the macros' top, like the pin channels,
+because with these cells the router did not converge with the margins
+full; on the base outline, whose margins are 3.5 um wider, the slice
+routes without that blockage.
 
 17.7 Top
 --------
