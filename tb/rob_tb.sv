@@ -196,6 +196,9 @@ module rob_tb;
   int unsigned age_pairs          = 0;
   bit          err_trace_on       = 1'b0;
   bit [63:0]   err_trace [$];
+  bit          offer_watch_on     = 1'b0;
+  longint      err_offer_cycle [int];
+  longint      dma_sent_cycle [int];
   bit [9:0]    block_flows [SLICES][$];
   rob_request  block_entry [SLICES][ENTRIES];
 
@@ -687,6 +690,16 @@ module rob_tb;
       end
       if (err_trace_on && err_fire) begin
         err_trace.push_back(err_data);
+      end
+    end
+
+    // First offer of each error completion, transfer of each DMA read request
+    if (offer_watch_on && !(core_reset_seen && !reset_wiped)) begin
+      if (err_valid === 1'b1 && !err_offer_cycle.exists(plan_key(err_data[9:0], err_data[25:10]))) begin
+        err_offer_cycle[plan_key(err_data[9:0], err_data[25:10])] = cycle;
+      end
+      if (dma_fire) begin
+        dma_sent_cycle[plan_key(dma_data[105:96], dma_data[121:106])] = cycle;
       end
     end
 
@@ -1882,6 +1895,115 @@ module rob_tb;
     end
   endtask
 
+  // Every error completion of the list is first offered after the last
+  // DMA read request of its own QP ahead of it in the list has left on
+  // dma_*. Gives the least distance in cycles, or -1 with no such pair.
+  function automatic longint offered_after_dma(rob_request list [$], string label);
+    longint sent;
+    longint offered;
+    longint least;
+    least = -1;
+    foreach (list[i]) begin
+      if (list[i].fault && !err_offer_cycle.exists(plan_key(list[i].qp, list[i].seq))) begin
+        report_error($sformatf("dma_stall: %s, no offer of the error completion of %s was seen", label, list[i].name()));
+      end
+      if (!err_offer_cycle.exists(plan_key(list[i].qp, list[i].seq))) begin
+        continue;
+      end
+      offered = err_offer_cycle[plan_key(list[i].qp, list[i].seq)];
+      sent    = -1;
+      foreach (list[j]) begin
+        if (list[j].qp == list[i].qp && 16'(list[i].seq - list[j].seq) != 16'd0 && 16'(list[i].seq - list[j].seq) < 16'h8000 &&
+            dma_sent_cycle.exists(plan_key(list[j].qp, list[j].seq))) begin
+          if (dma_sent_cycle[plan_key(list[j].qp, list[j].seq)] > sent) begin
+            sent = dma_sent_cycle[plan_key(list[j].qp, list[j].seq)];
+          end
+        end
+      end
+      if (sent < 0) begin
+        continue;
+      end
+      if (offered <= sent) begin
+        report_error($sformatf("dma_stall: %s, error completion of %s offered in cycle %0d, its QP's DMA read request sent in cycle %0d",
+                               label, list[i].name(), offered, sent));
+      end
+      if (least < 0 || offered - sent < least) begin
+        least = offered - sent;
+      end
+    end
+    return least;
+  endfunction
+
+  // Rise of err_valid for an error completion with nothing else in the
+  // block, from its own response or from the transfer of the DMA read
+  // request of its QP ahead of it, whichever gives the later cycle. It
+  // reaches the arbiter 6 or 5 cycles after these, is held in the error
+  // store for its first cycle there, and passes the error queue after its
+  // grant.
+  localparam int OFFER_AFTER_RESPONSE = 10;
+  localparam int OFFER_AFTER_DMA      = 9;
+
+  function automatic string after_sent(longint offset);
+    if (offset < 0) begin
+      return $sformatf("T-%0d", -offset);
+    end
+    return $sformatf("T+%0d", offset);
+  endfunction
+
+  // One QP alone in the block: a translated request, then a faulted one
+  // answered a delay after it, with dma_ready low for stall cycles from
+  // the start
+  task automatic stall_offer(int slice, int unsigned delay, int unsigned stall);
+    rob_request chain [$];
+    bit [9:0]   qp;
+    longint     sent;
+    longint     offered;
+    longint     expected;
+    string      label;
+
+    drain();
+    err_offer_cycle.delete();
+    dma_sent_cycle.delete();
+    offer_watch_on = 1'b1;
+    set_readies(100, stall == 0 ? 100 : 0, 100);
+    qp = fresh_qp(slice);
+    hold_and_post(qp, 2, chain);
+    answer(chain, 0);
+    wait_cycles(delay);
+    answer(chain, 1, 1'b1);
+    if (stall != 0) begin
+      wait_cycles(stall);
+      if (is_gone(chain[0]) || is_gone(chain[1])) begin
+        report_error($sformatf("dma_stall: QP %0d left with dma_ready low", qp));
+      end
+      set_readies(100, 100, 100);
+    end
+    wait_released(chain[0], 400);
+    wait_released(chain[1], 400);
+    offer_watch_on = 1'b0;
+
+    label = $sformatf("QP %0d alone, fault %0d cycles after the translated request, dma_ready low for %0d cycles", qp, delay, stall);
+    if (!dma_sent_cycle.exists(plan_key(qp, chain[0].seq)) || !err_offer_cycle.exists(plan_key(qp, chain[1].seq))) begin
+      report_error($sformatf("dma_stall: %s, DMA read request or error completion not seen", label));
+    end else begin
+      sent     = dma_sent_cycle[plan_key(qp, chain[0].seq)];
+      offered  = err_offer_cycle[plan_key(qp, chain[1].seq)];
+      expected = sent + OFFER_AFTER_DMA;
+      if (chain[1].response_cycle + OFFER_AFTER_RESPONSE > expected) begin
+        expected = chain[1].response_cycle + OFFER_AFTER_RESPONSE;
+      end
+      $display("dma_stall: %s, DMA read request sent in cycle T = %0d, fault response in %s, err_valid in %s (expected %s)",
+               label, sent, after_sent(chain[1].response_cycle - sent), after_sent(offered - sent), after_sent(expected - sent));
+      void'(offered_after_dma(chain, label));
+      if (offered != expected) begin
+        report_error($sformatf("dma_stall: %s, error completion of %s offered in %s, expected %s",
+                               label, chain[1].name(), after_sent(offered - sent), after_sent(expected - sent)));
+      end
+    end
+    drain();
+    ring_clear(qp, 1'b1);
+  endtask
+
   // Limit from the rise of dma_ready to the last held release of a case
   localparam int HELD_DRAIN_LIMIT = 200;
 
@@ -1899,7 +2021,11 @@ module rob_tb;
     bit [9:0]   qp;
     int unsigned waited;
     int unsigned left;
+    longint     least;
 
+    err_offer_cycle.delete();
+    dma_sent_cycle.delete();
+    offer_watch_on = 1'b1;
     set_readies(100, 0, 100);
     for (int i = 0; i < held; i++) begin
       qp = fresh_qp(slice);
@@ -1943,6 +2069,10 @@ module rob_tb;
       report_error($sformatf("dma_stall: %0d of %0d held releases of slice %0d not out within %0d cycles of dma_ready rising",
                              left, waiting.size(), slice, HELD_DRAIN_LIMIT));
     end
+    offer_watch_on = 1'b0;
+    least = offered_after_dma(waiting, $sformatf("slice %0d, held QPs: %0d with %0d faults each", slice, held, faults));
+    $display("dma_stall: slice %0d, held QPs: %0d with %0d faults each, error completions offered at least %0d cycles after their QP's DMA read request",
+             slice, held, faults, least);
     drain();
     foreach (qps[i]) begin
       ring_clear(qps[i], 1'b1);
@@ -1968,6 +2098,17 @@ module rob_tb;
     stall_order_before(3, 8);
     stall_order_after(0, 1'b0);
     stall_order_after(2, 1'b1);
+
+    // Offer of an error completion behind its QP's DMA read request, held
+    // by dma_ready, then with its own response before and after that
+    // request's transfer
+    for (int s = 0; s < SLICES; s++) begin
+      stall_offer(s, 0, 40);
+    end
+    stall_offer(1, 5, 40);
+    for (int delay = 0; delay <= 10; delay++) begin
+      stall_offer(2, delay, 0);
+    end
 
     // Two held QPs in every slice, then one QP with two faults, more held
     // QPs, and the fresh QP in another slice
