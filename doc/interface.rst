@@ -183,13 +183,17 @@ completion that waits in the top. A release that reached the arbiter within
 the last two cycles ranks behind the others. A release reaches the arbiter
 6 cycles after the transfer of its translation response. A DMA read request
 behind another of its slice reaches it in the cycle after that one's grant
-if that is later. An error completion can be granted from the cycle after it
-reaches the arbiter. A grant into an empty output buffer shows as that
-output's valid in the next cycle. Releases accepted 16,384 or more requests
-ago rank as equal, and among them the lower slice goes first. A request
-whose response was held back by a long translation miss therefore goes
-ahead of every request accepted within the last 16,384, however long it
-waited.
+if that is later. An error completion that follows a DMA read request of
+its own QP reaches it 5 cycles after that request's transfer on
+``dma_data`` if that is later. An error completion can be granted from the
+second cycle after it reaches the arbiter, and its grant shows as
+``err_valid`` two cycles later when the error queue and the error output
+buffer are empty. A grant of a DMA read request into an empty output
+buffer shows as ``dma_valid`` in the next cycle. Releases accepted 16,384
+or more requests ago rank as equal, and among them the lower slice goes
+first. A request whose response was held back by a long translation miss
+therefore goes ahead of every request accepted within the last 16,384,
+however long it waited.
 
 4.3 Faults and the error state
 ------------------------------
