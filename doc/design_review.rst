@@ -46,8 +46,12 @@ R12-4. The changed release path (credits by kind, the error store and the
 twelve-candidate arbiter) and the changed ring crossing were worked through
 with concrete cases on their RTL, with simulations of the cases outside the
 bench, which gave rows R13-1 to R13-4. The slice's age epoch in the entry
-table was not part of that review. The last column names the
-test or run that covers each finding.
+table was not part of that review. The mends that followed, the slice's
+records of DMA read requests in flight with its parked heads and the two
+age marks per entry in place of the epoch, were worked through with
+concrete cases on their RTL, with syntheses of each revision's slice and
+bench runs on copies with probes, which gave rows R14-1 to R14-4. The
+last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -900,3 +904,65 @@ test or run that covers each finding.
      - minor
      - The run checks the table as written.
      - bench run ``ring_release``
+   * - R14-1
+     - Synthesis of the mended slice gives 18,497 cells and 3,491
+       flip-flops (A0), 63.3% of the fixed outline with every flip-flop at
+       its scan area and the register files, against 56.6% before (B0
+       56.9% to 63.6%, E192 57.0% to 63.5%). The records and parked heads
+       alone give 60.2%, the age marks alone 59.8%, so each mend alone
+       misses the starting utilization of 56% within one point, and the
+       outlines are the slices' die goals.
+     - serious
+     - Open. No smaller form of either mend was found: the marks are the
+       fewest per-entry states that count two toggles, and the records
+       are one per DMA read request in flight. The outlines stay, and the
+       utilization target is in ``signoff/pending`` (specification,
+       section 8.1). R14-3 and R14-4 would take about 0.4 point.
+     - floorplan and target checks of every slice level (open)
+   * - R14-2
+     - With ``dma_ready`` low, slice 0 holds A (translated, in the DMA
+       output buffer) and B (faulted) of one QP, and G, a younger faulted
+       request of slice 1, is answered 2 to 7 cycles before A's transfer.
+       The datasheet then had B reach the arbiter 6 cycles after its
+       response, ahead of G, and counted a parked B as eligible in its
+       slice, while the RTL picks B only after A's transfer and grants G
+       first.
+     - moderate
+     - Datasheet section 4.2 and specification section 5.3: an error
+       completion whose QP has an earlier DMA read request still to be
+       transferred is not eligible in its slice, and reaches the arbiter 5
+       cycles after that transfer when that is later.
+     - bench run ``dma_stall`` for the cycle of ``err_valid`` after the
+       transfer; the order against another slice's younger completion was
+       run only as a probe outside the bench
+   * - R14-3
+     - The slice keeps ten records of DMA read requests in flight: six
+       between pick and grant, two in the DMA output buffer and two in
+       ``rel_sent``'s registers. A release credit returns to the pick
+       three cycles after its grant, while a record retires two cycles
+       after its transfer, which comes at least one cycle after the grant.
+       A record in the pulse's registers therefore never meets the pick
+       that spends its credit again, and at most eight exist; the
+       backpressure, ``dma_stall``, random, age and fill runs reach
+       eight.
+     - minor
+     - Open. Eight records would save 40 flip-flops (about 0.4 point of
+       the slice's utilization); the layout of run R41 keeps ten, which
+       are safe.
+     - simulation assertion of overflow in every run; slice synthesis
+   * - R14-4
+     - With the records, an error completion enters its slice's store only
+       after every earlier DMA read request of its QP has been sent, so the
+       store's holds on DMA read requests and the arbiter's hold of error
+       candidates on the DMA output buffer never act. A probe on both
+       stayed silent over eight bench runs and fired 11,028 times in
+       ``dma_stall`` on the RTL before the records. They cost 904 cells
+       and 20 flip-flops of the top, and a mutant in them cannot be
+       caught.
+     - minor
+     - Open. The holds stay in the layout of run R41 as a second guard of
+       the per-QP order; removing them, while keeping the DMA slots'
+       flags that hold a DMA head behind the store, is left to the next
+       layout.
+     - the message model's check that no stored error completion waits
+       for a DMA read request; the scoreboard's per-QP order in every run

@@ -174,7 +174,9 @@ output. A release never leaves before the response to its own request.
 The order between different QPs is free, with two exceptions that the
 design keeps. Within one slice, when several entries are eligible at once
 (each the oldest unreleased request of its QP, with its response accepted,
-and room in the output path), the slice releases first the
+room in the output path, and for an error completion no earlier DMA read
+request of its QP still to be transferred on ``dma_data``), the slice
+releases first the
 lowest-numbered eligible entry above the entry it released last, or else
 the lowest-numbered eligible entry. Entry numbers are those of the tags.
 Between slices, the release arbiter grants the waiting releases in order

@@ -324,7 +324,9 @@ A response to an entry that is not waiting is dropped and pulses
 
 An entry is eligible when it is a head and responded and a credit of its
 own kind is held: a release credit for a DMA read request, an error credit
-for a faulted or to-error entry. A find-first with rotating priority picks
+for a faulted or to-error entry. An entry parked behind a DMA read request
+of its flow (section 5.7) is not a head, so it is not eligible until that
+request has been sent. A find-first with rotating priority picks
 at most one eligible entry a cycle: the lowest-numbered eligible entry
 above the last pick, or else the lowest-numbered eligible entry. The
 rotating mask and the one-hot of the pick are kept in registers, so that
