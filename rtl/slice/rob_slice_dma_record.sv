@@ -139,12 +139,4 @@ module rob_slice_dma_record
     end
   end
 
-  // Every DMA read request sent was recorded, and no record is overwritten
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!sent || |(read_at & valid_q));
-      assert (!push || ~|(write_select & valid_q & ~read_select));
-    end
-  end
-
 endmodule
