@@ -102,8 +102,34 @@ size_register_file_gates $register_file_gate_cells $branch_slew_limit
 
 size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $register_file_lead_corner
 
+# Stages ahead of the head buffer
+# The branch ran one level shorter than the flip-flops' path. With the
+# release path's records and age marks (3,531 flip-flops) the tree grew,
+# and the smallest pin buffer within the slew limit left the register
+# files 72 ps ahead at FF. Stages of the head's cell go in ahead of the
+# head, each followed by a new sizing of the pin buffers, until the lead is
+# within 5 ps above its target.
+proc register_file_lead {corner} {
+  lassign [clock_sinks] flops macros
+  return [expr {[lindex [arrival_summary $flops $corner] 3] - [lindex [arrival_summary $macros $corner] 3]}]
+}
+
+set head_stages {}
+estimate_parasitics -placement
+while {[register_file_lead $register_file_lead_corner] > $register_file_lead + 5.0 && [llength $head_stages] < 4} {
+  set stage [insert_buffer -buffer_cell $branch_head_cell -load_pins [list "[$head getName]/A"] -location $location \
+    -buffer_name regfile_clkbuf_stage -net_name regfile_clknet_stage]
+  set stage [$block findInst [get_full_name $stage]]
+  [[$stage findITerm Y] getNet] setSigType CLOCK
+  lappend head_stages $stage
+  size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $register_file_lead_corner
+  estimate_parasitics -placement
+}
+puts [format "cts: %d stages ahead of the branch's head, register files %.1f ps ahead at %s" \
+  [llength $head_stages] [register_file_lead $register_file_lead_corner] $register_file_lead_corner]
+
 # Repair keeps the branch as it stands
-set_branch_dont_touch [concat $head [lmap branch $branch_buffers {lindex $branch 0}]] 1
+set_branch_dont_touch [concat $head $head_stages [lmap branch $branch_buffers {lindex $branch 0}]] 1
 
 # The port budgets follow the tree, so the constraints are read again
 read_sdc $::env(SDC)
