@@ -36,7 +36,10 @@ afterwards in the commit named (``48f597b`` adds the synthesis list to
 and ECO top on R34's placement in the flow's final report (run record
 R35, sections 2 and 3), made on ``9998c76`` with the measure that was
 committed afterwards in the commit named; H1 and H2 are variants of the
-measure that were not kept.
+measure that were not kept. R40's rows are trials in the flow's final
+report, except its E192 top, which the sign-off command's slack and
+electrical checks timed, and its first A0 slice row gives the margins'
+blockage's cost on the base outline.
 
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -203,6 +206,12 @@ R39    0ff36d7      flat       b0        +38.3      0           +7.7        --  
 R39    0ff36d7      flat       b0-eco    +38.3      0           +7.8        --        --     --
 R39    0ff36d7      flat       e192      -11.7      -15.4       --          --        --     --
 R39    0ff36d7      flat       e192-eco  +28.9      0           +8.0        --        --     --
+R40    f3ac195      rob_top    e192      +22.9      0           +7.0        --        --     43,524
+R40    9219272      rob_slice  e192      +24.5      0           +11.5       --        0      6,414
+R40    9219272      rob_slice  final     -121.9     -20,100.4   +10.7       --        0      7,290
+R40    2154f11      rob_slice  final     +61.8      0           +9.1        --        0      7,290
+R41    7d2a677      rob_slice  final     +83.6      0           +10.6       --        0      7,290
+R41    7d2a677      rob_top    final     +108.8     0           +8.8        --        0      48,239
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -281,6 +290,11 @@ The records are:
   each defect's bench test before and after, and what the repairs found
 - ``r39_record.rst``: the record run of every level on the repaired RTL
   from a clean clone, and continuous integration
+- ``r40_release_path_mends.rst``: the held error completions and the long
+  waits mended in every revision, each test before and after, and the
+  layout misses of run R39
+- ``r41_record_stopped.rst``: the first record run of the mends, stopped
+  after A0's base levels on three misses
 
 Releases
 ========
