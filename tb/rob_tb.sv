@@ -198,6 +198,7 @@ module rob_tb;
   bit [63:0]   err_trace [$];
   bit          offer_watch_on     = 1'b0;
   longint      err_offer_cycle [int];
+  longint      dma_offer_cycle [int];
   longint      dma_sent_cycle [int];
   bit [9:0]    block_flows [SLICES][$];
   rob_request  block_entry [SLICES][ENTRIES];
@@ -693,10 +694,13 @@ module rob_tb;
       end
     end
 
-    // First offer of each error completion, transfer of each DMA read request
+    // First offer of each release, transfer of each DMA read request
     if (offer_watch_on && !(core_reset_seen && !reset_wiped)) begin
       if (err_valid === 1'b1 && !err_offer_cycle.exists(plan_key(err_data[9:0], err_data[25:10]))) begin
         err_offer_cycle[plan_key(err_data[9:0], err_data[25:10])] = cycle;
+      end
+      if (dma_valid === 1'b1 && !dma_offer_cycle.exists(plan_key(dma_data[105:96], dma_data[121:106]))) begin
+        dma_offer_cycle[plan_key(dma_data[105:96], dma_data[121:106])] = cycle;
       end
       if (dma_fire) begin
         dma_sent_cycle[plan_key(dma_data[105:96], dma_data[121:106])] = cycle;
@@ -1355,6 +1359,117 @@ module rob_tb;
   endtask
 
   // ========================================================================
+  // Head latency of an entry parked behind its QP's DMA read request
+  // ========================================================================
+
+  localparam int HEAD_LATENCY     = 8;
+  localparam int PARKED_WAIT      = 400;
+
+  // The later of two requests of a QP is answered after the walk has passed
+  // it, while the earlier one waits at the DMA output behind dma_ready low.
+  // dma_ready rises 0 to 3 cycles after that response, so the output buffer
+  // is empty again when the later request is granted, and the later request
+  // must show on dma_valid exactly 8 cycles after its response, as a head
+  // answered alone. Before each trial one more DMA read request leaves and
+  // a chain of held requests of another QP grows by one, so the parked
+  // entry steps through the slice's entries and the earlier request's
+  // record through every slot.
+  task automatic parked_latency(int slice);
+    rob_request  chain [$];
+    rob_request  blockers [$];
+    rob_request  spacer;
+    rob_request  request;
+    bit [9:0]    qp;
+    bit [9:0]    blocker_qp;
+    bit [15:0]   blocker_seq;
+    longint      offered;
+    longint      expected;
+    int unsigned waited;
+    int unsigned misses;
+    int unsigned low_entry;
+    int unsigned high_entry;
+    int unsigned distinct;
+    bit          parked [ENTRIES];
+
+    drain();
+    dma_offer_cycle.delete();
+    for (int e = 0; e < ENTRIES; e++) begin
+      parked[e] = 1'b0;
+    end
+    offer_watch_on = 1'b1;
+    misses         = 0;
+    low_entry      = ENTRIES;
+    high_entry     = 0;
+    blocker_qp     = fresh_qp(slice);
+    hold_qp[blocker_qp] = 1'b1;
+    for (int trial = 0; trial < entries - 1; trial++) begin
+      // One more DMA read request, then one more held entry
+      set_readies(100, 100, 100);
+      if (trial != 0) begin
+        post_answered(fresh_qp(slice), 1'b0, spacer);
+        wait_released(spacer, PARKED_WAIT);
+        blocker_seq = model.next_seq[blocker_qp];
+        post(blocker_qp);
+        wait_issued(blocker_qp, blocker_seq, request);
+        blockers.push_back(request);
+      end
+
+      // Earlier request sent to the DMA output and held there
+      set_readies(100, 0, 100);
+      qp = fresh_qp(slice);
+      hold_and_post(qp, 2, chain);
+      answer(chain, 0);
+      waited = 0;
+      while (!dma_offer_cycle.exists(plan_key(qp, chain[0].seq)) && waited < PARKED_WAIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!dma_offer_cycle.exists(plan_key(qp, chain[0].seq))) begin
+        report_error($sformatf("parked head: %s not offered on dma_valid within %0d cycles of its response", chain[0].name(), PARKED_WAIT));
+      end
+
+      // Later request answered, then dma_ready raised
+      answer(chain, 1);
+      wait_cycles(trial % 4);
+      set_readies(100, 100, 100);
+      hold_qp[qp] = 1'b0;
+      wait_released(chain[0], PARKED_WAIT);
+      wait_released(chain[1], PARKED_WAIT);
+      parked[chain[1].tag[7:0]] = 1'b1;
+      if (chain[1].tag[7:0] < low_entry) begin
+        low_entry = chain[1].tag[7:0];
+      end
+      if (chain[1].tag[7:0] > high_entry) begin
+        high_entry = chain[1].tag[7:0];
+      end
+      expected = chain[1].response_cycle + HEAD_LATENCY;
+      if (!dma_offer_cycle.exists(plan_key(qp, chain[1].seq))) begin
+        misses++;
+        report_error($sformatf("parked head: %s (entry %0d) never offered on dma_valid", chain[1].name(), chain[1].tag[7:0]));
+      end else begin
+        offered = dma_offer_cycle[plan_key(qp, chain[1].seq)];
+        if (offered != expected) begin
+          misses++;
+          report_error($sformatf("parked head: %s (entry %0d) behind %s: dma_valid %0d cycles after its response, expected %0d",
+                                 chain[1].name(), chain[1].tag[7:0], chain[0].name(), offered - chain[1].response_cycle, HEAD_LATENCY));
+        end
+      end
+    end
+    offer_watch_on = 1'b0;
+    distinct = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      distinct += parked[e];
+    end
+    $display("parked head: slice %0d, %0d trials, parked entries %0d to %0d (%0d distinct), %0d not offered %0d cycles after their response",
+             slice, entries - 1, low_entry, high_entry, distinct, misses, HEAD_LATENCY);
+    hold_qp[blocker_qp] = 1'b0;
+    foreach (blockers[i]) begin
+      respond_now(blockers[i]);
+    end
+    drain();
+  endtask
+
+  // ========================================================================
   // Run: latency again, then every request into one slice
   // ========================================================================
 
@@ -1366,6 +1481,7 @@ module rob_tb;
     real    release_rate;
 
     measure_latency();
+    parked_latency(0);
 
     gen_list.delete();
     for (int q = 2; q < QPS; q += 4) begin
@@ -2613,6 +2729,51 @@ module rob_tb;
     end
   endtask
 
+  // A head of young_slice is accepted a few requests before bit 14 of the
+  // acceptance count toggles, after a head of old_slice, and both are
+  // answered after the toggle. Each has waited one toggle only, far below
+  // the clamp, so the older head must be granted first.
+  localparam int QUARTER            = 16384;
+  localparam int QUARTER_LEAD       = 12;
+  localparam int QUARTER_AFTER      = 40;
+
+  task automatic age_quarter(int old_slice, int young_slice);
+    rob_request  chain [$];
+    rob_request  heads [$];
+    rob_request  plug;
+    int unsigned gap;
+
+    set_readies(100, 100, 100);
+    gap = QUARTER - model.next_id % QUARTER;
+    if (gap <= QUARTER_LEAD) begin
+      gap += QUARTER;
+    end
+    age_wrap_traffic(gap - QUARTER_LEAD);
+    hold_and_post(fresh_qp(old_slice), 1, chain);
+    heads.push_back(chain[0]);
+    hold_and_post(fresh_qp(young_slice), 1, chain);
+    heads.push_back(chain[0]);
+    age_wrap_traffic(QUARTER_AFTER);
+    $display("age quarter: %s and %s accepted as requests %0d and %0d, bit 14 toggled at request %0d",
+             heads[0].name(), heads[1].name(), heads[0].id, heads[1].id, (heads[1].id / QUARTER + 1) * QUARTER);
+
+    // Both settled at the arbiter behind a full DMA output buffer, the
+    // younger answered first
+    set_readies(100, 0, 100);
+    post_answered(fresh_qp(old_slice), 1'b0, plug);
+    post_answered(fresh_qp(young_slice), 1'b0, plug);
+    wait_cycles(30);
+    for (int i = heads.size() - 1; i >= 0; i--) begin
+      hold_qp[heads[i].qp] = 1'b0;
+      respond_now(heads[i]);
+      wait_answered(heads[i]);
+      wait_cycles(10);
+    end
+    wait_cycles(40);
+    age_grants(heads, "age quarter");
+    drain();
+  endtask
+
   task automatic test_age();
     rob_request chain [$];
     rob_request held [2];
@@ -2648,6 +2809,10 @@ module rob_tb;
     hold_qp[8]    = 1'b0;
     qp_blocked[0] = 1'b0;
     qp_blocked[8] = 1'b0;
+
+    // Heads across one quarter of the acceptance count
+    age_quarter(1, 0);
+    age_quarter(0, 3);
 
     // Sequence numbers wrap from 65,535 to 0
     if (!wrap_run) begin
@@ -3237,6 +3402,52 @@ module rob_tb;
     unfill_slice(slice);
   endtask
 
+  // Full slice with its next request waiting: entries are freed one at a
+  // time, each the only free entry, and the waiting request must take it
+  task automatic single_free_trial(int slice);
+    rob_request by_entry [ENTRIES];
+    rob_request extra;
+    rob_request behind;
+    rob_request waiting;
+    rob_request request;
+    bit         complete;
+    bit [9:0]   qp;
+    bit [15:0]  seq;
+    int unsigned misses;
+
+    set_readies(100, 100, 100);
+    fill_slice(slice, by_entry, extra, behind, complete);
+    if (!complete) begin
+      return;
+    end
+    misses  = 0;
+    waiting = extra;
+    for (int e = 0; e < entries; e++) begin
+      qp = by_entry[e].qp;
+      respond_now(by_entry[e]);
+      wait_released(by_entry[e]);
+      wait_issued(waiting.qp, waiting.seq, request);
+      if (request == null || request.tag[7:0] != 8'(e)) begin
+        misses++;
+        report_error($sformatf("slice %0d with entry %0d the only one free: waiting request %s got tag %h",
+                               slice, e, waiting.name(), request == null ? 10'h3FF : request.tag));
+      end
+      by_entry[e] = request;
+
+      // Next request of the freed QP waits for the next free entry
+      seq = model.next_seq[qp];
+      post(qp);
+      wait_cycles(20);
+      waiting = find_live(qp, seq);
+      if (waiting == null || is_issued(waiting)) begin
+        report_error($sformatf("slice %0d full: request of QP %0d not held at the input", slice, qp));
+        break;
+      end
+    end
+    $display("fill: slice %0d, %0d entries freed one at a time, %0d not taken by the waiting request", slice, entries, misses);
+    unfill_slice(slice);
+  endtask
+
   task automatic test_fill();
     lat_min = 1;
     lat_max = 4;
@@ -3251,6 +3462,7 @@ module rob_tb;
         error_class_trial(slice, 1'b1, 100);
       end
     end
+    single_free_trial(0);
   endtask
 
   // ========================================================================
