@@ -1277,10 +1277,9 @@ after detailed routing             none         5 ps
 
 At the top, the step after detailed routing first gives every load that
 is over the slew limit on extracted wires a buffer halfway along its wire,
-and repairs setup with a margin of 5 ps, ahead of hold. E192's top had
-kept one load at 0.457 ns of slew, at the far end of a 214 um wire from a
-strong buffer, and one endpoint 1.3 ps short of setup after the repairs on
-global routes had passed both (R39).
+and repairs setup with a margin of 5 ps, ahead of hold, since setup repair
+on the global routes can leave a load at the far end of a long wire from
+a strong buffer.
 
 The top's final layout in release 1.1 holds 1,077 hold buffers (83.5 um2,
 R15). Of these, 738 pad input ports (713 of ``clk`` and 25 of
@@ -3342,9 +3341,9 @@ and 5.7) add 579 flip-flops and 374.4 um2 of cells to E192's synthesized
 slice (13,228 to 15,841 cells), which then starts at 63.5% after scan on
 this outline. The row margins west and east of the macro row are held at
 half placement density below the macros' top, like the pin channels,
-because with these cells the router did not converge with the margins
-full; on the base outline, whose margins are 3.5 um wider, the slice
-routes without that blockage.
+because the router cannot finish the margins full at this cell count; on
+the base outline, whose margins are 3.5 um wider, the slice routes
+without that blockage.
 
 17.7 Top
 --------

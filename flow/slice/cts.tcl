@@ -103,12 +103,11 @@ size_register_file_gates $register_file_gate_cells $branch_slew_limit
 size_branch_buffers $branch_buffers $branch_cells $register_file_lead $branch_slew_limit $register_file_lead_corner
 
 # Stages ahead of the head buffer
-# The branch ran one level shorter than the flip-flops' path. With the
-# release path's records and age marks (3,531 flip-flops) the tree grew,
-# and the smallest pin buffer within the slew limit left the register
-# files 72 ps ahead at FF. Stages of the head's cell go in ahead of the
-# head, each followed by a new sizing of the pin buffers, until the lead is
-# within 5 ps above its target.
+# The tree deepens with the flip-flop count, and the smallest pin buffer
+# within the slew limit can leave the register files far ahead of the
+# lead. Stages of the head's cell go in ahead of the head, each followed
+# by a new sizing of the pin buffers, until the lead is within 5 ps above
+# its target.
 proc register_file_lead {corner} {
   lassign [clock_sinks] flops macros
   return [expr {[lindex [arrival_summary $flops $corner] 3] - [lindex [arrival_summary $macros $corner] 3]}]

@@ -164,12 +164,10 @@ foreach channel $channels {
 
 # Derivative E192 holds its row margins west and east of the macro row at
 # SLICE_MARGIN_DENSITY percent in the same way. Cells there reach the rest
-# of the slice only over the macros or up the margin, and with the release
-# path's records and age marks E192's router did not converge with them
-# full (16,720 tracks of overflow at the first routes, nearly all west of
-# x = 20 um below the macros' top). The base outline's margins are 3.5 um
-# wider and route clean without it, and there the blockage cost 182 ps of
-# setup to detours of the global routes.
+# of the slice only over the macros or up the margin, which E192's router
+# cannot finish with the margins full. The base outline's margins are
+# 3.5 um wider and route without it, and there the blockage costs setup
+# through detours of the global routes.
 if {[info exists ::env(SLICE_MARGIN_DENSITY)] && $::env(SLICE_MARGIN_DENSITY) ne ""} {
   set row_left  [expr {0.432 * round(($core_width - $row_width) / 2.0 / 0.432)}]
   set row_right [expr {$row_left + $row_width}]

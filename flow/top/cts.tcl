@@ -160,12 +160,10 @@ set register_file_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75
                               ICGx8DC_ASAP7_75t_R}
 # The chain is cut, and the pin buffers sized, for the lead at the fast
 # corner, where the register files' hold needs it and where the lead is
-# held to its target: a gate's delay scales with the corner unlike the
-# chain's buffers, and a branch cut at the slow corner kept only 34 ps of
-# lead at the fast one with the gates (revision B0) and 37.8 ps without
-# them (revision A1, run R39). The guess for the pin buffer becomes the
-# measured delay from the chain's last net to the pins that the branch
-# drives.
+# held to its target: the chain's buffers and the gates scale with the
+# corner unlike the tree, so a branch cut at the slow corner falls short
+# at the fast one. The guess for the pin buffer becomes the measured delay
+# from the chain's last net to the pins that the branch drives.
 set cut_corner ff
 if {[dict size $::register_file_gate_macro] > 0} {
   size_register_file_gates $register_file_gate_cells $branch_slew_limit

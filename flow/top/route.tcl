@@ -68,9 +68,8 @@ global_route -start_incremental
 # Whole stages are taken off or added to bring the pins' mean within half
 # a stage of the lead, and the pin buffers are sized again. The lead is
 # held at the fast corner, where the register files' hold needs it and
-# where its target is checked. The slow corner's lead comes out about
-# 12 ps above it and is only reported: a lead aimed at the mean of both
-# corners left 37.8 ps at the fast one in revision A1 (run R39).
+# where its target is checked; the slow corner's lead comes out above it
+# and is only reported.
 set register_file_lead 50.0
 set lead_corner        ff
 set stage_delay        35.0
@@ -208,8 +207,8 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
 
 # Loads over the slew limit on extracted wires
 # Setup repair can leave a load at the far end of a long wire from a strong
-# buffer (0.442 ns against 0.32 ns over 214 um in E192), which the repair
-# of global routes did not see. Each such load gets a buffer halfway along.
+# buffer, which the repair on global routes does not see. Each such load
+# gets a buffer halfway along its wire.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -243,9 +242,8 @@ foreach pin [slew_violators] {
 puts "route: $slew_buffers loads over the slew limit given a buffer"
 detailed_placement
 
-# Setup is repaired once more on extracted wires, ahead of hold: one
-# endpoint missed by 1.3 ps after the estimates of global routing had
-# passed it (E192, run R39)
+# Setup is repaired once more on extracted wires, ahead of hold, for the
+# endpoints that the estimates of global routing passed
 repair_timing -setup -setup_margin 5
 repair_hold_with_delay_cells -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
