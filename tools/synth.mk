@@ -131,9 +131,8 @@ eqcheck-slice: $(BUILD_DIR)/rob_slice/synth/rob_slice.v
 TOP_EQ_NETLIST ?= $(BUILD_DIR)/rob_top/synth/rob_top.v
 TOP_EQ_DIR     ?= $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/rob_top/eqcheck
 
-# A proof against a reference with unknowns ends undecided (a read past
-# the end of a queue's marks did so until it was given a defined value), so
-# any unknown, undriven net, case rule or warning of the reference stops the
+# A proof against a reference with unknowns can end undecided, so any
+# unknown, undriven net, case rule or warning of the reference stops the
 # rule before the proof, other than the left-out scan output
 TOP_EQ_FINDINGS_CHECKED := ^(x|z|undriven|full_case|parallel_case|warning)( |$$)
 TOP_EQ_FINDINGS_KNOWN   := ^warning the output scan_out is left out$$
