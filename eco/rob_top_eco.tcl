@@ -249,6 +249,40 @@ dict for {name figures} $placed_cells {
   }
 }
 set changed [lsort $changed]
+
+# Rows under the north edge
+# The M5 straps end short of the north edge, so the two rows under it get
+# no via there, and translation drivers made stronger in place in those
+# rows took the top's VDD drop past its limit. In those rows every gap
+# between the cells that the ECO leaves as they are is blocked, so
+# legalization places the cells that it adds, resizes or moves below them.
+set die [$block getDieArea]
+set pin_rows_bottom [expr {[$die yMax] - round(0.54 * $dbu)}]
+set row_blockages 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $pin_rows_bottom} {
+    continue
+  }
+  set kept {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$row_box yMin] && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
+      lappend kept [list [$box xMin] [$box xMax]]
+    }
+  }
+  set gap_start [$row_box xMin]
+  foreach span [concat [lsort -integer -index 0 $kept] [list [list [$row_box xMax] [$row_box xMax]]]] {
+    lassign $span span_left span_right
+    if {$span_left > $gap_start} {
+      create_blockage -region [list [expr {$gap_start / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}] \
+        [expr {$span_left / double($dbu)}] [expr {[$row_box yMax] / double($dbu)}]]
+      incr row_blockages
+    }
+    set gap_start [expr {max($gap_start, $span_right)}]
+  }
+}
+puts "eco: $row_blockages blockages close the two rows under the north edge to changed cells"
 set released {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
