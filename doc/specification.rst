@@ -1391,6 +1391,12 @@ The base layout prepares for it as follows:
 * The final stage of the base reports the slack of the translation and DMA
   ports with the ECO's budgets, on the base pins.
 
+The ECO script makes the far translation drivers stronger in place and
+repairs setup and hold. The two rows under the north edge get no via from
+the M5 straps (review row R12-3), so the script blocks every gap between
+the cells it leaves in those rows, and legalization places the cells that
+it adds, resizes or moves below them.
+
 The translation request build, the response capture and the DMA output
 buffer were planned within a short reach of the east edge. In the layout
 of release 1.0 the placer put the response capture (47 um from the east
