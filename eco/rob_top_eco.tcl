@@ -254,10 +254,11 @@ set changed [lsort $changed]
 # The M5 straps end short of the north edge, so the two rows under it get
 # no via there, and translation drivers made stronger in place in those
 # rows took the top's VDD drop past its limit. In those rows every gap
-# between the cells that the ECO leaves as they are is blocked, so
-# legalization places the cells that it adds, resizes or moves below them.
+# between the cells that the ECO leaves as they are is blocked while the
+# cells that it adds, resizes or moves are legalized, so they go below.
 set die [$block getDieArea]
 set pin_rows_bottom [expr {[$die yMax] - round(0.54 * $dbu)}]
+set blockages_before [$block getBlockages]
 set row_blockages 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -293,6 +294,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $released {
   $inst setPlacementStatus PLACED
+}
+
+# The rows' blockages served legalization only: fill closes the gaps
+# again, since each row's n-well reaches its taps through the fillers
+foreach blockage [$block getBlockages] {
+  if {[lsearch -exact $blockages_before $blockage] < 0} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 # Every net of a changed cell is routed again
