@@ -1394,8 +1394,10 @@ The base layout prepares for it as follows:
 The ECO script makes the far translation drivers stronger in place and
 repairs setup and hold. The two rows under the north edge get no via from
 the M5 straps (review row R12-3), so the script blocks every gap between
-the cells it leaves in those rows, and legalization places the cells that
-it adds, resizes or moves below them.
+the cells it leaves in those rows while it legalizes the cells that it
+adds, resizes or moves, which go below them. The blockages are removed
+before fill, since each row's n-well reaches its taps through the
+fillers.
 
 The translation request build, the response capture and the DMA output
 buffer were planned within a short reach of the east edge. In the layout
