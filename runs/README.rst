@@ -212,6 +212,18 @@ R40    9219272      rob_slice  final     -121.9     -20,100.4   +10.7       --  
 R40    2154f11      rob_slice  final     +61.8      0           +9.1        --        0      7,290
 R41    7d2a677      rob_slice  final     +83.6      0           +10.6       --        0      7,290
 R41    7d2a677      rob_top    final     +108.8     0           +8.8        --        0      48,239
+R42    b68cf51      rob_slice  final     +73.4      0           +7.5        --        0      7,290
+R42    b68cf51      rob_top    final     +113.7     0           +8.5        --        0      48,239
+R42    b68cf51      rob_slice  eco       +73.4      0           +7.5        --        0      7,290
+R42    b68cf51      rob_top    eco       +26.5      0           +8.5        --        0      48,239
+R42    b84c1f3      rob_top    eco       +24.4      0           +8.5        --        0      48,239
+R42    b68cf51      rob_slice  e192      +49.5      0           +10.7       --        0      6,414
+R42    b68cf51      rob_top    e192      +86.1      0           +6.9        --        0      43,524
+R42    b84c1f3      rob_top    e192-eco  +18.3      0           +6.9        --        0      43,524
+R42    b68cf51      flat       final     +61.8      0           +8.8        --        --     --
+R42    b84c1f3      flat       eco       +19.1      0           +8.8        --        --     --
+R42    b68cf51      flat       e192      +24.5      0           +6.3        --        --     --
+R42    b84c1f3      flat       e192-eco  +10.2      0           +6.4        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -295,6 +307,8 @@ The records are:
   layout misses of run R39
 - ``r41_record_stopped.rst``: the first record run of the mends, stopped
   after A0's base levels on three misses
+- ``r42_record.rst``: the record run of the mends from a clean clone, with
+  the ECO script's rows under the north edge
 
 Releases
 ========
