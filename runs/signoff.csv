@@ -4,20 +4,20 @@ rob_slice,bench_chain_gap_cycles,2
 rob_slice,bench_cycles,7417
 rob_slice,bench_head_latency_cycles,8
 rob_slice,bench_one_slice_accept_per_cycle,1
-rob_slice,bench_one_slice_release_per_cycle,0.9998
+rob_slice,bench_one_slice_release_per_cycle,1
 rob_slice,bench_release_per_cycle,1
-rob_slice,cell_area_um2,2469.47
+rob_slice,cell_area_um2,3054.82
 rob_slice,core_area_um2,7173.36
 rob_slice,die_area_um2,7290
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,1
-rob_slice,hold_slack_ns,0.011315
+rob_slice,hold_slack_ns,0.007543
 rob_slice,period_ns,1.176
-rob_slice,power_mw,46.8064
-rob_slice,setup_slack_ns,0.118637
-rob_slice,synth_cells,15763
-rob_slice,timed_endpoints,12870
-rob_slice,wire_length_um,187692
+rob_slice,power_mw,47.5374
+rob_slice,setup_slack_ns,0.073393
+rob_slice,synth_cells,18490
+rob_slice,timed_endpoints,15652
+rob_slice,wire_length_um,216307
 rob_slice_a1,bench_accept_per_cycle,1
 rob_slice_a1,bench_chain_gap_cycles,2
 rob_slice_a1,bench_cycles,7417
@@ -61,40 +61,40 @@ rob_slice_e192,bench_chain_gap_cycles,2
 rob_slice_e192,bench_cycles,7417
 rob_slice_e192,bench_head_latency_cycles,8
 rob_slice_e192,bench_one_slice_accept_per_cycle,1
-rob_slice_e192,bench_one_slice_release_per_cycle,0.9998
+rob_slice_e192,bench_one_slice_release_per_cycle,1
 rob_slice_e192,bench_release_per_cycle,1
-rob_slice_e192,cell_area_um2,2140.71
+rob_slice_e192,cell_area_um2,2606.54
 rob_slice_e192,core_area_um2,6304.39
 rob_slice_e192,die_area_um2,6414.03
 rob_slice_e192,excepted_endpoints,0
 rob_slice_e192,exceptions,1
-rob_slice_e192,hold_slack_ns,0.007455
+rob_slice_e192,hold_slack_ns,0.010705
 rob_slice_e192,period_ns,1.176
-rob_slice_e192,power_mw,14.3741
-rob_slice_e192,setup_slack_ns,0.10685
-rob_slice_e192,synth_cells,13221
-rob_slice_e192,timed_endpoints,11192
-rob_slice_e192,wire_length_um,162670
+rob_slice_e192,power_mw,14.6646
+rob_slice_e192,setup_slack_ns,0.049478
+rob_slice_e192,synth_cells,15834
+rob_slice_e192,timed_endpoints,13476
+rob_slice_e192,wire_length_um,194039
 rob_slice_eco,bench_accept_per_cycle,1
 rob_slice_eco,bench_chain_gap_cycles,2
 rob_slice_eco,bench_cycles,7417
 rob_slice_eco,bench_head_latency_cycles,8
 rob_slice_eco,bench_one_slice_accept_per_cycle,1
-rob_slice_eco,bench_one_slice_release_per_cycle,0.9998
+rob_slice_eco,bench_one_slice_release_per_cycle,1
 rob_slice_eco,bench_release_per_cycle,1
-rob_slice_eco,cell_area_um2,2469.47
+rob_slice_eco,cell_area_um2,3054.82
 rob_slice_eco,core_area_um2,7173.36
 rob_slice_eco,die_area_um2,7290
 rob_slice_eco,eco_changed_share,0
 rob_slice_eco,excepted_endpoints,0
 rob_slice_eco,exceptions,1
-rob_slice_eco,hold_slack_ns,0.011315
+rob_slice_eco,hold_slack_ns,0.007543
 rob_slice_eco,period_ns,1.176
-rob_slice_eco,power_mw,46.8064
-rob_slice_eco,setup_slack_ns,0.118637
-rob_slice_eco,synth_cells,15763
-rob_slice_eco,timed_endpoints,12870
-rob_slice_eco,wire_length_um,187692
+rob_slice_eco,power_mw,47.5374
+rob_slice_eco,setup_slack_ns,0.073393
+rob_slice_eco,synth_cells,18490
+rob_slice_eco,timed_endpoints,15652
+rob_slice_eco,wire_length_um,216307
 rob_slice_g1000,bench_accept_per_cycle,1
 rob_slice_g1000,bench_chain_gap_cycles,2
 rob_slice_g1000,bench_cycles,7424
@@ -138,21 +138,21 @@ rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
 rob_top,bench_head_latency_cycles,8
 rob_top,bench_one_slice_accept_per_cycle,1
-rob_top,bench_one_slice_release_per_cycle,0.9998
+rob_top,bench_one_slice_release_per_cycle,1
 rob_top,bench_release_per_cycle,1
-rob_top,cell_area_um2,5626.44
+rob_top,cell_area_um2,5849.06
 rob_top,core_area_um2,48238.6
 rob_top,die_area_um2,48238.6
 rob_top,excepted_endpoints,452
 rob_top,exceptions,7
-rob_top,hold_slack_ns,0.007128
+rob_top,hold_slack_ns,0.008474
 rob_top,max_delays_ns,1.176
 rob_top,period_ns,1.176
-rob_top,power_mw,208.087
-rob_top,setup_slack_ns,0.021219
-rob_top,synth_cells,20808
-rob_top,timed_endpoints,37634
-rob_top,wire_length_um,434361
+rob_top,power_mw,211.515
+rob_top,setup_slack_ns,0.113719
+rob_top,synth_cells,20743
+rob_top,timed_endpoints,37658
+rob_top,wire_length_um,447255
 rob_top_a1,bench_accept_per_cycle,1
 rob_top_a1,bench_chain_gap_cycles,2
 rob_top_a1,bench_cycles,7417
@@ -219,63 +219,63 @@ rob_top_e192,bench_chain_gap_cycles,2
 rob_top_e192,bench_cycles,7417
 rob_top_e192,bench_head_latency_cycles,8
 rob_top_e192,bench_one_slice_accept_per_cycle,1
-rob_top_e192,bench_one_slice_release_per_cycle,0.9998
+rob_top_e192,bench_one_slice_release_per_cycle,1
 rob_top_e192,bench_release_per_cycle,1
-rob_top_e192,cell_area_um2,5837.57
+rob_top_e192,cell_area_um2,5429.31
 rob_top_e192,core_area_um2,43524.4
 rob_top_e192,die_area_um2,43524.4
 rob_top_e192,excepted_endpoints,452
 rob_top_e192,exceptions,7
-rob_top_e192,hold_slack_ns,0.00695
+rob_top_e192,hold_slack_ns,0.006924
 rob_top_e192,max_delays_ns,1.176
 rob_top_e192,period_ns,1.176
-rob_top_e192,power_mw,72.4014
-rob_top_e192,setup_slack_ns,-0.001296
-rob_top_e192,synth_cells,20554
-rob_top_e192,timed_endpoints,37718
-rob_top_e192,wire_length_um,425945
+rob_top_e192,power_mw,73.1014
+rob_top_e192,setup_slack_ns,0.086087
+rob_top_e192,synth_cells,20505
+rob_top_e192,timed_endpoints,37742
+rob_top_e192,wire_length_um,414557
 rob_top_e192_eco,bench_accept_per_cycle,1
 rob_top_e192_eco,bench_chain_gap_cycles,2
 rob_top_e192_eco,bench_cycles,7417
 rob_top_e192_eco,bench_head_latency_cycles,8
 rob_top_e192_eco,bench_one_slice_accept_per_cycle,1
-rob_top_e192_eco,bench_one_slice_release_per_cycle,0.9998
+rob_top_e192_eco,bench_one_slice_release_per_cycle,1
 rob_top_e192_eco,bench_release_per_cycle,1
-rob_top_e192_eco,cell_area_um2,5845.24
+rob_top_e192_eco,cell_area_um2,5437.09
 rob_top_e192_eco,core_area_um2,43524.4
 rob_top_e192_eco,die_area_um2,43524.4
-rob_top_e192_eco,eco_changed_share,0.00492008
+rob_top_e192_eco,eco_changed_share,0.00475613
 rob_top_e192_eco,excepted_endpoints,678
 rob_top_e192_eco,exceptions,7
-rob_top_e192_eco,hold_slack_ns,0.00695
+rob_top_e192_eco,hold_slack_ns,0.006902
 rob_top_e192_eco,max_delays_ns,1.176
 rob_top_e192_eco,period_ns,1.176
-rob_top_e192_eco,power_mw,72.5218
-rob_top_e192_eco,setup_slack_ns,0.024375
-rob_top_e192_eco,synth_cells,20554
-rob_top_e192_eco,timed_endpoints,56577
-rob_top_e192_eco,wire_length_um,437098
+rob_top_e192_eco,power_mw,73.2181
+rob_top_e192_eco,setup_slack_ns,0.018325
+rob_top_e192_eco,synth_cells,20505
+rob_top_e192_eco,timed_endpoints,56613
+rob_top_e192_eco,wire_length_um,425644
 rob_top_eco,bench_accept_per_cycle,1
 rob_top_eco,bench_chain_gap_cycles,2
 rob_top_eco,bench_cycles,7417
 rob_top_eco,bench_head_latency_cycles,8
 rob_top_eco,bench_one_slice_accept_per_cycle,1
-rob_top_eco,bench_one_slice_release_per_cycle,0.9998
+rob_top_eco,bench_one_slice_release_per_cycle,1
 rob_top_eco,bench_release_per_cycle,1
-rob_top_eco,cell_area_um2,5633.54
+rob_top_eco,cell_area_um2,5855.91
 rob_top_eco,core_area_um2,48238.6
 rob_top_eco,die_area_um2,48238.6
-rob_top_eco,eco_changed_share,0.00392342
+rob_top_eco,eco_changed_share,0.00468593
 rob_top_eco,excepted_endpoints,678
 rob_top_eco,exceptions,7
-rob_top_eco,hold_slack_ns,0.007045
+rob_top_eco,hold_slack_ns,0.008516
 rob_top_eco,max_delays_ns,1.176
 rob_top_eco,period_ns,1.176
-rob_top_eco,power_mw,208.2
-rob_top_eco,setup_slack_ns,0.023516
-rob_top_eco,synth_cells,20808
-rob_top_eco,timed_endpoints,56451
-rob_top_eco,wire_length_um,445468
+rob_top_eco,power_mw,211.636
+rob_top_eco,setup_slack_ns,0.024361
+rob_top_eco,synth_cells,20743
+rob_top_eco,timed_endpoints,56487
+rob_top_eco,wire_length_um,458274
 rob_top_eco_a1,bench_accept_per_cycle,1
 rob_top_eco_a1,bench_chain_gap_cycles,2
 rob_top_eco_a1,bench_cycles,7417
