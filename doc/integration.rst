@@ -688,6 +688,13 @@ the current ones.
   ``make sim`` runs the ring and reset runs with ``clk`` at one and at
   five times ``ring_clk``, and the sign-off bench at the functional
   periods only.
+* The slices start at 63.3% (A0) to 63.6% (B0) after scan on their fixed
+  outlines, against the 56% from which the outlines were derived, because
+  of the records of DMA read requests in flight and the age marks (review
+  row R14-1, open). The outlines and the die stay as delivered.
+* Each slice keeps ten records where eight would do, and the top keeps
+  its store's holds on DMA read requests, which never act since the
+  records (review rows R14-3 and R14-4, open).
 * The probes of the metal-only stage (``tests/probes``) run at
   ``1cca680``; their copy of the slice's release module predates the
   slice's age marks.
