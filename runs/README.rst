@@ -224,6 +224,16 @@ R42    b68cf51      flat       final     +61.8      0           +8.8        --  
 R42    b84c1f3      flat       eco       +19.1      0           +8.8        --        --     --
 R42    b68cf51      flat       e192      +24.5      0           +6.3        --        --     --
 R42    b84c1f3      flat       e192-eco  +10.2      0           +6.4        --        --     --
+R42    b68cf51      rob_slice  a1        +63.8      0           +6.5        --        0      7,290
+R42    b68cf51      rob_top    a1        +89.9      0           +7.7        --        0      48,239
+R42    b84c1f3      rob_top    eco-a1    +16.2      0           +7.5        --        0      48,239
+R42    b68cf51      rob_slice  b0        +78.5      0           +9.8        --        0      7,290
+R42    b68cf51      rob_top    b0        +89.5      0           +9.6        --        0      48,239
+R42    b84c1f3      rob_top    b0-eco    +18.1      0           +9.5        --        0      48,239
+R42    b68cf51      flat       a1        +45.4      0           +7.6        --        --     --
+R42    b84c1f3      flat       eco-a1    +22.7      0           +7.4        --        --     --
+R42    b68cf51      flat       b0        +63.7      0           +8.0        --        --     --
+R42    b84c1f3      flat       b0-eco    +4.3       0           +8.2        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

@@ -39,10 +39,11 @@ missed in run R39 ran first. The checkout discarded the rows that
 those levels' rows were written again from their reports, with the same
 figures.
 
-At 03:47 the base, its ECO revision and E192 with its ECO revision had
-given ``SIGNOFF PASS`` (seven levels); A1 and B0 were under way, and the
-grade's four levels come last. A level that this record lists as not run
-had not been signed off in this run when the record was written.
+A1, B0 and E192 ran with their ECO revisions, so that 13 of the 17
+levels signed off in this run: every one gave ``SIGNOFF PASS``. The
+grade's four levels (``rob_slice_g1000``, ``rob_top_g1000`` and their A1
+levels) were laid out in the build phase but had not been signed off when
+the session's time ran out{GRADE_NOTE}. The power runs (``make power-runs``) were not run.
 
 2. Results
 ==========
@@ -58,16 +59,16 @@ rob_slice           PASS     +73.4       +7.5       47.54       0.55/0.53  18490
 rob_top             PASS     +113.7      +8.5       211.51      1.37/1.38  20743  28 of 30
 rob_slice_eco       PASS     +73.4       +7.5       47.54       0.55/0.53  18490  28 of 30
 rob_top_eco         PASS     +24.4       +8.5       211.64      1.37/1.38  20743  28 of 30
-rob_slice_a1        not run  --          --         --          --         --     --
-rob_top_a1          not run  --          --         --          --         --     --
-rob_top_eco_a1      not run  --          --         --          --         --     --
+rob_slice_a1        PASS     +63.8       +6.5       47.61       0.55/0.53  18662  28 of 30
+rob_top_a1          PASS     +89.9       +7.7       211.02      1.37/1.38  20777  28 of 30
+rob_top_eco_a1      PASS     +16.2       +7.5       211.14      1.37/1.38  20777  28 of 30
 rob_slice_g1000     not run  --          --         --          --         --     --
 rob_top_g1000       not run  --          --         --          --         --     --
 rob_slice_g1000_a1  not run  --          --         --          --         --     --
 rob_top_g1000_a1    not run  --          --         --          --         --     --
-rob_slice_b0        not run  --          --         --          --         --     --
-rob_top_b0          not run  --          --         --          --         --     --
-rob_top_b0_eco      not run  --          --         --          --         --     --
+rob_slice_b0        PASS     +78.5       +9.8       16.87       0.20/0.17  18644  27 of 30
+rob_top_b0          PASS     +89.5       +9.6       82.39       0.48/0.52  20499  28 of 30
+rob_top_b0_eco      PASS     +18.1       +9.5       82.50       0.48/0.52  20499  28 of 30
 rob_slice_e192      PASS     +49.5       +10.7      14.66       0.16/0.16  15834  28 of 30
 rob_top_e192        PASS     +86.1       +6.9       73.10       0.46/0.43  20505  27 of 30
 rob_top_e192_eco    PASS     +18.3       +6.9       73.22       0.46/0.43  20505  27 of 30
@@ -90,6 +91,10 @@ Build               Setup     Hold
 ==================  ========  ========
 base                +61.8     +8.8
 ECO                 +19.1     +8.8
+A1                  +45.4     +7.6
+ECO A1              +22.7     +7.4
+B0                  +63.7     +8.0
+ECO B0              +4.3      +8.2
 E192                +24.5     +6.3
 ECO E192            +10.2     +6.4
 ==================  ========  ========
@@ -97,18 +102,40 @@ ECO E192            +10.2     +6.4
 3. Own checks
 =============
 
-Every own check ran on the final netlists and layouts of its build. At
-the base, its ECO revision, E192 and E192's ECO revision: the scan shift
-simulation passed 83 of 83 chains, the four-state run 6 of 6 outputs, the
-target check 38 of 38 with the slices' utilization open, the floorplan
-check 40 of 40 with the utilization open (63.3% A0, 63.5% E192), the ECO
-checks 13 of 13, the hand-off constraints every comparison, the next
-table's mutant proof and E192's five unit proofs. The project's
-equivalence proof of each ECO top ended EQUIVALENT (exit 0), and its copy
-with a stuck flip-flop behind ``dma_valid`` NOT-EQUIVALENT (exit 1).
-``make handoff`` built the hand-off views of every variant, the ECO
-revisions again after their ECO script changed, and ``make model``
-passed.
+Every own check ran on the final netlists and layouts of its build, at
+the base, A1, B0 and E192 and their ECO revisions; the figures are from
+the logs of the run.
+
+==========================  ================================================
+Check                       Result
+==========================  ================================================
+scan shift simulation       83 of 83 chains at each of eight builds, on both
+                            levels' final netlists; longest chain 386 (top)
+                            and 295 (slice; E192 246)
+four-state run              6 of 6 outputs at each of eight builds
+targets                     38 of 38 at each of four builds, with the slices'
+                            utilization open
+floorplan and scan          40 of 40 at each of four builds, with the
+                            utilization open: 63.3% (A0), 63.4% (A1), 63.6%
+                            (B0), 63.5% (E192) after scan
+ECO checks                  13 of 13 at each of the four ECO revisions;
+                            111 to 117 instances changed (0.28% to 0.32%)
+ECO equivalence proof       EQUIVALENT (exit 0) at each of the four ECO
+                            tops, and NOT-EQUIVALENT (exit 1) on each copy
+                            with a stuck flip-flop behind ``dma_valid``
+spare report                every level; 280 spares a slice and 420 a top
+                            (B0 and E192 300 and 450), farthest cell 17.8
+                            and 22.4 um
+hand-off constraints        every comparison with its source, at every
+                            build
+next table's mutant proof   passed
+unit proofs                 B0's against A1's (six units equivalent, four
+                            slice units and ten top proofs passed) and
+                            E192's against B0's (5 of 5)
+hand-off views              ``make handoff`` built all ten; each ECO
+                            revision's again after the ECO script changed
+protocol models             ``make model`` passed
+==========================  ================================================
 
 4. Misses and what was not run
 ==============================
@@ -117,6 +144,7 @@ passed.
   (A0) and 63.5% (E192) after scan against 56% within one point.
 * The power runs (``make power-runs``) were not run: the sign-off runs
   took the machine's cores to the end of the time available.
+* The grade's four levels were not signed off in this run{GRADE_NOTE2}.
 * Slice mutant 20 (record slot 2's write select in the logic of its latest
   bit) survives the sign-off draw, although a hand-made copy of it failed
   the latency run.

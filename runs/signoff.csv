@@ -23,39 +23,39 @@ rob_slice_a1,bench_chain_gap_cycles,2
 rob_slice_a1,bench_cycles,7417
 rob_slice_a1,bench_head_latency_cycles,8
 rob_slice_a1,bench_one_slice_accept_per_cycle,1
-rob_slice_a1,bench_one_slice_release_per_cycle,0.9998
+rob_slice_a1,bench_one_slice_release_per_cycle,1
 rob_slice_a1,bench_release_per_cycle,1
-rob_slice_a1,cell_area_um2,2459.85
+rob_slice_a1,cell_area_um2,3038.47
 rob_slice_a1,core_area_um2,7173.36
 rob_slice_a1,die_area_um2,7290
 rob_slice_a1,excepted_endpoints,0
 rob_slice_a1,exceptions,1
-rob_slice_a1,hold_slack_ns,0.0089
+rob_slice_a1,hold_slack_ns,0.006468
 rob_slice_a1,period_ns,1.176
-rob_slice_a1,power_mw,46.8412
-rob_slice_a1,setup_slack_ns,0.089855
-rob_slice_a1,synth_cells,15650
-rob_slice_a1,timed_endpoints,12870
-rob_slice_a1,wire_length_um,196304
+rob_slice_a1,power_mw,47.6087
+rob_slice_a1,setup_slack_ns,0.063841
+rob_slice_a1,synth_cells,18662
+rob_slice_a1,timed_endpoints,15652
+rob_slice_a1,wire_length_um,225062
 rob_slice_b0,bench_accept_per_cycle,1
 rob_slice_b0,bench_chain_gap_cycles,2
 rob_slice_b0,bench_cycles,7417
 rob_slice_b0,bench_head_latency_cycles,8
 rob_slice_b0,bench_one_slice_accept_per_cycle,1
-rob_slice_b0,bench_one_slice_release_per_cycle,0.9998
+rob_slice_b0,bench_one_slice_release_per_cycle,1
 rob_slice_b0,bench_release_per_cycle,1
-rob_slice_b0,cell_area_um2,2555.83
+rob_slice_b0,cell_area_um2,3124.84
 rob_slice_b0,core_area_um2,7173.36
 rob_slice_b0,die_area_um2,7290
 rob_slice_b0,excepted_endpoints,0
 rob_slice_b0,exceptions,1
-rob_slice_b0,hold_slack_ns,0.013312
+rob_slice_b0,hold_slack_ns,0.009795
 rob_slice_b0,period_ns,1.176
-rob_slice_b0,power_mw,16.404
-rob_slice_b0,setup_slack_ns,0.060844
-rob_slice_b0,synth_cells,15747
-rob_slice_b0,timed_endpoints,13028
-rob_slice_b0,wire_length_um,200420
+rob_slice_b0,power_mw,16.8684
+rob_slice_b0,setup_slack_ns,0.078516
+rob_slice_b0,synth_cells,18644
+rob_slice_b0,timed_endpoints,15808
+rob_slice_b0,wire_length_um,222731
 rob_slice_e192,bench_accept_per_cycle,1
 rob_slice_e192,bench_chain_gap_cycles,2
 rob_slice_e192,bench_cycles,7417
@@ -158,62 +158,62 @@ rob_top_a1,bench_chain_gap_cycles,2
 rob_top_a1,bench_cycles,7417
 rob_top_a1,bench_head_latency_cycles,8
 rob_top_a1,bench_one_slice_accept_per_cycle,1
-rob_top_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_a1,bench_one_slice_release_per_cycle,1
 rob_top_a1,bench_release_per_cycle,1
-rob_top_a1,cell_area_um2,5891.46
+rob_top_a1,cell_area_um2,5507.16
 rob_top_a1,core_area_um2,48238.6
 rob_top_a1,die_area_um2,48238.6
 rob_top_a1,excepted_endpoints,452
 rob_top_a1,exceptions,7
-rob_top_a1,hold_slack_ns,0.006659
+rob_top_a1,hold_slack_ns,0.007691
 rob_top_a1,max_delays_ns,1.176
 rob_top_a1,period_ns,1.176
-rob_top_a1,power_mw,208.609
-rob_top_a1,setup_slack_ns,0.053434
-rob_top_a1,synth_cells,20741
-rob_top_a1,timed_endpoints,37682
-rob_top_a1,wire_length_um,456089
+rob_top_a1,power_mw,211.02
+rob_top_a1,setup_slack_ns,0.089883
+rob_top_a1,synth_cells,20777
+rob_top_a1,timed_endpoints,37706
+rob_top_a1,wire_length_um,439855
 rob_top_b0,bench_accept_per_cycle,1
 rob_top_b0,bench_chain_gap_cycles,2
 rob_top_b0,bench_cycles,7417
 rob_top_b0,bench_head_latency_cycles,8
 rob_top_b0,bench_one_slice_accept_per_cycle,1
-rob_top_b0,bench_one_slice_release_per_cycle,0.9998
+rob_top_b0,bench_one_slice_release_per_cycle,1
 rob_top_b0,bench_release_per_cycle,1
-rob_top_b0,cell_area_um2,5564.94
+rob_top_b0,cell_area_um2,5634.06
 rob_top_b0,core_area_um2,48238.6
 rob_top_b0,die_area_um2,48238.6
 rob_top_b0,excepted_endpoints,452
 rob_top_b0,exceptions,7
-rob_top_b0,hold_slack_ns,0.007634
+rob_top_b0,hold_slack_ns,0.009553
 rob_top_b0,max_delays_ns,1.176
 rob_top_b0,period_ns,1.176
-rob_top_b0,power_mw,80.4592
-rob_top_b0,setup_slack_ns,0.109335
-rob_top_b0,synth_cells,20525
-rob_top_b0,timed_endpoints,37734
-rob_top_b0,wire_length_um,438567
+rob_top_b0,power_mw,82.3919
+rob_top_b0,setup_slack_ns,0.089533
+rob_top_b0,synth_cells,20499
+rob_top_b0,timed_endpoints,37758
+rob_top_b0,wire_length_um,436778
 rob_top_b0_eco,bench_accept_per_cycle,1
 rob_top_b0_eco,bench_chain_gap_cycles,2
 rob_top_b0_eco,bench_cycles,7417
 rob_top_b0_eco,bench_head_latency_cycles,8
 rob_top_b0_eco,bench_one_slice_accept_per_cycle,1
-rob_top_b0_eco,bench_one_slice_release_per_cycle,0.9998
+rob_top_b0_eco,bench_one_slice_release_per_cycle,1
 rob_top_b0_eco,bench_release_per_cycle,1
-rob_top_b0_eco,cell_area_um2,5571.09
+rob_top_b0_eco,cell_area_um2,5641.02
 rob_top_b0_eco,core_area_um2,48238.6
 rob_top_b0_eco,die_area_um2,48238.6
-rob_top_b0_eco,eco_changed_share,0.0038431
+rob_top_b0_eco,eco_changed_share,0.00467878
 rob_top_b0_eco,excepted_endpoints,678
 rob_top_b0_eco,exceptions,7
-rob_top_b0_eco,hold_slack_ns,0.007755
+rob_top_b0_eco,hold_slack_ns,0.009474
 rob_top_b0_eco,max_delays_ns,1.176
 rob_top_b0_eco,period_ns,1.176
-rob_top_b0_eco,power_mw,80.5663
-rob_top_b0_eco,setup_slack_ns,0.031982
-rob_top_b0_eco,synth_cells,20525
-rob_top_b0_eco,timed_endpoints,56601
-rob_top_b0_eco,wire_length_um,449560
+rob_top_b0_eco,power_mw,82.4978
+rob_top_b0_eco,setup_slack_ns,0.018069
+rob_top_b0_eco,synth_cells,20499
+rob_top_b0_eco,timed_endpoints,56637
+rob_top_b0_eco,wire_length_um,447891
 rob_top_e192,bench_accept_per_cycle,1
 rob_top_e192,bench_chain_gap_cycles,2
 rob_top_e192,bench_cycles,7417
@@ -281,22 +281,22 @@ rob_top_eco_a1,bench_chain_gap_cycles,2
 rob_top_eco_a1,bench_cycles,7417
 rob_top_eco_a1,bench_head_latency_cycles,8
 rob_top_eco_a1,bench_one_slice_accept_per_cycle,1
-rob_top_eco_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_eco_a1,bench_one_slice_release_per_cycle,1
 rob_top_eco_a1,bench_release_per_cycle,1
-rob_top_eco_a1,cell_area_um2,5899.29
+rob_top_eco_a1,cell_area_um2,5514.74
 rob_top_eco_a1,core_area_um2,48238.6
 rob_top_eco_a1,die_area_um2,48238.6
-rob_top_eco_a1,eco_changed_share,0.00445294
+rob_top_eco_a1,eco_changed_share,0.0042369
 rob_top_eco_a1,excepted_endpoints,678
 rob_top_eco_a1,exceptions,7
-rob_top_eco_a1,hold_slack_ns,0.006683
+rob_top_eco_a1,hold_slack_ns,0.007478
 rob_top_eco_a1,max_delays_ns,1.176
 rob_top_eco_a1,period_ns,1.176
-rob_top_eco_a1,power_mw,208.73
-rob_top_eco_a1,setup_slack_ns,0.036517
-rob_top_eco_a1,synth_cells,20741
-rob_top_eco_a1,timed_endpoints,56523
-rob_top_eco_a1,wire_length_um,466894
+rob_top_eco_a1,power_mw,211.137
+rob_top_eco_a1,setup_slack_ns,0.016246
+rob_top_eco_a1,synth_cells,20777
+rob_top_eco_a1,timed_endpoints,56559
+rob_top_eco_a1,wire_length_um,450677
 rob_top_g1000,bench_accept_per_cycle,1
 rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
