@@ -43,7 +43,7 @@ A1, B0 and E192 ran with their ECO revisions, so that 13 of the 17
 levels signed off in this run: every one gave ``SIGNOFF PASS``. The
 grade's four levels (``rob_slice_g1000``, ``rob_top_g1000`` and their A1
 levels) were laid out in the build phase but had not been signed off when
-the session's time ran out{GRADE_NOTE}. The power runs (``make power-runs``) were not run.
+this record was closed. The power runs (``make power-runs``) were not run.
 
 2. Results
 ==========
@@ -144,7 +144,7 @@ protocol models             ``make model`` passed
   (A0) and 63.5% (E192) after scan against 56% within one point.
 * The power runs (``make power-runs``) were not run: the sign-off runs
   took the machine's cores to the end of the time available.
-* The grade's four levels were not signed off in this run{GRADE_NOTE2}.
+* The grade's four levels were not signed off in this run (see section 1).
 * Slice mutant 20 (record slot 2's write select in the logic of its latest
   bit) survives the sign-off draw, although a hand-made copy of it failed
   the latency run.
