@@ -234,6 +234,8 @@ R42    b68cf51      flat       a1        +45.4      0           +7.6        --  
 R42    b84c1f3      flat       eco-a1    +22.7      0           +7.4        --        --     --
 R42    b68cf51      flat       b0        +63.7      0           +8.0        --        --     --
 R42    b84c1f3      flat       b0-eco    +4.3       0           +8.2        --        --     --
+R42    b68cf51      rob_slice  g1000     +33.1      0           +10.7       --        0      7,290
+R42    b68cf51      rob_top    g1000     +15.2      0           +13.6       --        0      48,239
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:

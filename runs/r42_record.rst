@@ -39,11 +39,17 @@ missed in run R39 ran first. The checkout discarded the rows that
 those levels' rows were written again from their reports, with the same
 figures.
 
-A1, B0 and E192 ran with their ECO revisions, so that 13 of the 17
-levels signed off in this run: every one gave ``SIGNOFF PASS``. The
-grade's four levels (``rob_slice_g1000``, ``rob_top_g1000`` and their A1
-levels) were laid out in the build phase but had not been signed off when
-this record was closed. The power runs (``make power-runs``) were not run.
+A1, B0 and E192 ran with their ECO revisions, and then the grade. Of
+the 17 levels, 14 gave ``SIGNOFF PASS``. ``rob_top_g1000`` failed two
+checks, listed below, and the grade's A1 levels had not been signed off
+when this record was closed.
+
+::
+
+  FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+  FAIL  slack        35 of 36 items passed
+          fail min_period/func/SS: -0.006866 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss The power runs (``make power-runs``) were not run.
 
 2. Results
 ==========
@@ -62,8 +68,8 @@ rob_top_eco         PASS     +24.4       +8.5       211.64      1.37/1.38  20743
 rob_slice_a1        PASS     +63.8       +6.5       47.61       0.55/0.53  18662  28 of 30
 rob_top_a1          PASS     +89.9       +7.7       211.02      1.37/1.38  20777  28 of 30
 rob_top_eco_a1      PASS     +16.2       +7.5       211.14      1.37/1.38  20777  28 of 30
-rob_slice_g1000     not run  --          --         --          --         --     --
-rob_top_g1000       not run  --          --         --          --         --     --
+rob_slice_g1000     PASS     +33.1       +10.7      55.86       0.64/0.62  18511  28 of 30
+rob_top_g1000       FAIL     +15.2       +13.6      247.93      1.60/1.62  20979  28 of 30
 rob_slice_g1000_a1  not run  --          --         --          --         --     --
 rob_top_g1000_a1    not run  --          --         --          --         --     --
 rob_slice_b0        PASS     +78.5       +9.8       16.87       0.20/0.17  18644  27 of 30
@@ -144,7 +150,10 @@ protocol models             ``make model`` passed
   (A0) and 63.5% (E192) after scan against 56% within one point.
 * The power runs (``make power-runs``) were not run: the sign-off runs
   took the machine's cores to the end of the time available.
-* The grade's four levels were not signed off in this run (see section 1).
+* ``rob_top_g1000`` failed its minimum period at ``u_slice0/clk`` (6.9 ps
+  at SS) and the port-buffer check on ``rst_n``; neither was looked into
+  before this record was closed. The grade's A1 levels were not signed
+  off.
 * Slice mutant 20 (record slot 2's write select in the logic of its latest
   bit) survives the sign-off draw, although a hand-made copy of it failed
   the latency run.

@@ -100,20 +100,20 @@ rob_slice_g1000,bench_chain_gap_cycles,2
 rob_slice_g1000,bench_cycles,7424
 rob_slice_g1000,bench_head_latency_cycles,8
 rob_slice_g1000,bench_one_slice_accept_per_cycle,1
-rob_slice_g1000,bench_one_slice_release_per_cycle,0.9998
+rob_slice_g1000,bench_one_slice_release_per_cycle,1
 rob_slice_g1000,bench_release_per_cycle,1
-rob_slice_g1000,cell_area_um2,2501.93
+rob_slice_g1000,cell_area_um2,3011.13
 rob_slice_g1000,core_area_um2,7173.36
 rob_slice_g1000,die_area_um2,7290
 rob_slice_g1000,excepted_endpoints,0
 rob_slice_g1000,exceptions,1
-rob_slice_g1000,hold_slack_ns,0.012017
+rob_slice_g1000,hold_slack_ns,0.010748
 rob_slice_g1000,period_ns,1
-rob_slice_g1000,power_mw,54.9581
-rob_slice_g1000,setup_slack_ns,0.055716
-rob_slice_g1000,synth_cells,15929
-rob_slice_g1000,timed_endpoints,12870
-rob_slice_g1000,wire_length_um,189145
+rob_slice_g1000,power_mw,55.8566
+rob_slice_g1000,setup_slack_ns,0.033128
+rob_slice_g1000,synth_cells,18511
+rob_slice_g1000,timed_endpoints,15652
+rob_slice_g1000,wire_length_um,216790
 rob_slice_g1000_a1,bench_accept_per_cycle,1
 rob_slice_g1000_a1,bench_chain_gap_cycles,2
 rob_slice_g1000_a1,bench_cycles,7424
