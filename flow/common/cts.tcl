@@ -2,11 +2,12 @@
 # cts.tcl : clock tree steps shared by both levels
 # ==========================================================================
 
-# Every signal port meets buffers or inverters only, each placed 1 um
-# inside its edge. Synthesis and placement leave a few ports on gates, such
-# as a valid input that also gates a register, a scan output that feeds
-# logic beside its port, or a top port wired straight to a slice. With
-# -keep the new buffers are marked do-not-touch.
+# Every signal port meets buffers, delay buffers or inverters only, each
+# placed 1 um inside its edge. Synthesis and placement leave a few ports on
+# gates, such as a valid input that also gates a register, a scan output
+# that feeds logic beside its port, or a top port wired straight to a
+# slice, and setup repair can take out a buffer that placement's repair
+# put on a port. With -keep the new buffers are marked do-not-touch.
 proc buffer_shared_ports {args} {
   set keep  [expr {"-keep" in $args}]
   set block [ord::get_db_block]
@@ -29,7 +30,8 @@ proc buffer_shared_ports {args} {
     set shared 0
     foreach term [$net getITerms] {
       set master [[$term getInst] getMaster]
-      if {[$master isBlock] || (![string match BUF* [$master getName]] && ![string match INV* [$master getName]])} {
+      set name [$master getName]
+      if {[$master isBlock] || (![string match BUF* $name] && ![string match INV* $name] && ![string match HB* $name])} {
         set shared 1
       }
     }

@@ -139,7 +139,16 @@ write_corner_reports $::env(BUILD)/reports 4_cts_tree
 # Timing repair
 # --------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10
+# The top checks its clock against the minimum period in the slice's
+# timing view, which reads 20 to 40 ps above the slice's own
+# register-to-register need at SS. The base period leaves that room; the
+# 1 GHz grade's does not, so the grade keeps 60 ps of setup slack inside
+# the slice here and 55 ps on global routes (route.tcl).
+set setup_margin 10
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+  set setup_margin 60
+}
+repair_timing -setup -setup_margin $setup_margin
 set hold_buffers [repair_hold_counted 10]
 
 detailed_placement

@@ -36,7 +36,12 @@ global_route -start_incremental
 # top the same call added about 6,000 buffers for no limit and took 70 ps
 # of setup, and the top meets its limits without it.
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
+# The 1 GHz grade keeps its setup slack for the slice's timing view (cts.tcl)
+set route_setup_margin 5
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g1000"} {
+  set route_setup_margin 55
+}
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

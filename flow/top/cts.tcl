@@ -272,6 +272,10 @@ write_slice_clock_report $::env(BUILD)/reports 4_cts_tree
 # --------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 10
+# A port whose net held only a buffer of placement's repair got no kept
+# buffer above, and setup repair may take that buffer out, so such ports
+# are buffered again after each setup repair (here and in route.tcl)
+buffer_shared_ports -keep
 set hold_buffers [repair_hold_counted 10]
 
 detailed_placement

@@ -39,6 +39,7 @@ write_slice_clock_report $reports 5_global_route
 # meets it narrowly took 3,500 buffers here.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+buffer_shared_ports -keep
 repair_hold_with_delay_cells -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 global_route -end_incremental
@@ -245,6 +246,7 @@ detailed_placement
 # Setup is repaired once more on extracted wires, ahead of hold, for the
 # endpoints that the estimates of global routing passed
 repair_timing -setup -setup_margin 5
+buffer_shared_ports -keep
 repair_hold_with_delay_cells -hold -hold_margin $final_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
