@@ -1482,6 +1482,7 @@ module rob_tb;
 
     measure_latency();
     parked_latency(0);
+    parked_fault(0);
 
     gen_list.delete();
     for (int q = 2; q < QPS; q += 4) begin
@@ -2118,6 +2119,80 @@ module rob_tb;
     end
     drain();
     ring_clear(qp, 1'b1);
+  endtask
+
+  // Two translated requests of a QP wait at the DMA output behind dma_ready
+  // low, and the QP holds nothing else when a faulted request of it is
+  // accepted. Its error completion must follow the later DMA read request
+  // by the offer time above, whichever earlier request leaves first. One
+  // DMA read request of another QP leaves before each trial, so the pair
+  // steps through the slice's records of DMA read requests not yet sent.
+  localparam int PARKED_FAULT_TRIALS = 10;
+
+  task automatic parked_fault(int slice);
+    rob_request  chain [$];
+    rob_request  spacer;
+    rob_request  faulted;
+    bit [9:0]    qp;
+    longint      sent;
+    longint      offered;
+    longint      expected;
+    int unsigned misses;
+    string       label;
+
+    drain();
+    err_offer_cycle.delete();
+    dma_sent_cycle.delete();
+    offer_watch_on = 1'b1;
+    misses         = 0;
+    for (int trial = 0; trial < PARKED_FAULT_TRIALS; trial++) begin
+      set_readies(100, 100, 100);
+      post_answered(fresh_qp(slice), 1'b0, spacer);
+      wait_released(spacer, PARKED_WAIT);
+
+      // Both translated requests picked, then the faulted one appended
+      set_readies(100, 0, 100);
+      qp = fresh_qp(slice);
+      hold_and_post(qp, 2, chain);
+      answer(chain, 0);
+      answer(chain, 1);
+      wait_cycles(30);
+      hold_qp[qp] = 1'b0;
+      post_answered(qp, 1'b1, faulted);
+      chain.push_back(faulted);
+      wait_cycles(20);
+      foreach (chain[i]) begin
+        if (is_gone(chain[i])) begin
+          report_error($sformatf("parked fault: %s left with dma_ready low", chain[i].name()));
+        end
+      end
+
+      set_readies(100, 100, 100);
+      foreach (chain[i]) begin
+        wait_released(chain[i], PARKED_WAIT);
+      end
+      label = $sformatf("parked fault: QP %0d (entries %0d, %0d, %0d)", qp, chain[0].tag[7:0], chain[1].tag[7:0], faulted.tag[7:0]);
+      if (!dma_sent_cycle.exists(plan_key(qp, chain[1].seq)) || !err_offer_cycle.exists(plan_key(qp, faulted.seq))) begin
+        misses++;
+        report_error($sformatf("%s, DMA read request of %s or error completion of %s not seen", label, chain[1].name(), faulted.name()));
+      end else begin
+        sent     = dma_sent_cycle[plan_key(qp, chain[1].seq)];
+        offered  = err_offer_cycle[plan_key(qp, faulted.seq)];
+        expected = sent + OFFER_AFTER_DMA;
+        if (faulted.response_cycle + OFFER_AFTER_RESPONSE > expected) begin
+          expected = faulted.response_cycle + OFFER_AFTER_RESPONSE;
+        end
+        void'(offered_after_dma(chain, label));
+        if (offered != expected) begin
+          misses++;
+          report_error($sformatf("%s, error completion of %s offered in %s after the DMA read request of %s, expected %s",
+                                 label, faulted.name(), after_sent(offered - sent), chain[1].name(), after_sent(expected - sent)));
+        end
+      end
+    end
+    offer_watch_on = 1'b0;
+    $display("parked fault: slice %0d, %0d trials, %0d error completions not offered as expected", slice, PARKED_FAULT_TRIALS, misses);
+    drain();
   endtask
 
   // Limit from the rise of dma_ready to the last held release of a case
