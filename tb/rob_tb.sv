@@ -1962,20 +1962,22 @@ module rob_tb;
   // A DMA read request waits for the error completion of its own QP. The
   // clear is written while that completion is still offered, which the
   // interface datasheet (section 4.3) tells software not to do, so only
-  // the order of section 4.2 is checked. With behind set, a completion of
-  // the next slice stands at the error output first.
-  task automatic stall_order_after(int slice, bit behind);
+  // the order of section 4.2 is checked. Behind gives the completions of
+  // the next slice that stand at the error output first. With two, the
+  // error output buffer is full and the completion waits in the error
+  // queue.
+  task automatic stall_order_after(int slice, int unsigned behind);
     rob_request faulted;
     rob_request later;
     rob_request request;
     bit [9:0]   qp;
-    bit [9:0]   other_qp;
+    bit [9:0]   other_qps [$];
     int unsigned waited;
 
     set_readies(100, 0, 0);
-    if (behind) begin
-      other_qp = fresh_qp((slice + 1) % SLICES);
-      post_answered(other_qp, 1'b1, request);
+    for (int i = 0; i < behind; i++) begin
+      other_qps.push_back(fresh_qp((slice + 1) % SLICES));
+      post_answered(other_qps[i], 1'b1, request);
     end
     qp = fresh_qp(slice);
     post_answered(qp, 1'b1, faulted);
@@ -2007,8 +2009,8 @@ module rob_tb;
     wait_released(faulted);
     wait_released(later);
     drain();
-    if (behind) begin
-      ring_clear(other_qp, 1'b1);
+    foreach (other_qps[i]) begin
+      ring_clear(other_qps[i], 1'b1);
     end
   endtask
 
@@ -2289,6 +2291,7 @@ module rob_tb;
     stall_order_before(3, 8);
     stall_order_after(0, 1'b0);
     stall_order_after(2, 1'b1);
+    stall_order_after(1, 2);
 
     // Offer of an error completion behind its QP's DMA read request, held
     // by dma_ready, then with its own response before and after that
