@@ -2852,6 +2852,97 @@ module rob_tb;
     drain();
   endtask
 
+  // Heads of slices 0 and 2 are accepted a few requests before bit 14 of
+  // the acceptance count toggles, after older DMA read requests of every
+  // slice that wait behind dma_ready low. Both heads fault, and their error
+  // completions reach the top while those DMA read requests drain, with
+  // older ones of at least two slices settled at the arbiter in every
+  // cycle. The toggle passes while all of them wait, so each head has
+  // waited one toggle only, far below the clamp, and the older head must
+  // be granted first. The traffic up to the toggle runs on QPs 5 and 6 and
+  // counts towards their sequence wrap below. Delay moves the toggle by
+  // cycles against the arrival of the completions, and the run takes two
+  // toggles, one a cycle later than the other.
+  localparam int STORE_BACKLOG_QPS = 3;
+  localparam int STORE_BACKLOG     = 5;
+  localparam int STORE_LEAD        = 5;
+  localparam int STORE_MARGIN      = 200;
+
+  task automatic age_store_quarter(int unsigned delay);
+    rob_request  chain [$];
+    rob_request  heads [$];
+    rob_request  expected [$];
+    rob_request  seen [$];
+    bit [9:0]    fill_qp;
+    int unsigned lead;
+    int unsigned gap;
+
+    lead = SLICES * STORE_BACKLOG_QPS * STORE_BACKLOG + 2 + STORE_LEAD;
+    set_readies(100, 100, 100);
+    gap = QUARTER - model.next_id % QUARTER;
+    if (gap <= lead + 2 * STORE_MARGIN) begin
+      gap += QUARTER;
+    end
+    age_traffic(gap - lead - STORE_MARGIN);
+    gap = QUARTER - model.next_id % QUARTER;
+    if (gap > lead) begin
+      age_wrap_traffic(gap - lead);
+    end
+
+    // Older DMA read requests of every slice
+    set_readies(100, 0, 100);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < STORE_BACKLOG_QPS; i++) begin
+        post(fresh_qp(s), STORE_BACKLOG);
+      end
+    end
+    wait_input_idle();
+    wait_cycles(60);
+
+    // Heads of slices 0 and 2, answered with faults after dma_ready rises
+    hold_and_post(fresh_qp(0), 1, chain);
+    heads.push_back(chain[0]);
+    hold_and_post(fresh_qp(2), 1, chain);
+    heads.push_back(chain[0]);
+    if (QUARTER - model.next_id % QUARTER != STORE_LEAD) begin
+      report_error($sformatf("age store: %0d requests before the toggle, expected %0d", QUARTER - model.next_id % QUARTER, STORE_LEAD));
+    end
+    fill_qp = fresh_qp(3);
+    hold_qp[fill_qp] = 1'b1;
+    trace_qp.delete();
+    trace_seq.delete();
+    trace_cycle.delete();
+    trace_on = 1'b1;
+    set_readies(100, 100, 100);
+    foreach (heads[i]) begin
+      respond_now(heads[i], 1'b1);
+      wait_answered(heads[i]);
+    end
+    wait_cycles(8 + delay);
+    post(fill_qp, 2 * STORE_LEAD);
+    foreach (heads[i]) begin
+      wait_released(heads[i]);
+    end
+    trace_on = 1'b0;
+
+    expected = heads;
+    if (head_rank(heads[1]) > head_rank(heads[0])) begin
+      expected = {heads[1], heads[0]};
+    end
+    foreach (trace_qp[t]) begin
+      foreach (heads[i]) begin
+        if (trace_qp[t] == heads[i].qp && trace_seq[t] == heads[i].seq) begin
+          seen.push_back(heads[i]);
+        end
+      end
+    end
+    $display("age store: %0d DMA read requests ahead, toggle delayed by %0d, granted %s", SLICES * STORE_BACKLOG_QPS * STORE_BACKLOG, delay, heads_text(seen));
+    if (seen.size() != 2 || seen[0] != expected[0] || seen[1] != expected[1]) begin
+      report_error($sformatf("age store: granted %s, expected %s", heads_text(seen), heads_text(expected)));
+    end
+    drain();
+  endtask
+
   task automatic test_age();
     rob_request chain [$];
     rob_request held [2];
@@ -2891,6 +2982,8 @@ module rob_tb;
     // Heads across one quarter of the acceptance count
     age_quarter(1, 0);
     age_quarter(0, 3);
+    age_store_quarter(0);
+    age_store_quarter(1);
 
     // Sequence numbers wrap from 65,535 to 0
     if (!wrap_run) begin
