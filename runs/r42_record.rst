@@ -49,7 +49,9 @@ when this record was closed.
   FAIL  electrical   12 of 13 items passed
           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
   FAIL  slack        35 of 36 items passed
-          fail min_period/func/SS: -0.006866 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss The power runs (``make power-runs``) were not run.
+          fail min_period/func/SS: -0.006866 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss
+
+The power runs (``make power-runs``) were not run.
 
 2. Results
 ==========
