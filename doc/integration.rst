@@ -552,11 +552,10 @@ counts the register files at 1.65 mW (128x64) and 0.95 mW (64x64).
 13. Known points
 ================
 
-The misses pending in sign-off after run R39 stand in ``signoff/pending``
-and the README, section 1: E192's top timing and one slew, the static
-drop of ``rob_top_eco_a1``, the equivalence checker's undecided proofs of
-the ECO tops and the register files' clock lead in A1's top. The points
-below are known and recorded, and each stands as stated.
+The one miss pending in sign-off after run R43 stands in
+``signoff/pending`` and the README, section 1: the slices' starting
+utilization (review row R14-1). The points below are known and recorded,
+and each stands as stated.
 
 13.1 Revision B0
 ----------------
@@ -698,6 +697,20 @@ the current ones.
 * The probes of the metal-only stage (``tests/probes``) run at
   ``1cca680``; their copy of the slice's release module predates the
   slice's age marks.
+* Six kinds of mutant survive the sign-off's draws with the present bench.
+  Each changes logic that no legal input sequence shows at the ports, as
+  judged from the RTL and from simulation probes, with no proof:
+
+  - bit 41 of the next table's write mask, an unread bit of a row
+  - the slice's ``append_busy`` term stuck at 1, since a record without a
+    parked head follows only a pick that empties the flow
+  - bit 10 of B0's and E192's error group stuck at 0
+  - bit 3 of the slice's clamped age stuck at 0, which leaves a released
+    age older by at most 8 and still clamped
+  - an entry of the top's ``dma_before`` term, one of the store's holds
+    on DMA read requests that never act (review row R14-4)
+  - E192's register-file write enable stuck at 1 behind the write clock
+    gate
 
 13.6 Timing, constraints and sign-off
 -------------------------------------
@@ -724,3 +737,7 @@ the current ones.
   that sample (run R08).
 * The base top's hold slack is small (+7.8 ps at FF, on a scan link, run
   R15).
+* A slice's timing view gives a minimum clock period 20 to 40 ps above
+  the slice's own need between registers at SS, and a top that reads the
+  view is held to it. The grade's slice keeps 60 ps of setup slack for
+  that reason (specification, section 12.8).

@@ -1220,7 +1220,9 @@ channels of section 8.1.
 ----------------
 
 Every port path is one flip-flop and its port buffer, and every signal port
-meets a buffer placed 1 um inside its edge. Each budget is a share of the
+meets a buffer placed 1 um inside its edge. At the top the buffers are
+placed again after each setup repair, since the repair can take out a
+buffer that stood alone on a port's net. Each budget is a share of the
 period outside the block, counted from the mean clock arrival of the
 block's own registers at each corner. The time left inside the block in
 ``func`` is derived below.
@@ -1291,7 +1293,9 @@ flip-flops and 160 pad scan links (R15). Scan links took 2,236 buffers
 until R10, when the top's chains were kept together by clock gate
 (section 10), which took them to 185.
 
-The grade g1000 repairs hold with the same margins. Its final layouts hold
+The grade g1000 repairs hold with the same margins. Its slice repairs
+setup with 60 ps after the clock tree and 55 ps on global routes
+(section 12.8). Its final layouts hold
 471 hold buffers in the slice (39.0 um2) and 1,319 in the top (112.7 um2,
 R19), against 577 and 1,077 in release 1.1 (R15).
 
@@ -1842,6 +1846,14 @@ came from the first layouts (run R18):
   sequence register files, and a branch hung there kept only 32 ps of
   lead at FF. The base's tap is unchanged by the rule.
 * The top's routing stage sizes a delay chain that was cut to one stage.
+
+The top checks its clock against the minimum period in the slice's
+timing view, which reads 20 to 40 ps above the slice's own need between
+registers at SS. The base period leaves that room and 1,000 ps does not,
+so the grade's slice keeps 60 ps of setup slack in the clock tree stage's
+repair and 55 ps in the repair on global routes, where the base keeps 10
+and 5 ps. The grade's slice view then gives 918 ps, and the A1 slice's
+942 ps (run R43).
 
 The plan and the built grade are compared below. The built figures come
 from the sign-off command in run R19 unless marked. The register-file
@@ -3115,12 +3127,12 @@ block                               82.8 mW       79.64 mW      --
 ==================================  ============  ============  ==========================================
 
 On the bench's ``fill`` run (all 256 entries of each slice) a slice takes
-12.56 mW (A1 46.12 mW) and on ``faults`` 15.58 mW (A1 46.66 mW); the top's
-own part takes 7.18 and 13.21 mW (A1 15.86 and 19.44 mW). These are not
-release figures: each comes from the level's own configuration with that
+13.05 mW (A1 46.80 mW) and on ``faults`` 16.01 mW (A1 47.46 mW). The top's
+own part takes 7.29 and 13.52 mW (A1 16.05 and 19.79 mW). These are not
+release figures. Each comes from the level's own configuration with that
 run as the power workload (``tests/power``), and a top's own part is its
 block figure less four times the slice's workload figure, since a top
-counts each slice with its own run's figure (run R32). The saving rests on
+counts each slice with its own run's figure (run R43). The saving rests on
 the register files' view, which charges an idle clock edge like an
 access; a real register file spends less on an idle edge, so the real
 saving is smaller than these figures.
