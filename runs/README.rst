@@ -39,7 +39,8 @@ committed afterwards in the commit named; H1 and H2 are variants of the
 measure that were not kept. R40's rows are trials in the flow's final
 report, except its E192 top, which the sign-off command's slack and
 electrical checks timed, and its first A0 slice row gives the margins'
-blockage's cost on the base outline.
+blockage's cost on the base outline. R43 lists the grade's levels only:
+its other 13 levels came out with R42's DEF and gave R42's figures.
 
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 Run    Commit       Level      Stage     WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -236,6 +237,12 @@ R42    b68cf51      flat       b0        +63.7      0           +8.0        --  
 R42    b84c1f3      flat       b0-eco    +4.3       0           +8.2        --        --     --
 R42    b68cf51      rob_slice  g1000     +33.1      0           +10.7       --        0      7,290
 R42    b68cf51      rob_top    g1000     +15.2      0           +13.6       --        0      48,239
+R43    c39f730      rob_slice  g1000     +90.3      0           +10.1       --        0      7,290
+R43    c39f730      rob_top    g1000     +73.5      0           +13.9       --        0      48,239
+R43    c39f730      rob_slice  g1000-a1  +101.2     0           +9.2        --        0      7,290
+R43    c39f730      rob_top    g1000-a1  +49.9      0           +13.0       --        0      48,239
+R43    c39f730      flat       g1000     +61.8      0           +11.1       --        --     --
+R43    c39f730      flat       g1000-a1  +42.5      0           +9.4        --        --     --
 =====  ===========  =========  ========  =========  ==========  ==========  ========  =====  ==========
 
 The records are:
@@ -321,6 +328,9 @@ The records are:
   after A0's base levels on three misses
 - ``r42_record.rst``: the record run of the mends from a clean clone, with
   the ECO script's rows under the north edge
+- ``r43_record.rst``: the grade top's minimum period and port buffer traced
+  and mended, and the record run of every level from a clean clone, with
+  the power runs
 
 Releases
 ========

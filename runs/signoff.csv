@@ -102,37 +102,37 @@ rob_slice_g1000,bench_head_latency_cycles,8
 rob_slice_g1000,bench_one_slice_accept_per_cycle,1
 rob_slice_g1000,bench_one_slice_release_per_cycle,1
 rob_slice_g1000,bench_release_per_cycle,1
-rob_slice_g1000,cell_area_um2,3011.13
+rob_slice_g1000,cell_area_um2,3033.08
 rob_slice_g1000,core_area_um2,7173.36
 rob_slice_g1000,die_area_um2,7290
 rob_slice_g1000,excepted_endpoints,0
 rob_slice_g1000,exceptions,1
-rob_slice_g1000,hold_slack_ns,0.010748
+rob_slice_g1000,hold_slack_ns,0.010052
 rob_slice_g1000,period_ns,1
-rob_slice_g1000,power_mw,55.8566
-rob_slice_g1000,setup_slack_ns,0.033128
+rob_slice_g1000,power_mw,55.8739
+rob_slice_g1000,setup_slack_ns,0.090334
 rob_slice_g1000,synth_cells,18511
 rob_slice_g1000,timed_endpoints,15652
-rob_slice_g1000,wire_length_um,216790
+rob_slice_g1000,wire_length_um,216376
 rob_slice_g1000_a1,bench_accept_per_cycle,1
 rob_slice_g1000_a1,bench_chain_gap_cycles,2
 rob_slice_g1000_a1,bench_cycles,7424
 rob_slice_g1000_a1,bench_head_latency_cycles,8
 rob_slice_g1000_a1,bench_one_slice_accept_per_cycle,1
-rob_slice_g1000_a1,bench_one_slice_release_per_cycle,0.9998
+rob_slice_g1000_a1,bench_one_slice_release_per_cycle,1
 rob_slice_g1000_a1,bench_release_per_cycle,1
-rob_slice_g1000_a1,cell_area_um2,2478.7
+rob_slice_g1000_a1,cell_area_um2,3058.36
 rob_slice_g1000_a1,core_area_um2,7173.36
 rob_slice_g1000_a1,die_area_um2,7290
 rob_slice_g1000_a1,excepted_endpoints,0
 rob_slice_g1000_a1,exceptions,1
-rob_slice_g1000_a1,hold_slack_ns,0.012127
+rob_slice_g1000_a1,hold_slack_ns,0.009233
 rob_slice_g1000_a1,period_ns,1
-rob_slice_g1000_a1,power_mw,54.9418
-rob_slice_g1000_a1,setup_slack_ns,0.064664
-rob_slice_g1000_a1,synth_cells,15832
-rob_slice_g1000_a1,timed_endpoints,12870
-rob_slice_g1000_a1,wire_length_um,193831
+rob_slice_g1000_a1,power_mw,55.8331
+rob_slice_g1000_a1,setup_slack_ns,0.101192
+rob_slice_g1000_a1,synth_cells,18519
+rob_slice_g1000_a1,timed_endpoints,15652
+rob_slice_g1000_a1,wire_length_um,215711
 rob_top,bench_accept_per_cycle,1
 rob_top,bench_chain_gap_cycles,2
 rob_top,bench_cycles,7417
@@ -302,38 +302,38 @@ rob_top_g1000,bench_chain_gap_cycles,2
 rob_top_g1000,bench_cycles,7424
 rob_top_g1000,bench_head_latency_cycles,8
 rob_top_g1000,bench_one_slice_accept_per_cycle,1
-rob_top_g1000,bench_one_slice_release_per_cycle,0.9998
+rob_top_g1000,bench_one_slice_release_per_cycle,1
 rob_top_g1000,bench_release_per_cycle,1
-rob_top_g1000,cell_area_um2,5586.37
+rob_top_g1000,cell_area_um2,5610.75
 rob_top_g1000,core_area_um2,48238.6
 rob_top_g1000,die_area_um2,48238.6
 rob_top_g1000,excepted_endpoints,452
 rob_top_g1000,exceptions,7
-rob_top_g1000,hold_slack_ns,0.013063
+rob_top_g1000,hold_slack_ns,0.013908
 rob_top_g1000,max_delays_ns,1
 rob_top_g1000,period_ns,1
-rob_top_g1000,power_mw,244.179
-rob_top_g1000,setup_slack_ns,0.065201
-rob_top_g1000,synth_cells,21327
-rob_top_g1000,timed_endpoints,37634
-rob_top_g1000,wire_length_um,438735
+rob_top_g1000,power_mw,248.088
+rob_top_g1000,setup_slack_ns,0.073534
+rob_top_g1000,synth_cells,20979
+rob_top_g1000,timed_endpoints,37658
+rob_top_g1000,wire_length_um,444182
 rob_top_g1000_a1,bench_accept_per_cycle,1
 rob_top_g1000_a1,bench_chain_gap_cycles,2
 rob_top_g1000_a1,bench_cycles,7424
 rob_top_g1000_a1,bench_head_latency_cycles,8
 rob_top_g1000_a1,bench_one_slice_accept_per_cycle,1
-rob_top_g1000_a1,bench_one_slice_release_per_cycle,0.9998
+rob_top_g1000_a1,bench_one_slice_release_per_cycle,1
 rob_top_g1000_a1,bench_release_per_cycle,1
-rob_top_g1000_a1,cell_area_um2,5547.06
+rob_top_g1000_a1,cell_area_um2,5633.51
 rob_top_g1000_a1,core_area_um2,48238.6
 rob_top_g1000_a1,die_area_um2,48238.6
 rob_top_g1000_a1,excepted_endpoints,452
 rob_top_g1000_a1,exceptions,7
-rob_top_g1000_a1,hold_slack_ns,0.012212
+rob_top_g1000_a1,hold_slack_ns,0.013048
 rob_top_g1000_a1,max_delays_ns,1
 rob_top_g1000_a1,period_ns,1
-rob_top_g1000_a1,power_mw,243.964
-rob_top_g1000_a1,setup_slack_ns,0.062711
-rob_top_g1000_a1,synth_cells,21031
-rob_top_g1000_a1,timed_endpoints,37682
-rob_top_g1000_a1,wire_length_um,439651
+rob_top_g1000_a1,power_mw,248.022
+rob_top_g1000_a1,setup_slack_ns,0.049881
+rob_top_g1000_a1,synth_cells,21124
+rob_top_g1000_a1,timed_endpoints,37706
+rob_top_g1000_a1,wire_length_um,445827
