@@ -560,7 +560,7 @@ and each stands as stated.
 13.1 Revision B0
 ----------------
 
-The figures below are those of release 1.6's runs, and run record R39
+The figures below are those of release 1.6's runs, and run record R43
 gives the current ones.
 
 * B0's power saving rests on the register files' typical-only view, which
@@ -594,9 +594,9 @@ gives the current ones.
 
 E192 is part of release 1.7, recorded by run R36 after run R35 traced
 four findings on its first record (R34) and fixed each at its cause. Its
-RTL now carries the repairs of run R38, and run R39 laid it out again.
-The figures below are those of runs R34 to R36, and run record R39 gives
-the current ones.
+RTL now carries the repairs of runs R38 and R40, and run R43 laid it out
+again. The figures below are those of runs R34 to R36, and run record R43
+gives the current ones.
 
 * E192's power (14.26 mW a slice, 71.10 mW the block) rests on the
   register files' typical-only view and on a workload that fills 24 of
