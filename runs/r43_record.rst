@@ -232,5 +232,10 @@ E192 top     65.76       67.43       7.12        8.79
   in both simulators. The others change logic that no legal input shows
   at the ports (integration notes, section 13.5), judged from the RTL
   and simulation probes, with no proof.
-* ``make sim`` was not run in full; its long age run takes about 15
-  minutes a revision in Verilator.
+* ``make sim`` is not part of a record run. It ran in full on the bench
+  of ``e107bce`` after the sign-off phase, eight jobs side by side: all
+  176 runs passed (68 in Poppy, 108 in Verilator with the clock ratio
+  runs), ``age_long`` in all four revisions in both simulators, in 28
+  minutes.
+* ``rob_slice_b0`` and ``rob_slice_e192`` were not run through the mutant
+  check with the bench of ``e107bce``.
