@@ -50,8 +50,9 @@ simulators.
      - ``age_long`` (``make sim`` only, 16,778,648 cycles, 1,050,009 in
        E192): A, held past 2^24 + 500 acceptances, granted second after B
        in every revision and both simulators; after the mend A, B, C, D
-       (A0 and E192 in Poppy). Before the mend it took 50 s (A0) and
-       9.7 s (E192) in Poppy, 929 s (A0) in Verilator
+       (A0 and E192 in the four-state simulator). Before the mend it
+       took 50 s (A0) and 9.7 s (E192) in the four-state simulator,
+       929 s (A0) in Verilator
 
 Both protocol models hold the records (four at their size) and check that
 no error completion is picked while a DMA read request of its flow is

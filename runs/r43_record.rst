@@ -234,8 +234,8 @@ E192 top     65.76       67.43       7.12        8.79
   and simulation probes, with no proof.
 * ``make sim`` is not part of a record run. It ran in full on the bench
   of ``e107bce`` after the sign-off phase, eight jobs side by side: all
-  176 runs passed (68 in Poppy, 108 in Verilator with the clock ratio
-  runs), ``age_long`` in all four revisions in both simulators, in 28
-  minutes.
+  176 runs passed (68 in the four-state simulator, 108 in Verilator with
+  the clock ratio runs), ``age_long`` in all four revisions in both
+  simulators, in 28 minutes.
 * ``rob_slice_b0`` and ``rob_slice_e192`` were not run through the mutant
   check with the bench of ``e107bce``.
