@@ -237,5 +237,8 @@ E192 top     65.76       67.43       7.12        8.79
   176 runs passed (68 in the four-state simulator, 108 in Verilator with
   the clock ratio runs), ``age_long`` in all four revisions in both
   simulators, in 28 minutes.
-* ``rob_slice_b0`` and ``rob_slice_e192`` were not run through the mutant
-  check with the bench of ``e107bce``.
+* The mutant check alone, with the bench of ``e107bce`` on R43's
+  netlists, catches 28 of 30 at ``rob_slice_b0`` (R43 27, record slot 2's
+  write select now caught) and 29 of 30 at ``rob_slice_e192`` (R43 28).
+  The survivors are the next table's write mask bit, the error group's
+  bit 10 and ``append_busy`` (integration notes, section 13.5).
