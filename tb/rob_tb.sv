@@ -1483,6 +1483,7 @@ module rob_tb;
     measure_latency();
     parked_latency(0);
     parked_fault(0);
+    parked_appends();
 
     gen_list.delete();
     for (int q = 2; q < QPS; q += 4) begin
@@ -2195,6 +2196,126 @@ module rob_tb;
     offer_watch_on = 1'b0;
     $display("parked fault: slice %0d, %0d trials, %0d error completions not offered as expected", slice, PARKED_FAULT_TRIALS, misses);
     drain();
+  endtask
+
+  // One QP alone in the slice. Its translated request a is picked and
+  // held at the DMA output with dma_ready low, which leaves the flow empty
+  // in the slice, and later requests of the QP are accepted a gap after
+  // a's response. A first later request appended after a's DMA pick is
+  // parked in a's record (specification, section 5.7). Each later request
+  // is answered a delay after its append, with the fault pattern giving
+  // the faulted ones, and dma_ready rises a number of cycles after the
+  // last response. Every request must then leave in order, a first.
+  localparam int APPEND_AFTER_ACCEPT = 6;
+
+  task automatic parked_append(int slice, int unsigned gap, int unsigned later, bit [7:0] faults,
+                               int unsigned delay, int unsigned rise, ref int unsigned misses, output longint offset);
+    rob_request chain [$];
+    rob_request first [$];
+    bit [9:0]   qp;
+    bit [15:0]  seq;
+    longint     response;
+    longint     accepted;
+    longint     sent;
+    string      label;
+
+    drain();
+    err_offer_cycle.delete();
+    dma_offer_cycle.delete();
+    dma_sent_cycle.delete();
+    offer_watch_on = 1'b1;
+    set_readies(100, 0, 100);
+    qp = fresh_qp(slice);
+    hold_and_post(qp, 1, first);
+    answer(first, 0);
+    response = first[0].response_cycle;
+
+    // Later requests accepted from the gap on, each answered a delay after
+    // its append
+    while (cycle < response + gap - 2) begin
+      @(negedge clk);
+    end
+    seq = model.next_seq[qp];
+    post(qp, later);
+    chain.delete();
+    chain.push_back(first[0]);
+    for (int i = 0; i < later; i++) begin
+      rob_request request;
+      wait_issued(qp, seq + 16'(i), request);
+      chain.push_back(request);
+    end
+    accepted = chain[1].accept_cycle;
+    offset   = accepted - response;
+    for (int i = 1; i <= later; i++) begin
+      while (cycle < chain[i].accept_cycle + APPEND_AFTER_ACCEPT + delay) begin
+        @(negedge clk);
+      end
+      answer(chain, i, faults[(i - 1) % 8]);
+    end
+    label = $sformatf("parked append: slice %0d, QP %0d, %0d later requests (faults %b) accepted %0d cycles after the first one's response, answered %0d cycles after their append, dma_ready up %0d cycles later",
+                      slice, qp, later, faults, accepted - response, delay, rise);
+    wait_cycles(rise);
+    if (!dma_offer_cycle.exists(plan_key(qp, chain[0].seq))) begin
+      report_error($sformatf("%s: %s not offered on dma_valid", label, chain[0].name()));
+    end
+    foreach (chain[i]) begin
+      if (is_gone(chain[i])) begin
+        report_error($sformatf("%s: %s left with dma_ready low", label, chain[i].name()));
+      end
+    end
+
+    // Every request leaves in order once dma_ready rises
+    set_readies(100, 100, 100);
+    hold_qp[qp] = 1'b0;
+    foreach (chain[i]) begin
+      wait_released(chain[i], PARKED_WAIT);
+      if (!is_gone(chain[i])) begin
+        misses++;
+      end
+    end
+    offer_watch_on = 1'b0;
+    if (!dma_sent_cycle.exists(plan_key(qp, chain[0].seq))) begin
+      report_error($sformatf("%s: DMA read request of %s not seen", label, chain[0].name()));
+    end else begin
+      sent = dma_sent_cycle[plan_key(qp, chain[0].seq)];
+      for (int i = 1; i < chain.size(); i++) begin
+        if (dma_sent_cycle.exists(plan_key(qp, chain[i].seq)) && dma_sent_cycle[plan_key(qp, chain[i].seq)] <= sent) begin
+          report_error($sformatf("%s: DMA read request of %s sent before that of %s", label, chain[i].name(), chain[0].name()));
+        end
+      end
+    end
+    void'(offered_after_dma(chain, label));
+    drain();
+    ring_clear(qp, 1'b1);
+  endtask
+
+  // One later request, translated or faulted, accepted in each cycle from
+  // a's response to past its DMA pick, in every slice, then chains of
+  // later requests with faults among them
+  task automatic parked_appends();
+    int unsigned misses;
+    longint      offset;
+    longint      least;
+    longint      most;
+
+    misses = 0;
+    least  = -1;
+    most   = -1;
+    for (int gap = 0; gap <= 46; gap++) begin
+      parked_append(gap % SLICES, gap, 1, 8'(gap % 2), gap % 9, 10 + gap % 21, misses, offset);
+      if (least < 0 || offset < least) begin
+        least = offset;
+      end
+      if (offset > most) begin
+        most = offset;
+      end
+    end
+    parked_append(1, 20, 3, 8'b000, 4, 20, misses, offset);
+    parked_append(2, 26, 3, 8'b010, 2, 15, misses, offset);
+    parked_append(3, 33, 4, 8'b1000, 6, 25, misses, offset);
+    parked_append(0, 16, 5, 8'b00101, 1, 12, misses, offset);
+    $display("parked append: later requests accepted %0d to %0d cycles after the first one's response, %0d requests not released within %0d cycles of dma_ready rising",
+             least, most, misses, PARKED_WAIT);
   endtask
 
   // Limit from the rise of dma_ready to the last held release of a case
@@ -4609,6 +4730,7 @@ module rob_tb;
       case (test_list[i])
         "workload":       test_workload();
         "latency":        test_latency();
+        "parked_append":  parked_appends();
         "faults":         test_faults();
         "dma_stall":      test_dma_stall();
         "backpressure":   test_backpressure();
