@@ -579,9 +579,6 @@ gives the current ones.
   the work-request inputs into the write skid buffer, not at the slices
   (specification, section 17.8, which corrects the earlier attribution to
   the later slice clock).
-* Three of the slice's 30 mutants survive B0's bench, which was locked at
-  release 1.6.
-  Each is covered by a proof instead (run record R32, section 1).
 * The equivalence checker does not compare B0's register-file wrappers and
   sequencer, whose macros' clock pins B0 gates. SBY proves them from RTL.
 * B0's probe is judged without power and drop, since the bench reads
@@ -601,13 +598,6 @@ gives the current ones.
 * E192's power (14.26 mW a slice, 71.10 mW the block) rests on the
   register files' typical-only view and on a workload that fills 24 of
   192 entries with no faults, as B0's does.
-* Two mutants survive E192's bench, one a level, and neither has a test
-  that could catch it: in the slice, bit 10 of the flow state's error
-  group stuck at 0 (unobservable at the slice's ports: a copy with it
-  passed every E192 run with identical logs, run R34); in the top, a
-  register file's write-enable pin stuck at 1 behind the write clock
-  gate, which is equivalent with the scan enable low (run record R36,
-  section 1).
 * The sign-off allows twelve bench runs a level, so E192's ``tag_range``
   and ``fill`` run chained in one run.
 * E192's top delays a slice's clock pin by up to three buffers where that
@@ -698,19 +688,41 @@ gives the current ones.
   ``1cca680``; their copy of the slice's release module predates the
   slice's age marks.
 * Six kinds of mutant survive the sign-off's draws with the present bench.
-  Each changes logic that no legal input sequence shows at the ports, as
-  judged from the RTL and from simulation probes, with no proof:
+  A copy of the RTL with each change passed every bench run of each
+  revision in whose draws it survives, cases aimed at the change
+  included (run record R44). Each is judged to change logic that no
+  legal input sequence shows at the ports, for the reasons below. Only
+  the first and the last rest on a proof, as stated:
 
-  - bit 41 of the next table's write mask, an unread bit of a row
-  - the slice's ``append_busy`` term stuck at 1, since a record without a
-    parked head follows only a pick that empties the flow
-  - bit 10 of B0's and E192's error group stuck at 0
-  - bit 3 of the slice's clamped age stuck at 0, which leaves a released
-    age older by at most 8 and still clamped
+  - bit 41 of the next table's write mask, which lies in the unused upper
+    byte of a row's field, while the walk reads only the lower byte.
+    ``make prove-next-mask`` proves that the bit reaches nothing in A0's
+    slice (run record R09). A1's and B0's slices read the table in the
+    same way, which is not proved.
+  - the ``~append_busy`` term of the records' append input stuck at 1,
+    which lets the records see appends to busy flows as well. A latest
+    record without an entry follows only a DMA pick that empties its flow,
+    and the next append to that flow, to a flow that is no longer busy,
+    gives it an entry, so no append to a busy flow meets such a record.
+  - bit 10 of B0's and E192's error group stuck at 0, which loses an error
+    mark that opens no other gate of its group in its cycle. Such a mark
+    falls only on a flow that stays busy, whose later requests take
+    to-error from the walk, and the flow's last error pick writes the
+    error bit again with its empty mark. The proof of B0's flow state
+    against A1's (``make prove-b0``) fails on the change at the unit's
+    ports.
+  - bit 3 of the slice's clamped age stuck at 0, which makes a clamped
+    release's age older by at most 8. The top ranks a clamped release by
+    the clamp whatever its distance beyond it, and marks it before that
+    distance could wrap.
   - an entry of the top's ``dma_before`` term, one of the store's holds
-    on DMA read requests that never act (review row R14-4)
+    on DMA read requests, which never act (review row R14-4, and the
+    protocol models of specification section 5.8)
   - E192's register-file write enable stuck at 1 behind the write clock
-    gate
+    gate, whose clock runs only with the enable while ``scan_en`` is low.
+    An equivalence check of the wrapper with and without the change,
+    ``scan_en`` at 0, matched every memory bit and the read data (run
+    record R34).
 
 13.6 Timing, constraints and sign-off
 -------------------------------------

@@ -331,6 +331,10 @@ The records are:
 - ``r43_record.rst``: the grade top's minimum period and port buffer traced
   and mended, and the record run of every level from a clean clone, with
   the power runs
+- ``r44_parked_appends.rst``: the bench's cases of a request parked behind
+  an earlier DMA read request of its QP, each kind of surviving mutant
+  tried with a copy of the RTL, and the sign-off command's bench,
+  coverage and mutant checks at every level, with no layout
 
 Releases
 ========
