@@ -917,7 +917,15 @@ last column names the test or run that covers each finding.
        fewest per-entry states that count two toggles, and the records
        are one per DMA read request in flight. The outlines stay, and the
        utilization target is in ``signoff/pending`` (specification,
-       section 8.1). R14-3 and R14-4 would take about 0.4 point.
+       section 8.1). R14-3 and R14-4 would take about 0.4 point. The
+       marks count three states (no toggle, one, two or more), so while
+       the stamps sit in the descriptor register files, which only the
+       pick reads, no form of the age mend keeps fewer than two bits an
+       entry, and the starting utilization before the mends (A0 56.6%,
+       B0 56.9%, E192 57.0%) leaves at most 0.4 point. At
+       57% the slices would need outlines of about 8,100 um2 (A0, A1),
+       8,130 um2 (B0) and 7,150 um2 (E192) against die-area goals of 7,291
+       and 6,415 um2 (from run R43's starting utilization).
      - floorplan and target checks of every slice level (open)
    * - R14-2
      - With ``dma_ready`` low, slice 0 holds A (translated, in the DMA
